@@ -1,0 +1,520 @@
+// Contour decoder
+
+module ras_contour_decoder (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [1:0]   in_type,
+  input  logic [127:0] in_data,
+
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [1:0]   out_kind,
+  output logic         out_last,
+  output logic [67:0]  out_cx,
+  output logic [75:0]  out_cy,
+  output logic [2:0]   out_k,
+  output logic         out_winding,
+  output logic [3:0]   out_cfg_hop,
+  output logic [7:0]   out_cfg_gain,
+
+  output logic         drop_contract,
+  output logic         idle
+);
+
+  localparam logic [1:0] TYPE_BSPLINE = 2'd0;
+  localparam logic [1:0] TYPE_CONFIG  = 2'd2;
+  localparam logic [1:0] TYPE_MARKER  = 2'd3;
+
+  localparam logic [1:0] KIND_CURVE  = 2'd0;
+  localparam logic [1:0] KIND_CONFIG = 2'd1;
+  localparam logic [1:0] KIND_MARKER = 2'd2;
+
+  localparam logic [7:0] REGISTER_GAIN = 8'd1;
+
+  localparam logic signed [20:0] X_LIMIT = 21'sd65536;
+  localparam logic signed [20:0] SPAN_LIMIT = 21'sd2048;
+
+  // Input skid
+
+  logic         skid_valid;
+  logic [1:0]   skid_type;
+  logic [127:0] skid_data;
+  logic         entry_valid;
+  logic [1:0]   entry_type;
+  logic [127:0] entry_data;
+  logic [63:0]  entry_x;
+  logic [63:0]  entry_y;
+
+  logic         s1_valid;
+  logic         s1_free;
+  logic         s1_load;
+
+  assign in_ready = !skid_valid;
+  assign entry_valid = skid_valid || in_valid;
+  assign entry_type = skid_valid ? skid_type : in_type;
+  assign entry_data = skid_valid ? skid_data : in_data;
+  assign s1_load = entry_valid && s1_free;
+
+  // Park a transfer that arrives while stage 1 is blocked
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (s1_free) begin
+      skid_valid <= 1'b0;
+    end else if (in_valid && in_ready) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_ready) begin
+      skid_type <= in_type;
+      skid_data <= in_data;
+    end
+  end
+
+  // Gather each axis of the four points
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      entry_x[16*index +: 16] = entry_data[32*index +: 16];
+      entry_y[16*index +: 16] = entry_data[32*index + 16 +: 16];
+    end
+  end
+
+  // Stages 1 and 2: widen to 1/256 px (truncation point T1)
+
+  logic [79:0] widened_x;
+  logic [79:0] widened_y;
+  logic        too_wide_x;
+  logic        too_wide_y;
+  logic        s2_valid;
+  logic        s2_free;
+  logic        s2_load;
+
+  ras_decoder_widen u_widen_x (
+    .clk           (clk),
+    .load_sum      (s1_load),
+    .load_point    (s2_load),
+    .bspline       (entry_type == TYPE_BSPLINE),
+    .coordinate    (entry_x),
+    .widened       (widened_x),
+    .too_wide      (too_wide_x)
+  );
+
+  ras_decoder_widen u_widen_y (
+    .clk           (clk),
+    .load_sum      (s1_load),
+    .load_point    (s2_load),
+    .bspline       (entry_type == TYPE_BSPLINE),
+    .coordinate    (entry_y),
+    .widened       (widened_y),
+    .too_wide      (too_wide_y)
+  );
+
+  // Decode configuration fields next to the records
+  logic [1:0] s1_type;
+  logic       s1_cfg_bad;
+  logic [3:0] s1_cfg_hop;
+  logic [7:0] s1_cfg_gain;
+  logic       entry_every;
+  logic [3:0] entry_tile;
+
+  assign entry_every = entry_data[12];
+  assign entry_tile = entry_data[11:8];
+
+  always_ff @(posedge clk) begin
+    if (s1_load) begin
+      s1_type <= entry_type;
+      s1_cfg_bad <= (entry_data[7:0] != REGISTER_GAIN) || (!entry_every && entry_tile[3]);
+      s1_cfg_hop <= entry_every ? 4'd15 : entry_tile;
+      s1_cfg_gain <= entry_data[23:16];
+    end
+  end
+
+  logic [1:0] s2_type;
+  logic       s2_cfg_bad;
+  logic [3:0] s2_cfg_hop;
+  logic [7:0] s2_cfg_gain;
+
+  always_ff @(posedge clk) begin
+    if (s2_load) begin
+      s2_type <= s1_type;
+      s2_cfg_bad <= s1_cfg_bad;
+      s2_cfg_hop <= s1_cfg_hop;
+      s2_cfg_gain <= s1_cfg_gain;
+    end
+  end
+
+  // Stage 3: orient top to bottom
+
+  logic signed [19:0] s2_x [4];
+  logic signed [19:0] s2_y [4];
+  logic               reverse;
+  logic               flat;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      s2_x[index] = widened_x[20*index +: 20];
+      s2_y[index] = widened_y[20*index +: 20];
+    end
+  end
+
+  assign reverse = s2_y[0] > s2_y[3];
+  // A too-wide axis holds no exact points, and a too-wide y is never flat
+  assign flat = !too_wide_y && (s2_y[0] == s2_y[1]) && (s2_y[1] == s2_y[2]) && (s2_y[2] == s2_y[3]);
+
+  logic               s3_valid;
+  logic               s3_free;
+  logic               s3_load;
+  logic [1:0]         s3_type;
+  logic               s3_cfg_bad;
+  logic [3:0]         s3_cfg_hop;
+  logic [7:0]         s3_cfg_gain;
+  logic               s3_flat;
+  logic               s3_too_wide;
+  logic               s3_winding;
+  logic signed [19:0] s3_x [4];
+  logic signed [19:0] s3_y [4];
+
+  always_ff @(posedge clk) begin
+    if (s3_load) begin
+      s3_type <= s2_type;
+      s3_cfg_bad <= s2_cfg_bad;
+      s3_cfg_hop <= s2_cfg_hop;
+      s3_cfg_gain <= s2_cfg_gain;
+      s3_flat <= flat;
+      s3_too_wide <= too_wide_x || too_wide_y;
+      s3_winding <= reverse;
+      for (int index = 0; index < 4; index++) begin
+        s3_x[index] <= reverse ? s2_x[3 - index] : s2_x[index];
+        s3_y[index] <= reverse ? s2_y[3 - index] : s2_y[index];
+      end
+    end
+  end
+
+  // Stage 4: contract checks, step count and pair sums
+
+  logic [5:0]         open_band;
+  logic               in_frame;
+  logic               in_contract;
+  logic               monotone;
+  logic               narrow;
+  logic               in_window;
+  logic [10:0]        window_offset;
+  logic signed [20:0] dx [4][4];
+  logic signed [20:0] dy [4][4];
+  logic [4:0]         exceeds;
+  logic [2:0]         step_exponent;
+
+  // Differences between every pair of points
+  always_comb begin
+    for (int first = 0; first < 4; first++) begin
+      for (int second = 0; second < 4; second++) begin
+        dx[first][second] = 21'(s3_x[second]) - 21'(s3_x[first]);
+        dy[first][second] = 21'(s3_y[second]) - 21'(s3_y[first]);
+      end
+    end
+  end
+
+  // Check the frame, monotony and span
+  always_comb begin
+    in_frame = 1'b1;
+    narrow = (dy[0][3] <= SPAN_LIMIT);
+    for (int index = 0; index < 4; index++) begin
+      in_frame = in_frame && !s3_x[index][19] && !s3_y[index][19] && (21'(s3_x[index]) <= X_LIMIT);
+    end
+    for (int first = 0; first < 3; first++) begin
+      for (int second = first + 1; second < 4; second++) begin
+        narrow = narrow && (dx[first][second] <= SPAN_LIMIT) && (dx[first][second] >= -SPAN_LIMIT);
+      end
+    end
+  end
+
+  assign monotone = !dy[0][1][20] && !dy[1][2][20] && !dy[2][3][20];
+  assign in_contract = in_frame && monotone && narrow && in_window && !s3_too_wide;
+
+  // Check the start row against the open band. The mod-2048 offset must stay
+  // under 256 rows, which also rejects rows above the open band.
+  assign window_offset = s3_y[0][18:8] - {open_band, 5'd0};
+  assign in_window = (window_offset < 11'd256);
+
+  // Count the step exponent thresholds 64 << j that a control move exceeds
+  always_comb begin
+    for (int level = 0; level < 5; level++) begin
+      exceeds[level] = 1'b0;
+      for (int index = 0; index < 3; index++) begin
+        exceeds[level] = exceeds[level]
+                         || (dx[index][index + 1] > (21'sd64 <<< level))
+                         || (dx[index][index + 1] < -(21'sd64 <<< level))
+                         || (dy[index][index + 1] > (21'sd64 <<< level));
+      end
+    end
+  end
+
+  always_comb begin
+    if (exceeds[4]) begin
+      step_exponent = 3'd5;
+    end else if (exceeds[3]) begin
+      step_exponent = 3'd4;
+    end else if (exceeds[2]) begin
+      step_exponent = 3'd3;
+    end else if (exceeds[1]) begin
+      step_exponent = 3'd2;
+    end else if (exceeds[0]) begin
+      step_exponent = 3'd1;
+    end else begin
+      step_exponent = 3'd0;
+    end
+  end
+
+  logic        s3_record;
+  logic        s4_valid;
+  logic        s4_free;
+  logic        s4_load;
+  logic        s4_drop;
+  logic        s4_contract;
+  logic [1:0]  s4_type;
+  logic [3:0]  s4_cfg_hop;
+  logic [7:0]  s4_cfg_gain;
+  logic        s4_winding;
+  logic [2:0]  s4_k;
+  logic [16:0] s4_x [4];
+  logic [18:0] s4_y [4];
+  logic [17:0] s4_x_sum01;
+  logic [17:0] s4_x_sum12;
+  logic [17:0] s4_x_sum23;
+  logic [17:0] s4_x_sum03;
+  logic [19:0] s4_y_sum01;
+  logic [19:0] s4_y_sum12;
+  logic [19:0] s4_y_sum23;
+  logic [19:0] s4_y_sum03;
+
+  assign s3_record = !s3_type[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_band <= 6'd0;
+    end else if (s4_load && s3_type == TYPE_MARKER) begin
+      open_band <= open_band + 6'd1;
+    end
+  end
+
+  // Only in-contract records move on, so the points fit their unsigned widths
+  always_ff @(posedge clk) begin
+    if (s4_load) begin
+      s4_type <= s3_type;
+      s4_cfg_hop <= s3_cfg_hop;
+      s4_cfg_gain <= s3_cfg_gain;
+      s4_winding <= s3_winding;
+      s4_k <= step_exponent;
+      if (s3_record) begin
+        s4_drop <= s3_flat || !in_contract;
+        s4_contract <= !s3_flat && !in_contract;
+      end else begin
+        s4_drop <= (s3_type == TYPE_CONFIG) && s3_cfg_bad;
+        s4_contract <= (s3_type == TYPE_CONFIG) && s3_cfg_bad;
+      end
+      for (int index = 0; index < 4; index++) begin
+        s4_x[index] <= s3_x[index][16:0];
+        s4_y[index] <= s3_y[index][18:0];
+      end
+      s4_x_sum01 <= 18'(s3_x[0] + s3_x[1]);
+      s4_x_sum12 <= 18'(s3_x[1] + s3_x[2]);
+      s4_x_sum23 <= 18'(s3_x[2] + s3_x[3]);
+      s4_x_sum03 <= 18'(s3_x[0] + s3_x[3]);
+      s4_y_sum01 <= 20'(s3_y[0] + s3_y[1]);
+      s4_y_sum12 <= 20'(s3_y[1] + s3_y[2]);
+      s4_y_sum23 <= 20'(s3_y[2] + s3_y[3]);
+      s4_y_sum03 <= 20'(s3_y[0] + s3_y[3]);
+    end
+  end
+
+  // Stage 5: split at t = 1/2 (truncation point T2)
+
+  logic        split;
+  logic [16:0] x_left1;
+  logic [16:0] x_left2;
+  logic [16:0] x_middle;
+  logic [16:0] x_right1;
+  logic [16:0] x_right2;
+  logic [18:0] y_left1;
+  logic [18:0] y_left2;
+  logic [18:0] y_middle;
+  logic [18:0] y_right1;
+  logic [18:0] y_right2;
+
+  assign split = !s4_type[1] && s4_k[2];
+
+  always_comb begin
+    x_left1 = 17'(s4_x_sum01 >> 1);
+    x_left2 = 17'((19'(s4_x_sum01) + 19'(s4_x_sum12)) >> 2);
+    x_middle = 17'((20'(s4_x_sum03) + 20'(s4_x_sum12) + (20'(s4_x_sum12) << 1)) >> 3);
+    x_right1 = 17'((19'(s4_x_sum12) + 19'(s4_x_sum23)) >> 2);
+    x_right2 = 17'(s4_x_sum23 >> 1);
+    y_left1 = 19'(s4_y_sum01 >> 1);
+    y_left2 = 19'((21'(s4_y_sum01) + 21'(s4_y_sum12)) >> 2);
+    y_middle = 19'((22'(s4_y_sum03) + 22'(s4_y_sum12) + (22'(s4_y_sum12) << 1)) >> 3);
+    y_right1 = 19'((21'(s4_y_sum12) + 21'(s4_y_sum23)) >> 2);
+    y_right2 = 19'(s4_y_sum23 >> 1);
+  end
+
+  logic        s5_valid;
+  logic        s5_free;
+  logic        s5_load;
+  logic        s5_second;
+  logic        s5_split;
+  logic [1:0]  s5_type;
+  logic [3:0]  s5_cfg_hop;
+  logic [7:0]  s5_cfg_gain;
+  logic        s5_winding;
+  logic [2:0]  s5_k;
+  logic [16:0] s5_x [7];
+  logic [18:0] s5_y [7];
+
+  // Points 0 to 3 form the first curve, points 3 to 6 the second
+  always_ff @(posedge clk) begin
+    if (s5_load) begin
+      s5_split <= split;
+      s5_type <= s4_type;
+      s5_cfg_hop <= s4_cfg_hop;
+      s5_cfg_gain <= s4_cfg_gain;
+      s5_winding <= s4_winding;
+      s5_k <= split ? s4_k - 3'd1 : s4_k;
+      s5_x[0] <= s4_x[0];
+      s5_x[1] <= split ? x_left1 : s4_x[1];
+      s5_x[2] <= split ? x_left2 : s4_x[2];
+      s5_x[3] <= split ? x_middle : s4_x[3];
+      s5_x[4] <= x_right1;
+      s5_x[5] <= x_right2;
+      s5_x[6] <= s4_x[3];
+      s5_y[0] <= s4_y[0];
+      s5_y[1] <= split ? y_left1 : s4_y[1];
+      s5_y[2] <= split ? y_left2 : s4_y[2];
+      s5_y[3] <= split ? y_middle : s4_y[3];
+      s5_y[4] <= y_right1;
+      s5_y[5] <= y_right2;
+      s5_y[6] <= s4_y[3];
+    end
+  end
+
+  // Stage 6: output register, one beat for each curve
+
+  logic        s5_record;
+  logic        s5_done;
+  logic        s6_valid;
+  logic        s6_free;
+  logic        s6_load;
+  logic [1:0]  s6_kind;
+  logic        s6_last;
+  logic [67:0] s6_cx;
+  logic [75:0] s6_cy;
+  logic [2:0]  s6_k;
+  logic        s6_winding;
+  logic [3:0]  s6_cfg_hop;
+  logic [7:0]  s6_cfg_gain;
+
+  assign s5_record = !s5_type[1];
+  assign s5_done = !s5_split || s5_second;
+
+  // Track the half of a split record that goes next
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s5_second <= 1'b0;
+    end else if (s6_load) begin
+      s5_second <= s5_split && !s5_second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (s6_load) begin
+      if (s5_record) begin
+        s6_kind <= KIND_CURVE;
+      end else if (s5_type == TYPE_CONFIG) begin
+        s6_kind <= KIND_CONFIG;
+      end else begin
+        s6_kind <= KIND_MARKER;
+      end
+      s6_last <= s5_done;
+      s6_k <= s5_k;
+      s6_winding <= s5_winding;
+      s6_cfg_hop <= s5_cfg_hop;
+      s6_cfg_gain <= s5_cfg_gain;
+      for (int index = 0; index < 4; index++) begin
+        s6_cx[17*index +: 17] <= s5_second ? s5_x[index + 3] : s5_x[index];
+        s6_cy[19*index +: 19] <= s5_second ? s5_y[index + 3] : s5_y[index];
+      end
+    end
+  end
+
+  assign out_valid = s6_valid;
+  assign out_kind = s6_kind;
+  assign out_last = s6_last;
+  assign out_cx = s6_cx;
+  assign out_cy = s6_cy;
+  assign out_k = s6_k;
+  assign out_winding = s6_winding;
+  assign out_cfg_hop = s6_cfg_hop;
+  assign out_cfg_gain = s6_cfg_gain;
+
+  // Flow control
+  //
+  // A stage takes a new entry when it is empty or its entry moves on in the
+  // same cycle. A dropped entry leaves stage 4 without waiting for stage 5.
+
+  assign s6_free = !s6_valid || out_ready;
+  assign s6_load = s5_valid && s6_free;
+  assign s5_free = !s5_valid || (s6_load && s5_done);
+  assign s5_load = s4_valid && !s4_drop && s5_free;
+  assign s4_free = !s4_valid || s4_drop || s5_free;
+  assign s4_load = s3_valid && s4_free;
+  assign s3_free = !s3_valid || s4_free;
+  assign s3_load = s2_valid && s3_free;
+  assign s2_free = !s2_valid || s3_free;
+  assign s2_load = s1_valid && s2_free;
+  assign s1_free = !s1_valid || s2_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
+    end else begin
+      if (s1_free) begin
+        s1_valid <= entry_valid;
+      end
+      if (s2_free) begin
+        s2_valid <= s1_valid;
+      end
+      if (s3_free) begin
+        s3_valid <= s2_valid;
+      end
+      if (s4_free) begin
+        s4_valid <= s3_valid;
+      end
+      if (s5_free) begin
+        s5_valid <= s4_valid && !s4_drop;
+      end
+      if (s6_free) begin
+        s6_valid <= s5_valid;
+      end
+    end
+  end
+
+  assign idle = !(skid_valid || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || s6_valid || drop_contract);
+
+  // Count one drop for each record or packet that breaks the contract
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_contract <= 1'b0;
+    end else begin
+      drop_contract <= s4_valid && s4_contract;
+    end
+  end
+
+endmodule
