@@ -7,14 +7,11 @@ module ras_clock_gate (
   output logic gated_clk
 );
 
-  logic enable_latched;
-
-  // Open the latch while the clock is low
-  always_latch begin
-    if (!clk)
-      enable_latched = enable | test_enable;
-  end
-
-  assign gated_clk = clk & enable_latched;
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
 
 endmodule

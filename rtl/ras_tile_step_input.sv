@@ -78,8 +78,17 @@ module ras_tile_step_input #(
     east_cfg_data <= west_cfg_data;
   end
 
-  assign gain_write = west_cfg_valid & ((west_cfg_hop == 4'd0) | (west_cfg_hop == 4'd15));
-  assign gain_value = west_cfg_data;
+  // Register the gain word for this tile before it reaches the finisher
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      gain_write <= 1'b0;
+    else
+      gain_write <= west_cfg_valid & ((west_cfg_hop == 4'd0) | (west_cfg_hop == 4'd15));
+  end
+
+  always_ff @(posedge clk) begin
+    gain_value <= west_cfg_data;
+  end
 
   // Register the lane controls
   always_ff @(posedge held_clk) begin

@@ -15,6 +15,7 @@ verilator --cc --exe --build -j 4 --assert -Wall -Wno-fatal \
   "$root/rtl/ras_sram_256x128.sv" \
   "$root/tb/models/fakeram_256x128.sv" \
   "$root/rtl/ras_clock_gate.sv" \
+  "$root/tb/models/ICGx1_ASAP7_75t_R.sv" \
   "$root/tests/unit/reorder/reorder_test.cpp" \
   > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 

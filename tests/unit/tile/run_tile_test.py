@@ -268,13 +268,20 @@ def check(cycles, plan, trace, reference, label):
     checks = Checks(label)
 
     # Shadow gain as the chain leaves it in each cycle
+    # The gain word is registered once in the step input before it reaches the shadow
     shadow = [255] * (len(cycles) + 1)
+    write = None
     for index, cycle in enumerate(cycles):
         value = shadow[index]
         if not cycle["rst_n"]:
             value = 255
-        elif cycle["cfg_valid"] and cycle["cfg_hop"] in (0, 15):
-            value = cycle["cfg_data"]
+            write = None
+        elif write is not None:
+            value = write
+        if cycle["rst_n"] and cycle["cfg_valid"] and cycle["cfg_hop"] in (0, 15):
+            write = cycle["cfg_data"]
+        else:
+            write = None
         shadow[index + 1] = value
 
     # Check the passing bus, the chain, reset values and idle outputs cycle by cycle
@@ -366,7 +373,7 @@ def check(cycles, plan, trace, reference, label):
 
 
 def build(build_dir, jobs, columns):
-    sources = [ROOT / "rtl" / "ras_clock_gate.sv"] + sorted((ROOT / "rtl").glob("ras_tile*.sv"))
+    sources = [ROOT / "rtl" / "ras_clock_gate.sv", ROOT / "tb" / "models" / "ICGx1_ASAP7_75t_R.sv"] + sorted((ROOT / "rtl").glob("ras_tile*.sv"))
 
     # Build a copy of the tile with another column count, as a sizing check
     if columns != 32:
