@@ -10,6 +10,14 @@ rtl/ras_tile.sv
 rtl/ras_packet_decoder.sv
 rtl/ras_decoder_widen.sv
 rtl/ras_contour_decoder.sv
+rtl/ras_curve_insert.sv
+rtl/ras_curve_settings.sv
+rtl/ras_fd_divider.sv
+rtl/ras_fd_engine.sv
+rtl/ras_fd_jump.sv
+rtl/ras_fd_scout.sv
+rtl/ras_pool_free.sv
+rtl/ras_raster_sequencer.sv
 rtl/ras_curve_unit.sv
 rtl/ras_reorder.sv
 rtl/ras_status.sv
