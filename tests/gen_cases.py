@@ -1,0 +1,1016 @@
+#!/usr/bin/env python3
+"""Testbench case generator"""
+
+import argparse
+import math
+import random
+import shutil
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+from rasmodel import Rasterizer, encode_record, encode_config, encode_marker  # noqa: E402
+from rasmodel import curves as model_curves  # noqa: E402
+from rasmodel import decoder as model_decoder  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+
+BSPLINE = 0
+BEZIER = 1
+CONFIG = 2
+MARKER = 3
+
+OP_BEAT = 0
+OP_IDLE = 1
+OP_SYNC = 2
+OP_END = 3
+OP_REPEAT = 4
+
+TRIGGER_NONE = 0
+TRIGGER_OUTPUT = 1
+TRIGGER_INPUT = 2
+
+STALL_NONE = 0
+STALL_RANDOM = 1
+STALL_BURST = 2
+STALL_PERIODIC = 3
+STALL_LONG = 4
+
+FIGURE_NONE = 0
+FIGURE_WORKLOAD = 1
+FIGURE_DR1 = 2
+FIGURE_DR3 = 3
+
+BAND_ROWS = 32
+BAND_BEATS = 256
+FRAME_BANDS = 64
+PARAM_WORDS = 64
+SEGMENT_BASE = 32
+SEGMENT_WORDS = 6
+STALL_BASE = 18
+STALL_SLOTS = 8
+MAX_SEGMENTS = 4
+INPUT_DEPTH = 16384
+BEAT_DEPTH = 8192
+ORDER_DEPTH = 16384
+MAX_REPEAT = 0xFFFF
+
+
+def fixed(value):
+    """Coordinate in px to 1/16 px."""
+    return int(math.floor(value * 16 + 0.5))
+
+
+class Record:
+    def __init__(self, kind, points):
+        self.kind = kind
+        self.points = [(int(x), int(y)) for x, y in points]
+
+    @property
+    def control(self):
+        return model_decoder.widen(self.kind, self.points)
+
+    def oriented(self):
+        return model_decoder.orient(self.control)
+
+    @property
+    def start_row(self):
+        control, _ = self.oriented()
+        return control[0][1] >> 8
+
+    def valid(self):
+        control = self.control
+        if model_decoder.is_horizontal(control):
+            return True
+        control, _ = model_decoder.orient(control)
+        return model_decoder.meets_contract(control, self.start_row // BAND_ROWS)
+
+    def word(self):
+        return encode_record(self.points)
+
+
+def shift_record(kind, data, shift):
+    """Move every point of a record word down by shift (1/16 px)."""
+    if kind not in (BSPLINE, BEZIER):
+        return data
+    for index in range(4):
+        position = 32 * index + 16
+        y = ((data >> position) + shift) & 0xFFFF
+        data = (data & ~(0xFFFF << position)) | (y << position)
+    return data
+
+
+# Shapes
+
+def line(start, end):
+    """Straight Bezier record between two points in px.
+
+    The inner points sit a rounded third in from each end, so the midpoint
+    of the curve stays exact.
+    """
+    x0, y0 = fixed(start[0]), fixed(start[1])
+    x3, y3 = fixed(end[0]), fixed(end[1])
+    third_x = int(round((x3 - x0) / 3))
+    third_y = int(round((y3 - y0) / 3))
+    points = [(x0, y0), (x0 + third_x, y0 + third_y), (x3 - third_x, y3 - third_y), (x3, y3)]
+    return Record(BEZIER, points)
+
+
+def edge(start, end, cuts):
+    """Straight edge cut at the given y values, in contour order."""
+    (xa, ya), (xb, yb) = start, end
+    low, high = min(ya, yb), max(ya, yb)
+    levels = sorted({low, high, *[y for y in cuts if low < y < high]})
+    if ya > yb:
+        levels.reverse()
+    records = []
+    for y0, y1 in zip(levels, levels[1:]):
+        x0 = xa + (xb - xa) * (y0 - ya) / (yb - ya)
+        x1 = xa + (xb - xa) * (y1 - ya) / (yb - ya)
+
+        # Split shallow pieces so that each spans at most 7.5 px in x.
+        parts = max(1, math.ceil(abs(x1 - x0) / 7.5))
+        for part in range(parts):
+            start_x = x0 + (x1 - x0) * part / parts
+            end_x = x0 + (x1 - x0) * (part + 1) / parts
+            start_y = y0 + (y1 - y0) * part / parts
+            end_y = y0 + (y1 - y0) * (part + 1) / parts
+            records.append(line((start_x, start_y), (end_x, end_y)))
+    return records
+
+
+def even_cuts(low, high, step, offset=0.0):
+    first = math.floor((low - offset) / step) * step + offset
+    return [first + step * index for index in range(int((high - low) / step) + 2)]
+
+
+def polygon(vertices, cuts=None, step=6.0, reverse=False):
+    """Closed polygon; edges are cut at cuts, or every step px."""
+    if reverse:
+        vertices = list(reversed(vertices))
+    ys = [y for _, y in vertices]
+    if cuts is None:
+        cuts = even_cuts(min(ys), max(ys), step, offset=min(ys))
+    records = []
+    for index, start in enumerate(vertices):
+        end = vertices[(index + 1) % len(vertices)]
+        if start[1] == end[1]:
+            continue
+        records.extend(edge(start, end, cuts))
+    return records
+
+
+def rectangle(left, top, right, bottom, cuts=None, step=6.0, reverse=False):
+    return polygon([(left, top), (right, top), (right, bottom), (left, bottom)],
+                   cuts=cuts, step=step, reverse=reverse)
+
+
+def row_rectangle(left, top, right, bottom, slant=0.0):
+    """Rectangle whose side edges are one-row cubics, in row order."""
+    records = []
+    for row in range(int(top), int(bottom)):
+        shift0 = slant * (row - top)
+        shift1 = slant * (row + 1 - top)
+        records.append(line((left + shift1, row + 1), (left + shift0, row)))
+        records.append(line((right + shift0, row), (right + shift1, row + 1)))
+    return records
+
+
+def half_row_rectangle(left, top, right, bottom):
+    """Rectangle whose side edges change segment at every half row."""
+    levels = [top] + [row + 0.5 for row in range(int(top), int(bottom))] + [bottom]
+    records = []
+    for y0, y1 in zip(levels, levels[1:]):
+        records.append(line((left, y1), (left, y0)))
+        records.append(line((right, y0), (right, y1)))
+    return records
+
+
+def hole(center_x, center_y, full=17, diagonal=11):
+    """Contact hole as an eight-point B-spline with joints at the poles.
+
+    The default control points, in 1/16 px, put every joint 15/16 px from
+    the centre.
+    """
+    cx, cy = fixed(center_x), fixed(center_y)
+    control = [(cx + full, cy), (cx + diagonal, cy + diagonal), (cx, cy + full),
+               (cx - diagonal, cy + diagonal), (cx - full, cy), (cx - diagonal, cy - diagonal),
+               (cx, cy - full), (cx + diagonal, cy - diagonal)]
+    return [Record(BSPLINE, [control[(index + offset) % 8] for offset in range(4)])
+            for index in range(8)]
+
+
+def blob(center_x, top, profile, spacing, bspline=True):
+    """Left-right symmetric blob from a list of half widths."""
+    levels = [top + spacing * index for index in range(len(profile))]
+    left = [(center_x - width, y) for width, y in zip(profile, levels)]
+    right = [(center_x + width, y) for width, y in zip(profile, levels)]
+    if bspline:
+        return blob_bspline(left, right)
+    return blob_bezier(left, right)
+
+
+def blob_bspline(left, right):
+    records = []
+    for side, upward in ((left, True), (right, False)):
+        control = [(fixed(x), fixed(y)) for x, y in side]
+        control = [control[0]] * 2 + control + [control[-1]] * 2
+        pieces = [Record(BSPLINE, control[index:index + 4]) for index in range(len(control) - 3)]
+        if upward:
+            pieces = [Record(BSPLINE, list(reversed(piece.points))) for piece in reversed(pieces)]
+        records.append(pieces)
+    return pair_sides(records[0], records[1])
+
+
+def blob_bezier(left, right):
+    records = []
+    for side, upward in ((left, True), (right, False)):
+        pieces = []
+        for index in range(len(side) - 1):
+            before = side[max(index - 1, 0)]
+            start = side[index]
+            end = side[index + 1]
+            after = side[min(index + 2, len(side) - 1)]
+            handle0 = (start[0] + (end[0] - before[0]) / 6, start[1] + (end[1] - before[1]) / 6)
+            handle1 = (end[0] - (after[0] - start[0]) / 6, end[1] - (after[1] - start[1]) / 6)
+            ys = sorted([min(max(handle0[1], start[1]), end[1]), min(max(handle1[1], start[1]), end[1])])
+            points = [start, (handle0[0], ys[0]), (handle1[0], ys[1]), end]
+            piece = Record(BEZIER, [(fixed(x), fixed(y)) for x, y in points])
+            pieces.append(piece)
+        if upward:
+            pieces = [Record(BEZIER, list(reversed(piece.points))) for piece in reversed(pieces)]
+        records.append(pieces)
+    return pair_sides(records[0], records[1])
+
+
+def pair_sides(left, right):
+    """Interleave mirrored sides so that both start each row together."""
+    records = []
+    for left_piece, right_piece in zip(reversed(left), right):
+        records.extend([left_piece, right_piece])
+    return records
+
+
+def diamond(center_x, top, half_width, height):
+    """Small curved diamond of two records."""
+    left = Record(BEZIER, [(fixed(center_x), fixed(top + height)),
+                           (fixed(center_x - half_width), fixed(top + height / 2)),
+                           (fixed(center_x - half_width), fixed(top + height / 2)),
+                           (fixed(center_x), fixed(top))])
+    right = Record(BEZIER, [(fixed(center_x), fixed(top)),
+                            (fixed(center_x + half_width), fixed(top + height / 2)),
+                            (fixed(center_x + half_width), fixed(top + height / 2)),
+                            (fixed(center_x), fixed(top + height))])
+    return [left, right]
+
+
+# Stream and expected output
+
+class Segment:
+    def __init__(self, first_entry):
+        self.first_entry = first_entry
+        self.model = Rasterizer()
+        self.trigger = TRIGGER_NONE
+        self.trigger_value = 0
+        self.reset_cycles = 0
+        self.beats = []
+        self.inputs = 0
+
+
+class Stream:
+    def __init__(self, name):
+        self.name = name
+        self.entries = []
+        self.segments = [Segment(0)]
+
+    @property
+    def model(self):
+        return self.segments[-1].model
+
+    def beat(self, kind, data):
+        self.entries.append((OP_BEAT, kind, data))
+        self.segments[-1].inputs += 1
+        self.model.push(kind, data)
+
+    def record(self, record):
+        self.beat(record.kind, record.word())
+
+    def records(self, records):
+        for record in records:
+            self.record(record)
+
+    def config(self, gain, tile=None, register=1, extra=0):
+        self.beat(CONFIG, encode_config(gain, tile, register) | extra)
+
+    def marker(self, extra=0):
+        self.beat(MARKER, encode_marker() | extra)
+
+    def idle(self, cycles):
+        self.entries.append((OP_IDLE, 0, cycles))
+
+    def repeat(self, length, count, shift):
+        """Send the last length entries count more times, each shift lower.
+
+        The shift is in 1/16 px and applies to the y of every record point.
+        A repeat right after an equal one extends it.
+        """
+        op, _, data = self.entries[-1]
+        if op == OP_REPEAT and data & 0xFFFF == length and data >> 32 == shift:
+            first = (data >> 16) & 0xFFFF
+            self.entries[-1] = (OP_REPEAT, 0, data + (count << 16))
+            block = self.entries[-1 - length:-1]
+        else:
+            first = 0
+            block = self.entries[-length:]
+            if any(entry[0] == OP_REPEAT for entry in block):
+                raise ValueError("a repeated block holds a repeat")
+            self.entries.append((OP_REPEAT, 0, length | (count << 16) | (shift << 32)))
+        for copy in range(first + 1, first + count + 1):
+            for op, kind, data in block:
+                if op == OP_BEAT:
+                    self.segments[-1].inputs += 1
+                    self.model.push(kind, shift_record(kind, data, copy * shift))
+
+    def sync(self, beats):
+        self.entries.append((OP_SYNC, 0, beats))
+
+    def _close(self):
+        self.entries.append((OP_END, 0, 0))
+        segment = self.segments[-1]
+        segment.model.finish()
+        segment.beats = list(segment.model.beats)
+
+    def reset(self, trigger, value, cycles):
+        segment = self.segments[-1]
+        segment.trigger = trigger
+        segment.trigger_value = value
+        segment.reset_cycles = cycles
+        self._close()
+        self.segments.append(Segment(len(self.entries)))
+
+    def close(self):
+        self._close()
+
+
+class Scene:
+    """Records grouped by the absolute band of their start row."""
+
+    def __init__(self):
+        self.bands = {}
+
+    def add(self, records, frame=0):
+        for record in records:
+            if not record.valid():
+                raise ValueError(f"record out of contract: {record.points}")
+            band = frame * FRAME_BANDS + record.start_row // BAND_ROWS
+            self.bands.setdefault(band, []).append(record)
+
+    def emit(self, stream, bands, pace=0, rng=None, last=None, close=True):
+        """Send each band's records in row order, then its marker.
+
+        With pace set, idle cycles spread each band over that many cycles. A
+        band that repeats the one before it one band lower is sent as a
+        repeat of its entries.
+        """
+        previous = None
+        for band in bands:
+            records = sorted(self.bands.get(band, []), key=lambda record: record.start_row)
+            if rng is not None:
+                rng.shuffle(records)
+            if last is not None:
+                records.extend(last.pop(band, []))
+            signature = [(record.kind, record.points) for record in records]
+            if previous is not None and close and signature == previous[0]:
+                stream.repeat(previous[1], 1, BAND_ROWS * 16)
+                previous = ([(kind, [(x, y + BAND_ROWS * 16) for x, y in points])
+                             for kind, points in signature], previous[1])
+                continue
+
+            first = len(stream.entries)
+            spare = max(pace - len(records) - 1, 0)
+            for index, record in enumerate(records):
+                stream.record(record)
+                if spare:
+                    gap = spare * (index + 1) // len(records) - spare * index // len(records)
+                    if gap:
+                        stream.idle(gap)
+            if spare and not records:
+                stream.idle(spare)
+            if close:
+                stream.marker()
+            shifted = [(kind, [(x, y + BAND_ROWS * 16) for x, y in points]) for kind, points in signature]
+            previous = (shifted, len(stream.entries) - first) if close and rng is None else None
+
+
+def engine_load(scene, bands):
+    """Worst lane beats and pool accesses of one engine in any row."""
+    counts = {}
+    visits = {}
+    for band in bands:
+        for record in scene.bands.get(band, []):
+            control, winding = record.oriented()
+            if model_decoder.is_horizontal(control):
+                continue
+            for points, k in model_decoder.record_curves(control):
+                curve = model_curves.Curve(tuple(x for x, _ in points), tuple(y for _, y in points),
+                                           k, winding)
+                row_counts = counts.setdefault(curve.start_row, [0, 0])
+                pool = 0 if row_counts[0] <= row_counts[1] else 1
+                row_counts[pool] += 1
+                for row in range(curve.start_row, curve.end_row + 1):
+                    entry = visits.setdefault(row, [[0, 0], [0, 0], [0, 0]])
+                    entry[0][pool] += 1
+                    if row < curve.end_row:
+                        entry[1][pool] += 1
+                for row, _ in model_curves.curve_parts(curve):
+                    visits.setdefault(row, [[0, 0], [0, 0], [0, 0]])[2][pool] += 1
+    lane = max((max(entry[2]) for entry in visits.values()), default=0)
+    access = max((max(entry[0][pool] + entry[1][pool] for pool in (0, 1))
+                  for entry in visits.values()), default=0)
+    steps = max((sum(entry[2]) for entry in visits.values()), default=0)
+    return steps, lane, access
+
+
+# Case files
+
+class Case:
+    def __init__(self, name, stream):
+        self.name = name
+        self.stream = stream
+        self.gap_chance = 0
+        self.gap_seed = 1
+        self.stalls = [(STALL_NONE, 0, 1)]
+        self.phase_beats = 1 << 20
+        self.figure = FIGURE_NONE
+        self.window = (0, 0)
+        self.cmap_pattern = 0
+        self.cmap_seed = 1
+        self.min_cycles = 0
+        self.status = None
+
+    def write(self):
+        """Write input.hex, beats.hex, order.hex and params.hex.
+
+        An input entry holds the operation in bits 135:132, the item type in
+        129:128 and the item word or the operation's count below. beats.hex
+        holds each distinct output beat once, and each order.hex line names a
+        beat (bits 15:0) and how many times it comes in a row (bits 31:16).
+        """
+        stream = self.stream
+        directory = CASES / self.name
+        if directory.exists():
+            shutil.rmtree(directory)
+        directory.mkdir(parents=True)
+
+        dictionary = {}
+        order = []
+        firsts = []
+        for segment in stream.segments:
+            firsts.append(len(order))
+            previous = None
+            for beat in segment.beats:
+                index = dictionary.setdefault(beat, len(dictionary))
+                if previous is not None and order[-1][0] == index and order[-1][1] < MAX_REPEAT:
+                    order[-1][1] += 1
+                else:
+                    order.append([index, 1])
+                previous = index
+
+        if len(stream.entries) > INPUT_DEPTH or len(dictionary) > BEAT_DEPTH or len(order) > ORDER_DEPTH:
+            raise ValueError(f"{self.name}: case too large for the bench memories")
+        if len(stream.segments) > MAX_SEGMENTS or len(self.stalls) > STALL_SLOTS:
+            raise ValueError(f"{self.name}: too many segments or stall phases")
+
+        with open(directory / "input.hex", "w") as handle:
+            for op, kind, data in stream.entries:
+                handle.write(f"{(op << 132) | (kind << 128) | data:034x}\n")
+        with open(directory / "beats.hex", "w") as handle:
+            for beat in dictionary:
+                handle.write(f"{beat:064x}\n")
+        with open(directory / "order.hex", "w") as handle:
+            for index, count in order:
+                handle.write(f"{(count << 16) | index:08x}\n")
+
+        final = stream.segments[-1]
+        model = final.model
+        total_beats = sum(len(segment.beats) for segment in stream.segments)
+        total_inputs = sum(segment.inputs for segment in stream.segments)
+        stalled = sum(1 for mode, _, _ in self.stalls if mode != STALL_NONE)
+        cycle_limit = 30000 + 3 * total_inputs + (12 if stalled else 3) * total_beats
+        if self.status is not None and self.status != (model.stat_contract, model.stat_overflow,
+                                                       model.stat_dropped):
+            raise ValueError(f"{self.name}: status {model.stat_contract}, {model.stat_overflow}, "
+                             f"{model.stat_dropped} differs from {self.status}")
+
+        words = [0] * PARAM_WORDS
+        labels = {}
+
+        def put(index, value, label):
+            words[index] = value
+            labels[index] = label
+
+        put(0, len(stream.entries), "input entries")
+        put(1, total_beats, "output beats")
+        put(2, len(dictionary), "distinct beats")
+        put(3, len(stream.segments), "segments")
+        put(4, int(model.stat_contract), "stat_contract at the end")
+        put(5, int(model.stat_overflow), "stat_overflow at the end")
+        put(6, model.stat_dropped, "stat_dropped at the end")
+        put(7, cycle_limit, "cycle limit")
+        put(8, self.min_cycles, "minimum cycles")
+        put(9, self.gap_chance, "input gap chance in 256")
+        put(10, self.gap_seed, "input gap seed")
+        put(11, len(self.stalls), "stall phases")
+        put(12, self.phase_beats, "beats a stall phase")
+        put(13, self.figure, "figure")
+        put(14, self.window[0], "window first band")
+        put(15, self.window[1], "window end band")
+        put(16, self.cmap_pattern, "passing bus pattern")
+        put(17, self.cmap_seed, "passing bus seed")
+        for index, (mode, amount, seed) in enumerate(self.stalls):
+            put(STALL_BASE + index, (mode << 24) | (amount << 16) | seed,
+                f"stall phase {index}: mode {mode}, amount {amount}")
+        for index, segment in enumerate(stream.segments):
+            base = SEGMENT_BASE + SEGMENT_WORDS * index
+            put(base, segment.first_entry, f"segment {index} first entry")
+            put(base + 1, firsts[index], f"segment {index} first order line")
+            put(base + 2, len(segment.beats), f"segment {index} beats")
+            put(base + 3, segment.trigger, f"segment {index} reset trigger")
+            put(base + 4, segment.trigger_value, f"segment {index} trigger count")
+            put(base + 5, segment.reset_cycles, f"segment {index} reset cycles")
+
+        with open(directory / "params.hex", "w") as handle:
+            for index, value in enumerate(words):
+                if index in labels:
+                    handle.write(f"// {labels[index]}\n")
+                handle.write(f"{value:08x}\n")
+
+        size = sum(path.stat().st_size for path in directory.iterdir())
+        print(f"  {self.name}: {len(stream.entries)} entries, {total_beats} beats "
+              f"({len(dictionary)} distinct), {len(stream.segments)} segments, "
+              f"status {int(model.stat_contract)} {int(model.stat_overflow)} {model.stat_dropped}, "
+              f"{size // 1024} KB")
+        return size
+
+
+# Runs
+
+def workload_band(band, variant):
+    """Four row-ordered rectangles over two wide diamonds, 16 steps a row."""
+    top = band * BAND_ROWS
+    records = []
+    shift = 3.4 * variant
+    rectangles = [(6.3, 25.8, 0.0), (61.5, 70.25, 0.0), (130.7, 157.1, 0.3), (200.05, 231.9, -0.25)]
+    for left, right, slant in rectangles:
+        records.extend(row_rectangle(left + shift, top, right + shift, top + 16, slant))
+    for center in (70.3 - 2 * shift, 181.7 + shift):
+        vertices = [(center, top + 16), (center + 23.5, top + 24), (center, top + 32), (center - 23.5, top + 24)]
+        cuts = [top + row for row in range(16, 33, 2)]
+        records.extend(polygon(vertices, cuts=cuts, reverse=bool(variant)))
+    return records
+
+
+def hole_center(boundary):
+    strip = boundary % 8
+    return 32 * strip + 11.3 + 4.5 * ((boundary // 8) % 4)
+
+
+def light_band(band, variant=0):
+    """A few shapes across every strip."""
+    top = band * BAND_ROWS
+    shift = 2.7 * (variant % 3)
+    records = rectangle(20.3 + shift, top + 4.25, 90.7 + shift, top + 20.5)
+    records += polygon([(150.2 - shift, top + 3.5), (171.9, top + 10.25), (160.4 + shift, top + 26.75),
+                        (128.6, top + 17.0)], step=5.0, reverse=bool(variant % 2))
+    records += rectangle(196.4, top + 22.5, 255.6, top + 29.25)
+    return records
+
+
+def full_width_band(band, variant):
+    """Shapes that put dose into every strip, to show each tile's gain."""
+    top = band * BAND_ROWS
+    records = rectangle(0.6 + variant, top + 3.5, 255.3 - variant, top + 12.25, step=5.0)
+    records += polygon([(16.0 + 5 * variant, top + 14.0), (250.0, top + 18.5), (240.0, top + 27.75),
+                        (6.5, top + 22.0)], step=3.0)
+    return records
+
+
+def random_shape(rng, top, bottom):
+    """A random shape inside the contract, tried again until it is."""
+    while True:
+        records = random_candidate(rng, top, bottom)
+        if records and all(record.valid() for record in records):
+            return records
+
+
+def random_candidate(rng, top, bottom):
+    kind = rng.randrange(5)
+    if kind == 0:
+        left = rng.uniform(0.0, 230.0)
+        y = rng.uniform(top, bottom - 10)
+        return rectangle(left, y, left + rng.uniform(0.5, 25.0), y + rng.uniform(0.3, 9.5),
+                         step=rng.choice([1.0, 2.5, 6.0, 8.0]), reverse=rng.random() < 0.5)
+    if kind == 1:
+        center = rng.uniform(10.0, 246.0)
+        y = rng.uniform(top, bottom - 10)
+        points = [(center + rng.uniform(-8.0, 8.0), y + rng.uniform(0.0, 9.0)) for _ in range(3)]
+        if len({round(py * 16) for _, py in points}) < 2:
+            return []
+        return polygon(points, step=2.0, reverse=rng.random() < 0.5)
+    if kind == 2:
+        return hole(rng.uniform(4.0, 252.0), rng.uniform(top + 2, bottom - 2),
+                    full=rng.randrange(8, 40), diagonal=rng.randrange(5, 26))
+    if kind == 3:
+        count = rng.randrange(4, 9)
+        profile = [max(0.0, 6.0 * math.sin(math.pi * (index + 0.5) / count) + rng.uniform(-1.0, 1.0))
+                   for index in range(count)]
+        center = rng.uniform(12.0, 244.0)
+        return blob(center, rng.uniform(top, bottom - 12), profile, 1.5, bspline=rng.random() < 0.5)
+    center = rng.uniform(4.0, 252.0)
+    return diamond(center, rng.uniform(top, bottom - 4), rng.uniform(0.2, 3.5), rng.uniform(0.3, 3.5))
+
+
+def random_band(rng, band, count):
+    top = band * BAND_ROWS
+    records = []
+    for _ in range(count):
+        records.extend(random_shape(rng, top, top + BAND_ROWS))
+    return records
+
+
+def report_load(scene, bands):
+    steps, lane, access = engine_load(scene, bands)
+    print(f"    worst row: {steps} steps, {lane} lane beats and {access} visits "
+          f"with write-backs on one engine")
+
+
+def run_workload():
+    stream = Stream("workload")
+    scene = Scene()
+    bands = 10
+    for band in range(bands):
+        scene.add(workload_band(band, band % 2))
+    report_load(scene, range(bands))
+
+    # Send two bands at once for a lead, then one band every 248 cycles.
+    scene.emit(stream, range(2))
+    first = len(stream.entries)
+    scene.emit(stream, range(2, 4), pace=248)
+    stream.repeat(len(stream.entries) - first, (bands - 4) // 2, 2 * BAND_ROWS * 16)
+    stream.close()
+
+    case = Case("workload", stream)
+    case.figure = FIGURE_WORKLOAD
+    case.window = (2, bands)
+    case.status = (False, False, 0)
+    return case
+
+
+def run_dr1():
+    stream = Stream("dr1")
+    scene = Scene()
+    bands = 10
+    for boundary in range(2 * BAND_ROWS + 1, bands * BAND_ROWS):
+        scene.add(hole(hole_center(boundary), boundary))
+    report_load(scene, range(3, bands - 1))
+    scene.emit(stream, range(bands))
+    stream.close()
+
+    case = Case("dr1", stream)
+    case.figure = FIGURE_DR1
+    case.window = (3, bands)
+    case.status = (False, False, 0)
+    return case
+
+
+def run_dr3():
+    stream = Stream("dr3")
+    scene = Scene()
+    bands = 5
+    for left, right in ((10.3, 30.6), (70.1, 93.8), (131.4, 150.2), (201.9, 240.5)):
+        scene.add(half_row_rectangle(left, BAND_ROWS, right, bands * BAND_ROWS))
+    report_load(scene, range(2, bands))
+    scene.emit(stream, range(bands))
+    stream.close()
+
+    case = Case("dr3", stream)
+    case.figure = FIGURE_DR3
+    case.window = (2, bands)
+    case.status = (False, False, 0)
+    return case
+
+
+def run_stalls():
+    stream = Stream("stalls")
+    scene = Scene()
+    rng = random.Random(4)
+    for band in range(4):
+        scene.add(workload_band(band, 0))
+    for boundary in range(4 * BAND_ROWS + 1, 6 * BAND_ROWS):
+        scene.add(hole(hole_center(boundary), boundary))
+    for band in range(6, 8):
+        scene.add(random_band(rng, band, 12))
+    scene.emit(stream, range(9))
+    stream.close()
+
+    case = Case("stalls", stream)
+    case.gap_chance = 24
+    case.gap_seed = 41
+    case.stalls = [(STALL_RANDOM, 128, 11), (STALL_BURST, 24, 12), (STALL_PERIODIC, 3, 0),
+                   (STALL_LONG, 250, 0), (STALL_RANDOM, 230, 13), (STALL_RANDOM, 25, 14),
+                   (STALL_BURST, 200, 15), (STALL_PERIODIC, 2, 0)]
+    case.phase_beats = 181
+    case.status = (False, False, 0)
+    return case
+
+
+def run_order():
+    stream = Stream("order")
+    scene = Scene()
+    for band in range(7):
+        scene.add(full_width_band(band, band % 3))
+
+    # Hold back a small rectangle on each band's first row until just before the marker.
+    first_row = {}
+    for band in (3, 4, 6):
+        top = band * BAND_ROWS
+        first_row[band] = rectangle(100.25, top + 0.25, 140.75, top + 5.5, cuts=[])
+
+    scene.emit(stream, [0], close=False)
+    stream.config(128, tile=3)
+    stream.marker()
+    scene.emit(stream, [1], close=False)
+    stream.config(200)
+    stream.config(17, tile=0)
+    stream.config(90, tile=7)
+    stream.marker()
+    scene.emit(stream, [2], close=False)
+    stream.config(0, tile=5)
+    stream.marker()
+
+    # Let the raster run dry before band 3 arrives.
+    stream.sync(3 * BAND_BEATS)
+    scene.emit(stream, [3], last=first_row)
+    stream.config(140, tile=5, extra=(1 << 12) | (0xABCDEF << 40) | (0x5A << 24))
+    scene.emit(stream, [4], last=first_row)
+    stream.config(1, tile=2)
+    stream.config(77, tile=2)
+    stream.config(33, tile=6)
+    stream.config(250, tile=1)
+    scene.emit(stream, [5])
+    scene.emit(stream, [6], last=first_row, close=False)
+    stream.config(64)
+    stream.marker(extra=0x1234_5678_9ABC)
+    stream.close()
+
+    case = Case("order", stream)
+    case.gap_chance = 16
+    case.gap_seed = 7
+    case.stalls = [(STALL_RANDOM, 140, 21), (STALL_BURST, 40, 22), (STALL_LONG, 60, 0)]
+    case.phase_beats = 300
+    case.status = (False, False, 0)
+    return case
+
+
+def run_edges():
+    stream = Stream("edges")
+    scene = Scene()
+    shapes = [
+        rectangle(40.0, 2.0, 48.0, 10.0),
+        rectangle(64.0, 2.0, 96.0, 12.0),
+        rectangle(0.0, 14.0, 5.5, 20.0),
+        rectangle(250.25, 14.0, 256.0, 20.0),
+        rectangle(100.5, 3.25, 120.75, 9.5, reverse=True),
+        rectangle(130.2, 2.6, 150.9, 14.1),
+        rectangle(140.4, 8.3, 160.6, 20.7),
+        rectangle(170.1, 2.1, 200.8, 25.6),
+        rectangle(180.3, 8.2, 190.4, 15.9, reverse=True),
+        polygon([(3.75, 24.25), (4.25, 24.55), (2.0, 27.0)]),
+        polygon([(28.0, 22.0), (36.0, 22.0), (44.0, 30.0), (36.0, 30.0)], step=2.0),
+        polygon([(60.0, 26.0), (67.9, 26.9), (67.9, 27.5), (60.0, 26.6)]),
+        polygon([(92.0, 20.0), (99.5, 21.0), (101.0, 29.5), (93.0, 28.0)], step=1.0, reverse=True),
+        polygon([(222.0, 22.0), (256.0, 24.0), (256.0, 30.0), (230.0, 31.0)], step=3.0),
+        rectangle(120.0, 34.0, 128.0, 40.0),
+        rectangle(128.0, 34.0, 136.0, 40.0, reverse=True),
+        blob(160.0, 36.0, [0.5, 2.5, 4.0, 5.0, 5.5, 5.0, 3.5, 1.0], 1.5, bspline=True),
+        blob(32.0, 40.25, [2.0, 4.0, 5.0, 4.5, 3.0, 1.5], 2.0, bspline=False),
+        rectangle(10.5, 58.0, 20.5, 70.0),
+        polygon([(236.0, 36.5), (246.0, 44.5), (256.0, 52.0), (240.0, 52.0)], step=4.0),
+    ]
+
+    # A long cubic of 32 steps, split in two, closed by a vertical edge.
+    shapes.append([Record(BEZIER, [(fixed(200.0), fixed(35.0)), (fixed(200.0), fixed(35.1)),
+                                   (fixed(208.0), fixed(35.2)), (fixed(208.0), fixed(43.0))]),
+                   line((200.0, 43.0), (200.0, 35.0))])
+
+    # A cubic that starts flat, so its first steps carry no height.
+    shapes.append([Record(BEZIER, [(fixed(220.0), fixed(40.0)), (fixed(224.0), fixed(40.0)),
+                                   (fixed(226.0), fixed(40.0)), (fixed(228.0), fixed(46.0))]),
+                   line((220.0, 46.0), (220.0, 40.0))])
+
+    # The same hole drawn twice overlaps itself, and once more with the other winding.
+    shapes.append(hole(80.5, 48.0, full=60, diagonal=40))
+    shapes.append(hole(80.5, 48.0, full=60, diagonal=40))
+    shapes.append([Record(record.kind, list(reversed(record.points)))
+                   for record in hole(110.5, 48.0, full=60, diagonal=40)])
+    for shape in shapes:
+        scene.add(shape)
+    scene.emit(stream, range(3))
+    stream.close()
+
+    case = Case("edges", stream)
+    case.stalls = [(STALL_RANDOM, 200, 31)]
+    case.status = (False, False, 0)
+    return case
+
+
+def run_reset():
+    stream = Stream("reset")
+    first = Scene()
+    for band in range(12):
+        first.add(light_band(band))
+
+    # Break the contract once, so that reset has a sticky bit to clear.
+    stream.record(line((-0.5, 3.0), (2.0, 5.0)))
+    first.emit(stream, range(12))
+    stream.reset(TRIGGER_OUTPUT, 300, 16)
+
+    first.emit(stream, range(12))
+    stream.reset(TRIGGER_INPUT, 40, 20)
+
+    second = Scene()
+    for band in range(3):
+        second.add(light_band(band, band + 1))
+    stream.config(100, tile=1)
+    stream.config(9, register=0)
+    second.emit(stream, range(3))
+    stream.close()
+
+    case = Case("reset", stream)
+    case.stalls = [(STALL_RANDOM, 128, 51), (STALL_BURST, 12, 52)]
+    case.phase_beats = 200
+    case.status = (True, False, 1)
+    return case
+
+
+def overflow_band(stream, band, rows):
+    """Send rows of diamonds with no marker until the curve pools overflow.
+
+    Sixteen rows hold 272 diamonds (544 curves), so the overflow starts in
+    the sixteenth row and a gain packet follows inside the dropped stretch.
+    """
+    top = band * BAND_ROWS
+    row = []
+    for column in range(17):
+        row.extend(diamond(8.0 + 14.5 * column, top + 0.2, 0.4, 0.9))
+    stream.records(row)
+    stream.repeat(len(row), 15, 20)
+    stream.config(60, tile=4)
+    if rows > 16:
+        stream.records([Record(record.kind, [(x, y + 16 * 20) for x, y in record.points]) for record in row])
+        stream.repeat(len(row), rows - 17, 20)
+
+
+def run_contract():
+    stream = Stream("contract")
+
+    # Band 0: one record or packet of each kind that the contract drops
+    stream.records(light_band(0))
+    stream.record(line((-0.5, 3.0), (2.0, 5.0)))
+    stream.record(line((255.0, 3.0), (256.0625, 5.0)))
+    stream.record(line((10.0, -0.5), (11.0, 3.0)))
+    stream.record(Record(BEZIER, [(fixed(30.0), fixed(10.0)), (fixed(30.5), fixed(9.5)),
+                                  (fixed(31.0), fixed(11.0)), (fixed(31.5), fixed(12.0))]))
+    stream.record(Record(BEZIER, [(fixed(10.0), fixed(5.0)), (fixed(14.0), fixed(5.5)),
+                                  (fixed(18.0625), fixed(6.0)), (fixed(18.0625), fixed(7.0))]))
+    stream.record(line((30.0, 2.0), (30.5, 10.0625)))
+    stream.config(5, tile=2, register=0)
+    stream.config(5, tile=2, register=2)
+    stream.config(5, register=255)
+    stream.config(5, tile=9)
+
+    # Horizontal records are dropped without a count.
+    stream.record(line((40.0, 7.5), (47.0, 7.5)))
+    stream.record(Record(BSPLINE, [(fixed(60.0), fixed(9.0)), (fixed(62.0), fixed(9.0)),
+                                   (fixed(64.0), fixed(9.0)), (fixed(66.0), fixed(9.0))]))
+
+    # Spans of exactly 8 px are inside the contract.
+    stream.records(rectangle(100.0, 2.0, 108.0, 10.0, cuts=[]))
+    stream.marker()
+
+    # Band 1: starts above the open band and too far below it
+    stream.records(light_band(1, 1))
+    stream.record(line((50.0, 10.0), (51.0, 12.0)))
+    stream.record(line((50.0, 288.5), (51.0, 290.0)))
+    stream.records(rectangle(60.25, 287.25, 75.5, 290.0, cuts=[]))
+    stream.marker()
+
+    # Bands 2 and 4 overflow; band 4 saturates the drop count.
+    overflow_band(stream, 2, 16)
+    stream.marker()
+    stream.records(light_band(3, 2))
+    stream.marker()
+    overflow_band(stream, 4, 24)
+    stream.marker()
+    for band in range(5, 10):
+        stream.records(light_band(band, band) if band == 6 else [])
+        stream.marker()
+    stream.close()
+
+    case = Case("contract", stream)
+    case.stalls = [(STALL_RANDOM, 180, 61)]
+    case.status = (True, True, 255)
+    return case
+
+
+def run_frame():
+    stream = Stream("frame")
+    scene = Scene()
+    scene.add(light_band(0))
+    scene.add(light_band(62, 1))
+    scene.add(rectangle(30.5, 2040.25, 60.5, 2047.9375))
+    scene.add(polygon([(120.0, 2041.0), (130.0, 2047.9375), (110.0, 2047.9375)]))
+    scene.add(rectangle(100.3, 2.5, 120.6, 9.9), frame=1)
+    scene.add(light_band(1, 2), frame=1)
+
+    scene.emit(stream, [0], close=False)
+    stream.config(99, tile=6)
+    stream.marker()
+    scene.emit(stream, range(1, 63))
+
+    # Send a record of the next frame's first band while band 63 is open.
+    early = scene.bands.pop(FRAME_BANDS)
+    stream.records(early)
+    stream.config(180)
+    scene.emit(stream, [63])
+    scene.emit(stream, [FRAME_BANDS, FRAME_BANDS + 1])
+    stream.close()
+
+    case = Case("frame", stream)
+    case.status = (False, False, 0)
+    return case
+
+
+def run_passing():
+    stream = Stream("passing")
+    stream.close()
+    case = Case("passing", stream)
+    case.cmap_pattern = 1
+    case.cmap_seed = 5
+    case.min_cycles = 900
+    return case
+
+
+def run_random():
+    stream = Stream("random")
+    scene = Scene()
+    rng = random.Random(11)
+    bands = 7
+    for band in range(bands):
+        scene.add(random_band(rng, band, rng.randrange(4, 16)))
+    for band in range(bands):
+        if rng.random() < 0.6:
+            stream.config(rng.randrange(256), tile=rng.choice([None, *range(8)]))
+        scene.emit(stream, [band], rng=rng)
+    stream.close()
+
+    case = Case("random", stream)
+    case.gap_chance = 40
+    case.gap_seed = 71
+    case.stalls = [(STALL_RANDOM, 100, 81), (STALL_BURST, 30, 82), (STALL_RANDOM, 240, 83)]
+    case.phase_beats = 97
+    case.status = (False, False, 0)
+    return case
+
+
+RUNS = {
+    "workload": run_workload,
+    "dr1": run_dr1,
+    "dr3": run_dr3,
+    "stalls": run_stalls,
+    "order": run_order,
+    "edges": run_edges,
+    "reset": run_reset,
+    "contract": run_contract,
+    "frame": run_frame,
+    "passing": run_passing,
+    "random": run_random,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases under tests/cases.")
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    arguments = parser.parse_args()
+    names = arguments.runs or list(RUNS)
+    total = 0
+    for name in names:
+        print(f"building {name}")
+        total += RUNS[name]().write()
+    print(f"wrote {len(names)} cases, {total // 1024} KB")
+
+
+if __name__ == "__main__":
+    main()
