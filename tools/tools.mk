@@ -14,35 +14,33 @@ TILE_RTL := rtl/ras_clock_gate.sv $(sort $(wildcard rtl/ras_tile*.sv))
 TOP_RTL = $(shell cat rtl/files.f)
 SDC_COMMON := constraints/clock.sdc
 
-.PHONY: synth synth-tile synth-top equiv-tile
+.PHONY: synth synth-tile synth-top equiv-tile equiv-placed-tile
 
 synth: synth-tile synth-top
-synth-tile: $(SYNTH_DIR)/tile/ras_tile.v
-synth-top: $(SYNTH_DIR)/top/ras_top.v
 
-# Synthesize the tile and count its cells by unit
-$(SYNTH_DIR)/tile/ras_tile.v: tools/synth.tcl $(TILE_RTL) constraints/tile_func.sdc constraints/tile_ports.sdc $(SDC_COMMON)
-	@mkdir -p $(@D)
-	@echo "synthesis: tile, log in $(@D)/synth.log"
-	@SYNTH_LIBERTY="$(SS_LIBERTY)" $(GATESYN) tools/synth.tcl tile ras_tile constraints/tile_func.sdc $(@D) \
-	  $(TILE_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	@grep -E 'FLOW-04[0-6]' $(@D)/synth.log
-	@python3 scripts/count_cells.py $@ --liberty $(SS_LIBERTY) > $(@D)/units.txt
-	@cat $(@D)/units.txt
+# Synthesize the tile and count its cells by unit, again only when an input's content changes
+synth-tile:
+	@SYNTH_LIBERTY="$(SS_LIBERTY)" python3 scripts/stage.py --name "synthesis: tile" \
+	  --stamp $(SYNTH_DIR)/tile/synth.inputs --log $(SYNTH_DIR)/tile/synth.log --output $(SYNTH_DIR)/tile/ras_tile.v \
+	  $(foreach input,tools/synth.tcl $(TILE_RTL) constraints/tile_func.sdc constraints/tile_ports.sdc $(SDC_COMMON),--input $(input)) \
+	  -- $(GATESYN) tools/synth.tcl tile ras_tile constraints/tile_func.sdc $(SYNTH_DIR)/tile $(TILE_RTL)
+	@grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/tile/synth.log || true
+	@python3 scripts/count_cells.py $(SYNTH_DIR)/tile/ras_tile.v --liberty $(SS_LIBERTY) > $(SYNTH_DIR)/tile/units.txt
+	@cat $(SYNTH_DIR)/tile/units.txt
 
 # Synthesize the top, with the tile as an instance
-$(SYNTH_DIR)/top/ras_top.v: tools/synth.tcl $(TOP_RTL) rtl/files.f constraints/top_func.sdc $(SDC_COMMON)
-	@mkdir -p $(@D)
-	@echo "synthesis: top, log in $(@D)/synth.log"
-	@SYNTH_LIBERTY="$(SS_LIBERTY) $(MEMORY_LIBERTY)" $(GATESYN) tools/synth.tcl top ras_top constraints/top_func.sdc $(@D) \
-	  $(TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-	@grep -E 'FLOW-04[0-6]' $(@D)/synth.log
-	@python3 scripts/count_cells.py $@ --liberty $(SS_LIBERTY) > $(@D)/units.txt
-	@cat $(@D)/units.txt
+synth-top:
+	@SYNTH_LIBERTY="$(SS_LIBERTY) $(MEMORY_LIBERTY)" python3 scripts/stage.py --name "synthesis: top" \
+	  --stamp $(SYNTH_DIR)/top/synth.inputs --log $(SYNTH_DIR)/top/synth.log --output $(SYNTH_DIR)/top/ras_top.v \
+	  $(foreach input,tools/synth.tcl rtl/files.f $(TOP_RTL) constraints/top_func.sdc $(SDC_COMMON),--input $(input)) \
+	  -- $(GATESYN) tools/synth.tcl top ras_top constraints/top_func.sdc $(SYNTH_DIR)/top $(TOP_RTL)
+	@grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/top/synth.log || true
+	@python3 scripts/count_cells.py $(SYNTH_DIR)/top/ras_top.v --liberty $(SS_LIBERTY) > $(SYNTH_DIR)/top/units.txt
+	@cat $(SYNTH_DIR)/top/units.txt
 
-# Prove the tile netlist equal to its RTL in the functional mode. The checker refuses paths through links and
-# inputs in its own folder, so it runs in the real folder with its inputs one level below.
-EQUIV_DIR := $(SYNTH_DIR)/tile/equiv
+# Prove a tile netlist equal to its RTL in the functional mode. The checker refuses paths through links and
+# inputs in its own folder, so it runs in the real folder with its inputs one level below. The scan
+# outputs are taken off both sides, since the RTL ties them low and the netlist drives them from the chains.
 comma := ,
 define TILE_EQUIV_JOB
 input_paths:
@@ -64,15 +62,24 @@ log_file: eqcheck.log
 endef
 export TILE_EQUIV_JOB
 
-equiv-tile: $(SYNTH_DIR)/tile/ras_tile.v
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/inputs
+# $(1) netlist, $(2) working folder
+define tile_equiv
+	rm -rf $(2)
+	mkdir -p $(2)/inputs
 	$(GATESYN) ref --top ras_tile $(addprefix --lib ,$(SS_LIBERTY)) --remove-port east_scan \
-	  -o $(EQUIV_DIR)/inputs/reference.v $(TILE_RTL) > $(EQUIV_DIR)/reference.log 2>&1 \
-	  || (tail -20 $(EQUIV_DIR)/reference.log; exit 1)
+	  -o $(2)/inputs/reference.v $(TILE_RTL) > $(2)/reference.log 2>&1 \
+	  || (tail -20 $(2)/reference.log; exit 1)
 	sed -e '1,/);/s/ east_scan,//' -e 's/^\( *\)output \[3:0\] east_scan;/\1wire [3:0] east_scan;/' \
-	  $< > $(EQUIV_DIR)/inputs/netlist.v
-	cp -r $(SYNTH_DIR)/tile/stages $(EQUIV_DIR)/inputs/stages
-	printf '%s\n' "$$TILE_EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
-	@echo "equivalence: tile, log in $(EQUIV_DIR)/eqcheck.log"
-	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
+	  $(1) > $(2)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/tile/stages $(2)/inputs/stages
+	printf '%s\n' "$$TILE_EQUIV_JOB" > $(2)/job.yaml
+	@echo "equivalence: $(1) against the RTL, log in $(2)/eqcheck.log"
+	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml
+endef
+
+equiv-tile: synth-tile
+	$(call tile_equiv,$(SYNTH_DIR)/tile/ras_tile.v,$(SYNTH_DIR)/tile/equiv)
+
+# The last netlist of the tile's flow through placement
+equiv-placed-tile: tile-stages
+	$(call tile_equiv,$(TILE_DIR)/7_detail_place.v,$(TILE_DIR)/equiv)
