@@ -47,6 +47,11 @@ module ras_tile_step_input #(
   localparam logic [17:0] STRIP_WIDTH = 18'(COLUMNS * 256);
 
   logic       held_clk;
+  logic       cfg_valid;
+  logic [3:0] cfg_hop;
+  logic [7:0] cfg_data;
+  logic [35:0] lane_x0;
+  logic [35:0] lane_x1;
   logic [4:0] row_end_delay;
   logic [4:0] row_apply_delay;
 
@@ -64,31 +69,27 @@ module ras_tile_step_input #(
     east_cmap_data <= west_cmap_data;
   end
 
-  // Forward the configuration chain
+  // Register the configuration chain as it arrives
   always_ff @(posedge clk) begin
     if (!rst_n)
-      east_cfg_valid <= 1'b0;
+      cfg_valid <= 1'b0;
     else
-      east_cfg_valid <= west_cfg_valid & (west_cfg_hop != 4'd0);
-  end
-
-  // Keep hop 15 so that a word for every tile reaches them all
-  always_ff @(posedge clk) begin
-    east_cfg_hop <= (west_cfg_hop == 4'd15) ? 4'd15 : west_cfg_hop - 4'd1;
-    east_cfg_data <= west_cfg_data;
-  end
-
-  // Register the gain word for this tile before it reaches the finisher
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      gain_write <= 1'b0;
-    else
-      gain_write <= west_cfg_valid & ((west_cfg_hop == 4'd0) | (west_cfg_hop == 4'd15));
+      cfg_valid <= west_cfg_valid;
   end
 
   always_ff @(posedge clk) begin
-    gain_value <= west_cfg_data;
+    cfg_hop <= west_cfg_hop;
+    cfg_data <= west_cfg_data;
   end
+
+  // Forward it with one hop less, keeping hop 15 so that a word for every tile reaches them all
+  assign east_cfg_valid = cfg_valid & (cfg_hop != 4'd0);
+  assign east_cfg_hop = (cfg_hop == 4'd15) ? 4'd15 : cfg_hop - 4'd1;
+  assign east_cfg_data = cfg_data;
+
+  // Take the gain word for this tile from the chain register
+  assign gain_write = cfg_valid & ((cfg_hop == 4'd0) | (cfg_hop == 4'd15));
+  assign gain_value = cfg_data;
 
   // Register the lane controls
   always_ff @(posedge held_clk) begin
@@ -103,15 +104,19 @@ module ras_tile_step_input #(
     end
   end
 
-  // Register the lane data with x rebased on the east neighbour's strip
+  // Register the lane data as it arrives
   always_ff @(posedge held_clk) begin
     east_lane_winding <= west_lane_winding;
-    east_lane_x0 <= {west_lane_x0[35:18] - STRIP_WIDTH, west_lane_x0[17:0] - STRIP_WIDTH};
+    lane_x0 <= west_lane_x0;
     east_lane_y0 <= west_lane_y0;
-    east_lane_x1 <= {west_lane_x1[35:18] - STRIP_WIDTH, west_lane_x1[17:0] - STRIP_WIDTH};
+    lane_x1 <= west_lane_x1;
     east_lane_y1 <= west_lane_y1;
     east_lane_slope <= west_lane_slope;
   end
+
+  // Rebase x on the east neighbour's strip after the register, to keep the west inputs free of logic
+  assign east_lane_x0 = {lane_x0[35:18] - STRIP_WIDTH, lane_x0[17:0] - STRIP_WIDTH};
+  assign east_lane_x1 = {lane_x1[35:18] - STRIP_WIDTH, lane_x1[17:0] - STRIP_WIDTH};
 
   // Delay the row markers by the five coverage stages
   always_ff @(posedge held_clk) begin
