@@ -1,0 +1,72 @@
+# Williton-RAS build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include tools/flow.mk
+
+.PHONY: help ci model unit unit-decoder unit-tile unit-reorder unit-curves bench bench-simulator cases \
+	check-floorplan signoff-function signoff-early corner clean
+
+help:
+	@echo "make ci                 the checks that run on every landing"
+	@echo "make model              reference model checks and the curve deviation study"
+	@echo "make unit               unit tests of decoder, tile, reorder and curve unit"
+	@echo "make bench              every testbench run in Verilator"
+	@echo "make bench-simulator    every testbench run in the team simulator"
+	@echo "make cases              regenerate tests/cases from the model"
+	@echo "make synth              synthesis of tile and top"
+	@echo "make place-tile         tile through detailed placement"
+	@echo "make place-top          top through detailed placement"
+	@echo "make signoff-function   sign-off lock, design and bench checks of both levels"
+	@echo "make signoff-early      sign-off constraint checks of both levels before routing"
+
+# Model and unit tests
+model:
+	python3 tests/model/test_model.py
+	python3 model/deviation.py
+
+unit: unit-decoder unit-tile unit-reorder unit-curves
+
+unit-decoder:
+	python3 tests/unit/decoder/run_decoder.py
+
+unit-tile:
+	python3 tests/unit/tile/run_tile_test.py
+
+unit-reorder:
+	BUILD_DIR=$(CURDIR)/build/unit/reorder bash tests/unit/reorder/run.sh 1
+
+unit-curves:
+	python3 tests/unit/curves/run_curves.py
+
+# Testbench
+cases:
+	python3 tests/gen_cases.py
+
+bench:
+	scripts/bench.sh
+
+# Floorplan and scan targets on the placed tile and top
+check-floorplan: $(TILE_PLACED_DEF)
+	python3 scripts/check_floorplan.py tile $(TILE_PLACED_DEF)
+
+# Sign-off checks that need no layout
+signoff-function:
+	signoff run signoff/tile.toml --only lock,design,bench --out build/signoff/function-tile
+	signoff run signoff/top.toml --only lock,design,bench --out build/signoff/function-top
+
+# Constraint checks before routing
+signoff-early: $(TILE_PLACED_DEF) $(SYNTH_DIR)/top/ras_top.v
+	signoff run signoff/tile.toml --early $(TILE_PLACED_DEF) --out build/signoff/early-tile
+	signoff run signoff/top.toml --early $(SYNTH_DIR)/top/ras_top.v --out build/signoff/early-top
+
+# Landing checks
+ci: model signoff-function check-floorplan equiv-placed-tile signoff-early
+
+corner:
+	python3 scripts/corner_study.py --out build/corner
+
+clean:
+	rm -rf build/*
