@@ -16,9 +16,10 @@
   "rtl/ras_curve_insert.sv",
   "rtl/ras_curve_settings.sv",
   "rtl/ras_fd_divider.sv",
+  "rtl/ras_fd_axis.sv",
+  "rtl/ras_fd_start.sv",
+  "rtl/ras_fd_store.sv",
   "rtl/ras_fd_engine.sv",
-  "rtl/ras_fd_jump.sv",
-  "rtl/ras_fd_scout.sv",
   "rtl/ras_pool_free.sv",
   "rtl/ras_raster_sequencer.sv",
   "rtl/ras_curve_unit.sv",

@@ -1,0 +1,413 @@
+// Curve insertion
+
+module ras_curve_insert (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         dec_valid,
+  output logic         dec_ready,
+  input  logic [1:0]   dec_kind,
+  input  logic         dec_last,
+  input  logic [67:0]  dec_cx,
+  input  logic [75:0]  dec_cy,
+  input  logic [2:0]   dec_k,
+  input  logic         dec_winding,
+  input  logic [3:0]   dec_cfg_hop,
+  input  logic [7:0]   dec_cfg_gain,
+
+  input  logic [10:0]  fetch_row,
+  input  logic [8:0]   rows_marked,
+  input  logic         raster_idle,
+
+  input  logic [1:0]   pool_open,
+  output logic [1:0]   pool_request,
+  output logic [1:0]   pool_write,
+  output logic [7:0]   pool_addr,
+  output logic [127:0] pool_wdata,
+  input  logic [7:0]   first_free0,
+  input  logic [7:0]   first_free1,
+  input  logic [8:0]   free_count0,
+  input  logic [8:0]   free_count1,
+  output logic [1:0]   pool_take,
+
+  input  logic         table_busy,
+  output logic         table_claim,
+  output logic         table_ce,
+  output logic         table_we,
+  output logic [7:0]   table_addr,
+  output logic [31:0]  table_wdata,
+  input  logic [31:0]  table_rdata,
+
+  output logic         cfg_write,
+  output logic [3:0]   cfg_hop,
+  output logic [7:0]   cfg_gain,
+  output logic         seal,
+  output logic [5:0]   open_band,
+  input  logic         changed,
+  input  logic         slot_busy,
+
+  output logic         drop_overflow,
+  output logic         overflow,
+  output logic         ready,
+  output logic         busy
+);
+
+  localparam logic [1:0] KIND_CURVE = 2'd0;
+  localparam logic [1:0] KIND_CONFIG = 2'd1;
+  localparam logic [6:0] COUNT_LIMIT = 7'd127;
+  localparam logic [8:0] RULE_B_ROWS = 9'd224;
+
+  // Clear the bucket table after reset
+  logic [8:0] clear_count;
+  logic       clearing;
+
+  assign clearing = !clear_count[8];
+  assign ready = !clearing;
+
+  // Work on the beat in place, since the decoder holds it until taken
+  logic         beat_valid;
+  logic [1:0]   beat_kind;
+  logic         beat_last;
+  logic [67:0]  beat_cx;
+  logic [75:0]  beat_cy;
+  logic [2:0]   beat_k;
+  logic         beat_winding;
+  logic [3:0]   beat_hop;
+  logic [7:0]   beat_gain;
+  logic         beat_done;
+
+  assign beat_valid = dec_valid;
+  assign beat_kind = dec_kind;
+  assign beat_last = dec_last;
+  assign beat_cx = dec_cx;
+  assign beat_cy = dec_cy;
+  assign beat_k = dec_k;
+  assign beat_winding = dec_winding;
+  assign beat_hop = dec_cfg_hop;
+  assign beat_gain = dec_cfg_gain;
+  assign dec_ready = !clearing && (beat_done || !dec_valid);
+
+  // Hold the open band's buckets
+  logic [31:0] open_word [32];
+  logic [31:0] loaded;
+  logic [7:0]  early_band;
+  logic        next_early;
+  logic [10:0] open_first_row;
+
+  assign open_first_row = {open_band, 5'd0};
+  assign next_early = early_band[open_band[2:0] + 3'd1];
+
+  // Place the curve's start row
+  logic [10:0] start_row;
+  logic [10:0] from_open;
+  logic [10:0] from_raster;
+  logic [4:0]  open_index;
+  logic        in_open;
+  logic        in_window;
+  logic        record_first;
+  logic        dropping;
+  logic        enough;
+
+  assign start_row = beat_cy[18:8];
+  assign from_open = start_row - open_first_row;
+  assign from_raster = start_row - fetch_row;
+  assign open_index = start_row[4:0];
+  assign in_open = from_open < 11'd32;
+  assign in_window = from_raster < 11'd256;
+  assign enough = (10'(free_count0) + 10'(free_count1)) >= ((record_first && !beat_last) ? 10'd2 : 10'd1);
+
+  // Find the beat's bucket word
+  logic        word_reading;
+  logic        word_held;
+  logic [31:0] held_word;
+  logic        word_ready;
+  logic [31:0] word;
+
+  assign word_ready = in_open ? loaded[open_index] : word_held;
+  assign word = in_open ? open_word[open_index] : held_word;
+
+  // Pool choice: fewer curves of this row, else the pool not taken last.
+  // Alternating on ties spreads curves that start in different rows over
+  // both engines, whatever the raster frees meanwhile.
+  logic [6:0]  count0;
+  logic [6:0]  count1;
+  logic        last_pool;
+  logic        prefer;
+  logic        pool;
+  logic [7:0]  entry;
+  logic [31:0] new_word;
+  logic [127:0] curve_word;
+
+  assign count0 = word[24:18];
+  assign count1 = word[31:25];
+  assign prefer = (count1 < count0) || (count1 == count0 && !last_pool);
+  assign pool = ((prefer ? free_count1 : free_count0) != 9'd0) ? prefer : !prefer;
+  assign entry = pool ? first_free1 : first_free0;
+
+  always_comb begin
+    new_word = word;
+    if (pool) begin
+      new_word[16:9] = entry;
+      new_word[17] = 1'b1;
+      new_word[31:25] = (count1 == COUNT_LIMIT) ? count1 : count1 + 7'd1;
+    end else begin
+      new_word[7:0] = entry;
+      new_word[8] = 1'b1;
+      new_word[24:18] = (count0 == COUNT_LIMIT) ? count0 : count0 + 7'd1;
+    end
+  end
+
+  // Pool word: link [8:0], C0.x [25:9], C0.y fraction [33:26] and row mod 16
+  // [37:34], k [40:38], winding [41], then the cubic's coefficients a, b, c of
+  // x [85:42] and of y [126:86]. With Q the offsets of C1 to C3 from C0,
+  // a = Q3 - 3 Q2 + 3 Q1, b = 3 Q2 - 6 Q1 and c = 3 Q1 hold the points exactly.
+  logic signed [15:0] offset_x [1:3];
+  logic signed [15:0] offset_y [1:3];
+  logic signed [15:0] coefficient_x [3];
+  logic signed [15:0] coefficient_y [3];
+
+  for (genvar point = 1; point <= 3; point++) begin : g_offset
+    assign offset_x[point] = 16'($signed({1'b0, beat_cx[17 * point +: 17]}) - $signed({1'b0, beat_cx[16:0]}));
+    assign offset_y[point] = 16'($signed({1'b0, beat_cy[19 * point +: 19]}) - $signed({1'b0, beat_cy[18:0]}));
+  end
+
+  assign coefficient_x[0] = offset_x[3] - offset_x[2] * 16'sd3 + offset_x[1] * 16'sd3;
+  assign coefficient_x[1] = offset_x[2] * 16'sd3 - offset_x[1] * 16'sd6;
+  assign coefficient_x[2] = offset_x[1] * 16'sd3;
+  assign coefficient_y[0] = offset_y[3] - offset_y[2] * 16'sd3 + offset_y[1] * 16'sd3;
+  assign coefficient_y[1] = offset_y[2] * 16'sd3 - offset_y[1] * 16'sd6;
+  assign coefficient_y[2] = offset_y[1] * 16'sd3;
+
+  always_comb begin
+    curve_word = '0;
+    curve_word[7:0] = pool ? word[16:9] : word[7:0];
+    curve_word[8] = pool ? word[17] : word[8];
+    curve_word[25:9] = beat_cx[16:0];
+    curve_word[37:26] = beat_cy[11:0];
+    curve_word[40:38] = beat_k;
+    curve_word[41] = beat_winding;
+    curve_word[56:42] = coefficient_x[0][14:0];
+    curve_word[71:57] = coefficient_x[1][14:0];
+    curve_word[85:72] = coefficient_x[2][13:0];
+    curve_word[99:86] = coefficient_y[0][13:0];
+    curve_word[113:100] = coefficient_y[1][13:0];
+    curve_word[126:114] = coefficient_y[2][12:0];
+  end
+
+  // Hold one table write
+  logic        pending_valid;
+  logic [7:0]  pending_addr;
+  logic [31:0] pending_data;
+  logic        open_commit;
+  logic        drain;
+
+  // Decide on the beat
+  logic commit;
+  logic start_overflow;
+  logic drop_beat;
+  logic read_word;
+  logic write_word;
+  logic marker_commit;
+  logic rule_b_ok;
+  logic rule_d_ok;
+
+  assign rule_b_ok = rows_marked < RULE_B_ROWS;
+  assign rule_d_ok = !changed || !slot_busy;
+
+  // Ask for the pool port ahead of the walker
+  logic ready_to_write;
+
+  assign ready_to_write = beat_valid && !clearing && beat_kind == KIND_CURVE && !dropping && enough
+                        && in_window && word_ready
+                        && (in_open ? (!pending_valid || pending_addr == start_row[7:0] || !table_busy)
+                                    : (!table_busy && !pending_valid));
+  assign pool_request = ready_to_write ? (pool ? 2'b10 : 2'b01) : 2'b00;
+
+  // An insertion into another bucket first writes out the pending word, ahead
+  // of the raster's bucket fetch, which runs well ahead of its rows
+  assign table_claim = beat_valid && !clearing && beat_kind == KIND_CURVE && !dropping && enough
+                     && in_window && word_ready && in_open && pending_valid && pending_addr != start_row[7:0];
+
+  always_comb begin
+    commit = 1'b0;
+    start_overflow = 1'b0;
+    drop_beat = 1'b0;
+    read_word = 1'b0;
+    write_word = 1'b0;
+    marker_commit = 1'b0;
+    beat_done = 1'b0;
+    if (beat_valid && !clearing) begin
+      case (beat_kind)
+        KIND_CURVE: begin
+          if (dropping) begin
+            drop_beat = 1'b1;
+          end else if (!enough) begin
+            start_overflow = raster_idle;
+            drop_beat = raster_idle;
+          end else if (in_window) begin
+            if (!word_ready) begin
+              read_word = !word_reading && !table_busy;
+            end else if (pool_open[pool]) begin
+              if (in_open) begin
+                commit = !pending_valid || pending_addr == start_row[7:0] || !table_busy;
+              end else if (!table_busy && !pending_valid) begin
+                commit = 1'b1;
+                write_word = 1'b1;
+              end
+            end
+          end
+          beat_done = commit || drop_beat;
+        end
+        KIND_CONFIG: begin
+          beat_done = 1'b1;
+        end
+        default: begin
+          marker_commit = !pending_valid && rule_b_ok && rule_d_ok;
+          beat_done = marker_commit;
+        end
+      endcase
+    end
+  end
+
+  assign cfg_write = beat_valid && beat_kind == KIND_CONFIG && !clearing;
+  assign cfg_hop = beat_hop;
+  assign cfg_gain = beat_gain;
+  assign seal = marker_commit && changed;
+
+  assign pool_write = commit ? (pool ? 2'b10 : 2'b01) : 2'b00;
+  assign pool_addr = entry;
+  assign pool_wdata = curve_word;
+  assign pool_take = pool_write;
+
+  assign drop_overflow = drop_beat && beat_last;
+  assign overflow = start_overflow;
+
+  // Open-band insertions reach the table through a pending word, which takes
+  // every insertion into the same bucket and is written when the beats move on
+  logic same_bucket;
+
+  assign open_commit = commit && in_open;
+  assign same_bucket = beat_valid && beat_kind == KIND_CURVE && in_open && pending_addr == start_row[7:0];
+  assign drain = pending_valid && !table_busy && !clearing && !read_word && !write_word && !same_bucket;
+
+  // Drive the table port
+  always_comb begin
+    table_ce = 1'b0;
+    table_we = 1'b0;
+    table_addr = start_row[7:0];
+    table_wdata = new_word;
+    if (clearing) begin
+      table_ce = !table_busy;
+      table_we = 1'b1;
+      table_addr = clear_count[7:0];
+      table_wdata = 32'd0;
+    end else if (read_word) begin
+      table_ce = 1'b1;
+    end else if (write_word) begin
+      table_ce = 1'b1;
+      table_we = 1'b1;
+    end else if (drain) begin
+      table_ce = 1'b1;
+      table_we = 1'b1;
+      table_addr = pending_addr;
+      table_wdata = pending_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_count <= 9'd0;
+      open_band <= 6'd0;
+      loaded <= 32'hffff_ffff;
+      early_band <= 8'd0;
+      pending_valid <= 1'b0;
+      record_first <= 1'b1;
+      dropping <= 1'b0;
+      last_pool <= 1'b1;
+      word_reading <= 1'b0;
+      word_held <= 1'b0;
+    end else begin
+      if (clearing && !table_busy) begin
+        clear_count <= clear_count + 9'd1;
+      end
+
+      // Take the table word a cycle after its read
+      word_reading <= read_word;
+      if (word_reading) begin
+        if (in_open) begin
+          loaded[open_index] <= 1'b1;
+        end else begin
+          held_word <= table_rdata;
+          word_held <= 1'b1;
+        end
+      end
+
+      if (open_commit) begin
+        pending_valid <= 1'b1;
+        pending_addr <= start_row[7:0];
+        pending_data <= new_word;
+      end else if (drain) begin
+        pending_valid <= 1'b0;
+      end
+
+      // Mark bands given insertions before they opened
+      if (write_word) begin
+        early_band[start_row[7:5]] <= 1'b1;
+      end
+
+      if (commit) begin
+        last_pool <= pool;
+        record_first <= beat_last;
+      end
+      if (beat_done) begin
+        word_held <= 1'b0;
+      end
+
+      if (drop_beat && beat_last) begin
+        record_first <= 1'b1;
+      end
+      if (start_overflow) begin
+        dropping <= 1'b1;
+      end
+
+      // Open the next band: its buckets are empty unless it had early insertions
+      if (marker_commit) begin
+        open_band <= open_band + 6'd1;
+        early_band[open_band[2:0]] <= 1'b0;
+        loaded <= next_early ? 32'd0 : 32'hffff_ffff;
+        dropping <= 1'b0;
+      end
+    end
+  end
+
+  // Open band words: one gated clock each, loaded from the table, written by an
+  // insertion, or all cleared when a band without early insertions opens
+  logic        open_load;
+  logic        open_write;
+  logic        open_clear;
+  logic [31:0] open_data;
+
+  assign open_load = word_reading && in_open;
+  assign open_write = open_load || (commit && in_open);
+  assign open_clear = (marker_commit && !next_early) || !rst_n;
+  assign open_data = open_clear ? 32'd0 : (open_load ? table_rdata : new_word);
+
+  for (genvar index = 0; index < 32; index++) begin : g_open
+    logic word_clk;
+
+    ras_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((open_write && open_index == 5'(index)) || open_clear),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      open_word[index] <= open_data;
+    end
+  end
+
+  assign busy = beat_valid || clearing || word_reading || pending_valid;
+
+endmodule

@@ -1,0 +1,424 @@
+// Curve lists, engines and raster
+
+module ras_curve_unit (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         hold,
+
+  input  logic         dec_valid,
+  output logic         dec_ready,
+  input  logic [1:0]   dec_kind,
+  input  logic         dec_last,
+  input  logic [67:0]  dec_cx,
+  input  logic [75:0]  dec_cy,
+  input  logic [2:0]   dec_k,
+  input  logic         dec_winding,
+  input  logic [3:0]   dec_cfg_hop,
+  input  logic [7:0]   dec_cfg_gain,
+
+  output logic [1:0]   lane_valid,
+  output logic [1:0]   lane_winding,
+  output logic [35:0]  lane_x0,
+  output logic [17:0]  lane_y0,
+  output logic [35:0]  lane_x1,
+  output logic [17:0]  lane_y1,
+  output logic [33:0]  lane_slope,
+  output logic         row_end,
+  output logic         row_apply,
+
+  output logic         cfg_valid,
+  output logic [3:0]   cfg_hop,
+  output logic [7:0]   cfg_data,
+
+  output logic         drop_overflow,
+  output logic         overflow,
+  output logic         idle
+);
+
+  // Register hold to replay a read whose data it hid
+  logic held_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_last <= 1'b0;
+    end else begin
+      held_last <= hold;
+    end
+  end
+
+  // Gate the raster under hold and each engine also when idle
+  logic clk_raster;
+  logic clk_engine0;
+  logic clk_engine1;
+  logic engine_active0;
+  logic engine_active1;
+
+  ras_clock_gate u_gate_raster (
+    .clk         (clk),
+    .enable      (!hold || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_raster)
+  );
+
+  ras_clock_gate u_gate_engine0 (
+    .clk         (clk),
+    .enable      ((!hold && engine_active0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_engine0)
+  );
+
+  ras_clock_gate u_gate_engine1 (
+    .clk         (clk),
+    .enable      ((!hold && engine_active1) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_engine1)
+  );
+
+  // Place the memories
+  logic         pool_ce [2];
+  logic         pool_we [2];
+  logic [7:0]   pool_addr [2];
+  logic [127:0] pool_wdata [2];
+  logic [127:0] pool_rdata [2];
+  logic         table_ce;
+  logic         table_we;
+  logic [7:0]   table_addr;
+  logic [31:0]  table_wdata;
+  logic [31:0]  table_rdata;
+
+  ras_sram_256x128 u_pool0 (
+    .clk   (clk),
+    .ce    (pool_ce[0]),
+    .we    (pool_we[0]),
+    .addr  (pool_addr[0]),
+    .wdata (pool_wdata[0]),
+    .rdata (pool_rdata[0])
+  );
+
+  ras_sram_256x128 u_pool1 (
+    .clk   (clk),
+    .ce    (pool_ce[1]),
+    .we    (pool_we[1]),
+    .addr  (pool_addr[1]),
+    .wdata (pool_wdata[1]),
+    .rdata (pool_rdata[1])
+  );
+
+  ras_sram_256x32 u_bucket (
+    .clk   (clk),
+    .ce    (table_ce),
+    .we    (table_we),
+    .addr  (table_addr),
+    .wdata (table_wdata),
+    .rdata (table_rdata)
+  );
+
+  // Insert curves
+  logic [10:0]  fetch_row;
+  logic [8:0]   rows_marked;
+  logic         raster_idle;
+  logic [1:0]   insert_pool_open;
+  logic [1:0]   insert_pool_request;
+  logic [1:0]   insert_pool_write;
+  logic [7:0]   insert_pool_addr;
+  logic [127:0] insert_pool_wdata;
+  logic [7:0]   first_free [2];
+  logic [8:0]   free_count [2];
+  logic [1:0]   pool_take;
+  logic         sequencer_table_request;
+  logic         insert_table_claim;
+  logic         sequencer_table_write;
+  logic [7:0]   sequencer_table_addr;
+  logic         insert_table_ce;
+  logic         insert_table_we;
+  logic [7:0]   insert_table_addr;
+  logic [31:0]  insert_table_wdata;
+  logic         settings_write;
+  logic [3:0]   settings_hop;
+  logic [7:0]   settings_gain;
+  logic         seal;
+  logic [5:0]   open_band;
+  logic         settings_changed;
+  logic         slot_busy;
+  logic         insert_ready;
+  logic         insert_busy;
+
+  ras_curve_insert u_insert (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .dec_valid     (dec_valid),
+    .dec_ready     (dec_ready),
+    .dec_kind      (dec_kind),
+    .dec_last      (dec_last),
+    .dec_cx        (dec_cx),
+    .dec_cy        (dec_cy),
+    .dec_k         (dec_k),
+    .dec_winding   (dec_winding),
+    .dec_cfg_hop   (dec_cfg_hop),
+    .dec_cfg_gain  (dec_cfg_gain),
+    .fetch_row     (fetch_row),
+    .rows_marked   (rows_marked),
+    .raster_idle   (raster_idle),
+    .pool_open     (insert_pool_open),
+    .pool_request  (insert_pool_request),
+    .pool_write    (insert_pool_write),
+    .pool_addr     (insert_pool_addr),
+    .pool_wdata    (insert_pool_wdata),
+    .first_free0   (first_free[0]),
+    .first_free1   (first_free[1]),
+    .free_count0   (free_count[0]),
+    .free_count1   (free_count[1]),
+    .pool_take     (pool_take),
+    .table_busy    (sequencer_table_request),
+    .table_claim   (insert_table_claim),
+    .table_ce      (insert_table_ce),
+    .table_we      (insert_table_we),
+    .table_addr    (insert_table_addr),
+    .table_wdata   (insert_table_wdata),
+    .table_rdata   (table_rdata),
+    .cfg_write     (settings_write),
+    .cfg_hop       (settings_hop),
+    .cfg_gain      (settings_gain),
+    .seal          (seal),
+    .open_band     (open_band),
+    .changed       (settings_changed),
+    .slot_busy     (slot_busy),
+    .drop_overflow (drop_overflow),
+    .overflow      (overflow),
+    .ready         (insert_ready),
+    .busy          (insert_busy)
+  );
+
+  // Share the bucket table, raster first
+  assign table_ce = sequencer_table_request || insert_table_ce;
+  assign table_we = sequencer_table_request ? sequencer_table_write : insert_table_we;
+  assign table_addr = sequencer_table_request ? sequencer_table_addr : insert_table_addr;
+  assign table_wdata = sequencer_table_request ? 32'd0 : insert_table_wdata;
+
+  // Keep the gain settings
+  logic       sealed;
+  logic [5:0] sealed_band;
+  logic       send_start;
+  logic       sending;
+
+  ras_curve_settings u_settings (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .hold        (hold),
+    .write_valid (settings_write),
+    .write_hop   (settings_hop),
+    .write_gain  (settings_gain),
+    .seal        (seal),
+    .seal_band   (open_band),
+    .changed     (settings_changed),
+    .sealed      (sealed),
+    .sealed_band (sealed_band),
+    .slot_busy   (slot_busy),
+    .send_start  (send_start),
+    .sending     (sending),
+    .cfg_valid   (cfg_valid),
+    .cfg_hop     (cfg_hop),
+    .cfg_data    (cfg_data)
+  );
+
+  // Sequence the raster
+  logic        bucket_valid;
+  logic [10:0] bucket_row;
+  logic [31:0] bucket_word;
+  logic [1:0]  bucket_take;
+  logic [1:0]  row_done;
+  logic [10:0] out_row;
+  logic        out_row_marked;
+  logic        next_row_marked;
+  logic        fire;
+  logic        fire_apply;
+  logic        sequencer_busy;
+
+  ras_raster_sequencer u_sequencer (
+    .clk_raster    (clk_raster),
+    .rst_n         (rst_n),
+    .hold          (hold),
+    .held_last     (held_last),
+    .open_band     (open_band),
+    .table_yield   (insert_table_claim),
+    .table_request (sequencer_table_request),
+    .table_write   (sequencer_table_write),
+    .table_addr    (sequencer_table_addr),
+    .table_rdata   (table_rdata),
+    .bucket_valid  (bucket_valid),
+    .bucket_row    (bucket_row),
+    .bucket_word   (bucket_word),
+    .bucket_take0  (bucket_take[0]),
+    .bucket_take1  (bucket_take[1]),
+    .fetch_row     (fetch_row),
+    .rows_marked   (rows_marked),
+    .sealed        (sealed),
+    .sealed_band   (sealed_band),
+    .sending       (sending),
+    .send_start    (send_start),
+    .row_done0     (row_done[0]),
+    .row_done1     (row_done[1]),
+    .out_row         (out_row),
+    .out_row_marked  (out_row_marked),
+    .next_row_marked (next_row_marked),
+    .fire          (fire),
+    .fire_apply    (fire_apply),
+    .busy          (sequencer_busy)
+  );
+
+  // Step each pool's curves
+  logic [1:0]   engine_busy;
+  logic [1:0]   engine_reserve;
+  logic [1:0]   engine_ce;
+  logic [1:0]   engine_we;
+  logic [7:0]   engine_addr [2];
+  logic [127:0] engine_wdata [2];
+  logic [1:0]   free_valid;
+  logic [7:0]   free_entry [2];
+  logic [1:0]   engine_lane_valid;
+  logic [1:0]   engine_lane_winding;
+  logic [17:0]  engine_lane_x0 [2];
+  logic [8:0]   engine_lane_y0 [2];
+  logic [17:0]  engine_lane_x1 [2];
+  logic [8:0]   engine_lane_y1 [2];
+  logic [16:0]  engine_lane_slope [2];
+  logic [1:0]   engine_row_end;
+  logic [1:0]   engine_row_apply;
+
+  ras_fd_engine u_engine0 (
+    .clk_raster        (clk_raster),
+    .clk_engine        (clk_engine0),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .hold              (hold),
+    .held_last         (held_last),
+    .active            (engine_active0),
+    .busy              (engine_busy[0]),
+    .bucket_valid      (bucket_valid),
+    .bucket_row        (bucket_row),
+    .bucket_head       (bucket_word[7:0]),
+    .bucket_head_valid (bucket_word[8]),
+    .bucket_count      (bucket_word[24:18]),
+    .bucket_take       (bucket_take[0]),
+    .pool_yield        (insert_pool_request[0]),
+    .pool_reserve      (engine_reserve[0]),
+    .pool_ce           (engine_ce[0]),
+    .pool_we           (engine_we[0]),
+    .pool_addr         (engine_addr[0]),
+    .pool_wdata        (engine_wdata[0]),
+    .pool_rdata        (pool_rdata[0]),
+    .free_valid        (free_valid[0]),
+    .free_entry        (free_entry[0]),
+    .out_row           (out_row),
+    .out_row_marked    (out_row_marked),
+    .next_row_marked   (next_row_marked),
+    .fire              (fire),
+    .fire_apply        (fire_apply),
+    .row_done          (row_done[0]),
+    .lane_valid        (engine_lane_valid[0]),
+    .lane_winding      (engine_lane_winding[0]),
+    .lane_x0           (engine_lane_x0[0]),
+    .lane_y0           (engine_lane_y0[0]),
+    .lane_x1           (engine_lane_x1[0]),
+    .lane_y1           (engine_lane_y1[0]),
+    .lane_slope        (engine_lane_slope[0]),
+    .lane_row_end      (engine_row_end[0]),
+    .lane_row_apply    (engine_row_apply[0])
+  );
+
+  ras_fd_engine u_engine1 (
+    .clk_raster        (clk_raster),
+    .clk_engine        (clk_engine1),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .hold              (hold),
+    .held_last         (held_last),
+    .active            (engine_active1),
+    .busy              (engine_busy[1]),
+    .bucket_valid      (bucket_valid),
+    .bucket_row        (bucket_row),
+    .bucket_head       (bucket_word[16:9]),
+    .bucket_head_valid (bucket_word[17]),
+    .bucket_count      (bucket_word[31:25]),
+    .bucket_take       (bucket_take[1]),
+    .pool_yield        (insert_pool_request[1]),
+    .pool_reserve      (engine_reserve[1]),
+    .pool_ce           (engine_ce[1]),
+    .pool_we           (engine_we[1]),
+    .pool_addr         (engine_addr[1]),
+    .pool_wdata        (engine_wdata[1]),
+    .pool_rdata        (pool_rdata[1]),
+    .free_valid        (free_valid[1]),
+    .free_entry        (free_entry[1]),
+    .out_row           (out_row),
+    .out_row_marked    (out_row_marked),
+    .next_row_marked   (next_row_marked),
+    .fire              (fire),
+    .fire_apply        (fire_apply),
+    .row_done          (row_done[1]),
+    .lane_valid        (engine_lane_valid[1]),
+    .lane_winding      (engine_lane_winding[1]),
+    .lane_x0           (engine_lane_x0[1]),
+    .lane_y0           (engine_lane_y0[1]),
+    .lane_x1           (engine_lane_x1[1]),
+    .lane_y1           (engine_lane_y1[1]),
+    .lane_slope        (engine_lane_slope[1]),
+    .lane_row_end      (engine_row_end[1]),
+    .lane_row_apply    (engine_row_apply[1])
+  );
+
+  // Give each pool port to its engine when reserved
+  for (genvar pool = 0; pool < 2; pool++) begin : g_pool
+    assign insert_pool_open[pool] = !engine_reserve[pool];
+    assign pool_ce[pool] = engine_reserve[pool] ? engine_ce[pool] : insert_pool_write[pool];
+    assign pool_we[pool] = engine_reserve[pool] ? engine_we[pool] : insert_pool_write[pool];
+    assign pool_addr[pool] = engine_reserve[pool] ? engine_addr[pool] : insert_pool_addr;
+    assign pool_wdata[pool] = engine_reserve[pool] ? engine_wdata[pool] : insert_pool_wdata;
+  end
+
+  ras_pool_free u_free0 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .take          (pool_take[0]),
+    .release_valid (free_valid[0]),
+    .release_entry (free_entry[0]),
+    .first_free    (first_free[0]),
+    .free_count    (free_count[0])
+  );
+
+  ras_pool_free u_free1 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .take          (pool_take[1]),
+    .release_valid (free_valid[1]),
+    .release_entry (free_entry[1]),
+    .first_free    (first_free[1]),
+    .free_count    (free_count[1])
+  );
+
+  // Detect that no entry can be freed any more
+  assign raster_idle = rows_marked == 9'd0 && !bucket_valid && engine_busy == 2'b00;
+
+  // Drive the lanes, pool 0 in the low half
+  assign lane_valid = engine_lane_valid;
+  assign lane_winding = engine_lane_winding;
+  assign lane_x0 = {engine_lane_x0[1], engine_lane_x0[0]};
+  assign lane_y0 = {engine_lane_y0[1], engine_lane_y0[0]};
+  assign lane_x1 = {engine_lane_x1[1], engine_lane_x1[0]};
+  assign lane_y1 = {engine_lane_y1[1], engine_lane_y1[0]};
+  assign lane_slope = {engine_lane_slope[1], engine_lane_slope[0]};
+  assign row_end = engine_row_end[0];
+  assign row_apply = engine_row_apply[0];
+
+  // Report idle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= insert_ready && !insert_busy && raster_idle && !sequencer_busy && !sending && !slot_busy;
+    end
+  end
+
+endmodule

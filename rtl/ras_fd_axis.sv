@@ -1,0 +1,42 @@
+// One forward-difference step of an axis
+
+module ras_fd_axis #(
+  parameter int POSITION_WIDTH = 17
+) (
+  input  logic [2:0]                       k,
+  input  logic signed [POSITION_WIDTH-1:0] position,
+  input  logic [11:0]                      remainder,
+  input  logic [22:0]                      first,
+  input  logic [22:0]                      second,
+  input  logic [22:0]                      third,
+  output logic signed [9:0]                move,
+  output logic signed [POSITION_WIDTH-1:0] position_next,
+  output logic [11:0]                      remainder_next,
+  output logic [22:0]                      first_next,
+  output logic [22:0]                      second_next
+);
+
+  // The point is position + remainder / N^3. Adding the first difference
+  // carries whole 1/256 px into the position; the step moves less than 256.
+  logic [22:0] sum;
+  logic [11:0] mask;
+
+  assign sum = {11'd0, remainder} + first;
+  assign mask = 12'((13'd1 << (5'(k) * 5'd3)) - 13'd1);
+
+  always_comb begin
+    case (k)
+      3'd0: move = sum[9:0];
+      3'd1: move = sum[12:3];
+      3'd2: move = sum[15:6];
+      3'd3: move = sum[18:9];
+      default: move = sum[21:12];
+    endcase
+  end
+
+  assign remainder_next = sum[11:0] & mask;
+  assign position_next = position + POSITION_WIDTH'(move);
+  assign first_next = first + second;
+  assign second_next = second + third;
+
+endmodule

@@ -1,0 +1,566 @@
+#!/usr/bin/env python3
+"""Curve unit test against the reference model"""
+
+import argparse
+import math
+import random
+import subprocess
+import sys
+from collections import Counter
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "model"))
+
+from rasmodel import Rasterizer, encode_record, encode_config, encode_marker  # noqa: E402
+from rasmodel.decoder import (Decoder, widen, orient, is_horizontal,  # noqa: E402
+                              record_curves, BAND_ROWS)
+from rasmodel.curves import axis_points  # noqa: E402
+from rasmodel.words import TYPE_BEZIER, TYPE_BSPLINE, TYPE_CONFIG, TYPE_MARKER  # noqa: E402
+
+BUILD = ROOT / "build" / "unit" / "curves"
+BINARY = BUILD / "obj" / "Vras_curve_unit"
+HERE = Path(__file__).resolve().parent
+SOURCES = [
+    "ras_clock_gate.sv", "ras_sram_256x128.sv", "ras_sram_256x32.sv",
+    "ras_pool_free.sv", "ras_curve_settings.sv", "ras_curve_insert.sv",
+    "ras_raster_sequencer.sv", "ras_fd_divider.sv", "ras_fd_axis.sv",
+    "ras_fd_start.sv", "ras_fd_store.sv", "ras_fd_engine.sv", "ras_curve_unit.sv",
+]
+MODELS = ["fakeram_256x128.sv", "fakeram7_256x32.sv", "ICGx1_ASAP7_75t_R.sv"]
+THREADS = 4
+PX = 16
+
+
+def build(trace=False):
+    print("curves: building the harness", flush=True)
+    BUILD.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", "--cc", "--exe", "--build", "-j", str(THREADS), "-O2",
+               *(["--trace"] if trace else []),
+               "-Wno-fatal", "-Wno-WIDTHEXPAND", "-Wno-UNUSEDSIGNAL", "-Wno-UNUSEDPARAM",
+               "--x-assign", "unique", "--x-initial", "unique",
+               "--top-module", "ras_curve_unit", "-Mdir", str(BUILD / "obj"),
+               *[str(ROOT / "rtl" / name) for name in SOURCES],
+               *[str(ROOT / "tb" / "models" / name) for name in MODELS],
+               str(HERE / "harness.cpp")]
+    log = BUILD / "build.log"
+    with open(log, "w") as handle:
+        done = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT)
+    if done.returncode:
+        print(log.read_text()[-4000:])
+        raise SystemExit("curves: build failed")
+
+
+# Stimulus shapes, points in 1/16 px
+
+def line_record(x0, y0, x1, y1):
+    points = [(round(x0 + (x1 - x0) * t / 3), round(y0 + (y1 - y0) * t / 3)) for t in range(4)]
+    return (TYPE_BEZIER, points)
+
+
+def arc_records(cx, cy, radius, pieces=8):
+    """A circle as Bezier arcs, each inside one quadrant."""
+    records = []
+    step = 2 * math.pi / pieces
+    handle = 4 / 3 * math.tan(step / 4)
+    for index in range(pieces):
+        a0 = index * step
+        a1 = a0 + step
+        p0 = (cx + radius * math.cos(a0), cy + radius * math.sin(a0))
+        p3 = (cx + radius * math.cos(a1), cy + radius * math.sin(a1))
+        p1 = (p0[0] - handle * radius * math.sin(a0), p0[1] + handle * radius * math.cos(a0))
+        p2 = (p3[0] + handle * radius * math.sin(a1), p3[1] - handle * radius * math.cos(a1))
+        records.append((TYPE_BEZIER, [(round(x), round(y)) for x, y in (p0, p1, p2, p3)]))
+    return records
+
+
+def polygon_records(corners, piece=6.0):
+    """A closed polygon with edges cut into pieces of at most piece px."""
+    records = []
+    for (xa, ya), (xb, yb) in zip(corners, corners[1:] + corners[:1]):
+        length = math.hypot(xb - xa, yb - ya) / PX
+        count = max(1, math.ceil(length / piece))
+        for index in range(count):
+            t0 = index / count
+            t1 = (index + 1) / count
+            records.append(line_record(xa + (xb - xa) * t0, ya + (yb - ya) * t0,
+                                       xa + (xb - xa) * t1, ya + (yb - ya) * t1))
+    return records
+
+
+def bspline_records(cx, cy, radius, count=12, wobble=0.0, rng=None):
+    points = []
+    for index in range(count):
+        angle = 2 * math.pi * index / count
+        scale = radius * (1 + (rng.uniform(-wobble, wobble) if rng else 0))
+        points.append((round(cx + scale * math.cos(angle)), round(cy + scale * math.sin(angle))))
+    return [(TYPE_BSPLINE, [points[(index + offset) % count] for offset in range(4)])
+            for index in range(count)]
+
+
+def start_row(record):
+    """Frame row where the decoder will place the record."""
+    record_type, points = record
+    control = widen(record_type, points)
+    if is_horizontal(control):
+        return None
+    control, _ = orient(control)
+    return control[0][1] >> 8
+
+
+def banded_stream(records, bands, first_band=0, configs=None):
+    """Records grouped by their start band, each band closed by a marker."""
+    by_band = {}
+    for record in records:
+        row = start_row(record)
+        if row is None:
+            continue
+        by_band.setdefault(row // BAND_ROWS, []).append(record)
+    stream = []
+    for band in range(first_band, first_band + bands):
+        frame_band = band % 64
+        for item in (configs or {}).get(band, []):
+            stream.append(item)
+        for record_type, points in by_band.get(frame_band, []):
+            stream.append((record_type, encode_record(points)))
+        stream.append((TYPE_MARKER, encode_marker()))
+    return stream
+
+
+# Model side
+
+class CountingRasterizer(Rasterizer):
+    """The model, counting records dropped for overflow."""
+
+    def __init__(self):
+        super().__init__()
+        self.overflow_drops = 0
+
+    def _insert(self, record):
+        before = self.stat_dropped
+        dropping = self.dropping
+        super()._insert(record)
+        if self.dropping and (dropping or self.stat_dropped != before):
+            self.overflow_drops += 1
+
+
+IDLE = "idle"
+
+
+def expected(stream):
+    """Model results and decoder beats; ("idle", n) items delay the next beat."""
+    model = CountingRasterizer()
+    decoder = Decoder()
+    beats = []
+    delay = 0
+    for record_type, data in stream:
+        if record_type == IDLE:
+            delay += data
+            continue
+        model.push(record_type, data)
+        produced, _ = decoder.push(record_type, data)
+        for beat in produced:
+            beats.append((beat, delay))
+            delay = 0
+    return model, beats
+
+
+def write_beats(path, beats):
+    with open(path, "w") as handle:
+        for beat, delay in beats:
+            fields = [beat.kind, beat.last, *beat.cx, *beat.cy, beat.k, beat.winding, beat.hop, beat.gain, delay]
+            handle.write(" ".join(str(value) for value in fields) + "\n")
+
+
+def read_result(path):
+    rows = []
+    events = []
+    end = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[0] == "row":
+                parts = []
+                for item in words[5:]:
+                    lane, values = item.split(":")
+                    x0, y0, x1, y1, slope, winding = (int(value) for value in values.split(","))
+                    parts.append((x0, y0, x1, y1, slope, winding))
+                rows.append({"index": int(words[1]), "cycle": int(words[2]), "first": int(words[3]),
+                             "apply": int(words[4]), "parts": parts})
+                events.append(("row", int(words[2]), len(rows) - 1))
+            elif words[0] == "cfg":
+                events.append(("cfg", int(words[1]), (int(words[2]), int(words[3]))))
+            elif words[0] in ("drop", "overflow", "marker"):
+                events.append((words[0], int(words[1]), None))
+            elif words[0] == "reset":
+                rows = []
+                events = []
+            elif words[0] == "end":
+                end = [int(value) for value in words[1:]]
+    return rows, events, end
+
+
+def run_case(name, stream, hold=0, gap=0, burst=0, seed=1, cycles=400000, after_reset=None, reset_at=0):
+    model, beats = expected(stream)
+    restart = len(beats)
+    if after_reset is not None:
+        model, second = expected(after_reset)
+        beats = beats + second
+    stimulus = BUILD / f"{name}.beats"
+    result = BUILD / f"{name}.result"
+    write_beats(stimulus, beats)
+    command = [str(BINARY), "--stimulus", str(stimulus), "--result", str(result),
+               "--seed", str(seed), "--hold", str(hold), "--gap", str(gap),
+               "--burst", str(burst), "--cycles", str(cycles)]
+    if after_reset is not None:
+        command += ["--reset-at", str(reset_at), "--restart", str(restart)]
+    subprocess.run(command, check=True)
+    rows, events, end = read_result(result)
+    if after_reset is not None:
+        beats = beats[restart:]
+        end[1] -= restart
+    return model, beats, rows, events, end
+
+
+def check(name, model, beats, rows, events, end):
+    problems = []
+    marked = len(model.band_gains)
+    if end[1] != len(beats):
+        problems.append(f"only {end[1]} of {len(beats)} beats taken")
+    if len(rows) != marked * BAND_ROWS:
+        problems.append(f"{len(rows)} rows, expected {marked * BAND_ROWS}")
+
+    # Parts of every row as multisets
+    for row in rows:
+        want = Counter(model.row_parts.get(row["index"], []))
+        got = Counter(row["parts"])
+        if want != got:
+            missing = list((want - got).elements())[:3]
+            extra = list((got - want).elements())[:3]
+            problems.append(f"row {row['index']}: missing {missing} extra {extra}")
+            if len(problems) > 8:
+                break
+
+    # Rows at least eight cycles apart
+    for before, after in zip(rows, rows[1:]):
+        if after["cycle"] - before["cycle"] < 8:
+            problems.append(f"rows {before['index']} and {after['index']} only "
+                            f"{after['cycle'] - before['cycle']} cycles apart")
+            break
+
+    # Gains as the tiles would apply them
+    shadow = [255] * 8
+    active = [255] * 8
+    for kind, _, value in sorted(events, key=lambda event: (event[1], event[0] == "row")):
+        if kind == "cfg":
+            hop, data = value
+            for tile in range(8):
+                if hop == 15 or hop == tile:
+                    shadow[tile] = data
+        elif kind == "row":
+            row = rows[value]
+            if row["apply"]:
+                active = list(shadow)
+            band = row["index"] // BAND_ROWS
+            if band < marked and tuple(active) != tuple(model.band_gains[band]):
+                problems.append(f"row {row['index']}: gains {active}, expected {model.band_gains[band]}")
+                break
+
+    drops = sum(1 for event in events if event[0] == "drop")
+    if drops != model.overflow_drops:
+        problems.append(f"{drops} overflow drops, expected {model.overflow_drops}")
+    overflows = sum(1 for event in events if event[0] == "overflow")
+    if (overflows > 0) != model.stat_overflow:
+        problems.append(f"overflow seen {overflows} times, model {model.stat_overflow}")
+
+    parts = sum(len(row["parts"]) for row in rows)
+    status = "passed" if not problems else "FAILED"
+    print(f"curves: {name}: {len(rows)} rows, {parts} parts, {end[0]} cycles: {status}", flush=True)
+    for problem in problems[:8]:
+        print(f"curves:   {problem}")
+    return not problems
+
+
+# Cases
+
+def random_shapes(rng, bands, density):
+    records = []
+    for _ in range(density * bands):
+        cx = rng.uniform(12, 244) * PX
+        cy = rng.uniform(4, bands * BAND_ROWS - 12) * PX
+        kind = rng.random()
+        if kind < 0.4:
+            records.extend(arc_records(cx, cy, rng.uniform(1, 9) * PX, pieces=rng.choice([4, 8, 12])))
+        elif kind < 0.7:
+            width = rng.uniform(1, 30) * PX
+            height = rng.uniform(1, 30) * PX
+            corners = [(cx, cy), (cx + width, cy + rng.uniform(-4, 4) * PX),
+                       (cx + width, cy + height), (cx + rng.uniform(-3, 3) * PX, cy + height)]
+            records.extend(polygon_records(corners, piece=rng.uniform(0.5, 7.5)))
+        else:
+            records.extend(bspline_records(cx, cy, rng.uniform(2, 10) * PX, count=rng.choice([8, 12, 16]),
+                                           wobble=0.2, rng=rng))
+    return records
+
+
+def case_basic():
+    records = polygon_records([(10 * PX, 3 * PX), (30 * PX, 3 * PX), (30 * PX, 20 * PX), (10 * PX, 20 * PX)])
+    records += arc_records(100 * PX, 16 * PX, 6 * PX)
+    return banded_stream(records, bands=2)
+
+
+def case_random(seed, bands=4, density=12):
+    rng = random.Random(seed)
+    return banded_stream(random_shapes(rng, bands, density), bands=bands)
+
+
+def case_gains(seed):
+    rng = random.Random(seed)
+    configs = {}
+    for band in range(1, 6):
+        items = []
+        for _ in range(rng.randint(0, 3)):
+            tile = rng.choice([None, 0, 1, 2, 3, 4, 5, 6, 7])
+            items.append((TYPE_CONFIG, encode_config(rng.randint(0, 255), tile)))
+        configs[band] = items
+    return banded_stream(random_shapes(rng, 6, 4), bands=6, configs=configs)
+
+
+def case_frame_wrap():
+    records = polygon_records([(20 * PX, 2030 * PX), (40 * PX, 2030 * PX), (40 * PX, 2046 * PX), (20 * PX, 2046 * PX)])
+    stream = banded_stream(records, bands=64)
+    records = polygon_records([(60 * PX, 2 * PX), (70 * PX, 2 * PX), (70 * PX, 9 * PX), (60 * PX, 9 * PX)])
+    return stream + banded_stream(records, bands=2)
+
+
+def case_overflow():
+    records = []
+    for index in range(300):
+        x = (4 + (index % 60) * 4) * PX
+        y = (1 + (index // 60) * 5) * PX
+        records.append(line_record(x, y, x + PX, y + 5 * PX))
+        records.append(line_record(x + 2 * PX, y + 5 * PX, x + 2 * PX, y))
+    stream = banded_stream(records, bands=1)
+    records = polygon_records([(10 * PX, 40 * PX), (30 * PX, 40 * PX), (30 * PX, 50 * PX), (10 * PX, 50 * PX)])
+    return stream + banded_stream(records, bands=1, first_band=1)
+
+
+def case_pool_wait():
+    records = []
+    for band in range(3):
+        for index in range(180):
+            x = (4 + (index % 60) * 4) * PX
+            y = (band * BAND_ROWS + 2 + (index // 60) * 9) * PX
+            records.append(line_record(x, y, x + PX, y + 7 * PX))
+            records.append(line_record(x + 2 * PX, y + 7 * PX, x + 2 * PX, y))
+    return banded_stream(records, bands=3)
+
+
+def condition_rows(records, bands):
+    """Per row and pool: visits, write-backs and steps, with the pool rule replayed."""
+    counts = {}
+    usage = {}
+    last_pool = 1
+    for record_type, points in records:
+        control = widen(record_type, points)
+        if is_horizontal(control):
+            continue
+        control, _ = orient(control)
+        for curve_points, k in record_curves(control):
+            ys = [y for _, y in curve_points]
+            start = ys[0] >> 8
+            count = counts.setdefault(start, [0, 0])
+            pool = 1 if count[1] < count[0] or (count[1] == count[0] and last_pool == 0) else 0
+            count[pool] += 1
+            last_pool = pool
+            end = max(start, (ys[3] - 1) >> 8)
+            points_y = axis_points(*ys, k)
+            n = 1 << k
+            for row in range(start, end + 1):
+                first = 0
+                if row > start:
+                    first = next(j for j in range(n) if points_y[j + 1] > 256 * row)
+                last = n - 1
+                for j in range(first, n):
+                    if points_y[j + 1] >= 256 * (row + 1):
+                        last = j
+                        break
+                entry = usage.setdefault((row, pool), [0, 0, 0])
+                entry[0] += 1
+                entry[1] += 1 if end > row else 0
+                entry[2] += last - first + 1
+    inside = set()
+    for row in range(bands * BAND_ROWS):
+        fits = True
+        for pool in range(2):
+            visits, writebacks, steps = usage.get((row, pool), [0, 0, 0])
+            if visits + writebacks > 8 or steps > 8:
+                fits = False
+        if fits:
+            inside.add(row)
+    return inside
+
+
+def workload_records(lines, bands, seed):
+    """Lines of 6 px pieces from row edges: eight steps of 0.75 px, two a row."""
+    rng = random.Random(seed)
+    records = []
+    bottom = bands * BAND_ROWS - 6
+    for line in range(lines):
+        x = (8 + line * 30 + rng.uniform(0, 4)) * PX
+        y = rng.randrange(0, 6)
+        up = line % 2 == 1
+        while y + 6 <= bottom:
+            drift = rng.uniform(-1, 1) * PX
+            top = y * PX
+            low = (y + 6) * PX
+            if up:
+                records.append(line_record(x + drift, low, x, top))
+            else:
+                records.append(line_record(x, top, x + drift, low))
+            x += drift
+            y += 6
+    records.sort(key=start_row)
+    return records
+
+
+def case_workload(seed, lines=8, bands=7):
+    records = workload_records(lines, bands, seed)
+    inside = condition_rows(records, bands)
+    stream = []
+    for record_type, points in records:
+        stream.append((record_type, encode_record(points)))
+    stream.extend((TYPE_MARKER, encode_marker()) for _ in range(bands))
+    return stream, inside
+
+
+def case_dr3(rows=32):
+    """Eight edges that each change segment half way down every row."""
+    records = []
+    for edge in range(8):
+        x = (10 + edge * 30) * PX
+        y = 0
+        while y < rows * PX:
+            top = y
+            middle = y + PX // 2 if y == 0 else y + PX
+            records.append(line_record(x, top, x, min(middle, rows * PX)))
+            y = middle
+    return banded_stream(records, bands=rows // BAND_ROWS)
+
+
+def hole_records(cx, cy, radius=15, corner=10):
+    """Contact hole as a closed B-spline of eight points, joints at the poles (1/16 px)."""
+    ring = [(radius, 0), (corner, corner), (0, radius), (-corner, corner),
+            (-radius, 0), (-corner, -corner), (0, -radius), (corner, -corner)]
+    points = [(round(cx) + x, round(cy) + y) for x, y in ring]
+    return [(TYPE_BSPLINE, [points[(index + offset) % 8] for offset in range(4)]) for index in range(8)]
+
+
+def case_holes(bands=8):
+    """A hole on every row edge from the third band on: eight new curves a row."""
+    records = []
+    for edge in range(2 * BAND_ROWS + 1, bands * BAND_ROWS):
+        x = 32 * (edge % 8) + 11 + 4 * ((edge // 8) % 4)
+        records.extend(hole_records(x * PX, edge * PX))
+    return banded_stream(records, bands=bands)
+
+
+def row_times(rows, select):
+    times = []
+    for before, after in zip(rows, rows[1:]):
+        if after["index"] in select:
+            times.append(after["cycle"] - before["cycle"])
+    return times
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--no-build", action="store_true")
+    parser.add_argument("--only", default="")
+    arguments = parser.parse_args()
+    if not arguments.no_build:
+        build()
+
+    passed = 0
+    failed = 0
+    cases = [
+        ("basic", lambda: case_basic(), {}),
+        ("random", lambda: case_random(11), {}),
+        ("random_hold", lambda: case_random(12), {"hold": 20, "burst": 6, "seed": 3}),
+        ("random_gaps", lambda: case_random(13, bands=3, density=20), {"gap": 60, "hold": 5, "seed": 4}),
+        ("gains", lambda: case_gains(14), {"hold": 10, "burst": 20, "seed": 5}),
+        ("frame_wrap", lambda: case_frame_wrap(), {}),
+        ("overflow", lambda: case_overflow(), {}),
+        ("pool_wait", lambda: case_pool_wait(), {"hold": 10, "seed": 6}),
+        ("reset", lambda: case_random(15, bands=3, density=20),
+         {"hold": 10, "seed": 7, "reset_at": 1500, "after_reset": case_random(16, bands=2, density=12)}),
+    ]
+    for name, make, options in cases:
+        if arguments.only and arguments.only != name:
+            continue
+        model, beats, rows, events, end = run_case(name, make(), **options)
+        if check(name, model, beats, rows, events, end):
+            passed += 1
+        else:
+            failed += 1
+
+    # Throughput inside the row condition
+    if not arguments.only or arguments.only == "workload":
+        stream, inside = case_workload(21)
+        model, beats, rows, events, end = run_case("workload", stream)
+        ok = check("workload", model, beats, rows, events, end)
+        markers = [event[1] for event in events if event[0] == "marker"]
+        steady = {row["index"] for row in rows if row["index"] >= 8} & inside
+        times = row_times(rows, steady)
+        slow = [time for time in times if time != 8]
+        steps = [len(row["parts"]) for row in rows if row["index"] in steady]
+        latency = rows[0]["first"] - markers[0] if rows and markers and rows[0]["first"] >= 0 else -1
+        print(f"curves: workload: {len(steady)} steady rows inside the condition, "
+              f"{sum(steps) / max(1, len(steps)):.1f} parts a row, "
+              f"{sum(times) / max(1, len(times)):.2f} cycles a row, {len(slow)} rows over 8")
+        print(f"curves: workload: first beat of row 0 {latency} cycles after its marker was taken")
+        if slow:
+            ok = False
+            print(f"curves:   row times over 8: {Counter(slow)}")
+        passed += ok
+        failed += not ok
+
+    # The same lines streamed band by band: insertions share the pool ports with the raster
+    if not arguments.only or arguments.only == "streamed":
+        records = workload_records(8, 7, 21)
+        model, beats, rows, events, end = run_case("streamed", banded_stream(records, bands=7))
+        ok = check("streamed", model, beats, rows, events, end)
+        times = row_times(rows, {row["index"] for row in rows if row["index"] >= 8})
+        at_eight = sum(1 for time in times if time == 8)
+        print(f"curves: streamed: {sum(times) / max(1, len(times)):.2f} cycles a row, "
+              f"{at_eight} of {len(times)} rows at 8")
+        passed += ok
+        failed += not ok
+
+    # Eight new curves a row in the open band, at the input's full rate
+    if not arguments.only or arguments.only == "holes":
+        model, beats, rows, events, end = run_case("holes", case_holes())
+        ok = check("holes", model, beats, rows, events, end)
+        steady = {row["index"] for row in rows if row["index"] >= 3 * BAND_ROWS}
+        times = row_times(rows, steady)
+        slow = [time for time in times if time != 8]
+        print(f"curves: holes: {sum(times) / max(1, len(times)):.2f} cycles a row from the fourth band, "
+              f"{len(slow)} rows over 8")
+        ok = ok and not slow
+        passed += ok
+        failed += not ok
+
+    if not arguments.only or arguments.only == "dr3":
+        model, beats, rows, events, end = run_case("dr3", case_dr3())
+        ok = check("dr3", model, beats, rows, events, end)
+        times = row_times(rows, {row["index"] for row in rows if row["index"] >= 2})
+        print(f"curves: dr3: {sum(times) / max(1, len(times)):.2f} cycles a row (outside the condition)")
+        passed += ok
+        failed += not ok
+
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
