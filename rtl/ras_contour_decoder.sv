@@ -204,6 +204,7 @@ module ras_contour_decoder (
   logic               narrow;
   logic               in_window;
   logic [10:0]        window_offset;
+  logic [10:0]        end_offset;
   logic signed [20:0] dx [4][4];
   logic signed [20:0] dy [4][4];
   logic [4:0]         exceeds;
@@ -236,10 +237,13 @@ module ras_contour_decoder (
   assign monotone = !dy[0][1][20] && !dy[1][2][20] && !dy[2][3][20];
   assign in_contract = in_frame && monotone && narrow && in_window && !s3_too_wide;
 
-  // Check the start row against the open band. The mod-2048 offset must stay
-  // under 256 rows, which also rejects rows above the open band.
+  // Check the first and last rows against the open band. The mod-2048 offsets must stay
+  // under 256 rows, which also rejects rows above the open band. The last row counts too,
+  // because the second half of a split record starts below the first and must not wait on
+  // a raster that can never reach it.
   assign window_offset = s3_y[0][18:8] - {open_band, 5'd0};
-  assign in_window = (window_offset < 11'd256);
+  assign end_offset = s3_y[3][18:8] - {open_band, 5'd0};
+  assign in_window = (window_offset < 11'd256) && (end_offset < 11'd256);
 
   // Count the step exponent thresholds 64 << j that a control move exceeds
   always_comb begin

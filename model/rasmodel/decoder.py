@@ -83,9 +83,12 @@ def meets_contract(control, open_band):
     if max(xs) - min(xs) > SPAN_LIMIT or max(ys) - min(ys) > SPAN_LIMIT:
         return False
 
-    # check d: start row inside the window
+    # check d: first and last rows inside the window, so that the second half of a split
+    # record starts inside it too
     start_row = ys[0] >> FRACTION_BITS
-    return window_offset(start_row, open_band) < WINDOW_ROWS
+    end_row = ys[3] >> FRACTION_BITS
+    return (window_offset(start_row, open_band) < WINDOW_ROWS
+            and window_offset(end_row, open_band) < WINDOW_ROWS)
 
 
 def step_exponent(control):

@@ -293,10 +293,17 @@ def contract_violations_counted():
 
 @check
 def record_in_window_accepted():
-    edge = [(16, 255 * 16 + 4), (16, 255 * 16 + 4), (16, 256 * 16 + 4), (16, 256 * 16 + 4)]
+    edge = [(16, 255 * 16 + 4), (16, 255 * 16 + 4), (16, 255 * 16 + 12), (16, 255 * 16 + 12)]
     model = run([(BEZIER, encode_record(edge))])
     assert not model.stat_contract
-    assert 255 in model.row_parts and 256 in model.row_parts
+    assert 255 in model.row_parts
+
+
+@check
+def record_leaving_window_dropped():
+    edge = [(16, 255 * 16 + 4), (16, 255 * 16 + 4), (16, 256 * 16 + 4), (16, 256 * 16 + 4)]
+    model = run([(BEZIER, encode_record(edge))])
+    assert model.stat_contract and model.stat_dropped == 1
 
 
 @check
