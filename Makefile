@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/flow.mk
+include tools/checks.mk
 
 .PHONY: help ci model unit unit-decoder unit-tile unit-reorder unit-curves bench bench-simulator cases \
 	check-floorplan signoff-function signoff-early corner clean
@@ -49,7 +50,7 @@ bench:
 	scripts/bench.sh
 
 # Floorplan and scan targets on the placed tile and top
-check-floorplan: $(TILE_PLACED_DEF)
+check-floorplan: tile-stages
 	python3 scripts/check_floorplan.py tile $(TILE_PLACED_DEF)
 
 # Sign-off checks that need no layout
@@ -58,7 +59,7 @@ signoff-function:
 	signoff run signoff/top.toml --only lock,design,bench --out build/signoff/function-top
 
 # Constraint checks before routing
-signoff-early: $(TILE_PLACED_DEF) $(SYNTH_DIR)/top/ras_top.v
+signoff-early: tile-stages synth-top
 	signoff run signoff/tile.toml --early $(TILE_PLACED_DEF) --out build/signoff/early-tile
 	signoff run signoff/top.toml --early $(SYNTH_DIR)/top/ras_top.v --out build/signoff/early-top
 
