@@ -5,11 +5,15 @@ Williton-RAS design review
 The plan was reviewed before design work by reviewers who had no part in it and
 who received only the requirements and the plan. Each fault below was shown with
 a concrete failing case and then fixed in the plan, or kept with a reason. A
-second review of the plan later added the cases S1 to S6. The change of the curve
-word, which alters the architecture, was reviewed in the same way (C1).
+second review of the plan later added the cases S1 to S6. Row C1 works concrete
+cases through a later change of the architecture: each engine keeps the
+stepping state of continuing curves in its own store, and the pool word holds
+the curve's exact coefficients. Row C2 is a deadlock that the curve unit's unit
+test found after that change.
 
-The covering runs are testbench runs (workload, dr1, dr3, stalls, order, edges,
-reset, contract, frame, passing) and flow runs, each with its run record.
+The covering runs are the testbench runs of the specification (section
+Verification plan), the model checks, the project's own checks and the flow
+runs, each with its run record.
 
 .. list-table::
    :header-rows: 1
@@ -25,35 +29,37 @@ reset, contract, frame, passing) and flow runs, each with its run record.
        insertion reads and writes the single-port bucket table, so a row needs
        18 table accesses and 18 cycles.
      - high
-     - The bucket words of the open band are kept in flops. Only insertions
-       beyond the open band use the table, and the throughput condition counts
-       them.
-     - dr1, 8 new curves a row, bit-exact and timed at 8 cycles a row
+     - The bucket words of the open band are kept in flops, and a run of
+       insertions into one of them costs one table write. Only insertions
+       beyond the open band read and write the table, and the throughput
+       condition counts them.
+     - dr1, 8 new curves a row, bit-exact, 8.00 cycles a row
    * - DR2
      - Rectangle edges sent as one-row curves in row order. Choosing the pool by
        free count puts every curve of a row into one pool, so one lane carries
        16 steps.
      - high
      - Each bucket word counts the curves of each pool for its row, and a new
-       curve goes to the pool with fewer. Segments of 16 or more steps are split
-       into one curve for each pool.
-     - workload, which contains the case and measures pixels a cycle
+       curve goes to the pool with fewer, on a tie to the pool not taken last.
+       Segments of 16 or more steps are split into one curve for each pool.
+     - workload, which contains the case, 65,536 pixels in 2,048 cycles
    * - DR3
      - Eight edges each change segment in the middle of a row. Each engine then
        needs 12 pool accesses, so the row takes 12 cycles.
      - high
-     - None with seven single-port SRAMs. The specification states the exact
-       condition and lists the rows outside it.
-     - dr3, which prints the row time, listed as a known limit
+     - None at first, and the specification stated the exact condition. Since
+       C1 a continuing curve costs no pool access, so the row needs 4 reads on
+       each engine and fits the condition.
+     - dr3, 8.23 cycles a row, 8 in the rows with no insertion beside them
    * - DR4
      - A one-cycle ``pix_ready`` stall just before a band's read ends makes that
        read and the next band's first write meet on one SRAM. Holding the
        raster until the read ends instead costs about 12 cycles a band.
      - high
      - A registered raster hold freezes the row pipeline of every tile and of
-       the top in the same cycle, and a two-beat skid covers its latency.
-     - stalls, random ``pix_ready`` stalls checked bit-exact, and workload at
-       full rate
+       the top in the same cycle, and the output queue covers its latency.
+     - stalls, ``pix_ready`` stalls of several patterns checked bit-exact, and
+       workload at full rate
    * - DR5
      - A marker that bypasses the decoder clears a bucket before the last record
        of its band lands, so that curve is drawn 256 rows late. A gain applied
@@ -68,10 +74,10 @@ reset, contract, frame, passing) and flow runs, each with its run record.
        on their side, the seven SRAMs need 546 of 559 um and their M4 pins face
        across the M4 direction.
      - high
-     - The SRAMs stand upright in facing pairs, and the die is about 560 by
-       185 um.
-     - floorplan check in CI (macro orientation, pin sides), placement and
-       global route without overflow
+     - The SRAMs stand upright in facing pairs. The first placement measured
+       601.344 by 191.430 um.
+     - floorplan check in CI, placement of both levels with a routable trial
+       global route (run record First placement)
    * - DR7
      - With both rails at their 2% limit a cell sees 0.605 V and is about 8%
        slower, 75 ps on a 940 ps path, and at 0.63 V the cold corner may be the
@@ -80,7 +86,7 @@ reset, contract, frame, passing) and flow runs, each with its run record.
      - An FO4 chain study on the kit's models at 0.63 and 0.605 V, from -40 to
        100 C, found no inversion above 0.55 V and a worst slowdown of 6.7%. The
        constraints apply an extra late derate of 7% at SS with its reason.
-     - corner study run record, setup slack at SS with the derate
+     - run record Corner study, setup slack at SS with the derate
    * - DR8
      - Free lists linked through the pool cost 18 accesses for a curve of 8
        rows, 9 a row for each engine at four curves.
@@ -106,32 +112,34 @@ reset, contract, frame, passing) and flow runs, each with its run record.
        unknown.
      - medium
      - ``rst_n`` low opens every clock gate, and reset lasts at least 16 cycles.
-     - four-state reset simulation, and reset after a random start state
+     - four-state reset simulation of both levels (run record Project checks),
+       reset
    * - DR12
      - A registered OR tree of tile pairs needs about 3,600 cells, more than the
        whole reorder estimate.
      - low
      - Only the root of an eight-input OR is registered, and the reorder estimate
        is 4,000 cells.
-     - cell count by unit at the first synthesis
+     - cell count by unit, 2,219 cells for the reorder
    * - DR13
      - A tile chain's last flop and the next tile's first flop sit at opposite
        edges. Their skew includes the tile's leaf skew, against a hold margin of
        clock-to-Q less 8 ps.
      - low
      - Each tile chain ends in a lockup latch before its east pin.
-     - flat hold timing in shift mode across tiles, scan shift simulation
+     - scan shift simulation through every chain (run record Project checks).
+       Flat hold timing in shift mode is not run yet.
    * - S1
      - Bands 0 and 1 are marked, the output stalls with the raster at row 40,
        and markers 2 to 9 arrive. Marker 9 writes rows 288 to 319 into buckets
        32 to 63, over the unread lists of rows 41 to 63, and those curves are
        lost without a flag.
      - high
-     - Fixed. A marker of band *b* waits until the raster starts band *b* - 7,
-       and a record waits until its start row is less than 256 rows below the
-       raster row. The contract counts its 256 rows from the open band's first
-       row.
-     - stalls, markers arriving during a long stall, and frame
+     - Fixed. A marker of band *b* waits until the raster has fetched the first
+       row of band *b* - 7, and a record waits until its start row is less
+       than 256 rows below the raster's next fetch. The contract counts its 256
+       rows from the open band's first row.
+     - frame, whose markers run ahead and wait, and stalls
    * - S2
      - Changing the gain of two tiles takes two packets. The first is pending,
        the second blocks the input, and the marker that would release the first
@@ -148,23 +156,26 @@ reset, contract, frame, passing) and flow runs, each with its run record.
      - Still open. The decoder keeps the y-monotone contract, and halving such
        segments is not built, so they are dropped and counted. Listed as a known
        limit, and senders must split contours at their y extremes.
-     - contract, drop and count of non-monotone records
+     - contract, drop and count of a non-monotone record
    * - S4
      - A truncated forward-difference state moves a curve's end by up to 64 LSB
        at one write-back. The left cover of a shape becomes 1 - 1/64 against
        -1 on the right, and every pixel east of it gets a dose of about 3.
      - high
-     - Fixed. The curve word holds the exact control points, each step point is
-       truncated once, and curves of a contour meet exactly (C1).
-     - edges, zero total cover in every row of closed contours
+     - Fixed. The pool word holds the exact coefficients, each step point is
+       truncated once, a continuing curve keeps its exact state in the engine,
+       and curves of a contour meet exactly (C1).
+     - edges, and the model check of zero carry east of closed B-spline
+       contours
    * - S5
      - Eight steep edges with two steps each in a row fill both pools for 8
        cycles, so any insertion makes the row 9 cycles. 16 curves with one step
        each need 16 cycles.
      - high
-     - Still open. The throughput condition stays as stated, and these rows are
-       listed outside it.
-     - dr3, listed as a known limit
+     - Fixed by C1. Continuing curves cost no pool access, so the steep edges
+       leave the pools free for insertions, and the 16 curves need 8 lane
+       beats and 8 store entries on each engine.
+     - dr3, which now measures 8.23 cycles a row
    * - S6
      - A new gain travels the chain, which is never held, while a hold freezes
        row 31 of the old band in tiles 3 to 7. Those tiles finish row 31 with
@@ -172,19 +183,40 @@ reset, contract, frame, passing) and flow runs, each with its run record.
      - high
      - Fixed. The chain writes shadow gains only, and ``row_apply`` travels with
        the band's first ``row_end`` and is held with it.
-     - stalls, a stall at a band boundary with a gain change
+     - order, gain changes between bands under random, burst and long
+       ``pix_ready`` stalls
    * - C1
-     - The curve C0 = (4096, 4900), C1 = (4300, 5100), C2 = (4500, 5300),
-       C3 = (4600, 5500) in 1/256 px, k = 2, is a left edge. It visits rows 19
-       to 21 and is written back after rows 19 and 20 with only its step index
-       and link changed. In row 21 it resumes at step 3, where S(3) = 26352
-       gives P(3).x = 4096 + (26352 >> 6) = 4507, and it ends on C3 exactly.
-       The next curve starts at (4600, 5500), so the edge covers 124 + 132 =
-       256 of row 21 and the carry east of the shape is 0.
+     - A left edge C0 = (4096, 4900), C1 = (4300, 5100), C2 = (4500, 5300),
+       C3 = (4600, 5500) in 1/256 px, k = 2, visits rows 19 to 21. Its word
+       holds a, b, c = -96, -12, 612 on x and 0, 0, 600 on y, and the engine
+       starts x at D1 = 9648, D2 = -672, D3 = -576. Steps 1 and 3 cross into
+       rows 20 and 21, so the store keeps the state before step 1 after row 19
+       and before step 3 after row 20, and the curve costs one pool read in
+       all. If the store is full after row 20, a heavy row, the curve is
+       spilled with a read and a write, read again in row 21 and stepped from
+       step 0. Steps 0 to 2 are taken without being sent, and step 3 starts at
+       P(3).x = 4096 + (26352 >> 6) = 4507 and sends (4523, 0) to (4600, 124),
+       the part that the store would have given. In DR3's case each engine
+       takes 4 curves from its store and reads 4 a row, 8 lane beats and 4
+       pool accesses.
      - none found
-     - The change stands. The word needs 123 of its 128 bits, and a visit still
-       costs one read and at most one write-back. The engine pays for the jump
-       to the resume step with small products at the start of each visit, which
-       add latency but no pool access.
-     - edges, the model's deviation report, and the engine cell count at the
-       first synthesis
+     - The change stands. A spilled curve costs a read and a write in the
+       heavy row, then a read and a step cycle for each of its steps above the
+       next row, and the pixels do not change. The two stores cost 3,136
+       flops.
+     - dr3, edges, stalls, and the engine cell count of the current synthesis
+   * - C2
+     - Band 0 is open and nothing is marked. A straight record runs from
+       y = 252 px to 260 px, with its inner points at the thirds. Its largest
+       control move is 688 LSB, so k = 4 and it is split at M.y = 65536, row
+       256. The first half starts in row 252 and is inserted. The second starts
+       256 rows below the raster's next fetch and waits for the raster, which
+       waits for the marker of band 0 behind the record. The input stops until
+       reset.
+     - high
+     - Fixed. Check d of the contract holds the record's last row (B3.y >> 8
+       after orientation) to the 256-row window as well as its first, in the
+       model and the decoder. The record above is dropped and counted.
+     - model check record_leaving_window_dropped, and contract, whose band 1
+       holds a rectangle from 287.25 to 290 px that ends 258 rows below the
+       open band's first row

@@ -7,8 +7,8 @@ data-path ASIC, built as an ASAP7 hard macro of eight identical tiles and a top
 with seven SRAMs. It turns cubic contour segments into 8-bit dose pixels at 32
 pixels a cycle on a 1.0 GHz clock.
 
-- `Specification <plan.rst>`_ gives the design, its arithmetic, floorplan,
-  clocking, budgets and corners.
+- `Specification <plan.rst>`_ gives the design, its arithmetic, throughput,
+  floorplan, clocking, budgets, corners and verification plan.
 - `Interface <interface.rst>`_ gives every port, format and reset rule, and the
   outcome wherever requests meet, for you to verify the block against.
 - `Integration <integration.rst>`_ tells you how to place the macro in the chip

@@ -7,8 +7,10 @@ columns. Each macro takes the contour stream of its group from the contour
 decompressor on its west edge and sends dose pixels to the blanker formatter from
 its south edge. The correction-map bus of the proximity-correction block crosses
 each macro from west to east on its way to the formatter. The macro is a hard
-block of about 560 by 185 um, routed on M1 to M7, with its supply on M8 and M9.
-You place it unmirrored, so that the passing bus enters on the west and leaves on
+block routed on M1 to M7, with its supply on M8 and M9. Its first placement
+measured 601.344 by 191.430 um (run record First placement), and its height
+follows the tile's, which the specification derives in section Floorplan. You
+place it unmirrored, so that the passing bus enters on the west and leaves on
 the east.
 
 
@@ -46,7 +48,8 @@ Connections
      - Clock tree, test controller, status registers
      - Inputs 450 ps, outputs 400 ps
 
-The port functions, the stream formats and the reset behaviour are given in the
+In scan shift, at 10 ns, every input arrives 4.5 ns after the clock and every
+output is needed 4 ns before it. The port functions, the stream formats and the reset behaviour are given in the
 interface specification.
 
 
@@ -87,10 +90,11 @@ at 2 mW in the macro's analysis.
 Hand-off views
 ==============
 
-``make handoff`` builds both levels and collects their views under
-``build/handoff/tile/`` and ``build/handoff/top/``, named after the module
+The hand-off holds the views below for both levels, named after the module
 (``ras_tile``, ``ras_top``). The chip uses the top views. The tile views are
-included because the top's GDS and netlist instantiate the tile.
+included because the top's GDS and netlist instantiate the tile. The Makefile
+has no hand-off target yet. Today the layout flow writes the tile's abstract and
+timing views under ``build/tile/views/``, and the top's views are not built.
 
 .. list-table::
    :header-rows: 1

@@ -183,7 +183,8 @@ dropped, counted and flagged.
    * - 7 to 0
      - Register, 1 for GAIN. Any other value breaks the contract.
    * - 11 to 8
-     - Tile, 0 to 7
+     - Tile, 0 to 7. A value of 8 to 15 without the all-tiles bit breaks the
+       contract.
    * - 12
      - All tiles, which overrides the tile field when set
    * - 23 to 16
@@ -357,7 +358,7 @@ tile RTL must meet these rules:
   finishes 4 pixels a cycle.
 
 The tile as built has these latencies, counted in unheld cycles from the cycle
-*t* in which ``west_row_end`` is 1:
+*w* in which ``west_row_end`` is sampled:
 
 .. list-table::
    :header-rows: 1
@@ -365,16 +366,25 @@ The tile as built has these latencies, counted in unheld cycles from the cycle
 
    * - Event
      - Cycle
-   * - ``east_row_end`` and the lanes of the same beat leave east
-     - *t* + 1
-   * - ``west_carry`` is sampled
-     - *t* + 6
+   * - ``east_row_end``, ``east_row_apply`` and the lanes of the same beat
+       leave east
+     - *w* + 1
+   * - The active gain takes the shadow gain at the end of this cycle, when
+       ``row_apply`` came with the row end
+     - *w* + 6
+   * - ``west_carry`` is sampled, in this cycle only
+     - *w* + 7
    * - ``east_carry`` holds the row's carry out, until the next row's
-     - from *t* + 7
-   * - ``pix_valid`` is 1 with the row segment
-     - *t* + 17
+     - from *w* + 8
+   * - ``pix_valid`` is 1 with the row segment, for one unheld cycle
+     - *w* + 18
 
-The top ignores ``pix_valid`` in held cycles, where the tile keeps it frozen.
+Lane x is registered as it arrives and rebased by 8192 after the register, so
+no logic lies between a west lane pin and its register. The configuration chain
+is registered once as well. A word on the west pins in cycle *c* leaves east in
+cycle *c* + 1. A word for the tile writes its shadow gain at the end of cycle
+*c* + 1, whether or not ``hold`` is 1. The top ignores ``pix_valid`` in held
+cycles, where the tile keeps it frozen.
 
 
 Formats inside the top
@@ -396,36 +406,44 @@ word.
    * - Bits
      - Field
    * - 7 to 0
-     - Link to the next entry in the same pool
+     - Link to the next entry of the bucket list, or of the spill list once
+       the curve is spilled
    * - 8
      - Link valid
-   * - 14 to 9
-     - Step index at which the next visit resumes, 0 to 32
-   * - 17 to 15
-     - k
-   * - 18
-     - Winding
-   * - 35 to 19
+   * - 25 to 9
      - C0.x, 17 bits unsigned
-   * - 47 to 36
-     - C0.y, fraction in bits 43 to 36 and start row mod 16 in bits 47 to 44
-   * - 60 to 48
-     - Q1.x = C1.x - C0.x, 13 bits signed
-   * - 73 to 61
-     - Q2.x
-   * - 86 to 74
-     - Q3.x
-   * - 98 to 87
-     - Q1.y = C1.y - C0.y, 12 bits unsigned
-   * - 110 to 99
-     - Q2.y
-   * - 122 to 111
-     - Q3.y
-   * - 127 to 123
+   * - 33 to 26
+     - C0.y fraction
+   * - 37 to 34
+     - Start row mod 16
+   * - 40 to 38
+     - k
+   * - 41
+     - Winding
+   * - 56 to 42
+     - a of x, 15 bits signed
+   * - 71 to 57
+     - b of x, 15 bits signed
+   * - 85 to 72
+     - c of x, 14 bits signed
+   * - 99 to 86
+     - a of y, 14 bits signed
+   * - 113 to 100
+     - b of y, 14 bits signed
+   * - 126 to 114
+     - c of y, 13 bits unsigned
+   * - 127
      - 0
 
-A curve visits at most 9 rows, so the start row is recovered from the raster row
-and its value mod 16.
+The coefficients are a = Q3 - 3 Q2 + 3 Q1, b = 3 Q2 - 6 Q1 and c = 3 Q1 of
+the offsets Q\ :sub:`j` = C\ :sub:`j` - C0, so the word holds the curve
+exactly. It holds no step index, because a curve is read once, or once more
+after a spill, and always starts at step 0. A curve visits at most 9 rows, so
+the start row is recovered from the raster row and its value mod 16.
+
+An engine keeps a continuing curve in its state store as 196 bits: position,
+remainder and three differences of each axis, k, steps left, winding and pool
+entry. Each engine's store holds 8 curves.
 
 .. list-table:: Bucket word
    :header-rows: 1
@@ -468,10 +486,12 @@ taken are lost, the band being sent is cut short, both gains of every tile
 return to 255, and the open band becomes band 0 of a new frame. The sender must
 start again with the first band of a frame.
 
-In the first cycle after ``rst_n`` rises, ``ctr_ready`` is 1 and an item offered
-then is taken. It is the first item of the new stream. The top clears the bucket
-table, 256 writes, before it inserts the first curve, so items wait in the
-decoder meanwhile and ``ctr_ready`` falls once it is full. ``pix_valid`` stays 0
+``ctr_ready`` is the empty flag of the input register ANDed with ``rst_n``. In
+the first cycle after ``rst_n`` rises, ``ctr_ready`` is 1 and an item offered
+then is taken. It is the first item of the new stream. The curve unit first
+clears the 256 bucket words, one a cycle, and takes no item from the decoder
+meanwhile. Items therefore wait in the input register and the decoder for about
+256 cycles, and ``ctr_ready`` falls once they are full. ``pix_valid`` stays 0
 until the first marked band has been rasterized.
 
 The passing bus keeps running through a reset with its 10-cycle latency, and no
@@ -489,22 +509,34 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Two insertions and a row walk on one pool
-     - The pool serves one access a cycle, and the order of the insertions, the
-       visits and the write-backs is free. Each access counts in the throughput
-       condition, and the order has no effect on the pixels. An insertion never
-       adds a curve to a row the raster has started, because its start row lies
-       in an unmarked band. The two halves of a split record are both inserted
+   * - Insertions and an engine on one pool
+     - The pool serves one access a cycle. Spill writes and spill-list reads go
+       first. An insertion goes ahead of the engine's read of a new curve,
+       except while the engine's queue is empty and its walk has reached the
+       row being stepped. Each access counts in the throughput condition, and
+       the order has no effect on the pixels. An insertion never adds a curve
+       to a row the raster has started, because its start row lies in an
+       unmarked band. The two halves of a split record are both inserted
        before the next record.
+   * - A continuing curve and a full state store
+     - The curve is spilled to the spill list of the next row and stepped again
+       from step 0 in that row. It gives the same step points and lane parts as
+       a curve taken from the store, so only the row time grows.
    * - An insertion and the raster on one bucket word
      - Cannot happen. An insertion's row lies in an unmarked band, while the
        raster reads only rows of marked bands. A row that shares the bucket
        (256 rows earlier) has already been read and cleared, because a record
        waits until its start row is less than 256 rows below the raster row.
    * - Insertions, the raster and a marker on the bucket table
-     - The table serves one access a cycle and the order is free. A curve
-       inserted for a row before that row's band opens is rasterized like one
-       inserted while the band is open.
+     - The table serves one access a cycle. The raster's fetch and clear go
+       first, except that an insertion into another open-band bucket first
+       writes out the pending word. A marker waits until the pending word is
+       written. The order has no effect on the pixels, and a curve inserted for
+       a row before that row's band opens is rasterized like one inserted while
+       the band is open.
+   * - Items offered after reset while the bucket table is cleared
+     - They are taken until the input register and the decoder are full, and
+       wait there until the 256 clearing writes are done.
    * - A marker and records in flight
      - The marker passes the decoder and insertion pipeline in stream order and
        closes its band only after every record ahead of it has been inserted.

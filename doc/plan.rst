@@ -18,14 +18,16 @@ Data flow
 A record enters on the west edge, is converted to a Bezier segment, oriented
 top to bottom and checked against the input contract. A long segment is split
 in two. Each curve then waits in the curve lists, in a bucket for its starting
-row, until the raster reaches that row and the curve joins the active list of
-one of the two forward-difference engines.
+row, until the raster reaches that row and one of the two forward-difference
+engines reads it from its pool.
 
-In every row each engine visits its active curves, steps each one in sub-pixel
-steps, clips the steps to the row and sends them into tile 0 on its own lane,
-one step a cycle. The steps pass east from tile to tile, one register a tile.
-Each tile clips a step to its 32-pixel strip, splits it at column edges and adds
-the signed area and cover of every piece to the accumulators of the row.
+In every row each engine steps its active curves in sub-pixel steps, clips the
+steps to the row and sends them into tile 0 on its own lane, one step a cycle.
+A curve that continues into the next row keeps its stepping state in the
+engine's state store, so it is read from the pool only once. The steps pass
+east from tile to tile, one register a tile. Each tile clips a step to its
+32-pixel strip, splits it at column edges and adds the signed area and cover of
+every piece to the accumulators of the row.
 
 At the end of the row a 16-bit cover carry moves east one tile a cycle. Each
 tile prefix-sums its row from the carry, applies the nonzero rule and its dose
@@ -33,66 +35,90 @@ gain, and sends its 32 dose bytes south. The reorder writes these row segments
 into a band buffer of 32 rows and reads each finished band out strip by strip on
 the 256-bit pixel output.
 
-.. list-table:: Units and cell estimates
+The table gives the plan's estimate for each unit and the count of the current
+synthesis (``build/synth/tile/units.txt`` and ``build/synth/top/units.txt``,
+split further by ``scripts/count_cells.py --depth 2``).
+
+.. list-table:: Units and cells
    :header-rows: 1
-   :widths: 22 8 55 15
+   :widths: 22 8 46 12 12
 
    * - Unit
      - Level
      - Function
-     - Cells
+     - Estimate
+     - Synthesis
    * - Packet decoder
      - top
      - Registers the input stream and passes records, configuration packets and
        markers on in stream order
      - 1,500
+     - 683
    * - Contour decoder
      - top
      - B-spline conversion, orientation, contract checks, step count, split
      - 3,000
+     - 8,574
    * - Curve lists
      - top
-     - Bucket table and the open band's bucket words, two curve pools with free
-       bitmaps, insertion, row walk, settings control
+     - Bucket table port and the open band's bucket words, free bitmaps,
+       insertion, raster sequencer, settings control
      - 4,500
+     - 7,375
    * - Forward-difference engines (2)
      - top
-     - Step points from the curve word, row clip, slopes, lane output
+     - List walk, state store, stepping, row clip, slopes, lane output
      - 7,000
+     - 18,075
    * - Reorder
      - top
-     - Gather of tile rows, band buffer, reader, output skid, raster hold
+     - Gather of tile rows, band buffer, reader, output queue, raster hold
      - 4,000
+     - 2,219
    * - Passing bus, reset, status
      - top
      - Entry and exit registers, reset fan-out, status outputs
      - 1,500
-   * - Step input and coverage units (2)
+     - 3,192
+   * - Coverage units (2)
      - tile
-     - Rebase to the strip, column split, area and cover of each piece
+     - Column split, area and cover of each piece
      - 6,000
+     - 3,802
    * - Pixel accumulators (32)
      - tile
      - Double-banked area and cover, one bank filled while the other drains
      - 11,000
+     - 10,416
    * - Row finisher
      - tile
      - Carry, prefix sum 4 pixels a cycle, nonzero rule, dose gain, row register
      - 3,500
+     - 3,897
    * - Feedthroughs
      - tile
-     - Passing bus register, lane registers, configuration chain, scan lockup
+     - Passing bus register, lane registers and rebase, configuration chain
      - 1,500
+     - 444
+   * - Tile top level
+     - tile
+     - Buffers and inverters at the ports, outside the units
+     -
+     - 873
 
-The tile total is the requirements' estimate of 22,000 cells. The top total is
-21,500 cells against their estimate of 16,000. Trial synthesis counts both
-levels by unit and replaces these figures.
+The tile has 19,432 cells (3,244 um\ :sup:`2`) against the requirements'
+estimate of 22,000. The top has 40,118 cells besides its 15 macros, of which
+8,437 are buffers, against an estimate of 16,000. Two choices account for most
+of the difference. The contour decoder registers a whole record in each of its
+six stages so that it can take an item every cycle (1,435 registers). The two
+engines hold 6,363 registers, and 3,136 of them are the two state stores (8
+entries of 196 bits each), which take the place of the pool write-backs and keep
+continuing curves off the pool ports (section Throughput).
 
-The pixel columns of a tile (``COLUMNS``) are planned at 32 and may be set from
-24 to 32 in steps of 4, choosing the value whose tile count is nearest 22,000
-cells. Below 32 a row arrives every ``COLUMNS``/4 cycles while its segments still
-span eight cycles, so the reorder needs a packing write stage. That stage must be
-specified and reviewed before it is built.
+The pixel columns of a tile (``COLUMNS``) may be set from 24 to 32 in steps of 4,
+choosing the value whose tile count is nearest 22,000 cells. Fewer columns only
+make the tile smaller, so ``COLUMNS`` stays at 32. Below 32 the reorder would
+need a packing write stage, which is not built.
 
 
 Memories
@@ -116,14 +142,18 @@ define it there.
      - fakeram_256x128
      - 16.72 x 84
      - 256 curves each, one pool for each engine
-     - A read for each curve visit, a write-back for each curve that continues,
-       a write for each insertion
+     - A write for each insertion and a read in the row where the curve starts.
+       A spilled curve costs a read and a write in its row and a read in the
+       next.
    * - ``u_bucket``
      - fakeram7_256x32
      - 8.36 x 42
      - Pending-list heads and counts for 256 rows
-     - A read and a clearing write for each row, 32 writes at each marker, a
-       read and a write for each insertion beyond the open band
+     - A read for each marked row and a clearing write if it held curves, a
+       write for each run of insertions into one open-band bucket, a read and
+       a write for each insertion beyond the open band, a read of each bucket
+       first used in a band that had such insertions, 256 clearing writes
+       after reset
    * - ``u_band0`` to ``u_band3``
      - fakeram_256x128
      - 16.72 x 84
@@ -163,8 +193,11 @@ below is exact, and the reference model computes the same integers.
    * - Control point C.y, step point P.y
      - unsigned 19 bits, frame row in bits 18 to 8
      - 1/256 px
-   * - Curve word offsets Q1 to Q3
-     - x signed 13 bits, y unsigned 12 bits
+   * - Curve coefficients a, b, c of x
+     - signed 15, 15 and 14 bits
+     - 1/256 px
+   * - Curve coefficients a, b, c of y
+     - signed 14 and 14 bits, unsigned 13 bits
      - 1/256 px
    * - Step sum S(j)
      - exact integer
@@ -202,7 +235,8 @@ fixed, so the model and the RTL also agree outside it.
 Contour decoder
 ---------------
 
-The decoder takes every record through these steps:
+The decoder is a pipeline of six stages behind an input skid register, and it
+can take an item in every cycle. It takes every record through these steps:
 
 1. Widen the four points to 8 fractional bits (T1). A Bezier record gives
    B\ :sub:`j` = P\ :sub:`j` << 4. A uniform B-spline record is converted on each
@@ -248,9 +282,8 @@ Step points
 -----------
 
 The curve word (interface specification, section Formats inside the top) holds
-the control points exactly, as C0 and the offsets Q\ :sub:`j` = C\ :sub:`j` -
-C0, with the index of the step at which the next visit resumes. On each axis,
-with Q0 = 0,
+C0 and, on each axis, the exact power-basis coefficients of the curve. With the
+offsets Q\ :sub:`j` = C\ :sub:`j` - C0 (Q0 = 0)
 
 - a = Q3 - 3 Q2 + 3 Q1, b = 3 Q2 - 6 Q1, c = 3 Q1
 - S(j) = a j\ :sup:`3` + b N j\ :sup:`2` + c N\ :sup:`2` j
@@ -258,12 +291,18 @@ with Q0 = 0,
 
 S(j) is N\ :sup:`3` times the offset from C0 of the exact Bezier point at t =
 j/N, so P(0) = C0 and P(N) = C3 exactly, and consecutive curves of a contour
-meet at the same point. An engine
-computes S at the first step of a visit from the step index and then steps with
-exact forward differences. The first plan kept a forward-difference state in the
-word instead. That state does not fit exactly in 128 bits, and truncating it at
-each write-back moves the curve's end, which leaves the contour open and puts
-dose across the rest of the row.
+meet at the same point.
+
+An engine starts a curve at step 0 from the differences D1 = a + b N + c
+N\ :sup:`2`, D2 = 6 a + 2 b N and D3 = 6 a, which need only shifts and adds. It
+keeps each axis as a position in 1/256 px and a remainder of 3k bits, and adds
+the differences once a step, so every step point is the exact P(j) truncated
+once. When a curve continues into the next row, this state (position, remainder
+and differences of both axes, k, steps left, winding and pool entry, 196 bits)
+goes into the engine's state store. Nothing is written back to the pool and
+nothing is truncated between rows. The first plan wrote a truncated difference
+state back to the pool after each row, which moved the curve's end and left
+contours open (design review, S4).
 
 Step j runs from P(j) to P(j+1), with dx = x1 - x0 and dy = y1 - y0 >= 0. Both
 are less than 256 in magnitude. For each step the engine computes (T4)
@@ -273,7 +312,7 @@ are less than 256 in magnitude. For each step the engine computes (T4)
 
 The lane carries m, which the tiles need to split a step at strip and column
 edges, so that no tile needs a divider. The engine uses w for the row clip. A
-step with dy = 0 adds nothing, and the engine may send it or leave it out.
+step with dy = 0 adds nothing, and the engine does not send it.
 
 
 Row clip and visits
@@ -294,8 +333,10 @@ exactly on Y only to the lower row.
 A curve is active from its start row to its end row, max(start row, (C3.y - 1) >>
 8), so a curve that ends exactly on a row boundary does not visit the row below.
 The engine visits each active curve once a row and sends that row's parts in step
-order, resuming at the first step that reaches into the row. The pool entry is
-freed after the visit in the end row. The order of curves within a row is free,
+order. A visit ends at the step that reaches the row's lower edge or at the
+curve's last step. A step that crosses the edge is kept whole in the store and
+taken again in the next row, where only its lower part is sent. The pool entry
+is freed after the curve's last step. The order of curves within a row is free,
 because the pixel sums are exact integers and do not depend on it.
 
 
@@ -377,75 +418,107 @@ Pending curves wait in linked lists, one for each starting row and pool, with th
 bucket chosen as the absolute row mod 256. The bucket word holds the head of
 each pool's list and the number of curves each pool holds for that row. The 32
 bucket words of the open band (the first band whose marker has not arrived) are
-held in flops, so an insertion into the open band costs no table access. They
-are written to the table when the band's marker arrives. Free entries are kept
-in a bitmap of flops for each pool, so no free list uses pool accesses.
+held in flops, so an insertion there needs no table read. Each insertion into
+an open-band bucket is written through to the table by one pending word, which
+takes every further insertion into the same bucket, so a run of insertions into
+one bucket costs one write. Free entries are kept in a bitmap of flops for each
+pool, so no free list uses pool accesses. After reset the curve unit clears the
+256 bucket words, one a cycle, before it takes the first item.
 
-A new curve goes to the pool whose count for its start row is lower (pool 0 on a
-tie), or to the other pool if that one has no free entry. The two halves of a
-split record are placed one after the other by the same rule. A record is
-inserted whole or waits until both halves have entries.
+A new curve goes to the pool whose count for its start row is lower, or on a tie
+to the pool that did not take the previous curve, so that curves starting in
+different rows spread over both engines. If the chosen pool has no free entry,
+the other takes the curve. The two halves of a split record are placed one after
+the other by the same rule. A record is inserted whole or waits until the pools
+have entries for both halves.
 
 The raster works through marked bands in order and starts a band only after its
-marker. Each marked band gives exactly 256 output beats, whether or not it holds
-any curve. Each engine keeps its active list in its own pool and relinks each
-curve as it writes it back.
+marker. It fetches each row's bucket word ahead of the row and clears it if it
+held curves. Each marked band gives exactly 256 output beats, whether or not it
+holds any curve. Each engine walks its pool's list for the row ahead of its
+stepper and queues up to three curves. In each row it first takes up the
+curves kept in its store and then the curves that start in the row.
+
+The state store of each engine holds 8 curves. A curve that continues while the
+store is full is spilled: its pool word is read and written back with its link
+set to the head of a spill list for the next row. In that row the engine reads
+the spill list and steps each spilled curve again from step 0. The steps above
+the row are taken but not sent, so the lane parts are the same as from the
+store. Spilling happens only in rows outside the throughput condition.
 
 An input item waits, with ``ctr_ready`` low once the pipeline is full, in these
 cases:
 
-a. a record whose start row is 256 or more rows below the raster row, until the
-   raster has moved on
-b. a marker that closes band *b*, until the raster has started band *b* - 7, so
-   that the bucket words it writes no longer alias unread rows
+a. a record whose start row is 256 or more rows below the row whose bucket the
+   raster fetches next, until the raster has moved on
+b. a marker, while 224 or more marked rows are still unfetched, that is until
+   the raster has fetched the first row of band *b* - 7 for the marker of band
+   *b*, so that the bucket words written for the new band no longer alias unread
+   rows
 c. a record while the pools lack free entries for it (a split record needs two)
 d. a marker while the open interval changed settings and a sealed set is still
    waiting (section Settings)
 
 The waits have no effect on the pixels. Rules a and b keep the input from
-overwriting bucket lists the raster has not yet read when the output stalls. The
-first plan had no such rule, and markers arriving during a long stall could
-silently overwrite the lists of unread rows.
+overwriting bucket lists the raster has not yet read when the output stalls.
+
+The pool port serves one access a cycle. Spill writes and spill-list reads take
+it first. An insertion goes ahead of an engine's read of a new curve, unless the
+engine's queue is empty while its walk has reached the row being stepped. The
+bucket table port goes to the raster's fetch and clear first, except that an
+insertion into another open-band bucket first writes out the pending word.
 
 
 Throughput
 ==========
 
-A tile needs 8 cycles to finish a row, so a row takes at least 8 cycles. A row
-takes exactly 8 cycles when all of these hold:
+A tile needs 8 cycles to finish a row, so rows end at least 8 cycles apart. A
+row takes exactly 8 cycles when, for each engine, all of these hold:
 
-- each engine has at most 8 lane beats in the row
-- each engine's pool has at most 8 accesses in the row, counting a read for each
-  curve visit, a write-back for each curve that continues to the next row and a
-  write for each insertion into that pool during the row
-- the bucket table has at most 8 accesses in the row
+- at most 8 steps of the engine's curves fall in the row, one lane beat each (a
+  step with no height takes its cycle but is not sent)
+- the engine's pool has at most 8 accesses in the row, a read for each curve
+  that starts in the row and a write for each insertion into that pool during
+  the row
+- at most 8 of the engine's curves continue into the next row, so that every
+  one keeps its state in the store
 
-A row that breaks the condition takes at least as many cycles as its largest
-count. Balancing the pools by starting row and splitting long segments keep most
-rows of up to 16 steps inside it. The rows below fall outside it with the seven
-single-port SRAMs, and are the block's known limits on throughput.
+and the bucket table has at most 8 accesses in the row. A curve that continues
+from the row above costs no pool access. A row that breaks the condition takes
+at least as many cycles as its largest count, and a spilled curve adds a read
+and a write in its row, a read in the next row and a step cycle there for each
+of its steps above that row.
 
-.. list-table::
+.. list-table:: Throughput measured by the testbench
    :header-rows: 1
-   :widths: 60 25 15
+   :widths: 20 50 30
 
-   * - Row
-     - Largest count
-     - Cycles
-   * - Eight edges cross the row and each changes segment at its middle, four
-       edges a pool
-     - 12 pool accesses
-     - 12
-   * - Eight steep edges, four a pool, two steps each in the row, with an
-       insertion into a pool in the same row
-     - 9 pool accesses
-     - 9
-   * - 16 curves, eight a pool, each with one step in the row and continuing
-       below
-     - 16 pool accesses
-     - 16
+   * - Run
+     - Rows
+     - Result
+   * - workload
+     - Row-ordered rectangles over wide diamonds, 16 steps a row
+     - 65,536 pixels in 2,048 cycles, 32 pixels a cycle
+   * - dr1
+     - Eight contact holes start in every row
+     - 8.00 cycles a row
+   * - dr3
+     - Eight edges cross every row and change segment in its middle
+     - 8.23 cycles a row
 
-The testbench prints the measured row time of the first case.
+The dr3 case itself is inside the condition. Each engine has 4 first reads, 4
+curves from its store and 8 lane beats a row. The rows rasterized while the
+later bands of the run are still being inserted also get 4 or 5 insertions into
+each pool, up to 9 pool accesses on one engine, and take 9 cycles. The rows
+after the last insertion take 8. The rows below fall outside the condition and
+are the block's known limits on throughput:
+
+- more than 8 steps of one engine in a row, which every row of more than 16
+  steps has
+- more than 8 first reads and insertions on one pool in a row, as in a band of
+  dense short curves inserted while the raster works on the band before it
+- more than 8 curves of one engine continuing into the next row, which spills
+  the rest
 
 
 Input contract and errors
@@ -457,14 +530,18 @@ points after orientation:
 - every point lies in the frame, 0 <= x <= 65536 (256 px) and y >= 0
 - the control polygon is y-monotone, B0.y <= B1.y <= B2.y <= B3.y
 - the points span at most 2048 LSB (8 px) in x and, separately, in y
-- the start row lies in the open band or below it, and less than 256 rows below
-  the open band's first row (the sender knows this row, while it cannot see the
-  raster)
-- a configuration packet names register 1
+- the first row (B0.y >> 8) and the last row (B3.y >> 8) both lie in the open
+  band or below it, less than 256 rows below the open band's first row (the
+  sender knows this row, while it cannot see the raster)
+- a configuration packet names register 1, and names tile 0 to 7 unless its
+  all-tiles bit is set
 
 A record or packet that breaks the contract is dropped, counts in
 ``stat_dropped`` and sets ``stat_contract``. A record that starts in a band
-whose marker has already arrived fails the start row check.
+whose marker has already arrived fails the row check. The last row is checked
+as well because the second half of a split record starts at M, below the first
+row. If it started 256 or more rows below the open band, it would wait for a
+raster that cannot move on before the marker behind it (design review, C2).
 
 The decoder does not yet halve a segment whose control polygon is not
 y-monotone. Such a segment is dropped and counted, which leaves the rows at the
@@ -473,7 +550,7 @@ must split contours at their y extremes and send them as monotone Bezier
 records.
 
 While both pools are full, input records wait. If the raster then has no marked
-band left to work on, no entry can be freed, so the block sets
+row left to work on, no entry can be freed, so the block sets
 ``stat_overflow``, drops the waiting record and every record up to the next
 marker, and counts each of them. Configuration packets in that stretch are still
 applied, and the marker is handled normally.
@@ -494,16 +571,14 @@ The top keeps the set of the open interval (the packets since the last marker)
 and one sealed set. At a marker, if the open interval changed a gain, its set is
 sealed for the band that the marker closes. A marker that would seal a second
 set waits until the raster starts the band of the first. Configuration packets
-themselves never wait. When the raster starts a band that has a sealed set, the
-top sends the changed gains down the configuration chain ahead of the band's
-first row and raises ``row_apply`` with that row's ``row_end``.
+themselves never wait. When the raster fetches the first row of a band that has
+a sealed set, the top sends the changed gains down the configuration chain, one
+tile a cycle, and raises ``row_apply`` with that row's ``row_end``. The row end
+waits until the last gain has been sent.
 
 The chain writes only a shadow gain in each tile, and ``row_apply`` copies the
 shadow to the active gain before the tile finishes that row. The copy is bound
 to the row, not to a cycle, so a raster hold between the two cannot mix rows.
-The first plan allowed one pending packet and applied it through the chain
-directly. A band that needed two packets then hung the input, and a gain could
-reach a row still frozen by the hold.
 
 
 Raster hold and output
@@ -512,12 +587,13 @@ Raster hold and output
 The reorder reads a band out in strip order, 32 rows of strip 0 first. When the
 pixel output stalls, the read falls behind the writes, and the band buffer has no
 spare port to absorb it. The reorder therefore asserts the raster hold when its
-output queue, the presented beat and a two-beat skid, could not take the next
+output queue, the presented beat and two more entries, could not take the next
 read. The hold is registered once and reaches the row pipeline of every tile and
-the engines, lanes and gather in the top in the same cycle. There it closes the
-clock gates of the row pipeline, so the whole pipeline freezes in step and no
-segment is lost. The skid covers the one cycle of hold latency. The passing bus,
-the configuration chain and the decoders are never held.
+the raster, engines, lanes and gather in the top in the same cycle. There it
+closes the clock gates of the row pipeline, so the whole pipeline freezes in step
+and no segment is lost. A pool or table read whose data arrives in a held cycle
+is issued again in the next unheld cycle. The passing bus, the configuration
+chain, the decoders and the insertion are never held.
 
 
 Reset
@@ -526,11 +602,12 @@ Reset
 ``rst_n`` is active low, synchronous to ``clk`` and must stay low for at least
 16 cycles. It resets the whole block except the passing bus, which has no reset.
 While it is low, every clock gate is open, so flops behind a gate also see the
-reset. After ``rst_n`` rises, the top clears the 256 bucket words before it
-inserts the first curve, and input items wait in the decoder until then. A reset
-clears the curve lists, free bitmaps, settings (both gains to 255), sticky
-status, band buffer control and skid, and sets the open band to band 0 of a new
-frame. The interface specification gives the behaviour at the ports.
+reset. After ``rst_n`` rises, the curve unit clears the 256 bucket words, one a
+cycle, and items wait in the input register and the decoder until then. A reset
+clears the curve lists, free bitmaps, engine stores and queues, settings (both
+gains to 255), sticky status, band buffer control and output queue, and sets the
+open band to band 0 of a new frame. The interface specification gives the
+behaviour at the ports.
 
 
 Clocks, modes and test
@@ -555,9 +632,12 @@ Clocks, modes and test
        latch. Chains 4 to 7 stay in the top. The chains are stitched by
        location after a first global placement.
    * - Clock gates
-     - ``ras_clock_gate`` (an ICG cell, test enable from ``scan_en``) on the
-       accumulator banks, idle engines, idle tile pipelines and the raster hold.
-       Each gate's enable is ORed with the inverse of ``rst_n``.
+     - ``ras_clock_gate`` (an ICG cell, test enable from ``scan_en``) for the
+       raster hold, the accumulator banks, the carry register, the row register,
+       idle engines, each entry of the engines' stores and queues, each
+       open-band bucket word, and the reorder's gather and output queue
+       entries. Each gate's enable is ORed with the inverse of
+       ``rst_n``.
 
 Each tile chain ends in a lockup latch because its last flop sits near the east
 edge while the next tile's first flop sits near its west edge. Their skew
@@ -570,15 +650,43 @@ Floorplan
 Tile
 ----
 
-The tile holds about 3,000 um\ :sup:`2` of cells (22,000 cells). At the starting
-utilization of 56% this needs 5,360 um\ :sup:`2`, and at 1.4:1 height to width
-the outline is
+The tile's size follows from its cell area, the starting utilization of 56% and
+a height of 1.4 times the width. The current netlist holds 3,244 um\ :sup:`2` of
+cells, so the core needs 3,244 / 0.56 = 5,794 um\ :sup:`2` and is
+sqrt(5,794 / 1.4) = 64.3 um wide. The die width, the core and a margin of
+0.864 um on each side, is rounded to a step of 0.432 um, so that every tile
+pitch keeps the top's tracks and sites. That gives 153 steps (66.096 um) and a
+core 64.368 um wide. The core height is 5,794 / 64.368 um rounded to whole rows
+of 0.27 um, 333 rows or 89.91 um, and a margin of 0.810 um above and below makes
+the die 91.530 um tall.
 
-    width = sqrt(5,360 / 1.4) = 62 um, height = 1.4 x 62 = 87 um
+.. list-table:: Tile outline
+   :header-rows: 1
+   :widths: 28 24 24 24
 
-rounded to the placement grid (0.054 um sites, 0.27 um rows, about 322 rows). If
-the first synthesis reports another area, the outline is derived again in the
-same way.
+   * - Item
+     - Plan
+     - First placement
+     - Current netlist
+   * - Cell area
+     - 3,000 um\ :sup:`2`
+     - 3,258.8 um\ :sup:`2`
+     - 3,244.4 um\ :sup:`2`
+   * - Die
+     - 62 x 87 um
+     - 66.096 x 92.070 um
+     - 66.096 x 91.530 um
+   * - Height over width
+     - 1.4
+     - 1.393
+     - 1.385
+   * - Utilization at the floorplan
+     - 56%
+     - 56.0%
+     - 56.1%
+
+The first placement figures are from the run record First placement and the
+current ones from the run record Project checks.
 
 .. list-table:: Tile pins
    :header-rows: 1
@@ -589,46 +697,68 @@ same way.
      - Placement
    * - West, east
      - 438 each
-     - Passing bus 257, lanes 146, ``row_end`` and ``row_apply`` 2, carry 16,
-       configuration chain 13, scan 4. Split between M4 and M6, 219 on each,
-       spread over the tracks that the supply straps leave free, so about
-       0.39 um apart on each layer. West and east pins have the same order and
-       height.
+     - Passing bus (257) on M6 between the supply straps. Lanes 146,
+       ``row_end`` and ``row_apply`` 2, carry 16, configuration chain 13 and
+       scan 4 on M4, each scan pin at the middle of its chain's quarter of the
+       core. West and east pins have the same order, layer and height.
    * - South
      - 261
-     - ``clk``, ``rst_n``, ``scan_en``, ``hold``, ``pix_valid`` and
-       ``pix_data``, on M5 and M3, about 0.24 um apart
+     - ``pix_data`` alternating between M5 and M3, with ``pix_valid``,
+       ``hold``, ``scan_en``, ``clk`` and ``rst_n`` on M5 in the middle
 
 Inside the tile the 32 accumulators stand in columns from west to east. The
-coverage units and the row finisher lie along the south edge, and the feedthrough
-registers lie near the west edge. Routing uses M1 to M6.
+coverage units and the row finisher lie along the south edge. The placer places
+the feedthrough registers from the pins alone, because a fence at the west edge
+cost more timing elsewhere than it gained (run record First placement). Routing
+uses M1 to M6.
 
 Top
 ---
 
-The eight tiles are placed unmirrored in one row along the north edge, with 4 um
-channels (at most 10 um is allowed), so each west pin meets its neighbour's east
-pin at the same height on one straight wire. A 20 um column west of tile 0 holds
-the passing bus entry register and the lane drivers, and a 15 um column east of
-tile 7 holds the exit register. The die width is
+The eight tiles are placed unmirrored in one row along the north edge, so each
+west pin meets its neighbour's east pin at the same height on one straight wire.
+The tile pitch is the smallest multiple of the top's 1.728 um track step that
+leaves a channel of at least 4 um (at most 10 um is allowed), 70.848 um, so the
+channels are 4.752 um. Placement blockages fill the channels, and the wires
+between tiles are kept free of repair buffers, which would otherwise sit under
+the tiles and route each wire down and back up.
 
-    20 + 8 x 62 + 7 x 4 + 15 = 559 um, about 560 um
+The die width is the margin of 1.728 um, a 20 um column west of tile 0 for the
+passing bus entry register and the lane drivers, seven tile pitches and one
+tile, a 15 um column east of tile 7 for the exit register and the margin,
+rounded up to the track step. The die height is the SRAM row (84 um), a 12 um
+strip for the gather under the tiles, the tile and the margins, rounded to
+whole rows.
 
-The SRAMs stand upright, 84 um tall, in one row along the south edge, because
-their pins lie along one 84 um edge on M4 and are reached along M4 tracks. Turned
-on their side, the seven would need 546 um of the row and their pins would face
-across the M4 direction. They stand in pairs, one mirrored, facing each other
-across a pin-access channel of about 10 um. The two pools and the bucket table
-lie under tiles 0 and 1, beside the decoders and engines. The four band buffers
-lie under tiles 3 to 5, in the middle of the gather. The die height is
+.. list-table:: Top outline
+   :header-rows: 1
+   :widths: 40 30 30
 
-    84 (SRAM row) + 10 (gather strip under the tiles) + 4 (south pin strip) +
-    87 (tile) = 185 um
+   * - Item
+     - Plan
+     - First placement
+   * - Tile pitch
+     - 66 um
+     - 70.848 um
+   * - Channel
+     - 4 um
+     - 4.752 um
+   * - Die
+     - 559 x 185 um
+     - 601.344 x 191.430 um
 
-The die size is set by the tile row and the SRAM height. The top logic fills
-the strip between and above the SRAMs and the gather runs just under the tiles.
-Pixel outputs reach the south pins on M5 and M7 over the band buffers, whose
-blockages stop at M4. Routing uses M1 to M7, and M8 and M9 carry supply only.
+The first placement used the 92.070 um tile, and the top's height follows the
+tile's. The SRAMs stand upright, 84 um tall, in one row along the south edge,
+because their pins lie along one 84 um edge on M4 and are reached along M4
+tracks. Turned on their side, the seven would need 546 um of the row and their
+pins would face across the M4 direction. They stand in pairs, one mirrored,
+facing each other across a pin-access channel of 16 um. The two pools lie under
+the joint of tiles 0 and 1 with the bucket table east of them, beside the
+decoders and engines. The four band buffers stand as two such pairs, 10 um
+apart, under tiles 3 to 5, in the middle of the gather. The top logic fills
+the strip between and above the SRAMs. Pixel outputs reach the south pins on M5
+and M7 over the band buffers, whose blockages stop at M4. Routing uses M1 to M7,
+and M8 and M9 carry supply only.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -637,19 +767,21 @@ blockages stop at M4. Routing uses M1 to M7, and M8 and M9 carry supply only.
    * - Edge
      - Pins
    * - West
-     - Contour input (132), ``rst_n`` beside ``ctr_ready``, passing bus in (257)
-       at the heights of tile 0's passing bus pins
+     - Contour input with ``ctr_ready`` (132) on M4 below the tiles, with
+       ``rst_n`` two tracks from ``ctr_ready``. Passing bus in (257) at the heights and on the layer
+       of tile 0's passing bus pins.
    * - East
      - Passing bus out (257) at the heights of tile 7's passing bus pins
    * - South
-     - Pixel output (258), ``clk``, ``scan_en``, ``scan_in``, ``scan_out``,
-       status (11)
+     - Pixel output (258) and ``clk`` in the middle under tiles 2 to 6, on M5
+       and M7. ``scan_en``, ``scan_in``, ``scan_out`` and status (11) under
+       tiles 0 and 1 on M5.
 
 The passing bus takes the entry register, one register in each tile and the exit
 register, 10 registers in all. A beat on ``cmap_in`` therefore leaves on
 ``cmap_out`` exactly 10 cycles later, against the requirement of at most 11. No
-hop is longer than one tile and a channel (about 70 um). The spare cycle allows
-one more register if a hop misses its budget.
+hop is longer than one tile pitch (70.848 um). The spare cycle allows one more
+register if a hop misses its budget.
 
 Clock distribution
 ------------------
@@ -666,9 +798,10 @@ Power grid and IR drop
 ======================
 
 The tile grid uses M1 and M2 rails with M5 and M6 straps, and its supply pins are
-on M6. The top grid puts M7 straps onto the tile's M6 pins and straps on M8 and
-M9, which carry nothing else. The static IR drop of 2% a rail is shared between
-the levels, because their drops add:
+the M6 straps. The top grid puts M7 straps onto the tile's M6 pins, joins the
+SRAMs' M4 supply bars from M5 straps, and adds straps on M8 and M9, which carry
+nothing else. The M9 straps are the block's supply pins. The static IR drop of
+2% a rail is shared between the levels, because their drops add:
 
 .. list-table::
    :header-rows: 1
@@ -692,8 +825,10 @@ Timing budgets
 ==============
 
 At 1.0 GHz a register-to-register path has 970 ps after the setup uncertainty,
-before OCV and the slow-corner derate (section Corners). The budgets below keep
-the paths that cross a boundary or fan out widely well inside it.
+before OCV and the slow-corner derate (section Corners). The paths that cross a
+tile's edge are split between the levels as below. The constraints scale every
+share with the period, and take 20 ps as the minimum input delay of a tile,
+below the fastest clock-to-output of the flops in use (24 ps, SLVT at FF).
 
 .. list-table::
    :header-rows: 1
@@ -701,27 +836,37 @@ the paths that cross a boundary or fan out widely well inside it.
 
    * - Path
      - Budget
-     - Content
-   * - Carry hop
-     - 600 ps
-     - Register in tile *k*, 70 um of wire and channel, 16-bit add and register
-       in tile *k* + 1
+     - Split
    * - Lane hop, passing bus hop
      - 400 ps
-     - Register to register across one tile and a channel
+     - 250 ps in the sending tile from the clock to the east pin, 20 ps of
+       channel, 130 ps in the receiving tile from the west pin to setup. Every
+       lane and passing-bus input goes straight to a register.
+   * - Carry hop
+     - 820 ps
+     - 250 ps sending, 20 ps channel, 550 ps receiving for the 16-bit add. The
+       add with its input wiring took about 430 ps at SS with the droop derate,
+       more than a 600 ps hop leaves it (run record Tile placement with setup
+       repair).
+   * - Scan hop
+     - half a cycle
+     - The lockup latch opens on the falling edge. The sending tile keeps 250 ps
+       after that edge and the receiving tile 250 ps to its first scan flop.
+   * - ``hold``, ``rst_n``, ``scan_en`` into a tile
+     - 600 ps
+     - 300 ps of wiring across the die from the top, 300 ps inside the tile
+   * - Row output
+     - 300 ps
+     - Inside the tile, from the row register to the south pins
    * - List walk
      - 430 ps
      - Pool read to the next address: SRAM output 240 ps and setup 55 ps (the
-       typical model's 218 ps and 50 ps with 10% derate) and the link
+       typical model's 218 ps and 50 ps with 10% derate) and one link
        multiplexer. The SRAM model is typical only, so this is an estimate.
    * - Accumulator
      - 700 ps
      - Lane register copied for each group of 8 columns, then the add of each
        lane into the accumulator
-   * - Raster hold
-     - 600 ps
-     - One register in the reorder to the clock gates of every tile, up to
-       about 350 um away
    * - ``rst_n`` to ``ctr_ready``
      - 120 ps
      - 1000 - 30 - 450 - 400 ps (period, uncertainty, input and output delay),
@@ -753,16 +898,101 @@ Corners
 
 The 0.63 V library carries no droop allowance, so the IR limit is the droop that
 timing must carry. With both rails at their 2% limit a cell sees 0.63 - 2 x
-0.0126 = 0.605 V. The kit has no cold slow library either, and at 0.63 V the
-cold corner could be the slower one. Both effects were measured on an FO4
-inverter chain simulated on the kit's SS models for SLVT, LVT and RVT devices, at
-0.63 V and 0.605 V, from -40 C to 100 C (corner study run record, section
-Results). Every flavour is slowest at 100 C, because the models invert only below
-about 0.55 V, so no cold corner is needed for setup. The slowest point, RVT at
-0.605 V and 100 C, is 6.7% slower than the library's condition.
+0.0126 = 0.605 V. The kit has no cold slow library either, and at low supply the
+cold corner can be the slower one. Both effects were measured on an FO4 inverter
+chain simulated on the kit's SS models for SLVT, LVT and RVT devices, at 0.63 V
+and 0.605 V, from -40 C to 100 C (run record Corner study, section Results).
+Every flavour is slowest at 100 C at both supplies, so no temperature inversion
+was found there and no cold corner is needed for setup. The models invert only
+below about 0.55 V. The slowest point, RVT at 0.605 V and 100 C, is 6.7% slower
+than the library's condition.
 
 The slow corner therefore carries an extra late derate of 7% on data-path cell
 delays, applied in the constraints with this reason. It multiplies the 5% OCV,
 so the late data-path cell derate at SS is 1.05 x 1.07 = 1.1235. Clock-path cells
 and nets keep 1.05, because droop slows the launch and capture branches alike and
-does not change the wires. Early derates, and so hold, are unchanged.
+does not change the wires. Early derates, and so hold, are unchanged. The SRAMs'
+typical views take 10% each way, with the droop derate on the late side.
+
+
+Verification plan
+=================
+
+The reference model (``model/rasmodel``) is the specification in executable
+form, and its checks (``make model``) hold it to the rules above, including the
+window check of record_leaving_window_dropped. Each unit has its own test
+(``make unit``). The self-checking testbench (``tb/ras_tb.sv``) runs the whole
+block on cases that ``tests/gen_cases.py`` writes from the model, and
+``scripts/bench.sh`` builds it and runs every case.
+
+In every run the testbench compares every output beat with the model,
+bit-exact, and checks that a beat stays unchanged until it is taken, that the
+passing bus repeats its input at a fixed latency of at most 11 cycles, that
+``stat_idle`` rises after the stream and that the status outputs end as the
+model says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Run
+     - Stimulus
+     - Covers
+   * - workload
+     - Ten bands of row-ordered rectangles over wide diamonds, 16 steps a row,
+       the first two bands at once and then one band every 248 cycles. Measures
+       pixels a cycle over bands 2 to 9.
+     - Throughput of 32 pixels a cycle, DR2, DR8
+   * - dr1
+     - A contact hole on every row boundary of bands 2 to 9, so that eight
+       curves start in every row. Measures cycles a row over bands 3 to 9.
+     - DR1, open-band bucket words
+   * - dr3
+     - Four rectangles whose side edges change segment at every half row.
+       Prints cycles a row over bands 2 to 4.
+     - DR3, S5, state store (C1)
+   * - stalls
+     - Workload, hole and random bands with input gaps and eight phases of
+       ``pix_ready``: random, bursts, periodic and a stall of 2,000 cycles
+     - DR4, raster hold, band buffer hazards
+   * - order
+     - Full-width shapes with gain packets between markers (one tile, all
+       tiles, several in one interval, ignored fields set), a record on a
+       band's first row sent just before its marker, the raster run dry before
+       a band, ``pix_ready`` stalls
+     - DR5, S2, S6, settings per band
+   * - edges
+     - Shapes on column, strip and frame edges, both windings, overlapping
+       shapes, the DR9 step, B-spline and Bezier blobs, a 32-step cubic split in
+       two, a cubic that starts flat
+     - DR9, S4, tile arithmetic T5 to T8
+   * - reset
+     - Two resets in mid-traffic with ``ctr_valid`` high, one after 300 output
+       beats and one after 40 inputs, then a third stream with an item offered
+       in the first cycle after reset
+     - DR10, reset at the ports, sticky status cleared
+   * - contract
+     - One record or packet of each contract violation, horizontal records,
+       spans of exactly 8 px, records above and too far below the open band,
+       a record whose last row leaves the window, two overflows with a gain
+       packet inside, the drop count saturating at 255
+     - Input contract, C2, overflow, S3
+   * - frame
+     - A whole frame and two bands of the next, markers sent far ahead of the
+       raster, a record of the next frame's first band sent while band 63 is
+       open
+     - Frame wrap, marker wait (S1)
+   * - passing
+     - No contour input, the passing bus valid every cycle, then random, then
+       with alternating all-ones and all-zeros data
+     - Passing bus latency, 10 cycles against 11
+   * - random
+     - Seven bands of random shapes, random gain packets, input gaps and
+       ``pix_ready`` stalls
+     - General operation
+
+All eleven runs pass on the current RTL in the Verilator build of the
+testbench. The project's own checks (run record Project checks) add a four-state
+simulation in which no control output is unknown after reset (DR11) and a scan
+shift simulation through every chain (DR13). The testbench does not yet write an
+activity file for the power analysis.
