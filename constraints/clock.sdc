@@ -35,8 +35,8 @@ if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis $scan_en_value [get_ports scan_en]
 }
 
-# Drive and load every port but the clock
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs -no_clocks]
+# Drive every port and load all but the clock
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 5 [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 
