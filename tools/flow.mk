@@ -60,7 +60,7 @@ top-stages: synth-top views-tile
 	$(call layout_stage,top,$(TOP_DIR),4_scan_swap,flow/scan_swap.tcl,$(TOP_DIR)/3_power_grid.inputs)
 	$(call layout_stage,top,$(TOP_DIR),5_global_place,flow/global_place.tcl,$(TOP_DIR)/4_scan_swap.inputs)
 	$(call layout_stage,top,$(TOP_DIR),6_scan_stitch,flow/scan_stitch_top.tcl,$(TOP_DIR)/5_global_place.inputs)
-	$(call layout_stage,top,$(TOP_DIR),7_detail_place,flow/detail_place.tcl,$(TOP_DIR)/6_scan_stitch.inputs)
+	$(call layout_stage,top,$(TOP_DIR),7_detail_place,flow/top_place.tcl,$(TOP_DIR)/6_scan_stitch.inputs)
 	@env $(top_ENV) $(STAGE) --name "layout: top report" --stamp $(TOP_DIR)/reports/place.inputs --log $(TOP_DIR)/logs/report_place.log \
 	  --output $(TOP_DIR)/reports/place.rpt --input flow/report_place.tcl --input $(TOP_DIR)/7_detail_place.inputs \
 	  $(foreach input,$(FLOW_COMMON) $(TOP_SDC),--input $(input)) -- $(LAYPNR) -exit flow/report_place.tcl
