@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] settings.tcl]
 load_stage 6_scan_stitch
 set_dont_use $dont_use_cells
 
+# Put a buffer on every port, so that no port meets logic directly
+buffer_ports
+
 # Buffer long and heavy nets, scan enable and the new chains included
 estimate_parasitics -placement
 repair_design

@@ -103,10 +103,15 @@ proc place_ram {inst x orientation} {
 set ram_width [expr {[[[dict get $rams pool0] getMaster] getWidth] / 1000.0}]
 set pair_width [expr {2 * $ram_width + $ram_channel}]
 
+# Widen the pools' channel so that rows survive between the halos
+# The insertion forms both pools' write data late in the cycle. Without rows beside the pins its
+# last gates sit above the memories and drive up to 84 um of wire down the channel.
+set pool_channel [expr {max($ram_channel, $tap_row_min_width + 2 * $macro_halo + 2.0)}]
+
 # Put the curve pools under the joint of tiles 0 and 1, the bucket table east of them
-set x [snap_up [expr {$tile_x + $tile_pitch - $channel / 2 - $pair_width / 2}] $tile_x_step]
+set x [snap_up [expr {$tile_x + $tile_pitch - $channel / 2 - $ram_width - $pool_channel / 2}] $tile_x_step]
 set x [place_ram [dict get $rams pool0] $x MY]
-set x [place_ram [dict get $rams pool1] [snap_up [expr {$x + $ram_channel}] $tile_x_step] R0]
+set x [place_ram [dict get $rams pool1] [snap_up [expr {$x + $pool_channel}] $tile_x_step] R0]
 place_ram [dict get $rams bucket] [snap_up [expr {$x + $ram_channel}] $tile_x_step] R0
 
 # Put the band buffers under tiles 3 to 5

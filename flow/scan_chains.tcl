@@ -64,27 +64,72 @@ proc drive_port {name net} {
   }
 }
 
-# Wire one chain from an input net through the flops to an output port, and return its lockup latch
-# A lockup latch on the last flop's clock closes the chain where the next flop lies in another tile.
-proc stitch_chain {name flops scan_in scan_out lockup_master} {
-  set block [ord::get_db_block]
-  set latch ""
+# Wire flops one after the other from an input net, and return the last flop's output net
+proc link_flops {flops scan_in} {
   set previous $scan_in
   foreach flop $flops {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+  return $previous
+}
+
+# Put a lockup latch on a net, clocked from a clock net, and return the latch
+proc add_lockup {name net clock_net lockup_master} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] ${name}_lockup]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm Q] connect [odb::dbNet_create $block ${name}_out]
+  return $latch
+}
+
+# Wire one chain from an input net through the flops to an output port, and return its lockup latch
+# A lockup latch on the last flop's clock closes the chain where the next flop lies in another tile.
+proc stitch_chain {name flops scan_in scan_out lockup_master} {
+  set latch ""
+  set previous [link_flops $flops $scan_in]
   if {$lockup_master ne ""} {
     set last [lindex $flops end 0]
-    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] ${name}_lockup]
-    [$latch findITerm D] connect $previous
-    [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-    set previous [odb::dbNet_create $block ${name}_out]
-    [$latch findITerm Q] connect $previous
+    set latch [add_lockup $name $previous [[$last findITerm CLK] getNet] $lockup_master]
+    set previous [[$latch findITerm Q] getNet]
   }
   drive_port $scan_out $previous
   return $latch
+}
+
+# Take the flop nearest a point out of a list variable and return it
+proc take_nearest {list_name x y} {
+  upvar 1 $list_name flops
+  set best -1
+  set best_distance 1e30
+  set index 0
+  foreach flop $flops {
+    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} { error "no flop left near ($x, $y)" }
+  set flop [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+  return $flop
+}
+
+# Find the centre of a port's first pin in microns
+proc port_centre {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+# Find the centre of an instance pin in microns
+proc pin_centre {inst pin} {
+  set box [[[$inst getMaster] findMTerm $pin] getBBox]
+  lassign [$inst getLocation] x y
+  return [list [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 1000.0}] [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 1000.0}]]
 }
 
 # Remove buffers, inverters and tie cells whose outputs no longer drive anything

@@ -6,8 +6,9 @@ source $flow_dir/pins.tcl
 load_stage 5_global_place
 
 set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
 
-# Find the last tile by its place in the row
+# Find the first and last tile by their place in the row
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ras_tile"} {
@@ -17,24 +18,59 @@ foreach inst [$block getInsts] {
 set tiles [lsort -real -index 1 $tiles]
 set first_tile [lindex $tiles 0 0]
 set last_tile [lindex $tiles end 0]
+set flops [scan_flops]
 
-# Close the tile chains from the last tile's east pins to their block outputs
+# Run the tile chains between top flops at both ends
+# The last tile's lockup latch opens on the falling edge, so a flop beside its east pin takes the
+# bit, and two more carry it to a flop beside scan_out, which then meets the port budget. A flop
+# and a lockup latch beside the first tile's west pin send the bit in as a tile would.
 for {set chain 0} {$chain < $scan_chains_tile} {incr chain} {
-  if {![driven_by_port [[$first_tile findITerm "west_scan\[$chain\]"] getNet] "scan_in\[$chain\]"]} {
-    error "scan_in\[$chain\] does not reach [$first_tile getName]"
+  set input "scan_in\[$chain\]"
+  set output "scan_out\[$chain\]"
+  set west_pin "west_scan\[$chain\]"
+  set east_pin "east_scan\[$chain\]"
+
+  # Pick the head flops near the input pin and the first tile's west pin
+  lassign [port_centre $input] input_x input_y
+  lassign [pin_centre $first_tile $west_pin] west_x west_y
+  set head [list [take_nearest flops $input_x $input_y] [take_nearest flops $west_x $west_y]]
+
+  # Take the first tile's west pin off the input port and feed it from a lockup latch
+  set west_iterm [$first_tile findITerm $west_pin]
+  if {![driven_by_port [$west_iterm getNet] $input]} {
+    error "$input does not reach [$first_tile getName]"
   }
-  set pin [$last_tile findITerm "east_scan\[$chain\]"]
-  set net [$pin getNet]
-  if {$net eq "NULL" || $net eq ""} {
-    set net [odb::dbNet_create $block tile_scan_out_$chain]
-    $pin connect $net
+  $west_iterm disconnect
+  set latch [add_lockup scan${chain}_head [link_flops $head [port_net $input]] $clock_net $scan_lockup_cell]
+  set latch_width [expr {[[$latch getMaster] getWidth] / 1000.0}]
+  $latch setLocation [expr {round(($west_x - $macro_halo - $latch_width) * 1000)}] [expr {round($west_y * 1000)}]
+  $latch setPlacementStatus PLACED
+  $west_iterm connect [[$latch findITerm Q] getNet]
+
+  # Pick the tail flops from the last tile's east pin towards the output pin
+  lassign [pin_centre $last_tile $east_pin] east_x east_y
+  lassign [port_centre $output] output_x output_y
+  set tail [list [take_nearest flops $east_x $east_y]]
+  foreach share {0.33 0.67} {
+    lappend tail [take_nearest flops [expr {$east_x + $share * ($output_x - $east_x)}] \
+      [expr {$east_y + $share * ($output_y - $east_y)}]]
   }
-  drive_port "scan_out\[$chain\]" $net
-  puts "chain $chain: through the [llength $tiles] tiles"
+  lappend tail [take_nearest flops $output_x $output_y]
+
+  # Close the chain from the last tile through the tail to the output port
+  set east_iterm [$last_tile findITerm $east_pin]
+  set east_net [$east_iterm getNet]
+  if {$east_net eq "NULL" || $east_net eq ""} {
+    set east_net [odb::dbNet_create $block tile_scan_out_$chain]
+    $east_iterm connect $east_net
+  }
+  drive_port $output [link_flops $tail $east_net]
+  puts [format "chain %d: 2 flops and a lockup latch, the %d tiles, %d flops, head at (%.1f, %.1f), tail at (%.1f, %.1f)" \
+    $chain [llength $tiles] [llength $tail] {*}[lrange [lindex $head 1] 1 2] {*}[lrange [lindex $tail end] 1 2]]
 }
 
-# Cut the top flops into bands of equal count, west to east, one band a chain
-set flops [lsort -real -index 1 [scan_flops]]
+# Cut the other top flops into bands of equal count, west to east, one band a chain
+set flops [lsort -real -index 1 $flops]
 set count [llength $flops]
 set chains [expr {[llength [port_bits scan_in]] - $scan_chains_tile}]
 puts "stitching $count flops into $chains chains"

@@ -15,19 +15,28 @@ file mkdir $results
 set_thread_count 4
 set placement_seed 1
 
-# Kit views at the slow corner
+# Kit views
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set slow_libs {}
-foreach flavor {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_*.lib*]
+
+# List the kit's Liberty files of one corner (SS, TT or FF)
+# The FF corner has a second, later SIMPLE_RVT file, so every file is named by its release.
+proc kit_libs {corner} {
+  global platform_dir
+  set libs {}
+  foreach flavor {RVT LVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz} {
+      lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_$release
+    }
+    lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
   }
-  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+  return $libs
 }
+set slow_libs [kit_libs SS]
+set corner_codes {slow SS typical TT fast FF}
 
 # Memories and the hardened tile
 set macro_lefs {}
@@ -85,21 +94,61 @@ set tap_row_min_width 14.0
 # Placement
 set place_density [dict get {tile 0.70 top 0.50} $level]
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN*}
+# Once the chains are stitched, repairs may size the scan flops too.
+set stitched_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASRHQN*}
+
+# Clock tree
+# Tree buffers come from one LVT family, so that every branch scales alike between corners.
+set flow_corners {slow fast}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 20
+set clock_gate_group 16
+set clock_gate_cell ICGx5_ASAP7_75t_L
+set clock_sink_slew 60
+set setup_margin 10
+set hold_margin 8
 
 # Routing estimate
 set route_adjustment 0.25
+
+# Detailed routing and fill
+set route_end_iteration 64
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Scan
 set scan_chains_tile 4
 set scan_lockup_cell DLLx1_ASAP7_75t_R
 
 # Load a saved stage with its libraries and constraints
-proc load_stage {name} {
-  global slow_libs macro_libs results platform_dir
-  foreach lib [concat $slow_libs $macro_libs] { read_liberty $lib }
+# Each named corner gets the kit's cells of its own and shares the macros' views.
+proc load_stage {name {corners slow}} {
+  global macro_libs results platform_dir corner_codes
+  if {[llength $corners] > 1} { define_corners {*}$corners }
+  foreach corner $corners {
+    foreach lib [concat [kit_libs [dict get $corner_codes $corner]] $macro_libs] {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
+  }
   read_db $results/$name.odb
   read_sdc $::env(FLOW_SDC)
   source $platform_dir/setRC.tcl
+}
+
+# Give scan_en the shift period for setup
+# The flow reads the functional constraints with scan_en free, so that hold repair covers the
+# shift paths. scan_en never changes within a mode (sign-off holds it at 0 in the functional mode
+# and at 1 in shift), so its setup paths only matter when shift starts, with the clock at a tenth
+# of the functional rate. Sign-off's constraints carry no such exception.
+proc relax_scan_enable {} {
+  if {[llength [get_ports -quiet scan_en]] == 0} { return }
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # Save a stage as database and DEF
@@ -111,9 +160,24 @@ proc save_stage {name} {
   puts "saved $results/$name.odb"
 }
 
+# Print the worst setup and hold slack over the loaded corners
+proc report_figures {stage} {
+  puts [format "%s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $stage \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}
+
 # Turn a strap dictionary into stripe options
 proc dict_args {strap} {
   set args {}
   dict for {key value} $strap { lappend args -$key $value }
   return $args
 }
+
+# Call a hook of the layout tool, where it has a command of its own for a step
+# FLOW_HOOKS names the file of hook_NAME procs. A step whose hook is missing goes on without it.
+proc hook {name args} {
+  if {[info commands ::hook_$name] eq ""} { return "" }
+  return [::hook_$name {*}$args]
+}
+if {[info exists ::env(FLOW_HOOKS)]} { source $::env(FLOW_HOOKS) }

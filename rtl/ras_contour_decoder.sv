@@ -45,8 +45,6 @@ module ras_contour_decoder (
   logic         entry_valid;
   logic [1:0]   entry_type;
   logic [127:0] entry_data;
-  logic [63:0]  entry_x;
-  logic [63:0]  entry_y;
 
   logic         s1_valid;
   logic         s1_free;
@@ -76,15 +74,29 @@ module ras_contour_decoder (
     end
   end
 
-  // Gather each axis of the four points
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      entry_x[16*index +: 16] = entry_data[32*index +: 16];
-      entry_y[16*index +: 16] = entry_data[32*index + 16 +: 16];
+  // Stage 1: register the entry before any arithmetic, since the skid select fans out to every bit
+
+  logic [1:0]   s1_type;
+  logic [127:0] s1_data;
+  logic [63:0]  s1_x;
+  logic [63:0]  s1_y;
+
+  always_ff @(posedge clk) begin
+    if (s1_load) begin
+      s1_type <= entry_type;
+      s1_data <= entry_data;
     end
   end
 
-  // Stages 1 and 2: widen to 1/256 px (truncation point T1)
+  // Gather each axis of the four points
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      s1_x[16*index +: 16] = s1_data[32*index +: 16];
+      s1_y[16*index +: 16] = s1_data[32*index + 16 +: 16];
+    end
+  end
+
+  // Stages 2 to 4: widen to 1/256 px (truncation point T1)
 
   logic [79:0] widened_x;
   logic [79:0] widened_y;
@@ -93,91 +105,59 @@ module ras_contour_decoder (
   logic        s2_valid;
   logic        s2_free;
   logic        s2_load;
+  logic        s3_valid;
+  logic        s3_free;
+  logic        s3_load;
+  logic        s4_valid;
+  logic        s4_free;
+  logic        s4_load;
 
   ras_decoder_widen u_widen_x (
     .clk           (clk),
-    .load_sum      (s1_load),
-    .load_point    (s2_load),
-    .bspline       (entry_type == TYPE_BSPLINE),
-    .coordinate    (entry_x),
+    .load_dividend (s2_load),
+    .load_partial  (s3_load),
+    .load_point    (s4_load),
+    .bspline       (s1_type == TYPE_BSPLINE),
+    .coordinate    (s1_x),
     .widened       (widened_x),
     .too_wide      (too_wide_x)
   );
 
   ras_decoder_widen u_widen_y (
     .clk           (clk),
-    .load_sum      (s1_load),
-    .load_point    (s2_load),
-    .bspline       (entry_type == TYPE_BSPLINE),
-    .coordinate    (entry_y),
+    .load_dividend (s2_load),
+    .load_partial  (s3_load),
+    .load_point    (s4_load),
+    .bspline       (s1_type == TYPE_BSPLINE),
+    .coordinate    (s1_y),
     .widened       (widened_y),
     .too_wide      (too_wide_y)
   );
 
   // Decode configuration fields next to the records
-  logic [1:0] s1_type;
-  logic       s1_cfg_bad;
-  logic [3:0] s1_cfg_hop;
-  logic [7:0] s1_cfg_gain;
-  logic       entry_every;
-  logic [3:0] entry_tile;
-
-  assign entry_every = entry_data[12];
-  assign entry_tile = entry_data[11:8];
-
-  always_ff @(posedge clk) begin
-    if (s1_load) begin
-      s1_type <= entry_type;
-      s1_cfg_bad <= (entry_data[7:0] != REGISTER_GAIN) || (!entry_every && entry_tile[3]);
-      s1_cfg_hop <= entry_every ? 4'd15 : entry_tile;
-      s1_cfg_gain <= entry_data[23:16];
-    end
-  end
-
   logic [1:0] s2_type;
   logic       s2_cfg_bad;
   logic [3:0] s2_cfg_hop;
   logic [7:0] s2_cfg_gain;
+  logic       s1_every;
+  logic [3:0] s1_tile;
+
+  assign s1_every = s1_data[12];
+  assign s1_tile = s1_data[11:8];
 
   always_ff @(posedge clk) begin
     if (s2_load) begin
       s2_type <= s1_type;
-      s2_cfg_bad <= s1_cfg_bad;
-      s2_cfg_hop <= s1_cfg_hop;
-      s2_cfg_gain <= s1_cfg_gain;
+      s2_cfg_bad <= (s1_data[7:0] != REGISTER_GAIN) || (!s1_every && s1_tile[3]);
+      s2_cfg_hop <= s1_every ? 4'd15 : s1_tile;
+      s2_cfg_gain <= s1_data[23:16];
     end
   end
 
-  // Stage 3: orient top to bottom
-
-  logic signed [19:0] s2_x [4];
-  logic signed [19:0] s2_y [4];
-  logic               reverse;
-  logic               flat;
-
-  always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      s2_x[index] = widened_x[20*index +: 20];
-      s2_y[index] = widened_y[20*index +: 20];
-    end
-  end
-
-  assign reverse = s2_y[0] > s2_y[3];
-  // A too-wide axis holds no exact points, and a too-wide y is never flat
-  assign flat = !too_wide_y && (s2_y[0] == s2_y[1]) && (s2_y[1] == s2_y[2]) && (s2_y[2] == s2_y[3]);
-
-  logic               s3_valid;
-  logic               s3_free;
-  logic               s3_load;
-  logic [1:0]         s3_type;
-  logic               s3_cfg_bad;
-  logic [3:0]         s3_cfg_hop;
-  logic [7:0]         s3_cfg_gain;
-  logic               s3_flat;
-  logic               s3_too_wide;
-  logic               s3_winding;
-  logic signed [19:0] s3_x [4];
-  logic signed [19:0] s3_y [4];
+  logic [1:0] s3_type;
+  logic       s3_cfg_bad;
+  logic [3:0] s3_cfg_hop;
+  logic [7:0] s3_cfg_gain;
 
   always_ff @(posedge clk) begin
     if (s3_load) begin
@@ -185,17 +165,97 @@ module ras_contour_decoder (
       s3_cfg_bad <= s2_cfg_bad;
       s3_cfg_hop <= s2_cfg_hop;
       s3_cfg_gain <= s2_cfg_gain;
-      s3_flat <= flat;
-      s3_too_wide <= too_wide_x || too_wide_y;
-      s3_winding <= reverse;
-      for (int index = 0; index < 4; index++) begin
-        s3_x[index] <= reverse ? s2_x[3 - index] : s2_x[index];
-        s3_y[index] <= reverse ? s2_y[3 - index] : s2_y[index];
-      end
     end
   end
 
-  // Stage 4: contract checks, step count and pair sums
+  logic [1:0] s4_type;
+  logic       s4_cfg_bad;
+  logic [3:0] s4_cfg_hop;
+  logic [7:0] s4_cfg_gain;
+
+  always_ff @(posedge clk) begin
+    if (s4_load) begin
+      s4_type <= s3_type;
+      s4_cfg_bad <= s3_cfg_bad;
+      s4_cfg_hop <= s3_cfg_hop;
+      s4_cfg_gain <= s3_cfg_gain;
+    end
+  end
+
+  // Stage 5: orient top to bottom, and add pairs of points for the split
+
+  logic signed [19:0] s4_x [4];
+  logic signed [19:0] s4_y [4];
+  logic               reverse;
+  logic               flat;
+  logic [17:0]        x_pair01;
+  logic [17:0]        x_pair12;
+  logic [17:0]        x_pair23;
+  logic [19:0]        y_pair01;
+  logic [19:0]        y_pair12;
+  logic [19:0]        y_pair23;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      s4_x[index] = widened_x[20*index +: 20];
+      s4_y[index] = widened_y[20*index +: 20];
+    end
+  end
+
+  assign reverse = s4_y[0] > s4_y[3];
+  // A too-wide axis holds no exact points, and a too-wide y is never flat
+  assign flat = !too_wide_y && (s4_y[0] == s4_y[1]) && (s4_y[1] == s4_y[2]) && (s4_y[2] == s4_y[3]);
+
+  // Only in-contract records use the sums, whose points then fit their unsigned widths
+  assign x_pair01 = 18'(s4_x[0] + s4_x[1]);
+  assign x_pair12 = 18'(s4_x[1] + s4_x[2]);
+  assign x_pair23 = 18'(s4_x[2] + s4_x[3]);
+  assign y_pair01 = 20'(s4_y[0] + s4_y[1]);
+  assign y_pair12 = 20'(s4_y[1] + s4_y[2]);
+  assign y_pair23 = 20'(s4_y[2] + s4_y[3]);
+
+  logic               s5_valid;
+  logic               s5_free;
+  logic               s5_load;
+  logic [1:0]         s5_type;
+  logic               s5_cfg_bad;
+  logic [3:0]         s5_cfg_hop;
+  logic [7:0]         s5_cfg_gain;
+  logic               s5_flat;
+  logic               s5_too_wide;
+  logic               s5_winding;
+  logic signed [19:0] s5_x [4];
+  logic signed [19:0] s5_y [4];
+  logic [17:0]        s5_x_pair01;
+  logic [17:0]        s5_x_pair12;
+  logic [17:0]        s5_x_pair23;
+  logic [19:0]        s5_y_pair01;
+  logic [19:0]        s5_y_pair12;
+  logic [19:0]        s5_y_pair23;
+
+  always_ff @(posedge clk) begin
+    if (s5_load) begin
+      s5_type <= s4_type;
+      s5_cfg_bad <= s4_cfg_bad;
+      s5_cfg_hop <= s4_cfg_hop;
+      s5_cfg_gain <= s4_cfg_gain;
+      s5_flat <= flat;
+      s5_too_wide <= too_wide_x || too_wide_y;
+      s5_winding <= reverse;
+      for (int index = 0; index < 4; index++) begin
+        s5_x[index] <= reverse ? s4_x[3 - index] : s4_x[index];
+        s5_y[index] <= reverse ? s4_y[3 - index] : s4_y[index];
+      end
+      s5_x_pair01 <= x_pair01;
+      s5_x_pair12 <= x_pair12;
+      s5_x_pair23 <= x_pair23;
+      s5_y_pair01 <= y_pair01;
+      s5_y_pair12 <= y_pair12;
+      s5_y_pair23 <= y_pair23;
+    end
+  end
+
+  // Stage 6: contract checks, step count and the split's sums
 
   logic [5:0]         open_band;
   logic               in_frame;
@@ -209,13 +269,17 @@ module ras_contour_decoder (
   logic signed [20:0] dy [4][4];
   logic [4:0]         exceeds;
   logic [2:0]         step_exponent;
+  logic [17:0]        x_sum01;
+  logic [17:0]        x_sum23;
+  logic [19:0]        y_sum01;
+  logic [19:0]        y_sum23;
 
   // Differences between every pair of points
   always_comb begin
     for (int first = 0; first < 4; first++) begin
       for (int second = 0; second < 4; second++) begin
-        dx[first][second] = 21'(s3_x[second]) - 21'(s3_x[first]);
-        dy[first][second] = 21'(s3_y[second]) - 21'(s3_y[first]);
+        dx[first][second] = 21'(s5_x[second]) - 21'(s5_x[first]);
+        dy[first][second] = 21'(s5_y[second]) - 21'(s5_y[first]);
       end
     end
   end
@@ -225,7 +289,7 @@ module ras_contour_decoder (
     in_frame = 1'b1;
     narrow = (dy[0][3] <= SPAN_LIMIT);
     for (int index = 0; index < 4; index++) begin
-      in_frame = in_frame && !s3_x[index][19] && !s3_y[index][19] && (21'(s3_x[index]) <= X_LIMIT);
+      in_frame = in_frame && !s5_x[index][19] && !s5_y[index][19] && (21'(s5_x[index]) <= X_LIMIT);
     end
     for (int first = 0; first < 3; first++) begin
       for (int second = first + 1; second < 4; second++) begin
@@ -235,14 +299,14 @@ module ras_contour_decoder (
   end
 
   assign monotone = !dy[0][1][20] && !dy[1][2][20] && !dy[2][3][20];
-  assign in_contract = in_frame && monotone && narrow && in_window && !s3_too_wide;
+  assign in_contract = in_frame && monotone && narrow && in_window && !s5_too_wide;
 
   // Check the first and last rows against the open band. The mod-2048 offsets must stay
   // under 256 rows, which also rejects rows above the open band. The last row counts too,
   // because the second half of a split record starts below the first and must not wait on
   // a raster that can never reach it.
-  assign window_offset = s3_y[0][18:8] - {open_band, 5'd0};
-  assign end_offset = s3_y[3][18:8] - {open_band, 5'd0};
+  assign window_offset = s5_y[0][18:8] - {open_band, 5'd0};
+  assign end_offset = s5_y[3][18:8] - {open_band, 5'd0};
   assign in_window = (window_offset < 11'd256) && (end_offset < 11'd256);
 
   // Count the step exponent thresholds 64 << j that a control move exceeds
@@ -274,69 +338,75 @@ module ras_contour_decoder (
     end
   end
 
-  logic        s3_record;
-  logic        s4_valid;
-  logic        s4_free;
-  logic        s4_load;
-  logic        s4_drop;
-  logic        s4_contract;
-  logic [1:0]  s4_type;
-  logic [3:0]  s4_cfg_hop;
-  logic [7:0]  s4_cfg_gain;
-  logic        s4_winding;
-  logic [2:0]  s4_k;
-  logic [16:0] s4_x [4];
-  logic [18:0] s4_y [4];
-  logic [17:0] s4_x_sum01;
-  logic [17:0] s4_x_sum12;
-  logic [17:0] s4_x_sum23;
-  logic [17:0] s4_x_sum03;
-  logic [19:0] s4_y_sum01;
-  logic [19:0] s4_y_sum12;
-  logic [19:0] s4_y_sum23;
-  logic [19:0] s4_y_sum03;
+  logic        s5_record;
+  logic        s6_valid;
+  logic        s6_free;
+  logic        s6_load;
+  logic        s6_drop;
+  logic        s6_contract;
+  logic [1:0]  s6_type;
+  logic [3:0]  s6_cfg_hop;
+  logic [7:0]  s6_cfg_gain;
+  logic        s6_winding;
+  logic [2:0]  s6_k;
+  logic [16:0] s6_x [4];
+  logic [18:0] s6_y [4];
+  logic [17:0] s6_x_sum01;
+  logic [17:0] s6_x_sum23;
+  logic [18:0] s6_x_left;
+  logic [18:0] s6_x_right;
+  logic [19:0] s6_y_sum01;
+  logic [19:0] s6_y_sum23;
+  logic [20:0] s6_y_left;
+  logic [20:0] s6_y_right;
 
-  assign s3_record = !s3_type[1];
+  assign s5_record = !s5_type[1];
+
+  // Swap the outer pairs of a reversed record, whose inner and end pairs stay
+  assign x_sum01 = s5_winding ? s5_x_pair23 : s5_x_pair01;
+  assign x_sum23 = s5_winding ? s5_x_pair01 : s5_x_pair23;
+  assign y_sum01 = s5_winding ? s5_y_pair23 : s5_y_pair01;
+  assign y_sum23 = s5_winding ? s5_y_pair01 : s5_y_pair23;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_band <= 6'd0;
-    end else if (s4_load && s3_type == TYPE_MARKER) begin
+    end else if (s6_load && s5_type == TYPE_MARKER) begin
       open_band <= open_band + 6'd1;
     end
   end
 
   // Only in-contract records move on, so the points fit their unsigned widths
   always_ff @(posedge clk) begin
-    if (s4_load) begin
-      s4_type <= s3_type;
-      s4_cfg_hop <= s3_cfg_hop;
-      s4_cfg_gain <= s3_cfg_gain;
-      s4_winding <= s3_winding;
-      s4_k <= step_exponent;
-      if (s3_record) begin
-        s4_drop <= s3_flat || !in_contract;
-        s4_contract <= !s3_flat && !in_contract;
+    if (s6_load) begin
+      s6_type <= s5_type;
+      s6_cfg_hop <= s5_cfg_hop;
+      s6_cfg_gain <= s5_cfg_gain;
+      s6_winding <= s5_winding;
+      s6_k <= step_exponent;
+      if (s5_record) begin
+        s6_drop <= s5_flat || !in_contract;
+        s6_contract <= !s5_flat && !in_contract;
       end else begin
-        s4_drop <= (s3_type == TYPE_CONFIG) && s3_cfg_bad;
-        s4_contract <= (s3_type == TYPE_CONFIG) && s3_cfg_bad;
+        s6_drop <= (s5_type == TYPE_CONFIG) && s5_cfg_bad;
+        s6_contract <= (s5_type == TYPE_CONFIG) && s5_cfg_bad;
       end
       for (int index = 0; index < 4; index++) begin
-        s4_x[index] <= s3_x[index][16:0];
-        s4_y[index] <= s3_y[index][18:0];
+        s6_x[index] <= s5_x[index][16:0];
+        s6_y[index] <= s5_y[index][18:0];
       end
-      s4_x_sum01 <= 18'(s3_x[0] + s3_x[1]);
-      s4_x_sum12 <= 18'(s3_x[1] + s3_x[2]);
-      s4_x_sum23 <= 18'(s3_x[2] + s3_x[3]);
-      s4_x_sum03 <= 18'(s3_x[0] + s3_x[3]);
-      s4_y_sum01 <= 20'(s3_y[0] + s3_y[1]);
-      s4_y_sum12 <= 20'(s3_y[1] + s3_y[2]);
-      s4_y_sum23 <= 20'(s3_y[2] + s3_y[3]);
-      s4_y_sum03 <= 20'(s3_y[0] + s3_y[3]);
+      s6_x_sum01 <= x_sum01;
+      s6_x_sum23 <= x_sum23;
+      s6_x_left <= 19'(x_sum01) + 19'(s5_x_pair12);
+      s6_x_right <= 19'(s5_x_pair12) + 19'(x_sum23);
+      s6_y_sum01 <= y_sum01;
+      s6_y_sum23 <= y_sum23;
+      s6_y_left <= 21'(y_sum01) + 21'(s5_y_pair12);
+      s6_y_right <= 21'(s5_y_pair12) + 21'(y_sum23);
     end
   end
 
-  // Stage 5: split at t = 1/2 (truncation point T2)
+  // Stage 7: split at t = 1/2 (truncation point T2)
 
   logic        split;
   logic [16:0] x_left1;
@@ -350,129 +420,153 @@ module ras_contour_decoder (
   logic [18:0] y_right1;
   logic [18:0] y_right2;
 
-  assign split = !s4_type[1] && s4_k[2];
+  assign split = !s6_type[1] && s6_k[2];
 
   always_comb begin
-    x_left1 = 17'(s4_x_sum01 >> 1);
-    x_left2 = 17'((19'(s4_x_sum01) + 19'(s4_x_sum12)) >> 2);
-    x_middle = 17'((20'(s4_x_sum03) + 20'(s4_x_sum12) + (20'(s4_x_sum12) << 1)) >> 3);
-    x_right1 = 17'((19'(s4_x_sum12) + 19'(s4_x_sum23)) >> 2);
-    x_right2 = 17'(s4_x_sum23 >> 1);
-    y_left1 = 19'(s4_y_sum01 >> 1);
-    y_left2 = 19'((21'(s4_y_sum01) + 21'(s4_y_sum12)) >> 2);
-    y_middle = 19'((22'(s4_y_sum03) + 22'(s4_y_sum12) + (22'(s4_y_sum12) << 1)) >> 3);
-    y_right1 = 19'((21'(s4_y_sum12) + 21'(s4_y_sum23)) >> 2);
-    y_right2 = 19'(s4_y_sum23 >> 1);
+    x_left1 = 17'(s6_x_sum01 >> 1);
+    x_left2 = 17'(s6_x_left >> 2);
+    x_middle = 17'((20'(s6_x_left) + 20'(s6_x_right)) >> 3);
+    x_right1 = 17'(s6_x_right >> 2);
+    x_right2 = 17'(s6_x_sum23 >> 1);
+    y_left1 = 19'(s6_y_sum01 >> 1);
+    y_left2 = 19'(s6_y_left >> 2);
+    y_middle = 19'((22'(s6_y_left) + 22'(s6_y_right)) >> 3);
+    y_right1 = 19'(s6_y_right >> 2);
+    y_right2 = 19'(s6_y_sum23 >> 1);
   end
 
-  logic        s5_valid;
-  logic        s5_free;
-  logic        s5_load;
-  logic        s5_second;
-  logic        s5_split;
-  logic [1:0]  s5_type;
-  logic [3:0]  s5_cfg_hop;
-  logic [7:0]  s5_cfg_gain;
-  logic        s5_winding;
-  logic [2:0]  s5_k;
-  logic [16:0] s5_x [7];
-  logic [18:0] s5_y [7];
+  logic        s7_valid;
+  logic        s7_free;
+  logic        s7_load;
+  logic        s7_second;
+  logic        s7_split;
+  logic [1:0]  s7_type;
+  logic [3:0]  s7_cfg_hop;
+  logic [7:0]  s7_cfg_gain;
+  logic        s7_winding;
+  logic [2:0]  s7_k;
+  logic [16:0] s7_x [7];
+  logic [18:0] s7_y [7];
 
   // Points 0 to 3 form the first curve, points 3 to 6 the second
   always_ff @(posedge clk) begin
-    if (s5_load) begin
-      s5_split <= split;
-      s5_type <= s4_type;
-      s5_cfg_hop <= s4_cfg_hop;
-      s5_cfg_gain <= s4_cfg_gain;
-      s5_winding <= s4_winding;
-      s5_k <= split ? s4_k - 3'd1 : s4_k;
-      s5_x[0] <= s4_x[0];
-      s5_x[1] <= split ? x_left1 : s4_x[1];
-      s5_x[2] <= split ? x_left2 : s4_x[2];
-      s5_x[3] <= split ? x_middle : s4_x[3];
-      s5_x[4] <= x_right1;
-      s5_x[5] <= x_right2;
-      s5_x[6] <= s4_x[3];
-      s5_y[0] <= s4_y[0];
-      s5_y[1] <= split ? y_left1 : s4_y[1];
-      s5_y[2] <= split ? y_left2 : s4_y[2];
-      s5_y[3] <= split ? y_middle : s4_y[3];
-      s5_y[4] <= y_right1;
-      s5_y[5] <= y_right2;
-      s5_y[6] <= s4_y[3];
+    if (s7_load) begin
+      s7_split <= split;
+      s7_type <= s6_type;
+      s7_cfg_hop <= s6_cfg_hop;
+      s7_cfg_gain <= s6_cfg_gain;
+      s7_winding <= s6_winding;
+      s7_k <= split ? s6_k - 3'd1 : s6_k;
+      s7_x[0] <= s6_x[0];
+      s7_x[1] <= split ? x_left1 : s6_x[1];
+      s7_x[2] <= split ? x_left2 : s6_x[2];
+      s7_x[3] <= split ? x_middle : s6_x[3];
+      s7_x[4] <= x_right1;
+      s7_x[5] <= x_right2;
+      s7_x[6] <= s6_x[3];
+      s7_y[0] <= s6_y[0];
+      s7_y[1] <= split ? y_left1 : s6_y[1];
+      s7_y[2] <= split ? y_left2 : s6_y[2];
+      s7_y[3] <= split ? y_middle : s6_y[3];
+      s7_y[4] <= y_right1;
+      s7_y[5] <= y_right2;
+      s7_y[6] <= s6_y[3];
     end
   end
 
-  // Stage 6: output register, one beat for each curve
+  // Stage 8: output register and a spare, one beat for each curve
+  //
+  // The spare takes a beat while the output waits. The stages before it then move on registered
+  // state alone, and out_ready, which the curve unit decides late in the cycle, reaches only the
+  // output register.
 
-  logic        s5_record;
-  logic        s5_done;
-  logic        s6_valid;
-  logic        s6_free;
-  logic        s6_load;
-  logic [1:0]  s6_kind;
-  logic        s6_last;
-  logic [67:0] s6_cx;
-  logic [75:0] s6_cy;
-  logic [2:0]  s6_k;
-  logic        s6_winding;
-  logic [3:0]  s6_cfg_hop;
-  logic [7:0]  s6_cfg_gain;
+  localparam int BEAT_WIDTH = 2 + 1 + 68 + 76 + 3 + 1 + 4 + 8;
 
-  assign s5_record = !s5_type[1];
-  assign s5_done = !s5_split || s5_second;
+  logic                  s7_record;
+  logic                  s7_done;
+  logic                  s7_advance;
+  logic [1:0]            s7_kind;
+  logic [67:0]           s7_cx;
+  logic [75:0]           s7_cy;
+  logic [BEAT_WIDTH-1:0] s7_beat;
+  logic                  spare_valid;
+  logic [BEAT_WIDTH-1:0] spare_beat;
+  logic                  s8_valid;
+  logic                  s8_free;
+  logic [BEAT_WIDTH-1:0] s8_beat;
+
+  assign s7_record = !s7_type[1];
+  assign s7_done = !s7_split || s7_second;
+  assign s7_advance = s7_valid && !spare_valid;
+  assign s8_free = !s8_valid || out_ready;
 
   // Track the half of a split record that goes next
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s5_second <= 1'b0;
-    end else if (s6_load) begin
-      s5_second <= s5_split && !s5_second;
+      s7_second <= 1'b0;
+    end else if (s7_advance) begin
+      s7_second <= s7_split && !s7_second;
+    end
+  end
+
+  // Form the beat of the half that goes next
+  always_comb begin
+    if (s7_record) begin
+      s7_kind = KIND_CURVE;
+    end else if (s7_type == TYPE_CONFIG) begin
+      s7_kind = KIND_CONFIG;
+    end else begin
+      s7_kind = KIND_MARKER;
+    end
+    for (int index = 0; index < 4; index++) begin
+      s7_cx[17*index +: 17] = s7_second ? s7_x[index + 3] : s7_x[index];
+      s7_cy[19*index +: 19] = s7_second ? s7_y[index + 3] : s7_y[index];
+    end
+  end
+
+  assign s7_beat = {s7_kind, s7_done, s7_cx, s7_cy, s7_k, s7_winding, s7_cfg_hop, s7_cfg_gain};
+
+  // Fill the spare whenever it is empty
+  always_ff @(posedge clk) begin
+    if (!spare_valid) begin
+      spare_beat <= s7_beat;
+    end
+  end
+
+  // Refill the output from the spare first
+  always_ff @(posedge clk) begin
+    if (s8_free) begin
+      s8_beat <= spare_valid ? spare_beat : s7_beat;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s6_load) begin
-      if (s5_record) begin
-        s6_kind <= KIND_CURVE;
-      end else if (s5_type == TYPE_CONFIG) begin
-        s6_kind <= KIND_CONFIG;
-      end else begin
-        s6_kind <= KIND_MARKER;
-      end
-      s6_last <= s5_done;
-      s6_k <= s5_k;
-      s6_winding <= s5_winding;
-      s6_cfg_hop <= s5_cfg_hop;
-      s6_cfg_gain <= s5_cfg_gain;
-      for (int index = 0; index < 4; index++) begin
-        s6_cx[17*index +: 17] <= s5_second ? s5_x[index + 3] : s5_x[index];
-        s6_cy[19*index +: 19] <= s5_second ? s5_y[index + 3] : s5_y[index];
-      end
+    if (!rst_n) begin
+      s8_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (s8_free) begin
+      s8_valid <= spare_valid || s7_advance;
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= spare_valid || s7_advance;
     end
   end
 
-  assign out_valid = s6_valid;
-  assign out_kind = s6_kind;
-  assign out_last = s6_last;
-  assign out_cx = s6_cx;
-  assign out_cy = s6_cy;
-  assign out_k = s6_k;
-  assign out_winding = s6_winding;
-  assign out_cfg_hop = s6_cfg_hop;
-  assign out_cfg_gain = s6_cfg_gain;
+  assign out_valid = s8_valid;
+  assign {out_kind, out_last, out_cx, out_cy, out_k, out_winding, out_cfg_hop, out_cfg_gain} = s8_beat;
 
   // Flow control
   //
   // A stage takes a new entry when it is empty or its entry moves on in the
-  // same cycle. A dropped entry leaves stage 4 without waiting for stage 5.
+  // same cycle. A dropped entry leaves stage 6 without waiting for stage 7.
 
-  assign s6_free = !s6_valid || out_ready;
+  assign s7_free = !s7_valid || (s7_advance && s7_done);
+  assign s7_load = s6_valid && !s6_drop && s7_free;
+  assign s6_free = !s6_valid || s6_drop || s7_free;
   assign s6_load = s5_valid && s6_free;
-  assign s5_free = !s5_valid || (s6_load && s5_done);
-  assign s5_load = s4_valid && !s4_drop && s5_free;
-  assign s4_free = !s4_valid || s4_drop || s5_free;
+  assign s5_free = !s5_valid || s6_free;
+  assign s5_load = s4_valid && s5_free;
+  assign s4_free = !s4_valid || s5_free;
   assign s4_load = s3_valid && s4_free;
   assign s3_free = !s3_valid || s4_free;
   assign s3_load = s2_valid && s3_free;
@@ -488,6 +582,7 @@ module ras_contour_decoder (
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
       s6_valid <= 1'b0;
+      s7_valid <= 1'b0;
     end else begin
       if (s1_free) begin
         s1_valid <= entry_valid;
@@ -502,22 +597,26 @@ module ras_contour_decoder (
         s4_valid <= s3_valid;
       end
       if (s5_free) begin
-        s5_valid <= s4_valid && !s4_drop;
+        s5_valid <= s4_valid;
       end
       if (s6_free) begin
         s6_valid <= s5_valid;
       end
+      if (s7_free) begin
+        s7_valid <= s6_valid && !s6_drop;
+      end
     end
   end
 
-  assign idle = !(skid_valid || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || s6_valid || drop_contract);
+  assign idle = !(skid_valid || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || s6_valid
+                  || s7_valid || spare_valid || s8_valid || drop_contract);
 
   // Count one drop for each record or packet that breaks the contract
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_contract <= 1'b0;
     end else begin
-      drop_contract <= s4_valid && s4_contract;
+      drop_contract <= s6_valid && s6_contract;
     end
   end
 

@@ -375,7 +375,9 @@ module ras_curve_unit (
     assign pool_ce[pool] = engine_reserve[pool] ? engine_ce[pool] : insert_pool_write[pool];
     assign pool_we[pool] = engine_reserve[pool] ? engine_we[pool] : insert_pool_write[pool];
     assign pool_addr[pool] = engine_reserve[pool] ? engine_addr[pool] : insert_pool_addr;
-    assign pool_wdata[pool] = engine_reserve[pool] ? engine_wdata[pool] : insert_pool_wdata;
+    // Select the write data by the engine's write-back, which owns the port in every cycle without
+    // hold, so that the insertion's choice of pool reaches only the enables and the address.
+    assign pool_wdata[pool] = (engine_we[pool] && !hold) ? engine_wdata[pool] : insert_pool_wdata;
   end
 
   ras_pool_free u_free0 (

@@ -38,14 +38,16 @@ module ras_reorder (
   logic                  land;
   logic                  land_buffer;
   logic [255:0]          land_data;
-  logic [2:0]            queue_write;
-  logic [2:0]            queue_read;
   logic [1:0]            queue_count;
   logic [1:0]            queue_count_next;
-  logic [255:0]          queue_entry0;
-  logic [255:0]          queue_entry1;
-  logic [255:0]          queue_entry2;
-  logic [2:0]            entry_clk;
+  logic                  present_free;
+  logic                  present_from_queue;
+  logic                  present_clk;
+  logic                  spare_push;
+  logic                  spare_write;
+  logic                  spare_read;
+  logic [255:0]          spare_entry [2];
+  logic [1:0]            spare_clk;
   logic                  pop;
 
   // Merge the eight row outputs, which are zero when not valid
@@ -192,58 +194,53 @@ module ras_reorder (
 
   assign land_data = land_buffer ? {band_rdata[3], band_rdata[2]} : {band_rdata[1], band_rdata[0]};
 
-  // Queue the beats in three entries, the presented beat and two more for
-  // the read in flight and the read issued while hold rises. Only the
-  // pointers, the count and the hold register see pix_ready.
+  // Hold up to three beats: the presented one in its own register, so that pix_data comes
+  // straight from flops, and two spares for the read in flight and the read issued while hold
+  // rises. Only the enables, the count and the hold register see pix_ready.
   assign pop = pix_valid & pix_ready;
   assign queue_count_next = queue_count + {1'b0, land} - {1'b0, pop};
+  assign present_free = !pix_valid | pix_ready;
+  assign present_from_queue = queue_count[1];
+  assign spare_push = land & (present_from_queue | !present_free);
 
-  ras_clock_gate u_entry0_gate (
+  ras_clock_gate u_present_gate (
     .clk         (clk),
-    .enable      ((land & queue_write[0]) | !rst_n),
+    .enable      ((present_free & (land | present_from_queue)) | !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (entry_clk[0])
+    .gated_clk   (present_clk)
   );
 
-  ras_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      ((land & queue_write[1]) | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (entry_clk[1])
-  );
-
-  ras_clock_gate u_entry2_gate (
-    .clk         (clk),
-    .enable      ((land & queue_write[2]) | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (entry_clk[2])
-  );
-
-  always_ff @(posedge entry_clk[0]) begin
-    queue_entry0 <= land_data;
+  always_ff @(posedge present_clk) begin
+    pix_data <= present_from_queue ? spare_entry[spare_read] : land_data;
   end
 
-  always_ff @(posedge entry_clk[1]) begin
-    queue_entry1 <= land_data;
+  // Fill the spares in turn
+  for (genvar index = 0; index < 2; index++) begin : g_spare
+    ras_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((spare_push & (spare_write == 1'(index))) | !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (spare_clk[index])
+    );
+
+    always_ff @(posedge spare_clk[index]) begin
+      spare_entry[index] <= land_data;
+    end
   end
 
-  always_ff @(posedge entry_clk[2]) begin
-    queue_entry2 <= land_data;
-  end
-
-  // Move the pointers and the count
+  // Move the spare pointers and the count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_write <= 3'b001;
-      queue_read <= 3'b001;
+      spare_write <= 1'b0;
+      spare_read <= 1'b0;
       queue_count <= 2'd0;
       pix_valid <= 1'b0;
     end else begin
-      if (land) begin
-        queue_write <= {queue_write[1:0], queue_write[2]};
+      if (spare_push) begin
+        spare_write <= !spare_write;
       end
-      if (pop) begin
-        queue_read <= {queue_read[1:0], queue_read[2]};
+      if (present_free & present_from_queue) begin
+        spare_read <= !spare_read;
       end
       queue_count <= queue_count_next;
       pix_valid <= (queue_count_next != 2'd0);
@@ -258,11 +255,6 @@ module ras_reorder (
       hold <= (queue_count_next == 2'd3) | ((queue_count_next == 2'd2) & read_issue);
     end
   end
-
-  // Select the presented beat
-  assign pix_data = (queue_entry0 & {256{queue_read[0]}})
-                  | (queue_entry1 & {256{queue_read[1]}})
-                  | (queue_entry2 & {256{queue_read[2]}});
 
   assign idle = !gather_valid & (write_count == 8'd0) & (buffer_full == 2'b00) & !land & (queue_count == 2'd0);
 

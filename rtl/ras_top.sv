@@ -25,6 +25,7 @@ module ras_top (
 
   logic                decoder_rst_n;
   logic                curves_rst_n;
+  logic                tiles_rst_n;
   logic [7:0]          tile_rst_n;
 
   logic                packet_valid;
@@ -79,10 +80,14 @@ module ras_top (
   // Copy the reset for the decoder, the curve unit and each tile. The packet
   // decoder, reorder and status take the pin itself, so that ctr_ready,
   // pix_valid and the status outputs answer from the first edge of reset.
+  // The tiles take a second copy, because one cycle does not reach the east
+  // end of the row from the west pin. They leave reset a cycle after the
+  // curve unit, which sends nothing while it clears the bucket table.
   always_ff @(posedge clk) begin
     decoder_rst_n <= rst_n;
     curves_rst_n <= rst_n;
-    tile_rst_n <= {8{rst_n}};
+    tiles_rst_n <= rst_n;
+    tile_rst_n <= {8{tiles_rst_n}};
   end
 
   // Register the passing bus at entry and exit, without reset or hold
