@@ -62,8 +62,9 @@
    "+test=reset",
    "+test=contract",
    "+test=frame",
-   "+test=passing",
-   "+test=random"
+   "+test=random",
+   "+test=ahead",
+   "+test=gains"
   ]
  },
  "spec": "doc/plan.rst",

@@ -30,7 +30,7 @@ if [ ${#runs[@]} -eq 0 ]; then
   done
 fi
 
-work=build/bench
+work=${BENCH_WORK:-build/bench}
 rtl_list=${RTL_LIST:-rtl/files.f}
 period_ns=1
 mkdir -p "$work/logs"

@@ -25,6 +25,8 @@ module ras_tb;
   localparam logic [3:0] OP_SYNC = 4'd2;
   localparam logic [3:0] OP_END = 4'd3;
   localparam logic [3:0] OP_REPEAT = 4'd4;
+  localparam logic [3:0] OP_EXPECT = 4'd5;
+  localparam int NO_BOUND = 16'hffff;
 
   // words of params.hex
   localparam int P_INPUTS = 0;
@@ -35,17 +37,16 @@ module ras_tb;
   localparam int P_OVERFLOW = 5;
   localparam int P_DROPPED = 6;
   localparam int P_CYCLE_LIMIT = 7;
-  localparam int P_MIN_CYCLES = 8;
   localparam int P_GAP_CHANCE = 9;
   localparam int P_GAP_SEED = 10;
   localparam int P_PHASES = 11;
   localparam int P_PHASE_BEATS = 12;
-  localparam int P_FIGURE = 13;
-  localparam int P_WINDOW_FIRST = 14;
-  localparam int P_WINDOW_END = 15;
+  localparam int P_WINDOW = 13;
   localparam int P_CMAP_PATTERN = 16;
   localparam int P_CMAP_SEED = 17;
   localparam int P_STALL = 18;
+  localparam int P_SECOND_WINDOW = 26;
+  localparam int P_PHASE_OFFSET = 29;
   localparam int P_SEGMENT = 32;
   localparam int SEGMENT_WORDS = 6;
 
@@ -54,6 +55,7 @@ module ras_tb;
   localparam int FIGURE_WORKLOAD = 1;
   localparam int FIGURE_DR1 = 2;
   localparam int FIGURE_DR3 = 3;
+  localparam int FIGURE_DR5 = 4;
 
   // reset triggers
   localparam int TRIGGER_NONE = 0;
@@ -182,10 +184,17 @@ module ras_tb;
   bit idle_seen = 0;
 
   // window figures
-  int window_start_cycle = 0;
-  int window_end_cycle = 0;
-  realtime window_start_time = 0;
-  realtime window_end_time = 0;
+  int window_start_cycle [2];
+  int window_end_cycle [2];
+  realtime window_start_time [2];
+  realtime window_end_time [2];
+
+  // input expectations
+  bit expect_armed = 0;
+  int expect_min = 0;
+  int expect_max = 0;
+  int expect_entry = 0;
+  int markers_taken = 0;
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;
@@ -210,6 +219,11 @@ module ras_tb;
     return int'(params[P_SEGMENT + SEGMENT_WORDS * index + word]);
   endfunction
 
+  // Window words: figure kind, first band, end band
+  function automatic int window_word(input int window, input int word);
+    return int'(params[(window == 0 ? P_WINDOW : P_SECOND_WINDOW) + word]);
+  endfunction
+
   // Load case files
   task automatic load_case();
     string directory;
@@ -232,6 +246,8 @@ module ras_tb;
     segment_beats = segment_word(index, 2);
     segment_in = 0;
     segment_out = 0;
+    markers_taken = 0;
+    expect_armed = 1'b0;
     presenting = 1'b0;
     idle_left = 0;
     repeating = 1'b0;
@@ -301,6 +317,13 @@ module ras_tb;
             return;
           op_index++;
         end
+        OP_EXPECT: begin
+          expect_armed = 1'b1;
+          expect_min = int'(entry[15:0]);
+          expect_max = int'(entry[31:16]);
+          expect_entry = op_index + 1;
+          op_index++;
+        end
         OP_REPEAT: begin
           if (!repeating) begin
             repeating = 1'b1;
@@ -344,7 +367,7 @@ module ras_tb;
     logic [31:0] word;
     int mode;
     int amount;
-    next_phase = (total_out / int'(params[P_PHASE_BEATS])) % int'(params[P_PHASES]);
+    next_phase = ((total_out + int'(params[P_PHASE_OFFSET])) / int'(params[P_PHASE_BEATS])) % int'(params[P_PHASES]);
     if (next_phase != phase) begin
       phase = next_phase;
       phase_age = 0;
@@ -432,13 +455,15 @@ module ras_tb;
                      pixel, pix_data[8*pixel +: 8], expected[8*pixel +: 8]));
     end
     if (segment == segment_count - 1) begin
-      if (segment_out == BAND_BEATS * int'(params[P_WINDOW_FIRST])) begin
-        window_start_cycle = cycle;
-        window_start_time = $realtime;
-      end
-      if (segment_out == BAND_BEATS * int'(params[P_WINDOW_END]) - 1) begin
-        window_end_cycle = cycle;
-        window_end_time = $realtime;
+      for (int window = 0; window < 2; window++) begin
+        if (segment_out == BAND_BEATS * window_word(window, 1) - 1) begin
+          window_start_cycle[window] = cycle;
+          window_start_time[window] = $realtime;
+        end
+        if (segment_out == BAND_BEATS * window_word(window, 2) - 1) begin
+          window_end_cycle[window] = cycle;
+          window_end_time[window] = $realtime;
+        end
       end
     end
     segment_out++;
@@ -497,7 +522,19 @@ module ras_tb;
         fail("a control output is unknown after reset");
     end
 
+    if (rst_n === 1'b1 && stat_idle === 1'b1 && segment_out != BAND_BEATS * markers_taken)
+      fail($sformatf("stat_idle is high after %0d of the %0d beats of the marked bands",
+                     segment_out, BAND_BEATS * markers_taken));
+
     if (rst_n === 1'b1 && ctr_valid && ctr_ready === 1'b1) begin
+      if (expect_armed && op_index == expect_entry) begin
+        expect_armed = 1'b0;
+        if (segment_out < expect_min || (expect_max != NO_BOUND && segment_out > expect_max))
+          fail($sformatf("input entry %0d taken after %0d beats, expected %0d to %0d",
+                         op_index, segment_out, expect_min, expect_max));
+      end
+      if (ctr_type == 2'd3)
+        markers_taken++;
       presenting = 1'b0;
       op_index++;
       segment_in++;
@@ -517,8 +554,7 @@ module ras_tb;
 
   // Decide whether the run is over
   task automatic watch();
-    if (!finishing && segment == segment_count - 1 && input_done && segment_out >= segment_beats
-        && cycle >= int'(params[P_MIN_CYCLES])) begin
+    if (!finishing && segment == segment_count - 1 && input_done && segment_out >= segment_beats) begin
       finishing = 1'b1;
       drain_left = DRAIN_CYCLES;
       $display("ras_tb: stream done at cycle %0d, draining", cycle);
@@ -544,43 +580,64 @@ module ras_tb;
       done = 1'b1;
   endtask
 
-  // Report status and figures
-  task automatic report();
+  // Report one measurement window
+  task automatic report_window(input int window);
+    int kind;
     int window_beats;
     int window_cycles;
     real row_cycles;
+    kind = window_word(window, 0);
+    if (kind == FIGURE_NONE)
+      return;
+    window_beats = BAND_BEATS * (window_word(window, 2) - window_word(window, 1));
+    window_cycles = window_end_cycle[window] - window_start_cycle[window];
+    if (window_beats <= 0 || window_end_cycle[window] <= window_start_cycle[window]) begin
+      fail($sformatf("measurement window %0d was not reached", window));
+      return;
+    end
+    row_cycles = real'(window_cycles) * 8.0 / real'(window_beats);
+    if ((kind == FIGURE_WORKLOAD || kind == FIGURE_DR1) && window_cycles > window_beats)
+      fail($sformatf("%0d beats took %0d cycles, below one beat a cycle", window_beats, window_cycles));
+    case (kind)
+      FIGURE_WORKLOAD: begin
+        $display("FIGURE workload_pixels %0d", window_beats * BEAT_PIXELS);
+        $display("FIGURE workload_cycles %0d", window_cycles);
+        $display("FIGURE workload_start_ns %0d", $rtoi(window_start_time[window]));
+        $display("FIGURE workload_end_ns %0d", $rtoi(window_end_time[window]));
+        $display("ras_tb: %0.2f pixels a cycle", real'(window_beats * BEAT_PIXELS) / real'(window_cycles));
+      end
+      FIGURE_DR1: $display("FIGURE dr1_row_cycles %0.2f", row_cycles);
+      FIGURE_DR3: $display("FIGURE dr3_row_cycles %0.2f", row_cycles);
+
+      // Each band holds 8 measured rows, and its other 24 rows meet the
+      // throughput condition, so they take 8 cycles each.
+      FIGURE_DR5: begin
+        $display("ras_tb: %0.2f cycles a row over whole bands", row_cycles);
+        $display("FIGURE dr5_row_cycles %0.2f", (row_cycles * 32.0 - 24.0 * 8.0) / 8.0);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Report status and figures
+  task automatic report();
     if (!idle_seen)
       fail("stat_idle did not rise after the stream");
+    if (latency == 0)
+      fail("no passing bus beat came out");
     if (stat_contract !== params[P_CONTRACT][0])
       fail($sformatf("stat_contract is %b, expected %0d", stat_contract, params[P_CONTRACT]));
     if (stat_overflow !== params[P_OVERFLOW][0])
       fail($sformatf("stat_overflow is %b, expected %0d", stat_overflow, params[P_OVERFLOW]));
     if (stat_dropped !== params[P_DROPPED][7:0])
       fail($sformatf("stat_dropped is %0d, expected %0d", stat_dropped, params[P_DROPPED]));
+    if (expect_armed)
+      fail($sformatf("input entry %0d with an expected wait was never taken", expect_entry));
     $display("ras_tb: %0d inputs, %0d beats, %0d resets in %0d cycles",
              total_in, total_out, resets, cycle);
 
-    window_beats = BAND_BEATS * (int'(params[P_WINDOW_END]) - int'(params[P_WINDOW_FIRST]));
-    window_cycles = window_end_cycle - window_start_cycle + 1;
-    if (params[P_FIGURE] != FIGURE_NONE && window_beats > 0 && window_end_cycle > window_start_cycle) begin
-      row_cycles = real'(window_cycles) * 8.0 / real'(window_beats);
-      if (params[P_FIGURE] != FIGURE_DR3 && window_cycles > window_beats)
-        fail($sformatf("%0d beats took %0d cycles, below one beat a cycle", window_beats, window_cycles));
-      case (int'(params[P_FIGURE]))
-        FIGURE_WORKLOAD: begin
-          $display("FIGURE workload_pixels %0d", window_beats * BEAT_PIXELS);
-          $display("FIGURE workload_cycles %0d", window_cycles);
-          $display("FIGURE workload_start_ns %0d", $rtoi(window_start_time));
-          $display("FIGURE workload_end_ns %0d", $rtoi(window_end_time));
-          $display("ras_tb: %0.2f pixels a cycle", real'(window_beats * BEAT_PIXELS) / real'(window_cycles));
-        end
-        FIGURE_DR1: $display("FIGURE dr1_row_cycles %0.2f", row_cycles);
-        FIGURE_DR3: $display("FIGURE dr3_row_cycles %0.2f", row_cycles);
-        default: ;
-      endcase
-    end else if (params[P_FIGURE] != FIGURE_NONE) begin
-      fail("the measurement window was not reached");
-    end
+    report_window(0);
+    report_window(1);
     if (params[P_CMAP_PATTERN] != 0 && latency > 0)
       $display("FIGURE cmap_latency_cycles %0d", latency);
     $display("FIGURE cycles %0d", cycle);
@@ -597,6 +654,12 @@ module ras_tb;
     phase = -1;
     segment = -1;
     latency = 0;
+    for (int window = 0; window < 2; window++) begin
+      window_start_cycle[window] = 0;
+      window_end_cycle[window] = 0;
+      window_start_time[window] = 0;
+      window_end_time[window] = 0;
+    end
     for (int index = 0; index < HISTORY; index++) begin
       history_valid[index] = 1'b0;
       history_data[index] = '0;

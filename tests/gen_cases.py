@@ -14,6 +14,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from rasmodel import Rasterizer, encode_record, encode_config, encode_marker  # noqa: E402
 from rasmodel import curves as model_curves  # noqa: E402
 from rasmodel import decoder as model_decoder  # noqa: E402
+from rasmodel import tile as model_tile  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 
@@ -27,6 +28,8 @@ OP_IDLE = 1
 OP_SYNC = 2
 OP_END = 3
 OP_REPEAT = 4
+OP_EXPECT = 5
+NO_BOUND = 0xFFFF
 
 TRIGGER_NONE = 0
 TRIGGER_OUTPUT = 1
@@ -42,6 +45,7 @@ FIGURE_NONE = 0
 FIGURE_WORKLOAD = 1
 FIGURE_DR1 = 2
 FIGURE_DR3 = 3
+FIGURE_DR5 = 4
 
 BAND_ROWS = 32
 BAND_BEATS = 256
@@ -50,12 +54,15 @@ PARAM_WORDS = 64
 SEGMENT_BASE = 32
 SEGMENT_WORDS = 6
 STALL_BASE = 18
+SECOND_WINDOW_BASE = 26
+PHASE_OFFSET = 29
 STALL_SLOTS = 8
 MAX_SEGMENTS = 4
 INPUT_DEPTH = 16384
 BEAT_DEPTH = 8192
 ORDER_DEPTH = 16384
 MAX_REPEAT = 0xFFFF
+SPREAD_LEAD = 5
 
 
 def fixed(value):
@@ -336,6 +343,10 @@ class Stream:
     def sync(self, beats):
         self.entries.append((OP_SYNC, 0, beats))
 
+    def expect(self, first=0, last=NO_BOUND):
+        """The next item must be taken once first to last beats are out."""
+        self.entries.append((OP_EXPECT, 0, first | (last << 16)))
+
     def _close(self):
         self.entries.append((OP_END, 0, 0))
         segment = self.segments[-1]
@@ -433,6 +444,51 @@ def engine_load(scene, bands):
     return steps, lane, access
 
 
+# Closed contours
+
+def row_doses(beats, row):
+    """The 256 doses of one row, from beats in band, strip and row order."""
+    band, offset = divmod(row, BAND_ROWS)
+    doses = []
+    for strip in range(8):
+        beat = beats[band * BAND_BEATS + strip * BAND_ROWS + offset]
+        doses.extend((beat >> (8 * pixel)) & 0xFF for pixel in range(32))
+    return doses
+
+
+def open_rows(model, beats):
+    """Rows whose cover does not sum to zero, or that have dose east of every part.
+
+    Each item is (row, carry out of tile 7, first dosed column east of the
+    rightmost part, or None). A part on the frame's east edge lies in no tile,
+    so its row keeps a carry.
+    """
+    found = []
+    for row in range(len(beats) // BAND_BEATS * BAND_ROWS):
+        parts = model.row_parts.get(row, [])
+        rightmost = max((max(part[0], part[2]) for part in parts), default=-256)
+        east = rightmost // 256 + 1
+        doses = row_doses(beats, row)
+        dosed = next((column for column in range(max(east, 0), 256) if doses[column]), None)
+        carry = model.row_carry.get(row, 0) if rightmost < 256 * 256 else 0
+        if carry or dosed is not None:
+            found.append((row, carry, dosed))
+    return found
+
+
+def check_closed(case):
+    """Every row of a case made of closed contours has zero carry and no dose east."""
+    rows = 0
+    for segment in case.stream.segments:
+        found = open_rows(segment.model, segment.beats)
+        if found:
+            row, carry, dosed = found[0]
+            raise ValueError(f"{case.name}: {len(found)} open rows, first row {row} "
+                             f"with carry {carry} and dose from column {dosed}")
+        rows += len(segment.beats) // BAND_BEATS * BAND_ROWS
+    print(f"    {rows} rows closed: zero carry out of tile 7 and no dose east of the shapes")
+
+
 # Case files
 
 class Case:
@@ -443,11 +499,14 @@ class Case:
         self.gap_seed = 1
         self.stalls = [(STALL_NONE, 0, 1)]
         self.phase_beats = 1 << 20
+        self.phase_offset = 0
         self.figure = FIGURE_NONE
         self.window = (0, 0)
+        self.second_figure = FIGURE_NONE
+        self.second_window = (0, 0)
+        self.closed = False
         self.cmap_pattern = 0
         self.cmap_seed = 1
-        self.min_cycles = 0
         self.status = None
 
     def write(self):
@@ -459,6 +518,8 @@ class Case:
         beat (bits 15:0) and how many times it comes in a row (bits 31:16).
         """
         stream = self.stream
+        if self.closed:
+            check_closed(self)
         directory = CASES / self.name
         if directory.exists():
             shutil.rmtree(directory)
@@ -519,14 +580,17 @@ class Case:
         put(5, int(model.stat_overflow), "stat_overflow at the end")
         put(6, model.stat_dropped, "stat_dropped at the end")
         put(7, cycle_limit, "cycle limit")
-        put(8, self.min_cycles, "minimum cycles")
         put(9, self.gap_chance, "input gap chance in 256")
         put(10, self.gap_seed, "input gap seed")
         put(11, len(self.stalls), "stall phases")
         put(12, self.phase_beats, "beats a stall phase")
+        put(PHASE_OFFSET, self.phase_offset, "beats added before the phase count")
         put(13, self.figure, "figure")
         put(14, self.window[0], "window first band")
         put(15, self.window[1], "window end band")
+        put(SECOND_WINDOW_BASE, self.second_figure, "second figure")
+        put(SECOND_WINDOW_BASE + 1, self.second_window[0], "second window first band")
+        put(SECOND_WINDOW_BASE + 2, self.second_window[1], "second window end band")
         put(16, self.cmap_pattern, "passing bus pattern")
         put(17, self.cmap_seed, "passing bus seed")
         for index, (mode, amount, seed) in enumerate(self.stalls):
@@ -665,6 +729,7 @@ def run_workload():
     case.figure = FIGURE_WORKLOAD
     case.window = (2, bands)
     case.status = (False, False, 0)
+    case.closed = True
     return case
 
 
@@ -682,7 +747,21 @@ def run_dr1():
     case.figure = FIGURE_DR1
     case.window = (3, bands)
     case.status = (False, False, 0)
+    case.closed = True
     return case
+
+
+def low_starts(band):
+    """Eight thin rectangles whose 16 one-step edges start low in each even row of
+    the band's first half and end in the row below."""
+    top = band * BAND_ROWS
+    records = []
+    for row in range(top, top + BAND_ROWS // 2, 2):
+        for index in range(8):
+            left = 12.25 + 31.5 * index + 0.5 * (row % 7)
+            records.append(line((left, row + 1.6875), (left, row + 0.9375)))
+            records.append(line((left + 4.5, row + 0.9375), (left + 4.5, row + 1.6875)))
+    return records
 
 
 def run_dr3():
@@ -693,12 +772,27 @@ def run_dr3():
         scene.add(half_row_rectangle(left, BAND_ROWS, right, bands * BAND_ROWS))
     report_load(scene, range(2, bands))
     scene.emit(stream, range(bands))
+
+    # Rows of 16 curves that start low with one step, all inserted before the
+    # raster reaches them, after the output has run dry.
+    stream.sync(bands * BAND_BEATS)
+    low = Scene()
+    for band in range(bands + 1, bands + 4):
+        low.add(low_starts(band))
+    report_load(low, range(bands + 2, bands + 4))
+    for band in range(bands, bands + 4):
+        stream.records(low.bands.get(band, []))
+    for band in range(bands, bands + 4):
+        stream.marker()
     stream.close()
 
     case = Case("dr3", stream)
     case.figure = FIGURE_DR3
     case.window = (2, bands)
+    case.second_figure = FIGURE_DR5
+    case.second_window = (bands + 2, bands + 4)
     case.status = (False, False, 0)
+    case.closed = True
     return case
 
 
@@ -723,6 +817,7 @@ def run_stalls():
                    (STALL_BURST, 200, 15), (STALL_PERIODIC, 2, 0)]
     case.phase_beats = 181
     case.status = (False, False, 0)
+    case.closed = True
     return case
 
 
@@ -771,7 +866,95 @@ def run_order():
     case.stalls = [(STALL_RANDOM, 140, 21), (STALL_BURST, 40, 22), (STALL_LONG, 60, 0)]
     case.phase_beats = 300
     case.status = (False, False, 0)
+    case.closed = True
     return case
+
+
+def boundary_step_shape(rng, row):
+    """A curved bar that starts in row and has a step truncated onto the row's
+    lower boundary while the exact curve lies below it. Three or more steps
+    follow in the next row, where the bar ends. Both edges are the same cubic,
+    the left one shifted west and reversed."""
+    boundary = 256 * (row + 1)
+    while True:
+        x0 = rng.randrange(16 * 10, 16 * 240)
+        y0 = 16 * row + rng.randrange(8, 16)
+        ys = sorted(y0 + rng.randrange(4, 28) for _ in range(3))
+        xs = [x0 + rng.randrange(-24, 24) for _ in range(3)]
+        points = [(x0, y0)] + list(zip(xs, ys))
+        right = Record(BEZIER, points)
+        if not right.valid() or model_decoder.is_horizontal(right.control):
+            continue
+        control, _ = right.oriented()
+        curves = model_decoder.record_curves(control)
+        if len(curves) != 1 or control[0][1] >> 8 != row or control[3][1] >= boundary + 256:
+            continue
+        curve_points, k = curves[0]
+        steps = 1 << k
+        c0, c1, c2, c3 = (y for _, y in curve_points)
+        a = (c3 - c0) - 3 * (c2 - c0) + 3 * (c1 - c0)
+        b = 3 * (c2 - c0) - 6 * (c1 - c0)
+        c = 3 * (c1 - c0)
+        for step in range(1, steps - 2):
+            exact = a * step ** 3 + b * steps * step ** 2 + c * steps ** 2 * step
+            if c0 + (exact >> (3 * k)) == boundary and exact % steps ** 3:
+                width = 16 * rng.randrange(2, 7)
+                left = Record(BEZIER, [(x - width, y) for x, y in reversed(points)])
+                if left.valid():
+                    return [left, right]
+
+
+def notch_area(records):
+    """Area terms, in 2^-17 px^2, of the pieces of records in each (row, column)."""
+    terms = {}
+    for record in records:
+        control, winding = record.oriented()
+        for points, k in model_decoder.record_curves(control):
+            curve = model_curves.Curve(tuple(x for x, _ in points), tuple(y for _, y in points), k, winding)
+            for row, (x0, y0, x1, y1, slope, _) in model_curves.curve_parts(curve):
+                for u0, v0, u1, v1 in model_tile.pieces(x0, y0, x1, y1, slope):
+                    column = (u0 + u1) >> 9
+                    height = -(v1 - v0) if winding else v1 - v0
+                    terms.setdefault((row, column), []).append(height * (512 - (u0 + u1 - 512 * column)))
+    return terms
+
+
+def notch(rng, row, column):
+    """A small hole inside one pixel of a covered area, bounded by two cubics.
+
+    Its area is a whole number of 1/256 pixel, so the pixel's sum is a
+    multiple of 512, and both cubics have pieces of odd area, so that the
+    lowest bit of a piece on either lane decides the coverage. The hole is
+    wound against a reversed rectangle, whose interior sums are positive,
+    because a lost low bit lowers the sum.
+    """
+    while True:
+        ys = sorted(rng.sample(range(1, 16), 4))
+        inner = sorted(rng.sample(range(ys[0] + 1, ys[3]), 2), reverse=True)
+        first = [(16 * column + rng.randrange(1, 16), 16 * row + y) for y in ys]
+        second = [first[3]] + [(16 * column + rng.randrange(1, 16), 16 * row + y) for y in inner] + [first[0]]
+        records = [Record(BEZIER, first), Record(BEZIER, second)]
+        terms = notch_area(records)
+        if set(terms) != {(row, column)}:
+            continue
+        if not all(any(term % 2 for term in notch_area([record]).get((row, column), [])) for record in records):
+            continue
+        total = sum(terms[(row, column)])
+        if total == 0 or total % 512:
+            continue
+        if total > 0:
+            return [Record(BEZIER, list(reversed(record.points))) for record in reversed(records)]
+        return records
+
+
+def bypass_row(rng, row):
+    """One bar per engine that continues below, sent first so that each engine
+    visits it last, behind eight short edges that end in the row."""
+    records = boundary_step_shape(rng, row)
+    for index in range(4):
+        left = 8.5 + 62.0 * index + rng.randrange(16) / 16
+        records += rectangle(left, row + 0.125, left + 3.25, row + 0.875, cuts=[])
+    return records
 
 
 def run_edges():
@@ -815,14 +998,40 @@ def run_edges():
     shapes.append(hole(80.5, 48.0, full=60, diagonal=40))
     shapes.append([Record(record.kind, list(reversed(record.points)))
                    for record in hole(110.5, 48.0, full=60, diagonal=40)])
+    # A row that starts 256 curves, 128 in each pool, so that both counts of
+    # its bucket word saturate
+    shapes.append([record for index in range(128)
+                   for record in diamond(1.0 + 2.0 * index, 80.25, 0.4, 0.5)])
+
+    # Steep bars, dy/dx 18, whose edges cross column edges in every strip. The
+    # steps are 0.75 px tall, so the slope moves the split point by a fraction
+    # of a pixel.
+    for strip in range(8):
+        for index in range(3):
+            left = 32.0 * strip + 4.8125 + 9.0625 * index
+            shapes.append(polygon([(left, 66.0), (left + 2.0, 66.0), (left + 2.0 + 12.0 / 18, 78.0),
+                                   (left + 12.0 / 18, 78.0)], step=6.0))
+
+    # Holes in fully covered pixels of column 6, one a row
+    notches = random.Random(29)
+    shapes.append(rectangle(2.0, 84.0, 12.0, 94.0, cuts=[88.0], reverse=True))
+    for row in range(84, 94):
+        shapes.append(notch(notches, row, 6))
+
+    # Bands 3 and 4: in every other row each engine ends its last visit on a
+    # step truncated onto the boundary, as the row is fired
+    rng = random.Random(23)
+    for row in range(3 * BAND_ROWS, 5 * BAND_ROWS - 2, 2):
+        shapes.append(bypass_row(rng, row))
     for shape in shapes:
         scene.add(shape)
-    scene.emit(stream, range(3))
+    scene.emit(stream, range(5))
     stream.close()
 
     case = Case("edges", stream)
     case.stalls = [(STALL_RANDOM, 200, 31)]
     case.status = (False, False, 0)
+    case.closed = True
     return case
 
 
@@ -837,12 +1046,22 @@ def run_reset():
     first.emit(stream, range(12))
     stream.reset(TRIGGER_OUTPUT, 300, 16)
 
+    # After the first reset, the widening holds a B-spline record of too wide a
+    # reach for one parity of the table clear, and after the second for the
+    # other.
+    lead = sorted(first.bands[0], key=lambda record: record.start_row)
+    spread_records(stream, lead[:SPREAD_LEAD], 1)
+    first.bands[0] = lead[SPREAD_LEAD:]
     first.emit(stream, range(12))
+    first.bands[0] = lead
     stream.reset(TRIGGER_INPUT, 40, 20)
 
     second = Scene()
     for band in range(3):
         second.add(light_band(band, band + 1))
+    lead = sorted(second.bands[0], key=lambda record: record.start_row)
+    spread_records(stream, lead[:SPREAD_LEAD], 0)
+    second.bands[0] = lead[SPREAD_LEAD:]
     stream.config(100, tile=1)
     stream.config(9, register=0)
     second.emit(stream, range(3))
@@ -851,8 +1070,34 @@ def run_reset():
     case = Case("reset", stream)
     case.stalls = [(STALL_RANDOM, 128, 51), (STALL_BURST, 12, 52)]
     case.phase_beats = 200
-    case.status = (True, False, 1)
+    case.status = (True, False, 3)
+    case.closed = True
     return case
+
+
+def smooth_contour(top):
+    """Closed uniform B-spline contour whose control points pass its top at
+    y = 13, 12, 11, 10, 12, 14, 16 px, and its bottom at 23 to 26 and back to 22,
+    in px below top."""
+    points = [(44, 13), (47, 12), (50, 11), (53, 10), (56, 12), (59, 14), (62, 16), (63, 19), (62, 22),
+              (59, 23), (56, 24), (53, 25), (50, 26), (47, 24), (44, 22), (43, 19), (43, 16)]
+    control = [(fixed(x), fixed(top + y)) for x, y in points]
+    return [Record(BSPLINE, [control[(index + offset) % len(control)] for offset in range(4)])
+            for index in range(len(control))]
+
+
+def report_smooth_contour():
+    """Show what the monotone contract does to a smooth closed B-spline contour."""
+    model = Rasterizer()
+    for record in smooth_contour(2.0):
+        model.push(BSPLINE, record.word())
+    model.push(MARKER, encode_marker())
+    model.finish()
+    found = open_rows(model, model.beats)
+    print(f"    smooth B-spline contour: {model.stat_dropped} of {len(smooth_contour(2.0))} records dropped")
+    for row, carry, dosed in found:
+        print(f"    limit: row {row} is open, carry {carry}, dosed from column {dosed} to the frame's east edge")
+    return found
 
 
 def overflow_band(stream, band, rows):
@@ -873,11 +1118,32 @@ def overflow_band(stream, band, rows):
         stream.repeat(len(row), rows - 17, 20)
 
 
+def spread_records(stream, lead, idle):
+    """Send B-spline records whose control points lie too far apart, in y and
+    then in x, behind records that fill the decoder's last stages.
+
+    Taken modulo 2^15, the sums of these points would widen to points inside
+    the contract, so only the reach check drops them. While the bucket table
+    is cleared after reset, the x record waits in the widening's first stage,
+    for an odd or even number of cycles as the idle cycles before it decide.
+    """
+    stream.records(lead)
+    if idle:
+        stream.idle(idle)
+    stream.record(Record(BSPLINE, list(zip((1600, 1616, 1632, 1648), (289, 166, 139, 3880)))))
+    stream.record(Record(BSPLINE, list(zip((3441, 3720, 3480, 254), (80, 96, 112, 128)))))
+
+
 def run_contract():
     stream = Stream("contract")
 
+    # Hold a wide B-spline record in the decoder during the table clear. Band
+    # 0 splits some records in two, so six of them fill the later stages.
+    band = light_band(0)
+    spread_records(stream, band[:6], 1)
+
     # Band 0: one record or packet of each kind that the contract drops
-    stream.records(light_band(0))
+    stream.records(band[6:])
     stream.record(line((-0.5, 3.0), (2.0, 5.0)))
     stream.record(line((255.0, 3.0), (256.0625, 5.0)))
     stream.record(line((10.0, -0.5), (11.0, 3.0)))
@@ -885,7 +1151,17 @@ def run_contract():
                                   (fixed(31.0), fixed(11.0)), (fixed(31.5), fixed(12.0))]))
     stream.record(Record(BEZIER, [(fixed(10.0), fixed(5.0)), (fixed(14.0), fixed(5.5)),
                                   (fixed(18.0625), fixed(6.0)), (fixed(18.0625), fixed(7.0))]))
+
+    # Spans over 8 px between two points that are not neighbours, one pair a
+    # record, eastward and westward
+    for first, second in ((0, 2), (0, 3), (1, 3)):
+        for near, far in ((50.0, 58.0625), (58.0625, 50.0)):
+            xs = [54.0] * 4
+            xs[first] = near
+            xs[second] = far
+            stream.record(Record(BEZIER, [(fixed(x), fixed(y)) for x, y in zip(xs, (5.0, 5.5, 6.0, 7.0))]))
     stream.record(line((30.0, 2.0), (30.5, 10.0625)))
+
     stream.config(5, tile=2, register=0)
     stream.config(5, tile=2, register=2)
     stream.config(5, register=255)
@@ -896,8 +1172,9 @@ def run_contract():
     stream.record(Record(BSPLINE, [(fixed(60.0), fixed(9.0)), (fixed(62.0), fixed(9.0)),
                                    (fixed(64.0), fixed(9.0)), (fixed(66.0), fixed(9.0))]))
 
-    # Spans of exactly 8 px are inside the contract.
+    # Spans of exactly 8 px are inside the contract, westward too.
     stream.records(rectangle(100.0, 2.0, 108.0, 10.0, cuts=[]))
+    stream.records(polygon([(120.0, 2.0), (124.0, 2.0), (116.0, 10.0), (112.0, 10.0)], cuts=[]))
     stream.marker()
 
     # Band 1: starts above the open band and too far below it
@@ -916,6 +1193,9 @@ def run_contract():
     stream.marker()
     for band in range(5, 10):
         stream.records(light_band(band, band) if band == 6 else [])
+        if band == 7:
+            report_smooth_contour()
+            stream.records(smooth_contour(band * BAND_ROWS))
         stream.marker()
     stream.close()
 
@@ -933,6 +1213,7 @@ def run_frame():
     scene.add(rectangle(30.5, 2040.25, 60.5, 2047.9375))
     scene.add(polygon([(120.0, 2041.0), (130.0, 2047.9375), (110.0, 2047.9375)]))
     scene.add(rectangle(100.3, 2.5, 120.6, 9.9), frame=1)
+    scene.add(light_band(0, 1), frame=1)
     scene.add(light_band(1, 2), frame=1)
 
     scene.emit(stream, [0], close=False)
@@ -940,26 +1221,27 @@ def run_frame():
     stream.marker()
     scene.emit(stream, range(1, 63))
 
-    # Send a record of the next frame's first band while band 63 is open.
-    early = scene.bands.pop(FRAME_BANDS)
-    stream.records(early)
+    # Send half of the next frame's first band while band 63 is open, each
+    # early record right behind one of band 63, and the rest once it opens.
+    following = scene.bands[FRAME_BANDS]
+    early = following[:len(following) // 2]
+    scene.bands[FRAME_BANDS] = following[len(following) // 2:]
+    current = sorted(scene.bands.pop(FRAME_BANDS - 1), key=lambda record: record.start_row)
+    for index, record in enumerate(current):
+        stream.record(record)
+        if index < len(early):
+            stream.record(early[index])
+    stream.records(early[len(current):])
     stream.config(180)
-    scene.emit(stream, [63])
+    stream.marker()
     scene.emit(stream, [FRAME_BANDS, FRAME_BANDS + 1])
     stream.close()
 
     case = Case("frame", stream)
-    case.status = (False, False, 0)
-    return case
-
-
-def run_passing():
-    stream = Stream("passing")
-    stream.close()
-    case = Case("passing", stream)
     case.cmap_pattern = 1
     case.cmap_seed = 5
-    case.min_cycles = 900
+    case.status = (False, False, 0)
+    case.closed = True
     return case
 
 
@@ -982,6 +1264,110 @@ def run_random():
     case.stalls = [(STALL_RANDOM, 100, 81), (STALL_BURST, 30, 82), (STALL_RANDOM, 240, 83)]
     case.phase_beats = 97
     case.status = (False, False, 0)
+    case.closed = True
+    return case
+
+
+def run_ahead():
+    stream = Stream("ahead")
+    scene = Scene()
+    stall_beat = 64
+
+    # Band 1 starts curves in every row, so its lists are unread when the stall begins.
+    scene.add(light_band(0))
+    for boundary in range(BAND_ROWS + 1, 2 * BAND_ROWS - 1):
+        scene.add(hole(hole_center(boundary), boundary))
+    scene.add(rectangle(12.5, 4 * BAND_ROWS + 3.25, 40.75, 4 * BAND_ROWS + 9.5))
+
+    # Bands 8 and 9 share buckets with bands 0 and 1.
+    for boundary in range(8 * BAND_ROWS + 1, 10 * BAND_ROWS - 1, 3):
+        scene.add(hole(hole_center(boundary) + 3.0, boundary + 0.25))
+    scene.add(light_band(9, 1))
+    for band in (10, 11):
+        scene.add(light_band(band, band))
+
+    scene.emit(stream, range(2))
+
+    # Send markers 2 to 8 once the output has stalled with the raster in band 1.
+    stream.sync(stall_beat)
+    for band in range(2, 9):
+        for record in sorted(scene.bands.get(band, []), key=lambda record: record.start_row):
+            stream.record(record)
+        stream.expect(last=stall_beat)
+        stream.marker()
+
+    # Records of band 9 within 256 rows of the raster go in, and the rest wait for it.
+    records = sorted(scene.bands[9], key=lambda record: record.start_row)
+    near = [record for record in records if record.start_row < 9 * BAND_ROWS + 4]
+    far = [record for record in records if record.start_row >= 9 * BAND_ROWS + 4]
+    stream.records(near)
+    stream.records(far[:-1])
+    stream.expect(first=stall_beat + 1)
+    stream.record(far[-1])
+    stream.marker()
+    scene.emit(stream, [10, 11])
+    stream.close()
+
+    case = Case("ahead", stream)
+    case.stalls = [(STALL_NONE, 0, 1), (STALL_LONG, 255, 0)] + [(STALL_NONE, 0, 1)] * 6
+    case.phase_beats = stall_beat
+    case.status = (False, False, 0)
+    case.closed = True
+    return case
+
+
+def gain_band(band):
+    """Full rows at the top and bottom of the band and two holes between.
+
+    The rows stay well inside the throughput condition, so the raster keeps
+    pace with the output and reaches each band boundary at a known beat.
+    """
+    top = band * BAND_ROWS
+    records = rectangle(0.5, top + 0.25, 255.5, top + 2.5, cuts=[])
+    records += rectangle(0.5, top + 28.75, 255.5, top + 31.9375, cuts=[])
+    records += hole(40.5 + 9 * band, top + 12.5, full=50, diagonal=35)
+    records += hole(200.5 - 7 * band, top + 20.5, full=50, diagonal=35)
+    return records
+
+
+def run_gains():
+    stream = Stream("gains")
+    scene = Scene()
+    rng = random.Random(19)
+    bands = 16
+    for band in range(bands):
+        scene.add(gain_band(band))
+
+    # Change gains in every interval, with one to three packets for one or more tiles.
+    for band in range(bands):
+        scene.emit(stream, [band], close=False)
+        kind = band % 4
+        if kind == 0:
+            stream.config(rng.randrange(256))
+        elif kind == 1:
+            stream.config(rng.randrange(256), tile=band % 8)
+            stream.config(rng.randrange(256), tile=(band + 3) % 8)
+        elif kind == 2:
+            stream.config(rng.randrange(256), tile=(band * 5) % 8)
+        else:
+            tile = rng.randrange(8)
+            stream.config(rng.randrange(256), tile=tile)
+            stream.config(rng.randrange(256), tile=(tile + 1) % 8)
+            stream.config(rng.randrange(256), tile=tile)
+        stream.marker()
+    stream.close()
+
+    # Stall every 258 beats from beat 222 on, two beats later in each band.
+    # The raster runs a band ahead of the output, and row 31 is in the tiles
+    # while beats 223 to 255 of the band before go out, so the stalls hold row
+    # 31 at each stage of its finish, with the new gains in the shadows and
+    # the apply behind it.
+    case = Case("gains", stream)
+    case.stalls = [(STALL_LONG, 3, 0), (STALL_LONG, 6, 0)]
+    case.phase_beats = 258
+    case.phase_offset = 258 - 222
+    case.status = (False, False, 0)
+    case.closed = True
     return case
 
 
@@ -995,8 +1381,9 @@ RUNS = {
     "reset": run_reset,
     "contract": run_contract,
     "frame": run_frame,
-    "passing": run_passing,
     "random": run_random,
+    "ahead": run_ahead,
+    "gains": run_gains,
 }
 
 

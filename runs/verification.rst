@@ -1,0 +1,309 @@
+Testbench closure
+=================
+
+The top-level testbench (``tb/ras_tb.sv``) drives generated cases from
+``tests/cases/`` into ``ras_top`` and checks every output beat bit-exact against
+the reference model, the status outputs at the end, the passing bus in every
+cycle and the port rules of the interface specification. This run brought its
+coverage and mutant scores over the sign-off bars at both levels, and added
+runs for the cases of the design review, rows S1 to S6. The tile is judged
+with the same bench, with ``dut.u_tile0`` as the instance.
+
+You can repeat it from the project root::
+
+    python3 tests/gen_cases.py
+    scripts/bench.sh
+    BENCH_SIMULATOR="poppy sim" scripts/bench.sh --simulator
+    signoff run signoff/top.toml --only bench,coverage,mutants -j 4
+    signoff run signoff/tile.toml --only bench,coverage,mutants -j 4
+
+The generator prints, for each case, the worst engine load of its rows, the
+closure check described below and the size of the files it writes.
+``BENCH_WORK`` moves the bench's build and logs away from ``build/bench``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Before
+     - After
+   * - Top lines
+     - 90%
+     - 99.8% (1,084 of 1,086)
+     - 100% (1,128 of 1,128)
+   * - Top branches
+     - 90%
+     - 97.3% (477 of 490)
+     - 98.6% (511 of 518)
+   * - Tile lines and branches
+     - 90%
+     - 100% (222 and 78)
+     - 100% (222 and 78)
+   * - Top mutants, all modules
+     - 26 of 30
+     - 24 of 30, failed
+     - 27 of 30
+   * - Top mutants, control logic
+     - 14 of 20
+     - 15 of 20
+     - 15 of 20
+   * - Tile mutants, all modules
+     - 26 of 30
+     - 26 of 30
+     - 28 of 30
+   * - Tile mutants, control logic
+     - 14 of 20
+     - 18 of 20
+     - 19 of 20
+   * - Runs
+     - 12, under 40 s
+     - 11
+     - 12, 1.5 s of simulation together
+
+The top's line count grew because the contour decoder, the engines and the
+raster sequencer changed during this work. The figures after are for the RTL
+as it stood at the end of the run. Every run also passes in the simulator
+(``scripts/bench.sh --simulator``), in about 4 s for all twelve.
+
+Coverage
+--------
+
+Before this run the top missed the saturated bucket counts, the table read of
+an open-band bucket that already held curves inserted before the band opened,
+and an insertion beyond the open band right behind one into it. Three stimuli
+close them:
+
+- ``edges`` starts 256 curves in one row (128 small diamonds), so that both
+  pool counts of the bucket word reach their limit of 127 and the engines walk
+  lists of unknown length.
+- ``frame`` sends half of the next frame's first band while band 63 is open,
+  each early record right behind a record of band 63, and the other half once
+  the band has opened.
+- ``ahead`` and ``gains`` exercise the wait rules and the settings slot, which
+  the old cases reached only in passing.
+
+The seven branches left are the ``else`` of ``if (run)`` in blocks clocked by
+the gated engine and raster clocks (five in ``ras_fd_engine``, one each in
+``ras_fd_store`` and ``ras_raster_sequencer``). These clocks stop during a
+hold, so the branch is taken only when ``scan_en`` opens the gates during a
+hold. The bench keeps ``scan_en`` at 0, because a netlist with scan flops would
+shift instead. No exclusion was added, since the branches are reachable and the
+bar is met.
+
+Mutants
+-------
+
+The first top run caught 24 of 30 mutants over all modules. The survivors that
+a test could catch were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why it survived
+     - Test added
+   * - ``cmap_out_valid`` stuck at 0
+     - The passing bus check waits for the first valid beat, and none ever came.
+     - Every run now fails when no passing bus beat comes out.
+   * - Span check ``dx >= -SPAN_LIMIT`` stuck at 1, for one pair of points
+     - The only westward record too wide broke the span between two pairs at
+       once. Between neighbours, the step count check catches it anyway.
+     - ``contract`` sends, for each pair of points that are not neighbours, a
+       record that is too wide in that pair alone, eastward and westward, and a
+       westward record of exactly 8 px that passes.
+   * - Bit 23 of the engine's bypassed distance stuck at 0
+     - The bypass carries a curve's state straight into the next row when the
+       row fires as its visit ends. A negative distance arises only when a step
+       point is truncated onto the row boundary while the exact curve lies below
+       it, and no case had both.
+     - ``edges`` bands 3 and 4 hold, in every other row, one bar per engine
+       whose cubic has such a step, sent first so that it is visited last,
+       behind short edges that keep the engine busy until the row fires.
+   * - B-spline reach flag (``spline_q``) stuck at 0, or inverted while its
+       stage waits
+     - Records whose control points lie too far apart wrap the 15-bit dividends
+       of the widening. No case had such a record whose wrapped points looked
+       in contract, nor one that waited in that stage.
+     - ``contract`` and ``reset`` send one such record for x and one for y,
+       whose wrapped points would lie inside the contract. They wait in the
+       widening's first stage while the bucket table is cleared, for an odd
+       number of cycles in ``contract`` and after one reset, and an even number
+       after the other.
+
+At the tile, the mutants of the lane slope's bit 12 and of the low bit of a
+lane 1 area term survived. The slope sets the split point of a step across a
+column edge, and a step of the old cases moved the split by less than the
+coverage resolution. ``edges`` now has bars with dy/dx of 18 and 0.75 px steps
+across column edges in every strip. The area bit decides the coverage only
+when a pixel's sum is an exact multiple of 512, so ``edges`` cuts one small hole
+into a covered pixel of column 6 in each of rows 84 to 93, bounded by two cubics
+with pieces of odd area and with an area of a whole number of 1/256 pixel.
+
+Each new test was first shown to fail on a copy of the RTL with the mutant put
+in by hand, in ``build/verif/bug/``, and then the sign-off draw was run again.
+These survivors remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Reason
+   * - top
+     - ``since_fire < 8`` compared with 10
+     - The counter saturates at 10 instead of 8, and ``fire`` only asks for 8
+       or more, so no output changes.
+   * - top
+     - Test enable of a clock gate stuck at 0
+     - Shows only when ``scan_en`` rises, which the bench does not do.
+   * - top
+     - Bucket table ``ce`` stuck at 1
+     - Adds reads whose data nothing uses.
+   * - top
+     - Five control mutants: three in the engine's walk and port priority, the
+       reset value of a sealed gain, and the table claim during an overflow
+     - They change only the order or the number of pool and table accesses, or
+       a value that is never sent, so no pixel or port changes.
+   * - tile
+     - Clock of an accumulator bank gate inverted
+     - The bank then loads on the falling edge, which a simulation without
+       delays cannot tell apart.
+   * - tile
+     - The coverage limit 256 read as 257
+     - ``(257 x gain) >> 8`` equals ``(256 x gain) >> 8`` for every gain.
+   * - tile
+     - Reset of the row end delay lost
+     - A reset of 16 cycles or more flushes the delay line through its open
+       clock gate.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Sustained rows of 16 steps at one beat a cycle, and the workload window
+       for power
+   * - ``dr1``
+     - Eight contact holes start in every row, at one beat a cycle
+   * - ``dr3``
+     - Rows of short visits, and in a second window rows of 16 curves that start
+       low with one step each
+   * - ``stalls``
+     - Random, burst, periodic and long ``pix_ready`` stalls with input gaps
+   * - ``order``
+     - Records on a band's first row just before its marker, and packets
+       between markers
+   * - ``edges``
+     - Strip and column edges, overlaps, long and flat cubics, saturated bucket
+       counts, bypassed boundary steps, steep splits and notched pixels
+   * - ``reset``
+     - Resets in mid-traffic with an access in the first cycle after each, and
+       wide B-spline records waiting in the decoder during each table clear
+   * - ``contract``
+     - Every contract break, overflow, saturating drop count, and the smooth
+       B-spline contour
+   * - ``frame``
+     - Frame wrap, early insertions for the next frame, and the passing bus
+       pattern and latency
+   * - ``random``
+     - Random shapes, packets, gaps and stalls
+   * - ``ahead``
+     - Markers and records that run ahead of a stalled raster (new)
+   * - ``gains``
+     - A gain change in every band under stalls at the band boundary (new)
+
+The former ``passing`` run is folded into ``frame``, which now drives the same
+passing bus pattern, so the design files list twelve runs. Two checks were
+added to every run: ``stat_idle`` must not rise before all beats of the
+accepted markers are out, and an input entry can carry an expected wait, the
+range of output beats within which the item behind it must be taken.
+
+Design review cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Run
+     - What is shown
+   * - S1
+     - ``ahead``
+     - Bands 0 and 1 are marked and the output stalls for 2,040 cycles after
+       64 beats, with the raster in row 44. Markers 2 to 8 are taken during the
+       stall, as their expected waits require. Band 9 holds curves in every
+       row of buckets 32 to 63. Its records within reach go in, and the last
+       far one is taken only after the stall ends. Band 1's unread lists and
+       every band 9 record come out bit-exact, with no drop.
+   * - S2
+     - ``gains``, ``order``
+     - Every interval changes gains, with one packet for all tiles, one for a
+       tile, two for two tiles or three with an overwrite, so each marker
+       waits for the sealed set. The stream never hangs.
+   * - S3
+     - ``contract``, generator
+     - A closed B-spline contour whose control points pass its top at y = 13,
+       12, 11, 10, 12, 14, 16 and its bottom likewise. One record at each
+       extreme is not monotone and is dropped. The generator prints rows 12 and
+       27 of the contour as open (carry 128 and -128, dose from columns 55 and
+       51 to the frame's edge), and the output shows it. This is a known limit.
+   * - S4
+     - generator, every closed case
+     - For every case made of closed contours, the generator requires a zero
+       carry out of tile 7 in every row, except rows with a part on the frame's
+       east edge, and no dose east of the rightmost part of each row. Eleven
+       cases, 5,696 rows, pass.
+   * - S5
+     - ``dr3``
+     - ``FIGURE dr5_row_cycles 9.00``. Each band of the window holds 8 rows in
+       which 16 curves start at 15/16 of the row with one step and continue for
+       0.75 px, eight on each engine, all inserted before the raster arrives.
+       The row below takes 8 cycles, and the starting rows 9.
+   * - S6
+     - ``gains``
+     - The output stalls for 24 or 48 cycles, two beats later in each band,
+       over the beats at which row 31 is finished. Row 31 is held in the tiles
+       with the next gains already in the shadows in seven bands, in tiles 0 to
+       3, all eight, or 4 to 7, and the apply is held in the tiles for 192
+       cycles. A copy of the tile whose apply delay runs on the free-running
+       clock fails ``gains`` at band 10 and passes every other run.
+
+The figures of S1 and S6 (raster row, held rows and tiles) come from a probe
+of internal signals in a throwaway copy of the bench under ``build/verif/``,
+since the bench itself may not reach inside the design.
+
+Throughput figures
+------------------
+
+The measurement window now starts at the last beat of the band before it, so
+that it spans whole bands of raster time and leaves out the read-out of the
+last band. The ``workload`` figure is unchanged (65,536 pixels in 2,048 cycles),
+and its start moved from 1,254 ns to 1,253 ns. ``dr3`` went from 8.23 to 8.56
+cycles a row. Its rows take 9 cycles while the later bands are still being
+inserted and 8 after the last insertion, as the specification's section
+Throughput says.
+
+``dr5_row_cycles`` is 9.00, although such a row meets the throughput condition
+of the specification (8 lane beats, 8 first reads and 8 continuing curves on
+each engine). It is listed in ``tb/pending`` until the cause is found.
+
+Open and unchecked
+------------------
+
+- ``tb/pending`` lists the smooth B-spline contour (S3) and the 9-cycle row of
+  S5.
+- The runs were not tried on netlists (gatesim).
+- The seven uncovered branches need ``scan_en`` high during a hold, which no
+  run applies.
+- The RTL of the contour decoder, engines, raster sequencer and reorder was
+  being changed while this run was made. The figures after are for the state
+  at its end. The mutant draw follows the RTL, so both checks should be run
+  again on the next landing.
