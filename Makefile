@@ -20,7 +20,7 @@ help:
 	@echo "make synth              synthesis of tile and top"
 	@echo "make place-tile         tile through detailed placement"
 	@echo "make place-top          top through detailed placement"
-	@echo "make signoff-function   sign-off lock, design and bench checks of both levels"
+	@echo "make signoff-function   sign-off lock, design, bench and mutant checks of both levels"
 	@echo "make signoff-early      sign-off constraint checks of both levels before routing"
 
 # Model and unit tests
@@ -55,13 +55,13 @@ check-floorplan: tile-stages
 
 # Sign-off checks that need no layout
 signoff-function:
-	signoff run signoff/tile.toml --only lock,design,bench --out build/signoff/function-tile
-	signoff run signoff/top.toml --only lock,design,bench --out build/signoff/function-top
+	signoff run signoff/tile.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function-tile
+	signoff run signoff/top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function-top
 
 # Constraint checks before routing
 signoff-early: tile-stages synth-top
-	signoff run signoff/tile.toml --early $(TILE_PLACED_DEF) --out build/signoff/early-tile
-	signoff run signoff/top.toml --early $(SYNTH_DIR)/top/ras_top.v --out build/signoff/early-top
+	signoff run signoff/tile.toml --early $(TILE_PLACED_DEF) -j 4 --out build/signoff/early-tile
+	signoff run signoff/top.toml -D tile_views=none --early $(SYNTH_DIR)/top/ras_top.v -j 4 --out build/signoff/early-top
 
 # Landing checks
 ci: model signoff-function check-floorplan equiv-placed-tile signoff-early

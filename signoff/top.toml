@@ -1,5 +1,9 @@
-include = "signoff/top.limits.toml"
+include = ["signoff/top.limits.toml", "signoff/top_tile_$tile_views.toml"]
 design = "designs/top.json"
+
+# The tile's views: "routed" for sign-off, "none" for an early run before the tile has a layout
+[vars]
+tile_views = "routed"
 
 [files]
 synth = "build/synth/top/ras_top.v"
@@ -21,12 +25,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "ras_tile"
-lef = "build/tile/views/ras_tile.lef"
-gds = "build/tile/final.gds"
-lib = { slow = "build/tile/views/ras_tile_slow.lib", typical = "build/tile/views/ras_tile_typical.lib", fast = "build/tile/views/ras_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
