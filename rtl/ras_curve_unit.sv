@@ -36,7 +36,7 @@ module ras_curve_unit (
   output logic         idle
 );
 
-  // Register hold to replay a read whose data it hid
+  // Register hold to find the first held cycle
   logic held_last;
 
   always_ff @(posedge clk) begin
@@ -237,8 +237,10 @@ module ras_curve_unit (
   logic        sequencer_busy;
 
   ras_raster_sequencer u_sequencer (
+    .clk           (clk),
     .clk_raster    (clk_raster),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .hold          (hold),
     .held_last     (held_last),
     .open_band     (open_band),
@@ -288,6 +290,7 @@ module ras_curve_unit (
   logic [1:0]   engine_row_apply;
 
   ras_fd_engine u_engine0 (
+    .clk               (clk),
     .clk_raster        (clk_raster),
     .clk_engine        (clk_engine0),
     .rst_n             (rst_n),
@@ -329,6 +332,7 @@ module ras_curve_unit (
   );
 
   ras_fd_engine u_engine1 (
+    .clk               (clk),
     .clk_raster        (clk_raster),
     .clk_engine        (clk_engine1),
     .rst_n             (rst_n),

@@ -4,6 +4,7 @@ module ras_fd_engine #(
   parameter int DIVIDER_BITS = 3,
   parameter int STORE_DEPTH = 8
 ) (
+  input  logic         clk,
   input  logic         clk_raster,
   input  logic         clk_engine,
   input  logic         rst_n,
@@ -76,21 +77,39 @@ module ras_fd_engine #(
   logic [1:0]  spill_head_valid;
   logic [7:0]  spill_head [2];
 
-  logic        data_new;
-  logic        data_list;
-  logic        spill_data;
-  logic        replay;
-  logic        follow_mode;
-  logic [7:0]  read_link;
-  logic        read_link_valid;
+  logic         data_new;
+  logic         data_list;
+  logic         spill_data;
+  logic         follow_mode;
+  logic [127:0] read_word;
+  logic [7:0]   read_link;
+  logic         read_link_valid;
 
-  assign data_new = read_inflight && !held_last && read_kind == READ_NEW;
-  assign data_list = read_inflight && !held_last && read_kind == READ_LIST;
-  assign spill_data = read_inflight && !held_last && read_kind == READ_SPILL;
-  assign replay = read_inflight && held_last;
+  assign data_new = read_inflight && read_kind == READ_NEW;
+  assign data_list = read_inflight && read_kind == READ_LIST;
+  assign spill_data = read_inflight && read_kind == READ_SPILL;
   assign follow_mode = run && (data_new || data_list);
-  assign read_link = pool_rdata[7:0];
-  assign read_link_valid = pool_rdata[8];
+
+  // Catch the word of a read issued just before the hold rose. Its data arrives
+  // in the first held cycle and is used in the first unheld one, because the
+  // pool output is not kept and insertions may write the pool meanwhile.
+  logic         catch_clk;
+  logic [127:0] caught_word;
+
+  ras_clock_gate u_gate_catch (
+    .clk         (clk),
+    .enable      ((hold && !held_last && read_inflight) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (catch_clk)
+  );
+
+  always_ff @(posedge catch_clk) begin
+    caught_word <= pool_rdata;
+  end
+
+  assign read_word = held_last ? caught_word : pool_rdata;
+  assign read_link = read_word[7:0];
+  assign read_link_valid = read_word[8];
 
   // Curves read for the stepper wait in a queue of three. Its credit counts
   // registers only, so the port reservation does not wait for the stepper.
@@ -106,7 +125,6 @@ module ras_fd_engine #(
 
   assign queue_used = 3'(queue_count) + 3'(read_inflight && read_kind != READ_SPILL);
   assign credit = queue_used < 3'(QUEUE_DEPTH);
-  assign walker_credit = queue_used < ((walk_row == out_row) ? 3'(QUEUE_DEPTH) : 3'(QUEUE_DEPTH - 1));
 
   // Queue spilled curves for their write-back
   logic [1:0]  spill_count;
@@ -128,9 +146,14 @@ module ras_fd_engine #(
 
   assign out_parity = out_row[0];
   assign spill_list_ready = spill_count == 2'd0 && !(read_inflight && read_kind == READ_SPILL);
-  assign list_start = run && !replay && !listing && out_row_marked && spill_list_ready && spill_head_valid[out_parity];
+  assign list_start = run && !listing && out_row_marked && spill_list_ready && spill_head_valid[out_parity];
   assign list_read = list_pending && !read_inflight && !spill_wanted && credit;
   assign spill_finished = spill_list_ready && !spill_head_valid[out_parity] && !listing;
+
+  // The last slot may also go to the next row once the output row's spill list is
+  // done, since every curve queued then is stepped before the row after
+  assign walker_credit = queue_used < ((walk_row == out_row || (walk_row == out_row + 11'd1 && spill_finished))
+                                       ? 3'(QUEUE_DEPTH) : 3'(QUEUE_DEPTH - 1));
 
   // Insertions go first unless the stepper may be waiting for a curve of its row
   logic       urgent;
@@ -157,43 +180,56 @@ module ras_fd_engine #(
   end
 
   // A new-curve list's length is its bucket count, below the count's limit, so
-  // the data cycle of its last element leaves the port to the insertions
-  logic more_expected;
-  logic follow_read;
+  // the data cycle of its last element needs no link and reads the next row's head
+  logic       more_expected;
+  logic       follow_ready;
+  logic       follow_read;
+  logic       next_here;
+  logic       next_read;
   logic [7:0] other_addr;
 
+  // Let the link valid bit from the pool output enter last
   assign more_expected = (read_kind == READ_LIST) || list_left != 7'd0;
-  assign follow_read = follow_mode && read_link_valid && more_expected
-                     && (read_kind == READ_LIST ? credit : (walker_credit && !yield));
+  assign follow_ready = follow_mode && more_expected && (read_kind == READ_LIST ? credit : (walker_credit && !yield));
+  assign follow_read = follow_ready && (held_last ? caught_word[8] : pool_rdata[8]);
+
+  // The next row's head is read on the credit of the row being finished. The
+  // walker never trails the stepper, so every curve queued while it reads the
+  // output row leaves the queue by that row's end.
+  assign next_here = bucket_valid && bucket_row == walk_row + 11'd1 && bucket_head_valid;
+  assign next_read = run && data_new && list_left == 7'd0 && next_here && walker_credit && !pool_yield;
 
   always_comb begin
-    if (replay) begin
-      other_addr = read_addr;
+    if (follow_mode && held_last && caught_word[8]) begin
+      other_addr = caught_word[7:0];
     end else if (spill_data || spill_wanted) begin
       other_addr = spill_entry[0];
     end else if (list_read) begin
       other_addr = list_addr;
+    end else if (next_read) begin
+      other_addr = bucket_head;
     end else begin
       other_addr = walker_addr;
     end
   end
 
-  // Pool port: the link field drives the address through one multiplexer
-  assign pool_addr = (follow_mode && read_link_valid) ? read_link : other_addr;
-  assign pool_reserve = run && ((read_inflight && (held_last || read_kind == READ_SPILL
+  // Pool port: a link from the pool output drives the address through one
+  // multiplexer, and a caught link goes through other_addr
+  assign pool_addr = (follow_mode && !held_last && pool_rdata[8]) ? pool_rdata[7:0] : other_addr;
+  assign pool_reserve = run && ((read_inflight && (read_kind == READ_SPILL
                                                    || (more_expected && (read_kind == READ_LIST ? credit
                                                                          : (walker_credit && !yield)))))
-                             || spill_wanted || list_read || walker_read);
-  assign pool_ce = run && (replay || spill_data || follow_read || spill_wanted || list_read || walker_read);
+                             || spill_wanted || list_read || walker_read || next_read);
+  assign pool_ce = run && (spill_data || follow_read || spill_wanted || list_read || walker_read || next_read);
   assign pool_we = spill_data;
-  assign pool_wdata = {pool_rdata[127:9], spill_head_valid[spill_parity[0]], spill_head[spill_parity[0]]};
+  assign pool_wdata = {read_word[127:9], spill_head_valid[spill_parity[0]], spill_head[spill_parity[0]]};
 
   // Advance the readers
   logic row_finish;
   logic bucket_start;
 
-  assign bucket_start = run && !replay && !walking && bucket_here;
-  assign bucket_take = bucket_start;
+  assign bucket_start = run && !walking && bucket_here;
+  assign bucket_take = bucket_start || next_read;
   assign row_finish = (bucket_start && !bucket_head_valid) || (run && data_new && !read_link_valid);
 
   always_ff @(posedge clk_raster) begin
@@ -210,8 +246,8 @@ module ras_fd_engine #(
       read_kind <= READ_NEW;
       read_addr <= 8'd0;
       spill_head_valid <= 2'b00;
-    end else if (run && !replay) begin
-      read_inflight <= follow_read || spill_wanted || list_read || walker_read;
+    end else if (run) begin
+      read_inflight <= follow_read || spill_wanted || list_read || walker_read || next_read;
       if (spill_wanted) begin
         read_kind <= READ_SPILL;
       end else if (list_read || (follow_read && read_kind == READ_LIST)) begin
@@ -242,7 +278,12 @@ module ras_fd_engine #(
       end
 
       // Walk the new curves; a count of 127 means unknown
-      if (row_finish) begin
+      if (next_read) begin
+        walk_row <= walk_row + 11'd1;
+        walk_addr <= bucket_head;
+        pending <= 1'b0;
+        list_left <= (bucket_count == 7'd127) ? bucket_count : bucket_count - 7'd1;
+      end else if (row_finish) begin
         walk_row <= walk_row + 11'd1;
         walking <= 1'b0;
         pending <= 1'b0;
@@ -307,7 +348,7 @@ module ras_fd_engine #(
 
   // New curves join at the back; a spilled curve of the output row goes to the front
   assign capture = run && (data_new || data_list);
-  assign capture_data = {pool_rdata[126:9], read_addr};
+  assign capture_data = {read_word[126:9], read_addr};
   assign read_next = queue_pop ? ((queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1) : queue_read;
   assign queue_front = (read_next == 2'd0) ? 2'd2 : read_next - 2'd1;
   assign capture_index = data_list ? queue_front : queue_write;

@@ -1,8 +1,10 @@
 // Raster sequencer
 
 module ras_raster_sequencer (
+  input  logic        clk,
   input  logic        clk_raster,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hold,
   input  logic        held_last,
 
@@ -51,23 +53,36 @@ module ras_raster_sequencer (
   assign rows_marked = marked_distance[8:0];
 
   // Fetch each bucket, then clear it if it held curves
-  logic       read_inflight;
-  logic       clear_pending;
-  logic       data_ok;
-  logic       replay;
-  logic       fetch_issue;
-  logic [1:0] taken;
+  logic        read_inflight;
+  logic        clear_pending;
+  logic        fetch_issue;
+  logic [1:0]  taken;
+  logic [31:0] read_word;
 
-  assign data_ok = read_inflight && !held_last;
-  assign replay = read_inflight && held_last;
+  // Catch a word whose read was issued just before the hold rose
+  logic        catch_clk;
+  logic [31:0] caught_word;
+
+  ras_clock_gate u_gate_catch (
+    .clk         (clk),
+    .enable      ((hold && !held_last && read_inflight) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (catch_clk)
+  );
+
+  always_ff @(posedge catch_clk) begin
+    caught_word <= table_rdata;
+  end
+
+  assign read_word = held_last ? caught_word : table_rdata;
   assign fetch_issue = !bucket_valid && !read_inflight && !clear_pending && marked_distance != 11'd0 && !table_yield;
 
-  assign table_request = run && (replay || (clear_pending && !table_yield) || fetch_issue);
-  assign table_write = clear_pending && !replay;
+  assign table_request = run && ((clear_pending && !table_yield) || fetch_issue);
+  assign table_write = clear_pending;
   assign table_addr = fetch_row[7:0];
 
   // Start the gains with their band's first fetch
-  assign send_start = run && data_ok && sealed && fetch_row[4:0] == 5'd0 && fetch_row[10:5] == sealed_band;
+  assign send_start = run && read_inflight && sealed && fetch_row[4:0] == 5'd0 && fetch_row[10:5] == sealed_band;
 
   always_ff @(posedge clk_raster) begin
     if (!rst_n) begin
@@ -78,16 +93,14 @@ module ras_raster_sequencer (
       bucket_row <= 11'd0;
       bucket_word <= 32'd0;
       taken <= 2'b00;
-    end else if (replay) begin
-      read_inflight <= 1'b1;
     end else begin
       read_inflight <= fetch_issue;
-      if (data_ok) begin
+      if (read_inflight) begin
         bucket_valid <= 1'b1;
         bucket_row <= fetch_row;
-        bucket_word <= table_rdata;
+        bucket_word <= read_word;
         taken <= 2'b00;
-        if (table_rdata != 32'd0) begin
+        if (read_word != 32'd0) begin
           clear_pending <= 1'b1;
         end else begin
           fetch_row <= fetch_row + 11'd1;

@@ -39,6 +39,8 @@ struct Options {
   unsigned hold_percent = 0;
   unsigned gap_percent = 0;
   unsigned hold_burst = 0;
+  unsigned hold_on = 0;
+  unsigned hold_off = 0;
   uint64_t max_cycles = 2000000;
   uint64_t reset_at = 0;
   size_t restart_beat = 0;
@@ -56,6 +58,8 @@ Options parse(int argc, char** argv) {
     else if (name == "--hold") options.hold_percent = std::stoul(value);
     else if (name == "--gap") options.gap_percent = std::stoul(value);
     else if (name == "--burst") options.hold_burst = std::stoul(value);
+    else if (name == "--hold-on") options.hold_on = std::stoul(value);
+    else if (name == "--hold-off") options.hold_off = std::stoul(value);
     else if (name == "--cycles") options.max_cycles = std::stoull(value);
     else if (name == "--reset-at") options.reset_at = std::stoull(value);
     else if (name == "--restart") options.restart_beat = std::stoul(value);
@@ -143,6 +147,7 @@ int main(int argc, char** argv) {
   size_t next = 0;
   uint64_t cycle = 0;
   uint64_t rows = 0;
+  uint64_t unheld = 0;
   uint64_t idle_cycles = 0;
   unsigned burst_left = 0;
   bool offered = false;
@@ -151,7 +156,9 @@ int main(int argc, char** argv) {
   int64_t first_beat = -1;
 
   std::cout << "harness: " << beats.size() << " beats, hold " << options.hold_percent
-            << "%, input gaps " << options.gap_percent << "%" << std::endl;
+            << "%, input gaps " << options.gap_percent << "%";
+  if (options.hold_on) std::cout << ", hold pattern " << options.hold_on << " on " << options.hold_off << " off";
+  std::cout << std::endl;
 
   while (cycle < options.max_cycles) {
     dut->clk = 0;
@@ -178,11 +185,14 @@ int main(int argc, char** argv) {
       row_text.str("");
       first_beat = -1;
       burst_left = 0;
+      unheld = 0;
     }
 
-    // Raster hold: single cycles or bursts
+    // Raster hold: a fixed on and off pattern, single cycles or bursts
     bool hold = false;
-    if (burst_left > 0) {
+    if (options.hold_on) {
+      hold = cycle % (options.hold_on + options.hold_off) < options.hold_on;
+    } else if (burst_left > 0) {
       hold = true;
       burst_left--;
     } else if (options.hold_percent && percent(random) < options.hold_percent) {
@@ -229,13 +239,14 @@ int main(int argc, char** argv) {
       }
       if (dut->row_end) {
         result << "row " << rows << " " << cycle << " " << first_beat << " " << unsigned(dut->row_apply)
-               << row_text.str() << "\n";
+               << " " << unheld << row_text.str() << "\n";
         row_text.str("");
         first_beat = -1;
         rows++;
         if (rows % 256 == 0) std::cout << "harness: " << rows << " rows at cycle " << cycle << std::endl;
       }
     }
+    if (!hold) unheld++;
     if (dut->cfg_valid) {
       result << "cfg " << cycle << " " << unsigned(dut->cfg_hop) << " " << unsigned(dut->cfg_data) << "\n";
     }

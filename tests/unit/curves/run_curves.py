@@ -181,12 +181,12 @@ def read_result(path):
             words = line.split()
             if words[0] == "row":
                 parts = []
-                for item in words[5:]:
+                for item in words[6:]:
                     lane, values = item.split(":")
                     x0, y0, x1, y1, slope, winding = (int(value) for value in values.split(","))
                     parts.append((x0, y0, x1, y1, slope, winding))
                 rows.append({"index": int(words[1]), "cycle": int(words[2]), "first": int(words[3]),
-                             "apply": int(words[4]), "parts": parts})
+                             "apply": int(words[4]), "unheld": int(words[5]), "parts": parts})
                 events.append(("row", int(words[2]), len(rows) - 1))
             elif words[0] == "cfg":
                 events.append(("cfg", int(words[1]), (int(words[2]), int(words[3]))))
@@ -200,7 +200,8 @@ def read_result(path):
     return rows, events, end
 
 
-def run_case(name, stream, hold=0, gap=0, burst=0, seed=1, cycles=400000, after_reset=None, reset_at=0):
+def run_case(name, stream, hold=0, gap=0, burst=0, seed=1, cycles=400000, after_reset=None, reset_at=0,
+             pattern=None):
     model, beats = expected(stream)
     restart = len(beats)
     if after_reset is not None:
@@ -212,6 +213,8 @@ def run_case(name, stream, hold=0, gap=0, burst=0, seed=1, cycles=400000, after_
     command = [str(BINARY), "--stimulus", str(stimulus), "--result", str(result),
                "--seed", str(seed), "--hold", str(hold), "--gap", str(gap),
                "--burst", str(burst), "--cycles", str(cycles)]
+    if pattern:
+        command += ["--hold-on", str(pattern[0]), "--hold-off", str(pattern[1])]
     if after_reset is not None:
         command += ["--reset-at", str(reset_at), "--restart", str(restart)]
     subprocess.run(command, check=True)
@@ -356,6 +359,18 @@ def case_pool_wait():
     return banded_stream(records, bands=3)
 
 
+def case_spill(seed, bands=3):
+    """Tall lines crowded into the same rows, so that more than 8 curves of an engine continue."""
+    rng = random.Random(seed)
+    records = []
+    for band in range(bands):
+        for _ in range(rng.randrange(20, 28)):
+            x = rng.uniform(4, 250) * PX
+            y = (band * BAND_ROWS + rng.uniform(0, 6)) * PX
+            records.append(line_record(x, y, x + rng.uniform(-6, 6) * PX, y + rng.uniform(3, 8) * PX))
+    return banded_stream(records, bands=bands)
+
+
 def condition_rows(records, bands):
     """Per row and pool: visits, write-backs and steps, with the pool rule replayed."""
     counts = {}
@@ -465,19 +480,78 @@ def case_holes(bands=8):
     return banded_stream(records, bands=bands)
 
 
-def row_times(rows, select):
+def row_times(rows, select, key="cycle"):
     times = []
     for before, after in zip(rows, rows[1:]):
         if after["index"] in select:
-            times.append(after["cycle"] - before["cycle"])
+            times.append(after[key] - before[key])
     return times
 
 
+def short_records(per_row, rows, seed):
+    """Lines of 0.75 px, one step each, per_row of them starting in every row."""
+    rng = random.Random(seed)
+    records = []
+    for row in range(rows):
+        for index in range(per_row):
+            x = (4 + index * 248 / per_row + rng.uniform(0, 3)) * PX
+            y = row * PX + rng.randrange(0, 4)
+            records.append(line_record(x, y, x + rng.randrange(-3, 4), y + 12))
+    return records
+
+
+def case_short():
+    """Eight first reads and eight steps on each engine in a row, inserted ahead of the raster."""
+    records = short_records(16, BAND_ROWS - 4, 23)
+    inside = condition_rows(records, 1)
+    stream = [(record_type, encode_record(points)) for record_type, points in records]
+    stream.append((TYPE_MARKER, encode_marker()))
+    return stream, inside
+
+
+# Hold patterns as (on, off) cycles, or a random hold with its percentage and longest burst
+HOLD_PATTERNS = [
+    ("none", {}),
+    ("1/1", {"pattern": (1, 1)}),
+    ("2/2", {"pattern": (2, 2)}),
+    ("3/1", {"pattern": (3, 1)}),
+    ("1/3", {"pattern": (1, 3)}),
+    ("random", {"hold": 50, "seed": 8}),
+    ("random bursts", {"hold": 30, "burst": 4, "seed": 9}),
+]
+
+
+def hold_throughput():
+    """Both workloads under short hold patterns, rows timed in unheld cycles."""
+    lines, lines_inside = case_workload(22, bands=3)
+    short, short_inside = case_short()
+    workloads = [("lines", lines, lines_inside, 8), ("short", short, short_inside, 2)]
+    ok = True
+    for workload, stream, inside, first_row in workloads:
+        for label, options in HOLD_PATTERNS:
+            name = f"hold_{workload}_" + label.replace("/", "_").replace(" ", "_")
+            model, beats, rows, events, end = run_case(name, stream, cycles=60000, **options)
+            passed = check(name, model, beats, rows, events, end)
+            wanted = {row for row in inside if row >= first_row}
+            times = row_times(rows, wanted, key="unheld")
+            slow = [time for time in times if time != 8]
+            mean = sum(times) / max(1, len(times))
+            print(f"curves: hold {workload} {label}: {len(times)} of {len(wanted)} steady rows done, "
+                  f"{mean:.2f} unheld cycles a row, longest {max(times, default=0)}, "
+                  f"{len(slow)} rows not at 8", flush=True)
+            ok = ok and passed and not slow and len(times) > 0
+    return ok
+
+
 def main():
+    global BUILD, BINARY
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--only", default="")
+    parser.add_argument("--build-dir", type=Path, default=BUILD, help="build folder")
     arguments = parser.parse_args()
+    BUILD = arguments.build_dir.resolve()
+    BINARY = BUILD / "obj" / "Vras_curve_unit"
     if not arguments.no_build:
         build()
 
@@ -492,6 +566,8 @@ def main():
         ("frame_wrap", lambda: case_frame_wrap(), {}),
         ("overflow", lambda: case_overflow(), {}),
         ("pool_wait", lambda: case_pool_wait(), {"hold": 10, "seed": 6}),
+        ("spill_hold", lambda: case_spill(31), {"pattern": (1, 1)}),
+        ("spill_bursts", lambda: case_spill(32), {"hold": 30, "burst": 4, "seed": 10}),
         ("reset", lambda: case_random(15, bands=3, density=20),
          {"hold": 10, "seed": 7, "reset_at": 1500, "after_reset": case_random(16, bands=2, density=12)}),
     ]
@@ -547,6 +623,12 @@ def main():
         print(f"curves: holes: {sum(times) / max(1, len(times)):.2f} cycles a row from the fourth band, "
               f"{len(slow)} rows over 8")
         ok = ok and not slow
+        passed += ok
+        failed += not ok
+
+    # Short hold patterns keep rows at 8 unheld cycles
+    if not arguments.only or arguments.only == "hold":
+        ok = hold_throughput()
         passed += ok
         failed += not ok
 
