@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/flow.mk
 include tools/checks.mk
+include tools/route.mk
 
 .PHONY: help ci model unit unit-decoder unit-tile unit-reorder unit-curves bench bench-simulator cases \
 	check-floorplan signoff-function signoff-early corner clean

@@ -94,3 +94,8 @@ modes = ["shift"]
 input_pct = [0.2, 67.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "latch"
+names = ["scan*_lockup"]
+reason = "each scan chain ends in a lockup latch before its east pin, so that the next tile's first scan flop holds its data across the clock skew between tiles"
