@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/checks.mk
 include tools/route.mk
+include tools/flat.mk
 
 .PHONY: help ci model unit unit-decoder unit-tile unit-reorder unit-curves bench bench-simulator cases \
 	check-floorplan signoff-function signoff-early corner clean

@@ -28,6 +28,7 @@ SLVT_SUFFIX = "_ASAP7_75t_SL"
 KIT_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 HOLD_NAME = re.compile(r"(^|[./])hold\d+$")
 TILE_CLOCK_PIN = re.compile(r"^u_tile(\d+)/clk$")
+TILE_FLOP_PIN = re.compile(r"^u_tile(\d+)/")
 
 
 class Results:
@@ -340,7 +341,28 @@ def read_arrivals(path):
     return arrivals
 
 
+def check_flat_skew(results, path):
+    arrivals = read_arrivals(path)
+    tiles = {match.group(1) for pin in arrivals if (match := TILE_FLOP_PIN.match(pin))}
+    if len(tiles) != TILE_COUNT:
+        raise Unmeasurable(f"{path} gives the flops of {len(tiles)} tiles, {TILE_COUNT} expected")
+    late = max(arrivals, key=arrivals.get)
+    early = min(arrivals, key=arrivals.get)
+    skew = arrivals[late] - arrivals[early]
+    header = [line for line in open(path, errors="replace") if line.startswith("#")]
+    estimate = " (estimate)" if any("estimate" in line for line in header) else ""
+    results.report("clock skew, tile flops", skew <= SKEW_LIMIT_PS,
+                   f"{skew:.1f} ps over {len(arrivals)} flops of {len(tiles)} tiles, latest {late} "
+                   f"{arrivals[late]:.1f} ps, earliest {early} {arrivals[early]:.1f} ps, limit {SKEW_LIMIT_PS:.0f} ps, "
+                   f"flat timing{estimate} ({path})")
+
+
 def check_skew(results, paths):
+    # Prefer the arrivals that flat timing measured at every tile flop
+    if Path(paths.flat_arrivals).is_file():
+        check_flat_skew(results, paths.flat_arrivals)
+        return
+
     tile = read_arrivals(paths.tile_arrivals)
     top = {int(match.group(1)): value for pin, value in read_arrivals(paths.top_arrivals).items()
            if (match := TILE_CLOCK_PIN.match(pin))}
@@ -421,6 +443,7 @@ def main():
     parser.add_argument("--tile-routed", default=build / "tile/final.def")
     parser.add_argument("--tile-arrivals", default=build / "tile/reports/clock_arrival.txt")
     parser.add_argument("--top-arrivals", default=build / "top/reports/clock_arrival.txt")
+    parser.add_argument("--flat-arrivals", default=build / "checks/flat/clock_arrival_all.txt")
     parser.add_argument("--passing-log", default=build / "bench/logs/passing.log")
     parser.add_argument("--tile-signoff", default=build / "signoff/tile/report.json")
     parser.add_argument("--top-signoff", default=build / "signoff/top/report.json")
