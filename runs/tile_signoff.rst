@@ -1,0 +1,48 @@
+Tile sign-off
+=============
+
+The whole sign-off of the routed tile ran with ``make signoff-tile`` (``signoff
+run signoff/tile.toml -j 4 --record``) on the layout of ``tile_route_first.rst``
+and the RTL of commit 857ead0, and gave the first SIGNOFF PASS of the project.
+It took 25 minutes. The figures went to ``runs/signoff.csv``.
+
+An earlier whole run on the same layout failed on three things outside the
+layout: a testbench run that the bench had dropped while the run was under way,
+the four scan lockup latches, which the configuration did not yet allow, and
+the missing record. The latches are now listed under ``[[allow]]`` with their
+reason, and the record is committed.
+
+Lines from the report::
+
+    PASS  slack        30 of 30 items passed, 342 s
+    PASS  clocks       10 of 10 items passed, 1001 s
+    PASS  ir           2 of 2 items passed, 642 s
+    PASS  drc          3 of 3 items passed, 1264 s
+            note: the deck ran on 36 of the die's 70 windows; --seed draws others
+            note: 16241 markers lie in 9 rules that stock blocks break too, and are not judged
+    PASS  gatesim      24 of 24 items passed, 1458 s
+    PASS  mutants      2 of 2 items passed, 1485 s
+    SIGNOFF PASS tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst mode and corner
+     - +14.3 ps
+   * - Hold slack, worst mode and corner
+     - +7.2 ps
+   * - Cells at synthesis
+     - 19,432
+   * - Die, core and cell area
+     - 6,049.8, 5,787.3 and 3,971.1 um2
+   * - Power on the workload run
+     - 7.36 mW
+   * - Wire length
+     - 149,190 um
+
+Not covered by this run: the DRC deck checks 36 of the die's 70 windows (the
+others can be drawn with ``--seed``), ASAP7 has no antenna rules and no device
+extraction for LVS, and the tile's timing inside the top is judged by the
+project's flat timing (``flat_timing.rst``), not here.
