@@ -60,3 +60,8 @@ xprop-top:
 # Measure the targets that sign-off leaves out
 check-targets:
 	python3 scripts/check_targets.py
+
+# Every testbench run in the four-state simulator
+.PHONY: bench-simulator
+bench-simulator:
+	BENCH_SIMULATOR="$(POPPY) sim" scripts/bench.sh --simulator
