@@ -8,6 +8,8 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/route.mk
 include tools/flat.mk
+include tools/route_top.mk
+include tools/handoff.mk
 
 .PHONY: help ci model unit unit-decoder unit-tile unit-reorder unit-curves bench bench-simulator cases \
 	check-floorplan signoff-function signoff-early corner clean
@@ -24,6 +26,8 @@ help:
 	@echo "make place-top          top through detailed placement"
 	@echo "make signoff-function   sign-off lock, design, bench and mutant checks of both levels"
 	@echo "make signoff-early      sign-off constraint checks of both levels before routing"
+	@echo "make signoff            both levels to GDS, the sign-off command on each, and the project's own checks"
+	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 # Model and unit tests
 model:

@@ -444,7 +444,7 @@ def main():
     parser.add_argument("--tile-arrivals", default=build / "tile/reports/clock_arrival.txt")
     parser.add_argument("--top-arrivals", default=build / "top/reports/clock_arrival.txt")
     parser.add_argument("--flat-arrivals", default=build / "checks/flat/clock_arrival_all.txt")
-    parser.add_argument("--passing-log", default=build / "bench/logs/passing.log")
+    parser.add_argument("--passing-log", default=build / "bench/logs/frame.log")
     parser.add_argument("--tile-signoff", default=build / "signoff/tile/report.json")
     parser.add_argument("--top-signoff", default=build / "signoff/top/report.json")
     paths = parser.parse_args()
