@@ -9,11 +9,12 @@ second review of the plan later added the cases S1 to S6. Row C1 works concrete
 cases through a later change of the architecture: each engine keeps the
 stepping state of continuing curves in its own store, and the pool word holds
 the curve's exact coefficients. Row C2 is a deadlock that the curve unit's unit
-test found after that change.
+test found after that change, and row C3 a stall of the raster under the raster
+hold that a probe of the ``stalls`` run found.
 
 The covering runs are the testbench runs of the specification (section
-Verification plan), the model checks, the project's own checks and the flow
-runs, each with its run record.
+Verification plan), the model checks, the unit tests, the project's own checks
+and the flow runs, each with its run record.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +51,8 @@ runs, each with its run record.
      - None at first, and the specification stated the exact condition. Since
        C1 a continuing curve costs no pool access, so the row needs 4 reads on
        each engine and fits the condition.
-     - dr3, 8.23 cycles a row, 8 in the rows with no insertion beside them
+     - dr3, 8.56 cycles a row, 9 in the rows that share their pools with
+       insertions of later bands and 8 after the last insertion
    * - DR4
      - A one-cycle ``pix_ready`` stall just before a band's read ends makes that
        read and the next band's first write meet on one SRAM. Holding the
@@ -58,8 +60,8 @@ runs, each with its run record.
      - high
      - A registered raster hold freezes the row pipeline of every tile and of
        the top in the same cycle, and the output queue covers its latency.
-     - stalls, ``pix_ready`` stalls of several patterns checked bit-exact, and
-       workload at full rate
+     - stalls, ``pix_ready`` stalls of eight patterns checked bit-exact,
+       gains, and workload at full rate
    * - DR5
      - A marker that bypasses the decoder clears a bucket before the last record
        of its band lands, so that curve is drawn 256 rows late. A gain applied
@@ -67,8 +69,8 @@ runs, each with its run record.
      - high
      - Markers and packets pass the decoder and insertion pipeline in stream
        order, and settings take effect per band.
-     - order, a record on its band's first row just before the marker, and gain
-       changes between bands
+     - order, with a record on its band's first row just before the marker and
+       gain changes between bands, and gains
    * - DR6
      - With 87 um tiles in a 150 um die, 63 um remain for an 84 um SRAM. Turned
        on their side, the seven SRAMs need 546 of 559 um and their M4 pins face
@@ -77,7 +79,8 @@ runs, each with its run record.
      - The SRAMs stand upright in facing pairs. The first placement measured
        601.344 by 191.430 um.
      - floorplan check in CI, placement of both levels with a routable trial
-       global route (run record First placement)
+       global route (run record First placement), and the routed tile with no
+       overflow and no router violation (run record First routed tile)
    * - DR7
      - With both rails at their 2% limit a cell sees 0.605 V and is about 8%
        slower, 75 ps on a 940 ps path, and at 0.63 V the cold corner may be the
@@ -86,7 +89,8 @@ runs, each with its run record.
      - An FO4 chain study on the kit's models at 0.63 and 0.605 V, from -40 to
        100 C, found no inversion above 0.55 V and a worst slowdown of 6.7%. The
        constraints apply an extra late derate of 7% at SS with its reason.
-     - run record Corner study, setup slack at SS with the derate
+     - run record Corner study, and setup at SS with the derate, +14.3 ps on
+       the signed-off tile (run record Tile sign-off)
    * - DR8
      - Free lists linked through the pool cost 18 accesses for a curve of 8
        rows, 9 a row for each engine at four curves.
@@ -98,14 +102,15 @@ runs, each with its run record.
        step at a column edge, 16 dividers in all.
      - medium
      - The engine computes dy/dx once a step, and the lane carries it.
-     - edges, steps across column and strip edges
+     - edges, steps across column and strip edges, and steep bars whose
+       slope sets the split point
    * - DR10
      - A transfer offered in the first cycle of reset is taken on the edge that
        resets the block and is lost. A 2-cycle reset drops 12 passing bus beats.
      - medium
      - ``ctr_ready`` is gated with ``rst_n``, and the passing bus has no reset.
      - reset, in mid-traffic with an access in the first cycle after, and
-       passing
+       frame, whose passing bus runs in every cycle
    * - DR11
      - Gated accumulator banks get no clock edge during reset and keep stale
        data. An unknown valid in a gated stage makes the next gated clock
@@ -120,15 +125,19 @@ runs, each with its run record.
      - low
      - Only the root of an eight-input OR is registered, and the reorder estimate
        is 4,000 cells.
-     - cell count by unit, 2,219 cells for the reorder
+     - cell count by unit, 2,982 cells for the reorder with its registered
+       output beat (run record Top placement closure)
    * - DR13
      - A tile chain's last flop and the next tile's first flop sit at opposite
        edges. Their skew includes the tile's leaf skew, against a hold margin of
        clock-to-Q less 8 ps.
      - low
-     - Each tile chain ends in a lockup latch before its east pin.
-     - scan shift simulation through every chain (run record Project checks).
-       Flat hold timing in shift mode is not run yet.
+     - Each tile chain ends in a lockup latch before its east pin. At the top,
+       chains 0 to 3 begin and end in top flops, and a lockup latch beside
+       tile 0 sends the bit in as a tile would.
+     - scan shift simulation through every chain (run record Project checks),
+       and flat timing of the scan hops in both modes, with at least 527.6 ps
+       of hold at FF (run record Flat timing across the tiles)
    * - S1
      - Bands 0 and 1 are marked, the output stalls with the raster at row 40,
        and markers 2 to 9 arrive. Marker 9 writes rows 288 to 319 into buckets
@@ -139,7 +148,8 @@ runs, each with its run record.
        row of band *b* - 7, and a record waits until its start row is less
        than 256 rows below the raster's next fetch. The contract counts its 256
        rows from the open band's first row.
-     - frame, whose markers run ahead and wait, and stalls
+     - ahead, whose markers 2 to 8 arrive during a 2,040-cycle stall and whose
+       band 9 shares buckets with unread lists of band 1, and frame
    * - S2
      - Changing the gain of two tiles takes two packets. The first is pending,
        the second blocks the input, and the marker that would release the first
@@ -147,7 +157,8 @@ runs, each with its run record.
      - high
      - Fixed. The top keeps one open and one sealed set, packets never wait, and
        only a marker that would seal a second set waits for the raster.
-     - order, several packets between two markers
+     - gains, with one to three packets in every interval, and order, with
+       several packets between two markers
    * - S3
      - A smooth closed B-spline contour has records at its top and bottom whose
        polygons are not y-monotone. Dropping them leaves a row with a left edge
@@ -156,7 +167,9 @@ runs, each with its run record.
      - Still open. The decoder keeps the y-monotone contract, and halving such
        segments is not built, so they are dropped and counted. Listed as a known
        limit, and senders must split contours at their y extremes.
-     - contract, drop and count of a non-monotone record
+     - contract, whose smooth B-spline contour loses two records, and the
+       generator's closure check, which prints the two open rows. Listed in
+       ``tb/pending`` as ``bspline_extremes``.
    * - S4
      - A truncated forward-difference state moves a curve's end by up to 64 LSB
        at one write-back. The left cover of a shape becomes 1 - 1/64 against
@@ -165,17 +178,19 @@ runs, each with its run record.
      - Fixed. The pool word holds the exact coefficients, each step point is
        truncated once, a continuing curve keeps its exact state in the engine,
        and curves of a contour meet exactly (C1).
-     - edges, and the model check of zero carry east of closed B-spline
-       contours
+     - the generator's closure check, a zero carry out of tile 7 and no dose
+       east of the shapes in 5,696 rows of eleven cases, and edges
    * - S5
      - Eight steep edges with two steps each in a row fill both pools for 8
        cycles, so any insertion makes the row 9 cycles. 16 curves with one step
        each need 16 cycles.
      - high
-     - Fixed by C1. Continuing curves cost no pool access, so the steep edges
-       leave the pools free for insertions, and the 16 curves need 8 lane
-       beats and 8 store entries on each engine.
-     - dr3, which now measures 8.23 cycles a row
+     - Fixed by C1 and C3. Continuing curves cost no pool access, so the steep
+       edges leave the pools free for insertions, and the 16 curves need 8 lane
+       beats and 8 store entries on each engine. The walk rules of C3 remove
+       the cycle that each row change cost.
+     - dr3, 8.56 cycles a row, and its second window of 16 one-step curves a
+       row (``dr5_row_cycles``), 8.00 cycles a row since C3
    * - S6
      - A new gain travels the chain, which is never held, while a hold freezes
        row 31 of the old band in tiles 3 to 7. Those tiles finish row 31 with
@@ -183,8 +198,8 @@ runs, each with its run record.
      - high
      - Fixed. The chain writes shadow gains only, and ``row_apply`` travels with
        the band's first ``row_end`` and is held with it.
-     - order, gain changes between bands under random, burst and long
-       ``pix_ready`` stalls
+     - gains, whose stalls hold row 31 in the tiles with the next gains already
+       in the shadows, in seven bands
    * - C1
      - A left edge C0 = (4096, 4900), C1 = (4300, 5100), C2 = (4500, 5300),
        C3 = (4600, 5500) in 1/256 px, k = 2, visits rows 19 to 21. Its word
@@ -220,3 +235,19 @@ runs, each with its run record.
      - model check record_leaving_window_dropped, and contract, whose band 1
        holds a rectangle from 287.25 to 290 px that ends 258 rows below the
        open band's first row
+   * - C3
+     - The output stalls so that the hold alternates between one held and one
+       unheld cycle. A pool read issued in an unheld cycle returns its data in
+       the following held cycle. That data was thrown away and the read issued
+       again in the next unheld cycle, whose data again lands in a held one, so
+       the walk made no progress until the pattern changed. Rows of the
+       ``stalls`` run took up to 161 unheld cycles.
+     - high
+     - Fixed. Each engine and the raster sequencer catch a read's data in a
+       holding register in the first held cycle and use it in the first unheld
+       one. The walk may also take the queue's last slot for the next row and
+       read the next row's head early, which brings rows of 16 one-step curves
+       from 9 cycles to 8.
+     - the curve unit's hold case, 8 unheld cycles a row under seven hold
+       patterns, its two cases of spilling curves under the hold, and stalls
+       (run record Curve unit throughput under the raster hold)

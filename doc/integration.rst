@@ -68,7 +68,9 @@ Clock and reset
 
 ``clk`` runs at 1.0 GHz in functional mode and 100 MHz in scan shift. It enters
 the south edge, and the insertion delay to the macro's registers is given in its
-Liberty view, so the chip tree can balance it. The macro has no other clock and
+Liberty view, so the chip tree can balance it. Inside the macro a trunk carries
+the clock to the eight tiles and a separate tree to the top's own registers
+(specification, section Clock distribution). The macro has no other clock and
 no synchronizer.
 
 ``rst_n`` is synchronous to ``clk``. The chip must release it through its own
@@ -90,38 +92,43 @@ at 2 mW in the macro's analysis.
 Hand-off views
 ==============
 
-The hand-off holds the views below for both levels, named after the module
-(``ras_tile``, ``ras_top``). The chip uses the top views. The tile views are
-included because the top's GDS and netlist instantiate the tile. The Makefile
-has no hand-off target yet. Today the layout flow writes the tile's abstract and
-timing views under ``build/tile/views/``, and the top's views are not built.
+``make handoff`` builds both levels to GDS, writes their routed views and
+collects them in ``build/handoff/tile/`` and ``build/handoff/top/``. The chip
+uses the top views. The tile views are included because the top's GDS and
+netlist instantiate the tile.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 62
+   :widths: 18 30 52
 
    * - View
      - File
      - Content
    * - GDS
-     - ``.gds``
-     - Merged layout with the kit's cells, the SRAM abstracts and the tile
+     - ``final.gds``
+     - Merged layout with the kit's cells and, at the top, the tile. The
+       kit's SRAMs have no layout and stay empty cells.
    * - LEF
-     - ``.lef``
-     - Abstract with pins, obstructions on M1 to M7 and the supply pins
+     - ``ras_tile.lef``, ``ras_top.lef``
+     - Abstract with pins, obstructions on the routing layers and the supply
+       pins
    * - Liberty
-     - ``_ss.lib``, ``_ff.lib``
-     - Port timing at the setup and hold corners, written from constraints
-       without driving cells
+     - ``ras_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``, and likewise
+       for ``ras_top``
+     - Timing at SS, TT and FF, each written in a session of its own from the
+       routed database with its extracted wires and from the constraints
+       without their driving cells
    * - Netlist
-     - ``.v``
+     - ``final.v``
      - Routed Verilog netlist with scan
    * - SPEF
-     - ``.spef``
+     - ``final.spef``
      - Parasitics of the routed netlist
    * - SDC
-     - ``_func.sdc``, ``_shift.sdc``
+     - ``clock.sdc`` with ``top_func.sdc`` and ``top_shift.sdc``, or the
+       tile's ``tile_func.sdc``, ``tile_shift.sdc`` and ``tile_ports.sdc``
      - Constraints of each mode, as used for sign-off
 
-The timing of the SRAMs rests on the kit's typical model, so the Liberty views
-are estimates for paths through them.
+The routed tile's views exist (run record First routed tile). The top's views
+wait for its routed layout. The timing of the SRAMs rests on the kit's typical
+model, so the Liberty views are estimates for paths through them.

@@ -201,9 +201,10 @@ Pixel output
 ============
 
 A beat is transferred in a cycle with ``pix_valid`` and ``pix_ready`` both 1.
-Once ``pix_valid`` is 1, it and ``pix_data`` stay unchanged until the beat is
-taken. ``pix_ready`` may be low in any cycle, for any length of time, and no
-beat is lost or reordered.
+``pix_valid`` and ``pix_data`` come straight from registers. Once ``pix_valid``
+is 1, it and ``pix_data`` stay unchanged until the beat is taken. ``pix_ready``
+may be low in any cycle, for any length of time, and no beat is lost or
+reordered.
 
 Every marked band gives exactly 256 beats, in band order. Within a band the
 beats come in strip order and, within a strip, in row order:
@@ -329,7 +330,9 @@ lane 0). Lane x has 8 fractional bits. Every tile subtracts 8192 (32 px) from
 ``lane_x0`` and ``lane_x1`` before it forwards them east, so tile 0 receives
 absolute x and every tile sees x relative to its own strip.
 
-A configuration word with hop 0 writes the tile's shadow gain and is not
+Each ``east_scan`` bit leaves the lockup latch that ends the tile's chain,
+which opens on the falling edge of ``clk``, so the receiving flop has half a
+cycle. A configuration word with hop 0 writes the tile's shadow gain and is not
 forwarded. A word with hop 1 to 14 is forwarded with its hop less one. A word
 with hop 15 writes the shadow gain of every tile and is forwarded unchanged.
 The top ties tile 0's ``west_carry`` to 0 and leaves tile 7's lane, carry and
@@ -518,6 +521,14 @@ Requests that meet
        to a row the raster has started, because its start row lies in an
        unmarked band. The two halves of a split record are both inserted
        before the next record.
+   * - A pool or bucket table read and the rising raster hold
+     - A read issued in the cycle before the hold rises returns its data in the
+       first held cycle. The engine or the raster sequencer keeps that word in
+       a holding register and uses it in the first unheld cycle, and the read is
+       not issued again. Insertions that write the pool during the hold do not
+       change the kept word. Rows inside the throughput condition take 8
+       unheld cycles under every hold pattern that the curve unit's test
+       applies.
    * - A continuing curve and a full state store
      - The curve is spilled to the spill list of the next row and stepped again
        from step 0 in that row. It gives the same step points and lane parts as

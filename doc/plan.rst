@@ -35,9 +35,10 @@ gain, and sends its 32 dose bytes south. The reorder writes these row segments
 into a band buffer of 32 rows and reads each finished band out strip by strip on
 the 256-bit pixel output.
 
-The table gives the plan's estimate for each unit and the count of the current
-synthesis (``build/synth/tile/units.txt`` and ``build/synth/top/units.txt``,
-split further by ``scripts/count_cells.py --depth 2``).
+The table gives the plan's estimate for each unit and the synthesized count.
+The tile column is the current synthesis (``build/synth/tile/units.txt``). The
+top column is the synthesis at the end of run record Top placement closure,
+counted by instance, so the curve lists and the engines share one row.
 
 .. list-table:: Units and cells
    :header-rows: 1
@@ -53,33 +54,29 @@ split further by ``scripts/count_cells.py --depth 2``).
      - Registers the input stream and passes records, configuration packets and
        markers on in stream order
      - 1,500
-     - 683
+     - 719
    * - Contour decoder
      - top
      - B-spline conversion, orientation, contract checks, step count, split
      - 3,000
-     - 8,574
-   * - Curve lists
+     - 9,720
+   * - Curve lists and forward-difference engines (2)
      - top
      - Bucket table port and the open band's bucket words, free bitmaps,
-       insertion, raster sequencer, settings control
-     - 4,500
-     - 7,375
-   * - Forward-difference engines (2)
-     - top
-     - List walk, state store, stepping, row clip, slopes, lane output
-     - 7,000
-     - 18,075
+       insertion, raster sequencer, settings control, list walk, state store,
+       stepping, row clip, slopes, lane output
+     - 11,500
+     - 25,587
    * - Reorder
      - top
      - Gather of tile rows, band buffer, reader, output queue, raster hold
      - 4,000
-     - 2,219
+     - 2,982
    * - Passing bus, reset, status
      - top
-     - Entry and exit registers, reset fan-out, status outputs
+     - Entry and exit registers, reset copies, status outputs
      - 1,500
-     - 3,192
+     - 2,887
    * - Coverage units (2)
      - tile
      - Column split, area and cover of each piece
@@ -107,13 +104,17 @@ split further by ``scripts/count_cells.py --depth 2``).
      - 873
 
 The tile has 19,432 cells (3,244 um\ :sup:`2`) against the requirements'
-estimate of 22,000. The top has 40,118 cells besides its 15 macros, of which
-8,437 are buffers, against an estimate of 16,000. Two choices account for most
-of the difference. The contour decoder registers a whole record in each of its
-six stages so that it can take an item every cycle (1,435 registers). The two
-engines hold 6,363 registers, and 3,136 of them are the two state stores (8
-entries of 196 bits each), which take the place of the pool write-backs and keep
-continuing curves off the pool ports (section Throughput).
+estimate of 22,000. The top has 41,895 cells and 12,412 registers besides its
+15 macros, against an estimate of 16,000 cells. The registers that catch pool
+and table reads under the raster hold (section Raster hold and output) were
+added later and bring the top to 12,700 registers (run record Curve unit
+throughput under the raster hold). Two choices account for most of the
+difference. The contour decoder registers a whole record in each of its eight
+stages so that it can take an item every cycle and meet the clock (2,251
+registers). The two engines hold 6,363 registers besides their holding
+registers, and 3,136 of them are the two state stores (8 entries of 196 bits
+each), which take the place of the pool write-backs and keep continuing curves
+off the pool ports (section Throughput).
 
 The pixel columns of a tile (``COLUMNS``) may be set from 24 to 32 in steps of 4,
 choosing the value whose tile count is nearest 22,000 cells. Fewer columns only
@@ -235,8 +236,15 @@ fixed, so the model and the RTL also agree outside it.
 Contour decoder
 ---------------
 
-The decoder is a pipeline of six stages behind an input skid register, and it
-can take an item in every cycle. It takes every record through these steps:
+The decoder is a pipeline of eight stages behind an input skid register, and it
+can take an item in every cycle. Stage 1 registers the item before any
+arithmetic, because the skid select drives every bit. Stages 2 to 4 widen the
+points, stage 5 orients them, stage 6 checks the contract and counts the steps,
+stage 7 splits, and stage 8 is the output register. A spare register beside the
+output takes a beat while the curve unit is not ready, so that its ready signal
+reaches only the output register. An item that meets no stall leaves the
+decoder 8 cycles after the decoder takes it. The decoder takes every record
+through these steps:
 
 1. Widen the four points to 8 fractional bits (T1). A Bezier record gives
    B\ :sub:`j` = P\ :sub:`j` << 4. A uniform B-spline record is converted on each
@@ -249,6 +257,13 @@ can take an item in every cycle. It takes every record through these steps:
 
    B3 of one record and B0 of the next record of the same contour come from the
    same three points, so they are equal and the contour stays closed.
+
+   The decoder forms each point as 16 times a near control point plus floor(n
+   / 3) of a small signed n, for example B1 = 16 P1 + floor(16 (P2 - P1) / 3).
+   It offsets n by 12288 to a 15-bit v = 256 h + l and divides over two stages,
+   since floor(v / 3) = 85 h + floor((h + l) / 3) exactly. A record whose points
+   lie too far apart for this form breaks the span check, and only that flag is
+   kept.
 
 2. Drop the record without a flag if all four y are equal (it adds nothing).
    Otherwise, if B0.y > B3.y, reverse the point order and set the winding bit
@@ -437,7 +452,12 @@ marker. It fetches each row's bucket word ahead of the row and clears it if it
 held curves. Each marked band gives exactly 256 output beats, whether or not it
 holds any curve. Each engine walks its pool's list for the row ahead of its
 stepper and queues up to three curves. In each row it first takes up the
-curves kept in its store and then the curves that start in the row.
+curves kept in its store and then the curves that start in the row. The walk
+may take the queue's last slot for the row after the one being stepped, once
+that row's spill list has been read. In the cycle that brings the data of a
+row's last new curve, the engine reads the head of the next row's list, if its
+bucket word is ready and no insertion waits for the pool. Without these two
+rules a row of 8 new one-step curves on each engine took 9 cycles.
 
 The state store of each engine holds 8 curves. A curve that continues while the
 store is full is spilled: its pool word is read and written back with its link
@@ -489,6 +509,14 @@ at least as many cycles as its largest count, and a spilled curve adds a read
 and a write in its row, a read in the next row and a step cycle there for each
 of its steps above that row.
 
+While the raster hold is asserted (section Raster hold and output), these
+counts apply to unheld cycles. The curve unit's unit test runs two workloads
+inside the condition, one of 16 steps a row and one of 8 first reads and 8 steps
+on each engine, under seven hold patterns (none, 1 held and 1 unheld, 2 and 2,
+3 and 1, 1 and 3, random at 50%, and random at 30% in bursts of up to 4). Every
+steady row takes 8 unheld cycles under every pattern (run record Curve unit
+throughput under the raster hold).
+
 .. list-table:: Throughput measured by the testbench
    :header-rows: 1
    :widths: 20 50 30
@@ -504,14 +532,25 @@ of its steps above that row.
      - 8.00 cycles a row
    * - dr3
      - Eight edges cross every row and change segment in its middle
-     - 8.23 cycles a row
+     - 8.56 cycles a row
+   * - dr3, second window (``dr5_row_cycles``)
+     - 16 curves start low in the row with one step each, 8 on each engine, all
+       inserted before the raster arrives
+     - 8.00 cycles a row
 
 The dr3 case itself is inside the condition. Each engine has 4 first reads, 4
 curves from its store and 8 lane beats a row. The rows rasterized while the
 later bands of the run are still being inserted also get 4 or 5 insertions into
 each pool, up to 9 pool accesses on one engine, and take 9 cycles. The rows
-after the last insertion take 8. The rows below fall outside the condition and
-are the block's known limits on throughput:
+after the last insertion take 8.
+
+Insertions are never held, so under a long output stall more of them can fall
+between two row ends. In the ``stalls`` run, rows 38 to 41 and 45 take 9 or 10
+unheld cycles against 8 without stalls, and one pool serves 8 to 10 accesses
+between their row ends, mostly insertions.
+
+The rows below fall outside the condition and are the block's known limits on
+throughput:
 
 - more than 8 steps of one engine in a row, which every row of more than 16
   steps has
@@ -587,14 +626,27 @@ Raster hold and output
 The reorder reads a band out in strip order, 32 rows of strip 0 first. When the
 pixel output stalls, the read falls behind the writes, and the band buffer has no
 spare port to absorb it. The reorder therefore asserts the raster hold when its
-output queue, the presented beat and two more entries, could not take the next
-read. The hold is registered once and reaches the row pipeline of every tile and
-the raster, engines, lanes and gather in the top in the same cycle. There it
-closes the clock gates of the row pipeline, so the whole pipeline freezes in step
-and no segment is lost. A pool or table read whose data arrives in a held cycle
-is issued again in the next unheld cycle. The passing bus, the configuration
-chain, the decoders and the insertion are never held.
+output queue could not take the next read. The queue holds the presented beat
+in its own register, which drives ``pix_data`` directly, and two spare entries
+for the read in flight and the read issued while the hold rises. Only the clock
+enables of the queue, its count and the hold register see ``pix_ready``.
 
+The hold is registered once and reaches the row pipeline of every tile and the
+raster, engines, lanes and gather in the top in the same cycle. There it closes
+the clock gates of the row pipeline, so the whole pipeline freezes in step and
+no segment is lost. The passing bus, the configuration chain, the decoders and
+the insertion are never held.
+
+A pool or bucket table read issued in the cycle before the hold rises returns
+its data in the first held cycle. Each engine and the raster sequencer catch
+that data in a holding register (128 bits for each pool, 32 bits for the
+table), which a clock gate on the free-running clock loads in that cycle. In
+the first unheld cycle the caught word takes the place of the SRAM output, and
+the read counts as done. The word must be caught because the SRAM output is
+not kept after an idle cycle, and insertions may write the pool while the
+raster is held. An earlier design issued such a read again in the next unheld
+cycle. Under a hold that alternated every cycle, each repeated read landed in
+the next held cycle, and the raster made no progress.
 
 Reset
 =====
@@ -608,6 +660,14 @@ clears the curve lists, free bitmaps, engine stores and queues, settings (both
 gains to 255), sticky status, band buffer control and output queue, and sets the
 open band to band 0 of a new frame. The interface specification gives the
 behaviour at the ports.
+
+The packet decoder, the reorder and the status outputs take ``rst_n`` from the
+pin, so that ``ctr_ready``, ``pix_valid`` and the status answer from the first
+edge of reset. The contour decoder and the curve unit take a registered copy and
+leave reset one cycle after the pin. The tiles take a second registered copy,
+because one cycle does not reach the east end of the tile row from the west pin,
+and leave reset two cycles after the pin. The curve unit sends nothing to the
+tiles while it clears the bucket table, so the extra cycle is never seen.
 
 
 Clocks, modes and test
@@ -627,21 +687,32 @@ Clocks, modes and test
    * - Modes
      - func (``scan_en`` held at 0) and shift (``scan_en`` held at 1)
    * - Scan
-     - Full scan with eight chains. Chains 0 to 3 run through the eight tiles,
-       entering each tile on the west and leaving on the east through a lockup
-       latch. Chains 4 to 7 stay in the top. The chains are stitched by
-       location after a first global placement.
+     - Full scan with eight chains, stitched by location after a first global
+       placement. Chains 0 to 3 run through the eight tiles and chains 4 to 7
+       through the other top flops.
    * - Clock gates
      - ``ras_clock_gate`` (an ICG cell, test enable from ``scan_en``) for the
        raster hold, the accumulator banks, the carry register, the row register,
        idle engines, each entry of the engines' stores and queues, each
-       open-band bucket word, and the reorder's gather and output queue
-       entries. Each gate's enable is ORed with the inverse of
-       ``rst_n``.
+       open-band bucket word, the holding registers of pool and table reads,
+       and the reorder's gather, presented beat and spare entries. Each gate's
+       enable is ORed with the inverse of ``rst_n``.
 
-Each tile chain ends in a lockup latch because its last flop sits near the east
-edge while the next tile's first flop sits near its west edge. Their skew
-includes the leaf skew of the tile, which the 8 ps hold margin would not cover.
+Each tile has four chains of 1,228 or 1,229 flops, which enter on the west and
+end in a lockup latch (``scan0_lockup`` to ``scan3_lockup``) beside the east
+pin. The latch is needed because a chain's last flop sits near the east edge
+while the next tile's first flop sits near its west edge. Their skew includes
+the leaf skew of the tile, which the 8 ps hold margin would not cover.
+
+At the top, chains 0 to 3 begin and end in top flops, so that no latch drives a
+scan output. Each runs from ``scan_in`` through a flop beside that pin, a flop
+and a lockup latch beside tile 0's west pin, the eight tiles, then a flop beside
+tile 7's east pin, two flops on the way south and a flop beside ``scan_out``.
+The latch beside tile 0 sends the bit in as a west neighbour would, and the
+flop beside tile 7 takes the bit from the tile's latch within half a cycle.
+Chains 4 to 7 cut the remaining top flops into four bands of equal count from
+west to east, and each runs east through the south half of its band and back
+through the north half, so that both ends lie near the south pins.
 
 
 Floorplan
@@ -662,31 +733,40 @@ the die 91.530 um tall.
 
 .. list-table:: Tile outline
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * - Item
      - Plan
      - First placement
      - Current netlist
+     - Routed
    * - Cell area
      - 3,000 um\ :sup:`2`
      - 3,258.8 um\ :sup:`2`
      - 3,244.4 um\ :sup:`2`
+     - 3,971.1 um\ :sup:`2`
    * - Die
      - 62 x 87 um
      - 66.096 x 92.070 um
+     - 66.096 x 91.530 um
      - 66.096 x 91.530 um
    * - Height over width
      - 1.4
      - 1.393
      - 1.385
-   * - Utilization at the floorplan
+     - 1.385
+   * - Utilization
      - 56%
      - 56.0%
      - 56.1%
+     - 69%
 
-The first placement figures are from the run record First placement and the
-current ones from the run record Project checks.
+The first placement figures are from the run record First placement, the
+current ones from the run record Project checks and the routed ones from the
+run records First routed tile and Tile sign-off. Utilization is taken at the
+floorplan except in the last column. Routing adds the tree, the clock gate
+copies, hold buffers and port buffers, and takes the tile from 19,432 cells to
+22,946.
 
 .. list-table:: Tile pins
    :header-rows: 1
@@ -710,7 +790,8 @@ Inside the tile the 32 accumulators stand in columns from west to east. The
 coverage units and the row finisher lie along the south edge. The placer places
 the feedthrough registers from the pins alone, because a fence at the west edge
 cost more timing elsewhere than it gained (run record First placement). Routing
-uses M1 to M6.
+uses M1 to M6, and the routed tile has wires on M2 to M6 with its supply pins on
+M6.
 
 Top
 ---
@@ -752,11 +833,13 @@ tile's. The SRAMs stand upright, 84 um tall, in one row along the south edge,
 because their pins lie along one 84 um edge on M4 and are reached along M4
 tracks. Turned on their side, the seven would need 546 um of the row and their
 pins would face across the M4 direction. They stand in pairs, one mirrored,
-facing each other across a pin-access channel of 16 um. The two pools lie under
-the joint of tiles 0 and 1 with the bucket table east of them, beside the
-decoders and engines. The four band buffers stand as two such pairs, 10 um
-apart, under tiles 3 to 5, in the middle of the gather. The top logic fills
-the strip between and above the SRAMs. Pixel outputs reach the south pins on M5
+facing each other across a pin-access channel. The two pools lie under the
+joint of tiles 0 and 1 with the bucket table east of them, beside the decoders
+and engines. Their channel is 20 um wide, so that rows of 16 um remain between
+the halos and the pool write-data multiplexers sit at the pins (run record Top
+placement closure, run 4). The four band buffers stand as two pairs across
+16 um channels, 10 um apart, under tiles 3 to 5, in the middle of the gather.
+The top logic fills the strip between and above the SRAMs. Pixel outputs reach the south pins on M5
 and M7 over the band buffers, whose blockages stop at M4. Routing uses M1 to M7,
 and M8 and M9 carry supply only.
 
@@ -786,13 +869,57 @@ register if a hop misses its budget.
 Clock distribution
 ------------------
 
-The clock enters on the south edge, and a trunk in the gather strip reaches the
-south ``clk`` pin of each tile at one insertion delay, so all eight copies of the
-tile abstract see the same clock. Skew across all tile flops must stay under
-100 ps. Tile-to-tile paths run between registers at the same place in
-neighbouring tiles, so their skew is only the mismatch of the trunk. The SRAM
-clock pins are on the register tree of the top.
+The clock enters on the south edge. At the top it feeds two trees from the
+port: a trunk to the eight tiles and a register tree for the top's own flops.
+All eight copies of the tile abstract must see the same clock, and the skew
+across all tile flops must stay under 100 ps. Tile-to-tile paths run between
+registers at the same place in neighbouring tiles, so their skew is only the
+mismatch of the trunk.
 
+Inside the tile, every clock gate is copied once for every 16 nearby flops, and
+the group is cut by halving it across its longer side. The copies (ICGx5 in LVT)
+are leaves of the tree and drive their flops with no buffer between. A single
+gate high in the tree saw its edge 100 to 160 ps ahead of its flops, and its
+enable from ``rst_n`` and ``hold`` then missed setup (run record First routed
+tile). The tree uses buffers of one LVT family (BUFx4, BUFx8, BUFx12), so that
+every branch scales alike between corners. The tree builder is bounded to 20 ps
+of skew and 60 ps of slew at the flops.
+
+.. list-table:: Tile clock tree as routed
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Clock gate copies
+     - 289
+     -
+   * - Latency at SS
+     - 172 ps
+     -
+   * - Skew across the tile's flops
+     - 13.2 ps
+     - 30 ps
+   * - Port registers from the mean arrival
+     - 7.8 ps
+     - 50 ps
+   * - Clock slew at the flops, TT
+     - 41.5 ps
+     - 60 ps
+
+The top's trunk is a binary tree of equal branches along the logic strip under
+the tiles, with a leaf buffer right below each tile's ``clk`` pin. Each level is
+routed alike on M6 and M7 with double width and spacing. Delay buffers at the
+root of the earlier side line up the tiles' mean register edge, read from the
+tile's timing view, with the mean edge of the top's registers. The register
+tree copies the top's clock gates as leaves in the same way, in groups of up to
+16 registers within 30 um, and each SRAM clock pin hangs on the nearest leaf
+net of the register tree that no gate drives.
+
+Flat timing of the first routed top with all eight tile netlists puts the late
+clock arrival at the tile flops between 379.2 ps (tile 7) and 405.9 ps (tile
+2), a skew of 26.6 ps (run record Flat timing across the tiles).
 
 Power grid and IR drop
 ======================
@@ -819,6 +946,8 @@ nothing else. The M9 straps are the block's supply pins. The static IR drop of
        SRAM
 
 The analysis takes 2 mW for each SRAM, 14 mW for the seven, and runs at TT.
+The routed tile drops 0.38% at 7.36 mW, the power of the testbench's workload
+run (run record First routed tile).
 
 
 Timing budgets
@@ -921,15 +1050,20 @@ Verification plan
 The reference model (``model/rasmodel``) is the specification in executable
 form, and its checks (``make model``) hold it to the rules above, including the
 window check of record_leaving_window_dropped. Each unit has its own test
-(``make unit``). The self-checking testbench (``tb/ras_tb.sv``) runs the whole
-block on cases that ``tests/gen_cases.py`` writes from the model, and
-``scripts/bench.sh`` builds it and runs every case.
+(``make unit``). The curve unit's test includes the hold patterns of section
+Throughput and two cases of spilling curves under the hold. The self-checking
+testbench (``tb/ras_tb.sv``) runs the whole block on cases that
+``tests/gen_cases.py`` writes from the model, and ``scripts/bench.sh`` builds it
+and runs every case. The tile is judged with the same testbench, with the
+instance ``dut.u_tile0``.
 
 In every run the testbench compares every output beat with the model,
 bit-exact, and checks that a beat stays unchanged until it is taken, that the
-passing bus repeats its input at a fixed latency of at most 11 cycles, that
-``stat_idle`` rises after the stream and that the status outputs end as the
-model says.
+passing bus repeats its input at a fixed latency of at most 11 cycles and
+delivers at least one beat, that ``stat_idle`` rises after the stream but not
+before every beat of the accepted markers is out, and that the status outputs
+end as the model says. An input entry can carry an expected wait, the range of
+output beats within which the item behind it must be taken.
 
 .. list-table::
    :header-rows: 1
@@ -941,58 +1075,125 @@ model says.
    * - workload
      - Ten bands of row-ordered rectangles over wide diamonds, 16 steps a row,
        the first two bands at once and then one band every 248 cycles. Measures
-       pixels a cycle over bands 2 to 9.
+       pixels a cycle over bands 2 to 9, and marks the window whose activity
+       sign-off takes for power.
      - Throughput of 32 pixels a cycle, DR2, DR8
    * - dr1
      - A contact hole on every row boundary of bands 2 to 9, so that eight
        curves start in every row. Measures cycles a row over bands 3 to 9.
      - DR1, open-band bucket words
    * - dr3
-     - Four rectangles whose side edges change segment at every half row.
-       Prints cycles a row over bands 2 to 4.
+     - Four rectangles whose side edges change segment at every half row,
+       timed over bands 2 to 4. In a second window (``dr5_row_cycles``), rows
+       in which 16 curves start low with one step each, all inserted before the
+       raster arrives.
      - DR3, S5, state store (C1)
    * - stalls
      - Workload, hole and random bands with input gaps and eight phases of
        ``pix_ready``: random, bursts, periodic and a stall of 2,000 cycles
-     - DR4, raster hold, band buffer hazards
+     - DR4, raster hold, band buffer hazards, C3
    * - order
      - Full-width shapes with gain packets between markers (one tile, all
        tiles, several in one interval, ignored fields set), a record on a
        band's first row sent just before its marker, the raster run dry before
        a band, ``pix_ready`` stalls
-     - DR5, S2, S6, settings per band
+     - DR5, S2, settings per band
    * - edges
      - Shapes on column, strip and frame edges, both windings, overlapping
        shapes, the DR9 step, B-spline and Bezier blobs, a 32-step cubic split in
-       two, a cubic that starts flat
-     - DR9, S4, tile arithmetic T5 to T8
+       two, a cubic that starts flat, 256 curves starting in one row, steep bars
+       across column edges, steps truncated onto a row boundary as the row
+       ends, and small holes inside covered pixels
+     - DR9, S4, tile arithmetic T5 to T8, saturated bucket counts
    * - reset
      - Two resets in mid-traffic with ``ctr_valid`` high, one after 300 output
        beats and one after 40 inputs, then a third stream with an item offered
-       in the first cycle after reset
+       in the first cycle after reset. Wide B-spline records wait in the
+       decoder during each table clear.
      - DR10, reset at the ports, sticky status cleared
    * - contract
-     - One record or packet of each contract violation, horizontal records,
-       spans of exactly 8 px, records above and too far below the open band,
-       a record whose last row leaves the window, two overflows with a gain
-       packet inside, the drop count saturating at 255
+     - One record or packet of each contract violation, spans over 8 px between
+       points that are not neighbours, horizontal records, spans of exactly
+       8 px, records above and too far below the open band, a record whose last
+       row leaves the window, two overflows with a gain packet inside, the drop
+       count saturating at 255, and a smooth closed B-spline contour
      - Input contract, C2, overflow, S3
    * - frame
      - A whole frame and two bands of the next, markers sent far ahead of the
-       raster, a record of the next frame's first band sent while band 63 is
-       open
-     - Frame wrap, marker wait (S1)
-   * - passing
-     - No contour input, the passing bus valid every cycle, then random, then
-       with alternating all-ones and all-zeros data
-     - Passing bus latency, 10 cycles against 11
+       raster, half of the next frame's first band sent while band 63 is open,
+       and the passing bus with valid in every cycle, then random, then
+       alternating all-ones and all-zeros data
+     - Frame wrap, marker wait (S1), passing bus latency of 10 cycles
    * - random
      - Seven bands of random shapes, random gain packets, input gaps and
        ``pix_ready`` stalls
      - General operation
+   * - ahead
+     - Bands 0 and 1 marked, the output stalled for 2,040 cycles after 64
+       beats, markers 2 to 8 taken during the stall, and records of band 9 in
+       buckets that band 1 still holds, the last of them taken only after the
+       stall
+     - S1, wait rules a and b
+   * - gains
+     - Sixteen bands, each interval changing gains with one to three packets,
+       and output stalls of 24 or 48 cycles over the beats at which row 31 is
+       finished
+     - S2, S6, settings slot
 
-All eleven runs pass on the current RTL in the Verilator build of the
-testbench. The project's own checks (run record Project checks) add a four-state
-simulation in which no control output is unknown after reset (DR11) and a scan
-shift simulation through every chain (DR13). The testbench does not yet write an
-activity file for the power analysis.
+The generator also checks every case made of closed contours with the model. It
+requires a zero carry out of tile 7 in every row, except rows with a part on the
+frame's east edge, and no dose east of the rightmost part of each row. Eleven
+cases, 5,696 rows, pass (S4). It prints the rows that the smooth B-spline
+contour of ``contract`` leaves open (S3).
+
+All twelve runs pass on the current RTL in the Verilator build of the testbench.
+The team simulator passed all twelve in run record Testbench closure, and the
+``stalls`` and ``dr3`` runs again after the change to the raster hold. Coverage
+and mutants were last measured in run record Testbench closure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Bar
+     - Result
+   * - Top lines, branches
+     - 90%
+     - 100%, 98.6%
+   * - Tile lines, branches
+     - 90%
+     - 100%, 100%
+   * - Top mutants, all modules and control logic
+     - 26 of 30, 14 of 20
+     - 27 of 30, 15 of 20
+   * - Tile mutants, all modules and control logic
+     - 26 of 30, 14 of 20
+     - 28 of 30, 19 of 20
+
+The seven uncovered top branches need ``scan_en`` high during a hold, which no
+run applies. The tile's sign-off also runs the testbench on its synthesized and
+routed netlists. The project's own checks (run record Project checks) add a
+four-state simulation in which no control output is unknown after reset
+(DR11), a scan shift simulation through every chain (DR13) and the targets that
+sign-off does not measure. Flat timing of the top with every tile as its routed
+netlist judges the paths that cross tile edges (run record Flat timing across
+the tiles).
+
+
+Sign-off status
+===============
+
+The tile is signed off. The whole sign-off of the routed tile gave SIGNOFF PASS
+with +14.3 ps of setup and +7.2 ps of hold in the worst mode and corner, DRC and
+LVS clean beyond the classes that stock blocks break, and a static IR drop of
+0.38% (run record Tile sign-off). The DRC deck checked 36 of the die's 70
+windows, and the kit has neither antenna rules nor device extraction for LVS.
+
+The top is not signed off. Its placed timing closes with +19.3 ps at SS with
+ideal clocks (run record Top placement closure), and flat timing of a first
+routed top with the eight tile netlists meets setup and hold in every class
+that crosses a tile edge, 70 of 70 (run record Flat timing across the tiles).
+The top's clock tree, routing and sign-off are being finished. The open items of
+the testbench stand in ``tb/pending``, which lists the smooth B-spline contour
+whose non-monotone records are dropped (S3).

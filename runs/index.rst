@@ -1,12 +1,17 @@
 Runs
 ====
 
-Each run that decided something has a record beside this file. Figures are at
-SS with the project's constraints. Until the clock tree is built they use ideal
-clocks and estimated wires.
+Each run that decided something has a record beside this file, and the table
+below gives one row for each record, or one for each level where a record
+covers two. Setup figures are at SS and hold figures are the worse of SS and FF,
+with the project's constraints, 5% OCV and the droop derate. Rows before the
+clock tree use ideal clocks and wires estimated from placement, so their
+figures are estimates. The sign-off figures of the tile are also kept in
+``signoff.csv``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 7 22 10 9 10 10 10 10
 
    * - Record
      - Level
@@ -16,52 +21,52 @@ clocks and estimated wires.
      - Hold
      - Overflow
      - DRC
-     - Cell area
+     - Cells, area
    * - ``corner_study``
      - kit
-     - ngspice
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - FO4 chains at 30 points in the circuit simulator, 7% slow-corner derate
+     -
+     -
+     -
+     -
+     -
+     -
    * - ``synth_first``
      - tile
      - synthesis
      - -76 ps (estimate)
-     - 
-     - 
-     - 
-     - 
-     - 3,259 um2
+     -
+     - not timed
+     -
+     -
+     - 19,362 cells, 3,259 um2
    * - ``synth_first``
      - top
-     - synthesis, curve unit incomplete
+     - synthesis, tile as a black box
      - -1,891 ps (estimate)
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     - not timed
+     -
+     -
+     - 49,370 cells
    * - ``place_first``
      - tile
      - detailed placement
      - -349.9 ps
      - -8,975 ps
      - not timed
-     - routes globally
+     - trial route, busiest spot 99%
      - not run
-     - 3,715 um2
+     - 20,578 cells, 3,714.9 um2
    * - ``place_first``
      - top
      - detailed placement
      - -1,502 ps
      - -4,156 ns
      - not timed
-     - busiest spot 122%
+     - trial route, busiest spot 122%
      - not run
-     - 9,536 um2
+     - 65,353 cells, 9,536.3 um2
    * - ``tile_place_repair``
      - tile
      - detailed placement with setup repair
@@ -70,4 +75,85 @@ clocks and estimated wires.
      - not timed
      - not run
      - not run
-     - 3,759 um2
+     - 21,422 cells, 65.0% of the core
+   * - ``own_checks``
+     - both
+     - scan shift, four-state reset and targets on the routed tile and the
+       placed top, all passed but skew and IR (not yet measurable)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_place_close``
+     - top
+     - detailed placement
+     - +19.3 ps
+     - 0 ps
+     - not timed
+     - trial route, busiest spot 100%
+     - not run
+     - 52,893 cells, 8,596.3 um2
+   * - ``verification``
+     - both
+     - RTL testbench, 12 runs, coverage and mutants over their bars
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``hold_throughput``
+     - top
+     - RTL unit test and testbench under the raster hold, synthesis
+     -
+     -
+     -
+     -
+     -
+     - 43,685 cells, 15,441 um2 at synthesis
+   * - ``tile_route_first``
+     - tile
+     - GDS and routed views, sign-off failed outside the layout
+     - +15.9 ps (flow), +14.3 ps (sign-off)
+     - 0 ps
+     - +5.1 ps (flow), +7.2 ps (sign-off)
+     - 0, busiest spot 92%
+     - 0 from the router, 0 beyond stock blocks
+     - 22,946 cells, 3,971 um2
+   * - ``tile_signoff``
+     - tile
+     - SIGNOFF PASS
+     - +14.3 ps
+     - 0 ps
+     - +7.2 ps
+     - 0
+     - 0 beyond stock blocks, 36 of 70 windows
+     - 3,971.1 um2
+   * - ``flat_timing``
+     - top and tiles
+     - flat timing of the placed top with the eight routed tiles, 70 of 70
+     - +38.1 ps (estimate)
+     - 0 ps
+     - +8.9 ps (estimate)
+     -
+     -
+     -
+   * - ``flat_timing``
+     - top and tiles
+     - flat timing of the first routed top with the eight routed tiles, 70 of
+       70, skew 26.6 ps over all tile flops
+     - +12.5 ps
+     - 0 ps
+     - +1.6 ps
+     -
+     -
+     -
+
+The WNS and hold of ``flat_timing`` are those of its whole-design class, every
+path from a register or memory that does not end at a port. Its port paths are
+left to sign-off of the top, and the pixel outputs show -12.1 ps of hold at FF
+there. The routed top's row rests on the layout flow's extraction, because
+sign-off of the top has not run. The top's routed row of its own is added once
+its back end has a record.
