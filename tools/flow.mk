@@ -53,8 +53,8 @@ views-tile: tile-stages
 	  $(foreach input,$(FLOW_COMMON) $(TILE_SDC),--input $(input)) -- $(LAYPNR) -exit flow/abstract_tile.tcl
 
 # Top through detailed placement
-top-stages: synth-top views-tile
-	$(call layout_stage,top,$(TOP_DIR),1_floorplan,flow/floorplan_top.tcl,$(SYNTH_DIR)/top/ras_top.v $(TOP_SDC) $(TILE_DIR)/views/views.inputs)
+top-stages: synth-top
+	$(call layout_stage,top,$(TOP_DIR),1_floorplan,flow/floorplan_top.tcl,$(SYNTH_DIR)/top/ras_top.v $(TOP_SDC) $(TOP_DIR)/tileviews/copy.inputs)
 	$(call layout_stage,top,$(TOP_DIR),2_taps,flow/taps.tcl,$(TOP_DIR)/1_floorplan.inputs)
 	$(call layout_stage,top,$(TOP_DIR),3_power_grid,flow/power_grid_top.tcl,$(TOP_DIR)/2_taps.inputs)
 	$(call layout_stage,top,$(TOP_DIR),4_scan_swap,flow/scan_swap.tcl,$(TOP_DIR)/3_power_grid.inputs)
