@@ -83,3 +83,41 @@ equiv-tile: synth-tile
 # The last netlist of the tile's flow through placement
 equiv-placed-tile: tile-stages
 	$(call tile_equiv,$(TILE_DIR)/7_detail_place.v,$(TILE_DIR)/equiv)
+
+# Prove the top's synthesized netlist equal to its RTL, the tiles and SRAMs compared at their pins
+TOP_EQUIV_DIR ?= $(SYNTH_DIR)/top/equiv
+define TOP_EQUIV_JOB
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
+verilog_design1_top: 'ras_top'
+verilog_design2_top: 'ras_top'
+liberty_files: [$(subst $() ,$(comma) ,$(strip $(SS_LIBERTY) $(MEMORY_LIBERTY)))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+reset: {rst_n: 0}
+reset_cycles: 16
+hints: ['inputs/stages']
+threads: 4
+budget_wall_s: 3600
+report_json: report.json
+log_file: eqcheck.log
+endef
+export TOP_EQUIV_JOB
+
+.PHONY: equiv-top
+equiv-top: synth-top
+	rm -rf $(TOP_EQUIV_DIR)
+	mkdir -p $(TOP_EQUIV_DIR)/inputs
+	$(GATESYN) ref --top ras_top $(addprefix --lib ,$(SS_LIBERTY) $(MEMORY_LIBERTY)) --blackbox ras_tile \
+	  --remove-port scan_out -o $(TOP_EQUIV_DIR)/inputs/reference.v $(TOP_RTL) > $(TOP_EQUIV_DIR)/reference.log 2>&1 \
+	  || (tail -20 $(TOP_EQUIV_DIR)/reference.log; exit 1)
+	sed -e '1,/);/s/ scan_out,//' -e 's/^\( *\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' \
+	  $(SYNTH_DIR)/top/ras_top.v > $(TOP_EQUIV_DIR)/inputs/netlist.v
+	cp -r $(SYNTH_DIR)/top/stages $(TOP_EQUIV_DIR)/inputs/stages
+	printf '%s\n' "$$TOP_EQUIV_JOB" > $(TOP_EQUIV_DIR)/job.yaml
+	@echo "equivalence: $(SYNTH_DIR)/top/ras_top.v against the RTL, log in $(TOP_EQUIV_DIR)/eqcheck.log"
+	cd $$(realpath $(TOP_EQUIV_DIR)) && $(EQCHECK) --config job.yaml
