@@ -24,7 +24,7 @@ help:
 	@echo "make synth              synthesis of tile and top"
 	@echo "make place-tile         tile through detailed placement"
 	@echo "make place-top          top through detailed placement"
-	@echo "make signoff-function   sign-off lock, design, bench and mutant checks of both levels"
+	@echo "make signoff-function   sign-off lock, design, bench, coverage and mutant checks of both levels"
 	@echo "make signoff-early      sign-off constraint checks of both levels before routing"
 	@echo "make signoff            both levels to GDS, the sign-off command on each, and the project's own checks"
 	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
@@ -61,8 +61,8 @@ check-floorplan: tile-stages
 
 # Sign-off checks that need no layout
 signoff-function:
-	signoff run signoff/tile.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function-tile
-	signoff run signoff/top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/function-top
+	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function-tile
+	signoff run signoff/top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function-top
 
 # Constraint checks before routing
 signoff-early: tile-stages synth-top
