@@ -160,6 +160,36 @@ The final top has 61,421 cells and 9,580 um\ :sup:`2` of cell area, 18.7% of
 them SLVT. Hold buffers take 6.3% of the top's cell area (7,144 cells), most
 of them on scan hops between registers behind different gate copies.
 
+Sign-off of this layout passed slack (worst setup +25.2 ps at SS, worst hold
++9.8 ps at FF), clocks, IR, grid, power, routing, LVS, macros and placement::
+
+    PASS  ir           2 of 2 items passed, 3648 s
+    PASS  clocks       10 of 10 items passed, 2678 s
+    FAIL  electrical   12 of 13 items passed, 1081 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+
+.. list-table:: Sign-off, run 1 against the last run
+   :header-rows: 1
+
+   * - Item
+     - Run 1
+     - Last run
+   * - IR drop, VDD and VSS
+     - 2.53%, 1.76%
+     - 1.50%, 1.49%
+   * - Clock pin slew at TT
+     - 75.5 ps
+     - under 60 ps
+   * - Worst setup, worst hold
+     - +17.3 ps, +9.8 ps
+     - +25.2 ps, +9.8 ps
+
+The drop now meets the specification's 1.5% with no margin. Repair had taken
+away the buffer that run 1 had on ``rst_n``, so the tree stage now puts a
+BUFx6f back at ``rst_n`` as well. That stage, run on the same placement, gave
+-2.8 ps on ``rst_n`` to ``ctr_ready`` by the flow's timer and left the rest
+as above; it has not been signed yet.
+
 The flow leaves the hold of ``rst_n`` to ``ctr_ready`` to sign-off. The
 flow's timer counts the port budgets from another register than sign-off's,
 and from its pick the path has no window: hold repair put a 32 ps buffer on
@@ -170,10 +200,12 @@ Not checked
 -----------
 
 - Run 1's whole sign-off was stopped during drc, after 60 of its 244 windows.
-  Those showed markers in five rules outside the stock set (GCUT.AUX.1 105,
-  M4.W.5 72, M2.A.1 12, V1.M2.EN.2 7, M5.W.5 2), all on cells and wires of the
-  top's logic between the bucket table and the band buffers. They are not yet
-  explained.
+  The last run's drc was still running when this record was written. The
+  window reports hold markers in rules outside the stock set (GCUT.AUX.1,
+  M4.W.5, M2.A.1, V1.M2.EN.2, M5.W.5), all within 0.7 um of a window's edge,
+  where the windows are cut. Whether sign-off counts them is not yet known.
+- The checks structure, equiv and rtl failed on configuration and on reading
+  the RTL, and are listed in ``signoff/pending``.
 - The figures rest on the tile's abstract and timing views and on the typical
   SRAM views, so they are estimates. Flat timing across the tiles was not run
   on the last layout.
