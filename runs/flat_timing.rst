@@ -251,3 +251,14 @@ extraction of the top will take their place once sign-off of the top has run,
 and the figures must then be read again. The memories have typical views only,
 so whole-design paths through them are estimates. The typical corner is not
 run, and coupling capacitance is counted to ground.
+
+Final routed top
+----------------
+
+``make flat-timing`` on the routed top of ``top_route_first.rst``, with the
+parasitics that the whole sign-off runs of both levels extracted (SS and FF
+SPEF of each), gave 70 passed and 0 failed. The whole design, between
+registers, has +24.7 ps of setup at SS and +9.2 ps of hold at FF. Tile 0's
+inputs from the top hold by +17.6 ps at FF, the passing bus by +18.7 ps and
+the carry by +35.2 ps. Skew over the 39,312 flops of the eight tiles is
+22.0 ps (latest 401.5 ps in tile 0, earliest 379.5 ps in tile 7).

@@ -131,6 +131,15 @@ figures are estimates. The sign-off figures of the tile are also kept in
      - 0
      - 0 beyond stock blocks, 36 of 70 windows
      - 3,971.1 um2
+   * - ``top_route_first``
+     - top
+     - routed and streamed, whole sign-off without its DRC verdict
+     - +25.2 ps (sign-off)
+     - 0 ps
+     - +9.8 ps (sign-off)
+     - 78 gcell edges over adjusted capacity, all with free tracks
+     - 0 from the router
+     - 61,421 cells
    * - ``flat_timing``
      - top and tiles
      - flat timing of the placed top with the eight routed tiles, 70 of 70
@@ -150,10 +159,19 @@ figures are estimates. The sign-off figures of the tile are also kept in
      -
      -
      -
+   * - ``flat_timing``
+     - top and tiles
+     - flat timing of the final routed top with the eight routed tiles and
+       sign-off parasitics, 70 of 70, skew 22.0 ps over all tile flops
+     - +24.7 ps
+     - 0 ps
+     - +9.2 ps
+     -
+     -
+     -
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are
 left to sign-off of the top, and the pixel outputs show -12.1 ps of hold at FF
-there. The routed top's row rests on the layout flow's extraction, because
-sign-off of the top has not run. The top's routed row of its own is added once
-its back end has a record.
+there. The routed top's flat row rests on the layout flow's extraction of the first
+routed top.
