@@ -199,14 +199,17 @@ on both sides (setup 17.3 ps, hold 9.8 ps at worst over the whole block).
 Not checked
 -----------
 
-- Run 1's whole sign-off was stopped during drc, after 60 of its 244 windows.
-  The last run's drc was still running when this record was written. The
-  window reports hold markers in rules outside the stock set (GCUT.AUX.1,
-  M4.W.5, M2.A.1, V1.M2.EN.2, M5.W.5), all within 0.7 um of a window's edge,
-  where the windows are cut. Whether sign-off counts them is not yet known.
+- Neither whole sign-off run of the top completed: run 1 was stopped during
+  drc after 60 of its 244 windows, and the last run's drc ended with its
+  process after 93 windows, so neither has a verdict. A run of drc alone on
+  the same GDS was started afterwards (``build/signoff/top-drc``). The window
+  reports hold markers in rules outside the stock set (GCUT.AUX.1, M4.W.5,
+  M2.A.1, V1.M2.EN.2, M5.W.5), all within 0.7 um of a window's edge, where the
+  windows are cut. Whether sign-off counts them is not known yet.
 - The checks structure, equiv and rtl failed on configuration and on reading
-  the RTL, and are listed in ``signoff/pending``.
+  the RTL. The lockup latches are now listed under ``[[allow]]``, and the
+  other two stand in ``tb/pending`` with their reasons.
 - The figures rest on the tile's abstract and timing views and on the typical
-  SRAM views, so they are estimates. Flat timing across the tiles was not run
-  on the last layout.
+  SRAM views, so they are estimates. Flat timing across the tiles on this
+  layout is in ``flat_timing.rst``.
 - Only one placement seed was run.
