@@ -4,6 +4,7 @@ LAYPNR ?= laypnr
 TILE_DIR ?= build/tile
 TOP_DIR ?= build/top
 STAGE := python3 scripts/stage.py
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 TILE_PLACED_DEF := $(TILE_DIR)/7_detail_place.def
 TOP_PLACED_DEF := $(TOP_DIR)/7_detail_place.def
@@ -19,8 +20,8 @@ export FLOW_HOME
 # Run one stage of a level: $(1) level, $(2) results folder, $(3) stage number and name,
 # $(4) script, $(5) further inputs; the level's environment comes from $(1)_ENV
 define layout_stage
-	@env $($(1)_ENV) $(STAGE) --name "layout: $(1) $(3)" --stamp $(2)/$(3).inputs --log $(2)/logs/$(3).log \
-	  --output $(2)/$(3).odb $(foreach input,$(4) $(FLOW_COMMON) $(5),--input $(input)) \
+	@env $($(1)_ENV) FLOW_HOOKS=$(LAYOUT_HOOKS) $(STAGE) --name "layout: $(1) $(3)" --stamp $(2)/$(3).inputs --log $(2)/logs/$(3).log \
+	  --output $(2)/$(3).odb $(foreach input,$(4) $(FLOW_COMMON) $(LAYOUT_HOOKS) $(5),--input $(input)) \
 	  -- $(LAYPNR) -exit $(4)
 endef
 
@@ -40,7 +41,7 @@ tile-stages: synth-tile
 	$(call layout_stage,tile,$(TILE_DIR),5_global_place,flow/global_place.tcl,$(TILE_DIR)/4_scan_swap.inputs)
 	$(call layout_stage,tile,$(TILE_DIR),6_scan_stitch,flow/scan_stitch_tile.tcl,$(TILE_DIR)/5_global_place.inputs)
 	$(call layout_stage,tile,$(TILE_DIR),7_detail_place,flow/detail_place.tcl,$(TILE_DIR)/6_scan_stitch.inputs)
-	@env $(tile_ENV) $(STAGE) --name "layout: tile report" --stamp $(TILE_DIR)/reports/place.inputs --log $(TILE_DIR)/logs/report_place.log \
+	@env $(tile_ENV) FLOW_HOOKS=$(LAYOUT_HOOKS) $(STAGE) --name "layout: tile report" --stamp $(TILE_DIR)/reports/place.inputs --log $(TILE_DIR)/logs/report_place.log \
 	  --output $(TILE_DIR)/reports/place.rpt --input flow/report_place.tcl --input $(TILE_DIR)/7_detail_place.inputs \
 	  $(foreach input,$(FLOW_COMMON) $(TILE_SDC),--input $(input)) -- $(LAYPNR) -exit flow/report_place.tcl
 
@@ -61,7 +62,7 @@ top-stages: synth-top
 	$(call layout_stage,top,$(TOP_DIR),5_global_place,flow/global_place.tcl,$(TOP_DIR)/4_scan_swap.inputs)
 	$(call layout_stage,top,$(TOP_DIR),6_scan_stitch,flow/scan_stitch_top.tcl,$(TOP_DIR)/5_global_place.inputs)
 	$(call layout_stage,top,$(TOP_DIR),7_detail_place,flow/top_place.tcl,$(TOP_DIR)/6_scan_stitch.inputs)
-	@env $(top_ENV) $(STAGE) --name "layout: top report" --stamp $(TOP_DIR)/reports/place.inputs --log $(TOP_DIR)/logs/report_place.log \
+	@env $(top_ENV) FLOW_HOOKS=$(LAYOUT_HOOKS) $(STAGE) --name "layout: top report" --stamp $(TOP_DIR)/reports/place.inputs --log $(TOP_DIR)/logs/report_place.log \
 	  --output $(TOP_DIR)/reports/place.rpt --input flow/report_place.tcl --input $(TOP_DIR)/7_detail_place.inputs \
 	  $(foreach input,$(FLOW_COMMON) $(TOP_SDC),--input $(input)) -- $(LAYPNR) -exit flow/report_place.tcl
 

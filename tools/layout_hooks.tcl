@@ -19,3 +19,13 @@ proc hook_routed_repair {} {
   puts "wiring faults: [check_wiring]"
 }
 
+
+# Route a copy of the placed design and say whether it routes, writing the congestion report
+proc hook_routability {report} {
+  return [check_routability -allow_congestion -report_file $report]
+}
+
+# Let placement repair spend cell area on slack where the cells are a small part of the area
+proc hook_place_repair_options {} {
+  set_opt_config -area_per_period 10 -close_reachable 1
+}
