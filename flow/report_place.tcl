@@ -46,6 +46,10 @@ report_checks -path_delay min -group_path_count 3 >> $report
 
 # Route a copy to read the congestion
 set_global_routing_layer_adjustment [join [set ${level}_layers] -] $route_adjustment
-set routable [check_routability -allow_congestion -report_file $results/reports/congestion.rpt]
-puts "routes clean: [expr {$routable ? "yes" : "no, see $results/reports/congestion.rpt"}]"
+set routable [hook routability $results/reports/congestion.rpt]
+if {$routable eq ""} {
+  puts "routes clean: not judged, the layout tool has no routability check"
+} else {
+  puts "routes clean: [expr {$routable ? "yes" : "no, see $results/reports/congestion.rpt"}]"
+}
 puts "wrote $report"

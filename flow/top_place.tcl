@@ -38,7 +38,7 @@ report_figures "nets repaired"
 # Resize and swap threshold flavours on the paths that miss
 # Cells are a seventh of the top's placed area, so repair may spend cell area on slack. The margin
 # is kept for the clock tree and the routes to come.
-set_opt_config -area_per_period 10 -close_reachable 1
+hook place_repair_options
 repair_timing -setup -setup_margin 20
 report_figures "timing repaired"
 

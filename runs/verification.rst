@@ -13,7 +13,7 @@ You can repeat it from the project root::
 
     python3 tests/gen_cases.py
     scripts/bench.sh
-    BENCH_SIMULATOR="poppy sim" scripts/bench.sh --simulator
+    make bench-simulator
     signoff run signoff/top.toml --only bench,coverage,mutants -j 4
     signoff run signoff/tile.toml --only bench,coverage,mutants -j 4
 
