@@ -89,7 +89,7 @@ module ras_curve_insert (
   assign dec_ready = !clearing && (beat_done || !dec_valid);
 
   // Hold the open band's buckets
-  logic [31:0] open_word [32];
+  logic [31:0][31:0] open_word;
   logic [31:0] loaded;
   logic [7:0]  early_band;
   logic        next_early;
@@ -394,7 +394,8 @@ module ras_curve_insert (
   assign open_data = open_clear ? 32'd0 : (open_load ? table_rdata : new_word);
 
   for (genvar index = 0; index < 32; index++) begin : g_open
-    logic word_clk;
+    logic        word_clk;
+    logic [31:0] value;
 
     ras_clock_gate u_gate (
       .clk         (clk),
@@ -404,8 +405,10 @@ module ras_curve_insert (
     );
 
     always_ff @(posedge word_clk) begin
-      open_word[index] <= open_data;
+      value <= open_data;
     end
+
+    assign open_word[index] = value;
   end
 
   assign busy = beat_valid || clearing || word_reading || pending_valid;

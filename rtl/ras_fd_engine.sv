@@ -335,7 +335,7 @@ module ras_fd_engine #(
   // Keep the word without its link, and the entry address
   localparam int QUEUE_WIDTH = 118 + 8;
 
-  logic [QUEUE_WIDTH-1:0] queue_entry [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0][QUEUE_WIDTH-1:0] queue_entry;
   logic [QUEUE_WIDTH-1:0] capture_data;
   logic [QUEUE_WIDTH-1:0] queue_head;
   logic [10:0]  queue_row [QUEUE_DEPTH];
@@ -371,7 +371,8 @@ module ras_fd_engine #(
   end
 
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : g_queue
-    logic entry_clk;
+    logic                   entry_clk;
+    logic [QUEUE_WIDTH-1:0] value;
 
     ras_clock_gate u_gate (
       .clk         (clk_engine),
@@ -381,8 +382,10 @@ module ras_fd_engine #(
     );
 
     always_ff @(posedge entry_clk) begin
-      queue_entry[index] <= capture_data;
+      value <= capture_data;
     end
+
+    assign queue_entry[index] = value;
   end
 
   assign queue_head = queue_entry[queue_read];

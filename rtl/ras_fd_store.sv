@@ -18,7 +18,7 @@ module ras_fd_store #(
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]         entry [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [POINTER_WIDTH-1:0] head;
   logic [POINTER_WIDTH-1:0] tail;
 
@@ -43,7 +43,8 @@ module ras_fd_store #(
 
   // Each entry takes its own gated clock, so no register needs a load multiplexer
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
 
     ras_clock_gate u_gate (
       .clk         (clk_engine),
@@ -53,8 +54,10 @@ module ras_fd_store #(
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[index] <= push_data;
+      value <= push_data;
     end
+
+    assign entry[index] = value;
   end
 
 endmodule

@@ -46,7 +46,7 @@ module ras_reorder (
   logic                  spare_push;
   logic                  spare_write;
   logic                  spare_read;
-  logic [255:0]          spare_entry [2];
+  logic [1:0][255:0]     spare_entry;
   logic [1:0]            spare_clk;
   logic                  pop;
 
@@ -216,6 +216,8 @@ module ras_reorder (
 
   // Fill the spares in turn
   for (genvar index = 0; index < 2; index++) begin : g_spare
+    logic [255:0] value;
+
     ras_clock_gate u_gate (
       .clk         (clk),
       .enable      ((spare_push & (spare_write == 1'(index))) | !rst_n),
@@ -224,8 +226,10 @@ module ras_reorder (
     );
 
     always_ff @(posedge spare_clk[index]) begin
-      spare_entry[index] <= land_data;
+      value <= land_data;
     end
+
+    assign spare_entry[index] = value;
   end
 
   // Move the spare pointers and the count
