@@ -43,6 +43,7 @@
  "bench": {
   "top": "ras_tb",
   "files": [
+   "tb/models/DLLx1_ASAP7_75t_R.sv",
    "tb/models/ICGx1_ASAP7_75t_R.sv",
    "tb/ras_tb.sv"
   ],

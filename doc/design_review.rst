@@ -133,8 +133,8 @@ and the flow runs, each with its run record.
        clock-to-Q less 8 ps.
      - low
      - Each tile chain ends in a lockup latch before its east pin. At the top,
-       chains 0 to 3 begin and end in top flops, and a lockup latch beside
-       tile 0 sends the bit in as a tile would.
+       chains 0 to 3 end in top flops, and a lockup latch of the RTL beside
+       each scan input sends the bit to tile 0 as a tile would.
      - scan shift simulation through every chain (run record Project checks),
        and flat timing of the scan hops in both modes, with at least 527.6 ps
        of hold at FF (run record Flat timing across the tiles)

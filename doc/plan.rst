@@ -704,12 +704,16 @@ pin. The latch is needed because a chain's last flop sits near the east edge
 while the next tile's first flop sits near its west edge. Their skew includes
 the leaf skew of the tile, which the 8 ps hold margin would not cover.
 
-At the top, chains 0 to 3 begin and end in top flops, so that no latch drives a
-scan output. Each runs from ``scan_in`` through a flop beside that pin, a flop
-and a lockup latch beside tile 0's west pin, the eight tiles, then a flop beside
-tile 7's east pin, two flops on the way south and a flop beside ``scan_out``.
-The latch beside tile 0 sends the bit in as a west neighbour would, and the
-flop beside tile 7 takes the bit from the tile's latch within half a cycle.
+At the top, chains 0 to 3 end in top flops, so that no latch drives a scan
+output. Each runs from ``scan_in`` through a lockup latch beside that pin
+(``g_scan_head[0].u_lockup`` to ``g_scan_head[3].u_lockup``), the eight tiles,
+then a flop beside tile 7's east pin, two flops on the way south and a flop
+beside ``scan_out``. The latch opens on the falling edge, so the bit from the
+pin passes within the first half of the cycle and reaches tile 0's first flop
+in the second half, as from a west neighbour; the flop beside tile 7 takes the
+bit from the tile's latch within half a cycle. The head latches stand in the RTL, so that tile 0's scan
+inputs have the same drivers in the RTL, the synthesized netlist and the
+layout, and the equivalence checks compare them pin for pin.
 Chains 4 to 7 cut the remaining top flops into four bands of equal count from
 west to east, and each runs east through the south half of its band and back
 through the north half, so that both ends lie near the south pins.

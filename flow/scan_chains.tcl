@@ -172,3 +172,16 @@ proc driven_by_port {net port} {
   }
   return 0
 }
+
+# Find the cell that drives a net, looking back through buffers
+proc driver_through_buffers {net} {
+  while {$net ne "NULL" && $net ne ""} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}

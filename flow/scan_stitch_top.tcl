@@ -20,32 +20,38 @@ set first_tile [lindex $tiles 0 0]
 set last_tile [lindex $tiles end 0]
 set flops [scan_flops]
 
-# Run the tile chains between top flops at both ends
-# The last tile's lockup latch opens on the falling edge, so a flop beside its east pin takes the
-# bit, and two more carry it to a flop beside scan_out, which then meets the port budget. A flop
-# and a lockup latch beside the first tile's west pin send the bit in as a tile would.
+# Run the tile chains from the lockup latches to top flops at the east end
+# The RTL enters each tile chain through a lockup latch from scan_in, and the latch goes beside that
+# pin. The last tile's lockup latch opens on the falling edge, so a flop beside its
+# east pin takes the bit, and two more carry it to a flop beside scan_out, which then meets the port
+# budget.
 for {set chain 0} {$chain < $scan_chains_tile} {incr chain} {
   set input "scan_in\[$chain\]"
   set output "scan_out\[$chain\]"
   set west_pin "west_scan\[$chain\]"
   set east_pin "east_scan\[$chain\]"
 
-  # Pick the head flops near the input pin and the first tile's west pin
-  lassign [port_centre $input] input_x input_y
-  lassign [pin_centre $first_tile $west_pin] west_x west_y
-  set head [list [take_nearest flops $input_x $input_y] [take_nearest flops $west_x $west_y]]
-
-  # Take the first tile's west pin off the input port and feed it from a lockup latch
+  # Find the lockup latch that drives the first tile's west pin from the input port
+  # Placement may have put buffers between the two, which go once the latch sits beside the pin.
   set west_iterm [$first_tile findITerm $west_pin]
-  if {![driven_by_port [$west_iterm getNet] $input]} {
-    error "$input does not reach [$first_tile getName]"
+  set latch [driver_through_buffers [$west_iterm getNet]]
+  if {$latch eq "" || ![string match [string range $scan_lockup_cell 0 [string first _ $scan_lockup_cell]]* \
+      [[$latch getMaster] getName]]} {
+    error "[$first_tile getName]/$west_pin is not driven by a lockup latch"
+  }
+  if {![driven_by_port [[$latch findITerm D] getNet] $input]} {
+    error "$input does not reach [$latch getName]"
   }
   $west_iterm disconnect
-  set latch [add_lockup scan${chain}_head [link_flops $head [port_net $input]] $clock_net $scan_lockup_cell]
-  set latch_width [expr {[[$latch getMaster] getWidth] / 1000.0}]
-  $latch setLocation [expr {round(($west_x - $macro_halo - $latch_width) * 1000)}] [expr {round($west_y * 1000)}]
-  $latch setPlacementStatus PLACED
   $west_iterm connect [[$latch findITerm Q] getNet]
+
+  # Put the latch beside the input pin
+  # The latch opens on the falling edge, so the bit from the pin, which arrives within the first half
+  # of the cycle, passes at once, and the run to the tile's west pin has the second half.
+  lassign [port_centre $input] input_x input_y
+  set core [$block getCoreArea]
+  $latch setLocation [expr {round($input_x * 1000)}] [expr {max([$core yMin], round($input_y * 1000))}]
+  $latch setPlacementStatus PLACED
 
   # Pick the tail flops from the last tile's east pin towards the output pin
   lassign [pin_centre $last_tile $east_pin] east_x east_y
@@ -65,8 +71,8 @@ for {set chain 0} {$chain < $scan_chains_tile} {incr chain} {
     $east_iterm connect $east_net
   }
   drive_port $output [link_flops $tail $east_net]
-  puts [format "chain %d: 2 flops and a lockup latch, the %d tiles, %d flops, head at (%.1f, %.1f), tail at (%.1f, %.1f)" \
-    $chain [llength $tiles] [llength $tail] {*}[lrange [lindex $head 1] 1 2] {*}[lrange [lindex $tail end] 1 2]]
+  puts [format "chain %d: %s, the %d tiles, %d flops, tail at (%.1f, %.1f)" \
+    $chain [$latch getName] [llength $tiles] [llength $tail] {*}[lrange [lindex $tail end] 1 2]]
 }
 
 # Cut the other top flops into bands of equal count, west to east, one band a chain

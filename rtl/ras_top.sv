@@ -101,7 +101,19 @@ module ras_top (
   assign link_cmap_valid[0] = cmap_entry_valid;
   assign link_cmap_data[0] = cmap_entry_data;
   assign link_carry[0] = 16'd0;
-  assign link_scan[0] = scan_in[3:0];
+
+  // Enter the tile chains through a lockup latch each, placed beside its scan_in pin. It opens
+  // while the clock is low, so the tile's first scan flop takes the bit half a cycle after the
+  // top's clock edge, whatever the skew between the top's tree and the tile's. The latches stand
+  // here rather than being added with the chains, so that the tile's scan inputs keep the same
+  // drivers from RTL to layout.
+  for (genvar chain = 0; chain < 4; chain++) begin : g_scan_head
+    DLLx1_ASAP7_75t_R u_lockup (
+      .CLK (clk),
+      .D   (scan_in[chain]),
+      .Q   (link_scan[0][chain])
+    );
+  end
 
   // Leave scan unconnected until insertion
   assign scan_out = 8'd0;

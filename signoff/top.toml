@@ -100,5 +100,5 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 
 [[allow]]
 what = "latch"
-names = ["scan*_head_lockup"]
-reason = "chains 0 to 3 enter tile 0 through a lockup latch beside its west edge, so that the tile's first scan flop holds its data across the skew between the top's flops and the tile's"
+names = ["g_scan_head*"]
+reason = "chains 0 to 3 enter tile 0 from scan_in through a lockup latch beside each input pin, so that the tile's first scan flop takes its data half a cycle after the top's clock edge, across the skew between the top's tree and the tile's"
