@@ -253,9 +253,41 @@ proc buffer_port {name} {
   return [$buffer getName]
 }
 set port_buffers [lmap name {rst_n ctr_ready} { buffer_port $name }]
+
+# Give the gate ahead of ctr_ready the rst_n buffer to itself
+# The rest of the reset fanout hangs on a second buffer beside the first, so that repair, which
+# would otherwise isolate the gate behind one more buffer, leaves the path between the ports alone.
+proc split_reset_fanout {} {
+  global block port_buffer
+  set inside [$block findNet rst_n_logic]
+  set gate ""
+  foreach iterm [[$block findNet ctr_ready_logic] getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq ""} { error "nothing drives ctr_ready_logic" }
+  set fanout [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] rst_n_fanout_buffer]
+  set rest [odb::dbNet_create $block rst_n_fanout]
+  set moved 0
+  foreach iterm [$inside getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $gate} { continue }
+    $iterm disconnect
+    $iterm connect $rest
+    incr moved
+  }
+  if {$moved == 0} { error "rst_n reaches no logic but the gate ahead of ctr_ready" }
+  [$fanout findITerm A] connect $inside
+  [$fanout findITerm Y] connect $rest
+  lassign [[$block findInst rst_n_port_buffer] getLocation] x y
+  $fanout setLocation [expr {$x + 2000}] $y
+  $fanout setPlacementStatus PLACED
+  puts "rst_n: [$gate getName] alone on the port buffer, $moved loads on [$fanout getName]"
+  return [$fanout getName]
+}
+lappend port_buffers [split_reset_fanout]
 global_connect
 detailed_placement
 set_dont_touch [get_cells $port_buffers]
+set_dont_touch [get_nets rst_n_logic]
 
 # Read the constraints again, so that port budgets count from the built tree
 set ::clock_tree_built 1
