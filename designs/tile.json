@@ -67,7 +67,8 @@
    "+test=frame",
    "+test=random",
    "+test=ahead",
-   "+test=gains"
+   "+test=gains",
+   "+test=behind"
   ]
  },
  "spec": "doc/plan.rst",

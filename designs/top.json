@@ -65,7 +65,8 @@
    "+test=frame",
    "+test=random",
    "+test=ahead",
-   "+test=gains"
+   "+test=gains",
+   "+test=behind"
   ]
  },
  "spec": "doc/plan.rst",

@@ -18,6 +18,7 @@ module ras_tb;
   localparam int ERROR_LIMIT = 200;
   localparam int BAND_BEATS = 256;
   localparam int BEAT_PIXELS = 32;
+  localparam int FRAME_BANDS = 64;
 
   // input operations
   localparam logic [3:0] OP_BEAT = 4'd0;
@@ -37,6 +38,7 @@ module ras_tb;
   localparam int P_OVERFLOW = 5;
   localparam int P_DROPPED = 6;
   localparam int P_CYCLE_LIMIT = 7;
+  localparam int P_LATENCY_PAIR = 8;
   localparam int P_GAP_CHANCE = 9;
   localparam int P_GAP_SEED = 10;
   localparam int P_PHASES = 11;
@@ -47,6 +49,7 @@ module ras_tb;
   localparam int P_STALL = 18;
   localparam int P_SECOND_WINDOW = 26;
   localparam int P_PHASE_OFFSET = 29;
+  localparam int P_STEADY_WINDOW = 30;
   localparam int P_SEGMENT = 32;
   localparam int SEGMENT_WORDS = 6;
 
@@ -56,6 +59,8 @@ module ras_tb;
   localparam int FIGURE_DR1 = 2;
   localparam int FIGURE_DR3 = 3;
   localparam int FIGURE_DR5 = 4;
+  localparam int FIGURE_STEADY = 5;
+  localparam int WINDOWS = 3;
 
   // reset triggers
   localparam int TRIGGER_NONE = 0;
@@ -184,10 +189,14 @@ module ras_tb;
   bit idle_seen = 0;
 
   // window figures
-  int window_start_cycle [2];
-  int window_end_cycle [2];
-  realtime window_start_time [2];
-  realtime window_end_time [2];
+  int window_start_cycle [WINDOWS];
+  int window_end_cycle [WINDOWS];
+  realtime window_start_time [WINDOWS];
+  realtime window_end_time [WINDOWS];
+
+  // marker latency
+  int marker_cycle [FRAME_BANDS];
+  int first_out_cycle [FRAME_BANDS];
 
   // input expectations
   bit expect_armed = 0;
@@ -219,8 +228,11 @@ module ras_tb;
     return int'(params[P_SEGMENT + SEGMENT_WORDS * index + word]);
   endfunction
 
-  // Window words: figure kind, first band, end band
+  // Window words: figure kind, first band, end band. The steady window has
+  // no kind word, and its bands must come out at one beat a cycle.
   function automatic int window_word(input int window, input int word);
+    if (window == 2)
+      return word == 0 ? FIGURE_STEADY : int'(params[P_STEADY_WINDOW + word - 1]);
     return int'(params[(window == 0 ? P_WINDOW : P_SECOND_WINDOW) + word]);
   endfunction
 
@@ -455,7 +467,9 @@ module ras_tb;
                      pixel, pix_data[8*pixel +: 8], expected[8*pixel +: 8]));
     end
     if (segment == segment_count - 1) begin
-      for (int window = 0; window < 2; window++) begin
+      if (segment_out % BAND_BEATS == 0 && segment_out / BAND_BEATS < FRAME_BANDS)
+        first_out_cycle[segment_out / BAND_BEATS] = cycle;
+      for (int window = 0; window < WINDOWS; window++) begin
         if (segment_out == BAND_BEATS * window_word(window, 1) - 1) begin
           window_start_cycle[window] = cycle;
           window_start_time[window] = $realtime;
@@ -533,8 +547,11 @@ module ras_tb;
           fail($sformatf("input entry %0d taken after %0d beats, expected %0d to %0d",
                          op_index, segment_out, expect_min, expect_max));
       end
-      if (ctr_type == 2'd3)
+      if (ctr_type == 2'd3) begin
+        if (segment == segment_count - 1 && markers_taken < FRAME_BANDS)
+          marker_cycle[markers_taken] = cycle;
         markers_taken++;
+      end
       presenting = 1'b0;
       op_index++;
       segment_in++;
@@ -587,7 +604,7 @@ module ras_tb;
     int window_cycles;
     real row_cycles;
     kind = window_word(window, 0);
-    if (kind == FIGURE_NONE)
+    if (kind == FIGURE_NONE || (kind == FIGURE_STEADY && window_word(window, 2) == 0))
       return;
     window_beats = BAND_BEATS * (window_word(window, 2) - window_word(window, 1));
     window_cycles = window_end_cycle[window] - window_start_cycle[window];
@@ -596,7 +613,7 @@ module ras_tb;
       return;
     end
     row_cycles = real'(window_cycles) * 8.0 / real'(window_beats);
-    if ((kind == FIGURE_WORKLOAD || kind == FIGURE_DR1) && window_cycles > window_beats)
+    if ((kind == FIGURE_WORKLOAD || kind == FIGURE_DR1 || kind == FIGURE_STEADY) && window_cycles > window_beats)
       fail($sformatf("%0d beats took %0d cycles, below one beat a cycle", window_beats, window_cycles));
     case (kind)
       FIGURE_WORKLOAD: begin
@@ -608,6 +625,8 @@ module ras_tb;
       end
       FIGURE_DR1: $display("FIGURE dr1_row_cycles %0.2f", row_cycles);
       FIGURE_DR3: $display("FIGURE dr3_row_cycles %0.2f", row_cycles);
+      FIGURE_STEADY: $display("ras_tb: bands %0d to %0d out in %0d cycles", window_word(window, 1),
+                              window_word(window, 2) - 1, window_cycles);
 
       // Each band holds 8 measured rows, and its other 24 rows meet the
       // throughput condition, so they take 8 cycles each.
@@ -617,6 +636,27 @@ module ras_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // Compare two bands' waits from marker to first beat
+  task automatic report_latency();
+    int band [2];
+    int wait_cycles [2];
+    band[0] = int'(params[P_LATENCY_PAIR][15:0]);
+    band[1] = int'(params[P_LATENCY_PAIR][31:16]);
+    if (band[1] == 0)
+      return;
+    for (int index = 0; index < 2; index++) begin
+      if (band[index] >= markers_taken || BAND_BEATS * (band[index] + 1) > segment_out) begin
+        fail($sformatf("band %0d of the latency pair was not out", band[index]));
+        return;
+      end
+      wait_cycles[index] = first_out_cycle[band[index]] - marker_cycle[band[index]];
+      $display("ras_tb: band %0d first out %0d cycles after its marker", band[index], wait_cycles[index]);
+    end
+    if (wait_cycles[1] != wait_cycles[0])
+      fail($sformatf("band %0d came out %0d cycles after its marker, band %0d in %0d",
+                     band[1], wait_cycles[1], band[0], wait_cycles[0]));
   endtask
 
   // Report status and figures
@@ -636,8 +676,9 @@ module ras_tb;
     $display("ras_tb: %0d inputs, %0d beats, %0d resets in %0d cycles",
              total_in, total_out, resets, cycle);
 
-    report_window(0);
-    report_window(1);
+    for (int window = 0; window < WINDOWS; window++)
+      report_window(window);
+    report_latency();
     if (params[P_CMAP_PATTERN] != 0 && latency > 0)
       $display("FIGURE cmap_latency_cycles %0d", latency);
     $display("FIGURE cycles %0d", cycle);
@@ -654,7 +695,7 @@ module ras_tb;
     phase = -1;
     segment = -1;
     latency = 0;
-    for (int window = 0; window < 2; window++) begin
+    for (int window = 0; window < WINDOWS; window++) begin
       window_start_cycle[window] = 0;
       window_end_cycle[window] = 0;
       window_start_time[window] = 0;

@@ -56,6 +56,8 @@ SEGMENT_WORDS = 6
 STALL_BASE = 18
 SECOND_WINDOW_BASE = 26
 PHASE_OFFSET = 29
+STEADY_WINDOW_BASE = 30
+LATENCY_PAIR = 8
 STALL_SLOTS = 8
 MAX_SEGMENTS = 4
 INPUT_DEPTH = 16384
@@ -504,6 +506,8 @@ class Case:
         self.window = (0, 0)
         self.second_figure = FIGURE_NONE
         self.second_window = (0, 0)
+        self.steady_window = (0, 0)
+        self.latency_pair = (0, 0)
         self.closed = False
         self.cmap_pattern = 0
         self.cmap_seed = 1
@@ -580,6 +584,8 @@ class Case:
         put(5, int(model.stat_overflow), "stat_overflow at the end")
         put(6, model.stat_dropped, "stat_dropped at the end")
         put(7, cycle_limit, "cycle limit")
+        put(LATENCY_PAIR, self.latency_pair[0] | (self.latency_pair[1] << 16),
+            "bands out equally long after their markers")
         put(9, self.gap_chance, "input gap chance in 256")
         put(10, self.gap_seed, "input gap seed")
         put(11, len(self.stalls), "stall phases")
@@ -591,6 +597,8 @@ class Case:
         put(SECOND_WINDOW_BASE, self.second_figure, "second figure")
         put(SECOND_WINDOW_BASE + 1, self.second_window[0], "second window first band")
         put(SECOND_WINDOW_BASE + 2, self.second_window[1], "second window end band")
+        put(STEADY_WINDOW_BASE, self.steady_window[0], "steady window first band")
+        put(STEADY_WINDOW_BASE + 1, self.steady_window[1], "steady window end band")
         put(16, self.cmap_pattern, "passing bus pattern")
         put(17, self.cmap_seed, "passing bus seed")
         for index, (mode, amount, seed) in enumerate(self.stalls):
@@ -791,6 +799,46 @@ def run_dr3():
     case.window = (2, bands)
     case.second_figure = FIGURE_DR5
     case.second_window = (bands + 2, bands + 4)
+
+    # The last band of the first part is rasterized after the last insertion,
+    # inside the throughput condition, so its rows take 8 cycles each.
+    case.steady_window = (bands - 1, bands)
+    case.status = (False, False, 0)
+    case.closed = True
+    return case
+
+
+def short_bars(band):
+    """Two thin bars in every row of the band, each of two one-step edges."""
+    top = band * BAND_ROWS
+    records = []
+    for row in range(top, top + BAND_ROWS):
+        for left in (10.25 + 0.5 * (row % 5), 130.25 + 0.5 * (row % 5)):
+            records.append(line((left, row + 0.8125), (left, row + 0.1875)))
+            records.append(line((left + 3.0, row + 0.1875), (left + 3.0, row + 0.8125)))
+    return records
+
+
+def run_behind():
+    stream = Stream("behind")
+    scene = Scene()
+    for band in range(3):
+        scene.add(short_bars(band))
+    report_load(scene, range(3))
+
+    # The raster waits for the markers of bands 0 and 1. Nothing follows the
+    # first, and band 2's records follow the second at once. Each engine's
+    # first read of band 1 still goes ahead of their insertions, since its
+    # queue is empty and its walk is at the stepped row, and with 2 reads and
+    # 4 insertions a row on each pool every row takes 8 cycles, so both bands
+    # come out equally long after their markers.
+    scene.emit(stream, [0])
+    stream.sync(BAND_BEATS)
+    scene.emit(stream, [1, 2])
+    stream.close()
+
+    case = Case("behind", stream)
+    case.latency_pair = (0, 1)
     case.status = (False, False, 0)
     case.closed = True
     return case
@@ -1384,6 +1432,7 @@ RUNS = {
     "random": run_random,
     "ahead": run_ahead,
     "gains": run_gains,
+    "behind": run_behind,
 }
 
 
