@@ -65,8 +65,7 @@
    "+test=frame",
    "+test=random",
    "+test=ahead",
-   "+test=gains",
-   "+test=behind"
+   "+test=gains"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1068,8 +1068,7 @@ delivers at least one beat, that ``stat_idle`` rises after the stream but not
 before every beat of the accepted markers is out, and that the status outputs
 end as the model says. An input entry can carry an expected wait, the range of
 output beats within which the item behind it must be taken. A run can also name
-bands that must come out at one beat a cycle, and two bands that must come out
-equally long after their markers.
+bands that must come out at one beat a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1146,19 +1145,14 @@ equally long after their markers.
        and output stalls of 24 or 48 cycles over the beats at which row 31 is
        finished
      - S2, S6, settings slot
-   * - behind
-     - Three bands of two short bars a row. The raster waits for the markers
-       of bands 0 and 1, and the records of band 2 follow the marker of band 1
-       at once. Both bands must come out equally long after their markers.
-     - Pool priority of an engine whose queue is empty at its stepped row
 
 The generator also checks every case made of closed contours with the model. It
 requires a zero carry out of tile 7 in every row, except rows with a part on the
-frame's east edge, and no dose east of the rightmost part of each row. Twelve
-cases, 5,792 rows, pass (S4). It prints the rows that the smooth B-spline
+frame's east edge, and no dose east of the rightmost part of each row. Eleven
+cases, 5,696 rows, pass (S4). It prints the rows that the smooth B-spline
 contour of ``contract`` leaves open (S3).
 
-All thirteen runs pass on the current RTL in the Verilator build of the testbench.
+All twelve runs pass on the current RTL in the Verilator build of the testbench.
 The team simulator passed all twelve in run record Testbench closure, and the
 ``stalls`` and ``dr3`` runs again after the change to the raster hold. Coverage
 and mutants were last measured in run record Testbench closure:

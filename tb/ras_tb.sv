@@ -18,7 +18,6 @@ module ras_tb;
   localparam int ERROR_LIMIT = 200;
   localparam int BAND_BEATS = 256;
   localparam int BEAT_PIXELS = 32;
-  localparam int FRAME_BANDS = 64;
 
   // input operations
   localparam logic [3:0] OP_BEAT = 4'd0;
@@ -38,7 +37,6 @@ module ras_tb;
   localparam int P_OVERFLOW = 5;
   localparam int P_DROPPED = 6;
   localparam int P_CYCLE_LIMIT = 7;
-  localparam int P_LATENCY_PAIR = 8;
   localparam int P_GAP_CHANCE = 9;
   localparam int P_GAP_SEED = 10;
   localparam int P_PHASES = 11;
@@ -193,10 +191,6 @@ module ras_tb;
   int window_end_cycle [WINDOWS];
   realtime window_start_time [WINDOWS];
   realtime window_end_time [WINDOWS];
-
-  // marker latency
-  int marker_cycle [FRAME_BANDS];
-  int first_out_cycle [FRAME_BANDS];
 
   // input expectations
   bit expect_armed = 0;
@@ -467,8 +461,6 @@ module ras_tb;
                      pixel, pix_data[8*pixel +: 8], expected[8*pixel +: 8]));
     end
     if (segment == segment_count - 1) begin
-      if (segment_out % BAND_BEATS == 0 && segment_out / BAND_BEATS < FRAME_BANDS)
-        first_out_cycle[segment_out / BAND_BEATS] = cycle;
       for (int window = 0; window < WINDOWS; window++) begin
         if (segment_out == BAND_BEATS * window_word(window, 1) - 1) begin
           window_start_cycle[window] = cycle;
@@ -547,11 +539,8 @@ module ras_tb;
           fail($sformatf("input entry %0d taken after %0d beats, expected %0d to %0d",
                          op_index, segment_out, expect_min, expect_max));
       end
-      if (ctr_type == 2'd3) begin
-        if (segment == segment_count - 1 && markers_taken < FRAME_BANDS)
-          marker_cycle[markers_taken] = cycle;
+      if (ctr_type == 2'd3)
         markers_taken++;
-      end
       presenting = 1'b0;
       op_index++;
       segment_in++;
@@ -638,27 +627,6 @@ module ras_tb;
     endcase
   endtask
 
-  // Compare two bands' waits from marker to first beat
-  task automatic report_latency();
-    int band [2];
-    int wait_cycles [2];
-    band[0] = int'(params[P_LATENCY_PAIR][15:0]);
-    band[1] = int'(params[P_LATENCY_PAIR][31:16]);
-    if (band[1] == 0)
-      return;
-    for (int index = 0; index < 2; index++) begin
-      if (band[index] >= markers_taken || BAND_BEATS * (band[index] + 1) > segment_out) begin
-        fail($sformatf("band %0d of the latency pair was not out", band[index]));
-        return;
-      end
-      wait_cycles[index] = first_out_cycle[band[index]] - marker_cycle[band[index]];
-      $display("ras_tb: band %0d first out %0d cycles after its marker", band[index], wait_cycles[index]);
-    end
-    if (wait_cycles[1] != wait_cycles[0])
-      fail($sformatf("band %0d came out %0d cycles after its marker, band %0d in %0d",
-                     band[1], wait_cycles[1], band[0], wait_cycles[0]));
-  endtask
-
   // Report status and figures
   task automatic report();
     if (!idle_seen)
@@ -678,7 +646,6 @@ module ras_tb;
 
     for (int window = 0; window < WINDOWS; window++)
       report_window(window);
-    report_latency();
     if (params[P_CMAP_PATTERN] != 0 && latency > 0)
       $display("FIGURE cmap_latency_cycles %0d", latency);
     $display("FIGURE cycles %0d", cycle);

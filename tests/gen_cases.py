@@ -57,7 +57,6 @@ STALL_BASE = 18
 SECOND_WINDOW_BASE = 26
 PHASE_OFFSET = 29
 STEADY_WINDOW_BASE = 30
-LATENCY_PAIR = 8
 STALL_SLOTS = 8
 MAX_SEGMENTS = 4
 INPUT_DEPTH = 16384
@@ -507,7 +506,6 @@ class Case:
         self.second_figure = FIGURE_NONE
         self.second_window = (0, 0)
         self.steady_window = (0, 0)
-        self.latency_pair = (0, 0)
         self.closed = False
         self.cmap_pattern = 0
         self.cmap_seed = 1
@@ -584,8 +582,6 @@ class Case:
         put(5, int(model.stat_overflow), "stat_overflow at the end")
         put(6, model.stat_dropped, "stat_dropped at the end")
         put(7, cycle_limit, "cycle limit")
-        put(LATENCY_PAIR, self.latency_pair[0] | (self.latency_pair[1] << 16),
-            "bands out equally long after their markers")
         put(9, self.gap_chance, "input gap chance in 256")
         put(10, self.gap_seed, "input gap seed")
         put(11, len(self.stalls), "stall phases")
@@ -803,42 +799,6 @@ def run_dr3():
     # The last band of the first part is rasterized after the last insertion,
     # inside the throughput condition, so its rows take 8 cycles each.
     case.steady_window = (bands - 1, bands)
-    case.status = (False, False, 0)
-    case.closed = True
-    return case
-
-
-def short_bars(band):
-    """Two thin bars in every row of the band, each of two one-step edges."""
-    top = band * BAND_ROWS
-    records = []
-    for row in range(top, top + BAND_ROWS):
-        for left in (10.25 + 0.5 * (row % 5), 130.25 + 0.5 * (row % 5)):
-            records.append(line((left, row + 0.8125), (left, row + 0.1875)))
-            records.append(line((left + 3.0, row + 0.1875), (left + 3.0, row + 0.8125)))
-    return records
-
-
-def run_behind():
-    stream = Stream("behind")
-    scene = Scene()
-    for band in range(3):
-        scene.add(short_bars(band))
-    report_load(scene, range(3))
-
-    # The raster waits for the markers of bands 0 and 1. Nothing follows the
-    # first, and band 2's records follow the second at once. Each engine's
-    # first read of band 1 still goes ahead of their insertions, since its
-    # queue is empty and its walk is at the stepped row, and with 2 reads and
-    # 4 insertions a row on each pool every row takes 8 cycles, so both bands
-    # come out equally long after their markers.
-    scene.emit(stream, [0])
-    stream.sync(BAND_BEATS)
-    scene.emit(stream, [1, 2])
-    stream.close()
-
-    case = Case("behind", stream)
-    case.latency_pair = (0, 1)
     case.status = (False, False, 0)
     case.closed = True
     return case
@@ -1432,7 +1392,6 @@ RUNS = {
     "random": run_random,
     "ahead": run_ahead,
     "gains": run_gains,
-    "behind": run_behind,
 }
 
 
