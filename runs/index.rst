@@ -6,7 +6,7 @@ below gives one row for each record, or one for each level where a record
 covers two. Setup figures are at SS and hold figures are the worse of SS and FF,
 with the project's constraints, 5% OCV and the droop derate. Rows before the
 clock tree use ideal clocks and wires estimated from placement, so their
-figures are estimates. The sign-off figures of the tile are also kept in
+figures are estimates. The sign-off figures of both levels are also kept in
 ``signoff.csv``.
 
 .. list-table::
@@ -169,9 +169,30 @@ figures are estimates. The sign-off figures of the tile are also kept in
      -
      -
      -
+   * - ``top_signoff``
+     - top
+     - whole sign-off, 28 checks passed, ``levels`` failed
+     - 0 ps at the head lockup latches, +20.1 ps between registers
+     - 0 ps
+     - +10.0 ps
+     - 0
+     - 0 beyond stock blocks, 244 of 1,220 windows
+     - 62,057 cells, 9,703.7 um2
+   * - ``flat_timing``
+     - top and tiles
+     - flat timing of the signed-off top with the eight tiles and sign-off
+       parasitics, 70 of 70, skew 25.7 ps over all tile flops
+     - +19.4 ps
+     - 0 ps
+     - +9.4 ps
+     -
+     -
+     -
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are
-left to sign-off of the top, and the pixel outputs show -12.1 ps of hold at FF
-there. The routed top's flat row rests on the layout flow's extraction of the first
-routed top.
+left to sign-off of the top, since the flat run takes the mean clock arrival
+that port delays refer to over the tiles' flops as well. Its worst port figures were -12.1 ps of hold at
+FF on the first routed top and, on the signed-off top, -10.7 ps of setup and
+-7.6 ps of hold, where sign-off's own port timing passes. The first routed
+top's flat row rests on the layout flow's extraction of that top.

@@ -42,6 +42,10 @@ Lines from the report::
    * - Wire length
      - 149,190 um
 
+The whole run was repeated on the same layout after the top's RTL changes of
+``top_signoff.rst`` and the steady-band check of ``dr3``, and passed again with
+the same figures (26 passed). Its mutant draw caught 28 of 30 and 19 of 20.
+
 Not covered by this run: the DRC deck checks 36 of the die's 70 windows (the
 others can be drawn with ``--seed``), ASAP7 has no antenna rules and no device
 extraction for LVS, and the tile's timing inside the top is judged by the

@@ -307,3 +307,46 @@ Open and unchecked
   being changed while this run was made. The figures after are for the state
   at its end. The mutant draw follows the RTL, so both checks should be run
   again on the next landing.
+
+Survivors at the top's sign-off
+-------------------------------
+
+The whole sign-off of the top (``top_signoff.rst``) drew four survivors from
+the RTL it signed. One now has a test, two cannot be told apart from the
+design by any input, and one stays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - ``more_expected`` in the engine (``rtl/ras_fd_engine.sv`` line 192),
+       ``read_kind == READ_LIST`` inverted
+     - Killed. Band 4 of ``dr3`` is rasterized after the last insertion and
+       must come out at one beat a cycle. On the mutant its 256 beats take 259
+       cycles with the change in one engine and 290 with it in both.
+   * - ``urgent`` in the engine (line 165) stuck at 0
+     - Survives. A run of three bands of two short bars a row killed it: the
+       raster waits for the markers of bands 0 and 1, band 2's records follow
+       band 1's marker at once, and both bands must come out equally long
+       after their markers (303 cycles on the RTL, 304 on the mutant). It
+       would be a thirteenth testbench run, and the sign-off limits allow
+       twelve, so it was taken out again.
+   * - ``since_fire < 8`` compared with 10 (``rtl/ras_raster_sequencer.sv``
+       line 149)
+     - Equivalent. The counter saturates at 10 instead of 8, and ``fire``
+       only asks for 8 or more. A k-induction run on a miter of both
+       versions (depth 2) proved the invariant that the design's count is the
+       lesser of the mutant's and 8, and failed as it should with the limit
+       set to 7. The proof is not kept in the repository.
+   * - ``!dropping`` stuck at 1 in the insert unit's ``table_claim``
+       (``rtl/ras_curve_insert.sv`` line 229)
+     - Equivalent by reasoning, not proved. Dropping starts only with the
+       raster idle and no band marked, and no marker commits while it lasts,
+       so the fetch row stands at the open band's first row with no fetch
+       or clear pending. The claim reaches the sequencer only through those,
+       so it changes nothing. A monitor over the 12 runs (338 dropping
+       cycles) saw no case against it.
+
+The steady-band check was first seen to fail on a copy of the RTL with the
+mutant put in by hand. All twelve runs pass in Verilator.

@@ -1,0 +1,139 @@
+Top sign-off
+============
+
+These runs take the top from the layout of ``top_route_first.rst`` to its
+first whole sign-off with a verdict. The layout is rebuilt by ``make gds-top``
+from the committed scripts, with the eight copies of the signed-off tile
+(unchanged, the same DEF digest as in ``tile_signoff.rst``).
+
+RTL check
+---------
+
+The sign-off RTL check could not read the top. Six arrays of per-entry
+registers, each entry written through its own gated clock (the engines' stores
+and queues, the open buckets and the reorder's spares), came out of its reader
+as multi-clock memories that it could not map::
+
+    error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+
+Each array is now a packed array fed from a register in each entry's generate
+scope. Synthesis gives the same netlist as before but for register names.
+
+Once it could read the RTL, the check and the netlist equivalence check both
+failed on the four scan inputs of tile 0 only, which the layout had rewired
+through lockup latches added at stitching::
+
+    fail macros: 4 of 4413 macro inputs differ from the RTL: u_tile0/west_scan[0], ...
+
+The four lockup latches now stand in the RTL (``g_scan_head[*].u_lockup``,
+from ``scan_in`` to tile 0's ``west_scan``), and stitching moves each latch
+beside its ``scan_in`` pin. The latch opens on the falling edge, so the bit
+from the pin passes in the first half of the cycle and reaches tile 0's first
+flop in the second. Chains 0 to 3 lost their two head flops. With the latches
+beside tile 0 instead, the path from the pin missed the falling edge by 47 ps
+in the layout flow.
+
+Port buffers
+------------
+
+Repair had put a BUFx12f between the ``rst_n`` port buffer and the AND gate
+ahead of ``ctr_ready``, which cost 18.6 ps on the path between the two ports.
+The clock-tree stage now gives the gate the port buffer to itself and hangs
+the rest of the reset fanout on a second buffer beside it.
+
+.. list-table:: ``rst_n`` to ``ctr_ready`` at SS, sign-off
+   :header-rows: 1
+
+   * - Layout
+     - Output setup
+     - Output hold (FF)
+   * - port buffer shared with the reset fanout
+     - not run (-21.9 ps in the layout flow)
+     - not run
+   * - gate alone on the port buffer
+     - +43.7 ps
+     - +26.0 ps
+
+Whole run
+---------
+
+``signoff run signoff/top.toml -j 4 --record`` took 81 minutes, most of it in
+the DRC deck (244 of the die's 1,220 windows) and the mutants. Every check
+passed but ``levels``, because the tile's own whole run predated the RTL
+changes above (its report lists the changed files, none of them the tile's)::
+
+    PASS  rtl          7 of 7 items passed, 866 s
+    PASS  equiv        6 of 6 items passed, 200 s
+    PASS  slack        36 of 36 items passed, 1161 s
+    PASS  clocks       10 of 10 items passed, 2178 s
+    PASS  ir           2 of 2 items passed, 2217 s
+    PASS  mutants      2 of 2 items passed, 4133 s
+    PASS  drc          3 of 3 items passed, 4837 s
+            note: the deck ran on 244 of the die's 1220 windows; --seed draws others
+            note: 187290 markers lie in 15 rules that stock blocks break too, and are not judged
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ras_tile: build/signoff/tile/report.json says PASS, but changed since: rtl/ras_curve_insert.sv, ...
+    SIGNOFF FAIL top (not signed off): 28 passed; failed: levels
+
+The tile's whole run was repeated on the same layout and the new RTL, and
+passed again (SIGNOFF PASS, 26 passed). The top's second whole run, on the same
+layout, passed the same 28 checks, and ``levels`` failed again, this time on
+the report of an old partial run of the tile that still lay under
+``build/signoff``::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ras_tile: build/signoff/tile-lvs/report.json says PARTIAL
+
+The old folders of partial runs were removed, so that only the whole run's
+report of the tile stands under ``build/signoff``. A check against one of the
+mutants of the first run was then added to the testbench (``verification.rst``).
+A second one came as a thirteenth testbench run, which the design check
+refused (``fail bench/runs: 13 runs (at most 12)``), so it was taken out again
+and the tile and the top were run whole once more.
+
+The last whole run of the top was still under way at this landing, so the
+top's recorded verdict is that of the second run, SIGNOFF FAIL on ``levels``
+alone. The figures below come from the first and second runs, on the layout
+that the scripts build now. The second run took the tiles' power from the same
+partial report, which has none, so it counted each tile only by its Liberty
+view (58.5 mW in all, IR 1.48%). The power and IR figures below are the first
+run's, which counted each tile with the 7.364 mW of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, worst mode and corner
+     - 0 ps, at the head lockup latches, which borrow 159.6 ps at SS
+   * - Setup slack between registers, func, SS
+     - +20.1 ps
+   * - Hold slack, worst mode and corner
+     - +10.0 ps (FF)
+   * - ``rst_n`` to ``ctr_ready``
+     - setup +43.7 ps (SS), hold +26.0 ps (FF)
+   * - Static IR drop
+     - 1.49% on VDD and VSS (10.4 mV), limit 1.5%
+   * - Cells at synthesis, placed
+     - 43,502, 62,057
+   * - Die, core, cell and macro area
+     - 114,790.6, 112,193.7, 9,703.7 and 57,176.1 um2
+   * - Power on the workload run
+     - 117.4 mW, of which 92.8 mW in the tiles and SRAMs
+   * - Wire length
+     - 770,921 um
+   * - Coverage, mutants
+     - lines 100%, branches 98.5%, mutants 96.7%, control mutants 85%
+
+In the first two runs the mutant check passed its bar with four survivors: the saturation limit of
+the sequencer's ``since_fire`` (``rtl/ras_raster_sequencer.sv`` line 149), the
+engine's ``more_expected`` and ``urgent`` (``rtl/ras_fd_engine.sv`` lines 192
+and 165), and ``!dropping`` in the insert unit's ``table_claim``
+(``rtl/ras_curve_insert.sv`` line 229). The second now has a test, the first
+and last cannot be told apart from the design by any input, and the third
+stays (``verification.rst``, section Survivors at the top's sign-off).
+
+Not covered by these runs: the DRC deck checks 244 of the die's 1,220 windows,
+ASAP7 has no antenna rules and no device extraction for LVS, the SRAMs' timing
+and power come from typical-only views, and timing inside the tiles is judged
+by the project's flat timing (``flat_timing.rst``), not here.
