@@ -37,7 +37,7 @@ top,exceptions,1
 top,hold_slack_ns,0.009971
 top,period_ns,1
 top,pixels_per_cycle,32
-top,power_mw,58.5232
+top,power_mw,117.433
 top,setup_slack_ns,0
 top,synth_cells,43502
 top,timed_endpoints,62282

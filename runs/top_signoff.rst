@@ -91,13 +91,20 @@ A second one came as a thirteenth testbench run, which the design check
 refused (``fail bench/runs: 13 runs (at most 12)``), so it was taken out again
 and the tile and the top were run whole once more.
 
-The last whole run of the top was still under way at this landing, so the
-top's recorded verdict is that of the second run, SIGNOFF FAIL on ``levels``
-alone. The figures below come from the first and second runs, on the layout
-that the scripts build now. The second run took the tiles' power from the same
-partial report, which has none, so it counted each tile only by its Liberty
-view (58.5 mW in all, IR 1.48%). The power and IR figures below are the first
-run's, which counted each tile with the 7.364 mW of its own run.
+The last whole run gave the top's first SIGNOFF PASS. Its figures went to
+``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 1124 s
+    PASS  ir           2 of 2 items passed, 2170 s
+    PASS  mutants      2 of 2 items passed, 3193 s
+    PASS  drc          3 of 3 items passed, 4420 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The second run had taken the tiles' power from the same partial report, which
+has none, so it counted each tile only by its Liberty view (58.5 mW in all, IR
+1.48%). The last run counted each tile with the power of its own run, as the
+first did. The figures below are the last run's.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +120,7 @@ run's, which counted each tile with the 7.364 mW of its own run.
    * - ``rst_n`` to ``ctr_ready``
      - setup +43.7 ps (SS), hold +26.0 ps (FF)
    * - Static IR drop
-     - 1.49% on VDD and VSS (10.4 mV), limit 1.5%
+     - 1.49% on VDD, 1.49% on VSS (10.4 mV), limit 1.5%
    * - Cells at synthesis, placed
      - 43,502, 62,057
    * - Die, core, cell and macro area
@@ -123,7 +130,7 @@ run's, which counted each tile with the 7.364 mW of its own run.
    * - Wire length
      - 770,921 um
    * - Coverage, mutants
-     - lines 100%, branches 98.5%, mutants 96.7%, control mutants 85%
+     - lines 100%, branches 98.5%, mutants 96.7%, control mutants 90%
 
 In the first two runs the mutant check passed its bar with four survivors: the saturation limit of
 the sequencer's ``since_fire`` (``rtl/ras_raster_sequencer.sv`` line 149), the
