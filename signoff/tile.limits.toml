@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 66.096 x 91.530 um, 1.4:1 at 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6050.0

@@ -60,3 +60,29 @@ load_ff = 5.0
 figure = "pixels_per_cycle"
 value = "bench_workload_pixels / bench_workload_cycles"
 min = 32.0
+
+# every row of up to 16 steps in 8 cycles, in each stress run
+[[goal]]
+figure = "bench_dr1_row_cycles"
+max = 8.0
+
+[[goal]]
+figure = "bench_dr3_row_cycles"
+max = 8.0
+
+[[goal]]
+figure = "bench_dr5_row_cycles"
+max = 8.0
+
+[[goal]]
+figure = "bench_paced_row_cycles"
+max = 8.0
+
+[[goal]]
+figure = "bench_uneven_row_cycles"
+max = 8.0
+
+# outline at RTL freeze: 601.344 x 190.890 um, eight tiles in a row over the SRAM and logic strip
+[[goal]]
+figure = "die_area_um2"
+max = 114800.0
