@@ -12,7 +12,7 @@ include tools/route_top.mk
 include tools/handoff.mk
 
 .PHONY: help ci model unit unit-decoder unit-tile unit-reorder unit-curves bench bench-simulator cases \
-	check-floorplan signoff-function signoff-early corner clean
+	check-floorplan signoff-function signoff-early corner proof clean
 
 help:
 	@echo "make ci                 the checks that run on every landing"
@@ -21,6 +21,7 @@ help:
 	@echo "make bench              every testbench run in Verilator"
 	@echo "make bench-simulator    every testbench run in the team simulator"
 	@echo "make cases              regenerate tests/cases from the model"
+	@echo "make proof              proof that the since_fire limit of the raster is free above 8"
 	@echo "make synth              synthesis of tile and top"
 	@echo "make place-tile         tile through detailed placement"
 	@echo "make place-top          top through detailed placement"
@@ -54,6 +55,10 @@ cases:
 
 bench:
 	scripts/bench.sh
+
+# Proofs outside CI
+proof:
+	bash formal/run_since_fire.sh
 
 # Floorplan and scan targets on the placed tile and top
 check-floorplan: tile-stages

@@ -334,11 +334,13 @@ design by any input, and one stays.
        twelve, so it was taken out again.
    * - ``since_fire < 8`` compared with 10 (``rtl/ras_raster_sequencer.sv``
        line 149)
-     - Equivalent. The counter saturates at 10 instead of 8, and ``fire``
-       only asks for 8 or more. A k-induction run on a miter of both
-       versions (depth 2) proved the invariant that the design's count is the
-       lesser of the mutant's and 8, and failed as it should with the limit
-       set to 7. The proof is not kept in the repository.
+     - Equivalent, proved. The counter saturates at 10 instead of 8, and
+       ``fire`` only asks for 8 or more. ``make proof`` runs
+       ``formal/run_since_fire.sh``, which compares the sequencer with a copy
+       of limit 10 on a miter under the curve unit's raster clock gate, by
+       property-directed reachability (PASS in about 10 s), and runs the same
+       proof with a limit of 7, which fails with a counterexample at step 17
+       as it must. The proof runs outside CI.
    * - ``!dropping`` stuck at 1 in the insert unit's ``table_claim``
        (``rtl/ras_curve_insert.sv`` line 229)
      - Equivalent by reasoning, not proved. Dropping starts only with the
