@@ -27,17 +27,17 @@ views-routed-top: route-top
 # every corner are the same extraction.
 define handoff_level
 	@env $(4) FLOW_HANDOFF_DIR=$(HANDOFF_DIR)/$(1) $(STAGE) --name "hand-off: $(1) abstract and netlists" \
-	  --stamp $(HANDOFF_DIR)/$(1)/views.inputs --log $(HANDOFF_DIR)/logs/$(1)_views.log \
+	  --stamp $(HANDOFF_DIR)/stamps/$(1)_views.inputs --log $(HANDOFF_DIR)/logs/$(1)_views.log \
 	  $(foreach output,$(2).lef $(2).v $(2)_physical.v,--output $(HANDOFF_DIR)/$(1)/$(output)) \
 	  $(foreach input,flow/handoff_views.tcl $(FLOW_COMMON) $(3)/11_finish.inputs,--input $(input)) \
 	  -- $(LAYPNR) -exit flow/handoff_views.tcl
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
 	@env $(4) FLOW_HANDOFF_DIR=$(HANDOFF_DIR)/$(1) FLOW_MODE=$(mode) FLOW_CORNER=$(corner) $(STAGE) \
-	  --name "hand-off: $(1) $(mode) constraints at $(corner)" --stamp $(HANDOFF_DIR)/$(1)/$(mode)_$(corner).inputs \
+	  --name "hand-off: $(1) $(mode) constraints at $(corner)" --stamp $(HANDOFF_DIR)/stamps/$(1)_$(mode)_$(corner).inputs \
 	  --log $(HANDOFF_DIR)/logs/$(1)_sdc_$(mode)_$(corner).log --output $(HANDOFF_DIR)/$(1)/$(2)_$(mode)_$(corner).sdc \
 	  $(foreach input,flow/handoff_sdc.tcl $(FLOW_COMMON) constraints/$(1)_$(mode).sdc $(5) $(3)/11_finish.inputs $(6),--input $(input)) \
 	  -- $(LAYPNR) -exit flow/handoff_sdc.tcl))
-	@$(STAGE) --name "hand-off: $(1) gds" --stamp $(HANDOFF_DIR)/$(1)/gds.inputs --log $(HANDOFF_DIR)/logs/$(1)_gds.log \
+	@$(STAGE) --name "hand-off: $(1) gds" --stamp $(HANDOFF_DIR)/stamps/$(1)_gds.inputs --log $(HANDOFF_DIR)/logs/$(1)_gds.log \
 	  --output $(HANDOFF_DIR)/$(1)/$(2).gds \
 	  $(foreach input,scripts/handoff_gds.py scripts/gds_merge.py $(3)/final.gds.inputs,--input $(input)) \
 	  -- $(PYTHON) scripts/handoff_gds.py --gds $(3)/final.gds --top $(2) \
