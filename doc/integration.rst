@@ -2,133 +2,430 @@
 Williton-RAS integration
 ========================
 
-The data-path ASIC carries 16 Williton-RAS macros, one for each group of beam
-columns. Each macro takes the contour stream of its group from the contour
-decompressor on its west edge and sends dose pixels to the blanker formatter from
-its south edge. The correction-map bus of the proximity-correction block crosses
-each macro from west to east on its way to the formatter. The macro is a hard
-block routed on M1 to M7, with its supply on M8 and M9. Its first placement
-measured 601.344 by 191.430 um (run record First placement), and its height
-follows the tile's, which the specification derives in section Floorplan. You
-place it unmirrored, so that the passing bus enters on the west and leaves on
-the east.
+The data-path ASIC carries 16 Williton-RAS macros (``ras_top``), one for each
+group of beam columns. Each macro takes the contour stream of its group from the
+contour decompressor on its west edge and sends dose pixels to the blanker
+formatter from its south edge. The correction-map bus of the proximity-correction
+block crosses each macro from west to east on its way to the formatter. The
+macro is a hard block with one clock, routed on M1 to M7, with its supply grid
+on M8 and M9 and its supply pins on M9. The ports, stream formats and reset
+rules are given in the interface specification, and this guide gives what you
+need to place, connect, clock and power the macro.
+
+Figures that will change when the final layout is built (clock insertion delay,
+power and IR drop) stand in tables of their own, each with the run it comes
+from, so that they can be refreshed from the next run records.
 
 
-Connections
-===========
+Placement
+=========
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 26 40
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Outline
+     - 601.344 x 190.890 um, origin at the south-west corner (LEF ``SIZE``)
+   * - Orientation
+     - R0 (north) only
+   * - Signal routing inside
+     - M1 to M7, obstructed in full in the abstract
+   * - Supply grid inside
+     - M8, 35 horizontal straps 2.0 um wide, obstructed in full in the abstract
+   * - Supply pins
+     - M9, 55 VDD and 55 VSS vertical straps 2.0 um wide, 10.8 um apart on
+       each rail, from y = 1.611 to 189.279 um
+   * - Cells next to the outline
+     - The macro keeps its own cells 1.728 um inside its east and west edges and
+       1.620 um inside its north and south edges
+
+You must place the macro unmirrored. A mirror about the y axis would swap the
+west and east edges, so the passing bus would enter on the east, and a mirror
+about the x axis would put the pixel output and ``clk`` on the north edge, away
+from the formatter and the clock tree.
+
+Keep your own cells at least 2 um from the outline, the halo that the macro
+keeps around its own SRAMs, so that your wires can reach the edge pins on their
+own layer. Do not route over the macro on M1 to M8. On M9 you may only connect
+to the supply straps. The chip's own M8 and M9 grid must not cross the macro,
+because its M8 straps fill the whole outline and its M9 straps are the pins.
+
+
+Pins
+====
+
+Every signal pin lies on the outline and reaches 0.192 um into the macro. The
+table gives the pins by edge and layer as the abstract's read-back counts them
+(run record Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 68
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports, from the south-west corner
+   * - West
+     - M4
+     - 133
+     - ``ctr_ready`` at y = 4.092 um, ``rst_n`` at 4.188 um, ``ctr_valid``
+       at 5.484 um, ``ctr_type[0]`` and ``[1]`` at 6.156 and 6.828 um, then
+       ``ctr_data[0]`` at 7.548 um up to ``ctr_data[127]`` at 95.388 um
+   * - West
+     - M6
+     - 257
+     - ``cmap_in_valid`` at y = 100.688 um, then ``cmap_in_data[0]`` at
+       100.944 um up to ``cmap_in_data[255]`` at 186.320 um
+   * - East
+     - M6
+     - 257
+     - ``cmap_out_valid`` and ``cmap_out_data``, each bit at exactly the height
+       of the same bit of ``cmap_in``
+   * - South
+     - M5
+     - 159
+     - ``scan_en`` at x = 26.172 um, ``scan_in[0:7]`` from 31.068 to
+       64.764 um, ``scan_out[0:7]`` from 69.660 to 103.404 um, status from
+       108.300 to 156.684 um, ``pix_valid`` at 165.036 um, ``pix_ready`` at
+       166.284 um, the even bits of ``pix_data`` and ``clk`` at 340.236 um
+   * - South
+     - M7
+     - 128
+     - The odd bits of ``pix_data``
+   * - Supply
+     - M9
+     - 2
+     - ``VDD`` and ``VSS``, the straps above
+
+The passing bus runs straight across the macro. Bit *i* leaves on the east at
+the height and on the layer where it enters on the west, so the wires from the
+proximity-correction block and on to the formatter can stay on M6 tracks.
+
+Both wide buses keep their bit order along the edge. ``ctr_data`` rises from
+bit 0 at the south end of its group to bit 127 at the north end, about
+0.69 um apart. ``pix_data`` runs from bit 0 at x = 167.484 um to bit 255 at
+513.036 um, about 1.355 um apart, alternating between M5 (even bits) and M7
+(odd bits). Byte *p* of a beat (bits 8\ *p* + 7 to 8\ *p*) is pixel
+32\ *s* + *p* of the strip being sent, so the formatter's columns rise from
+west to east along the south edge.
+
+
+Clock
+=====
+
+``clk`` is the only clock. It runs at 1.0 GHz in functional mode and at
+100 MHz in scan shift, and it enters on the south edge on M5. Inside the macro
+it feeds two trees from the pin: a trunk to the eight tiles and a register tree
+for the top's own registers and SRAMs (specification, section Clock
+distribution). The macro has no other clock, no generated clock and no
+synchronizer.
+
+The Liberty view of each corner gives the insertion delay as the earliest and
+latest rising edge at the macro's registers, as a function of the slew at
+``clk``. Your clock tree must treat ``clk`` as a sink with this delay. Every
+port budget below counts from the mean clock arrival at the macro's registers,
+so you must balance the registers of the contour decompressor, the blanker
+formatter and the proximity-correction block against the ``clk`` pin plus the
+mean arrival, not against the pin alone.
+
+.. list-table:: Clock insertion delay (changes with the final layout)
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Liberty view, earliest and latest rise at 20 ps slew
+     - Mean arrival at the registers, sign-off
+     - Run record
+   * - SS, 0.63 V, 100 C
+     - 276.2 and 363.4 ps
+     - 355.4 ps
+     - Hand-off views
+   * - TT
+     - 214.8 and 287.2 ps
+     - 267.8 ps
+     - Hand-off views
+   * - FF
+     - 180.5 and 245.0 ps
+     - 221.0 ps
+     - Hand-off views
+
+The Liberty figures carry the 5% OCV derate of the constraints on each side.
+Inside the macro, the clock arrivals at all 39,312 tile flops spread over
+25.7 ps (run record Flat timing across the tiles), the top's own registers
+spread over 59.3 ps, and every register on a port path lies within 27.1 ps of
+the mean arrival (sign-off figures quoted in run record Hand-off views). You
+need to balance nothing inside the macro.
+
+
+Port budgets
+============
+
+Each budget is the delay outside the macro, counted from the mean clock arrival
+at the macro's registers. An input must arrive by the given time after the
+clock edge, and an output is ready by the given time before the next edge. Every
+minimum delay is 0 ps. The budgets are the specification's and are the ones
+that sign-off times the macro against.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 16 16 26
 
    * - Ports
-     - Side
+     - Direction
+     - Functional (1.0 ns)
+     - Shift (10 ns)
      - Connects to
-     - Timing the macro assumes
-   * - ``ctr_*``, ``rst_n``
-     - west
-     - Contour decompressor, reset
-     - Inputs arrive 450 ps after the clock, ``ctr_ready`` is needed 400 ps
-       before it
-   * - ``cmap_in_*``
-     - west
+   * - ``ctr_valid``, ``ctr_type``, ``ctr_data``
+     - in
+     - 450 ps
+     - 4.5 ns
+     - Contour decompressor
+   * - ``ctr_ready``
+     - out
+     - 400 ps
+     - 4.0 ns
+     - Contour decompressor
+   * - ``pix_ready``
+     - in
+     - 450 ps
+     - 4.5 ns
+     - Blanker formatter
+   * - ``pix_valid``, ``pix_data``
+     - out
+     - 400 ps
+     - 4.0 ns
+     - Blanker formatter
+   * - ``cmap_in_valid``, ``cmap_in_data``
+     - in
+     - 500 ps
+     - 4.5 ns
      - Proximity-correction block
-     - 500 ps after the clock
-   * - ``cmap_out_*``
-     - east
+   * - ``cmap_out_valid``, ``cmap_out_data``
+     - out
+     - 500 ps
+     - 4.0 ns
      - Blanker formatter
-     - Needed 500 ps before the clock
-   * - ``pix_*``
-     - south
-     - Blanker formatter
-     - ``pix_data`` and ``pix_valid`` needed 400 ps before the clock,
-       ``pix_ready`` arrives 450 ps after it
-   * - ``clk``, ``scan_*``, ``stat_*``
-     - south
-     - Clock tree, test controller, status registers
-     - Inputs 450 ps, outputs 400 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - in
+     - 450 ps
+     - 4.5 ns
+     - Reset synchronizer, test controller
+   * - ``scan_out``, ``stat_*``
+     - out
+     - 400 ps
+     - 4.0 ns
+     - Test controller, status registers
 
-In scan shift, at 10 ns, every input arrives 4.5 ns after the clock and every
-output is needed 4 ns before it. The port functions, the stream formats and the reset behaviour are given in the
-interface specification.
+Note that ``rst_n`` reaches ``ctr_ready`` through one gate, the only path from
+a port to a port. The two budgets leave it 120 ps, and sign-off timed it with
++43.7 ps of setup slack at SS and +26.0 ps of hold slack at FF (run record Top
+sign-off). Sign-off assumes a BUFx4 (``BUFx4_ASAP7_75t_R``) driving each input
+and a load of 5 fF on every port.
+
+
+Scan
+====
+
+The macro has eight scan chains, shifted at 100 MHz with ``scan_en`` at 1.
+``scan_en`` is 0 in functional mode. The chains were traced and shifted through
+the routed netlist by the project's scan shift check (``make scan-top``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 16 44
+
+   * - Chains
+     - Path
+     - Flops
+     - Lockup latches
+   * - 0 and 2
+     - ``scan_in`` through the eight tiles to ``scan_out``
+     - 9,828 each
+     - 9: one beside ``scan_in`` and one at the east end of each tile
+   * - 1 and 3
+     - ``scan_in`` through the eight tiles to ``scan_out``
+     - 9,836 each
+     - 9, placed as for chains 0 and 2
+   * - 4 to 7
+     - The top's other registers, in four bands from west to east
+     - 3,171 each
+     - none
+
+Chains 0 to 3 return the shifted data true and chains 4 to 7 return it
+inverted. The lockup latches open on the falling edge, so the bit from
+``scan_in`` of chains 0 to 3 passes its latch in the first half of the cycle,
+and each tile's last bit passes in the second half. The longest chain needs
+9,836 shift cycles, 98.4 us at 100 MHz.
+
+
+Reset
+=====
+
+``rst_n`` is active low and synchronous to ``clk``. You must release it from
+your own reset synchronizer and hold it low for at least 16 cycles. It resets
+the whole macro except the passing bus. Drive ``cmap_in_valid`` during reset,
+so that ``cmap_out_valid`` is known 10 cycles later.
+
+.. list-table:: Outputs while ``rst_n`` is low
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Output
+     - Value
+   * - ``ctr_ready``
+     - 0 in every cycle, including the first, because it is gated with
+       ``rst_n`` itself
+   * - ``pix_valid``
+     - The old value in the first cycle, then 0 from the first edge that
+       samples ``rst_n`` low. A beat taken in that first cycle counts as
+       delivered.
+   * - ``pix_data``
+     - Not specified while ``pix_valid`` is 0
+   * - ``stat_contract``, ``stat_overflow``, ``stat_dropped``, ``stat_idle``
+     - 0 from the first edge that samples ``rst_n`` low
+   * - ``cmap_out_valid``, ``cmap_out_data``
+     - ``cmap_in`` of 10 cycles earlier, as in normal operation
+   * - ``scan_out``
+     - Not specified, since the chains carry functional data outside shift
+
+In the first cycle after ``rst_n`` rises, ``ctr_ready`` is 1 and an item
+offered then is taken. The macro then clears its 256 bucket words, one a cycle,
+and items wait in the input register and the decoder meanwhile, so
+``ctr_ready`` falls once those are full. ``pix_valid`` stays 0 until the first
+marked band has been rasterized.
 
 
 Passing bus
 ===========
 
-The correction map leaves ``cmap_out`` exactly 10 cycles after it enters
-``cmap_in``, with no handshake, and the bus keeps flowing through a reset and
-through any stall of the pixel output. The formatter must therefore align the
-map with the pixels by the fixed 10 cycles. The bound for the macro is 11
-cycles.
+``cmap_out`` repeats ``cmap_in`` exactly 10 cycles later, with no handshake.
+The testbench measured 10 cycles in every run, at least and at most, in the
+sign-off runs of both levels (run record Hand-off views). The
+latency is fixed by the ten registers on the way, one at the entry, one in each
+tile and one at the exit, and does not depend on reset, on ``pix_ready`` or on
+the contour stream. The formatter must align the map with the pixels by these
+10 cycles. The specification bounds the latency at 11 cycles.
 
 
-Clock and reset
-===============
+Power and IR drop
+=================
 
-``clk`` runs at 1.0 GHz in functional mode and 100 MHz in scan shift. It enters
-the south edge, and the insertion delay to the macro's registers is given in its
-Liberty view, so the chip tree can balance it. Inside the macro a trunk carries
-the clock to the eight tiles and a separate tree to the top's own registers
-(specification, section Clock distribution). The macro has no other clock and
-no synchronizer.
+The supply pins are the M9 straps. The IR analysis of sign-off feeds them from
+a checkerboard of 16 um bumps, 43.2 um apart in both directions, VDD and VSS
+alternating, each bump touching the straps of its own rail under its pad at
+five points. The rows of contact points lie at y = 22 to 38, 65.2 to 81.2,
+108.4 to 124.4 and 151.6 to 167.6 um, and the VDD bump of the first row covers
+the straps at x = 18.128 and 28.928 um. The full list is the ``[power]`` table
+of the top's sign-off configuration. Your bump map must put a bump of the same
+rail over each of these points, or the IR figures below no longer hold.
 
-``rst_n`` is synchronous to ``clk``. The chip must release it through its own
-reset synchronizer, hold it low for at least 16 cycles, and drive
-``cmap_in_valid`` during the reset so that ``cmap_out_valid`` is known when it
-ends.
+The static IR limit is 2% a rail, and the slow corner's timing assumes that
+whole drop (specification, section Corners). The limit is shared between the
+levels because their drops add: the tile takes 0.5% and the top 1.5%, which
+leaves nothing to the chip's grid by budget. The measured drops leave 0.13% of
+the supply (about 0.9 mV at TT) for the path from your bumps to the M9 straps.
+The bumps must therefore sit directly on the straps as assumed above.
 
+.. list-table:: Power and IR drop (changes with the final layout)
+   :header-rows: 1
+   :widths: 34 22 22 22
 
-Power
-=====
+   * - Figure
+     - Tile
+     - Top, with eight tiles
+     - Run record
+   * - Power on the workload run, TT
+     - 7.36 mW
+     - 117.4 mW, 92.8 mW of it in the tiles and SRAMs
+     - Tile sign-off, Top sign-off
+   * - Static IR drop, VDD and VSS
+     - 0.38% (2.7 mV)
+     - 1.49% (10.4 mV)
+     - Tile sign-off, Top sign-off
+   * - Share of the 2% limit
+     - 0.5%
+     - 1.5%
+     - Specification
+   * - Left to the chip's grid
+     - 
+     - 0.13% (2.0 - 0.38 - 1.49)
+     -
 
-The supply pins are the M9 straps of the top grid. The macro's grid uses the
-whole static IR limit of 2% a rail, measured from ideal M9 pins, and its setup
-timing assumes that drop. Any drop in the chip grid before the M9 pins is outside
-that budget, and the chip must cover it with its own margin. Each SRAM is taken
-at 2 mW in the macro's analysis.
+The power comes from the activity of the testbench's workload run, 2,048 cycles
+at 32 pixels a cycle (from 1,253 to 3,301 ns). The analysis takes each SRAM at
+2 mW.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds both levels to GDS, writes their routed views and
-collects them in ``build/handoff/tile/`` and ``build/handoff/top/``. The chip
-uses the top views. The tile views are included because the top's GDS and
-netlist instantiate the tile.
+``make handoff`` writes the views of both levels from the routed databases into
+``build/handoff/top/`` and ``build/handoff/tile/``, then reads every view back
+in a fresh session and stops on any view that is missing, empty or unreadable.
+You integrate the top views. The tile views are included because the top's GDS
+and netlist instantiate the tile (``ras_tile``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 16 34 50
 
    * - View
      - File
      - Content
    * - GDS
-     - ``final.gds``
-     - Merged layout with the kit's cells and, at the top, the tile. The
-       kit's SRAMs have no layout and stay empty cells.
+     - ``ras_top.gds``, ``ras_tile.gds``
+     - The routed layout merged with the kit's cells, the eight tiles and the
+       seven SRAMs. The kit has no layout for its SRAMs, so each SRAM cell
+       holds the outline, pins and labels of its LEF abstract.
    * - LEF
-     - ``ras_tile.lef``, ``ras_top.lef``
-     - Abstract with pins, obstructions on the routing layers and the supply
-       pins
+     - ``ras_top.lef``, ``ras_tile.lef``
+     - Outline, signal pins, obstructions on M1 to M8 (the tile M1 to M6) and
+       the supply pins (the top's on M9, the tile's on M6)
    * - Liberty
-     - ``ras_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``, and likewise
-       for ``ras_top``
-     - Timing at SS, TT and FF, each written in a session of its own from the
-       routed database with its extracted wires and from the constraints
-       without their driving cells
+     - ``ras_top_slow.lib``, ``_typical.lib``, ``_fast.lib``, likewise for
+       ``ras_tile``
+     - SS (0.63 V, 100 C), TT and FF, each written in a session with one
+       corner's cells and the extracted wires, from the functional constraints
+       without their driving cells. The kit has TT views of every standard cell
+       used, so the TT view is written too.
    * - Netlist
-     - ``final.v``
-     - Routed Verilog netlist with scan
+     - ``ras_top.v`` and ``ras_top_physical.v``, likewise for ``ras_tile``
+     - The routed netlist without and with the taps and fill cells
    * - SPEF
-     - ``final.spef``
-     - Parasitics of the routed netlist
+     - ``ras_top_slow.spef``, ``_typical.spef``, ``_fast.spef``, likewise for
+       ``ras_tile``
+     - The routed wires. The kit has one set of extraction rules, so the three
+       files hold the same extraction.
    * - SDC
-     - ``clock.sdc`` with ``top_func.sdc`` and ``top_shift.sdc``, or the
-       tile's ``tile_func.sdc``, ``tile_shift.sdc`` and ``tile_ports.sdc``
-     - Constraints of each mode, as used for sign-off
+     - ``ras_top_func_slow.sdc``, ``ras_top_shift_slow.sdc`` and so on for
+       each mode and corner, likewise for ``ras_tile``
+     - The sign-off constraints of the mode as read at that corner, with every
+       value resolved: clock, uncertainty, derates, case analysis on
+       ``scan_en``, driving cells, loads and port delays. Each port delay
+       refers to one register's clock pin (``-reference_pin``) chosen at the
+       mean clock arrival of that corner, so the file reads alone with the
+       netlist and the SPEF.
 
-The routed tile's views exist (run record First routed tile). The top's views
-wait for its routed layout. The timing of the SRAMs rests on the kit's typical
-model, so the Liberty views are estimates for paths through them.
+Times in the Liberty and SDC files are in ps and capacitances in fF, the units
+of the kit's libraries.
+
+
+Estimates and open points
+=========================
+
+These figures rest on estimates or on checks that did not cover everything:
+
+- The kit's SRAMs have typical timing views only. Sign-off derates them by 10%
+  each way (with the slow corner's droop on the late side), so every path
+  through an SRAM, and the Liberty views' arcs that include one, are estimates.
+  The power analysis takes each SRAM at 2 mW.
+- The SRAM cells in the GDS hold their abstracts only, not a layout.
+- DRC ran on sampled windows: 36 of the tile's 70 and 244 of the top's 1,220.
+  The kit has no antenna rules.
+- LVS ran without device extraction, which the kit does not provide.
+- The insertion delay, power and IR figures above come from the layouts that
+  were signed off, and must be read again from the run records of the final
+  layout.

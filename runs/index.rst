@@ -188,6 +188,17 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      -
      -
+   * - ``handoff``
+     - top and tile
+     - hand-off views of the signed-off layouts, each read back alone: GDS,
+       LEF and Liberty at three corners, 12 of 12 constraint files with netlist
+       and SPEF
+     - -7.4 ps in the layout tool's timer, 0 ps in OpenSTA as in sign-off
+     - -7.4 ps, 0 ps in OpenSTA
+     - -1.6 ps in the layout tool's timer, +10.0 ps in OpenSTA as in sign-off
+     -
+     - not run
+     - 293 cells in the top's GDS, every one with geometry
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are
@@ -195,4 +206,7 @@ left to sign-off of the top, since the flat run takes the mean clock arrival
 that port delays refer to over the tiles' flops as well. Its worst port figures were -12.1 ps of hold at
 FF on the first routed top and, on the signed-off top, -10.7 ps of setup and
 -7.6 ps of hold, where sign-off's own port timing passes. The first routed
-top's flat row rests on the layout flow's extraction of that top.
+top's flat row rests on the layout flow's extraction of that top. The negative
+figures of ``handoff`` are the path from ``rst_n`` to ``ctr_ready``, which the
+layout tool's timer counts from the reference register's late and early arrival
+(``handoff.rst``).

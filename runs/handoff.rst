@@ -1,0 +1,226 @@
+Hand-off views
+==============
+
+``make handoff`` at commit d663e35 wrote the views of both levels from the
+signed-off layouts (``top_signoff.rst``, ``tile_signoff.rst``) and read each
+one back in a fresh session. Every route stage and the GDS of both levels were
+unchanged, so the run built only the views. It took 1 min 39 s from an empty
+``build/handoff``, about 55 s for the views and 40 s for the read-back, and
+65 s when the views were already built.
+
+Before this run the hand-off folder held the constraint files as committed,
+which source the sign-off tool's helper and pick the port budgets' reference
+register only when a layout is loaded, the top's GDS with empty SRAM cells, and
+abstracts with obstructions on the threshold-voltage layers and a blanket over
+the top's M9 supply pins.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - View
+     - How it is written
+     - Read-back
+   * - GDS
+     - The routed GDS of the level. At the top each empty SRAM cell takes the
+       outline, pins and labels of its LEF, since the kit has no SRAM layout.
+     - ``scripts/check_gds.py``: tile 186 cells placed 330,154 times, shapes on
+       38 layers; top 293 cells placed 4,617,463 times, shapes on 49 layers;
+       every cell has geometry
+   * - LEF
+     - The abstract with the routing layers blocked, without the
+       threshold-voltage layers and, at the top, without a blanket over M9
+     - Probe below, pins by edge and layer as in the table
+   * - Liberty
+     - The routed views of each corner, one corner loaded in each session,
+       from the functional constraints without driving cells (unchanged)
+     - Probe below, at SS, TT and FF
+   * - Netlist
+     - From the final database, with and without taps and fill
+     - Linked with the constraints below
+   * - SPEF
+     - The flow's extraction, one file for each corner
+     - Read with the constraints below
+   * - SDC
+     - One session for each mode and corner, which reads the extracted wires,
+       then the sign-off constraints, and writes them resolved
+     - Read alone with the netlist and SPEF of the corner, 12 sessions
+
+The abstracts' pins, counted by the probe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - West
+     - East
+     - South
+     - Supply
+   * - tile (66.096 x 91.530 um)
+     - 181 on M4, 257 on M6
+     - 181 on M4, 257 on M6
+     - 128 on M3, 133 on M5
+     - 2 on M6
+   * - top (601.344 x 190.890 um)
+     - 133 on M4, 257 on M6
+     - 257 on M6
+     - 159 on M5, 128 on M7
+     - 2 on M9
+
+Every ``cmap_out_data`` bit of the top's abstract lies at the height of the same
+``cmap_in_data`` bit, both on M6.
+
+Probe around the abstract
+-------------------------
+
+``flow/handoff_probe.tcl`` reads the kit's cells of one corner, the level's LEF
+and its Liberty view of that corner, and links a netlist with the block between
+launch and capture flops. It fails when the LEF and the Liberty view differ in
+their pins, when a pin lies away from the edge, and when no path passes a
+probed pin::
+
+    path through u_block/cmap_in_data[0]: setup slack 1037.1 ps at slow
+    path through u_block/ctr_data[0]: setup slack 971.0 ps at slow
+    path through u_block/cmap_out_data[0]: setup slack 500.5 ps at slow
+    path through u_block/pix_data[0]: setup slack 462.6 ps at slow
+
+It also reads the insertion delay at ``clk`` from the view, the earliest and
+latest rising edge at a 20 ps clock slew:
+
+.. list-table:: Insertion delay in the Liberty views (changes with the final layout)
+   :header-rows: 1
+
+   * - Corner
+     - Tile
+     - Top
+   * - SS
+     - 148.3 and 176.5 ps
+     - 276.2 and 363.4 ps
+   * - TT
+     - 110.9 and 133.0 ps
+     - 214.8 and 287.2 ps
+   * - FF
+     - 89.0 and 108.0 ps
+     - 180.5 and 245.0 ps
+
+The top's sign-off report of this layout gives the mean clock arrival at its
+registers as 355.4 ps at SS, 267.8 ps at TT and 221.0 ps at FF, a spread of
+59.3 ps over its registers, every port register within 27.1 ps of the mean, and
+a passing-bus latency of 10 cycles at least and at most. The tile's report
+gives 2.7 mV of IR drop for its 0.38%.
+
+Constraints read alone
+----------------------
+
+``flow/handoff_sdc_check.tcl`` refuses a file with a ``source`` line, a path
+under ``/opt``, a variable or an ``expr``, then reads it alone with the hand-off
+netlist and SPEF of its corner (and the tile's hand-off views at the top), and
+fails unless the timer's setup check is clean. All 12 sessions passed:
+
+.. list-table:: Worst slack in the layout tool's timer, ps
+   :header-rows: 1
+
+   * - Level and mode
+     - Setup SS
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - tile, func
+     - +15.0
+     - +9.8
+     - +8.1
+     - +6.7
+   * - tile, shift
+     - +1,455.0
+     - +9.8
+     - +8.1
+     - +6.7
+   * - top, func
+     - -7.4
+     - +1.0
+     - -1.1
+     - -1.6
+   * - top, shift
+     - +288.6
+     - +1.0
+     - -1.1
+     - -1.6
+
+Every negative figure at the top is the one path between two ports, ``rst_n``
+to ``ctr_ready``. Both its ends count from the reference register's clock pin.
+The layout tool takes that register's late arrival for the input and its early
+arrival for the output, some 51 ps apart at SS (380.6 and 329.7 ps), and
+removes no common-path pessimism between them::
+
+             23.2    0.3  380.6 ^ u_curves.u_engine0.u_inverse.shift_q[5][1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+             12.8    0.7  907.1 v ctr_ready (out)
+             20.2    0.3 1329.7 ^ u_curves.u_engine0.u_inverse.shift_q[5][1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                           -7.4   slack (VIOLATED)
+
+The same script, run once by hand in OpenSTA (``openroad -exit
+flow/handoff_sdc_check.tcl``, the top's functional files at SS and FF), takes
+the late arrival on both sides, as sign-off does, and reproduces sign-off's
+figures:
+
+.. list-table:: Top, functional mode, ps
+   :header-rows: 1
+
+   * - Figure
+     - Layout tool
+     - OpenSTA
+     - Sign-off
+   * - Worst setup, SS
+     - -7.4
+     - 0.0 (head lockup latches)
+     - 0 (head lockup latches)
+   * - ``rst_n`` to ``ctr_ready``, setup SS
+     - -7.4
+     - +43.5
+     - +43.7
+   * - Worst hold, FF
+     - -1.6
+     - +10.0
+     - +10.0
+   * - ``rst_n`` to ``ctr_ready``, hold FF
+     - -1.6
+     - +26.1
+     - +26.0
+
+The reference register itself differs from sign-off's
+(``u_curves.u_engine0.carry_q[4][38]`` at SS), because the mean arrival is
+taken on the flow's extraction rather than sign-off's. The difference in slack
+is under 0.2 ps. On the flow's extraction the tile's figures differ from its
+sign-off (+14.3 ps setup, +7.2 ps hold) by under 1 ps.
+
+Runs that must fail
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - the top's routed GDS before hand-off (``build/top/final.gds``)
+     - ``empty cell fakeram7_256x32``, ``empty cell fakeram_256x128``, exit 1
+   * - the tile's committed ``tile_func.sdc`` as hand-off SDC
+     - ``FAIL unresolved line: source [file join [file dirname [info script]] clock.sdc]``, exit 1
+   * - hand-off SDC without the input delay of ``west_carry[3]``
+     - ``There is 1 input port missing set_input_delay``, ``FAIL the timer's setup check is not clean``, exit 1
+   * - an empty tile LEF
+     - ``missing or empty view``, exit 1
+   * - tile LEF without ``west_carry[3]``
+     - ``FAIL pins differ: abstract only , timing view only {west_carry[3]}``, exit 1
+
+Not checked
+-----------
+
+The SPEF is the flow's extraction, not sign-off's, which is not a make
+target. The three corner files are one extraction, because the kit has one set
+of extraction rules. The SRAMs' timing in every view rests on their typical
+models, and their GDS cells are abstracts. The GDS was read and counted but
+not run through DRC or LVS here. The OpenSTA read-back is not part of
+``make handoff``, and it was run for the top's functional files at SS and FF
+only.
