@@ -154,10 +154,10 @@ mean arrival, not against the pin alone.
 
 The Liberty figures carry the 5% OCV derate of the constraints on each side.
 Inside the macro, the clock arrivals at all 39,312 tile flops spread over
-25.7 ps (run record Flat timing across the tiles), the top's own registers
-spread over 59.3 ps, and every register on a port path lies within 27.1 ps of
-the mean arrival (sign-off figures quoted in run record Hand-off views). You
-need to balance nothing inside the macro.
+25.7 ps (run record Flat timing across the tiles). Sign-off of the top, which
+sees each tile as its Liberty view, reports a clock skew of 59.3 ps and every
+register on a port path within 27.1 ps of the mean arrival (figures quoted in
+run record Hand-off views). You need to balance nothing inside the macro.
 
 
 Port budgets
@@ -231,7 +231,8 @@ Scan
 
 The macro has eight scan chains, shifted at 100 MHz with ``scan_en`` at 1.
 ``scan_en`` is 0 in functional mode. The chains were traced and shifted through
-the routed netlist by the project's scan shift check (``make scan-top``).
+the routed netlists by the project's scan shift check (run record Hand-off
+views).
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +327,8 @@ The static IR limit is 2% a rail, and the slow corner's timing assumes that
 whole drop (specification, section Corners). The limit is shared between the
 levels because their drops add: the tile takes 0.5% and the top 1.5%, which
 leaves nothing to the chip's grid by budget. The measured drops leave 0.13% of
-the supply (about 0.9 mV at TT) for the path from your bumps to the M9 straps.
+the supply (about 0.9 mV at the TT supply of 0.70 V) for the path from your
+bumps to the M9 straps.
 The bumps must therefore sit directly on the straps as assumed above.
 
 .. list-table:: Power and IR drop (changes with the final layout)
@@ -387,7 +389,8 @@ and netlist instantiate the tile (``ras_tile``).
    * - Liberty
      - ``ras_top_slow.lib``, ``_typical.lib``, ``_fast.lib``, likewise for
        ``ras_tile``
-     - SS (0.63 V, 100 C), TT and FF, each written in a session with one
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each
+       written in a session with one
        corner's cells and the extracted wires, from the functional constraints
        without their driving cells. The kit has TT views of every standard cell
        used, so the TT view is written too.
