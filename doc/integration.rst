@@ -35,8 +35,9 @@ Placement
    * - Supply grid inside
      - M8, 35 horizontal straps 2.0 um wide, obstructed in full in the abstract
    * - Supply pins
-     - M9, 55 VDD and 55 VSS vertical straps 2.0 um wide, 10.8 um apart on
-       each rail, from y = 1.611 to 189.279 um
+     - M9, 55 VDD and 56 VSS vertical straps 2.0 um wide, 10.8 um apart on
+       each rail, from y = 1.611 to 189.279 um. The rest of M9 is obstructed in
+       the abstract.
    * - Cells next to the outline
      - The macro keeps its own cells 1.728 um inside its east and west edges and
        1.620 um inside its north and south edges
@@ -49,8 +50,9 @@ from the formatter and the clock tree.
 Keep your own cells at least 2 um from the outline, the halo that the macro
 keeps around its own SRAMs, so that your wires can reach the edge pins on their
 own layer. Do not route over the macro on M1 to M8. On M9 you may only connect
-to the supply straps. The chip's own M8 and M9 grid must not cross the macro,
-because its M8 straps fill the whole outline and its M9 straps are the pins.
+to the supply straps, from above. The chip's own M8 and M9 grid must not cross
+the macro, because its M8 straps span the whole outline and its M9 straps are
+the pins.
 
 
 Pins
@@ -384,8 +386,9 @@ and netlist instantiate the tile (``ras_tile``).
        holds the outline, pins and labels of its LEF abstract.
    * - LEF
      - ``ras_top.lef``, ``ras_tile.lef``
-     - Outline, signal pins, obstructions on M1 to M8 (the tile M1 to M6) and
-       the supply pins (the top's on M9, the tile's on M6)
+     - Outline, signal pins, obstructions on M1 to M8 and on M9 around the
+       supply pins (the tile's on M1 to M6), and the supply pins (the top's on
+       M9, the tile's on M6)
    * - Liberty
      - ``ras_top_slow.lib``, ``_typical.lib``, ``_fast.lib``, likewise for
        ``ras_tile``

@@ -1,12 +1,12 @@
 Hand-off views
 ==============
 
-``make handoff`` at commit d663e35 wrote the views of both levels from the
+``make handoff`` at commit f36ab4c wrote the views of both levels from the
 signed-off layouts (``top_signoff.rst``, ``tile_signoff.rst``) and read each
 one back in a fresh session. Every route stage and the GDS of both levels were
-unchanged, so the run built only the views. It took 1 min 39 s from an empty
-``build/handoff``, about 55 s for the views and 40 s for the read-back, and
-65 s when the views were already built.
+unchanged, so the run built only the views. It took 1 min 30 s from an empty
+``build/handoff``, about 50 s for the views and 40 s for the read-back, and
+about 65 s when the views were already built.
 
 Before this run the hand-off folder held the constraint files as committed,
 which source the sign-off tool's helper and pick the port budgets' reference
@@ -32,7 +32,8 @@ Views
        every cell has geometry
    * - LEF
      - The abstract with the routing layers blocked, without the
-       threshold-voltage layers and, at the top, without a blanket over M9
+       threshold-voltage layers and, at the top, with M9 blocked around its
+       111 supply straps (334 rectangles) instead of under a blanket
      - Probe below, pins by edge and layer as in the table
    * - Liberty
      - The routed views of each corner, one corner loaded in each session,
