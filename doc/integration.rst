@@ -306,10 +306,10 @@ Passing bus
 
 ``cmap_out`` repeats ``cmap_in`` exactly 10 cycles later, with no handshake.
 The testbench measured 10 cycles in every run, at least and at most, in the
-sign-off runs of both levels (run record Hand-off views). The
-latency is fixed by the ten registers on the way, one at the entry, one in each
-tile and one at the exit, and does not depend on reset, on ``pix_ready`` or on
-the contour stream. The formatter must align the map with the pixels by these
+sign-off runs of both levels (run record Hand-off views). The latency is fixed
+by the ten registers on the way, one at the entry, one in each tile and one at
+the exit, and does not depend on reset, on ``pix_ready`` or on the contour
+stream. The formatter must align the map with the pixels by these
 10 cycles. The specification bounds the latency at 11 cycles.
 
 
@@ -330,8 +330,8 @@ whole drop (specification, section Corners). The limit is shared between the
 levels because their drops add: the tile takes 0.5% and the top 1.5%, which
 leaves nothing to the chip's grid by budget. The measured drops leave 0.13% of
 the supply (about 0.9 mV at the TT supply of 0.70 V) for the path from your
-bumps to the M9 straps.
-The bumps must therefore sit directly on the straps as assumed above.
+bumps to the M9 straps, so the bumps must sit directly on the straps as
+assumed above.
 
 .. list-table:: Power and IR drop (changes with the final layout)
    :header-rows: 1
@@ -348,15 +348,16 @@ The bumps must therefore sit directly on the straps as assumed above.
    * - Static IR drop, VDD and VSS
      - 0.38% (2.7 mV)
      - 1.49% (10.4 mV)
-     - Tile sign-off, Top sign-off
+     - First routed tile, Top sign-off, and the tile's drop in mV from
+       Hand-off views
    * - Share of the 2% limit
      - 0.5%
      - 1.5%
      - Specification
    * - Left to the chip's grid
      - 
-     - 0.13% (2.0 - 0.38 - 1.49)
-     -
+     - 0.13%, the 2% limit less both drops
+     - 
 
 The power comes from the activity of the testbench's workload run, 2,048 cycles
 at 32 pixels a cycle (from 1,253 to 3,301 ns). The analysis takes each SRAM at
@@ -393,9 +394,8 @@ and netlist instantiate the tile (``ras_tile``).
      - ``ras_top_slow.lib``, ``_typical.lib``, ``_fast.lib``, likewise for
        ``ras_tile``
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each
-       written in a session with one
-       corner's cells and the extracted wires, from the functional constraints
-       without their driving cells. The kit has TT views of every standard cell
+       written in a session with one corner's cells and the extracted wires,
+       from the functional constraints without their driving cells. The kit has TT views of every standard cell
        used, so the TT view is written too.
    * - Netlist
      - ``ras_top.v`` and ``ras_top_physical.v``, likewise for ``ras_tile``
