@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import random
 import subprocess
 import sys
@@ -28,12 +29,15 @@ SOURCES = [
     "ras_fd_start.sv", "ras_fd_store.sv", "ras_fd_engine.sv", "ras_curve_unit.sv",
 ]
 MODELS = ["fakeram_256x128.sv", "fakeram7_256x32.sv", "ICGx1_ASAP7_75t_R.sv"]
-THREADS = 4
+THREADS = int(os.environ.get("CURVES_THREADS", "4"))
 PX = 16
 
 
+TRACE = None
+
+
 def build(trace=False):
-    print("curves: building the harness", flush=True)
+    print("curves: building the harness" + (" with tracing" if trace else ""), flush=True)
     BUILD.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--cc", "--exe", "--build", "-j", str(THREADS), "-O2",
                *(["--trace"] if trace else []),
@@ -145,6 +149,7 @@ class CountingRasterizer(Rasterizer):
 
 
 IDLE = "idle"
+PACE = 400
 
 
 def expected(stream):
@@ -213,6 +218,8 @@ def run_case(name, stream, hold=0, gap=0, burst=0, seed=1, cycles=400000, after_
     command = [str(BINARY), "--stimulus", str(stimulus), "--result", str(result),
                "--seed", str(seed), "--hold", str(hold), "--gap", str(gap),
                "--burst", str(burst), "--cycles", str(cycles)]
+    if TRACE:
+        command += ["--trace", str(BUILD / f"{name}.vcd")]
     if pattern:
         command += ["--hold-on", str(pattern[0]), "--hold-off", str(pattern[1])]
     if after_reset is not None:
@@ -509,6 +516,87 @@ def case_short():
     return stream, inside
 
 
+def rectangle_edges(left, right, top, bottom):
+    """Both side edges of a rectangle, cut at every half row (px)."""
+    levels = [top] + [row + 0.5 for row in range(top, bottom)] + [bottom]
+    records = []
+    for upper, lower in zip(levels, levels[1:]):
+        records.append(line_record(left * PX, lower * PX, left * PX, upper * PX))
+        records.append(line_record(right * PX, upper * PX, right * PX, lower * PX))
+    return records
+
+
+def dr3_records(bands):
+    """Four rectangles from the second band on: eight edges that change segment in every row."""
+    records = []
+    for left, right in ((10.3, 30.6), (70.1, 93.8), (131.4, 150.2), (201.9, 240.5)):
+        records.extend(rectangle_edges(round(left * PX) / PX, round(right * PX) / PX, BAND_ROWS, bands * BAND_ROWS))
+    records.sort(key=start_row)
+    return records
+
+
+def dr3_stream(bands=5, pace=0, lead=2):
+    """The testbench's dr3 rows, each band sent before its marker. With pace set,
+    the bands after the lead spread their records over pace cycles each."""
+    stream = banded_stream(dr3_records(bands), bands=lead)
+    later = banded_stream(dr3_records(bands), bands=bands - lead, first_band=lead)
+    if not pace:
+        return stream + later
+    band_records = [item for item in later if item[0] != TYPE_MARKER]
+    per_band = max(1, len(band_records) // (bands - lead - 1))
+    spare = max(pace - per_band, 0)
+    index = 0
+    for record_type, data in later:
+        if record_type != TYPE_MARKER:
+            gap = spare * (index + 1) // per_band - spare * index // per_band
+            if gap:
+                stream.append((IDLE, gap))
+            index += 1
+        stream.append((record_type, data))
+    return stream
+
+
+def dr3_steady(bands=5):
+    """Rows of the testbench's window, bands 2 to 4, except each band's first row.
+
+    A band's records and marker are 257 input items, one more than the band's
+    256 cycles, so the raster may wait for a band's marker at its first row."""
+    return {row for row in range(2 * BAND_ROWS + 1, bands * BAND_ROWS) if row % BAND_ROWS}
+
+
+def case_dr3_streamed():
+    return dr3_stream(), dr3_steady()
+
+
+def case_dr3_paced():
+    """dr3 with the bands after the first two spread evenly over PACE cycles each."""
+    return dr3_stream(pace=PACE), dr3_steady()
+
+
+def uneven_records(bands):
+    """Rows of 16 steps, 12 of them on one pool's curves.
+
+    A 6 px line of 8 steps and a 2 px line of 4 steps start on every row edge,
+    the long one first. Each gives two steps in every row it crosses. The pool
+    rule sends the first curve of a row to the pool the previous row's second
+    curve did not take, so all long lines share one pool.
+    """
+    records = []
+    for row in range(bands * BAND_ROWS - 6):
+        long_x = (6 + 40 * (row % 6) + (row % 5)) * PX
+        short_x = (26 + 120 * (row % 2) + (row % 7)) * PX
+        records.append(line_record(long_x, row * PX, long_x, (row + 6) * PX))
+        records.append(line_record(short_x, row * PX, short_x, (row + 2) * PX))
+    return records
+
+
+def case_uneven(bands=3):
+    records = uneven_records(bands)
+    stream = [(record_type, encode_record(points)) for record_type, points in records]
+    stream.extend((TYPE_MARKER, encode_marker()) for _ in range(bands))
+    return stream, set(range(8, bands * BAND_ROWS - 8))
+
+
 # Hold patterns as (on, off) cycles, or a random hold with its percentage and longest burst
 HOLD_PATTERNS = [
     ("none", {}),
@@ -525,7 +613,10 @@ def hold_throughput():
     """Both workloads under short hold patterns, rows timed in unheld cycles."""
     lines, lines_inside = case_workload(22, bands=3)
     short, short_inside = case_short()
-    workloads = [("lines", lines, lines_inside, 8), ("short", short, short_inside, 2)]
+    paced, paced_steady = case_dr3_paced()
+    uneven, uneven_steady = case_uneven()
+    workloads = [("lines", lines, lines_inside, 8), ("short", short, short_inside, 2),
+                 ("paced", paced, paced_steady, 0), ("uneven", uneven, uneven_steady, 0)]
     ok = True
     for workload, stream, inside, first_row in workloads:
         for label, options in HOLD_PATTERNS:
@@ -549,11 +640,15 @@ def main():
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--only", default="")
     parser.add_argument("--build-dir", type=Path, default=BUILD, help="build folder")
+    parser.add_argument("--trace", action="store_true", help="build with tracing and dump each case")
+    parser.add_argument("--rows", action="store_true", help="print the row times of the throughput cases")
     arguments = parser.parse_args()
     BUILD = arguments.build_dir.resolve()
     BINARY = BUILD / "obj" / "Vras_curve_unit"
+    global TRACE
+    TRACE = arguments.trace
     if not arguments.no_build:
-        build()
+        build(trace=arguments.trace)
 
     passed = 0
     failed = 0
@@ -629,6 +724,28 @@ def main():
     # Short hold patterns keep rows at 8 unheld cycles
     if not arguments.only or arguments.only == "hold":
         ok = hold_throughput()
+        passed += ok
+        failed += not ok
+
+    # The testbench's dr3 rows with later bands inserted meanwhile, at full rate and paced,
+    # and rows with twelve of their sixteen steps on one pool's curves
+    for name, make in (("dr3_streamed", lambda: case_dr3_streamed()), ("dr3_paced", lambda: case_dr3_paced()),
+                       ("uneven", lambda: case_uneven())):
+        if arguments.only and arguments.only != name:
+            continue
+        stream, steady = make()
+        model, beats, rows, events, end = run_case(name, stream)
+        ok = check(name, model, beats, rows, events, end)
+        times = row_times(rows, steady)
+        slow = [time for time in times if time != 8]
+        every = row_times(rows, {row["index"] for row in rows if row["index"] >= min(steady, default=0)})
+        print(f"curves: {name}: {sum(times) / max(1, len(times)):.2f} cycles a row over {len(times)} steady rows, "
+              f"longest {max(times, default=0)}, {len(slow)} rows over 8; "
+              f"{sum(every) / max(1, len(every)):.2f} over all {len(every)} rows from the first steady one",
+              flush=True)
+        if arguments.rows:
+            print("curves:   row times " + " ".join(str(time) for time in every))
+        ok = ok and not slow and len(times) > 0
         passed += ok
         failed += not ok
 
