@@ -21,10 +21,11 @@ module ras_curve_insert (
   input  logic         raster_idle,
 
   input  logic [1:0]   pool_open,
-  output logic [1:0]   pool_request,
   output logic [1:0]   pool_write,
-  output logic [7:0]   pool_addr,
-  output logic [127:0] pool_wdata,
+  output logic [7:0]   pool_addr0,
+  output logic [7:0]   pool_addr1,
+  output logic [127:0] pool_wdata0,
+  output logic [127:0] pool_wdata1,
   input  logic [7:0]   first_free0,
   input  logic [7:0]   first_free1,
   input  logic [8:0]   free_count0,
@@ -32,7 +33,6 @@ module ras_curve_insert (
   output logic [1:0]   pool_take,
 
   input  logic         table_busy,
-  output logic         table_claim,
   output logic         table_ce,
   output logic         table_we,
   output logic [7:0]   table_addr,
@@ -195,12 +195,26 @@ module ras_curve_insert (
     curve_word[126:114] = coefficient_y[2][12:0];
   end
 
-  // Hold one table write
+  // Queue each pool's writes for the cycles its engine leaves idle
+  localparam int WRITE_DEPTH = 4;
+  localparam int WRITE_POINTER = $clog2(WRITE_DEPTH);
+  localparam int WRITE_WIDTH = 8 + 127;
+
+  logic [1:0]             write_valid;
+  logic [1:0]             write_room;
+  logic [WRITE_WIDTH-1:0] write_head [2];
+
+  // Hold the newest table write, and the one before it while the raster has the table
   logic        pending_valid;
   logic [7:0]  pending_addr;
   logic [31:0] pending_data;
+  logic        spare_valid;
+  logic [7:0]  spare_addr;
+  logic [31:0] spare_data;
   logic        open_commit;
   logic        drain;
+  logic        drain_spare;
+  logic        pending_free;
 
   // Decide on the beat
   logic commit;
@@ -214,20 +228,6 @@ module ras_curve_insert (
 
   assign rule_b_ok = rows_marked < RULE_B_ROWS;
   assign rule_d_ok = !changed || !slot_busy;
-
-  // Ask for the pool port ahead of the walker
-  logic ready_to_write;
-
-  assign ready_to_write = beat_valid && !clearing && beat_kind == KIND_CURVE && !dropping && enough
-                        && in_window && word_ready
-                        && (in_open ? (!pending_valid || pending_addr == start_row[7:0] || !table_busy)
-                                    : (!table_busy && !pending_valid));
-  assign pool_request = ready_to_write ? (pool ? 2'b10 : 2'b01) : 2'b00;
-
-  // An insertion into another bucket first writes out the pending word, ahead
-  // of the raster's bucket fetch, which runs well ahead of its rows
-  assign table_claim = beat_valid && !clearing && beat_kind == KIND_CURVE && !dropping && enough
-                     && in_window && word_ready && in_open && pending_valid && pending_addr != start_row[7:0];
 
   always_comb begin
     commit = 1'b0;
@@ -248,10 +248,10 @@ module ras_curve_insert (
           end else if (in_window) begin
             if (!word_ready) begin
               read_word = !word_reading && !table_busy;
-            end else if (pool_open[pool]) begin
+            end else if (write_room[pool]) begin
               if (in_open) begin
-                commit = !pending_valid || pending_addr == start_row[7:0] || !table_busy;
-              end else if (!table_busy && !pending_valid) begin
+                commit = pending_free;
+              end else if (!table_busy && !pending_valid && !spare_valid) begin
                 commit = 1'b1;
                 write_word = 1'b1;
               end
@@ -263,7 +263,7 @@ module ras_curve_insert (
           beat_done = 1'b1;
         end
         default: begin
-          marker_commit = !pending_valid && rule_b_ok && rule_d_ok;
+          marker_commit = !pending_valid && !spare_valid && write_valid == 2'b00 && rule_b_ok && rule_d_ok;
           beat_done = marker_commit;
         end
       endcase
@@ -275,10 +275,63 @@ module ras_curve_insert (
   assign cfg_gain = beat_gain;
   assign seal = marker_commit && changed;
 
-  assign pool_write = commit ? (pool ? 2'b10 : 2'b01) : 2'b00;
-  assign pool_addr = entry;
-  assign pool_wdata = curve_word;
-  assign pool_take = pool_write;
+  assign pool_take = commit ? (pool ? 2'b10 : 2'b01) : 2'b00;
+
+  for (genvar index = 0; index < 2; index++) begin : g_write
+    logic                                    push;
+    logic                                    pop;
+    logic [WRITE_POINTER:0]                  count;
+    logic [WRITE_POINTER-1:0]                head;
+    logic [WRITE_POINTER-1:0]                tail;
+    logic [WRITE_DEPTH-1:0][WRITE_WIDTH-1:0] slot;
+
+    assign push = pool_take[index];
+    assign pop = write_valid[index] && pool_open[index];
+    assign write_valid[index] = count != '0;
+    assign write_room[index] = count != (WRITE_POINTER + 1)'(WRITE_DEPTH);
+    assign write_head[index] = slot[head];
+    assign pool_write[index] = pop;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+        head <= '0;
+        tail <= '0;
+      end else begin
+        count <= count + (WRITE_POINTER + 1)'(push) - (WRITE_POINTER + 1)'(pop);
+        if (push) begin
+          tail <= tail + 1'b1;
+        end
+        if (pop) begin
+          head <= head + 1'b1;
+        end
+      end
+    end
+
+    // Load each slot on its own gated clock
+    for (genvar position = 0; position < WRITE_DEPTH; position++) begin : g_slot
+      logic                   slot_clk;
+      logic [WRITE_WIDTH-1:0] value;
+
+      ras_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((push && tail == WRITE_POINTER'(position)) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        value <= {entry, curve_word[126:0]};
+      end
+
+      assign slot[position] = value;
+    end
+  end
+
+  assign pool_addr0 = write_head[0][WRITE_WIDTH-1 -: 8];
+  assign pool_addr1 = write_head[1][WRITE_WIDTH-1 -: 8];
+  assign pool_wdata0 = {1'b0, write_head[0][126:0]};
+  assign pool_wdata1 = {1'b0, write_head[1][126:0]};
 
   assign drop_overflow = drop_beat && beat_last;
   assign overflow = start_overflow;
@@ -289,7 +342,11 @@ module ras_curve_insert (
 
   assign open_commit = commit && in_open;
   assign same_bucket = beat_valid && beat_kind == KIND_CURVE && in_open && pending_addr == start_row[7:0];
-  assign drain = pending_valid && !table_busy && !clearing && !read_word && !write_word && !same_bucket;
+  assign drain = (spare_valid || (pending_valid && !same_bucket)) && !table_busy && !clearing && !read_word && !write_word;
+  assign drain_spare = drain && spare_valid;
+
+  // A word for another bucket moves to the spare, unless it is written now
+  assign pending_free = !pending_valid || pending_addr == start_row[7:0] || !spare_valid || drain_spare;
 
   // Drive the table port
   always_comb begin
@@ -310,8 +367,8 @@ module ras_curve_insert (
     end else if (drain) begin
       table_ce = 1'b1;
       table_we = 1'b1;
-      table_addr = pending_addr;
-      table_wdata = pending_data;
+      table_addr = spare_valid ? spare_addr : pending_addr;
+      table_wdata = spare_valid ? spare_data : pending_data;
     end
   end
 
@@ -322,6 +379,7 @@ module ras_curve_insert (
       loaded <= 32'hffff_ffff;
       early_band <= 8'd0;
       pending_valid <= 1'b0;
+      spare_valid <= 1'b0;
       record_first <= 1'b1;
       dropping <= 1'b0;
       last_pool <= 1'b1;
@@ -347,6 +405,15 @@ module ras_curve_insert (
         pending_valid <= 1'b1;
         pending_addr <= start_row[7:0];
         pending_data <= new_word;
+        if (pending_valid && pending_addr != start_row[7:0] && !(drain && !spare_valid)) begin
+          spare_valid <= 1'b1;
+          spare_addr <= pending_addr;
+          spare_data <= pending_data;
+        end else if (drain_spare) begin
+          spare_valid <= 1'b0;
+        end
+      end else if (drain_spare) begin
+        spare_valid <= 1'b0;
       end else if (drain) begin
         pending_valid <= 1'b0;
       end
@@ -411,6 +478,6 @@ module ras_curve_insert (
     assign open_word[index] = value;
   end
 
-  assign busy = beat_valid || clearing || word_reading || pending_valid;
+  assign busy = beat_valid || clearing || word_reading || pending_valid || spare_valid || write_valid != 2'b00;
 
 endmodule

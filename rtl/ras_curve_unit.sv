@@ -119,15 +119,13 @@ module ras_curve_unit (
   logic [8:0]   rows_marked;
   logic         raster_idle;
   logic [1:0]   insert_pool_open;
-  logic [1:0]   insert_pool_request;
   logic [1:0]   insert_pool_write;
-  logic [7:0]   insert_pool_addr;
-  logic [127:0] insert_pool_wdata;
+  logic [7:0]   insert_pool_addr [2];
+  logic [127:0] insert_pool_wdata [2];
   logic [7:0]   first_free [2];
   logic [8:0]   free_count [2];
   logic [1:0]   pool_take;
   logic         sequencer_table_request;
-  logic         insert_table_claim;
   logic         sequencer_table_write;
   logic [7:0]   sequencer_table_addr;
   logic         insert_table_ce;
@@ -162,17 +160,17 @@ module ras_curve_unit (
     .rows_marked   (rows_marked),
     .raster_idle   (raster_idle),
     .pool_open     (insert_pool_open),
-    .pool_request  (insert_pool_request),
     .pool_write    (insert_pool_write),
-    .pool_addr     (insert_pool_addr),
-    .pool_wdata    (insert_pool_wdata),
+    .pool_addr0    (insert_pool_addr[0]),
+    .pool_addr1    (insert_pool_addr[1]),
+    .pool_wdata0   (insert_pool_wdata[0]),
+    .pool_wdata1   (insert_pool_wdata[1]),
     .first_free0   (first_free[0]),
     .first_free1   (first_free[1]),
     .free_count0   (free_count[0]),
     .free_count1   (free_count[1]),
     .pool_take     (pool_take),
     .table_busy    (sequencer_table_request),
-    .table_claim   (insert_table_claim),
     .table_ce      (insert_table_ce),
     .table_we      (insert_table_we),
     .table_addr    (insert_table_addr),
@@ -244,7 +242,6 @@ module ras_curve_unit (
     .hold          (hold),
     .held_last     (held_last),
     .open_band     (open_band),
-    .table_yield   (insert_table_claim),
     .table_request (sequencer_table_request),
     .table_write   (sequencer_table_write),
     .table_addr    (sequencer_table_addr),
@@ -305,7 +302,6 @@ module ras_curve_unit (
     .bucket_head_valid (bucket_word[8]),
     .bucket_count      (bucket_word[24:18]),
     .bucket_take       (bucket_take[0]),
-    .pool_yield        (insert_pool_request[0]),
     .pool_reserve      (engine_reserve[0]),
     .pool_ce           (engine_ce[0]),
     .pool_we           (engine_we[0]),
@@ -347,7 +343,6 @@ module ras_curve_unit (
     .bucket_head_valid (bucket_word[17]),
     .bucket_count      (bucket_word[31:25]),
     .bucket_take       (bucket_take[1]),
-    .pool_yield        (insert_pool_request[1]),
     .pool_reserve      (engine_reserve[1]),
     .pool_ce           (engine_ce[1]),
     .pool_we           (engine_we[1]),
@@ -378,10 +373,10 @@ module ras_curve_unit (
     assign insert_pool_open[pool] = !engine_reserve[pool];
     assign pool_ce[pool] = engine_reserve[pool] ? engine_ce[pool] : insert_pool_write[pool];
     assign pool_we[pool] = engine_reserve[pool] ? engine_we[pool] : insert_pool_write[pool];
-    assign pool_addr[pool] = engine_reserve[pool] ? engine_addr[pool] : insert_pool_addr;
-    // Select the write data by the engine's write-back, which owns the port in every cycle without
-    // hold, so that the insertion's choice of pool reaches only the enables and the address.
-    assign pool_wdata[pool] = (engine_we[pool] && !hold) ? engine_wdata[pool] : insert_pool_wdata;
+    assign pool_addr[pool] = engine_reserve[pool] ? engine_addr[pool] : insert_pool_addr[pool];
+    // Select the write data by the engine's write-back alone, which keeps the port's reservation
+    // off the write data.
+    assign pool_wdata[pool] = (engine_we[pool] && !hold) ? engine_wdata[pool] : insert_pool_wdata[pool];
   end
 
   ras_pool_free u_free0 (

@@ -21,7 +21,6 @@ module ras_fd_engine #(
   input  logic [6:0]   bucket_count,
   output logic         bucket_take,
 
-  input  logic         pool_yield,
   output logic         pool_reserve,
   output logic         pool_ce,
   output logic         pool_we,
@@ -155,21 +154,17 @@ module ras_fd_engine #(
   assign walker_credit = queue_used < ((walk_row == out_row || (walk_row == out_row + 11'd1 && spill_finished))
                                        ? 3'(QUEUE_DEPTH) : 3'(QUEUE_DEPTH - 1));
 
-  // Insertions go first unless the stepper may be waiting for a curve of its row
-  logic       urgent;
-  logic       yield;
+  // Walk the new curves; insertions take only the cycles the engine leaves idle
   logic       bucket_here;
   logic       walker_read;
   logic [7:0] walker_addr;
 
-  assign urgent = queue_count == 2'd0 && walk_row == out_row;
-  assign yield = pool_yield && !urgent;
   assign bucket_here = bucket_valid && bucket_row == walk_row;
 
   always_comb begin
     walker_read = 1'b0;
     walker_addr = walk_addr;
-    if (!read_inflight && !spill_wanted && !list_read && !yield && walker_credit) begin
+    if (!read_inflight && !spill_wanted && !list_read && walker_credit) begin
       if (!walking) begin
         walker_read = bucket_here && bucket_head_valid;
         walker_addr = bucket_head;
@@ -190,14 +185,14 @@ module ras_fd_engine #(
 
   // Let the link valid bit from the pool output enter last
   assign more_expected = (read_kind == READ_LIST) || list_left != 7'd0;
-  assign follow_ready = follow_mode && more_expected && (read_kind == READ_LIST ? credit : (walker_credit && !yield));
+  assign follow_ready = follow_mode && more_expected && (read_kind == READ_LIST ? credit : walker_credit);
   assign follow_read = follow_ready && (held_last ? caught_word[8] : pool_rdata[8]);
 
   // The next row's head is read on the credit of the row being finished. The
   // walker never trails the stepper, so every curve queued while it reads the
   // output row leaves the queue by that row's end.
   assign next_here = bucket_valid && bucket_row == walk_row + 11'd1 && bucket_head_valid;
-  assign next_read = run && data_new && list_left == 7'd0 && next_here && walker_credit && !pool_yield;
+  assign next_read = run && data_new && list_left == 7'd0 && next_here && walker_credit;
 
   always_comb begin
     if (follow_mode && held_last && caught_word[8]) begin
@@ -218,7 +213,7 @@ module ras_fd_engine #(
   assign pool_addr = (follow_mode && !held_last && pool_rdata[8]) ? pool_rdata[7:0] : other_addr;
   assign pool_reserve = run && ((read_inflight && (read_kind == READ_SPILL
                                                    || (more_expected && (read_kind == READ_LIST ? credit
-                                                                         : (walker_credit && !yield)))))
+                                                                         : walker_credit))))
                              || spill_wanted || list_read || walker_read || next_read);
   assign pool_ce = run && (spill_data || follow_read || spill_wanted || list_read || walker_read || next_read);
   assign pool_we = spill_data;

@@ -10,7 +10,6 @@ module ras_raster_sequencer (
 
   input  logic [5:0]  open_band,
 
-  input  logic        table_yield,
   output logic        table_request,
   output logic        table_write,
   output logic [7:0]  table_addr,
@@ -75,9 +74,9 @@ module ras_raster_sequencer (
   end
 
   assign read_word = held_last ? caught_word : table_rdata;
-  assign fetch_issue = !bucket_valid && !read_inflight && !clear_pending && marked_distance != 11'd0 && !table_yield;
+  assign fetch_issue = !bucket_valid && !read_inflight && !clear_pending && marked_distance != 11'd0;
 
-  assign table_request = run && ((clear_pending && !table_yield) || fetch_issue);
+  assign table_request = run && (clear_pending || fetch_issue);
   assign table_write = clear_pending;
   assign table_addr = fetch_row[7:0];
 
@@ -105,7 +104,7 @@ module ras_raster_sequencer (
         end else begin
           fetch_row <= fetch_row + 11'd1;
         end
-      end else if (clear_pending && !table_yield) begin
+      end else if (clear_pending) begin
         clear_pending <= 1'b0;
         fetch_row <= fetch_row + 11'd1;
       end
