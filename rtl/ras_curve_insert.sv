@@ -44,6 +44,7 @@ module ras_curve_insert (
   output logic [7:0]   cfg_gain,
   output logic         seal,
   output logic [5:0]   open_band,
+  output logic [5:0]   marked_band,
   input  logic         changed,
   input  logic         slot_busy,
 
@@ -195,8 +196,14 @@ module ras_curve_insert (
     curve_word[126:114] = coefficient_y[2][12:0];
   end
 
+  // A marker is taken at once, but the raster sees its band only once the pool
+  // writes and table words queued ahead of it are written
+  logic                   sealing;
+  logic [1:0]             sealed_words;
+  logic                   sealed_pool [2];
+
   // Queue each pool's writes for the cycles its engine leaves idle
-  localparam int WRITE_DEPTH = 4;
+  localparam int WRITE_DEPTH = 8;
   localparam int WRITE_POINTER = $clog2(WRITE_DEPTH);
   localparam int WRITE_WIDTH = 8 + 127;
 
@@ -263,7 +270,7 @@ module ras_curve_insert (
           beat_done = 1'b1;
         end
         default: begin
-          marker_commit = !pending_valid && !spare_valid && write_valid == 2'b00 && rule_b_ok && rule_d_ok;
+          marker_commit = !sealing && rule_b_ok && rule_d_ok;
           beat_done = marker_commit;
         end
       endcase
@@ -291,6 +298,21 @@ module ras_curve_insert (
     assign write_room[index] = count != (WRITE_POINTER + 1)'(WRITE_DEPTH);
     assign write_head[index] = slot[head];
     assign pool_write[index] = pop;
+
+    // Count the writes still queued ahead of the last marker
+    logic [WRITE_POINTER:0] sealed_left;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sealed_left <= '0;
+      end else if (marker_commit) begin
+        sealed_left <= count - (WRITE_POINTER + 1)'(pop);
+      end else if (pop && sealed_left != '0) begin
+        sealed_left <= sealed_left - 1'b1;
+      end
+    end
+
+    assign sealed_pool[index] = sealed_left != '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -327,6 +349,19 @@ module ras_curve_insert (
       assign slot[position] = value;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sealed_words <= 2'd0;
+    end else if (marker_commit) begin
+      sealed_words <= 2'(pending_valid && !(drain && !spare_valid)) + 2'(spare_valid && !drain_spare);
+    end else if (drain && sealed_words != 2'd0) begin
+      sealed_words <= sealed_words - 2'd1;
+    end
+  end
+
+  assign sealing = sealed_words != 2'd0 || sealed_pool[0] || sealed_pool[1];
+  assign marked_band = sealing ? open_band - 6'd1 : open_band;
 
   assign pool_addr0 = write_head[0][WRITE_WIDTH-1 -: 8];
   assign pool_addr1 = write_head[1][WRITE_WIDTH-1 -: 8];
