@@ -277,7 +277,20 @@ module ras_curve_unit (
   logic [7:0]   engine_addr [2];
   logic [127:0] engine_wdata [2];
   logic [1:0]   free_valid;
+  logic [1:0]   free_pool;
   logic [7:0]   free_entry [2];
+  logic [1:0]   kept_valid;
+  logic [1:0]   kept_next;
+  logic [3:0]   kept_index [2];
+  logic [196:0] kept_word [2];
+  logic [1:0]   room_valid;
+  logic [3:0]   room_index [2];
+  logic [1:0]   store_take;
+  logic [1:0]   store_write;
+  logic [3:0]   store_index [2];
+  logic [196:0] store_data [2];
+  logic [1:0]   store_release;
+  logic [3:0]   store_release_index [2];
   logic [1:0]   engine_lane_valid;
   logic [1:0]   engine_lane_winding;
   logic [17:0]  engine_lane_x0 [2];
@@ -288,7 +301,7 @@ module ras_curve_unit (
   logic [1:0]   engine_row_end;
   logic [1:0]   engine_row_apply;
 
-  ras_fd_engine u_engine0 (
+  ras_fd_engine #(.POOL(1'b0)) u_engine0 (
     .clk               (clk),
     .clk_raster        (clk_raster),
     .clk_engine        (clk_engine0),
@@ -311,7 +324,20 @@ module ras_curve_unit (
     .pool_wdata        (engine_wdata[0]),
     .pool_rdata        (pool_rdata[0]),
     .free_valid        (free_valid[0]),
+    .free_pool         (free_pool[0]),
     .free_entry        (free_entry[0]),
+    .kept_valid        (kept_valid[0]),
+    .kept_next         (kept_next[0]),
+    .kept_index        (kept_index[0]),
+    .kept_word         (kept_word[0]),
+    .room_valid        (room_valid[0]),
+    .room_index        (room_index[0]),
+    .store_take        (store_take[0]),
+    .store_write       (store_write[0]),
+    .store_index       (store_index[0]),
+    .store_data        (store_data[0]),
+    .store_release     (store_release[0]),
+    .store_release_index (store_release_index[0]),
     .out_row           (out_row),
     .out_row_marked    (out_row_marked),
     .next_row_marked   (next_row_marked),
@@ -329,7 +355,7 @@ module ras_curve_unit (
     .lane_row_apply    (engine_row_apply[0])
   );
 
-  ras_fd_engine u_engine1 (
+  ras_fd_engine #(.POOL(1'b1)) u_engine1 (
     .clk               (clk),
     .clk_raster        (clk_raster),
     .clk_engine        (clk_engine1),
@@ -352,7 +378,20 @@ module ras_curve_unit (
     .pool_wdata        (engine_wdata[1]),
     .pool_rdata        (pool_rdata[1]),
     .free_valid        (free_valid[1]),
+    .free_pool         (free_pool[1]),
     .free_entry        (free_entry[1]),
+    .kept_valid        (kept_valid[1]),
+    .kept_next         (kept_next[1]),
+    .kept_index        (kept_index[1]),
+    .kept_word         (kept_word[1]),
+    .room_valid        (room_valid[1]),
+    .room_index        (room_index[1]),
+    .store_take        (store_take[1]),
+    .store_write       (store_write[1]),
+    .store_index       (store_index[1]),
+    .store_data        (store_data[1]),
+    .store_release     (store_release[1]),
+    .store_release_index (store_release_index[1]),
     .out_row           (out_row),
     .out_row_marked    (out_row_marked),
     .next_row_marked   (next_row_marked),
@@ -370,6 +409,39 @@ module ras_curve_unit (
     .lane_row_apply    (engine_row_apply[1])
   );
 
+  // Keep the continuing curves of both pools in one store, which either engine takes from
+  ras_fd_store u_store (
+    .clk_raster     (clk_raster),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .run            (!hold),
+    .out_parity     (out_row[0]),
+    .take0          (store_take[0]),
+    .take1          (store_take[1]),
+    .write0         (store_write[0]),
+    .write1         (store_write[1]),
+    .write_index0   (store_index[0]),
+    .write_index1   (store_index[1]),
+    .write_data0    (store_data[0]),
+    .write_data1    (store_data[1]),
+    .release0       (store_release[0]),
+    .release1       (store_release[1]),
+    .release_index0 (store_release_index[0]),
+    .release_index1 (store_release_index[1]),
+    .kept_valid0    (kept_valid[0]),
+    .kept_valid1    (kept_valid[1]),
+    .kept_next0     (kept_next[0]),
+    .kept_next1     (kept_next[1]),
+    .kept_index0    (kept_index[0]),
+    .kept_index1    (kept_index[1]),
+    .kept_word0     (kept_word[0]),
+    .kept_word1     (kept_word[1]),
+    .room_valid0    (room_valid[0]),
+    .room_valid1    (room_valid[1]),
+    .room_index0    (room_index[0]),
+    .room_index1    (room_index[1])
+  );
+
   // Give each pool port to its engine when reserved
   for (genvar pool = 0; pool < 2; pool++) begin : g_pool
     assign insert_pool_open[pool] = !engine_reserve[pool];
@@ -381,25 +453,20 @@ module ras_curve_unit (
     assign pool_wdata[pool] = (engine_we[pool] && !hold) ? engine_wdata[pool] : insert_pool_wdata[pool];
   end
 
-  ras_pool_free u_free0 (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .take          (pool_take[0]),
-    .release_valid (free_valid[0]),
-    .release_entry (free_entry[0]),
-    .first_free    (first_free[0]),
-    .free_count    (free_count[0])
-  );
-
-  ras_pool_free u_free1 (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .take          (pool_take[1]),
-    .release_valid (free_valid[1]),
-    .release_entry (free_entry[1]),
-    .first_free    (first_free[1]),
-    .free_count    (free_count[1])
-  );
+  // Free pool entries, released by either engine
+  for (genvar pool = 0; pool < 2; pool++) begin : g_free
+    ras_pool_free u_free (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .take           (pool_take[pool]),
+      .release_valid0 (free_valid[0] && free_pool[0] == 1'(pool)),
+      .release_entry0 (free_entry[0]),
+      .release_valid1 (free_valid[1] && free_pool[1] == 1'(pool)),
+      .release_entry1 (free_entry[1]),
+      .first_free     (first_free[pool]),
+      .free_count     (free_count[pool])
+    );
+  end
 
   // Detect that no entry can be freed any more
   assign raster_idle = rows_marked == 9'd0 && !bucket_valid && engine_busy == 2'b00;

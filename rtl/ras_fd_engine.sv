@@ -2,7 +2,7 @@
 
 module ras_fd_engine #(
   parameter int DIVIDER_BITS = 3,
-  parameter int STORE_DEPTH = 8
+  parameter bit POOL = 1'b0
 ) (
   input  logic         clk,
   input  logic         clk_raster,
@@ -29,7 +29,21 @@ module ras_fd_engine #(
   input  logic [127:0] pool_rdata,
 
   output logic         free_valid,
+  output logic         free_pool,
   output logic [7:0]   free_entry,
+
+  input  logic         kept_valid,
+  input  logic         kept_next,
+  input  logic [3:0]   kept_index,
+  input  logic [196:0] kept_word,
+  input  logic         room_valid,
+  input  logic [3:0]   room_index,
+  output logic         store_take,
+  output logic         store_write,
+  output logic [3:0]   store_index,
+  output logic [196:0] store_data,
+  output logic         store_release,
+  output logic [3:0]   store_release_index,
 
   input  logic [10:0]  out_row,
   input  logic         out_row_marked,
@@ -51,7 +65,7 @@ module ras_fd_engine #(
 
   localparam int DIVIDER_STAGES = (16 + DIVIDER_BITS - 1) / DIVIDER_BITS;
   localparam int OUT_STAGES = DIVIDER_STAGES + 3;
-  localparam int STATE_WIDTH = 196;
+  localparam int STATE_WIDTH = 197;
 
   localparam logic [1:0] READ_NEW = 2'd0;
   localparam logic [1:0] READ_LIST = 2'd1;
@@ -435,7 +449,9 @@ module ras_fd_engine #(
   logic        step_active;
   logic [4:0]  step_left;
   logic        step_done;
-  logic [3:0]  store_left;
+  logic        step_held;
+  logic [3:0]  step_slot;
+  logic        step_pool;
 
   logic signed [17:0] x_position;
   logic [11:0] x_remainder;
@@ -516,10 +532,8 @@ module ras_fd_engine #(
   logic load_queue;
 
   // Keep the crossing step, or the step after the edge
-  logic [3:0]              store_count;
-  logic                    store_room;
-  logic                    store_push;
-  logic                    store_pop;
+  logic                    keep;
+  logic                    keep_room;
   logic [STATE_WIDTH-1:0]  push_state;
   logic [STATE_WIDTH-1:0]  head_state;
   logic signed [12:0]      keep_y;
@@ -528,78 +542,74 @@ module ras_fd_engine #(
 
   always_comb begin
     if (crossing) begin
-      push_state = {x_position[16:0], x_remainder, x_first, x_second, x_third[17:0],
+      push_state = {step_pool, x_position[16:0], x_remainder, x_first, x_second, x_third[17:0],
                     keep_y[9:0], y_remainder, y_first, y_second, y_third[17:0],
                     step_k, step_left, step_winding, step_addr};
     end else begin
-      push_state = {x_position_next[16:0], x_remainder_next, x_first_next, x_second_next, x_third[17:0],
+      push_state = {step_pool, x_position_next[16:0], x_remainder_next, x_first_next, x_second_next, x_third[17:0],
                     keep_y[9:0], y_remainder_next, y_first_next, y_second_next, y_third[17:0],
                     step_k, step_left - 5'd1, step_winding, step_addr};
     end
   end
 
-  assign store_room = store_count < 4'(STORE_DEPTH) || load_store;
-  assign store_push = visit_end && continues && store_room;
-  assign spill_push = visit_end && continues && !store_room;
+  // A kept curve goes back to its own entry, a new one takes a free entry or is spilled.
+  // Only new curves spill, and they always belong to this engine's pool.
+  assign keep = visit_end && continues && !load_bypass;
+  assign keep_room = step_held || room_valid;
+  assign store_write = keep && keep_room;
+  assign store_index = step_held ? step_slot : room_index;
+  assign store_data = push_state;
+  assign spill_push = keep && !keep_room;
   assign spill_push_entry = step_addr;
   assign spill_push_parity = !out_row[0];
   assign free_valid = visit_end && !continues;
+  assign free_pool = step_pool;
   assign free_entry = step_addr;
+  assign store_release = free_valid && step_held;
+  assign store_release_index = step_slot;
 
-  // Take kept states first, then curves read for this row
+  // Take this pool's new curves first, then kept curves of either pool
   logic step_free;
   logic walker_past;
   logic queue_current;
   logic queue_next;
   logic work;
-  logic fire_load_store;
-  logic [3:0] count_after;
+  logic kept_current;
+  logic kept_ahead;
 
   assign step_free = !step_active || visit_end;
   assign walker_past = walk_row != out_row;
   assign queue_current = queue_count != 2'd0 && queue_row[queue_read] == out_row;
   assign queue_next = queue_count != 2'd0 && queue_row[queue_read] == out_row + 11'd1;
   assign work = run && out_row_marked && step_free && !stall;
-  assign count_after = store_count + 4'(store_push);
+  assign kept_current = kept_valid && !kept_next;
+  assign kept_ahead = kept_valid && kept_next;
 
+  // At the row's end the curve that reaches the edge goes on into the next row
+  // without a store write when no new curve of that row waits
   always_comb begin
     load_store = 1'b0;
     load_bypass = 1'b0;
     load_queue = 1'b0;
-    fire_load_store = 1'b0;
     if (fire) begin
       if (run && next_row_marked && !stall) begin
-        load_store = store_count != 4'd0;
-        load_bypass = store_count == 4'd0 && store_push;
-        load_queue = store_count == 4'd0 && !store_push && queue_next;
-        fire_load_store = load_store || load_bypass;
+        load_queue = queue_next;
+        load_bypass = !queue_next && visit_end && continues;
+        load_store = !queue_next && !(visit_end && continues) && kept_ahead;
       end
     end else if (work && !step_done) begin
-      if (store_left != 4'd0) begin
-        load_store = 1'b1;
+      if (queue_current) begin
+        load_queue = 1'b1;
       end else begin
-        load_queue = queue_current;
+        load_store = kept_current;
       end
     end
   end
 
-  // A bypassed state is pushed and popped in the same cycle
-  assign store_pop = load_store || load_bypass;
+  assign store_take = load_store;
+  assign head_state = kept_word;
   assign queue_pop = load_queue;
-  assign row_done = step_done || (work && store_left == 4'd0 && !queue_current && walker_past && spill_finished);
-
-  ras_fd_store #(.WIDTH(STATE_WIDTH), .DEPTH(STORE_DEPTH)) u_store (
-    .clk_raster (clk_raster),
-    .clk_engine (clk_engine),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .run        (run),
-    .push       (store_push),
-    .push_data  (push_state),
-    .pop        (store_pop),
-    .head_data  (head_state),
-    .count      (store_count)
-  );
+  assign row_done = step_done || (work && !kept_current && !queue_current && walker_past && spill_finished);
 
   // Select the loaded visit
   logic [STATE_WIDTH-1:0] kept_state;
@@ -617,12 +627,13 @@ module ras_fd_engine #(
   logic [4:0]         kept_left;
   logic               kept_winding;
   logic [7:0]         kept_addr;
+  logic               kept_pool;
   logic signed [12:0] load_y_position;
   logic [11:0]        load_y_remainder;
   logic [2:0]         load_k;
 
   assign kept_state = load_bypass ? push_state : head_state;
-  assign {kept_x_position, kept_x_remainder, kept_x_first, kept_x_second, kept_x_third,
+  assign {kept_pool, kept_x_position, kept_x_remainder, kept_x_first, kept_x_second, kept_x_third,
           kept_y_position, kept_y_remainder, kept_y_first, kept_y_second, kept_y_third,
           kept_k, kept_left, kept_winding, kept_addr} = kept_state;
 
@@ -652,14 +663,22 @@ module ras_fd_engine #(
       step_active <= 1'b0;
       step_left <= 5'd0;
       step_done <= 1'b0;
-      store_left <= 4'd0;
+      step_held <= 1'b0;
+      step_slot <= 4'd0;
+      step_pool <= POOL;
     end else if (run) begin
       step_done <= !fire && row_done;
-      if (fire) begin
-        store_left <= count_after - 4'(fire_load_store);
+
+      // Track the store entry and pool of the curve being stepped
+      if (load_queue) begin
+        step_held <= 1'b0;
+        step_pool <= POOL;
       end else if (load_store) begin
-        store_left <= store_left - 4'd1;
+        step_held <= 1'b1;
+        step_slot <= kept_index;
+        step_pool <= kept_pool;
       end
+
       if (load_queue) begin
         step_active <= 1'b1;
         step_left <= 5'd1 << queue_k;
@@ -864,7 +883,7 @@ module ras_fd_engine #(
 
   // States kept for a row of the open band are no work until its marker
   assign active = read_inflight || queue_count != 2'd0 || step_active || fire || (|out_valid)
-                || (store_left != 4'd0 && out_row_marked);
+                || (kept_current && out_row_marked);
   assign busy = active || walking || listing || spill_count != 2'd0 || step_done || (|out_row_end);
 
 endmodule

@@ -4,8 +4,10 @@ module ras_pool_free (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       take,
-  input  logic       release_valid,
-  input  logic [7:0] release_entry,
+  input  logic       release_valid0,
+  input  logic [7:0] release_entry0,
+  input  logic       release_valid1,
+  input  logic [7:0] release_entry1,
   output logic [7:0] first_free,
   output logic [8:0] free_count
 );
@@ -52,10 +54,13 @@ module ras_pool_free (
       if (take) begin
         free_map[first_free] <= 1'b0;
       end
-      if (release_valid) begin
-        free_map[release_entry] <= 1'b1;
+      if (release_valid0) begin
+        free_map[release_entry0] <= 1'b1;
       end
-      free_count <= free_count - 9'(take) + 9'(release_valid);
+      if (release_valid1) begin
+        free_map[release_entry1] <= 1'b1;
+      end
+      free_count <= free_count - 9'(take) + 9'(release_valid0) + 9'(release_valid1);
     end
   end
 
