@@ -44,7 +44,7 @@ module ras_curve_insert (
   output logic [7:0]   cfg_gain,
   output logic         seal,
   output logic [5:0]   open_band,
-  output logic [5:0]   marked_band,
+  output logic         row_waiting,
   input  logic         changed,
   input  logic         slot_busy,
 
@@ -138,7 +138,7 @@ module ras_curve_insert (
   logic        pool;
   logic [7:0]  entry;
   logic [31:0] new_word;
-  logic [127:0] curve_word;
+  logic [128:0] curve_word;
 
   assign count0 = word[24:18];
   assign count1 = word[31:25];
@@ -163,49 +163,28 @@ module ras_curve_insert (
   // [37:34], k [40:38], winding [41], then the cubic's coefficients a, b, c of
   // x [85:42] and of y [126:86]. With Q the offsets of C1 to C3 from C0,
   // a = Q3 - 3 Q2 + 3 Q1, b = 3 Q2 - 6 Q1 and c = 3 Q1 hold the points exactly.
-  logic signed [15:0] offset_x [1:3];
-  logic signed [15:0] offset_y [1:3];
-  logic signed [15:0] coefficient_x [3];
-  logic signed [15:0] coefficient_y [3];
+  // The queues keep the offsets, as wide as the coefficients need, and the
+  // coefficients are formed at each queue's output.
+  logic [14:0] offset_x [1:3];
+  logic [13:0] offset_y [1:3];
 
   for (genvar point = 1; point <= 3; point++) begin : g_offset
-    assign offset_x[point] = 16'($signed({1'b0, beat_cx[17 * point +: 17]}) - $signed({1'b0, beat_cx[16:0]}));
-    assign offset_y[point] = 16'($signed({1'b0, beat_cy[19 * point +: 19]}) - $signed({1'b0, beat_cy[18:0]}));
+    assign offset_x[point] = 15'(beat_cx[17 * point +: 17] - beat_cx[16:0]);
+    assign offset_y[point] = 14'(beat_cy[19 * point +: 19] - beat_cy[18:0]);
   end
 
-  assign coefficient_x[0] = offset_x[3] - offset_x[2] * 16'sd3 + offset_x[1] * 16'sd3;
-  assign coefficient_x[1] = offset_x[2] * 16'sd3 - offset_x[1] * 16'sd6;
-  assign coefficient_x[2] = offset_x[1] * 16'sd3;
-  assign coefficient_y[0] = offset_y[3] - offset_y[2] * 16'sd3 + offset_y[1] * 16'sd3;
-  assign coefficient_y[1] = offset_y[2] * 16'sd3 - offset_y[1] * 16'sd6;
-  assign coefficient_y[2] = offset_y[1] * 16'sd3;
+  assign curve_word = {offset_y[3], offset_y[2], offset_y[1], offset_x[3], offset_x[2], offset_x[1],
+                       beat_winding, beat_k, beat_cy[11:0], beat_cx[16:0],
+                       pool ? word[17] : word[8], pool ? word[16:9] : word[7:0]};
 
-  always_comb begin
-    curve_word = '0;
-    curve_word[7:0] = pool ? word[16:9] : word[7:0];
-    curve_word[8] = pool ? word[17] : word[8];
-    curve_word[25:9] = beat_cx[16:0];
-    curve_word[37:26] = beat_cy[11:0];
-    curve_word[40:38] = beat_k;
-    curve_word[41] = beat_winding;
-    curve_word[56:42] = coefficient_x[0][14:0];
-    curve_word[71:57] = coefficient_x[1][14:0];
-    curve_word[85:72] = coefficient_x[2][13:0];
-    curve_word[99:86] = coefficient_y[0][13:0];
-    curve_word[113:100] = coefficient_y[1][13:0];
-    curve_word[126:114] = coefficient_y[2][12:0];
-  end
-
-  // A marker is taken at once, but the raster sees its band only once the pool
-  // writes and table words queued ahead of it are written
-  logic                   sealing;
-  logic [1:0]             sealed_words;
-  logic                   sealed_pool [2];
+  // A marker is taken at once, and the raster fetches a row only once the pool
+  // writes and table words of that row's curves are written
+  logic [1:0]             row_queued;
 
   // Queue each pool's writes for the cycles its engine leaves idle
   localparam int WRITE_DEPTH = 8;
   localparam int WRITE_POINTER = $clog2(WRITE_DEPTH);
-  localparam int WRITE_WIDTH = 8 + 127;
+  localparam int WRITE_WIDTH = 8 + 8 + 129;
 
   logic [1:0]             write_valid;
   logic [1:0]             write_room;
@@ -270,7 +249,7 @@ module ras_curve_insert (
           beat_done = 1'b1;
         end
         default: begin
-          marker_commit = !sealing && rule_b_ok && rule_d_ok;
+          marker_commit = rule_b_ok && rule_d_ok;
           beat_done = marker_commit;
         end
       endcase
@@ -284,48 +263,87 @@ module ras_curve_insert (
 
   assign pool_take = commit ? (pool ? 2'b10 : 2'b01) : 2'b00;
 
+  logic [7:0]   send_addr [2];
+  logic [127:0] send_word [2];
+
+  // Register each decided curve once ahead of the queues, so that the beat's
+  // arithmetic drives one register and the staged word the 16 queue slots
+  logic                   stage_valid;
+  logic                   stage_pool;
+  logic [WRITE_WIDTH-1:0] stage_word;
+  logic                   stage_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= commit;
+    end
+  end
+
+  ras_clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (commit || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_pool <= pool;
+    stage_word <= {start_row[7:0], entry, curve_word};
+  end
+
   for (genvar index = 0; index < 2; index++) begin : g_write
     logic                                    push;
-    logic                                    pop;
+    logic                                    fill;
+    logic                                    send;
     logic [WRITE_POINTER:0]                  count;
     logic [WRITE_POINTER-1:0]                head;
     logic [WRITE_POINTER-1:0]                tail;
     logic [WRITE_DEPTH-1:0][WRITE_WIDTH-1:0] slot;
+    logic                                    send_valid;
+    logic [7:0]                              send_row;
 
-    assign push = pool_take[index];
-    assign pop = write_valid[index] && pool_open[index];
-    assign write_valid[index] = count != '0;
-    assign write_room[index] = count != (WRITE_POINTER + 1)'(WRITE_DEPTH);
+    // The oldest write waits in a send register, which drives the pool port
+    assign push = stage_valid && stage_pool == 1'(index);
+    assign send = send_valid && pool_open[index];
+    assign fill = count != '0 && (!send_valid || send);
+    assign write_valid[index] = send_valid || count != '0;
+    assign write_room[index] = count + (WRITE_POINTER + 1)'(push) < (WRITE_POINTER + 1)'(WRITE_DEPTH);
     assign write_head[index] = slot[head];
-    assign pool_write[index] = pop;
+    assign pool_write[index] = send;
 
-    // Count the writes still queued ahead of the last marker
-    logic [WRITE_POINTER:0] sealed_left;
+    // Find a queued write for the row the raster fetches next
+    logic [WRITE_DEPTH-1:0] slot_hit;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        sealed_left <= '0;
-      end else if (marker_commit) begin
-        sealed_left <= count - (WRITE_POINTER + 1)'(pop);
-      end else if (pop && sealed_left != '0) begin
-        sealed_left <= sealed_left - 1'b1;
-      end
+    for (genvar position = 0; position < WRITE_DEPTH; position++) begin : g_hit
+      logic [WRITE_POINTER-1:0] offset;
+
+      assign offset = WRITE_POINTER'(position) - head;
+      assign slot_hit[position] = (WRITE_POINTER + 1)'(offset) < count
+                                  && slot[position][WRITE_WIDTH-1 -: 8] == fetch_row[7:0];
     end
 
-    assign sealed_pool[index] = sealed_left != '0;
+    assign row_queued[index] = slot_hit != '0 || (send_valid && send_row == fetch_row[7:0]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count <= '0;
         head <= '0;
         tail <= '0;
+        send_valid <= 1'b0;
       end else begin
-        count <= count + (WRITE_POINTER + 1)'(push) - (WRITE_POINTER + 1)'(pop);
+        count <= count + (WRITE_POINTER + 1)'(push) - (WRITE_POINTER + 1)'(fill);
         if (push) begin
           tail <= tail + 1'b1;
         end
-        if (pop) begin
+        if (fill) begin
           head <= head + 1'b1;
+        end
+        if (fill) begin
+          send_valid <= 1'b1;
+        end else if (send) begin
+          send_valid <= 1'b0;
         end
       end
     end
@@ -343,30 +361,49 @@ module ras_curve_insert (
       );
 
       always_ff @(posedge slot_clk) begin
-        value <= {entry, curve_word[126:0]};
+        value <= stage_word;
       end
 
       assign slot[position] = value;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sealed_words <= 2'd0;
-    end else if (marker_commit) begin
-      sealed_words <= 2'(pending_valid && !(drain && !spare_valid)) + 2'(spare_valid && !drain_spare);
-    end else if (drain && sealed_words != 2'd0) begin
-      sealed_words <= sealed_words - 2'd1;
+    // Form the coefficients of the oldest queued curve into the send register
+    logic [14:0] head_x [1:3];
+    logic [13:0] head_y [1:3];
+    logic        send_clk;
+
+    assign {head_y[3], head_y[2], head_y[1], head_x[3], head_x[2], head_x[1]} = write_head[index][128:42];
+
+    ras_clock_gate u_gate_send (
+      .clk         (clk),
+      .enable      (fill || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (send_clk)
+    );
+
+    always_ff @(posedge send_clk) begin
+      send_row <= write_head[index][WRITE_WIDTH-1 -: 8];
+      send_addr[index] <= write_head[index][136:129];
+      send_word[index] <= {1'b0,
+                           13'(head_y[1] * 14'd3),
+                           14'(head_y[2] * 14'd3 - head_y[1] * 14'd6),
+                           14'(head_y[3] - head_y[2] * 14'd3 + head_y[1] * 14'd3),
+                           14'(head_x[1] * 15'd3),
+                           15'(head_x[2] * 15'd3 - head_x[1] * 15'd6),
+                           15'(head_x[3] - head_x[2] * 15'd3 + head_x[1] * 15'd3),
+                           write_head[index][41:0]};
     end
   end
 
-  assign sealing = sealed_words != 2'd0 || sealed_pool[0] || sealed_pool[1];
-  assign marked_band = sealing ? open_band - 6'd1 : open_band;
+  assign row_waiting = row_queued != 2'b00
+                     || (stage_valid && stage_word[WRITE_WIDTH-1 -: 8] == fetch_row[7:0])
+                     || (pending_valid && pending_addr == fetch_row[7:0])
+                     || (spare_valid && spare_addr == fetch_row[7:0]);
 
-  assign pool_addr0 = write_head[0][WRITE_WIDTH-1 -: 8];
-  assign pool_addr1 = write_head[1][WRITE_WIDTH-1 -: 8];
-  assign pool_wdata0 = {1'b0, write_head[0][126:0]};
-  assign pool_wdata1 = {1'b0, write_head[1][126:0]};
+  assign pool_addr0 = send_addr[0];
+  assign pool_addr1 = send_addr[1];
+  assign pool_wdata0 = send_word[0];
+  assign pool_wdata1 = send_word[1];
 
   assign drop_overflow = drop_beat && beat_last;
   assign overflow = start_overflow;
@@ -513,6 +550,7 @@ module ras_curve_insert (
     assign open_word[index] = value;
   end
 
-  assign busy = beat_valid || clearing || word_reading || pending_valid || spare_valid || write_valid != 2'b00;
+  assign busy = beat_valid || clearing || word_reading || pending_valid || spare_valid || stage_valid
+                || write_valid != 2'b00;
 
 endmodule

@@ -137,7 +137,7 @@ module ras_curve_unit (
   logic [7:0]   settings_gain;
   logic         seal;
   logic [5:0]   open_band;
-  logic [5:0]   marked_band;
+  logic         row_waiting;
   logic         settings_changed;
   logic         slot_busy;
   logic         insert_ready;
@@ -182,7 +182,7 @@ module ras_curve_unit (
     .cfg_gain      (settings_gain),
     .seal          (seal),
     .open_band     (open_band),
-    .marked_band   (marked_band),
+    .row_waiting   (row_waiting),
     .changed       (settings_changed),
     .slot_busy     (slot_busy),
     .drop_overflow (drop_overflow),
@@ -243,7 +243,8 @@ module ras_curve_unit (
     .scan_en       (scan_en),
     .hold          (hold),
     .held_last     (held_last),
-    .open_band     (marked_band),
+    .open_band     (open_band),
+    .fetch_wait    (row_waiting),
     .table_request (sequencer_table_request),
     .table_write   (sequencer_table_write),
     .table_addr    (sequencer_table_addr),

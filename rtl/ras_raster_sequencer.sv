@@ -9,6 +9,7 @@ module ras_raster_sequencer (
   input  logic        held_last,
 
   input  logic [5:0]  open_band,
+  input  logic        fetch_wait,
 
   output logic        table_request,
   output logic        table_write,
@@ -74,7 +75,7 @@ module ras_raster_sequencer (
   end
 
   assign read_word = held_last ? caught_word : table_rdata;
-  assign fetch_issue = !bucket_valid && !read_inflight && !clear_pending && marked_distance != 11'd0;
+  assign fetch_issue = !bucket_valid && !read_inflight && !clear_pending && marked_distance != 11'd0 && !fetch_wait;
 
   assign table_request = run && (clear_pending || fetch_issue);
   assign table_write = clear_pending;
