@@ -417,6 +417,7 @@ module ras_curve_unit (
     .scan_en        (scan_en),
     .run            (!hold),
     .out_parity     (out_row[0]),
+    .fire           (fire),
     .take0          (store_take[0]),
     .take1          (store_take[1]),
     .write0         (store_write[0]),

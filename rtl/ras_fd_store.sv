@@ -9,6 +9,7 @@ module ras_fd_store #(
   input  logic             scan_en,
   input  logic             run,
   input  logic             out_parity,
+  input  logic             fire,
 
   input  logic             take0,
   input  logic             take1,
@@ -37,12 +38,65 @@ module ras_fd_store #(
   output logic [3:0]       room_index1
 );
 
-  // An entry is held from its first write until its curve ends, and waits
-  // between a write and the next take, for the row of its parity
+  // Register each engine's write, so that the stepping results drive one
+  // register each. The entry is held from the request on, and waits to be
+  // taken once the registered write has reached it.
+  logic             staged0;
+  logic             staged1;
+  logic [3:0]       staged_index0;
+  logic [3:0]       staged_index1;
+  logic             staged_parity0;
+  logic             staged_parity1;
+  logic [WIDTH-1:0] staged_data0;
+  logic [WIDTH-1:0] staged_data1;
+  logic             stage_clk0;
+  logic             stage_clk1;
+
+  always_ff @(posedge clk_raster) begin
+    if (!rst_n) begin
+      staged0 <= 1'b0;
+      staged1 <= 1'b0;
+    end else if (run) begin
+      staged0 <= write0;
+      staged1 <= write1;
+      staged_index0 <= write_index0;
+      staged_index1 <= write_index1;
+      staged_parity0 <= !out_parity;
+      staged_parity1 <= !out_parity;
+    end
+  end
+
+  ras_clock_gate u_gate_stage0 (
+    .clk         (clk_raster),
+    .enable      ((run && write0) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk0)
+  );
+
+  ras_clock_gate u_gate_stage1 (
+    .clk         (clk_raster),
+    .enable      ((run && write1) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk1)
+  );
+
+  always_ff @(posedge stage_clk0) begin
+    staged_data0 <= write_data0;
+  end
+
+  always_ff @(posedge stage_clk1) begin
+    staged_data1 <= write_data1;
+  end
+
+  // An entry is held until its curve ends, and waits between a write and the
+  // next take, for the row of its parity
   logic [DEPTH-1:0] held;
   logic [DEPTH-1:0] waiting;
   logic [DEPTH-1:0] parity;
+  logic [DEPTH-1:0] requested;
   logic [DEPTH-1:0] written;
+  logic [DEPTH-1:0] written0;
+  logic [DEPTH-1:0] written_parity;
   logic [DEPTH-1:0] taken;
   logic [DEPTH-1:0] released;
   logic [DEPTH-1:0] held_next;
@@ -50,15 +104,23 @@ module ras_fd_store #(
   logic [DEPTH-1:0] parity_next;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_mask
-    assign written[index] = (write0 && write_index0 == 4'(index)) || (write1 && write_index1 == 4'(index));
+    logic from0;
+    logic from1;
+
+    assign from0 = staged0 && staged_index0 == 4'(index);
+    assign from1 = staged1 && staged_index1 == 4'(index);
+    assign written0[index] = from0;
+    assign requested[index] = (write0 && write_index0 == 4'(index)) || (write1 && write_index1 == 4'(index));
+    assign written[index] = from0 || from1;
+    assign written_parity[index] = from0 ? staged_parity0 : staged_parity1;
     assign taken[index] = (take0 && kept_index0 == 4'(index)) || (take1 && kept_index1 == 4'(index));
     assign released[index] = (release0 && release_index0 == 4'(index)) || (release1 && release_index1 == 4'(index));
   end
 
   // Write-backs during a row wait for the next one
-  assign held_next = (held & ~released) | written;
+  assign held_next = (held & ~released) | requested;
   assign waiting_next = (waiting & ~taken) | written;
-  assign parity_next = (parity & ~written) | (written & {DEPTH{!out_parity}});
+  assign parity_next = (parity & ~written) | (written & written_parity);
 
   // Find the lowest and highest entries of each set, and whether it has two
   logic [DEPTH-1:0] candidates [3];
@@ -90,66 +152,73 @@ module ras_fd_store #(
     assign several[set] = (candidates[set] & (candidates[set] - 1'b1)) != '0;
   end
 
-  // Register the choices, so that the read multiplexers start from flops
-  logic [3:0] lowest_q [3];
-  logic [3:0] highest_q [3];
-  logic [2:0] any_q;
-  logic [2:0] several_q;
+  // Engine 0 takes the lowest entry and engine 1 the highest, of the output
+  // row if it has any and of the next row otherwise, never the same one. The
+  // choice is made for both parities of the next output row, and the row end
+  // picks one just ahead of the registers, so the read multiplexers start from
+  // flops.
+  logic       choice_valid0 [2];
+  logic       choice_next0 [2];
+  logic [3:0] choice_index0 [2];
+  logic       choice_valid1 [2];
+  logic       choice_next1 [2];
+  logic [3:0] choice_index1 [2];
+
+  for (genvar current = 0; current < 2; current++) begin : g_choice
+    localparam int AHEAD = 1 - current;
+
+    assign choice_valid0[current] = any[current] || any[AHEAD];
+    assign choice_next0[current] = !any[current];
+    assign choice_index0[current] = any[current] ? lowest[current] : lowest[AHEAD];
+
+    assign choice_valid1[current] = several[current] || (any[current] && any[AHEAD])
+                                    || (!any[current] && several[AHEAD]);
+    assign choice_next1[current] = !several[current];
+    assign choice_index1[current] = several[current] ? highest[current] : highest[AHEAD];
+  end
+
+  logic parity_after;
+
+  assign parity_after = out_parity ^ fire;
 
   always_ff @(posedge clk_raster) begin
     if (!rst_n) begin
       held <= '0;
       waiting <= '0;
       parity <= '0;
-      any_q <= 3'b100;
-      several_q <= 3'b100;
-      lowest_q[0] <= 4'd0;
-      lowest_q[1] <= 4'd0;
-      lowest_q[2] <= 4'd0;
-      highest_q[0] <= 4'd0;
-      highest_q[1] <= 4'd0;
-      highest_q[2] <= 4'(DEPTH - 1);
+      kept_valid0 <= 1'b0;
+      kept_next0 <= 1'b0;
+      kept_index0 <= 4'd0;
+      kept_valid1 <= 1'b0;
+      kept_next1 <= 1'b0;
+      kept_index1 <= 4'd0;
+      room_valid0 <= 1'b1;
+      room_index0 <= 4'd0;
+      room_valid1 <= 1'b1;
+      room_index1 <= 4'(DEPTH - 1);
     end else if (run) begin
       held <= held_next;
       waiting <= waiting_next;
       parity <= parity_next;
-      any_q <= any;
-      several_q <= several;
-      lowest_q <= lowest;
-      highest_q <= highest;
+      kept_valid0 <= choice_valid0[parity_after];
+      kept_next0 <= choice_next0[parity_after];
+      kept_index0 <= choice_index0[parity_after];
+      kept_valid1 <= choice_valid1[parity_after];
+      kept_next1 <= choice_next1[parity_after];
+      kept_index1 <= choice_index1[parity_after];
+      room_valid0 <= any[2];
+      room_index0 <= lowest[2];
+      room_valid1 <= several[2];
+      room_index1 <= highest[2];
     end
   end
-
-  // Engine 0 takes the lowest entry and engine 1 the highest, of the output
-  // row if it has any and of the next row otherwise, never the same one
-  logic current;
-  logic ahead;
-
-  assign current = out_parity;
-  assign ahead = !out_parity;
-
-  assign kept_valid0 = any_q[current] || any_q[ahead];
-  assign kept_next0 = !any_q[current];
-  assign kept_index0 = any_q[current] ? lowest_q[current] : lowest_q[ahead];
-
-  assign kept_valid1 = several_q[current] || (any_q[current] && any_q[ahead]) || (!any_q[current] && several_q[ahead]);
-  assign kept_next1 = !several_q[current];
-  assign kept_index1 = several_q[current] ? highest_q[current] : highest_q[ahead];
-
-  assign room_valid0 = any_q[2];
-  assign room_index0 = lowest_q[2];
-  assign room_valid1 = several_q[2];
-  assign room_index1 = highest_q[2];
 
   // Keep each entry on its own gated clock, written by either engine
   logic [DEPTH-1:0][WIDTH-1:0] entry;
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic             entry_clk;
-    logic             from0;
     logic [WIDTH-1:0] value;
-
-    assign from0 = write0 && write_index0 == 4'(index);
 
     ras_clock_gate u_gate (
       .clk         (clk_raster),
@@ -159,7 +228,7 @@ module ras_fd_store #(
     );
 
     always_ff @(posedge entry_clk) begin
-      value <= from0 ? write_data0 : write_data1;
+      value <= written0[index] ? staged_data0 : staged_data1;
     end
 
     assign entry[index] = value;
