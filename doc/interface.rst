@@ -444,9 +444,9 @@ exactly. It holds no step index, because a curve is read once, or once more
 after a spill, and always starts at step 0. A curve visits at most 9 rows, so
 the start row is recovered from the raster row and its value mod 16.
 
-An engine keeps a continuing curve in its state store as 196 bits: position,
-remainder and three differences of each axis, k, steps left, winding and pool
-entry. Each engine's store holds 8 curves.
+The engines keep continuing curves in one shared state store of 16 entries. An
+entry holds 197 bits: position, remainder and three differences of each axis,
+k, steps left, winding, pool entry and pool.
 
 .. list-table:: Bucket word
    :header-rows: 1
@@ -513,14 +513,14 @@ Requests that meet
    * - Case
      - Outcome
    * - Insertions and an engine on one pool
-     - The pool serves one access a cycle. Spill writes and spill-list reads go
-       first. An insertion goes ahead of the engine's read of a new curve,
-       except while the engine's queue is empty and its walk has reached the
-       row being stepped. Each access counts in the throughput condition, and
-       the order has no effect on the pixels. An insertion never adds a curve
-       to a row the raster has started, because its start row lies in an
-       unmarked band. The two halves of a split record are both inserted
-       before the next record.
+     - The pool serves one access a cycle. The engine's accesses always go
+       first, and an insertion's write waits in its pool's write queue for a
+       cycle the engine leaves idle. The input waits while the chosen pool's
+       queue is full. Each access counts in the band's pool accesses of the
+       throughput condition, and the order has no effect on the pixels. An
+       insertion never adds a curve to a row the raster has started, because
+       its start row lies in an unmarked band. The two halves of a split record
+       are both inserted before the next record.
    * - A pool or bucket table read and the rising raster hold
      - A read issued in the cycle before the hold rises returns its data in the
        first held cycle. The engine or the raster sequencer keeps that word in
@@ -530,28 +530,37 @@ Requests that meet
        unheld cycles under every hold pattern that the curve unit's test
        applies.
    * - A continuing curve and a full state store
-     - The curve is spilled to the spill list of the next row and stepped again
-       from step 0 in that row. It gives the same step points and lane parts as
-       a curve taken from the store, so only the row time grows.
+     - A kept curve goes back to its own entry and never spills. A new curve
+       that continues while all 16 entries are held is spilled to its pool's
+       spill list of the next row and stepped again from step 0 in that row. It
+       gives the same step points and lane parts as a curve taken from the
+       store, so only the row time grows.
+   * - Both engines and the kept curves of a row
+     - Either engine steps any kept curve, engine 0 from the lowest entry and
+       engine 1 from the highest, after its own pool's new curves. A curve
+       that ends releases its pool entry to its own pool's free bitmap,
+       whichever engine stepped it.
    * - An insertion and the raster on one bucket word
      - Cannot happen. An insertion's row lies in an unmarked band, while the
        raster reads only rows of marked bands. A row that shares the bucket
        (256 rows earlier) has already been read and cleared, because a record
        waits until its start row is less than 256 rows below the raster row.
    * - Insertions, the raster and a marker on the bucket table
-     - The table serves one access a cycle. The raster's fetch and clear go
-       first, except that an insertion into another open-band bucket first
-       writes out the pending word. A marker waits until the pending word is
-       written. The order has no effect on the pixels, and a curve inserted for
-       a row before that row's band opens is rasterized like one inserted while
-       the band is open.
+     - The table serves one access a cycle, and the raster's fetch and clear
+       go first. An open-band word that waits for the table while an insertion
+       moves to another bucket is kept in a second word register. A marker is
+       taken at once, and the raster fetches a row only once no pool write or
+       bucket word for that row is still queued. The order has no effect on the
+       pixels, and a curve inserted for a row before that row's band opens is
+       rasterized like one inserted while the band is open.
    * - Items offered after reset while the bucket table is cleared
      - They are taken until the input register and the decoder are full, and
        wait there until the 256 clearing writes are done.
    * - A marker and records in flight
      - The marker passes the decoder and insertion pipeline in stream order and
-       closes its band only after every record ahead of it has been inserted.
-       A record behind the marker that starts in the closed band breaks the
+       closes its band once every record ahead of it has been decided. The
+       raster reads a row's curves only after their queued writes are done. A
+       record behind the marker that starts in the closed band breaks the
        contract and is dropped.
    * - A configuration packet and a sealed set
      - The packet always updates the open set and never waits. For each tile the

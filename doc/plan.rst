@@ -447,24 +447,52 @@ the other takes the curve. The two halves of a split record are placed one after
 the other by the same rule. A record is inserted whole or waits until the pools
 have entries for both halves.
 
-The raster works through marked bands in order and starts a band only after its
-marker. It fetches each row's bucket word ahead of the row and clears it if it
-held curves. Each marked band gives exactly 256 output beats, whether or not it
-holds any curve. Each engine walks its pool's list for the row ahead of its
-stepper and queues up to three curves. In each row it first takes up the
-curves kept in its store and then the curves that start in the row. The walk
-may take the queue's last slot for the row after the one being stepped, once
-that row's spill list has been read. In the cycle that brings the data of a
-row's last new curve, the engine reads the head of the next row's list, if its
-bucket word is ready and no insertion waits for the pool. Without these two
-rules a row of 8 new one-step curves on each engine took 9 cycles.
+The insertion decides a curve's pool, entry, link and bucket word in the cycle
+it takes the curve. The curve is then registered once and queued in a write
+queue of 8 entries for its pool, which holds the control point offsets and the
+start row. The oldest curve moves into a send register, where its coefficients
+are formed, and the send register writes the pool in any cycle the pool's engine
+leaves the port idle. Insertions therefore never take a cycle from the raster,
+and the input waits only while the chosen pool's queue is full. An open-band
+bucket word that is still to be written when an insertion moves to another
+bucket goes to a second word register, which is written as soon as the raster
+leaves the table idle.
 
-The state store of each engine holds 8 curves. A curve that continues while the
-store is full is spilled: its pool word is read and written back with its link
-set to the head of a spill list for the next row. In that row the engine reads
-the spill list and steps each spilled curve again from step 0. The steps above
-the row are taken but not sent, so the lane parts are the same as from the
-store. Spilling happens only in rows outside the throughput condition.
+The raster works through marked bands in order and takes a marker at once. It
+fetches each row's bucket word ahead of the row, but only once no pool write or
+bucket word for that row is still queued, so an engine never reads an entry
+before its write. It clears the word if it held curves. Each marked band gives
+exactly 256 output beats, whether or not it holds any curve.
+
+Each engine walks its own pool's list ahead of its stepper and queues up to three
+curves, because only that engine reads the pool. The walk may take the queue's
+last slot for the row after the one being stepped, once that row's spill list has
+been read. In the cycle that brings the data of a row's last new curve, the
+engine reads the head of the next row's list if its bucket word is ready.
+
+A curve that continues into the next row is kept in a state store that both
+engines share. It has 16 entries of 197 bits, the stepping state and the curve's
+pool. A new curve that continues takes a free entry. The entry stays held while
+the curve is stepped in later rows, and each visit that continues writes the
+state back in place, so a kept curve never needs a new entry, whichever engine
+steps it. The entry is freed with the curve's pool entry after its last step.
+The free bitmap of each pool takes a release from each engine in a cycle.
+
+In each row an engine first steps its own pool's curves that start in the row,
+which only it can read, and takes a kept curve whenever its queue holds none for
+the row. Engine 0 takes the lowest kept entry of the row and engine 1 the
+highest, and a single remaining entry goes to engine 0. The choices are made a
+cycle ahead and registered, so each store read starts from flops. A write-back
+is also registered before it reaches its entry, and the entry can be taken from
+the second cycle after the write. At the end of a row the curve whose last step
+reaches the edge goes on into the next row without a store write, unless a new
+curve of that row is waiting.
+
+Only a new curve that continues while all 16 entries are held is spilled: its
+pool word is read and written back with its link set to the head of a spill list
+for the next row. In that row its engine reads the spill list and steps each
+spilled curve again from step 0. The steps above the row are taken but not sent,
+so the lane parts are the same as from the store.
 
 An input item waits, with ``ctr_ready`` low once the pipeline is full, in these
 cases:
@@ -478,44 +506,79 @@ b. a marker, while 224 or more marked rows are still unfetched, that is until
 c. a record while the pools lack free entries for it (a split record needs two)
 d. a marker while the open interval changed settings and a sealed set is still
    waiting (section Settings)
+e. a record while its pool's write queue is full
 
 The waits have no effect on the pixels. Rules a and b keep the input from
 overwriting bucket lists the raster has not yet read when the output stalls.
 
-The pool port serves one access a cycle. Spill writes and spill-list reads take
-it first. An insertion goes ahead of an engine's read of a new curve, unless the
-engine's queue is empty while its walk has reached the row being stepped. The
-bucket table port goes to the raster's fetch and clear first, except that an
-insertion into another open-band bucket first writes out the pending word.
+.. list-table:: Port order
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Order
+   * - Each pool
+     - The engine's spill write-backs, spill-list reads and new-curve reads,
+       then the send register of the insertion's write queue
+   * - Bucket table
+     - The raster's fetch and clear, then an insertion's read of a bucket word
+       beyond the open band, then the second word register, the pending word or
+       an insertion's write beyond the open band, in that order
 
 
 Throughput
 ==========
 
-A tile needs 8 cycles to finish a row, so rows end at least 8 cycles apart. A
-row takes exactly 8 cycles when, for each engine, all of these hold:
+A tile needs 8 cycles to finish a row, so rows end at least 8 cycles apart. Each
+engine steps one step a cycle, so a row of up to 16 steps fits when its visits
+can be shared out with at most 8 steps on each engine. Kept curves can go to
+either engine, but a curve that starts in the row is read from its pool by that
+pool's engine and is stepped there. The two single-port pools therefore set the
+condition. A row takes exactly 8 cycles when:
 
-- at most 8 steps of the engine's curves fall in the row, one lane beat each (a
-  step with no height takes its cycle but is not sent)
-- the engine's pool has at most 8 accesses in the row, a read for each curve
-  that starts in the row and a write for each insertion into that pool during
-  the row
-- at most 8 of the engine's curves continue into the next row, so that every
-  one keeps its state in the store
+- at most 16 steps fall in the row, one lane beat each (a step with no height
+  takes its cycle but is not sent)
+- the curves of each pool that start in the row have at most 8 steps in it, and
+  their engine reads them within the row's 8 cycles
+- over the band, each pool's accesses fit in the band's 256 cycles: a read for
+  each curve that starts in the band and a write for each insertion made while
+  the band is rasterized, so that the input stays ahead of the raster
+- at most 16 curves continue into the next row, so that none is spilled
 
-and the bucket table has at most 8 accesses in the row. A curve that continues
-from the row above costs no pool access. A row that breaks the condition takes
-at least as many cycles as its largest count, and a spilled curve adds a read
-and a write in its row, a read in the next row and a step cycle there for each
-of its steps above that row.
+A kept curve costs no pool access, and the bucket table needs two accesses a row
+for the raster. The reads of a row's new curves may start in the row before,
+since the walk runs up to three curves ahead of the stepper.
+
+The engines share kept curves as they come free, without knowing how many steps
+each visit will take. A row of *T* steps whose kept visits have at most *c* steps
+each is therefore shared out within 8 cycles when *T* <= 17 - *c*. A row of 16
+steps takes 8 cycles when its kept visits have one step each, and otherwise can
+take a cycle more when the last kept visit to start is longer than the time the
+other engine has left.
+
+A row that breaks the condition takes at least as many cycles as the larger
+engine's steps. A spilled curve adds a read and a write in its row, a read in
+the next row and a step cycle there for each of its steps above that row. A band
+whose pool accesses exceed its cycles holds the input back, and the raster then
+waits for the next band's marker at that band's first row.
 
 While the raster hold is asserted (section Raster hold and output), these
-counts apply to unheld cycles. The curve unit's unit test runs two workloads
-inside the condition, one of 16 steps a row and one of 8 first reads and 8 steps
-on each engine, under seven hold patterns (none, 1 held and 1 unheld, 2 and 2,
-3 and 1, 1 and 3, random at 50%, and random at 30% in bursts of up to 4). Every
-steady row takes 8 unheld cycles under every pattern (run record Curve unit
-throughput under the raster hold).
+counts apply to unheld cycles. The curve unit's unit test runs four workloads
+inside the condition under seven hold patterns (none, 1 held and 1 unheld, 2 and
+2, 3 and 1, 1 and 3, random at 50%, and random at 30% in bursts of up to 4):
+
+- lines of 16 steps a row with few reads
+- 8 first reads and 8 steps on each engine in every row
+- the rows of the testbench's ``dr3`` run, with the later bands' records paced
+  out over 400 cycles each
+- rows of 16 steps of which 12 fall on curves of one pool and 12 on kept
+  curves
+
+Every steady row takes 8 unheld cycles under every pattern. The test also runs
+``dr3`` at the input's full rate without a hold. The first row of each band is
+not counted in either ``dr3`` workload, because the input may bring the band's
+marker after the raster could start the band, which the paced input does by
+design.
 
 .. list-table:: Throughput measured by the testbench
    :header-rows: 1
@@ -526,38 +589,36 @@ throughput under the raster hold).
      - Result
    * - workload
      - Row-ordered rectangles over wide diamonds, 16 steps a row
-     - 65,536 pixels in 2,048 cycles, 32 pixels a cycle
+     - to be measured
    * - dr1
      - Eight contact holes start in every row
-     - 8.00 cycles a row
+     - to be measured
    * - dr3
-     - Eight edges cross every row and change segment in its middle
-     - 8.56 cycles a row
+     - Eight edges cross every row and change segment in its middle, while the
+       later bands are inserted at the input's full rate
+     - to be measured
    * - dr3, second window (``dr5_row_cycles``)
-     - 16 curves start low in the row with one step each, 8 on each engine, all
+     - 16 curves start low in the row with one step, 8 on each engine, all
        inserted before the raster arrives
-     - 8.00 cycles a row
+     - to be measured
 
-The dr3 case itself is inside the condition. Each engine has 4 first reads, 4
-curves from its store and 8 lane beats a row. The rows rasterized while the
-later bands of the run are still being inserted also get 4 or 5 insertions into
-each pool, up to 9 pool accesses on one engine, and take 9 cycles. The rows
-after the last insertion take 8.
+Each band of the ``dr3`` run is 256 records and a marker, one input item more
+than the band's 256 cycles, and its pools have exactly 256 accesses a band. The
+raster keeps its rows at 8 cycles only while the input stays ahead.
 
-Insertions are never held, so under a long output stall more of them can fall
-between two row ends. In the ``stalls`` run, rows 38 to 41 and 45 take 9 or 10
-unheld cycles against 8 without stalls, and one pool serves 8 to 10 accesses
-between their row ends, mostly insertions.
+Insertions are never held. While the raster is held, the engines leave the
+pools idle and the write queues drain.
 
 The rows below fall outside the condition and are the block's known limits on
 throughput:
 
-- more than 8 steps of one engine in a row, which every row of more than 16
-  steps has
-- more than 8 first reads and insertions on one pool in a row, as in a band of
-  dense short curves inserted while the raster works on the band before it
-- more than 8 curves of one engine continuing into the next row, which spills
-  the rest
+- more than 16 steps in a row, or more than 8 steps on one pool's new curves
+- a row of 16 steps whose last kept visit to start has more than one step,
+  which can take 9 cycles
+- more pool accesses in a band than its cycles, as in a band of dense short
+  curves inserted while the raster works on the band before it
+- more than 16 curves continuing into the next row, which spills the new ones
+  among them
 
 
 Input contract and errors
