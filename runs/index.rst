@@ -113,6 +113,15 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      -
      - 43,685 cells, 15,441 um2 at synthesis
+   * - ``curve_throughput``
+     - top
+     - RTL unit test and testbench, synthesis
+     - -173 ps (estimate)
+     -
+     - not timed
+     -
+     -
+     - 54,442 cells, 17,315 um2 at synthesis
    * - ``tile_route_first``
      - tile
      - GDS and routed views, sign-off failed outside the layout

@@ -1,0 +1,193 @@
+Curve unit throughput for rows of up to 16 steps
+================================================
+
+The testbench's ``dr3`` run took 8.56 cycles a row, and a row of 16 steps with
+12 of them on one pool's curves took 12. The curve unit's unit test now has
+three cases that reproduce this: ``dr3_streamed`` (the testbench's ``dr3``
+bands at the input's full rate), ``dr3_paced`` (the bands after the first two
+spread over 400 cycles each) and ``uneven``. ``--trace`` dumps each case's
+waveform, and the lines below come from those dumps. Cycles are the harness's.
+
+Insertions ahead of the raster
+------------------------------
+
+An insertion went ahead of an engine's read of a new curve unless the engine's
+queue was empty and its walk had reached the row being stepped (``urgent`` in
+``rtl/ras_fd_engine.sv``). While the later bands streamed in, each pool served
+its 4 reads and 4 or 5 insertions between row ends, and every such row took 9
+cycles::
+
+    row 78: 9 cycles, pool 0 3 reads 5 insertions, pool 1 5 reads 4 insertions
+    row 79: 9 cycles, pool 0 5 reads 4 insertions, pool 1 3 reads 5 insertions
+
+The engines now never yield the pool, and the raster sequencer never yields the
+bucket table. Giving the raster priority alone kept the rows inside a band at 8
+cycles, but the raster then waited 138 cycles for each band's marker. Both
+engines read in the same cycles, and the insertion, which wrote one pool a cycle
+in place, could use only half of the idle pool cycles::
+
+    cycle  pool 0 busy  pool 1 busy  insertion into pool
+      640            0            0                    0
+      641            0            0                    1
+      642            0            0                    0
+      643            0            0                    1
+      644            1            1              (waits)
+
+The insertion now decides a curve's pool, entry and bucket word at once and
+queues the pool write in a write queue of 8 entries for that pool, written in
+any cycle its engine leaves idle. An open-band bucket word that waits while the
+raster has the table goes to a second word register. A marker is taken at once,
+and the raster waits to fetch a row only while a write for that row is still
+queued.
+
+The paced case
+--------------
+
+In the paced case row 82 took 9 cycles, although each pool served only 8
+accesses between its row ends. Engine 1 stepped its 4 kept curves first (976
+to 979). Its queue of three then held the row's first new curves, so the walk
+had no credit at 979 and 980. At 981 it had credit, but an insertion took the
+port because the queue was not empty. The row's last new curve was read at 982
+and stepped at 985, one cycle after the row could have ended::
+
+    cycle  queue  walk credit  insertion into pool 1  engine 1 reads  loads new
+      979      2            0                   waits               0          0
+      980      3            0                       -               0          1
+      981      2            1                  writes               0          1
+      982      1            1                       -               1          1
+      983      0            1                   waits               0          0
+      984      1            1                       -    1, next row          1
+
+The walk's queue left the row with no spare cycle, and the urgent rule let an
+insertion take it. With the raster first, no insertion can, and with new curves
+stepped ahead of kept ones (below) the walk also gains the spare cycle.
+
+Curves kept by one engine
+-------------------------
+
+Each engine kept its own continuing curves, so in ``uneven`` engine 0 stepped
+12 steps a row while engine 1 was done after 4::
+
+    cycle  fire  engine 0 active  engine 1 active  engine 0 done  engine 1 done
+      721     1                1                0              1              1
+      725     0                1                1              0              1
+      726     0                1                0              0              1
+      733     1                1                0              1              1
+
+The two 8-entry stores are now one store of 16 entries of 197 bits (the state
+and the curve's pool). An entry is held while its curve is stepped in later
+rows and written back in place, so a curve stepped by the other engine needs no
+new entry. Each engine first steps its own pool's new curves and otherwise
+takes a kept curve, engine 0 the lowest entry and engine 1 the highest. Both
+pools' free bitmaps take a release from each engine. The choices and the
+write-backs are registered, so the 16-to-1 read starts from flops. In the same
+row now::
+
+    cycle  fire  row  engine 0 loads  entry  engine 1 loads  entry
+      987     1   39  new                    new
+      989     0   40  kept               0   kept              15
+      991     0   40  kept               1   kept               5
+      993     0   40  kept               2   kept               3
+      995     1   40  new                    new
+
+Results
+-------
+
+Unit test (``python3 tests/unit/curves/run_curves.py``), steady rows without a
+hold. The ``dr3`` cases count bands 2 to 4 without each band's first row, as in
+the testbench's window, and the figure in brackets counts every row from row 65.
+
+.. list-table:: Cycles a row in the unit test
+   :header-rows: 1
+
+   * - Case
+     - Before
+     - After
+   * - ``dr3_streamed``
+     - 8.56 (8.56)
+     - 8.00 (8.00)
+   * - ``dr3_paced``
+     - 8.56 (8.56)
+     - 8.00 (8.25)
+   * - ``uneven``
+     - 12.00
+     - 8.00
+
+In ``dr3_paced`` the paced input brings each band's marker after the raster
+could start the band, which the first row of each band shows. Under the seven
+hold patterns, ``paced`` went from 8.00 to 8.56 unheld cycles a row (up to 52
+rows at 9 or 10) to 8.00 under every pattern, and ``uneven`` from 12.00 under
+every pattern to 8.00. ``lines`` and ``short`` stay at 8.00. All 19 unit cases
+pass bit-exact.
+
+``scripts/bench.sh`` passes all 12 runs. Its figures:
+
+.. list-table:: Testbench figures
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``dr1_row_cycles``
+     - 8.00
+     - 8.00
+   * - ``dr3_row_cycles``
+     - 8.56
+     - 8.00
+   * - ``dr5_row_cycles``
+     - 8.00
+     - 8.00
+   * - ``workload_cycles``
+     - 2048
+     - 2048
+
+A band of ``dr3`` is 256 records and a marker, 257 input items in a band of
+256 cycles, and each pool has exactly 256 accesses a band. The raster stays at
+8 cycles only while the input keeps a lead, which it has in this run. At the
+commit that first put the raster first, the last band waited for its marker
+and the run failed its steady-window check (259 cycles for 256 beats). Taking
+markers at once, the deeper queues and the row-by-row fetch wait brought it
+back to 256.
+
+Synthesis of the top (``make synth-top``), ideal clocks, with the figure of
+the layout estimate:
+
+.. list-table:: Top synthesis, SS
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - cells, registers, area
+     - 43,517, 12,704, 15,436 um2
+     - 54,442, 15,994, 17,315 um2
+   * - curve unit cells, registers, area
+     - 26,820, 8,598, 4,441 um2
+     - 37,811, 11,888, 6,323 um2
+   * - worst checked slack
+     - -259.4 ps, open-band words
+     - -391.5 ps, decoder
+   * - clock missed by the layout estimate
+     - 62 ps, ``rst_n`` to ``ctr_ready``
+     - 173 ps, decoder
+   * - worst curve unit path, layout estimate
+     - -42.5 ps, engine queue to ``y_second``
+     - -172.6 ps, engine ``y_first`` to ``distance``
+
+Most of the 3,290 added registers are the slots of the two write queues (2,320),
+their stage and send registers (437) and the store's write-back registers
+(406). The layout estimate moved by similar amounts on paths
+this change does not touch: the decoder's worst path went from -72 ps at the
+shared-store commit to -173 ps, with no decoder change. The synthesis figures
+therefore do not settle the curve unit's timing.
+
+Not run
+-------
+
+The top was not placed, routed or signed off with this change, so the margin
+of about 20 ps that the curve unit had after routing is not known now.
+Equivalence and the simulator's bench were not run, nor the sign-off mutant and
+coverage checks. The mutant ``urgent`` stuck at 0 no longer exists, because the
+rule is gone. A row of 16 steps whose last kept visit to start has two or more
+steps can still take 9 cycles (section Throughput), and no test covers such a
+row.
