@@ -753,7 +753,7 @@ def main():
         model, beats, rows, events, end = run_case("dr3", case_dr3())
         ok = check("dr3", model, beats, rows, events, end)
         times = row_times(rows, {row["index"] for row in rows if row["index"] >= 2})
-        print(f"curves: dr3: {sum(times) / max(1, len(times)):.2f} cycles a row (outside the condition)")
+        print(f"curves: dr3: {sum(times) / max(1, len(times)):.2f} cycles a row, one band inserted ahead of the raster")
         passed += ok
         failed += not ok
 
