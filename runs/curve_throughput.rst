@@ -181,13 +181,31 @@ this change does not touch: the decoder's worst path went from -72 ps at the
 shared-store commit to -173 ps, with no decoder change. The synthesis figures
 therefore do not settle the curve unit's timing.
 
-Not run
--------
+Sign-off checks and what was not run
+------------------------------------
+
+The sign-off command's ``lock``, ``design``, ``bench`` and ``coverage`` checks
+of the top pass on this RTL (``bench`` gives 8 for all three row figures). Its
+``mutants`` check fails::
+
+    FAIL  mutants      1 of 2 items passed, 142 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Of the five survivors of the main draw, two lie in the new logic: a wrong bit
+in the compare that marks an entry held for engine 1's writes
+(``rtl/ras_fd_store.sv``, line 113), and a wrong slot offset in the check that
+holds back the fetch of a row with queued writes (``rtl/ras_curve_insert.sv``,
+line 322). The testbench has no row in which engine 1 takes one of the lowest
+store entries, and none in which the raster reaches a row while the sixth slot
+of a write queue still holds one of its curves. The same fault put on entry 3
+by hand was not caught by the unit test either, nor by trial rows of 3 or 4 new
+lines of 4 to 6 px each, outside the test. The other three
+survivors (``since_fire``, a clock gate's test enable and the bucket table's
+enable) are in logic this change does not alter.
 
 The top was not placed, routed or signed off with this change, so the margin
 of about 20 ps that the curve unit had after routing is not known now.
-Equivalence and the simulator's bench were not run, nor the sign-off mutant and
-coverage checks. The mutant ``urgent`` stuck at 0 no longer exists, because the
-rule is gone. A row of 16 steps whose last kept visit to start has two or more
-steps can still take 9 cycles (section Throughput), and no test covers such a
-row.
+Equivalence was not run. The mutant ``urgent`` stuck at 0 no longer exists,
+because the rule is gone. A row of 16 steps whose last kept visit to start has
+two or more steps can still take 9 cycles (section Throughput), and no test
+covers such a row.
