@@ -184,6 +184,8 @@ therefore do not settle the curve unit's timing.
 Sign-off checks and what was not run
 ------------------------------------
 
+All 12 testbench runs also pass in the four-state simulator (``make
+bench-simulator``, with the same figures), and ``make xprop-top`` passes 9 of 9.
 The sign-off command's ``lock``, ``design``, ``bench`` and ``coverage`` checks
 of the top pass on this RTL (``bench`` gives 8 for all three row figures). Its
 ``mutants`` check fails::
