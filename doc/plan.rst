@@ -466,9 +466,10 @@ exactly 256 output beats, whether or not it holds any curve.
 
 Each engine walks its own pool's list ahead of its stepper and queues up to three
 curves, because only that engine reads the pool. The walk may take the queue's
-last slot for the row after the one being stepped, once that row's spill list has
-been read. In the cycle that brings the data of a row's last new curve, the
-engine reads the head of the next row's list if its bucket word is ready.
+last slot for the row after the one being stepped only once the stepped row's
+spill list has been read, because spilled curves join the queue at its front. In
+the cycle that brings the data of a row's last new curve, the engine reads the
+head of the next row's list if its bucket word is ready.
 
 A curve that continues into the next row is kept in a state store that both
 engines share. It has 16 entries of 197 bits, the stepping state and the curve's
@@ -490,9 +491,11 @@ curve of that row is waiting.
 
 Only a new curve that continues while all 16 entries are held is spilled: its
 pool word is read and written back with its link set to the head of a spill list
-for the next row. In that row its engine reads the spill list and steps each
-spilled curve again from step 0. The steps above the row are taken but not sent,
-so the lane parts are the same as from the store.
+for the next row. An engine reads a row's spill list only once the row is
+stepped, which is after every visit of the row before has ended and its spill
+write is done, so no curve is spilled into a list that has been read. Each
+spilled curve is then stepped again from step 0. The steps above the row are
+taken but not sent, so the lane parts are the same as from the store.
 
 An input item waits, with ``ctr_ready`` low once the pipeline is full, in these
 cases:

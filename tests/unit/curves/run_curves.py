@@ -378,6 +378,27 @@ def case_spill(seed, bands=3):
     return banded_stream(records, bands=bands)
 
 
+def case_spill_full():
+    """Rows whose new curves continue while all 16 store entries are held.
+
+    Sixteen curves start in row 3 and are kept through rows 4 and 5. The six
+    curves that start in row 4 and the four of row 5 continue, so each is
+    spilled, read again from its spill list and, in row 5, spilled again while
+    the walk already reads the next row's new curves.
+    """
+    records = []
+    for index in range(16):
+        x = (6 + 15 * index) * PX
+        records.append(line_record(x, round(3.8 * PX), x + 3, round(5.6 * PX)))
+    for index in range(6):
+        x = (12 + 40 * index) * PX
+        records.append(line_record(x, round(4.5 * PX), x - 5, round(6.3 * PX)))
+    for index in range(4):
+        x = (30 + 55 * index) * PX
+        records.append(line_record(x, round(5.2 * PX), x + 4, round(6.9 * PX)))
+    return banded_stream(records, bands=1)
+
+
 def condition_rows(records, bands):
     """Per row and pool: visits, write-backs and steps, with the pool rule replayed."""
     counts = {}
@@ -663,6 +684,8 @@ def main():
         ("pool_wait", lambda: case_pool_wait(), {"hold": 10, "seed": 6}),
         ("spill_hold", lambda: case_spill(31), {"pattern": (1, 1)}),
         ("spill_bursts", lambda: case_spill(32), {"hold": 30, "burst": 4, "seed": 10}),
+        ("spill_full", lambda: case_spill_full(), {}),
+        ("spill_full_hold", lambda: case_spill_full(), {"pattern": (1, 1)}),
         ("reset", lambda: case_random(15, bands=3, density=20),
          {"hold": 10, "seed": 7, "reset_at": 1500, "after_reset": case_random(16, bands=2, density=12)}),
     ]
