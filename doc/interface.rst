@@ -568,9 +568,12 @@ Requests that meet
        all tiles. A marker that would seal a second set waits until the raster
        starts the band of the first, and the stream behind it waits too.
    * - Overflow and a marker
-     - Records from the overflow up to the next marker are dropped and counted,
-       configuration packets among them are applied, and the marker closes its
-       band as usual.
+     - A record waits while the two pools together lack free entries for its
+       curves (two for a split record), even if one pool has an entry. If the
+       raster has no marked row left while it waits, the overflow starts with
+       that record. It and the records up to the next marker are dropped and
+       counted, configuration packets among them are applied, and the marker
+       closes its band as usual.
    * - The raster hold and a row being finished
      - Every tile and the row pipeline of the top freeze in the same cycle and
        resume together, so a row half finished gives the same pixels as without

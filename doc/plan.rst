@@ -652,10 +652,11 @@ top and bottom of a smooth B-spline contour wrong. Until halving is built, you
 must split contours at their y extremes and send them as monotone Bezier
 records.
 
-While both pools are full, input records wait. If the raster then has no marked
-row left to work on, no entry can be freed, so the block sets
-``stat_overflow``, drops the waiting record and every record up to the next
-marker, and counts each of them. Configuration packets in that stretch are still
+A record waits while the two pools together have fewer free entries than it
+has curves, which can happen with one entry still free, since a split record
+needs two. If the raster then has no marked row left to work on, no entry can
+be freed, so the block sets ``stat_overflow``, drops the waiting record and
+every record up to the next marker, and counts each of them. Configuration packets in that stretch are still
 applied, and the marker is handled normally.
 
 The frame holds 64 bands of 32 rows (2048 rows) and 256 pixel columns. After the

@@ -399,6 +399,25 @@ def case_spill_full():
     return banded_stream(records, bands=1)
 
 
+def case_overflow_split():
+    """511 one-curve records, then a record that splits while one pool entry is free.
+
+    Nothing is marked, so no entry can be freed: the split record starts the
+    overflow, and the one-curve record behind it is dropped with it.
+    """
+    records = []
+    for index in range(511):
+        x = (4 + (index % 60) * 4) * PX
+        y = (1 + (index // 60) * 3) * PX
+        records.append(line_record(x, y, x + PX, y + 2 * PX))
+    records.append(line_record(120 * PX, 5 * PX, 120 * PX, 12 * PX))
+    records.append(line_record(200 * PX, 7 * PX, 201 * PX, 8 * PX))
+    stream = [(record_type, encode_record(points)) for record_type, points in records]
+    stream.append((TYPE_MARKER, encode_marker()))
+    records = polygon_records([(10 * PX, 40 * PX), (30 * PX, 40 * PX), (30 * PX, 50 * PX), (10 * PX, 50 * PX)])
+    return stream + banded_stream(records, bands=1, first_band=1)
+
+
 def condition_rows(records, bands):
     """Per row and pool: visits, write-backs and steps, with the pool rule replayed."""
     counts = {}
@@ -686,6 +705,7 @@ def main():
         ("spill_bursts", lambda: case_spill(32), {"hold": 30, "burst": 4, "seed": 10}),
         ("spill_full", lambda: case_spill_full(), {}),
         ("spill_full_hold", lambda: case_spill_full(), {"pattern": (1, 1)}),
+        ("overflow_split", lambda: case_overflow_split(), {}),
         ("reset", lambda: case_random(15, bands=3, density=20),
          {"hold": 10, "seed": 7, "reset_at": 1500, "after_reset": case_random(16, bands=2, density=12)}),
     ]
