@@ -447,16 +447,18 @@ the other takes the curve. The two halves of a split record are placed one after
 the other by the same rule. A record is inserted whole or waits until the pools
 have entries for both halves.
 
-The insertion decides a curve's pool, entry, link and bucket word in the cycle
-it takes the curve. The curve is then registered once and queued in a write
-queue of 8 entries for its pool, which holds the control point offsets and the
-start row. The oldest curve moves into a send register, where its coefficients
-are formed, and the send register writes the pool in any cycle the pool's engine
-leaves the port idle. Insertions therefore never take a cycle from the raster,
-and the input waits only while the chosen pool's queue is full. An open-band
-bucket word that is still to be written when an insertion moves to another
-bucket goes to a second word register, which is written as soon as the raster
-leaves the table idle.
+The insertion decides a curve's pool, entry, link, bucket word and pool word in
+the cycle it takes the curve. The curve is then registered once and queued in a
+write queue of 9 entries for its pool. An entry holds the pool word, its pool
+entry and the start row's bits 7 to 4, which with the row mod 16 in the word
+tell the raster which row the write belongs to (139 bits). The oldest entry
+writes the pool in any cycle the pool's engine leaves the port idle. Insertions
+therefore never take a cycle from the raster, and the input waits only while the
+chosen pool's queue is full. Nine entries is the least depth that keeps the
+input ahead in the ``dr3`` rows (run record Curve unit throughput for rows of up
+to 16 steps). An open-band bucket word that is still to be written when an
+insertion moves to another bucket goes to a second word register, which is
+written as soon as the raster leaves the table idle.
 
 The raster works through marked bands in order and takes a marker at once. It
 fetches each row's bucket word ahead of the row, but only once no pool write or
@@ -522,7 +524,7 @@ overwriting bucket lists the raster has not yet read when the output stalls.
      - Order
    * - Each pool
      - The engine's spill write-backs, spill-list reads and new-curve reads,
-       then the send register of the insertion's write queue
+       then the oldest entry of the insertion's write queue
    * - Bucket table
      - The raster's fetch and clear, then an insertion's read of a bucket word
        beyond the open band, then the second word register, the pending word or

@@ -138,7 +138,7 @@ module ras_curve_insert (
   logic        pool;
   logic [7:0]  entry;
   logic [31:0] new_word;
-  logic [128:0] curve_word;
+  logic [126:0] curve_word;
 
   assign count0 = word[24:18];
   assign count1 = word[31:25];
@@ -163,8 +163,6 @@ module ras_curve_insert (
   // [37:34], k [40:38], winding [41], then the cubic's coefficients a, b, c of
   // x [85:42] and of y [126:86]. With Q the offsets of C1 to C3 from C0,
   // a = Q3 - 3 Q2 + 3 Q1, b = 3 Q2 - 6 Q1 and c = 3 Q1 hold the points exactly.
-  // The queues keep the offsets, as wide as the coefficients need, and the
-  // coefficients are formed at each queue's output.
   logic [14:0] offset_x [1:3];
   logic [13:0] offset_y [1:3];
 
@@ -173,7 +171,12 @@ module ras_curve_insert (
     assign offset_y[point] = 14'(beat_cy[19 * point +: 19] - beat_cy[18:0]);
   end
 
-  assign curve_word = {offset_y[3], offset_y[2], offset_y[1], offset_x[3], offset_x[2], offset_x[1],
+  assign curve_word = {13'(offset_y[1] * 14'd3),
+                       14'(offset_y[2] * 14'd3 - offset_y[1] * 14'd6),
+                       14'(offset_y[3] - offset_y[2] * 14'd3 + offset_y[1] * 14'd3),
+                       14'(offset_x[1] * 15'd3),
+                       15'(offset_x[2] * 15'd3 - offset_x[1] * 15'd6),
+                       15'(offset_x[3] - offset_x[2] * 15'd3 + offset_x[1] * 15'd3),
                        beat_winding, beat_k, beat_cy[11:0], beat_cx[16:0],
                        pool ? word[17] : word[8], pool ? word[16:9] : word[7:0]};
 
@@ -181,14 +184,15 @@ module ras_curve_insert (
   // writes and table words of that row's curves are written
   logic [1:0]             row_queued;
 
-  // Queue each pool's writes for the cycles its engine leaves idle
-  localparam int WRITE_DEPTH = 8;
+  // Queue each pool's writes for the cycles its engine leaves idle. A slot
+  // holds the pool word, its entry and the start row's bits above the word's
+  // row mod 16.
+  localparam int WRITE_DEPTH = 9;
   localparam int WRITE_POINTER = $clog2(WRITE_DEPTH);
-  localparam int WRITE_WIDTH = 8 + 8 + 129;
+  localparam int WRITE_WIDTH = 4 + 8 + 127;
 
   logic [1:0]             write_valid;
   logic [1:0]             write_room;
-  logic [WRITE_WIDTH-1:0] write_head [2];
 
   // Hold the newest table write, and the one before it while the raster has the table
   logic        pending_valid;
@@ -267,7 +271,7 @@ module ras_curve_insert (
   logic [127:0] send_word [2];
 
   // Register each decided curve once ahead of the queues, so that the beat's
-  // arithmetic drives one register and the staged word the 16 queue slots
+  // arithmetic drives one register and the staged word the queue slots
   logic                   stage_valid;
   logic                   stage_pool;
   logic [WRITE_WIDTH-1:0] stage_word;
@@ -290,60 +294,59 @@ module ras_curve_insert (
 
   always_ff @(posedge stage_clk) begin
     stage_pool <= pool;
-    stage_word <= {start_row[7:0], entry, curve_word};
+    stage_word <= {start_row[7:4], entry, curve_word};
   end
 
   for (genvar index = 0; index < 2; index++) begin : g_write
     logic                                    push;
-    logic                                    fill;
     logic                                    send;
     logic [WRITE_POINTER:0]                  count;
     logic [WRITE_POINTER-1:0]                head;
     logic [WRITE_POINTER-1:0]                tail;
+    logic [WRITE_DEPTH-1:0]                  used;
     logic [WRITE_DEPTH-1:0][WRITE_WIDTH-1:0] slot;
-    logic                                    send_valid;
-    logic [7:0]                              send_row;
+    logic [WRITE_WIDTH-1:0]                  oldest;
 
-    // The oldest write waits in a send register, which drives the pool port
+    // The oldest write drives the pool port from its slot
     assign push = stage_valid && stage_pool == 1'(index);
-    assign send = send_valid && pool_open[index];
-    assign fill = count != '0 && (!send_valid || send);
-    assign write_valid[index] = send_valid || count != '0;
+    assign send = count != '0 && pool_open[index];
+    assign write_valid[index] = count != '0;
     assign write_room[index] = count + (WRITE_POINTER + 1)'(push) < (WRITE_POINTER + 1)'(WRITE_DEPTH);
-    assign write_head[index] = slot[head];
+    assign oldest = slot[head];
     assign pool_write[index] = send;
+    assign send_addr[index] = oldest[134:127];
+    assign send_word[index] = {1'b0, oldest[126:0]};
 
     // Find a queued write for the row the raster fetches next
     logic [WRITE_DEPTH-1:0] slot_hit;
 
     for (genvar position = 0; position < WRITE_DEPTH; position++) begin : g_hit
-      logic [WRITE_POINTER-1:0] offset;
-
-      assign offset = WRITE_POINTER'(position) - head;
-      assign slot_hit[position] = (WRITE_POINTER + 1)'(offset) < count
-                                  && slot[position][WRITE_WIDTH-1 -: 8] == fetch_row[7:0];
+      assign slot_hit[position] = used[position]
+                                  && {slot[position][138:135], slot[position][37:34]} == fetch_row[7:0];
     end
 
-    assign row_queued[index] = slot_hit != '0 || (send_valid && send_row == fetch_row[7:0]);
+    assign row_queued[index] = slot_hit != '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count <= '0;
         head <= '0;
         tail <= '0;
-        send_valid <= 1'b0;
+        used <= '0;
       end else begin
-        count <= count + (WRITE_POINTER + 1)'(push) - (WRITE_POINTER + 1)'(fill);
+        count <= count + (WRITE_POINTER + 1)'(push) - (WRITE_POINTER + 1)'(send);
         if (push) begin
-          tail <= tail + 1'b1;
+          tail <= (tail == WRITE_POINTER'(WRITE_DEPTH - 1)) ? '0 : tail + 1'b1;
         end
-        if (fill) begin
-          head <= head + 1'b1;
+        if (send) begin
+          head <= (head == WRITE_POINTER'(WRITE_DEPTH - 1)) ? '0 : head + 1'b1;
         end
-        if (fill) begin
-          send_valid <= 1'b1;
-        end else if (send) begin
-          send_valid <= 1'b0;
+        for (int position = 0; position < WRITE_DEPTH; position++) begin
+          if (push && tail == WRITE_POINTER'(position)) begin
+            used[position] <= 1'b1;
+          end else if (send && head == WRITE_POINTER'(position)) begin
+            used[position] <= 1'b0;
+          end
         end
       end
     end
@@ -366,37 +369,10 @@ module ras_curve_insert (
 
       assign slot[position] = value;
     end
-
-    // Form the coefficients of the oldest queued curve into the send register
-    logic [14:0] head_x [1:3];
-    logic [13:0] head_y [1:3];
-    logic        send_clk;
-
-    assign {head_y[3], head_y[2], head_y[1], head_x[3], head_x[2], head_x[1]} = write_head[index][128:42];
-
-    ras_clock_gate u_gate_send (
-      .clk         (clk),
-      .enable      (fill || !rst_n),
-      .test_enable (scan_en),
-      .gated_clk   (send_clk)
-    );
-
-    always_ff @(posedge send_clk) begin
-      send_row <= write_head[index][WRITE_WIDTH-1 -: 8];
-      send_addr[index] <= write_head[index][136:129];
-      send_word[index] <= {1'b0,
-                           13'(head_y[1] * 14'd3),
-                           14'(head_y[2] * 14'd3 - head_y[1] * 14'd6),
-                           14'(head_y[3] - head_y[2] * 14'd3 + head_y[1] * 14'd3),
-                           14'(head_x[1] * 15'd3),
-                           15'(head_x[2] * 15'd3 - head_x[1] * 15'd6),
-                           15'(head_x[3] - head_x[2] * 15'd3 + head_x[1] * 15'd3),
-                           write_head[index][41:0]};
-    end
   end
 
   assign row_waiting = row_queued != 2'b00
-                     || (stage_valid && stage_word[WRITE_WIDTH-1 -: 8] == fetch_row[7:0])
+                     || (stage_valid && {stage_word[138:135], stage_word[37:34]} == fetch_row[7:0])
                      || (pending_valid && pending_addr == fetch_row[7:0])
                      || (spare_valid && spare_addr == fetch_row[7:0]);
 

@@ -181,6 +181,100 @@ this change does not touch: the decoder's worst path went from -72 ps at the
 shared-store commit to -173 ps, with no decoder change. The synthesis figures
 therefore do not settle the curve unit's timing.
 
+Write queue depth and area
+--------------------------
+
+The size check of sign-off allows at most 48,000 cells in the top's netlist,
+and the rework brought the top from 43,517 to 54,442. The write queues held 8
+slots of 145 bits for each pool, with a send register of 144 bits behind them
+that formed the coefficients. A slot now holds only the pool word (127 bits),
+its entry and the start row's bits 7 to 4, since bits 3 to 0 are the word's row
+mod 16, which is 139 bits. The coefficients are formed once, ahead of the
+register that stages a decided curve, and the oldest slot drives the pool port,
+so the send registers are gone. A queue of depth *D* now holds *D* curves where
+the old one held 9.
+
+Each depth below was run with the unit test's three throughput cases, the
+testbench's ``dr1`` and ``dr3`` runs and ``make synth-top`` (the same script at
+3 threads). The unit figures count the steady rows, with every row from the
+first steady one in brackets. ``dr3`` fails its steady-window check below depth
+9, for example at depth 8::
+
+    ERROR cycle 4744: 256 beats took 257 cycles, below one beat a cycle
+
+.. list-table:: Write queue depth against figures and cells
+   :header-rows: 1
+
+   * - Depth
+     - ``dr3_streamed``
+     - ``dr3_paced``
+     - ``uneven``
+     - ``dr1``, ``dr3``, ``dr5``
+     - Top cells
+     - Insertion cells
+   * - 2
+     - 8.00 (10.06)
+     - 8.00 (10.17)
+     - 8.00
+     - 9.88, 11.06, 8.00
+     - 50,669
+     - 3,058
+   * - 3
+     - 8.00 (8.80)
+     - 8.00 (8.84)
+     - 8.00
+     - 8.00, 9.19, 8.00
+     - 51,117
+     - 3,348
+   * - 4
+     - 8.00 (8.15)
+     - 8.00 (8.37)
+     - 8.00
+     - 8.00, 8.22, 8.00
+     - 51,180
+     - 3,593
+   * - 6
+     - 8.00 (8.06)
+     - 8.00 (8.28)
+     - 8.00
+     - 8.00, 8.09, 8.00
+     - 51,748
+     - 4,180
+   * - 8
+     - 8.00 (8.01)
+     - 8.00 (8.25)
+     - 8.00
+     - 8.00, 8.01, 8.00
+     - 52,700
+     - 4,765
+   * - 9
+     - 8.00 (8.00)
+     - 8.00 (8.25)
+     - 8.00
+     - 8.00, 8.00, 8.00
+     - 53,722
+     - 5,091
+   * - 8 and send register, before
+     - 8.00 (8.00)
+     - 8.00 (8.25)
+     - 8.00
+     - 8.00, 8.00, 8.00
+     - 54,442
+     - 6,757
+
+Depth 9 is the least that keeps every figure, so the queues keep the old
+capacity in 2,502 slot registers instead of 2,608. The top goes from 54,442 to
+53,722 cells and 15,994 to 15,904 registers, the curve unit from 37,811 to
+37,075 cells and the insertion from 6,757 to 5,091. The rest of the difference
+is synthesis noise in units this change does not touch. Worst slack by ideal
+clocks went from -391.5 ps to -358.9 ps, on an engine's stepping path in both.
+
+The limit of 48,000 is not met by the curve unit's queues. The shared store
+(7,840 cells, 3,592 registers, against two private stores inside the engines
+before) and the queues are function, and the registers that stage the store's
+write-backs (406) and a decided curve (141) were added to meet the clock. At
+depth 2 the top would still have 50,669 cells.
+
 Sign-off checks and what was not run
 ------------------------------------
 
