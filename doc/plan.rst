@@ -481,6 +481,28 @@ state back in place, so a kept curve never needs a new entry, whichever engine
 steps it. The entry is freed with the curve's pool entry after its last step.
 The free bitmap of each pool takes a release from each engine in a cycle.
 
+Besides its state, each entry has three flags:
+
+.. list-table:: State store flags
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Flag
+     - Meaning
+   * - held
+     - Set when an engine requests the write of a new curve's state, cleared
+       when the curve's last visit ends
+   * - due
+     - Set when a write-back reaches the entry, cleared when an engine takes
+       the entry. Only entries with this flag set can be taken.
+   * - row parity
+     - Parity of the row the entry is due in, written with the state
+
+An entry that has been visited in a row is therefore never taken again in that
+row, by either engine. The curve that goes on into the next row without a store
+write keeps its entry held with the due flag clear, and its engine writes the
+entry back, or frees it, when that visit ends.
+
 In each row an engine first steps its own pool's curves that start in the row,
 which only it can read, and takes a kept curve whenever its queue holds none for
 the row. Engine 0 takes the lowest kept entry of the row and engine 1 the
@@ -493,7 +515,10 @@ curve of that row is waiting.
 
 Only a new curve that continues while all 16 entries are held is spilled: its
 pool word is read and written back with its link set to the head of a spill list
-for the next row. An engine reads a row's spill list only once the row is
+for the next row. New curves are stepped first, so the entries held when the row
+starts count against them even where their curves end in the row. No curve is
+spilled in a row where the entries held at its start and the new curves that
+continue number at most 16, which every row of at most 16 steps meets. An engine reads a row's spill list only once the row is
 stepped, which is after every visit of the row before has ended and its spill
 write is done, so no curve is spilled into a list that has been read. Each
 spilled curve is then stepped again from step 0. The steps above the row are
@@ -548,7 +573,8 @@ condition. A row takes exactly 8 cycles when:
 - over the band, each pool's accesses fit in the band's 256 cycles: a read for
   each curve that starts in the band and a write for each insertion made while
   the band is rasterized, so that the input stays ahead of the raster
-- at most 16 curves continue into the next row, so that none is spilled
+- the row before spilled no curve, since a spilled curve is stepped again from
+  step 0 and its steps above the row take cycles
 
 A kept curve costs no pool access, and the bucket table needs two accesses a row
 for the raster. The reads of a row's new curves may start in the row before,
@@ -622,8 +648,10 @@ throughput:
   which can take 9 cycles
 - more pool accesses in a band than its cycles, as in a band of dense short
   curves inserted while the raster works on the band before it
-- more than 16 curves continuing into the next row, which spills the new ones
-  among them
+- the row after a row whose held entries and continuing new curves number more
+  than 16. That row spills new curves, which can happen in a row of 17 steps
+  (11 kept curves that end and 6 new curves that continue), and the next row
+  then steps each spilled curve again from step 0
 
 
 Input contract and errors

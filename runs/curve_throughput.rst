@@ -275,6 +275,40 @@ before) and the queues are function, and the registers that stage the store's
 write-backs (406) and a decided curve (141) were added to meet the clock. At
 depth 2 the top would still have 50,669 cells.
 
+Store flags and spills
+----------------------
+
+Each store entry has a held flag, a due flag and the parity of the row it is
+due in (``rtl/ras_fd_store.sv``). Only due entries can be taken, a take clears
+the flag and only a write-back sets it again, so an entry visited in a row
+cannot be taken by the other engine in that row, also when its curve goes on
+into the next row without a store write. With the choice made from held entries
+instead of due ones, ``uneven`` fails with extra lane parts and 14 cycles a row::
+
+    curves:   row 8: missing [] extra [(1792, 0, 1792, 64, 0, 0), (37376, 0, 37376, 126, 0, 0), ...
+
+A new curve spills when its visit ends while all 16 entries are held. The
+engines step new curves first, so entries held at the row's start count even
+where their curves end in the row. A row of 17 steps can spill, and the row
+after it then steps the spilled curve again from step 0. The specification now
+states this instead of a limit on the curves that continue.
+
+The new ``spill_full`` case fills the store with 16 kept curves while the new
+curves of the next two rows continue. Its waveform shows three spills on each
+engine in row 4, each spill list read at row 5, and five more spills there
+while the walk reads row 5's new curves. It passes bit-exact, also under a
+1-on 1-off hold, so a curve is never spilled into a list that has been read.
+An engine reads a row's spill list only once it steps that row, after every
+visit of the row before has ended and its spill write is done.
+
+The new ``overflow_split`` case inserts 511 one-curve records with nothing
+marked, then a split record and a one-curve record. The insertion makes a
+record wait and starts an overflow from the same count, both pools' free
+entries against the record's curves, so the split record starts the overflow
+with one entry free and both records are dropped, as in the model. With the
+wait test changed to "both pools full", the case fails with the split record's
+first half inserted.
+
 Sign-off checks and what was not run
 ------------------------------------
 
