@@ -562,14 +562,17 @@ Throughput
 A tile needs 8 cycles to finish a row, so rows end at least 8 cycles apart. Each
 engine steps one step a cycle, so a row of up to 16 steps fits when its visits
 can be shared out with at most 8 steps on each engine. Kept curves can go to
-either engine, but a curve that starts in the row is read from its pool by that
-pool's engine and is stepped there. The two single-port pools therefore set the
-condition. A row takes exactly 8 cycles when:
+either engine, and the engines take them as they come free, without knowing how
+many steps each visit will take. A curve that starts in the row is read from its
+pool by that pool's engine and is stepped there. A row takes exactly 8 cycles
+when:
 
 - at most 16 steps fall in the row, one lane beat each (a step with no height
   takes its cycle but is not sent)
 - the curves of each pool that start in the row have at most 8 steps in it, and
   their engine reads them within the row's 8 cycles
+- the row's *T* steps and its longest kept visit of *c* steps meet
+  *T* <= 17 - *c*, so that the last kept visit to start ends within the row
 - over the band, each pool's accesses fit in the band's 256 cycles: a read for
   each curve that starts in the band and a write for each insertion made while
   the band is rasterized, so that the input stays ahead of the raster
@@ -578,14 +581,37 @@ condition. A row takes exactly 8 cycles when:
 
 A kept curve costs no pool access, and the bucket table needs two accesses a row
 for the raster. The reads of a row's new curves may start in the row before,
-since the walk runs up to three curves ahead of the stepper.
+since the walk runs up to three curves ahead of the stepper. A row of 16 steps
+whose kept visits have one step each meets the third bullet.
 
-The engines share kept curves as they come free, without knowing how many steps
-each visit will take. A row of *T* steps whose kept visits have at most *c* steps
-each is therefore shared out within 8 cycles when *T* <= 17 - *c*. A row of 16
-steps takes 8 cycles when its kept visits have one step each, and otherwise can
-take a cycle more when the last kept visit to start is longer than the time the
-other engine has left.
+The first bullet follows from the engines' rate, and the fourth from the two
+single-port pools, which allow at most 8 reads of each pool in a row and 256
+accesses of each pool in a band. The step limit of the second bullet and the
+third come from the way this design shares the visits, and rows of 16 steps
+outside them take 9 to 12 cycles (see the known limits below).
+A curve's steps within a row are sequential, so a visit runs on one engine from
+its first step to its last. No schedule of two one-step-a-cycle engines can
+therefore finish a row in 8 cycles when its visits cannot be split into two sets
+of at most 8 steps each, such as three visits of 5, 5 and 6 steps. Up to that
+limit, sharing would need all of the following:
+
+- either engine able to step a new curve, for example by writing its start state
+  into the shared store after the read. Because the next row's new curves are
+  read while this row's curves still hold their entries, the store grows to 32
+  entries, 3,152 more registers and two read multiplexers twice as wide.
+- each visit's step count known before it is given out, counted for the next
+  row at each write-back by a search of up to 8 steps on the y axis, and after
+  the read for a new curve
+- a split of each row's visits into two sets of at most 8 steps before the row
+  starts, which needs every new curve of the row read a row early, so each
+  engine's read queue grows from 3 to 8 curves of 126 bits (1,260 registers)
+
+That is more than 4,400 registers, so more than 4,400 cells before the
+multiplexers, step search and split logic, on a top of 53,722 cells against the
+sign-off limit of 48,000. The design does not build it. Rows outside the second
+and third bullets are therefore a known limit of the block. The requirement asks
+for every row of up to 16 steps in 8 cycles, so this limit has to be accepted
+against it.
 
 A row that breaks the condition takes at least as many cycles as the larger
 engine's steps. A spilled curve adds a read and a write in its row, a read in
@@ -606,7 +632,9 @@ inside the condition under seven hold patterns (none, 1 held and 1 unheld, 2 and
   curves
 
 Every steady row takes 8 unheld cycles under every pattern. The test also runs
-``dr3`` at the input's full rate without a hold. The first row of each band is
+``dr3`` at the input's full rate without a hold, and the rows of two known
+limits below (``pool_steps`` and ``kept_steps``), where it checks the pixels and
+reports the row times. The first row of each band is
 not counted in either ``dr3`` workload, because the input may bring the band's
 marker after the raster could start the band, which the paced input does by
 design.
@@ -643,9 +671,13 @@ pools idle and the write queues drain.
 The rows below fall outside the condition and are the block's known limits on
 throughput:
 
-- more than 16 steps in a row, or more than 8 steps on one pool's new curves
-- a row of 16 steps whose last kept visit to start has more than one step,
-  which can take 9 cycles
+- more than 16 steps in a row
+- more than 8 steps on one pool's new curves, even where each pool has only two
+  reads in the row. Four new curves of 2, 6, 2 and 6 steps, inserted in that
+  order, go 2 and 2 to one pool and 6 and 6 to the other, and the row takes 12
+  cycles (the unit test's ``pool_steps`` case).
+- a row with *T* > 17 - *c*. Twelve kept visits of which four have 2 steps can
+  take 9 cycles (``kept_steps``).
 - more pool accesses in a band than its cycles, as in a band of dense short
   curves inserted while the raster works on the band before it
 - the row after a row whose held entries and continuing new curves number more

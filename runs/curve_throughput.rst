@@ -309,6 +309,30 @@ with one entry free and both records are dropped, as in the model. With the
 wait test changed to "both pools full", the case fails with the split record's
 first half inserted.
 
+Rows of 16 steps outside the condition
+--------------------------------------
+
+Two new unit cases measure rows of 16 steps that the design cannot finish in 8
+cycles, and check their pixels. In ``pool_steps`` each pattern row has four new
+curves of 2, 6, 2 and 6 steps, inserted in that order. The pool rule sends the
+short ones to one pool and the long ones to the other, and each engine steps
+only its own pool's new curves. In ``kept_steps`` each pattern row has 12 kept
+visits, four of them of 2 steps, which the engines take as they come free::
+
+    curves: pool_steps: 21 rows of 2, 6, 2 and 6 steps on new curves (16.0 parts), cycles a row {16: 1, 12: 20}
+    curves: kept_steps: 20 rows of 12 kept visits, 4 of them of 2 steps (16.0 parts), cycles a row {9: 20}
+
+In a trial of 60 random placements of the four 2-step visits among the 12, 36
+gave rows of 9 cycles and none more. No change was built for these rows. Letting
+either engine step a new curve, counting each visit's steps before it is given
+out and splitting the row's visits ahead of the row would need a store of 32
+entries and read queues of 8 curves, more than 4,400 registers on a top already
+above the size limit. The specification's section Throughput now lists both as
+known limits and gives the condition the design meets. Even with every visit's
+length known, a row whose visits cannot be split into two sets of at most 8
+steps, such as 5, 5 and 6, cannot take 8 cycles on two engines that keep a visit
+to the end.
+
 Sign-off checks and what was not run
 ------------------------------------
 
@@ -337,5 +361,5 @@ The top was not placed, routed or signed off with this change, so the margin
 of about 20 ps that the curve unit had after routing is not known now.
 Equivalence was not run. The mutant ``urgent`` stuck at 0 no longer exists,
 because the rule is gone. A row of 16 steps whose last kept visit to start has
-two or more steps can still take 9 cycles (section Throughput), and no test
-covers such a row.
+two or more steps can still take 9 cycles (section Throughput), which the
+``kept_steps`` case now shows.

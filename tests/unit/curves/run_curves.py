@@ -418,6 +418,53 @@ def case_overflow_split():
     return stream + banded_stream(records, bands=1, first_band=1)
 
 
+def pool_steps_records(bands):
+    """Rows with four new curves of 2, 6, 2 and 6 steps in them, in that order.
+
+    The pool rule puts the two short curves on one pool and the two long ones
+    on the other, and each engine steps only its own pool's new curves, so the
+    row takes 12 cycles for 16 steps. This is a known limit of the design.
+    """
+    records = []
+    for row in range(1, bands * BAND_ROWS - 2, 3):
+        top = row * PX
+        shift = (row % 5) * 4
+        records.append(line_record(300 + shift, top + 1, 309 + shift, top + 15))
+        records.append(line_record(60 + shift, top + 1, 150 + shift, top + 23))
+        records.append(line_record(2300 + shift, top + 1, 2309 + shift, top + 15))
+        records.append(line_record(3000 + shift, top + 1, 3090 + shift, top + 23))
+    return records
+
+
+def case_pool_steps(bands=2):
+    stream = banded_stream(pool_steps_records(bands), bands=bands)
+    return stream, set(range(1, bands * BAND_ROWS - 2, 3))
+
+
+def kept_steps_records(bands, pattern=(0, 1, 0, 0, 0, 1, 0, 1, 0, 1, 0, 0)):
+    """Rows of 12 kept curves, four of them with 2 steps in the row and the rest with 1.
+
+    The curves start low in the row before with one step there. The engines
+    share the kept visits as they come free, without knowing their lengths, and
+    these 16 steps take 9 cycles. This is a known limit of the design.
+    """
+    records = []
+    for row in range(2, bands * BAND_ROWS - 2, 3):
+        top = (row - 1) * PX
+        for index, two in enumerate(pattern):
+            x = (8 + 20 * index + row % 3) * PX
+            if two:
+                records.append(line_record(x, top + 14, x + 2, top + 30))
+            else:
+                records.append(line_record(x, top + 13, x + 1, top + 19))
+    return records
+
+
+def case_kept_steps(bands=2):
+    stream = banded_stream(kept_steps_records(bands), bands=bands)
+    return stream, set(range(2, bands * BAND_ROWS - 2, 3))
+
+
 def condition_rows(records, bands):
     """Per row and pool: visits, write-backs and steps, with the pool rule replayed."""
     counts = {}
@@ -789,6 +836,24 @@ def main():
         if arguments.rows:
             print("curves:   row times " + " ".join(str(time) for time in every))
         ok = ok and not slow and len(times) > 0
+        passed += ok
+        failed += not ok
+
+    # A known limit: new curves stay on their pool's engine, so 16 steps can take 12 cycles
+    # Known limits: new curves stay on their pool's engine, and kept visits are shared
+    # without knowing their lengths, so rows of 16 steps can take 12 and 9 cycles
+    limits = (("pool_steps", case_pool_steps, "2, 6, 2 and 6 steps on new curves"),
+              ("kept_steps", case_kept_steps, "12 kept visits, 4 of them of 2 steps"))
+    for name, make, label in limits:
+        if arguments.only and arguments.only != name:
+            continue
+        stream, pattern = make()
+        model, beats, rows, events, end = run_case(name, stream)
+        ok = check(name, model, beats, rows, events, end)
+        times = row_times(rows, pattern)
+        steps = [len(row["parts"]) for row in rows if row["index"] in pattern]
+        print(f"curves: {name}: {len(times)} rows of {label} "
+              f"({sum(steps) / max(1, len(steps)):.1f} parts), cycles a row {dict(Counter(times))}")
         passed += ok
         failed += not ok
 
