@@ -23,8 +23,8 @@ engines reads it from its pool.
 
 In every row each engine steps its active curves in sub-pixel steps, clips the
 steps to the row and sends them into tile 0 on its own lane, one step a cycle.
-A curve that continues into the next row keeps its stepping state in the
-engine's state store, so it is read from the pool only once. The steps pass
+A curve that continues into the next row keeps its stepping state in a state
+store that both engines share, so it is read from the pool only once. The steps pass
 east from tile to tile, one register a tile. Each tile clips a step to its
 32-pixel strip, splits it at column edges and adds the signed area and cover of
 every piece to the accumulators of the row.
@@ -63,8 +63,8 @@ counted by instance, so the curve lists and the engines share one row.
    * - Curve lists and forward-difference engines (2)
      - top
      - Bucket table port and the open band's bucket words, free bitmaps,
-       insertion, raster sequencer, settings control, list walk, state store,
-       stepping, row clip, slopes, lane output
+       insertion and its write queues, raster sequencer, settings control, list
+       walk, shared state store, stepping, row clip, slopes, lane output
      - 11,500
      - 25,587
    * - Reorder
@@ -111,10 +111,20 @@ added later and bring the top to 12,700 registers (run record Curve unit
 throughput under the raster hold). Two choices account for most of the
 difference. The contour decoder registers a whole record in each of its eight
 stages so that it can take an item every cycle and meet the clock (2,251
-registers). The two engines hold 6,363 registers besides their holding
-registers, and 3,136 of them are the two state stores (8 entries of 196 bits
-each), which take the place of the pool write-backs and keep continuing curves
-off the pool ports (section Throughput).
+registers). The two engines held 6,363 registers besides their holding
+registers, and 3,136 of them were their state stores, which take the place of
+the pool write-backs and keep continuing curves off the pool ports (section
+Throughput).
+
+The curve unit was reworked later so that insertions take only idle pool cycles
+and either engine steps any kept curve (run record Curve unit throughput for
+rows of up to 16 steps). Its synthesis gives the top 53,722 cells and 15,904
+registers. The two engines' stores of 8 entries of 196 bits became one shared
+store of 16 entries of 197 bits (3,152 registers, and 406 that stage its
+write-backs), which together with its flags and multiplexers has 7,839 cells.
+The two write queues add 9 entries of 139 bits for each pool (2,502 registers)
+and a staging register of 141 bits. The top is over the sign-off limit of 48,000
+cells.
 
 The pixel columns of a tile (``COLUMNS``) may be set from 24 to 32 in steps of 4,
 choosing the value whose tile count is nearest 22,000 cells. Fewer columns only
@@ -313,8 +323,8 @@ N\ :sup:`2`, D2 = 6 a + 2 b N and D3 = 6 a, which need only shifts and adds. It
 keeps each axis as a position in 1/256 px and a remainder of 3k bits, and adds
 the differences once a step, so every step point is the exact P(j) truncated
 once. When a curve continues into the next row, this state (position, remainder
-and differences of both axes, k, steps left, winding and pool entry, 196 bits)
-goes into the engine's state store. Nothing is written back to the pool and
+and differences of both axes, k, steps left, winding, pool entry and pool, 197
+bits) goes into the shared state store. Nothing is written back to the pool and
 nothing is truncated between rows. The first plan wrote a truncated difference
 state back to the pool after each row, which moved the curve's end and left
 contours open (design review, S4).
@@ -783,10 +793,10 @@ Reset
 While it is low, every clock gate is open, so flops behind a gate also see the
 reset. After ``rst_n`` rises, the curve unit clears the 256 bucket words, one a
 cycle, and items wait in the input register and the decoder until then. A reset
-clears the curve lists, free bitmaps, engine stores and queues, settings (both
-gains to 255), sticky status, band buffer control and output queue, and sets the
-open band to band 0 of a new frame. The interface specification gives the
-behaviour at the ports.
+clears the curve lists, free bitmaps, write queues, state store, engine queues,
+settings (both gains to 255), sticky status, band buffer control and output
+queue, and sets the open band to band 0 of a new frame. The interface
+specification gives the behaviour at the ports.
 
 The packet decoder, the reorder and the status outputs take ``rst_n`` from the
 pin, so that ``ctr_ready``, ``pix_valid`` and the status answer from the first
@@ -820,8 +830,9 @@ Clocks, modes and test
    * - Clock gates
      - ``ras_clock_gate`` (an ICG cell, test enable from ``scan_en``) for the
        raster hold, the accumulator banks, the carry register, the row register,
-       idle engines, each entry of the engines' stores and queues, each
-       open-band bucket word, the holding registers of pool and table reads,
+       idle engines, each entry of the state store and of the engines' queues,
+       each write queue slot and the staging registers of the insertion and the
+       store, each open-band bucket word, the holding registers of pool and table reads,
        and the reorder's gather, presented beat and spare entries. Each gate's
        enable is ORed with the inverse of ``rst_n``.
 
@@ -1182,7 +1193,8 @@ The reference model (``model/rasmodel``) is the specification in executable
 form, and its checks (``make model``) hold it to the rules above, including the
 window check of record_leaving_window_dropped. Each unit has its own test
 (``make unit``). The curve unit's test includes the hold patterns of section
-Throughput and two cases of spilling curves under the hold. The self-checking
+Throughput, spilling curves under the hold and with every store entry held, an
+overflow started by a split record, and the rows of two known limits. The self-checking
 testbench (``tb/ras_tb.sv``) runs the whole block on cases that
 ``tests/gen_cases.py`` writes from the model, and ``scripts/bench.sh`` builds it
 and runs every case. The tile is judged with the same testbench, with the
