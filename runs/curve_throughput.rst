@@ -336,30 +336,28 @@ to the end.
 Sign-off checks and what was not run
 ------------------------------------
 
-All 12 testbench runs also pass in the four-state simulator (``make
-bench-simulator``, with the same figures), and ``make xprop-top`` passes 9 of 9.
-The sign-off command's ``lock``, ``design``, ``bench`` and ``coverage`` checks
-of the top pass on this RTL (``bench`` gives 8 for all three row figures). Its
-``mutants`` check fails::
+On the RTL with the nine-slot queues, all 24 unit cases pass and all 12
+testbench runs pass in Verilator and in the four-state simulator (``make
+bench-simulator``), with ``dr1``, ``dr3`` and ``dr5`` at 8.00 and
+``workload_cycles`` at 2048. ``make xprop-top`` passes 9 of 9. The sign-off
+command's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks of
+the top pass (run at 3 jobs)::
 
-    FAIL  mutants      1 of 2 items passed, 142 s
-            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  mutants      2 of 2 items passed, 695 s
+            note: survivor 2 (all): rtl/ras_fd_store.sv:113: u_curves.u_engine1.store_index[3] inverted in 'write_index1 == 4'(index)', ...
+            note: survivor 11 (all): rtl/ras_raster_sequencer.sv:149: bit 1 of a constant inverted in 'since_fire < 4'(ROW_CYCLES)', ...
 
-Of the five survivors of the main draw, two lie in the new logic: a wrong bit
-in the compare that marks an entry held for engine 1's writes
-(``rtl/ras_fd_store.sv``, line 113), and a wrong slot offset in the check that
-holds back the fetch of a row with queued writes (``rtl/ras_curve_insert.sv``,
-line 322). The testbench has no row in which engine 1 takes one of the lowest
-store entries, and none in which the raster reaches a row while the sixth slot
-of a write queue still holds one of its curves. The same fault put on entry 3
-by hand was not caught by the unit test either, nor by trial rows of 3 or 4 new
-lines of 4 to 6 px each, outside the test. The other three
-survivors (``since_fire``, a clock gate's test enable and the bucket table's
-enable) are in logic this change does not alter.
+Before the queue change the same check failed with 25 of 30 caught, and one of
+its survivors lay in the queue's row check, which is now a flag for each slot.
+The store survivor is a gap of the testbench, which has no row where engine 1
+writes one of the lowest entries. Put in by hand, the same fault fails 20 of
+the 24 unit cases. ``since_fire`` is logic this change does not alter.
 
-The top was not placed, routed or signed off with this change, so the margin
-of about 20 ps that the curve unit had after routing is not known now.
-Equivalence was not run. The mutant ``urgent`` stuck at 0 no longer exists,
-because the rule is gone. A row of 16 steps whose last kept visit to start has
-two or more steps can still take 9 cycles (section Throughput), which the
-``kept_steps`` case now shows.
+The top was not placed, routed or signed off with these changes, so the margin
+of about 20 ps that the curve unit had after routing is not known now. The
+synthesis slacks are by ideal clocks while the clock is out of reach, where any
+path may miss by as much as the worst. The insertion's worst path moved from
+the send register (-273 ps) to an open-band word from the free bitmap (-302 ps),
+and the staging register, which now takes the coefficient arithmetic, has
+-193 ps (-78 ps before). Equivalence and the size check were not run, and
+``make proof`` was not needed because the raster sequencer did not change.
