@@ -119,15 +119,13 @@ module ras_curve_unit (
   logic [8:0]   rows_marked;
   logic         raster_idle;
   logic [1:0]   insert_pool_open;
-  logic [1:0]   insert_pool_request;
   logic [1:0]   insert_pool_write;
-  logic [7:0]   insert_pool_addr;
-  logic [127:0] insert_pool_wdata;
+  logic [7:0]   insert_pool_addr [2];
+  logic [127:0] insert_pool_wdata [2];
   logic [7:0]   first_free [2];
   logic [8:0]   free_count [2];
   logic [1:0]   pool_take;
   logic         sequencer_table_request;
-  logic         insert_table_claim;
   logic         sequencer_table_write;
   logic [7:0]   sequencer_table_addr;
   logic         insert_table_ce;
@@ -139,6 +137,7 @@ module ras_curve_unit (
   logic [7:0]   settings_gain;
   logic         seal;
   logic [5:0]   open_band;
+  logic         row_waiting;
   logic         settings_changed;
   logic         slot_busy;
   logic         insert_ready;
@@ -162,17 +161,17 @@ module ras_curve_unit (
     .rows_marked   (rows_marked),
     .raster_idle   (raster_idle),
     .pool_open     (insert_pool_open),
-    .pool_request  (insert_pool_request),
     .pool_write    (insert_pool_write),
-    .pool_addr     (insert_pool_addr),
-    .pool_wdata    (insert_pool_wdata),
+    .pool_addr0    (insert_pool_addr[0]),
+    .pool_addr1    (insert_pool_addr[1]),
+    .pool_wdata0   (insert_pool_wdata[0]),
+    .pool_wdata1   (insert_pool_wdata[1]),
     .first_free0   (first_free[0]),
     .first_free1   (first_free[1]),
     .free_count0   (free_count[0]),
     .free_count1   (free_count[1]),
     .pool_take     (pool_take),
     .table_busy    (sequencer_table_request),
-    .table_claim   (insert_table_claim),
     .table_ce      (insert_table_ce),
     .table_we      (insert_table_we),
     .table_addr    (insert_table_addr),
@@ -183,6 +182,7 @@ module ras_curve_unit (
     .cfg_gain      (settings_gain),
     .seal          (seal),
     .open_band     (open_band),
+    .row_waiting   (row_waiting),
     .changed       (settings_changed),
     .slot_busy     (slot_busy),
     .drop_overflow (drop_overflow),
@@ -244,7 +244,7 @@ module ras_curve_unit (
     .hold          (hold),
     .held_last     (held_last),
     .open_band     (open_band),
-    .table_yield   (insert_table_claim),
+    .fetch_wait    (row_waiting),
     .table_request (sequencer_table_request),
     .table_write   (sequencer_table_write),
     .table_addr    (sequencer_table_addr),
@@ -278,7 +278,20 @@ module ras_curve_unit (
   logic [7:0]   engine_addr [2];
   logic [127:0] engine_wdata [2];
   logic [1:0]   free_valid;
+  logic [1:0]   free_pool;
   logic [7:0]   free_entry [2];
+  logic [1:0]   kept_valid;
+  logic [1:0]   kept_next;
+  logic [3:0]   kept_index [2];
+  logic [196:0] kept_word [2];
+  logic [1:0]   room_valid;
+  logic [3:0]   room_index [2];
+  logic [1:0]   store_take;
+  logic [1:0]   store_write;
+  logic [3:0]   store_index [2];
+  logic [196:0] store_data [2];
+  logic [1:0]   store_release;
+  logic [3:0]   store_release_index [2];
   logic [1:0]   engine_lane_valid;
   logic [1:0]   engine_lane_winding;
   logic [17:0]  engine_lane_x0 [2];
@@ -289,7 +302,7 @@ module ras_curve_unit (
   logic [1:0]   engine_row_end;
   logic [1:0]   engine_row_apply;
 
-  ras_fd_engine u_engine0 (
+  ras_fd_engine #(.POOL(1'b0)) u_engine0 (
     .clk               (clk),
     .clk_raster        (clk_raster),
     .clk_engine        (clk_engine0),
@@ -305,7 +318,6 @@ module ras_curve_unit (
     .bucket_head_valid (bucket_word[8]),
     .bucket_count      (bucket_word[24:18]),
     .bucket_take       (bucket_take[0]),
-    .pool_yield        (insert_pool_request[0]),
     .pool_reserve      (engine_reserve[0]),
     .pool_ce           (engine_ce[0]),
     .pool_we           (engine_we[0]),
@@ -313,7 +325,20 @@ module ras_curve_unit (
     .pool_wdata        (engine_wdata[0]),
     .pool_rdata        (pool_rdata[0]),
     .free_valid        (free_valid[0]),
+    .free_pool         (free_pool[0]),
     .free_entry        (free_entry[0]),
+    .kept_valid        (kept_valid[0]),
+    .kept_next         (kept_next[0]),
+    .kept_index        (kept_index[0]),
+    .kept_word         (kept_word[0]),
+    .room_valid        (room_valid[0]),
+    .room_index        (room_index[0]),
+    .store_take        (store_take[0]),
+    .store_write       (store_write[0]),
+    .store_index       (store_index[0]),
+    .store_data        (store_data[0]),
+    .store_release     (store_release[0]),
+    .store_release_index (store_release_index[0]),
     .out_row           (out_row),
     .out_row_marked    (out_row_marked),
     .next_row_marked   (next_row_marked),
@@ -331,7 +356,7 @@ module ras_curve_unit (
     .lane_row_apply    (engine_row_apply[0])
   );
 
-  ras_fd_engine u_engine1 (
+  ras_fd_engine #(.POOL(1'b1)) u_engine1 (
     .clk               (clk),
     .clk_raster        (clk_raster),
     .clk_engine        (clk_engine1),
@@ -347,7 +372,6 @@ module ras_curve_unit (
     .bucket_head_valid (bucket_word[17]),
     .bucket_count      (bucket_word[31:25]),
     .bucket_take       (bucket_take[1]),
-    .pool_yield        (insert_pool_request[1]),
     .pool_reserve      (engine_reserve[1]),
     .pool_ce           (engine_ce[1]),
     .pool_we           (engine_we[1]),
@@ -355,7 +379,20 @@ module ras_curve_unit (
     .pool_wdata        (engine_wdata[1]),
     .pool_rdata        (pool_rdata[1]),
     .free_valid        (free_valid[1]),
+    .free_pool         (free_pool[1]),
     .free_entry        (free_entry[1]),
+    .kept_valid        (kept_valid[1]),
+    .kept_next         (kept_next[1]),
+    .kept_index        (kept_index[1]),
+    .kept_word         (kept_word[1]),
+    .room_valid        (room_valid[1]),
+    .room_index        (room_index[1]),
+    .store_take        (store_take[1]),
+    .store_write       (store_write[1]),
+    .store_index       (store_index[1]),
+    .store_data        (store_data[1]),
+    .store_release     (store_release[1]),
+    .store_release_index (store_release_index[1]),
     .out_row           (out_row),
     .out_row_marked    (out_row_marked),
     .next_row_marked   (next_row_marked),
@@ -373,36 +410,65 @@ module ras_curve_unit (
     .lane_row_apply    (engine_row_apply[1])
   );
 
+  // Keep the continuing curves of both pools in one store, which either engine takes from
+  ras_fd_store u_store (
+    .clk_raster     (clk_raster),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .run            (!hold),
+    .out_parity     (out_row[0]),
+    .fire           (fire),
+    .take0          (store_take[0]),
+    .take1          (store_take[1]),
+    .write0         (store_write[0]),
+    .write1         (store_write[1]),
+    .write_index0   (store_index[0]),
+    .write_index1   (store_index[1]),
+    .write_data0    (store_data[0]),
+    .write_data1    (store_data[1]),
+    .release0       (store_release[0]),
+    .release1       (store_release[1]),
+    .release_index0 (store_release_index[0]),
+    .release_index1 (store_release_index[1]),
+    .kept_valid0    (kept_valid[0]),
+    .kept_valid1    (kept_valid[1]),
+    .kept_next0     (kept_next[0]),
+    .kept_next1     (kept_next[1]),
+    .kept_index0    (kept_index[0]),
+    .kept_index1    (kept_index[1]),
+    .kept_word0     (kept_word[0]),
+    .kept_word1     (kept_word[1]),
+    .room_valid0    (room_valid[0]),
+    .room_valid1    (room_valid[1]),
+    .room_index0    (room_index[0]),
+    .room_index1    (room_index[1])
+  );
+
   // Give each pool port to its engine when reserved
   for (genvar pool = 0; pool < 2; pool++) begin : g_pool
     assign insert_pool_open[pool] = !engine_reserve[pool];
     assign pool_ce[pool] = engine_reserve[pool] ? engine_ce[pool] : insert_pool_write[pool];
     assign pool_we[pool] = engine_reserve[pool] ? engine_we[pool] : insert_pool_write[pool];
-    assign pool_addr[pool] = engine_reserve[pool] ? engine_addr[pool] : insert_pool_addr;
-    // Select the write data by the engine's write-back, which owns the port in every cycle without
-    // hold, so that the insertion's choice of pool reaches only the enables and the address.
-    assign pool_wdata[pool] = (engine_we[pool] && !hold) ? engine_wdata[pool] : insert_pool_wdata;
+    assign pool_addr[pool] = engine_reserve[pool] ? engine_addr[pool] : insert_pool_addr[pool];
+    // Select the write data by the engine's write-back alone, which keeps the port's reservation
+    // off the write data.
+    assign pool_wdata[pool] = (engine_we[pool] && !hold) ? engine_wdata[pool] : insert_pool_wdata[pool];
   end
 
-  ras_pool_free u_free0 (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .take          (pool_take[0]),
-    .release_valid (free_valid[0]),
-    .release_entry (free_entry[0]),
-    .first_free    (first_free[0]),
-    .free_count    (free_count[0])
-  );
-
-  ras_pool_free u_free1 (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .take          (pool_take[1]),
-    .release_valid (free_valid[1]),
-    .release_entry (free_entry[1]),
-    .first_free    (first_free[1]),
-    .free_count    (free_count[1])
-  );
+  // Free pool entries, released by either engine
+  for (genvar pool = 0; pool < 2; pool++) begin : g_free
+    ras_pool_free u_free (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .take           (pool_take[pool]),
+      .release_valid0 (free_valid[0] && free_pool[0] == 1'(pool)),
+      .release_entry0 (free_entry[0]),
+      .release_valid1 (free_valid[1] && free_pool[1] == 1'(pool)),
+      .release_entry1 (free_entry[1]),
+      .first_free     (first_free[pool]),
+      .free_count     (free_count[pool])
+    );
+  end
 
   // Detect that no entry can be freed any more
   assign raster_idle = rows_marked == 9'd0 && !bucket_valid && engine_busy == 2'b00;
