@@ -116,8 +116,8 @@ Top ports
      - out
      - 8
      - south
-     - Dropped records and packets, for the contract and for overflow,
-       saturating at 255
+     - Records and packets dropped for the contract, and pieces of records
+       dropped for overflow, saturating at 255
    * - ``stat_idle``
      - out
      - 1
@@ -138,6 +138,14 @@ The block samples ``ctr_type`` and ``ctr_data`` only in such a cycle.
 ``ctr_ready`` falls whenever the block cannot take more, for example while a
 record waits for free curve entries or for the raster (specification, section
 Curve lists and raster). Items are handled in stream order.
+
+The contour decoder takes one item a cycle while records are ordinary, that is
+y-monotone with neighbouring control points at most 8 px apart on each axis. Any other
+record in the contract is halved into pieces, at most 40 of them (80 curves),
+and each piece is inserted as a record of its own. Such a record holds the
+decoder for two cycles for each piece it looks at, 4 n - 2 cycles for n pieces,
+and the items behind it wait. ``ctr_ready`` falls once the decoder's stages
+ahead of the halving step, its skid register and the input register are full.
 
 .. list-table:: Item types
    :header-rows: 1
@@ -399,7 +407,8 @@ fields differently.
 
 A curve leaves the contour decoder as its control points C0 to C3 (x 17 bits and
 y 19 bits each, 8 fractional bits), k (3 bits), the winding bit, and a last bit
-that is 0 on the first half of a split record. A curve is stored in one pool
+that is 0 on the first half of a split piece. Each piece of a halved record is a
+record of its own to the curve lists. A curve is stored in one pool
 word.
 
 .. list-table:: Curve word
@@ -441,7 +450,7 @@ word.
 The coefficients are a = Q3 - 3 Q2 + 3 Q1, b = 3 Q2 - 6 Q1 and c = 3 Q1 of
 the offsets Q\ :sub:`j` = C\ :sub:`j` - C0, so the word holds the curve
 exactly. It holds no step index, because a curve is read once, or once more
-after a spill, and always starts at step 0. A curve visits at most 9 rows, so
+after a spill, and always starts at step 0. A curve visits at most 13 rows, so
 the start row is recovered from the raster row and its value mod 16.
 
 An engine keeps a continuing curve in its state store as 196 bits: position,
@@ -519,8 +528,8 @@ Requests that meet
        row being stepped. Each access counts in the throughput condition, and
        the order has no effect on the pixels. An insertion never adds a curve
        to a row the raster has started, because its start row lies in an
-       unmarked band. The two halves of a split record are both inserted
-       before the next record.
+       unmarked band. The two halves of a split piece are both inserted
+       before the next piece.
    * - A pool or bucket table read and the rising raster hold
      - A read issued in the cycle before the hold rises returns its data in the
        first held cycle. The engine or the raster sequencer keeps that word in

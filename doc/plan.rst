@@ -175,7 +175,7 @@ Curve and step arithmetic
 
 Coordinates inside the block carry 8 fractional bits, so one LSB is 1/256 pixel.
 Every floor rounds toward minus infinity and every right shift of a signed value
-is arithmetic. Apart from the eight truncation points T1 to T8, every operation
+is arithmetic. Apart from the nine truncation points T1 to T9, every operation
 below is exact, and the reference model computes the same integers.
 
 .. list-table:: Number formats
@@ -236,15 +236,17 @@ fixed, so the model and the RTL also agree outside it.
 Contour decoder
 ---------------
 
-The decoder is a pipeline of eight stages behind an input skid register, and it
-can take an item in every cycle. Stage 1 registers the item before any
+The decoder is a pipeline of nine stages behind an input skid register, with a
+halving step beside stages 5 and 6. Stage 1 registers the item before any
 arithmetic, because the skid select drives every bit. Stages 2 to 4 widen the
-points, stage 5 orients them, stage 6 checks the contract and counts the steps,
-stage 7 splits, and stage 8 is the output register. A spare register beside the
-output takes a beat while the curve unit is not ready, so that its ready signal
-reaches only the output register. An item that meets no stall leaves the
-decoder 8 cycles after the decoder takes it. The decoder takes every record
-through these steps:
+points, stage 5 checks the contract and decides whether the record needs
+halving, stage 6 orients, stage 7 counts the steps, stage 8 splits, and stage 9
+is the output register. A spare register beside the output takes a beat while
+the curve unit is not ready, so that its ready signal reaches only the output
+register. An ordinary record (y-monotone, L <= 2048 on both axes) passes stage 5
+straight into stage 6, so the decoder takes one every cycle, and it leaves the
+decoder 9 cycles after it is taken if it meets no stall. The decoder takes every
+record through these steps:
 
 1. Widen the four points to 8 fractional bits (T1). A Bezier record gives
    B\ :sub:`j` = P\ :sub:`j` << 4. A uniform B-spline record is converted on each
@@ -259,26 +261,41 @@ through these steps:
    same three points, so they are equal and the contour stays closed.
 
    The decoder forms each point as 16 times a near control point plus floor(n
-   / 3) of a small signed n, for example B1 = 16 P1 + floor(16 (P2 - P1) / 3).
-   It offsets n by 12288 to a 15-bit v = 256 h + l and divides over two stages,
-   since floor(v / 3) = 85 h + floor((h + l) / 3) exactly. A record whose points
-   lie too far apart for this form breaks the span check, and only that flag is
-   kept.
+   / 3) of a signed n, for example B1 = 16 P1 + floor(16 (P2 - P1) / 3). For any
+   16-bit inputs \|n\| <= 1048560, which is a multiple of 3, so v = n + 1048560
+   fits 21 bits. With v = 256 h + l and then h + l = 256 h' + l', floor(v / 3) =
+   85 h + 85 h' + floor((h' + l') / 3) exactly, where h' + l' <= 287. Every
+   input is therefore widened exactly.
 
 2. Drop the record without a flag if all four y are equal (it adds nothing).
-   Otherwise, if B0.y > B3.y, reverse the point order and set the winding bit
-   (winding -1). A curve therefore always runs from top to bottom.
 
 3. Check the contract (section Input contract and errors). A record that fails
    any check is dropped, counted and flagged.
 
-4. Count the steps. L is the largest of \|B\ :sub:`j+1`.x - B\ :sub:`j`.x\| and
+4. Halve the record at t = 1/2 until every piece can go on (T2). A piece goes
+   on as it is when its control polygon is y-monotone (B0.y <= B1.y <= B2.y <=
+   B3.y or the reverse) and L <= 2048 on both axes, with L as in step 6. A piece
+   that is not y-monotone goes on as its chord (B0, B0, B3, B3) once both its
+   second differences (B0 - 2 B1 + B2 and B1 - 2 B2 + B3) are at most 1 LSB in
+   magnitude on each axis and its end points lie at most 2048 LSB apart on each
+   axis. Any other piece is halved exactly into (B0, (B0 + B1) / 2, (B0 + 2 B1 +
+   B2) / 4, M) and (M, (B1 + 2 B2 + B3) / 4, (B2 + B3) / 2, B3), with M = (B0 +
+   3 B1 + 3 B2 + B3) / 8, and the left piece is taken first, so pieces leave in
+   curve order. The halving step keeps 27 fractional bits below the LSB, 3 for
+   each level, so the pieces share their end points exactly. A piece that goes
+   on is floored once to 8 fractional bits, which keeps it y-monotone and within
+   L <= 2048. A piece whose four y are then equal is dropped without a flag.
+
+5. Orient each piece. If B0.y > B3.y, reverse the point order and set the
+   winding bit (winding -1). A curve therefore always runs from top to bottom.
+
+6. Count the steps. L is the largest of \|B\ :sub:`j+1`.x - B\ :sub:`j`.x\| and
    \|B\ :sub:`j+1`.y - B\ :sub:`j`.y\| over j = 0 to 2, k is the smallest integer
    with 64 x 2\ :sup:`k` >= L, and the curve takes N = 2\ :sup:`k` steps. Because
-   the span check limits L to 2048, k is at most 5, and every step moves less
-   than one pixel on each axis.
+   halving limits L to 2048, k is at most 5, and every step moves less than one
+   pixel on each axis.
 
-5. Split a segment with k >= 4 at t = 1/2 (T2). On each axis
+7. Split a piece with k >= 4 at t = 1/2 (T3). On each axis
 
    - L1 = floor((B0 + B1) / 2), L2 = floor((B0 + 2 B1 + B2) / 4)
    - M = floor((B0 + 3 B1 + 3 B2 + B3) / 8)
@@ -286,11 +303,36 @@ through these steps:
 
    The halves (B0, L1, L2, M) and (M, R1, R2, B3) keep the winding, take k - 1 and
    are inserted one after the other, each at its own start row. Both halves share
-   M, so the contour stays closed. A stored curve therefore has k at most 4.
+   M, so the contour stays closed. A stored curve therefore has k at most 4 and
+   L at most 1024, so it spans at most 3072 LSB in y and visits at most 13 rows.
 
 A curve is its four control points C0 to C3, k, the winding bit and its start row
-C0.y >> 8. A split half can have C0.y = C3.y when the segment is flat at one end.
-It is kept, and its steps add nothing.
+C0.y >> 8. A split half can have C0.y = C3.y when the piece is flat at one end.
+It is kept, and its steps add nothing. Each piece reaches the curve unit as a
+record of its own, one curve or the two halves of a split, with the last bit set
+on its final curve.
+
+Halving halves every first difference of a piece exactly and quarters its
+second differences. Within the frame and the window every first difference of a
+record is at most 65536 LSB and every second difference at most 131072 LSB in
+magnitude. Every piece at depth 5 therefore has L <= 2048, and every piece at
+depth 9 has second differences of at most 0.5 LSB and end points at most 384 LSB
+apart, so it goes on as it is or as its chord. The halving step never goes
+deeper than 9 levels, which sets its 27 extra bits.
+
+The derivative dy/dt of a cubic is a quadratic. A piece whose control polygon is
+not y-monotone contains one of its zeros, or its vertex when it has fewer than
+two zeros, strictly inside. At each depth at most two pieces are therefore halved
+for monotony alone. Depths 0 to 4 halve at most 31 pieces and depths 5 to 8 at
+most 8, so a record becomes at most 40 pieces and at most 80 curves. Records of
+smooth contours become few pieces. A circle of radius 90 px drawn by 12 B-spline
+records whose points hold the y extremes gives 48 curves, and one of radius 5 px
+from 8 records gives 10.
+
+The halving step takes two cycles for each piece it looks at, one to classify
+the piece and one to halve it or send it on. A record of n pieces looks at 2 n -
+1 pieces and holds stage 5 for 4 n - 2 cycles or more. Stage 5 and the stages
+before it wait meanwhile, and ``ctr_ready`` falls once the skid register is full.
 
 
 Step points
@@ -302,7 +344,7 @@ offsets Q\ :sub:`j` = C\ :sub:`j` - C0 (Q0 = 0)
 
 - a = Q3 - 3 Q2 + 3 Q1, b = 3 Q2 - 6 Q1, c = 3 Q1
 - S(j) = a j\ :sup:`3` + b N j\ :sup:`2` + c N\ :sup:`2` j
-- P(j) = C0 + (S(j) >> 3k)   (T3)
+- P(j) = C0 + (S(j) >> 3k)   (T4)
 
 S(j) is N\ :sup:`3` times the offset from C0 of the exact Bezier point at t =
 j/N, so P(0) = C0 and P(N) = C3 exactly, and consecutive curves of a contour
@@ -320,7 +362,7 @@ state back to the pool after each row, which moved the curve's end and left
 contours open (design review, S4).
 
 Step j runs from P(j) to P(j+1), with dx = x1 - x0 and dy = y1 - y0 >= 0. Both
-are less than 256 in magnitude. For each step the engine computes (T4)
+are less than 256 in magnitude. For each step the engine computes (T5)
 
 - m = 0 if dx = 0, else floor(dy x 256 / \|dx\|)
 - w = 0 if dy = 0, else floor(\|dx\| x 256 / dy)
@@ -336,7 +378,7 @@ Row clip and visits
 Row *r* covers y from 256\ *r* to 256\ *r* + 256, exclusive at the bottom. A step
 belongs to row *r* when y0 < 256(\ *r* + 1) and y1 > 256\ *r*, so it lies in at
 most two rows. Where it crosses the boundary Y = 256(\ *r* + 1), the crossing is
-(T5)
+(T6)
 
     xb = x0 + sgn(dx) x (((Y - y0) x w) >> 8), clamped to the range of x0 and x1
 
@@ -360,12 +402,12 @@ Tile arithmetic
 
 A tile takes a part (xa, ya) to (xb, yb) relative to its strip and the row, with
 slope m and winding s. If a column edge E (a multiple of 256) lies strictly
-between xa and xb, the part is split there (T6), at
+between xa and xb, the part is split there (T7), at
 
     ye = ya + ((\|E - xa\| x m) >> 8), clamped to the range ya to yb
 
 At most one edge can fall inside a part, since \|xb - xa\| < 256. Each piece
-(u0, v0) to (u1, v1) is then added to one column (T7):
+(u0, v0) to (u1, v1) is then added to one column (T8):
 
 - column c = floor((u0 + u1) / 512), the column of the piece's midpoint
 - cover dc = v1 - v0, negated when the winding bit is set
@@ -374,7 +416,7 @@ At most one edge can fall inside a part, since \|xb - xa\| < 256. Each piece
 
 When the row ends, the tile adds the cover of all 32 columns to the carry from
 the west and sends the sum east. Tile 0 takes a carry of 0. The tile then
-finishes pixel c, four pixels a cycle in order of c (T8):
+finishes pixel c, four pixels a cycle in order of c (T9):
 
 - prefix(c) = carry in + cover[0] + ... + cover[c-1], 16 bits wrapping
 - sum = (prefix(c) << 9) + area[c], both sign-extended to 26 bits, wrapping
@@ -395,35 +437,44 @@ A fully covered pixel has cov = 256 and, with the reset gain of 255, a dose of
      - B-spline conversion
      - floor of the sixths, per axis
    * - T2
+     - Halving
+     - floor of each piece's points from 35 to 8 fractional bits
+   * - T3
      - Split at t = 1/2
      - floor of L1, L2, M, R1 and R2
-   * - T3
+   * - T4
      - Step points
      - S(j) >> 3k
-   * - T4
+   * - T5
      - Slopes
      - floor of m and w
-   * - T5
+   * - T6
      - Row clip
      - ((Y - y0) x w) >> 8, clamped
-   * - T6
+   * - T7
      - Column split
      - ((\|E - xa\| x m) >> 8), clamped
-   * - T7
+   * - T8
      - Area and cover
      - exact products of the piece ends, accumulated with wrapping at 24 and 16
        bits, and the carry added with wrapping at 16 bits
-   * - T8
+   * - T9
      - Dose
      - \|sum\| >> 9 capped at 256, then (cov x gain) >> 8
 
-Every floor at T1, T2 and T3 moves a point toward smaller coordinates by less than
-one LSB, and a Bezier curve is a convex combination of its control points. On
-each axis a step point therefore lies less than 3 LSB (3/256 px) from the exact
-curve, toward smaller x and y. The bound is 2 LSB for a B-spline record that is
-not split and 1 LSB for a Bezier record that is not split. The reference model
-also reports the chord deviation between step points over random in-contract
-segments.
+Every floor at T1 to T4 moves a point toward smaller coordinates by less than
+one LSB, and a Bezier curve is a convex combination of its control points. A
+chord replaces its curve to within 3/4 of its largest second difference on each
+axis, so by at most 3/4 LSB to either side. On each axis a step point therefore
+lies less than 4.75 LSB from the exact curve, and less than 4 LSB toward smaller
+x and y outside chord pieces. The distance is less than 4.75 x sqrt(2) = 6.7 LSB
+(0.026 px). The reference model's deviation study measures the step points of
+4,000 ordinary records and 1,500 records placed anywhere in the frame and the
+window against the exact curve (seed 20260). The largest deviations are 0.0108
+px on ordinary records, 0.0151 px on the others and 0.0107 px on chord pieces.
+The study also holds the drawn area of eleven shapes, four of them with records
+that hold y extremes or span up to 150 px, to within 0.03 px\ :sup:`2` per pixel
+of outline of the exact area.
 
 
 Curve lists and raster
@@ -564,35 +615,33 @@ Input contract and errors
 =========================
 
 A sender must meet these conditions. The decoder checks each one on the widened
-points after orientation:
+points of a record, before halving:
 
 - every point lies in the frame, 0 <= x <= 65536 (256 px) and y >= 0
-- the control polygon is y-monotone, B0.y <= B1.y <= B2.y <= B3.y
-- the points span at most 2048 LSB (8 px) in x and, separately, in y
-- the first row (B0.y >> 8) and the last row (B3.y >> 8) both lie in the open
-  band or below it, less than 256 rows below the open band's first row (the
-  sender knows this row, while it cannot see the raster)
+- every point's row (y >> 8) lies in the open band or below it, less than 256
+  rows below the open band's first row (the sender knows this row, while it
+  cannot see the raster), and while this window runs past the frame's last row,
+  the four rows lie either all in this frame or all in the next
 - a configuration packet names register 1, and names tile 0 to 7 unless its
   all-tiles bit is set
 
-A record or packet that breaks the contract is dropped, counts in
+A record or packet that breaks the contract is dropped, counts once in
 ``stat_dropped`` and sets ``stat_contract``. A record that starts in a band
-whose marker has already arrived fails the row check. The last row is checked
-as well because the second half of a split record starts at M, below the first
-row. If it started 256 or more rows below the open band, it would wait for a
-raster that cannot move on before the marker behind it (design review, C2).
-
-The decoder does not yet halve a segment whose control polygon is not
-y-monotone. Such a segment is dropped and counted, which leaves the rows at the
-top and bottom of a smooth B-spline contour wrong. Until halving is built, you
-must split contours at their y extremes and send them as monotone Bezier
-records.
+whose marker has already arrived fails the row check. Any uniform cubic
+B-spline or Bezier record that meets these conditions is drawn, whatever the
+spacing and order of its points. Every piece of a halved record lies within the
+convex hull of the record's points, so each piece is in the frame and the
+window too, and no piece waits for a raster that cannot move on before the
+marker behind it (design review, C2).
 
 While both pools are full, input records wait. If the raster then has no marked
 row left to work on, no entry can be freed, so the block sets
 ``stat_overflow``, drops the waiting record and every record up to the next
 marker, and counts each of them. Configuration packets in that stretch are still
-applied, and the marker is handled normally.
+applied, and the marker is handled normally. The curve lists take each piece of
+a halved record as a record of its own, so an overflow inside a halved record
+keeps the pieces already inserted, and drops and counts the rest piece by
+piece. An ordinary record is one piece and counts once.
 
 The frame holds 64 bands of 32 rows (2048 rows) and 256 pixel columns. After the
 marker of band 63 the open band is band 0 of the next frame. Internally rows are
@@ -1110,7 +1159,7 @@ bands that must come out at one beat a cycle.
        two, a cubic that starts flat, 256 curves starting in one row, steep bars
        across column edges, steps truncated onto a row boundary as the row
        ends, and small holes inside covered pixels
-     - DR9, S4, tile arithmetic T5 to T8, saturated bucket counts
+     - DR9, S4, tile arithmetic T6 to T9, saturated bucket counts
    * - reset
      - Two resets in mid-traffic with ``ctr_valid`` high, one after 300 output
        beats and one after 40 inputs, then a third stream with an item offered

@@ -13,9 +13,12 @@ from rasmodel import Rasterizer, encode_record, encode_marker
 from rasmodel import decoder, curves, tile
 from rasmodel.words import TYPE_BSPLINE, TYPE_BEZIER, TYPE_MARKER
 
-# Each axis of a step point is floored at most three times by less than one
-# LSB (T1 or none, T2 when split, T3), all toward minus infinity.
-POINT_BOUND_PX = 3 * math.sqrt(2) / 256
+# Each axis of a step point is floored at most four times by less than one
+# LSB (T1 or none, T2, T3 when split, T4), all toward minus infinity. A chord
+# piece also leaves its curve by at most 3/4 of its second differences, which
+# the halving step limits to one LSB.
+CHORD_BOUND_LSB = 0.75
+POINT_BOUND_PX = (4 + CHORD_BOUND_LSB) * math.sqrt(2) / 256
 
 # The stepped outline lies within the point bound plus the chord sagitta of a
 # sub-pixel step, and each boundary pixel loses less than 1/256 px2 to T8.
@@ -23,6 +26,8 @@ AREA_BOUND_PX2_PER_PX = 0.03
 
 SEED = 20260
 SEGMENTS = 4000
+LARGE_SEGMENTS = 1500
+CURVE_SAMPLES = 256
 SIXTEENTH = 16
 
 
@@ -48,6 +53,20 @@ def exact_halves(control):
     return [control[0], p01, p012, middle], [middle, p123, p23, control[3]]
 
 
+def exact_piece(control, start, depth):
+    """Exact control points of the curve between t = start and start + 2^-depth."""
+    piece = control
+    low = Fraction(0)
+    for level in range(1, depth + 1):
+        left, right = exact_halves(piece)
+        if start >= low + Fraction(1, 1 << level):
+            low += Fraction(1, 1 << level)
+            piece = right
+        else:
+            piece = left
+    return piece
+
+
 def bezier_point(control, t):
     s = 1 - t
     weights = (s * s * s, 3 * s * s * t, 3 * s * t * t, t * t * t)
@@ -56,19 +75,35 @@ def bezier_point(control, t):
 
 
 def stepped_curves(record_type, points):
-    """Block curves of one record with the exact curves they stand for."""
+    """Block curves of one record with the exact curves they stand for.
+
+    Each entry is (curve, exact control points, chord), where a chord curve
+    follows its exact curve only as a set, not by parameter.
+    """
     control = decoder.widen(record_type, points)
     exact = exact_controls(record_type, points)
     if decoder.is_horizontal(control):
         return []
-    control, winding = decoder.orient(control)
-    if winding:
-        exact = list(reversed(exact))
     assert decoder.meets_contract(control, 0), points
-    block = decoder.record_curves(control)
-    exacts = [exact] if len(block) == 1 else list(exact_halves(exact))
-    return [(curves.Curve(tuple(p[0] for p in c), tuple(p[1] for p in c), k, winding), e)
-            for (c, k), e in zip(block, exacts)]
+    result = []
+    start = Fraction(0)
+    for piece, depth, chord in decoder.halve_record(control):
+        piece_exact = exact_piece(exact, start, depth)
+        start += Fraction(1, 1 << depth)
+        if decoder.is_horizontal(piece):
+            continue
+        piece, winding = decoder.orient(piece)
+        if winding:
+            piece_exact = list(reversed(piece_exact))
+        block = decoder.record_curves(piece)
+        exacts = [piece_exact] if len(block) == 1 else list(exact_halves(piece_exact))
+        if chord:
+            exacts = [piece_exact] * len(block)
+        for (c, k), e in zip(block, exacts):
+            result.append((curves.Curve(tuple(p[0] for p in c), tuple(p[1] for p in c), k, winding),
+                           e, chord))
+    assert start == 1
+    return result
 
 
 def random_points(rng, record_type):
@@ -83,17 +118,52 @@ def random_points(rng, record_type):
     return list(zip(xs, ys))
 
 
+def random_large_points(rng, record_type):
+    """Points anywhere in the frame and the window, in any order."""
+    span = rng.choice([16, 200, 1000, 4095])
+    left = rng.randrange(0, 4096 - span)
+    top = rng.randrange(0, 4096 - span)
+    return [(left + rng.randrange(span + 1), top + rng.randrange(span + 1)) for _ in range(4)]
+
+
+def distance_to_curve(point, control):
+    """Distance in LSB from a point to a curve, over a fine polyline of it."""
+    samples = [tuple(map(float, bezier_point(control, Fraction(j, CURVE_SAMPLES))))
+               for j in range(CURVE_SAMPLES + 1)]
+    px, py = point
+    best = math.inf
+    for (ax, ay), (bx, by) in zip(samples, samples[1:]):
+        dx, dy = bx - ax, by - ay
+        length = dx * dx + dy * dy
+        t = 0.0 if length == 0 else min(1.0, max(0.0, ((px - ax) * dx + (py - ay) * dy) / length))
+        best = min(best, math.hypot(px - ax - t * dx, py - ay - t * dy))
+    return best
+
+
 def point_deviation():
+    """Largest step point deviation of ordinary records and of large ones."""
     rng = random.Random(SEED)
-    worst = 0.0
-    for index in range(SEGMENTS):
+    worst = {"ordinary": 0.0, "large": 0.0, "chord": 0.0}
+    pieces = []
+    for index in range(SEGMENTS + LARGE_SEGMENTS):
         record_type = TYPE_BSPLINE if index % 2 == 0 else TYPE_BEZIER
-        for curve, exact in stepped_curves(record_type, random_points(rng, record_type)):
+        large = index >= SEGMENTS
+        maker = random_large_points if large else random_points
+        blocks = stepped_curves(record_type, maker(rng, record_type))
+        if large:
+            pieces.append(len(blocks))
+        for curve, exact, chord in blocks:
             steps = 1 << curve.k
             for j, (x, y) in enumerate(curves.step_points(curve)):
-                ex, ey = bezier_point(exact, Fraction(j, steps))
-                worst = max(worst, math.hypot(float(x - ex), float(y - ey)) / 256)
-    return worst
+                if chord:
+                    error = distance_to_curve((x, y), exact)
+                    worst["chord"] = max(worst["chord"], error / 256)
+                else:
+                    ex, ey = bezier_point(exact, Fraction(j, steps))
+                    error = math.hypot(float(x - ex), float(y - ey))
+                key = "large" if large else "ordinary"
+                worst[key] = max(worst[key], error / 256)
+    return worst, pieces
 
 
 def bspline_circle(cx, cy, radius, count):
@@ -108,13 +178,23 @@ def bspline_circle(cx, cy, radius, count):
     return [(TYPE_BSPLINE, [points[(i + j) % count] for j in range(4)]) for i in range(count)]
 
 
-def bezier_circle(cx, cy, radius, count):
+def turned_bspline_circle(cx, cy, radius, count):
+    """Control polygon turned by half a step, so that records hold the y extremes."""
+    points = []
+    for i in range(count):
+        angle = 2 * math.pi * (i + 0.5) / count
+        points.append((cx + round(radius * math.cos(angle) * SIXTEENTH),
+                       cy + round(radius * math.sin(angle) * SIXTEENTH)))
+    return [(TYPE_BSPLINE, [points[(i + j) % count] for j in range(4)]) for i in range(count)]
+
+
+def bezier_circle(cx, cy, radius, count, phase=0.0):
     """Arcs of a circle, each from one shared rounded end to the next."""
     reach = 4 / 3 * math.tan(math.pi / (2 * count)) * radius
     ends = []
     tangents = []
     for i in range(count):
-        angle = 2 * math.pi * i / count
+        angle = 2 * math.pi * (i + phase) / count
         ends.append((cx + round(radius * math.cos(angle) * SIXTEENTH),
                      cy + round(radius * math.sin(angle) * SIXTEENTH)))
         tangents.append((-math.sin(angle), math.cos(angle)))
@@ -184,23 +264,32 @@ def shapes():
     yield "B-spline circle r 60", bspline_circle(128 * 16, 100 * 16, 60.0, 64)
     yield "Bezier circle r 9.7", bezier_circle(200 * 16 + 3, 30 * 16 + 11, 9.7, 8)
     yield "Bezier circle r 31", bezier_circle(64 * 16, 120 * 16, 31.0, 32)
+    yield "turned B-spline circle r 5.1", turned_bspline_circle(60 * 16 + 5, 30 * 16 + 9, 5.1, 8)
+    yield "turned B-spline circle r 90", turned_bspline_circle(128 * 16, 120 * 16, 90.0, 12)
+    yield "turned Bezier circle r 9.7", bezier_circle(220 * 16 + 3, 60 * 16 + 11, 9.7, 8, 0.5)
+    yield "Bezier circle r 100, 4 arcs", bezier_circle(128 * 16, 128 * 16, 100.0, 4, 0.5)
     yield "triangle", polygon([(40 * 16 + 3, 10 * 16), (45 * 16 + 9, 16 * 16 + 5), (38 * 16, 15 * 16 + 7)])
     yield "diamond", polygon([(150 * 16, 10 * 16), (155 * 16 + 7, 15 * 16 + 2),
                               (150 * 16, 20 * 16 + 1), (144 * 16 + 5, 15 * 16 + 2)])
 
 
 def main():
-    print(f"stepping {SEGMENTS} random segments, seed {SEED}")
-    worst_point = point_deviation()
+    print(f"stepping {SEGMENTS} ordinary and {LARGE_SEGMENTS} large records, seed {SEED}")
+    worst, pieces = point_deviation()
+    worst_point = max(worst.values())
     failed = worst_point > POINT_BOUND_PX
-    print(f"largest step point deviation {worst_point:.5f} px (bound {POINT_BOUND_PX:.5f})")
+    print(f"largest step point deviation {worst['ordinary']:.5f} px on ordinary records, "
+          f"{worst['large']:.5f} px on large ones, {worst['chord']:.5f} px on chords "
+          f"(bound {POINT_BOUND_PX:.5f})")
+    print(f"curves of a large record: mean {sum(pieces) / len(pieces):.2f}, most {max(pieces)}")
 
-    print(f"{'shape':<24}{'exact px2':>12}{'drawn px2':>12}{'error':>10}{'per px':>9}")
+    print(f"{'shape':<28}{'exact px2':>12}{'drawn px2':>12}{'error':>10}{'per px':>9}{'curves':>8}")
     for name, records in shapes():
         exact = float(exact_area(records))
         drawn = drawn_area(records)
         per_length = abs(drawn - exact) / perimeter(records)
-        print(f"{name:<24}{exact:12.4f}{drawn:12.4f}{drawn - exact:10.4f}{per_length:9.5f}")
+        count = sum(len(stepped_curves(*record)) for record in records)
+        print(f"{name:<28}{exact:12.4f}{drawn:12.4f}{drawn - exact:10.4f}{per_length:9.5f}{count:8d}")
         failed |= per_length > AREA_BOUND_PX2_PER_PX
 
     print("FAIL" if failed else "PASS")

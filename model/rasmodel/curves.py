@@ -23,7 +23,7 @@ class Curve:
 
 
 def axis_points(c0, c1, c2, c3, k):
-    """Exact step points of one axis, truncated once each (T3)."""
+    """Exact step points of one axis, truncated once each (T4)."""
     n = 1 << k
     q1 = c1 - c0
     q2 = c2 - c0
@@ -45,7 +45,7 @@ def step_points(curve):
 
 
 def slopes(dx, dy):
-    """Slope dy/dx and inverse dx/dy of a step, 8 fractional bits (T4)."""
+    """Slope dy/dx and inverse dx/dy of a step, 8 fractional bits (T5)."""
     slope = 0 if dx == 0 else dy * 256 // abs(dx)
     inverse = 0 if dy == 0 else abs(dx) * 256 // dy
     return slope, inverse
@@ -64,7 +64,7 @@ def step_parts(x0, y0, x1, y1, winding):
     if top_row == bottom_row:
         return [(top_row, (x0, y0 - top, x1, y1 - top, slope, winding))]
 
-    # T5: cross the row boundary, then clamp to the step
+    # T6: cross the row boundary, then clamp to the step
     boundary = top + ROW_HEIGHT
     sign = (dx > 0) - (dx < 0)
     xb = x0 + sign * (((boundary - y0) * inverse) >> 8)

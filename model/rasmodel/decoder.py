@@ -13,6 +13,10 @@ WINDOW_ROWS = 256
 X_LIMIT = 65536
 SPAN_LIMIT = 2048
 SPLIT_K = 4
+HALVE_DEPTH = 9
+HALVE_FRACTION = 3 * HALVE_DEPTH
+FLAT_LIMIT = 1
+PIECE_LIMIT = 40
 HOP_EVERY = 15
 
 KIND_CURVE = 0
@@ -67,28 +71,84 @@ def window_offset(row, open_band):
 
 
 def meets_contract(control, open_band):
-    """Checks a to d on oriented control points."""
+    """Frame and window checks on the widened points of a record."""
     xs = [x for x, _ in control]
     ys = [y for _, y in control]
 
-    # check a: inside the frame
+    # inside the frame
     if min(xs) < 0 or max(xs) > X_LIMIT or min(ys) < 0:
         return False
 
-    # check b: y-monotone
-    if any(ys[i] > ys[i + 1] for i in range(3)):
+    # every row inside the window, and all on one side of the frame's end
+    rows = [y >> FRACTION_BITS for y in ys]
+    if any(window_offset(row, open_band) >= WINDOW_ROWS for row in rows):
         return False
+    after_open = [row >= open_band * BAND_ROWS for row in rows]
+    return all(after_open) or not any(after_open)
 
-    # check c: span
-    if max(xs) - min(xs) > SPAN_LIMIT or max(ys) - min(ys) > SPAN_LIMIT:
-        return False
 
-    # check d: first and last rows inside the window, so that the second half of a split
-    # record starts inside it too
-    start_row = ys[0] >> FRACTION_BITS
-    end_row = ys[3] >> FRACTION_BITS
-    return (window_offset(start_row, open_band) < WINDOW_ROWS
-            and window_offset(end_row, open_band) < WINDOW_ROWS)
+def is_monotone(ys):
+    rising = all(ys[i] <= ys[i + 1] for i in range(3))
+    falling = all(ys[i] >= ys[i + 1] for i in range(3))
+    return rising or falling
+
+
+def largest_move(values):
+    return max(abs(values[i + 1] - values[i]) for i in range(3))
+
+
+def is_flat(values, limit):
+    return (abs(values[0] - 2 * values[1] + values[2]) <= limit
+            and abs(values[1] - 2 * values[2] + values[3]) <= limit)
+
+
+def halve_exact(values):
+    """De Casteljau at t = 1/2 on points that carry enough fraction bits."""
+    b0, b1, b2, b3 = values
+    for total, shift in ((b0 + b1, 1), (b0 + 2 * b1 + b2, 2), (b0 + 3 * b1 + 3 * b2 + b3, 3),
+                         (b1 + 2 * b2 + b3, 2), (b2 + b3, 1)):
+        assert total % (1 << shift) == 0, "halving lost a bit"
+    middle = (b0 + 3 * b1 + 3 * b2 + b3) >> 3
+    left = (b0, (b0 + b1) >> 1, (b0 + 2 * b1 + b2) >> 2, middle)
+    right = (middle, (b1 + 2 * b2 + b3) >> 2, (b2 + b3) >> 1, b3)
+    return left, right
+
+
+def piece_action(xs, ys):
+    """How a piece at HALVE_FRACTION extra bits leaves the halving step."""
+    if is_monotone(ys) and max(largest_move(xs), largest_move(ys)) <= SPAN_LIMIT << HALVE_FRACTION:
+        return "piece"
+    chord_fits = (abs(xs[3] - xs[0]) <= SPAN_LIMIT << HALVE_FRACTION
+                  and abs(ys[3] - ys[0]) <= SPAN_LIMIT << HALVE_FRACTION)
+    flat_limit = FLAT_LIMIT << HALVE_FRACTION
+    if chord_fits and is_flat(xs, flat_limit) and is_flat(ys, flat_limit):
+        return "chord"
+    return "halve"
+
+
+def halve_record(control):
+    """Pieces of a record in curve order, each (points, depth, chord) (T2)."""
+    xs = tuple(x << HALVE_FRACTION for x, _ in control)
+    ys = tuple(y << HALVE_FRACTION for _, y in control)
+    pieces = []
+    pending = [(xs, ys, 0)]
+    while pending:
+        xs, ys, depth = pending.pop()
+        action = piece_action(xs, ys)
+        if action == "halve":
+            assert depth < HALVE_DEPTH, "halving went past its depth"
+            left_x, right_x = halve_exact(xs)
+            left_y, right_y = halve_exact(ys)
+            pending.append((right_x, right_y, depth + 1))
+            pending.append((left_x, left_y, depth + 1))
+            continue
+
+        # T2: floor once to 8 fraction bits
+        points = [(x >> HALVE_FRACTION, y >> HALVE_FRACTION) for x, y in zip(xs, ys)]
+        if action == "chord":
+            points = [points[0], points[0], points[3], points[3]]
+        pieces.append((points, depth, action == "chord"))
+    return pieces
 
 
 def step_exponent(control):
@@ -103,7 +163,7 @@ def step_exponent(control):
 
 
 def split_half(control):
-    """Split at t = 1/2 with floor per axis (T2)."""
+    """Split at t = 1/2 with floor per axis (T3)."""
     def axis(b0, b1, b2, b3):
         left = (b0, (b0 + b1) >> 1, (b0 + 2 * b1 + b2) >> 2,
                 (b0 + 3 * b1 + 3 * b2 + b3) >> 3)
@@ -116,7 +176,7 @@ def split_half(control):
 
 
 def record_curves(control):
-    """Curves (points, k) of an oriented in-contract record, in stream order."""
+    """Curves (points, k) of an oriented piece, in stream order."""
     k = step_exponent(control)
     if k < SPLIT_K:
         return [(control, k)]
@@ -149,16 +209,19 @@ class Decoder:
         control = widen(record_type, decode_record(data))
         if is_horizontal(control):
             return [], False
-        control, winding = orient(control)
         if not meets_contract(control, self.open_band):
             return [], True
 
-        curves = record_curves(control)
         beats = []
-        for index, (points, k) in enumerate(curves):
-            beats.append(Beat(KIND_CURVE,
-                              last=int(index == len(curves) - 1),
-                              cx=tuple(x for x, _ in points),
-                              cy=tuple(y for _, y in points),
-                              k=k, winding=winding))
+        for points, _, _ in halve_record(control):
+            if is_horizontal(points):
+                continue
+            points, winding = orient(points)
+            curves = record_curves(points)
+            for index, (curve, k) in enumerate(curves):
+                beats.append(Beat(KIND_CURVE,
+                                  last=int(index == len(curves) - 1),
+                                  cx=tuple(x for x, _ in curve),
+                                  cy=tuple(y for _, y in curve),
+                                  k=k, winding=winding))
         return beats, False

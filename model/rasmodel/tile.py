@@ -11,7 +11,7 @@ def wrap(value, bits):
 
 
 def pieces(xa, ya, xb, yb, slope):
-    """Split a part at the column edge strictly inside it (T6)."""
+    """Split a part at the column edge strictly inside it (T7)."""
     low = min(xa, xb)
     high = max(xa, xb)
     edge = (low // COLUMN_WIDTH + 1) * COLUMN_WIDTH
@@ -23,7 +23,7 @@ def pieces(xa, ya, xb, yb, slope):
 
 
 def accumulate(parts, tile):
-    """Area and cover of one row of lane parts in one strip (T7)."""
+    """Area and cover of one row of lane parts in one strip (T8)."""
     area = [0] * COLUMNS
     cover = [0] * COLUMNS
     base = tile * STRIP_WIDTH
@@ -50,7 +50,7 @@ def accumulate(parts, tile):
 
 
 def coverages(area, cover, carry_in):
-    """Coverage 0..256 of each pixel under the nonzero rule (T8)."""
+    """Coverage 0..256 of each pixel under the nonzero rule (T9)."""
     result = []
     prefix = wrap(carry_in, 16)
     for column in range(COLUMNS):

@@ -67,6 +67,16 @@ def circle_points(cx, cy, radius, count):
     return [(cx + x, cy + y) for x, y in loop]
 
 
+def turned_points(cx, cy, radius, count):
+    """Control polygon turned by half a step, so that records hold the y extremes."""
+    points = []
+    for i in range(count):
+        angle = 2 * math.pi * (i + 0.5) / count
+        points.append((cx + round(radius * math.cos(angle) * SIXTEENTH),
+                       cy + round(radius * math.sin(angle) * SIXTEENTH)))
+    return points
+
+
 def expected_band(rectangles, band, gains):
     """Beats of one band for disjoint rectangles given in 1/16 px."""
     beats = []
@@ -174,6 +184,74 @@ def bspline_join_exact():
         assert end == start, (index, end, start)
 
 
+def piece_ends(beats):
+    """Start and end of each piece in input order, from its one or two curves."""
+    ends = []
+    index = 0
+    while index < len(beats):
+        group = [beats[index]]
+        while not group[-1].last:
+            index += 1
+            group.append(beats[index])
+        index += 1
+        top = (group[0].cx[0], group[0].cy[0])
+        bottom = (group[-1].cx[3], group[-1].cy[3])
+        ends.append((bottom, top) if group[0].winding else (top, bottom))
+    return ends
+
+
+@check
+def halved_contour_closed():
+    decoder = Decoder()
+    count = 0
+    ends = []
+    for record_type, data in bspline_loop(turned_points(120 * 16, 100 * 16, 70.0, 10)):
+        beats, dropped = decoder.push(record_type, data)
+        assert not dropped
+        pieces = piece_ends(beats)
+        count += len(pieces)
+        ends += pieces
+    assert count > 10, count
+    for index, (_, end) in enumerate(ends):
+        start = ends[(index + 1) % len(ends)][0]
+        assert end == start, (index, end, start)
+
+
+@check
+def halved_contour_zero_carry():
+    stream = bspline_loop(turned_points(100 * 16, 60 * 16, 5.3, 8))
+    stream += bspline_loop(turned_points(128 * 16, 120 * 16, 90.0, 12))
+    model = run(stream + [(MARKER, 0)] * 7)
+    assert not model.stat_contract and model.stat_dropped == 0
+    nonzero = {row: carry for row, carry in model.row_carry.items() if carry}
+    assert not nonzero, nonzero
+    assert any(beat for beat in model.beats), "contour drew nothing"
+
+
+@check
+def halving_pieces_bounded():
+    import random
+    from rasmodel import decoder as decoding
+    rng = random.Random(91)
+    most = 0
+    for _ in range(3000):
+        corners = [rng.choice([0, 65536]) for _ in range(4)]
+        points = [(x if rng.random() < 0.7 else rng.randrange(65537), rng.randrange(65536))
+                  for x in corners]
+        if decoding.is_horizontal(points):
+            continue
+        pieces = decoding.halve_record(points)
+        most = max(most, len(pieces))
+        for piece, depth, chord in pieces:
+            assert depth <= decoding.HALVE_DEPTH
+            ys = [y for _, y in piece]
+            assert decoding.is_monotone(ys)
+            for axis in (0, 1):
+                values = [point[axis] for point in piece]
+                assert decoding.largest_move(values) <= decoding.SPAN_LIMIT
+    assert most <= decoding.PIECE_LIMIT, most
+
+
 @check
 def gain_per_band():
     shape = (70 * 16 + 4, 10 * 16 + 8, 100 * 16 + 12, 70 * 16 + 8)
@@ -275,9 +353,8 @@ def contract_violations_counted():
     violations = [
         record([(-16, 16), (0, 20), (0, 24), (0, 32)]),
         record([(4096, 16), (4097, 20), (4097, 24), (4097, 32)]),
-        record([(16, 16), (16, 40), (16, 30), (16, 48)]),
-        record([(16, 16), (16, 16), (16, 16 + 129), (16, 16 + 129)]),
-        record([(16, 16), (16 + 129, 16), (16 + 129, 20), (16, 20)]),
+        record([(16, 16), (16, -1), (16, 30), (16, 48)]),
+        record([(16, 16), (16, 256 * 16), (16, 30), (16, 48)]),
         record([(16, 256 * 16), (16, 256 * 16), (16, 257 * 16), (16, 257 * 16)]),
         (CONFIG, encode_config(9, tile=1, register=2)),
         (CONFIG, encode_config(9, tile=9)),
@@ -289,6 +366,28 @@ def contract_violations_counted():
     # a record above the open band
     model = run([(MARKER, 0), record([(16, 16), (16, 16), (16, 40), (16, 40)])])
     assert model.stat_contract and model.stat_dropped == 1
+
+    # rows on both sides of the frame's end while the window wraps
+    stream = [(MARKER, 0)] * 60
+    stream.append(record([(16, 2040 * 16), (16, 2040 * 16), (16, 16), (16, 16)]))
+    model = run(stream)
+    assert model.stat_contract and model.stat_dropped == 1
+
+
+@check
+def wide_and_bent_records_drawn():
+    def record(points, record_type=BEZIER):
+        return (record_type, encode_record(points))
+    accepted = [
+        record([(16, 16), (16, 40), (16, 30), (16, 48)]),
+        record([(16, 16), (16, 16), (16, 16 + 129), (16, 16 + 129)]),
+        record([(16, 16), (16 + 129, 16), (16 + 129, 20), (16, 20)]),
+        record([(0, 0), (4096, 4095), (0, 4095), (4096, 0)]),
+        record([(-16000, -3000), (4000, 2000), (100, 2000), (20000, -3000)], BSPLINE),
+    ]
+    model = run(accepted)
+    assert not model.stat_contract and model.stat_dropped == 0
+    assert model.row_parts.get(1) and model.row_parts.get(191)
 
 
 @check
