@@ -30,6 +30,7 @@
    "rtl/ras_sram_256x32.sv",
    "rtl/ras_packet_decoder.sv",
    "rtl/ras_decoder_widen.sv",
+   "rtl/ras_decoder_halve.sv",
    "rtl/ras_contour_decoder.sv",
    "rtl/ras_curve_insert.sv",
    "rtl/ras_curve_settings.sv",

@@ -12,6 +12,7 @@
   "rtl/ras_tile.sv",
   "rtl/ras_packet_decoder.sv",
   "rtl/ras_decoder_widen.sv",
+  "rtl/ras_decoder_halve.sv",
   "rtl/ras_contour_decoder.sv",
   "rtl/ras_curve_insert.sv",
   "rtl/ras_curve_settings.sv",

@@ -10,14 +10,18 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT / "model"))
 
 from rasmodel import encode_record, encode_config, encode_marker
+from rasmodel import decoder as model_decoder
 from rasmodel.decoder import Decoder, KIND_CURVE, KIND_CONFIG
 
 BUILD = ROOT / "build" / "unit" / "decoder"
 BINARY = BUILD / "obj" / "Vras_contour_decoder"
-SOURCES = [ROOT / "rtl" / "ras_decoder_widen.sv", ROOT / "rtl" / "ras_contour_decoder.sv"]
+SOURCES = [ROOT / "rtl" / "ras_decoder_widen.sv", ROOT / "rtl" / "ras_decoder_halve.sv",
+           ROOT / "rtl" / "ras_contour_decoder.sv"]
 HARNESS = Path(__file__).resolve().parent / "harness.cpp"
 THREADS = 4
 SEED = 4711
+ORDINARY_RATE = 0.99
+LATENCY_CYCLES = 16
 
 BSPLINE, BEZIER, CONFIG, MARKER = 0, 1, 2, 3
 
@@ -74,6 +78,24 @@ def directed():
     for move in (4, 5, 8, 9, 16, 17, 32, 33, 64, 65, 128):
         stream.append(record([(500, 200), (500 + move, 200), (500 + move, 200 + move), (500, 200 + move)]))
         stream.append(record([(900, 200 + move), (900, 200), (900 - move, 200), (900 - move, 200)]))
+
+    # records that need halving: bent in y, wide, both, and chords at the smallest size
+    stream.append(record([(10, 0), (10, 20), (10, 10), (10, 30)]))
+    stream.append(record([(0, 0), (4096, 4095), (0, 4095), (4096, 0)]))
+    stream.append(record([(4096, 4095), (0, 0), (4096, 0), (0, 4095)]))
+    stream.append(record([(0, 100), (4096, 100), (0, 101), (4096, 100)]))
+    stream.append(record([(2000, 50), (2001, 49), (2002, 49), (2003, 50)]))
+    stream.append(record([(2000, 50), (2000, 51), (2000, 51), (2000, 50)]))
+    stream.append(record([(-16000, -3000), (4000, 2000), (100, 2000), (20000, -3000)], True))
+    stream.append(record([(0, 4095), (4096, 0), (0, 0), (4096, 4095)], True))
+
+    # rows on both sides of the frame's end, and all in the next frame, while the window wraps
+    stream += [(MARKER, 0)] * 60
+    stream.append(record([(16, 2040 * 16), (16, 2040 * 16), (16, 16), (16, 16)]))
+    stream.append(record([(16, 2040 * 16), (16, 2041 * 16), (16, 2046 * 16), (16, 2047 * 16 + 15)]))
+    stream.append(record([(16, 16), (16, 100 * 16), (16, 50 * 16), (16, 127 * 16 + 15)]))
+    stream.append(record([(16, 16), (16, 100 * 16), (16, 50 * 16), (16, 128 * 16)]))
+    stream += [(MARKER, 0)] * 4
 
     # horizontal records, also outside the frame
     stream.append(record([(10, 50), (20, 50), (30, 50), (40, 50)]))
@@ -146,6 +168,53 @@ def random_stream(rng, count, bspline_share):
         else:
             bspline = rng.random() < bspline_share
             stream.append(record(random_points(rng, open_band), bspline))
+    return stream
+
+
+def large_points(rng, open_band):
+    """Points anywhere in the window and the frame, in any order, now and then just outside."""
+    span = rng.choice([16, 130, 600, 2000, 4095])
+    left = rng.randrange(-2, 4096 + 2 - span)
+    first_row = open_band * 32
+    top = (first_row * 16 + rng.randrange(-2, 4096 + 2 - span)) % 32768
+    if top + span > 32767:
+        top = 0
+    return [(left + rng.randrange(span + 1), top + rng.randrange(span + 1)) for _ in range(4)]
+
+
+def large_stream(rng, count):
+    stream = []
+    open_band = 0
+    for _ in range(count):
+        draw = rng.random()
+        if draw < 0.02:
+            stream.append((MARKER, rng.getrandbits(128)))
+            open_band = (open_band + 1) % 64
+        else:
+            stream.append(record(large_points(rng, open_band), rng.random() < 0.5))
+    return stream
+
+
+def ordinary_stream(rng, count, largest_k):
+    """Monotone records with moves of at most 8 px, which the decoder takes one a cycle.
+
+    With largest_k below 4 no record is split, so each gives one beat and the
+    output keeps up with the input.
+    """
+    stream = []
+    while len(stream) < count:
+        bspline = rng.random() < 0.5
+        points = random_points(rng, 0)
+        _, data = record(points, bspline)
+        control = model_decoder.widen(BSPLINE if bspline else BEZIER, points)
+        ys = [y for _, y in control]
+        if (model_decoder.is_horizontal(control) or not model_decoder.meets_contract(control, 0)
+                or not model_decoder.is_monotone(ys)
+                or max(model_decoder.largest_move([x for x, _ in control]),
+                       model_decoder.largest_move(ys)) > model_decoder.SPAN_LIMIT
+                or model_decoder.step_exponent(control) > largest_k):
+            continue
+        stream.append(record(points, bspline))
     return stream
 
 
@@ -233,7 +302,7 @@ def simulate(name, stream, seed, valid_percent, ready_percent):
     return beats, drops, summary
 
 
-def run_test(name, stream, seed, valid_percent, ready_percent):
+def run_test(name, stream, seed, valid_percent, ready_percent, rate=None):
     want_beats, want_drops = expected(stream)
     beats, drops, (taken, count, first, last) = simulate(name, stream, seed, valid_percent, ready_percent)
     problems = []
@@ -249,6 +318,8 @@ def run_test(name, stream, seed, valid_percent, ready_percent):
             problems.append(f"beat {index}: {problem}")
             break
     cycles = last - first + 1 if count else 0
+    if rate is not None and len(stream) < rate * cycles - LATENCY_CYCLES:
+        problems.append(f"{len(stream)} records in {cycles} cycles, want at least {rate} a cycle")
     print(f"{name}: {'FAIL' if problems else 'pass'} ({len(stream)} transfers, {count} beats, "
           f"{want_drops} drops, {cycles} cycles)", flush=True)
     for problem in problems:
@@ -260,24 +331,33 @@ def main():
     build()
     rng = random.Random(SEED)
     mixed = random_stream(rng, 20000, 0.5)
+    large = large_stream(rng, 6000)
+    ordinary = ordinary_stream(rng, 20000, 5)
+    unsplit = ordinary_stream(rng, 20000, 3)
     tests = [
-        ("directed", directed(), 100, 100),
-        ("directed_stalls", directed(), 60, 40),
-        ("random_bspline", random_stream(rng, 20000, 1.0), 90, 90),
-        ("random_bezier", random_stream(rng, 20000, 0.0), 90, 90),
-        ("random_mixed_full_rate", mixed, 100, 100),
-        ("random_mixed_slow_output", mixed, 100, 15),
-        ("random_mixed_slow_input", mixed, 20, 100),
-        ("random_mixed_both_stall", mixed, 50, 50),
-        ("raw_words", raw_stream(rng, 20000), 80, 70),
-        ("divide_range", extreme_stream(rng, 20000), 90, 90),
+        ("directed", directed(), 100, 100, None),
+        ("directed_stalls", directed(), 60, 40, None),
+        ("random_bspline", random_stream(rng, 20000, 1.0), 90, 90, None),
+        ("random_bezier", random_stream(rng, 20000, 0.0), 90, 90, None),
+        ("random_mixed_full_rate", mixed, 100, 100, None),
+        ("random_mixed_slow_output", mixed, 100, 15, None),
+        ("random_mixed_slow_input", mixed, 20, 100, None),
+        ("random_mixed_both_stall", mixed, 50, 50, None),
+        ("ordinary_full_rate", unsplit, 100, 100, ORDINARY_RATE),
+        ("ordinary_split_full_rate", ordinary, 100, 100, None),
+        ("ordinary_slow_output", ordinary, 100, 30, None),
+        ("large_full_rate", large, 100, 100, None),
+        ("large_slow_output", large, 100, 10, None),
+        ("large_both_stall", large, 40, 40, None),
+        ("raw_words", raw_stream(rng, 20000), 80, 70, None),
+        ("divide_range", extreme_stream(rng, 20000), 90, 90, None),
     ]
     passed = failed = 0
-    for index, (name, stream, valid_percent, ready_percent) in enumerate(tests):
-        ok, cycles, count = run_test(name, stream, SEED + index, valid_percent, ready_percent)
+    for index, (name, stream, valid_percent, ready_percent, rate) in enumerate(tests):
+        ok, cycles, count = run_test(name, stream, SEED + index, valid_percent, ready_percent, rate)
         passed += ok
         failed += not ok
-        if name == "random_mixed_full_rate" and ok:
+        if name.endswith("full_rate") and ok:
             print(f"    {len(stream) / cycles:.3f} transfers a cycle at full rate")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
