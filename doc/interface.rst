@@ -143,7 +143,7 @@ The contour decoder takes one item a cycle while records are ordinary, that is
 y-monotone with neighbouring control points at most 8 px apart on each axis. Any other
 record in the contract is halved into pieces, at most 40 of them (80 curves),
 and each piece is inserted as a record of its own. Such a record holds the
-decoder for two cycles for each piece it looks at, 4 n - 2 cycles for n pieces,
+decoder for three cycles for each piece it looks at, 6 n - 3 cycles for n pieces,
 and the items behind it wait. ``ctr_ready`` falls once the decoder's stages
 ahead of the halving step, its skid register and the input register are full.
 

@@ -236,17 +236,19 @@ fixed, so the model and the RTL also agree outside it.
 Contour decoder
 ---------------
 
-The decoder is a pipeline of nine stages behind an input skid register, with a
-halving step beside stages 5 and 6. Stage 1 registers the item before any
+The decoder is a pipeline of ten stages behind an input skid register, with a
+halving step beside stages 6 and 7. Stage 1 registers the item before any
 arithmetic, because the skid select drives every bit. Stages 2 to 4 widen the
-points, stage 5 checks the contract and decides whether the record needs
-halving, stage 6 orients, stage 7 counts the steps, stage 8 splits, and stage 9
-is the output register. A spare register beside the output takes a beat while
-the curve unit is not ready, so that its ready signal reaches only the output
-register. An ordinary record (y-monotone, L <= 2048 on both axes) passes stage 5
-straight into stage 6, so the decoder takes one every cycle, and it leaves the
-decoder 9 cycles after it is taken if it meets no stall. The decoder takes every
-record through these steps:
+points, stage 5 forms the moves between points and the rows' offsets from the
+open band, stage 6 checks the contract and decides whether the record needs
+halving, stage 7 orients, stage 8 counts the steps, stage 9 splits, and stage
+10 is the output register. A spare register beside the output takes a beat
+while the curve unit is not ready, so that its ready signal reaches only the
+output register. No stage holds more than one wide sum. An ordinary record
+(y-monotone, L <= 2048 on both axes) passes stage 6 straight into stage 7, so
+the decoder takes one every cycle, and it leaves the decoder 10 cycles after it
+is taken if it meets no stall. The decoder takes every record through these
+steps:
 
 1. Widen the four points to 8 fractional bits (T1). A Bezier record gives
    B\ :sub:`j` = P\ :sub:`j` << 4. A uniform B-spline record is converted on each
@@ -272,19 +274,18 @@ record through these steps:
 3. Check the contract (section Input contract and errors). A record that fails
    any check is dropped, counted and flagged.
 
-4. Halve the record at t = 1/2 until every piece can go on (T2). A piece goes
-   on as it is when its control polygon is y-monotone (B0.y <= B1.y <= B2.y <=
-   B3.y or the reverse) and L <= 2048 on both axes, with L as in step 6. A piece
-   that is not y-monotone goes on as its chord (B0, B0, B3, B3) once both its
-   second differences (B0 - 2 B1 + B2 and B1 - 2 B2 + B3) are at most 1 LSB in
-   magnitude on each axis and its end points lie at most 2048 LSB apart on each
-   axis. Any other piece is halved exactly into (B0, (B0 + B1) / 2, (B0 + 2 B1 +
-   B2) / 4, M) and (M, (B1 + 2 B2 + B3) / 4, (B2 + B3) / 2, B3), with M = (B0 +
-   3 B1 + 3 B2 + B3) / 8, and the left piece is taken first, so pieces leave in
-   curve order. The halving step keeps 27 fractional bits below the LSB, 3 for
-   each level, so the pieces share their end points exactly. A piece that goes
-   on is floored once to 8 fractional bits, which keeps it y-monotone and within
-   L <= 2048. A piece whose four y are then equal is dropped without a flag.
+4. Halve the record at t = 1/2 until every piece can go on (T2). Each piece is
+   judged by its points floored to 8 fractional bits, which is what goes on. It
+   goes on when the floored control polygon is y-monotone (B0.y <= B1.y <= B2.y
+   <= B3.y or the reverse) and has L <= 2048 on both axes, with L as in step 6.
+   A piece at depth 9, after nine halvings, that still fails goes on as its
+   chord (B0, B0, B3, B3) of the floored end points. Any other piece is halved
+   exactly into (B0, (B0 + B1) / 2, (B0 + 2 B1 + B2) / 4, M) and (M, (B1 + 2 B2
+   + B3) / 4, (B2 + B3) / 2, B3), with M = (B0 + 3 B1 + 3 B2 + B3) / 8, and the
+   left piece is taken first, so pieces leave in curve order. The halving step
+   keeps 27 fractional bits below the LSB, 3 for each level, so the pieces share
+   their end points exactly, and floors each point once as the piece goes on. A
+   piece whose four y are then equal is dropped without a flag.
 
 5. Orient each piece. If B0.y > B3.y, reverse the point order and set the
    winding bit (winding -1). A curve therefore always runs from top to bottom.
@@ -315,24 +316,29 @@ on its final curve.
 Halving halves every first difference of a piece exactly and quarters its
 second differences. Within the frame and the window every first difference of a
 record is at most 65536 LSB and every second difference at most 131072 LSB in
-magnitude. Every piece at depth 5 therefore has L <= 2048, and every piece at
-depth 9 has second differences of at most 0.5 LSB and end points at most 384 LSB
-apart, so it goes on as it is or as its chord. The halving step never goes
-deeper than 9 levels, which sets its 27 extra bits.
+magnitude. Every piece at depth 5 therefore has L <= 2048, which flooring keeps,
+and every piece at depth 9 has second differences of at most 0.5 LSB and end
+points at most 384 LSB apart. Its chord lies within 3/4 of that, 3/8 LSB, of the
+curve on each axis. The chord is y-monotone and takes k <= 3.
 
-The derivative dy/dt of a cubic is a quadratic. A piece whose control polygon is
-not y-monotone contains one of its zeros, or its vertex when it has fewer than
-two zeros, strictly inside. At each depth at most two pieces are therefore halved
-for monotony alone. Depths 0 to 4 halve at most 31 pieces and depths 5 to 8 at
-most 8, so a record becomes at most 40 pieces and at most 80 curves. Records of
-smooth contours become few pieces. A circle of radius 90 px drawn by 12 B-spline
+Flooring keeps the order of values, so a floored piece that is not y-monotone
+comes from an exact piece that is not. The derivative dy/dt of a cubic is a
+quadratic, and an exact piece whose control polygon is not y-monotone contains
+one of its zeros, or its vertex when it has fewer than two zeros, strictly
+inside. At each depth at most two pieces are therefore halved for monotony
+alone. Depths 0 to 4 halve at most 31 pieces and depths 5 to 8 at most 8, so a
+record becomes at most 40 pieces and at most 80 curves. Records of smooth
+contours become few pieces. A circle of radius 90 px drawn by 12 B-spline
 records whose points hold the y extremes gives 48 curves, and one of radius 5 px
 from 8 records gives 10.
 
-The halving step takes two cycles for each piece it looks at, one to classify
-the piece and one to halve it or send it on. A record of n pieces looks at 2 n -
-1 pieces and holds stage 5 for 4 n - 2 cycles or more. Stage 5 and the stages
-before it wait meanwhile, and ``ctr_ready`` falls once the skid register is full.
+The halving step takes three cycles for each piece it looks at. The first forms
+the moves of the floored piece and the sums of neighbouring points, the second
+its verdict and the quarter points, and the third halves it, sends it on or
+takes the next right half from its stack. A record of n pieces looks at 2 n - 1
+pieces and keeps the halving step busy for 6 n - 3 cycles or more. Stage 6 and
+the stages before it wait meanwhile, and ``ctr_ready`` falls once they and the
+skid register are full.
 
 
 Step points
@@ -464,14 +470,15 @@ A fully covered pixel has cov = 256 and, with the reset gain of 255, a dose of
 
 Every floor at T1 to T4 moves a point toward smaller coordinates by less than
 one LSB, and a Bezier curve is a convex combination of its control points. A
-chord replaces its curve to within 3/4 of its largest second difference on each
-axis, so by at most 3/4 LSB to either side. On each axis a step point therefore
-lies less than 4.75 LSB from the exact curve, and less than 4 LSB toward smaller
-x and y outside chord pieces. The distance is less than 4.75 x sqrt(2) = 6.7 LSB
-(0.026 px). The reference model's deviation study measures the step points of
-4,000 ordinary records and 1,500 records placed anywhere in the frame and the
-window against the exact curve (seed 20260). The largest deviations are 0.0108
-px on ordinary records, 0.0151 px on the others and 0.0107 px on chord pieces.
+chord replaces its curve by at most 3/8 LSB to either side on each axis. On each
+axis a step point therefore lies less than 4.375 LSB from the exact curve, and
+less than 4 LSB toward smaller x and y outside chord pieces. The distance is
+less than 4.375 x sqrt(2) = 6.2 LSB (0.024 px). The reference model's deviation
+study measures the step points of 4,000 ordinary records and 1,500 records
+placed anywhere in the frame and the window against the exact curve (seed
+20260). The largest deviations are 0.0108 px on ordinary records and 0.0151 px
+on the others. Chords are rare, and every chord in the study was horizontal once
+floored, so it was dropped and its bound rests on the derivation alone.
 The study also holds the drawn area of eleven shapes, four of them with records
 that hold y extremes or span up to 150 px, to within 0.03 px\ :sup:`2` per pixel
 of outline of the exact area.

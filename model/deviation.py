@@ -16,8 +16,8 @@ from rasmodel.words import TYPE_BSPLINE, TYPE_BEZIER, TYPE_MARKER
 # Each axis of a step point is floored at most four times by less than one
 # LSB (T1 or none, T2, T3 when split, T4), all toward minus infinity. A chord
 # piece also leaves its curve by at most 3/4 of its second differences, which
-# the halving step limits to one LSB.
-CHORD_BOUND_LSB = 0.75
+# are at most 1/2 LSB at the depth where chords are taken.
+CHORD_BOUND_LSB = 0.375
 POINT_BOUND_PX = (4 + CHORD_BOUND_LSB) * math.sqrt(2) / 256
 
 # The stepped outline lies within the point bound plus the chord sagitta of a
@@ -145,6 +145,7 @@ def point_deviation():
     rng = random.Random(SEED)
     worst = {"ordinary": 0.0, "large": 0.0, "chord": 0.0}
     pieces = []
+    chords = 0
     for index in range(SEGMENTS + LARGE_SEGMENTS):
         record_type = TYPE_BSPLINE if index % 2 == 0 else TYPE_BEZIER
         large = index >= SEGMENTS
@@ -153,6 +154,7 @@ def point_deviation():
         if large:
             pieces.append(len(blocks))
         for curve, exact, chord in blocks:
+            chords += chord
             steps = 1 << curve.k
             for j, (x, y) in enumerate(curves.step_points(curve)):
                 if chord:
@@ -163,7 +165,7 @@ def point_deviation():
                     error = math.hypot(float(x - ex), float(y - ey))
                 key = "large" if large else "ordinary"
                 worst[key] = max(worst[key], error / 256)
-    return worst, pieces
+    return worst, pieces, chords
 
 
 def bspline_circle(cx, cy, radius, count):
@@ -275,11 +277,11 @@ def shapes():
 
 def main():
     print(f"stepping {SEGMENTS} ordinary and {LARGE_SEGMENTS} large records, seed {SEED}")
-    worst, pieces = point_deviation()
+    worst, pieces, chords = point_deviation()
     worst_point = max(worst.values())
     failed = worst_point > POINT_BOUND_PX
     print(f"largest step point deviation {worst['ordinary']:.5f} px on ordinary records, "
-          f"{worst['large']:.5f} px on large ones, {worst['chord']:.5f} px on chords "
+          f"{worst['large']:.5f} px on large ones, {worst['chord']:.5f} px on {chords} chord curves "
           f"(bound {POINT_BOUND_PX:.5f})")
     print(f"curves of a large record: mean {sum(pieces) / len(pieces):.2f}, most {max(pieces)}")
 

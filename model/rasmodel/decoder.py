@@ -15,7 +15,6 @@ SPAN_LIMIT = 2048
 SPLIT_K = 4
 HALVE_DEPTH = 9
 HALVE_FRACTION = 3 * HALVE_DEPTH
-FLAT_LIMIT = 1
 PIECE_LIMIT = 40
 HOP_EVERY = 15
 
@@ -97,11 +96,6 @@ def largest_move(values):
     return max(abs(values[i + 1] - values[i]) for i in range(3))
 
 
-def is_flat(values, limit):
-    return (abs(values[0] - 2 * values[1] + values[2]) <= limit
-            and abs(values[1] - 2 * values[2] + values[3]) <= limit)
-
-
 def halve_exact(values):
     """De Casteljau at t = 1/2 on points that carry enough fraction bits."""
     b0, b1, b2, b3 = values
@@ -114,14 +108,17 @@ def halve_exact(values):
     return left, right
 
 
-def piece_action(xs, ys):
-    """How a piece at HALVE_FRACTION extra bits leaves the halving step."""
-    if is_monotone(ys) and max(largest_move(xs), largest_move(ys)) <= SPAN_LIMIT << HALVE_FRACTION:
+def piece_action(xs, ys, depth):
+    """How a piece at HALVE_FRACTION extra bits leaves the halving step.
+
+    The piece is judged by its points floored to 8 fraction bits, which is
+    what goes on.
+    """
+    floor_x = [x >> HALVE_FRACTION for x in xs]
+    floor_y = [y >> HALVE_FRACTION for y in ys]
+    if is_monotone(floor_y) and max(largest_move(floor_x), largest_move(floor_y)) <= SPAN_LIMIT:
         return "piece"
-    chord_fits = (abs(xs[3] - xs[0]) <= SPAN_LIMIT << HALVE_FRACTION
-                  and abs(ys[3] - ys[0]) <= SPAN_LIMIT << HALVE_FRACTION)
-    flat_limit = FLAT_LIMIT << HALVE_FRACTION
-    if chord_fits and is_flat(xs, flat_limit) and is_flat(ys, flat_limit):
+    if depth == HALVE_DEPTH:
         return "chord"
     return "halve"
 
@@ -134,9 +131,8 @@ def halve_record(control):
     pending = [(xs, ys, 0)]
     while pending:
         xs, ys, depth = pending.pop()
-        action = piece_action(xs, ys)
+        action = piece_action(xs, ys, depth)
         if action == "halve":
-            assert depth < HALVE_DEPTH, "halving went past its depth"
             left_x, right_x = halve_exact(xs)
             left_y, right_y = halve_exact(ys)
             pending.append((right_x, right_y, depth + 1))
