@@ -179,85 +179,34 @@ module ras_contour_decoder (
     end
   end
 
-  // Stage 5: check the contract and decide whether the record needs halving
+  // Stage 5: measure the moves between points and the rows against the open band
 
   logic signed [19:0] s4_x [4];
   logic signed [19:0] s4_y [4];
-  logic signed [20:0] s4_move_x [3];
-  logic signed [20:0] s4_move_y [3];
   logic [5:0]         open_band;
-  logic               horizontal;
-  logic               in_frame;
-  logic               in_window;
-  logic               one_side;
-  logic               rising;
-  logic               falling;
-  logic               near;
-  logic               s4_record;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       s4_x[index] = widened_x[20*index +: 20];
       s4_y[index] = widened_y[20*index +: 20];
     end
-    for (int index = 0; index < 3; index++) begin
-      s4_move_x[index] = 21'(s4_x[index + 1]) - 21'(s4_x[index]);
-      s4_move_y[index] = 21'(s4_y[index + 1]) - 21'(s4_y[index]);
-    end
   end
 
-  assign s4_record = !s4_type[1];
-  assign horizontal = (s4_y[0] == s4_y[1]) && (s4_y[1] == s4_y[2]) && (s4_y[2] == s4_y[3]);
-
-  // Check the frame and the rows. The mod-2048 offsets from the open band must stay under 256
-  // rows, which also rejects rows above the open band. While the window wraps past the frame's
-  // last row, all rows must lie on one side of it, or the record would span the whole frame.
-  always_comb begin
-    logic [10:0] offset;
-    logic        after_open;
-    logic        before_open;
-
-    in_frame = 1'b1;
-    in_window = 1'b1;
-    after_open = 1'b0;
-    before_open = 1'b0;
-    for (int index = 0; index < 4; index++) begin
-      in_frame = in_frame && !s4_x[index][19] && !s4_y[index][19] && (s4_x[index] <= X_LIMIT);
-      offset = s4_y[index][18:8] - {open_band, 5'd0};
-      in_window = in_window && (offset < 11'd256);
-      if (s4_y[index][18:13] >= open_band) begin
-        after_open = 1'b1;
-      end else begin
-        before_open = 1'b1;
-      end
-    end
-    one_side = !(after_open && before_open);
-  end
-
-  // Find an ordinary record: y-monotone with moves of at most 2048 on both axes
-  always_comb begin
-    rising = 1'b1;
-    falling = 1'b1;
-    near = 1'b1;
-    for (int index = 0; index < 3; index++) begin
-      rising = rising && !s4_move_y[index][20];
-      falling = falling && (s4_move_y[index] <= 0);
-      near = near && (s4_move_x[index] <= MOVE_LIMIT) && (s4_move_x[index] >= -MOVE_LIMIT)
-                  && (s4_move_y[index] <= MOVE_LIMIT) && (s4_move_y[index] >= -MOVE_LIMIT);
-    end
-  end
-
-  logic        s5_valid;
-  logic        s5_free;
-  logic        s5_load;
-  logic        s5_drop;
-  logic        s5_contract;
-  logic        s5_ordinary;
-  logic [1:0]  s5_type;
-  logic [3:0]  s5_cfg_hop;
-  logic [7:0]  s5_cfg_gain;
-  logic [67:0] s5_x;
-  logic [75:0] s5_y;
+  logic               s5_valid;
+  logic               s5_free;
+  logic               s5_load;
+  logic [1:0]         s5_type;
+  logic               s5_cfg_bad;
+  logic [3:0]         s5_cfg_hop;
+  logic [7:0]         s5_cfg_gain;
+  logic               s5_horizontal;
+  logic               s5_in_frame;
+  logic [3:0]         s5_after_open;
+  logic [10:0]        s5_offset [4];
+  logic signed [19:0] s5_x [4];
+  logic signed [19:0] s5_y [4];
+  logic signed [20:0] s5_move_x [3];
+  logic signed [20:0] s5_move_y [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -267,47 +216,115 @@ module ras_contour_decoder (
     end
   end
 
-  // Only in-contract records move on, so the points fit their unsigned widths
+  // Take the rows as offsets from the open band's first row, modulo the frame
   always_ff @(posedge clk) begin
     if (s5_load) begin
       s5_type <= s4_type;
+      s5_cfg_bad <= s4_cfg_bad;
       s5_cfg_hop <= s4_cfg_hop;
       s5_cfg_gain <= s4_cfg_gain;
-      s5_ordinary <= (rising || falling) && near;
-      if (s4_record) begin
-        s5_drop <= horizontal || !(in_frame && in_window && one_side);
-        s5_contract <= !horizontal && !(in_frame && in_window && one_side);
+      s5_horizontal <= (s4_y[0] == s4_y[1]) && (s4_y[1] == s4_y[2]) && (s4_y[2] == s4_y[3]);
+      s5_in_frame <= !s4_x[0][19] && !s4_y[0][19] && (s4_x[0] <= X_LIMIT)
+                  && !s4_x[1][19] && !s4_y[1][19] && (s4_x[1] <= X_LIMIT)
+                  && !s4_x[2][19] && !s4_y[2][19] && (s4_x[2] <= X_LIMIT)
+                  && !s4_x[3][19] && !s4_y[3][19] && (s4_x[3] <= X_LIMIT);
+      for (int index = 0; index < 4; index++) begin
+        s5_after_open[index] <= s4_y[index][18:13] >= open_band;
+        s5_offset[index] <= s4_y[index][18:8] - {open_band, 5'd0};
+        s5_x[index] <= s4_x[index];
+        s5_y[index] <= s4_y[index];
+      end
+      for (int index = 0; index < 3; index++) begin
+        s5_move_x[index] <= 21'(s4_x[index + 1]) - 21'(s4_x[index]);
+        s5_move_y[index] <= 21'(s4_y[index + 1]) - 21'(s4_y[index]);
+      end
+    end
+  end
+
+  // Stage 6: check the contract and decide whether the record needs halving
+
+  logic in_window;
+  logic one_side;
+  logic rising;
+  logic falling;
+  logic near;
+  logic s5_record;
+
+  assign s5_record = !s5_type[1];
+
+  // The offsets must stay under 256 rows, which also rejects rows above the open band. While the
+  // window wraps past the frame's last row, all rows must lie on one side of it, or the record
+  // would span the whole frame.
+  assign in_window = (s5_offset[0] < 11'd256) && (s5_offset[1] < 11'd256)
+                  && (s5_offset[2] < 11'd256) && (s5_offset[3] < 11'd256);
+  assign one_side = (s5_after_open == 4'b1111) || (s5_after_open == 4'b0000);
+
+  // Find an ordinary record: y-monotone with moves of at most 2048 on both axes
+  always_comb begin
+    rising = 1'b1;
+    falling = 1'b1;
+    near = 1'b1;
+    for (int index = 0; index < 3; index++) begin
+      rising = rising && !s5_move_y[index][20];
+      falling = falling && (s5_move_y[index] <= 0);
+      near = near && (s5_move_x[index] <= MOVE_LIMIT) && (s5_move_x[index] >= -MOVE_LIMIT)
+                  && (s5_move_y[index] <= MOVE_LIMIT) && (s5_move_y[index] >= -MOVE_LIMIT);
+    end
+  end
+
+  logic        s6_valid;
+  logic        s6_free;
+  logic        s6_load;
+  logic        s6_drop;
+  logic        s6_contract;
+  logic        s6_ordinary;
+  logic [1:0]  s6_type;
+  logic [3:0]  s6_cfg_hop;
+  logic [7:0]  s6_cfg_gain;
+  logic [67:0] s6_x;
+  logic [75:0] s6_y;
+
+  // Only in-contract records move on, so the points fit their unsigned widths
+  always_ff @(posedge clk) begin
+    if (s6_load) begin
+      s6_type <= s5_type;
+      s6_cfg_hop <= s5_cfg_hop;
+      s6_cfg_gain <= s5_cfg_gain;
+      s6_ordinary <= (rising || falling) && near;
+      if (s5_record) begin
+        s6_drop <= s5_horizontal || !(s5_in_frame && in_window && one_side);
+        s6_contract <= !s5_horizontal && !(s5_in_frame && in_window && one_side);
       end else begin
-        s5_drop <= (s4_type == TYPE_CONFIG) && s4_cfg_bad;
-        s5_contract <= (s4_type == TYPE_CONFIG) && s4_cfg_bad;
+        s6_drop <= (s5_type == TYPE_CONFIG) && s5_cfg_bad;
+        s6_contract <= (s5_type == TYPE_CONFIG) && s5_cfg_bad;
       end
       for (int index = 0; index < 4; index++) begin
-        s5_x[17*index +: 17] <= s4_x[index][16:0];
-        s5_y[19*index +: 19] <= s4_y[index][18:0];
+        s6_x[17*index +: 17] <= s5_x[index][16:0];
+        s6_y[19*index +: 19] <= s5_y[index][18:0];
       end
     end
   end
 
   // Halving step: records that are not ordinary become pieces in curve order
 
-  logic        s5_record;
+  logic        s6_record;
   logic        halve_take;
   logic        halve_busy;
   logic        piece_valid;
   logic        piece_ready;
   logic [67:0] piece_x;
   logic [75:0] piece_y;
-  logic        s5_pass;
+  logic        s6_pass;
 
-  assign s5_record = !s5_type[1];
-  assign halve_take = s5_valid && !s5_drop && s5_record && !s5_ordinary && !halve_busy;
+  assign s6_record = !s6_type[1];
+  assign halve_take = s6_valid && !s6_drop && s6_record && !s6_ordinary && !halve_busy;
 
   ras_decoder_halve u_halve (
     .clk         (clk),
     .rst_n       (rst_n),
     .take        (halve_take),
-    .record_x    (s5_x),
-    .record_y    (s5_y),
+    .record_x    (s6_x),
+    .record_y    (s6_y),
     .busy        (halve_busy),
     .piece_valid (piece_valid),
     .piece_ready (piece_ready),
@@ -315,11 +332,11 @@ module ras_contour_decoder (
     .piece_y     (piece_y)
   );
 
-  // Stage 6: orient each piece top to bottom, and add pairs of points for the split
+  // Stage 7: orient each piece top to bottom, and add pairs of points for the split
 
-  logic        s6_valid;
-  logic        s6_free;
-  logic        s6_load;
+  logic        s7_valid;
+  logic        s7_free;
+  logic        s7_load;
   logic [1:0]  entry6_type;
   logic [16:0] entry6_x [4];
   logic [18:0] entry6_y [4];
@@ -333,15 +350,15 @@ module ras_contour_decoder (
   logic [19:0] y_pair23;
 
   // Pieces go first, and ordinary items wait until the halving step is done
-  assign s5_pass = s5_valid && !s5_drop && !(s5_record && !s5_ordinary) && !halve_busy;
-  assign piece_ready = s6_free;
-  assign s6_load = (piece_valid || s5_pass) && s6_free;
-  assign entry6_type = piece_valid ? TYPE_BEZIER : s5_type;
+  assign s6_pass = s6_valid && !s6_drop && !(s6_record && !s6_ordinary) && !halve_busy;
+  assign piece_ready = s7_free;
+  assign s7_load = (piece_valid || s6_pass) && s7_free;
+  assign entry6_type = piece_valid ? TYPE_BEZIER : s6_type;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      entry6_x[index] = piece_valid ? piece_x[17*index +: 17] : s5_x[17*index +: 17];
-      entry6_y[index] = piece_valid ? piece_y[19*index +: 19] : s5_y[19*index +: 19];
+      entry6_x[index] = piece_valid ? piece_x[17*index +: 17] : s6_x[17*index +: 17];
+      entry6_y[index] = piece_valid ? piece_y[19*index +: 19] : s6_y[19*index +: 19];
     end
   end
 
@@ -355,41 +372,41 @@ module ras_contour_decoder (
   assign y_pair12 = 20'(entry6_y[1]) + 20'(entry6_y[2]);
   assign y_pair23 = 20'(entry6_y[2]) + 20'(entry6_y[3]);
 
-  logic [1:0]  s6_type;
-  logic [3:0]  s6_cfg_hop;
-  logic [7:0]  s6_cfg_gain;
-  logic        s6_flat;
-  logic        s6_winding;
-  logic [16:0] s6_x [4];
-  logic [18:0] s6_y [4];
-  logic [17:0] s6_x_pair01;
-  logic [17:0] s6_x_pair12;
-  logic [17:0] s6_x_pair23;
-  logic [19:0] s6_y_pair01;
-  logic [19:0] s6_y_pair12;
-  logic [19:0] s6_y_pair23;
+  logic [1:0]  s7_type;
+  logic [3:0]  s7_cfg_hop;
+  logic [7:0]  s7_cfg_gain;
+  logic        s7_flat;
+  logic        s7_winding;
+  logic [16:0] s7_x [4];
+  logic [18:0] s7_y [4];
+  logic [17:0] s7_x_pair01;
+  logic [17:0] s7_x_pair12;
+  logic [17:0] s7_x_pair23;
+  logic [19:0] s7_y_pair01;
+  logic [19:0] s7_y_pair12;
+  logic [19:0] s7_y_pair23;
 
   always_ff @(posedge clk) begin
-    if (s6_load) begin
-      s6_type <= entry6_type;
-      s6_cfg_hop <= s5_cfg_hop;
-      s6_cfg_gain <= s5_cfg_gain;
-      s6_flat <= flat;
-      s6_winding <= reverse;
+    if (s7_load) begin
+      s7_type <= entry6_type;
+      s7_cfg_hop <= s6_cfg_hop;
+      s7_cfg_gain <= s6_cfg_gain;
+      s7_flat <= flat;
+      s7_winding <= reverse;
       for (int index = 0; index < 4; index++) begin
-        s6_x[index] <= reverse ? entry6_x[3 - index] : entry6_x[index];
-        s6_y[index] <= reverse ? entry6_y[3 - index] : entry6_y[index];
+        s7_x[index] <= reverse ? entry6_x[3 - index] : entry6_x[index];
+        s7_y[index] <= reverse ? entry6_y[3 - index] : entry6_y[index];
       end
-      s6_x_pair01 <= x_pair01;
-      s6_x_pair12 <= x_pair12;
-      s6_x_pair23 <= x_pair23;
-      s6_y_pair01 <= y_pair01;
-      s6_y_pair12 <= y_pair12;
-      s6_y_pair23 <= y_pair23;
+      s7_x_pair01 <= x_pair01;
+      s7_x_pair12 <= x_pair12;
+      s7_x_pair23 <= x_pair23;
+      s7_y_pair01 <= y_pair01;
+      s7_y_pair12 <= y_pair12;
+      s7_y_pair23 <= y_pair23;
     end
   end
 
-  // Stage 7: step count and the split's sums
+  // Stage 8: step count and the split's sums
 
   logic signed [19:0] dx [3];
   logic signed [19:0] dy [3];
@@ -399,12 +416,16 @@ module ras_contour_decoder (
   logic [17:0]        x_sum23;
   logic [19:0]        y_sum01;
   logic [19:0]        y_sum23;
+  logic [18:0]        x_first_three;
+  logic [18:0]        x_last_three;
+  logic [20:0]        y_first_three;
+  logic [20:0]        y_last_three;
 
   // Differences between neighbouring points
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      dx[index] = 20'(s6_x[index + 1]) - 20'(s6_x[index]);
-      dy[index] = 20'(s6_y[index + 1]) - 20'(s6_y[index]);
+      dx[index] = 20'(s7_x[index + 1]) - 20'(s7_x[index]);
+      dy[index] = 20'(s7_y[index + 1]) - 20'(s7_y[index]);
     end
   end
 
@@ -437,59 +458,65 @@ module ras_contour_decoder (
     end
   end
 
-  logic        s6_record;
-  logic        s7_valid;
-  logic        s7_free;
-  logic        s7_load;
-  logic        s7_drop;
-  logic [1:0]  s7_type;
-  logic [3:0]  s7_cfg_hop;
-  logic [7:0]  s7_cfg_gain;
-  logic        s7_winding;
-  logic [2:0]  s7_k;
-  logic [16:0] s7_x [4];
-  logic [18:0] s7_y [4];
-  logic [17:0] s7_x_sum01;
-  logic [17:0] s7_x_sum23;
-  logic [18:0] s7_x_left;
-  logic [18:0] s7_x_right;
-  logic [19:0] s7_y_sum01;
-  logic [19:0] s7_y_sum23;
-  logic [20:0] s7_y_left;
-  logic [20:0] s7_y_right;
+  logic        s7_record;
+  logic        s8_valid;
+  logic        s8_free;
+  logic        s8_load;
+  logic        s8_drop;
+  logic [1:0]  s8_type;
+  logic [3:0]  s8_cfg_hop;
+  logic [7:0]  s8_cfg_gain;
+  logic        s8_winding;
+  logic [2:0]  s8_k;
+  logic [16:0] s8_x [4];
+  logic [18:0] s8_y [4];
+  logic [17:0] s8_x_sum01;
+  logic [17:0] s8_x_sum23;
+  logic [18:0] s8_x_left;
+  logic [18:0] s8_x_right;
+  logic [19:0] s8_y_sum01;
+  logic [19:0] s8_y_sum23;
+  logic [20:0] s8_y_left;
+  logic [20:0] s8_y_right;
 
-  assign s6_record = !s6_type[1];
+  assign s7_record = !s7_type[1];
 
   // Swap the outer pairs of a reversed piece, whose inner and end pairs stay
-  assign x_sum01 = s6_winding ? s6_x_pair23 : s6_x_pair01;
-  assign x_sum23 = s6_winding ? s6_x_pair01 : s6_x_pair23;
-  assign y_sum01 = s6_winding ? s6_y_pair23 : s6_y_pair01;
-  assign y_sum23 = s6_winding ? s6_y_pair01 : s6_y_pair23;
+  assign x_sum01 = s7_winding ? s7_x_pair23 : s7_x_pair01;
+  assign x_sum23 = s7_winding ? s7_x_pair01 : s7_x_pair23;
+  assign y_sum01 = s7_winding ? s7_y_pair23 : s7_y_pair01;
+  assign y_sum23 = s7_winding ? s7_y_pair01 : s7_y_pair23;
+
+  // Add before the swap, so that the winding's fan-out runs beside the adders
+  assign x_first_three = 19'(s7_x_pair01) + 19'(s7_x_pair12);
+  assign x_last_three = 19'(s7_x_pair12) + 19'(s7_x_pair23);
+  assign y_first_three = 21'(s7_y_pair01) + 21'(s7_y_pair12);
+  assign y_last_three = 21'(s7_y_pair12) + 21'(s7_y_pair23);
 
   always_ff @(posedge clk) begin
-    if (s7_load) begin
-      s7_type <= s6_type;
-      s7_cfg_hop <= s6_cfg_hop;
-      s7_cfg_gain <= s6_cfg_gain;
-      s7_winding <= s6_winding;
-      s7_k <= step_exponent;
-      s7_drop <= s6_record && s6_flat;
+    if (s8_load) begin
+      s8_type <= s7_type;
+      s8_cfg_hop <= s7_cfg_hop;
+      s8_cfg_gain <= s7_cfg_gain;
+      s8_winding <= s7_winding;
+      s8_k <= step_exponent;
+      s8_drop <= s7_record && s7_flat;
       for (int index = 0; index < 4; index++) begin
-        s7_x[index] <= s6_x[index];
-        s7_y[index] <= s6_y[index];
+        s8_x[index] <= s7_x[index];
+        s8_y[index] <= s7_y[index];
       end
-      s7_x_sum01 <= x_sum01;
-      s7_x_sum23 <= x_sum23;
-      s7_x_left <= 19'(x_sum01) + 19'(s6_x_pair12);
-      s7_x_right <= 19'(s6_x_pair12) + 19'(x_sum23);
-      s7_y_sum01 <= y_sum01;
-      s7_y_sum23 <= y_sum23;
-      s7_y_left <= 21'(y_sum01) + 21'(s6_y_pair12);
-      s7_y_right <= 21'(s6_y_pair12) + 21'(y_sum23);
+      s8_x_sum01 <= x_sum01;
+      s8_x_sum23 <= x_sum23;
+      s8_x_left <= s7_winding ? x_last_three : x_first_three;
+      s8_x_right <= s7_winding ? x_first_three : x_last_three;
+      s8_y_sum01 <= y_sum01;
+      s8_y_sum23 <= y_sum23;
+      s8_y_left <= s7_winding ? y_last_three : y_first_three;
+      s8_y_right <= s7_winding ? y_first_three : y_last_three;
     end
   end
 
-  // Stage 8: split at t = 1/2 (truncation point T3)
+  // Stage 9: split at t = 1/2 (truncation point T3)
 
   logic        split;
   logic [16:0] x_left1;
@@ -503,61 +530,61 @@ module ras_contour_decoder (
   logic [18:0] y_right1;
   logic [18:0] y_right2;
 
-  assign split = !s7_type[1] && s7_k[2];
+  assign split = !s8_type[1] && s8_k[2];
 
   always_comb begin
-    x_left1 = 17'(s7_x_sum01 >> 1);
-    x_left2 = 17'(s7_x_left >> 2);
-    x_middle = 17'((20'(s7_x_left) + 20'(s7_x_right)) >> 3);
-    x_right1 = 17'(s7_x_right >> 2);
-    x_right2 = 17'(s7_x_sum23 >> 1);
-    y_left1 = 19'(s7_y_sum01 >> 1);
-    y_left2 = 19'(s7_y_left >> 2);
-    y_middle = 19'((22'(s7_y_left) + 22'(s7_y_right)) >> 3);
-    y_right1 = 19'(s7_y_right >> 2);
-    y_right2 = 19'(s7_y_sum23 >> 1);
+    x_left1 = 17'(s8_x_sum01 >> 1);
+    x_left2 = 17'(s8_x_left >> 2);
+    x_middle = 17'((20'(s8_x_left) + 20'(s8_x_right)) >> 3);
+    x_right1 = 17'(s8_x_right >> 2);
+    x_right2 = 17'(s8_x_sum23 >> 1);
+    y_left1 = 19'(s8_y_sum01 >> 1);
+    y_left2 = 19'(s8_y_left >> 2);
+    y_middle = 19'((22'(s8_y_left) + 22'(s8_y_right)) >> 3);
+    y_right1 = 19'(s8_y_right >> 2);
+    y_right2 = 19'(s8_y_sum23 >> 1);
   end
 
-  logic        s8_valid;
-  logic        s8_free;
-  logic        s8_load;
-  logic        s8_second;
-  logic        s8_split;
-  logic [1:0]  s8_type;
-  logic [3:0]  s8_cfg_hop;
-  logic [7:0]  s8_cfg_gain;
-  logic        s8_winding;
-  logic [2:0]  s8_k;
-  logic [16:0] s8_x [7];
-  logic [18:0] s8_y [7];
+  logic        s9_valid;
+  logic        s9_free;
+  logic        s9_load;
+  logic        s9_second;
+  logic        s9_split;
+  logic [1:0]  s9_type;
+  logic [3:0]  s9_cfg_hop;
+  logic [7:0]  s9_cfg_gain;
+  logic        s9_winding;
+  logic [2:0]  s9_k;
+  logic [16:0] s9_x [7];
+  logic [18:0] s9_y [7];
 
   // Points 0 to 3 form the first curve, points 3 to 6 the second
   always_ff @(posedge clk) begin
-    if (s8_load) begin
-      s8_split <= split;
-      s8_type <= s7_type;
-      s8_cfg_hop <= s7_cfg_hop;
-      s8_cfg_gain <= s7_cfg_gain;
-      s8_winding <= s7_winding;
-      s8_k <= split ? s7_k - 3'd1 : s7_k;
-      s8_x[0] <= s7_x[0];
-      s8_x[1] <= split ? x_left1 : s7_x[1];
-      s8_x[2] <= split ? x_left2 : s7_x[2];
-      s8_x[3] <= split ? x_middle : s7_x[3];
-      s8_x[4] <= x_right1;
-      s8_x[5] <= x_right2;
-      s8_x[6] <= s7_x[3];
-      s8_y[0] <= s7_y[0];
-      s8_y[1] <= split ? y_left1 : s7_y[1];
-      s8_y[2] <= split ? y_left2 : s7_y[2];
-      s8_y[3] <= split ? y_middle : s7_y[3];
-      s8_y[4] <= y_right1;
-      s8_y[5] <= y_right2;
-      s8_y[6] <= s7_y[3];
+    if (s9_load) begin
+      s9_split <= split;
+      s9_type <= s8_type;
+      s9_cfg_hop <= s8_cfg_hop;
+      s9_cfg_gain <= s8_cfg_gain;
+      s9_winding <= s8_winding;
+      s9_k <= split ? s8_k - 3'd1 : s8_k;
+      s9_x[0] <= s8_x[0];
+      s9_x[1] <= split ? x_left1 : s8_x[1];
+      s9_x[2] <= split ? x_left2 : s8_x[2];
+      s9_x[3] <= split ? x_middle : s8_x[3];
+      s9_x[4] <= x_right1;
+      s9_x[5] <= x_right2;
+      s9_x[6] <= s8_x[3];
+      s9_y[0] <= s8_y[0];
+      s9_y[1] <= split ? y_left1 : s8_y[1];
+      s9_y[2] <= split ? y_left2 : s8_y[2];
+      s9_y[3] <= split ? y_middle : s8_y[3];
+      s9_y[4] <= y_right1;
+      s9_y[5] <= y_right2;
+      s9_y[6] <= s8_y[3];
     end
   end
 
-  // Stage 9: output register and a spare, one beat for each curve
+  // Stage 10: output register and a spare, one beat for each curve
   //
   // The spare takes a beat while the output waits. The stages before it then move on registered
   // state alone, and out_ready, which the curve unit decides late in the cycle, reaches only the
@@ -565,92 +592,94 @@ module ras_contour_decoder (
 
   localparam int BEAT_WIDTH = 2 + 1 + 68 + 76 + 3 + 1 + 4 + 8;
 
-  logic                  s8_record;
-  logic                  s8_done;
-  logic                  s8_advance;
-  logic [1:0]            s8_kind;
-  logic [67:0]           s8_cx;
-  logic [75:0]           s8_cy;
-  logic [BEAT_WIDTH-1:0] s8_beat;
+  logic                  s9_record;
+  logic                  s9_done;
+  logic                  s9_advance;
+  logic [1:0]            s9_kind;
+  logic [67:0]           s9_cx;
+  logic [75:0]           s9_cy;
+  logic [BEAT_WIDTH-1:0] s9_beat;
   logic                  spare_valid;
   logic [BEAT_WIDTH-1:0] spare_beat;
-  logic                  s9_valid;
-  logic                  s9_free;
-  logic [BEAT_WIDTH-1:0] s9_beat;
+  logic                  s10_valid;
+  logic                  s10_free;
+  logic [BEAT_WIDTH-1:0] s10_beat;
 
-  assign s8_record = !s8_type[1];
-  assign s8_done = !s8_split || s8_second;
-  assign s8_advance = s8_valid && !spare_valid;
-  assign s9_free = !s9_valid || out_ready;
+  assign s9_record = !s9_type[1];
+  assign s9_done = !s9_split || s9_second;
+  assign s9_advance = s9_valid && !spare_valid;
+  assign s10_free = !s10_valid || out_ready;
 
   // Track the half of a split piece that goes next
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s8_second <= 1'b0;
-    end else if (s8_advance) begin
-      s8_second <= s8_split && !s8_second;
+      s9_second <= 1'b0;
+    end else if (s9_advance) begin
+      s9_second <= s9_split && !s9_second;
     end
   end
 
   // Form the beat of the half that goes next
   always_comb begin
-    if (s8_record) begin
-      s8_kind = KIND_CURVE;
-    end else if (s8_type == TYPE_CONFIG) begin
-      s8_kind = KIND_CONFIG;
+    if (s9_record) begin
+      s9_kind = KIND_CURVE;
+    end else if (s9_type == TYPE_CONFIG) begin
+      s9_kind = KIND_CONFIG;
     end else begin
-      s8_kind = KIND_MARKER;
+      s9_kind = KIND_MARKER;
     end
     for (int index = 0; index < 4; index++) begin
-      s8_cx[17*index +: 17] = s8_second ? s8_x[index + 3] : s8_x[index];
-      s8_cy[19*index +: 19] = s8_second ? s8_y[index + 3] : s8_y[index];
+      s9_cx[17*index +: 17] = s9_second ? s9_x[index + 3] : s9_x[index];
+      s9_cy[19*index +: 19] = s9_second ? s9_y[index + 3] : s9_y[index];
     end
   end
 
-  assign s8_beat = {s8_kind, s8_done, s8_cx, s8_cy, s8_k, s8_winding, s8_cfg_hop, s8_cfg_gain};
+  assign s9_beat = {s9_kind, s9_done, s9_cx, s9_cy, s9_k, s9_winding, s9_cfg_hop, s9_cfg_gain};
 
   // Fill the spare whenever it is empty
   always_ff @(posedge clk) begin
     if (!spare_valid) begin
-      spare_beat <= s8_beat;
+      spare_beat <= s9_beat;
     end
   end
 
   // Refill the output from the spare first
   always_ff @(posedge clk) begin
-    if (s9_free) begin
-      s9_beat <= spare_valid ? spare_beat : s8_beat;
+    if (s10_free) begin
+      s10_beat <= spare_valid ? spare_beat : s9_beat;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s9_valid <= 1'b0;
+      s10_valid <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (s9_free) begin
-      s9_valid <= spare_valid || s8_advance;
+    end else if (s10_free) begin
+      s10_valid <= spare_valid || s9_advance;
       spare_valid <= 1'b0;
     end else begin
-      spare_valid <= spare_valid || s8_advance;
+      spare_valid <= spare_valid || s9_advance;
     end
   end
 
-  assign out_valid = s9_valid;
-  assign {out_kind, out_last, out_cx, out_cy, out_k, out_winding, out_cfg_hop, out_cfg_gain} = s9_beat;
+  assign out_valid = s10_valid;
+  assign {out_kind, out_last, out_cx, out_cy, out_k, out_winding, out_cfg_hop, out_cfg_gain} = s10_beat;
 
   // Flow control
   //
   // A stage takes a new entry when it is empty or its entry moves on in the
-  // same cycle. A dropped entry leaves stage 5 or 7 without waiting for the
-  // next stage, and a record for the halving step leaves stage 5 when the
+  // same cycle. A dropped entry leaves stage 6 or 8 without waiting for the
+  // next stage, and a record for the halving step leaves stage 6 when the
   // step takes it.
 
-  assign s8_free = !s8_valid || (s8_advance && s8_done);
-  assign s8_load = s7_valid && !s7_drop && s8_free;
-  assign s7_free = !s7_valid || s7_drop || s8_free;
-  assign s7_load = s6_valid && s7_free;
-  assign s6_free = !s6_valid || s7_free;
-  assign s5_free = !s5_valid || s5_drop || halve_take || (s5_pass && s6_free);
+  assign s9_free = !s9_valid || (s9_advance && s9_done);
+  assign s9_load = s8_valid && !s8_drop && s9_free;
+  assign s8_free = !s8_valid || s8_drop || s9_free;
+  assign s8_load = s7_valid && s8_free;
+  assign s7_free = !s7_valid || s8_free;
+  assign s6_free = !s6_valid || s6_drop || halve_take || (s6_pass && s7_free);
+  assign s6_load = s5_valid && s6_free;
+  assign s5_free = !s5_valid || s6_free;
   assign s5_load = s4_valid && s5_free;
   assign s4_free = !s4_valid || s5_free;
   assign s4_load = s3_valid && s4_free;
@@ -670,6 +699,7 @@ module ras_contour_decoder (
       s6_valid <= 1'b0;
       s7_valid <= 1'b0;
       s8_valid <= 1'b0;
+      s9_valid <= 1'b0;
     end else begin
       if (s1_free) begin
         s1_valid <= entry_valid;
@@ -687,26 +717,29 @@ module ras_contour_decoder (
         s5_valid <= s4_valid;
       end
       if (s6_free) begin
-        s6_valid <= piece_valid || s5_pass;
+        s6_valid <= s5_valid;
       end
       if (s7_free) begin
-        s7_valid <= s6_valid;
+        s7_valid <= piece_valid || s6_pass;
       end
       if (s8_free) begin
-        s8_valid <= s7_valid && !s7_drop;
+        s8_valid <= s7_valid;
+      end
+      if (s9_free) begin
+        s9_valid <= s8_valid && !s8_drop;
       end
     end
   end
 
-  assign idle = !(skid_valid || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || halve_busy
-                  || s6_valid || s7_valid || s8_valid || spare_valid || s9_valid || drop_contract);
+  assign idle = !(skid_valid || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || s6_valid
+                  || halve_busy || s7_valid || s8_valid || s9_valid || spare_valid || s10_valid || drop_contract);
 
   // Count one drop for each record or packet that breaks the contract
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_contract <= 1'b0;
     end else begin
-      drop_contract <= s5_valid && s5_contract;
+      drop_contract <= s6_valid && s6_contract;
     end
   end
 

@@ -21,9 +21,7 @@ module ras_decoder_halve (
   localparam int X_WIDTH = 17 + EXTRA;
   localparam int Y_WIDTH = 19 + EXTRA;
 
-  // First differences of up to 2048 LSB, second differences of up to 1 LSB
-  localparam logic signed [Y_WIDTH+1:0] MOVE_LIMIT = (Y_WIDTH+2)'(2048) <<< EXTRA;
-  localparam logic signed [Y_WIDTH+1:0] BEND_LIMIT = (Y_WIDTH+2)'(1) <<< EXTRA;
+  localparam logic signed [20:0] MOVE_LIMIT = 21'sd2048;
 
   localparam logic [1:0] PHASE_MEASURE = 2'd0;
   localparam logic [1:0] PHASE_HALVE = 2'd1;
@@ -38,71 +36,52 @@ module ras_decoder_halve (
 
   assign busy = active;
 
-  // Phase 0: first differences, chords and neighbour sums of the current piece
+  // Phase 0: the moves of the piece floored to 8 fraction bits, which is what
+  // goes on, and the sums of neighbouring points
 
-  logic signed [Y_WIDTH+1:0] move_x [3];
-  logic signed [Y_WIDTH+1:0] move_y [3];
-  logic signed [Y_WIDTH+1:0] chord_x;
-  logic signed [Y_WIDTH+1:0] chord_y;
-  logic [X_WIDTH:0]          pair_x [3];
-  logic [Y_WIDTH:0]          pair_y [3];
+  logic signed [20:0] move_x [3];
+  logic signed [20:0] move_y [3];
+  logic [X_WIDTH:0]   pair_x [3];
+  logic [Y_WIDTH:0]   pair_y [3];
 
   always_ff @(posedge clk) begin
     if (phase == PHASE_MEASURE) begin
       for (int index = 0; index < 3; index++) begin
-        move_x[index] <= (Y_WIDTH+2)'(current_x[index + 1]) - (Y_WIDTH+2)'(current_x[index]);
-        move_y[index] <= (Y_WIDTH+2)'(current_y[index + 1]) - (Y_WIDTH+2)'(current_y[index]);
+        move_x[index] <= 21'(current_x[index + 1][X_WIDTH-1:EXTRA]) - 21'(current_x[index][X_WIDTH-1:EXTRA]);
+        move_y[index] <= 21'(current_y[index + 1][Y_WIDTH-1:EXTRA]) - 21'(current_y[index][Y_WIDTH-1:EXTRA]);
         pair_x[index] <= (X_WIDTH+1)'(current_x[index]) + (X_WIDTH+1)'(current_x[index + 1]);
         pair_y[index] <= (Y_WIDTH+1)'(current_y[index]) + (Y_WIDTH+1)'(current_y[index + 1]);
       end
-      chord_x <= (Y_WIDTH+2)'(current_x[3]) - (Y_WIDTH+2)'(current_x[0]);
-      chord_y <= (Y_WIDTH+2)'(current_y[3]) - (Y_WIDTH+2)'(current_y[0]);
     end
   end
 
-  // Phase 1: monotony, reach, bends and the quarter points
+  // Phase 1: judge the floored piece, and form the quarter points, which are
+  // exact multiples of 4 above the deepest level
 
-  logic                      rising;
-  logic                      falling;
-  logic                      near;
-  logic signed [Y_WIDTH+1:0] bend_x [2];
-  logic signed [Y_WIDTH+1:0] bend_y [2];
-  logic                      monotone_q;
-  logic                      near_q;
-  logic                      flat_q;
-  logic                      chord_near_q;
-  logic [X_WIDTH-1:0]        left_quarter_x;
-  logic [Y_WIDTH-1:0]        left_quarter_y;
-  logic [X_WIDTH-1:0]        right_quarter_x;
-  logic [Y_WIDTH-1:0]        right_quarter_y;
+  logic               rising;
+  logic               falling;
+  logic               near;
+  logic               whole_q;
+  logic [X_WIDTH-1:0] left_quarter_x;
+  logic [Y_WIDTH-1:0] left_quarter_y;
+  logic [X_WIDTH-1:0] right_quarter_x;
+  logic [Y_WIDTH-1:0] right_quarter_y;
 
   always_comb begin
     rising = 1'b1;
     falling = 1'b1;
     near = 1'b1;
     for (int index = 0; index < 3; index++) begin
-      rising = rising && (move_y[index] >= 0);
+      rising = rising && !move_y[index][20];
       falling = falling && (move_y[index] <= 0);
       near = near && (move_x[index] <= MOVE_LIMIT) && (move_x[index] >= -MOVE_LIMIT)
                   && (move_y[index] <= MOVE_LIMIT) && (move_y[index] >= -MOVE_LIMIT);
     end
-    for (int index = 0; index < 2; index++) begin
-      bend_x[index] = move_x[index + 1] - move_x[index];
-      bend_y[index] = move_y[index + 1] - move_y[index];
-    end
   end
 
-  // The sums of three neighbours are exact multiples of 4 above the deepest level
   always_ff @(posedge clk) begin
     if (phase == PHASE_HALVE) begin
-      monotone_q <= rising || falling;
-      near_q <= near;
-      flat_q <= (bend_x[0] <= BEND_LIMIT) && (bend_x[0] >= -BEND_LIMIT)
-             && (bend_x[1] <= BEND_LIMIT) && (bend_x[1] >= -BEND_LIMIT)
-             && (bend_y[0] <= BEND_LIMIT) && (bend_y[0] >= -BEND_LIMIT)
-             && (bend_y[1] <= BEND_LIMIT) && (bend_y[1] >= -BEND_LIMIT);
-      chord_near_q <= (chord_x <= MOVE_LIMIT) && (chord_x >= -MOVE_LIMIT)
-                   && (chord_y <= MOVE_LIMIT) && (chord_y >= -MOVE_LIMIT);
+      whole_q <= (rising || falling) && near;
       left_quarter_x <= X_WIDTH'(((X_WIDTH+2)'(pair_x[0]) + (X_WIDTH+2)'(pair_x[1])) >> 2);
       left_quarter_y <= Y_WIDTH'(((Y_WIDTH+2)'(pair_y[0]) + (Y_WIDTH+2)'(pair_y[1])) >> 2);
       right_quarter_x <= X_WIDTH'(((X_WIDTH+2)'(pair_x[1]) + (X_WIDTH+2)'(pair_x[2])) >> 2);
@@ -110,18 +89,16 @@ module ras_decoder_halve (
     end
   end
 
-  // Phase 2: decide, then halve, send or go on with the next piece
+  // Phase 2: send the piece, or its chord at the deepest level, or halve it
 
-  logic               whole;
   logic               chord;
   logic               split;
   logic [X_WIDTH-1:0] middle_x;
   logic [Y_WIDTH-1:0] middle_y;
   logic               step;
 
-  assign whole = monotone_q && near_q;
-  assign chord = !whole && flat_q && chord_near_q;
-  assign split = !whole && !chord;
+  assign chord = !whole_q && depth == 4'(DEPTH);
+  assign split = !whole_q && !chord;
 
   assign middle_x = X_WIDTH'(((X_WIDTH+1)'(left_quarter_x) + (X_WIDTH+1)'(right_quarter_x)) >> 1);
   assign middle_y = Y_WIDTH'(((Y_WIDTH+1)'(left_quarter_y) + (Y_WIDTH+1)'(right_quarter_y)) >> 1);

@@ -40,19 +40,22 @@ module ras_decoder_widen (
   end
 
   // Register the dividends v, with the offset alone (a quotient of 349520)
-  // for Bezier, and the near points
+  // for Bezier, and 16 times the near points less that quotient
   logic        [20:0] dividend_q [4];
-  logic signed [17:0] near_q [4];
+  logic signed [17:0] near [4];
+  logic signed [21:0] base_q [4];
+
+  assign near[0] = bspline ? point[1] : point[0];
+  assign near[1] = point[1];
+  assign near[2] = point[2];
+  assign near[3] = bspline ? point[2] : point[3];
 
   always_ff @(posedge clk) begin
     if (load_dividend) begin
       for (int index = 0; index < 4; index++) begin
         dividend_q[index] <= bspline ? spline_dividend[index][20:0] : OFFSET[20:0];
+        base_q[index] <= (22'(near[index]) <<< 4) - OFFSET_THIRD;
       end
-      near_q[0] <= bspline ? point[1] : point[0];
-      near_q[1] <= point[1];
-      near_q[2] <= point[2];
-      near_q[3] <= bspline ? point[2] : point[3];
     end
   end
 
@@ -64,8 +67,7 @@ module ras_decoder_widen (
   always_ff @(posedge clk) begin
     if (load_partial) begin
       for (int index = 0; index < 4; index++) begin
-        partial_q[index] <= (22'(near_q[index]) <<< 4) - OFFSET_THIRD
-                            + 22'(22'(dividend_q[index][20:8]) * 22'd85);
+        partial_q[index] <= base_q[index] + 22'(22'(dividend_q[index][20:8]) * 22'd85);
         rest_q[index] <= 14'(dividend_q[index][20:8]) + 14'(dividend_q[index][7:0]);
       end
     end
