@@ -477,8 +477,9 @@ less than 4.375 x sqrt(2) = 6.2 LSB (0.024 px). The reference model's deviation
 study measures the step points of 4,000 ordinary records and 1,500 records
 placed anywhere in the frame and the window against the exact curve (seed
 20260). The largest deviations are 0.0108 px on ordinary records and 0.0151 px
-on the others. Chords are rare, and every chord in the study was horizontal once
-floored, so it was dropped and its bound rests on the derivation alone.
+on the others. Chords are rare, and most are horizontal once floored and add
+nothing. The study therefore adds one record, found by search, whose chord is
+not, and its chord's steps lie 0.0039 px from the curve.
 The study also holds the drawn area of eleven shapes, four of them with records
 that hold y extremes or span up to 150 px, to within 0.03 px\ :sup:`2` per pixel
 of outline of the exact area.

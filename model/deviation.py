@@ -27,6 +27,10 @@ AREA_BOUND_PX2_PER_PX = 0.03
 SEED = 20260
 SEGMENTS = 4000
 LARGE_SEGMENTS = 1500
+
+# A Bezier record with a piece that is still not y-monotone at depth 9 and whose
+# chord is not horizontal, found by a search over small bent records
+CHORD_RECORDS = [[(1451, 1007), (1677, 1019), (1025, 1013), (1366, 1016)]]
 CURVE_SAMPLES = 256
 SIXTEENTH = 16
 
@@ -146,11 +150,15 @@ def point_deviation():
     worst = {"ordinary": 0.0, "large": 0.0, "chord": 0.0}
     pieces = []
     chords = 0
+    records = []
     for index in range(SEGMENTS + LARGE_SEGMENTS):
         record_type = TYPE_BSPLINE if index % 2 == 0 else TYPE_BEZIER
         large = index >= SEGMENTS
         maker = random_large_points if large else random_points
-        blocks = stepped_curves(record_type, maker(rng, record_type))
+        records.append((record_type, maker(rng, record_type), large))
+    records += [(TYPE_BEZIER, points, True) for points in CHORD_RECORDS]
+    for record_type, points, large in records:
+        blocks = stepped_curves(record_type, points)
         if large:
             pieces.append(len(blocks))
         for curve, exact, chord in blocks:
@@ -276,7 +284,7 @@ def shapes():
 
 
 def main():
-    print(f"stepping {SEGMENTS} ordinary and {LARGE_SEGMENTS} large records, seed {SEED}")
+    print(f"stepping {SEGMENTS} ordinary and {LARGE_SEGMENTS + len(CHORD_RECORDS)} large records, seed {SEED}")
     worst, pieces, chords = point_deviation()
     worst_point = max(worst.values())
     failed = worst_point > POINT_BOUND_PX

@@ -89,6 +89,9 @@ def directed():
     stream.append(record([(-16000, -3000), (4000, 2000), (100, 2000), (20000, -3000)], True))
     stream.append(record([(0, 4095), (4096, 0), (0, 0), (4096, 4095)], True))
 
+    # a piece still not monotone at depth 9, which goes on as a chord across a row of LSBs
+    stream.append(record([(1451, 1007), (1677, 1019), (1025, 1013), (1366, 1016)]))
+
     # rows on both sides of the frame's end, and all in the next frame, while the window wraps
     stream += [(MARKER, 0)] * 60
     stream.append(record([(16, 2040 * 16), (16, 2040 * 16), (16, 16), (16, 16)]))
