@@ -18,205 +18,250 @@ module ras_decoder_halve (
   // Nine levels of 3 bits each below the LSB
   localparam int DEPTH = 9;
   localparam int EXTRA = 3 * DEPTH;
-  localparam int X_WIDTH = 17 + EXTRA;
-  localparam int Y_WIDTH = 19 + EXTRA;
+  localparam int WIDTH = 19 + EXTRA;
 
-  localparam logic signed [20:0] MOVE_LIMIT = 21'sd2048;
+  localparam logic signed [19:0] MOVE_LIMIT = 20'sd2048;
 
-  localparam logic [1:0] PHASE_MEASURE = 2'd0;
-  localparam logic [1:0] PHASE_HALVE = 2'd1;
-  localparam logic [1:0] PHASE_ACT = 2'd2;
+  localparam logic [1:0] PHASE_JUDGE = 2'd0;
+  localparam logic [1:0] PHASE_FIRST = 2'd1;
+  localparam logic [1:0] PHASE_SECOND = 2'd2;
 
-  logic               active;
-  logic [1:0]         phase;
-  logic [3:0]         depth;
-  logic [DEPTH:1]     pending;
-  logic [X_WIDTH-1:0] current_x [4];
-  logic [Y_WIDTH-1:0] current_y [4];
+  // One piece, one axis in each bank. The banks swap every cycle, and the
+  // move is applied to the front bank on its way to the back, so that one
+  // adder set serves both axes.
+  logic             active;
+  logic [1:0]       phase;
+  logic             front_is_y;
+  logic [WIDTH-1:0] front [4];
+  logic [WIDTH-1:0] back [4];
+
+  // Position in the halving tree: the piece's index among the pieces of its depth
+  logic [3:0]       depth;
+  logic [DEPTH-1:0] index;
 
   assign busy = active;
 
-  // Phase 0: the moves of the piece floored to 8 fraction bits, which is what
-  // goes on, and the sums of neighbouring points
+  // Judge the piece by its points floored to 8 fraction bits, which is what goes on
 
-  logic signed [20:0] move_x [3];
-  logic signed [20:0] move_y [3];
-  logic [X_WIDTH:0]   pair_x [3];
-  logic [Y_WIDTH:0]   pair_y [3];
-
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_MEASURE) begin
-      for (int index = 0; index < 3; index++) begin
-        move_x[index] <= 21'(current_x[index + 1][X_WIDTH-1:EXTRA]) - 21'(current_x[index][X_WIDTH-1:EXTRA]);
-        move_y[index] <= 21'(current_y[index + 1][Y_WIDTH-1:EXTRA]) - 21'(current_y[index][Y_WIDTH-1:EXTRA]);
-        pair_x[index] <= (X_WIDTH+1)'(current_x[index]) + (X_WIDTH+1)'(current_x[index + 1]);
-        pair_y[index] <= (Y_WIDTH+1)'(current_y[index]) + (Y_WIDTH+1)'(current_y[index + 1]);
-      end
-    end
-  end
-
-  // Phase 1: judge the floored piece, and form the quarter points, which are
-  // exact multiples of 4 above the deepest level
-
-  logic               rising;
-  logic               falling;
+  logic [18:0]        floor_front [4];
+  logic [18:0]        floor_back [4];
+  logic signed [19:0] move_front [3];
+  logic signed [19:0] move_back [3];
+  logic               rising_front;
+  logic               falling_front;
+  logic               rising_back;
+  logic               falling_back;
   logic               near;
-  logic               whole_q;
-  logic [X_WIDTH-1:0] left_quarter_x;
-  logic [Y_WIDTH-1:0] left_quarter_y;
-  logic [X_WIDTH-1:0] right_quarter_x;
-  logic [Y_WIDTH-1:0] right_quarter_y;
+  logic               whole;
 
   always_comb begin
-    rising = 1'b1;
-    falling = 1'b1;
+    for (int point = 0; point < 4; point++) begin
+      floor_front[point] = front[point][WIDTH-1:EXTRA];
+      floor_back[point] = back[point][WIDTH-1:EXTRA];
+    end
+    rising_front = 1'b1;
+    falling_front = 1'b1;
+    rising_back = 1'b1;
+    falling_back = 1'b1;
     near = 1'b1;
-    for (int index = 0; index < 3; index++) begin
-      rising = rising && !move_y[index][20];
-      falling = falling && (move_y[index] <= 0);
-      near = near && (move_x[index] <= MOVE_LIMIT) && (move_x[index] >= -MOVE_LIMIT)
-                  && (move_y[index] <= MOVE_LIMIT) && (move_y[index] >= -MOVE_LIMIT);
+    for (int point = 0; point < 3; point++) begin
+      move_front[point] = 20'(floor_front[point + 1]) - 20'(floor_front[point]);
+      move_back[point] = 20'(floor_back[point + 1]) - 20'(floor_back[point]);
+      rising_front = rising_front && !move_front[point][19];
+      falling_front = falling_front && (move_front[point] <= 0);
+      rising_back = rising_back && !move_back[point][19];
+      falling_back = falling_back && (move_back[point] <= 0);
+      near = near && (move_front[point] <= MOVE_LIMIT) && (move_front[point] >= -MOVE_LIMIT)
+                  && (move_back[point] <= MOVE_LIMIT) && (move_back[point] >= -MOVE_LIMIT);
+    end
+    if (front_is_y) begin
+      whole = near && (rising_front || falling_front);
+    end else begin
+      whole = near && (rising_back || falling_back);
+    end
+  end
+
+  // Decide the move and the output one cycle ahead, so that the adders and the
+  // next stage's select start from registers
+
+  logic down;
+  logic grow;
+  logic chord;
+  logic last;
+  logic leaf;
+  logic move;
+  logic grow_next;
+
+  assign leaf = !down && !grow;
+  assign move = active && (phase == PHASE_SECOND || (phase == PHASE_FIRST && (!leaf || (piece_ready && !last))));
+
+  // Grow after the second axis moves while the piece is a left half
+  assign grow_next = grow ? !index[1] : leaf && index[0];
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_JUDGE) begin
+      down <= !whole && depth != 4'(DEPTH);
+      grow <= 1'b0;
+      chord <= !whole && depth == 4'(DEPTH);
+      last <= index == DEPTH'((10'd1 << depth) - 10'd1);
+    end else if (phase == PHASE_SECOND) begin
+      down <= 1'b0;
+      grow <= grow_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == PHASE_HALVE) begin
-      whole_q <= (rising || falling) && near;
-      left_quarter_x <= X_WIDTH'(((X_WIDTH+2)'(pair_x[0]) + (X_WIDTH+2)'(pair_x[1])) >> 2);
-      left_quarter_y <= Y_WIDTH'(((Y_WIDTH+2)'(pair_y[0]) + (Y_WIDTH+2)'(pair_y[1])) >> 2);
-      right_quarter_x <= X_WIDTH'(((X_WIDTH+2)'(pair_x[1]) + (X_WIDTH+2)'(pair_x[2])) >> 2);
-      right_quarter_y <= Y_WIDTH'(((Y_WIDTH+2)'(pair_y[1]) + (Y_WIDTH+2)'(pair_y[2])) >> 2);
+    if (!rst_n || take) begin
+      piece_valid <= 1'b0;
+    end else if (phase == PHASE_JUDGE) begin
+      piece_valid <= active && (whole || depth == 4'(DEPTH));
+    end else if (piece_ready) begin
+      piece_valid <= 1'b0;
     end
   end
-
-  // Phase 2: send the piece, or its chord at the deepest level, or halve it
-
-  logic               chord;
-  logic               split;
-  logic [X_WIDTH-1:0] middle_x;
-  logic [Y_WIDTH-1:0] middle_y;
-  logic               step;
-
-  assign chord = !whole_q && depth == 4'(DEPTH);
-  assign split = !whole_q && !chord;
-
-  assign middle_x = X_WIDTH'(((X_WIDTH+1)'(left_quarter_x) + (X_WIDTH+1)'(right_quarter_x)) >> 1);
-  assign middle_y = Y_WIDTH'(((Y_WIDTH+1)'(left_quarter_y) + (Y_WIDTH+1)'(right_quarter_y)) >> 1);
-
-  assign piece_valid = active && phase == PHASE_ACT && !split;
-  assign step = active && phase == PHASE_ACT && (split || piece_ready);
 
   // Floor each point once (truncation point T2), or send the chord (B0, B0, B3, B3)
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      piece_x[17*index +: 17] = current_x[chord ? (index < 2 ? 0 : 3) : index][X_WIDTH-1:EXTRA];
-      piece_y[19*index +: 19] = current_y[chord ? (index < 2 ? 0 : 3) : index][Y_WIDTH-1:EXTRA];
-    end
-  end
-
-  // Stack of right halves, one level each, holding R1, R2 and B3. R0 is the
-  // end point of the last piece sent, so it is not kept. Level d keeps 3 d
-  // fraction bits, below which its points are zero.
-  logic [X_WIDTH-1:0] level_x [DEPTH+1][3];
-  logic [Y_WIDTH-1:0] level_y [DEPTH+1][3];
-  logic [X_WIDTH-1:0] right_x [3];
-  logic [Y_WIDTH-1:0] right_y [3];
-  logic               push;
-
-  assign push = step && split;
-  assign right_x[0] = right_quarter_x;
-  assign right_x[1] = X_WIDTH'(pair_x[2] >> 1);
-  assign right_x[2] = current_x[3];
-  assign right_y[0] = right_quarter_y;
-  assign right_y[1] = Y_WIDTH'(pair_y[2] >> 1);
-  assign right_y[2] = current_y[3];
-
-  for (genvar level = 1; level <= DEPTH; level++) begin : g_level
-    localparam int DROPPED = EXTRA - 3 * level;
-
-    logic [X_WIDTH-DROPPED-1:0] kept_x [3];
-    logic [Y_WIDTH-DROPPED-1:0] kept_y [3];
-
-    always_ff @(posedge clk) begin
-      if (push && depth == 4'(level - 1)) begin
-        for (int index = 0; index < 3; index++) begin
-          kept_x[index] <= right_x[index][X_WIDTH-1:DROPPED];
-          kept_y[index] <= right_y[index][Y_WIDTH-1:DROPPED];
-        end
+    for (int point = 0; point < 4; point++) begin
+      if (front_is_y) begin
+        piece_x[17*point +: 17] = floor_back[chord ? (point < 2 ? 0 : 3) : point][16:0];
+        piece_y[19*point +: 19] = floor_front[chord ? (point < 2 ? 0 : 3) : point];
+      end else begin
+        piece_x[17*point +: 17] = floor_front[chord ? (point < 2 ? 0 : 3) : point][16:0];
+        piece_y[19*point +: 19] = floor_back[chord ? (point < 2 ? 0 : 3) : point];
       end
     end
-
-    for (genvar index = 0; index < 3; index++) begin : g_point
-      assign level_x[level][index] = X_WIDTH'(kept_x[index]) << DROPPED;
-      assign level_y[level][index] = Y_WIDTH'(kept_y[index]) << DROPPED;
-    end
   end
 
-  for (genvar index = 0; index < 3; index++) begin : g_unused
-    assign level_x[0][index] = '0;
-    assign level_y[0][index] = '0;
-  end
+  // Moves on the front bank, each an exact sum of its four points:
+  //   down to the left half   (P0, (P0+P1)/2, (P0+2P1+P2)/4, (P0+3P1+3P2+P3)/8)
+  //   shift to the next piece (P3, 2P3-P2, 4P3-4P2+P1, 8P3-12P2+6P1-P0)
+  //   grow to twice the size  (P0, 2P1-P0, 4P2-4P1+P0, 8P3-12P2+6P1-P0)
+  // The shift and grow sums are scaled to line up with the down sums, and
+  // their negated terms are inverted with the carries added as a constant.
 
-  // Find the deepest waiting right half
-  logic [3:0] top;
+  logic [WIDTH-1:0] p0;
+  logic [WIDTH-1:0] p1;
+  logic [WIDTH-1:0] p2;
+  logic [WIDTH-1:0] p3;
+  logic [WIDTH-1:0] near0;
+  logic [WIDTH-1:0] near1;
+  logic [WIDTH-1:0] near2;
+  logic [WIDTH:0]   term1 [2];
+  logic [WIDTH+1:0] term2 [3];
+  logic [WIDTH+2:0] term3 [6];
+  logic [WIDTH:0]   sum1;
+  logic [WIDTH+1:0] sum2;
+  logic [WIDTH+2:0] sum3;
+  logic [WIDTH-1:0] moved [4];
+
+  assign p0 = front[0];
+  assign p1 = front[1];
+  assign p2 = front[2];
+  assign p3 = front[3];
+
+  // Take the grow terms of the third point from one point lower than the shift terms
+  assign near0 = grow ? p0 : p1;
+  assign near1 = grow ? p1 : p2;
+  assign near2 = grow ? p2 : p3;
 
   always_comb begin
-    top = 4'd0;
-    for (int level = 1; level <= DEPTH; level++) begin
-      if (pending[level]) begin
-        top = 4'(level);
-      end
+    if (down) begin
+      term1[0] = (WIDTH+1)'(p0);
+      term1[1] = (WIDTH+1)'(p1);
+      term2[0] = (WIDTH+2)'(p0);
+      term2[1] = (WIDTH+2)'(p1) << 1;
+      term2[2] = (WIDTH+2)'(p2);
+      term3[0] = (WIDTH+3)'(p0);
+      term3[1] = (WIDTH+3)'(p1);
+      term3[2] = (WIDTH+3)'(p1) << 1;
+      term3[3] = (WIDTH+3)'(p2);
+      term3[4] = (WIDTH+3)'(p2) << 1;
+      term3[5] = (WIDTH+3)'(p3);
+    end else begin
+      term1[0] = (WIDTH+1)'(grow ? p1 : p3) << 2;
+      term1[1] = ~((WIDTH+1)'(grow ? p0 : p2) << 1);
+      term2[0] = (WIDTH+2)'(near0) << 2;
+      term2[1] = ~((WIDTH+2)'(near1) << 4);
+      term2[2] = (WIDTH+2)'(near2) << 4;
+      term3[0] = ~((WIDTH+3)'(p0) << 3);
+      term3[1] = (WIDTH+3)'(p1) << 4;
+      term3[2] = (WIDTH+3)'(p1) << 5;
+      term3[3] = ~((WIDTH+3)'(p2) << 5);
+      term3[4] = ~((WIDTH+3)'(p2) << 6);
+      term3[5] = (WIDTH+3)'(p3) << 6;
     end
   end
 
-  // Step through the pieces depth first, left half first
+  // Add the carries of the inverted terms
+  assign sum1 = term1[0] + term1[1] + (WIDTH+1)'(!down);
+  assign sum2 = term2[0] + term2[1] + term2[2] + (WIDTH+2)'(!down);
+  assign sum3 = term3[0] + term3[1] + term3[2] + term3[3] + term3[4] + term3[5] + (WIDTH+3)'({!down, !down});
+
+  assign moved[0] = (down || grow) ? p0 : p3;
+  assign moved[1] = WIDTH'(sum1 >> 1);
+  assign moved[2] = WIDTH'(sum2 >> 2);
+  assign moved[3] = WIDTH'(sum3 >> 3);
+
+  // Swap the banks every cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-      phase <= PHASE_MEASURE;
-      pending <= '0;
-    end else if (take) begin
-      active <= 1'b1;
-      phase <= PHASE_MEASURE;
-      pending <= '0;
-    end else if (active) begin
-      if (phase != PHASE_ACT) begin
-        phase <= phase + 2'd1;
-      end else if (step) begin
-        phase <= PHASE_MEASURE;
-        if (split) begin
-          pending[depth + 4'd1] <= 1'b1;
-        end else if (top != 4'd0) begin
-          pending[top] <= 1'b0;
-        end else begin
-          active <= 1'b0;
-        end
+    if (take) begin
+      for (int point = 0; point < 4; point++) begin
+        front[point] <= WIDTH'(record_x[17*point +: 17]) << EXTRA;
+        back[point] <= WIDTH'(record_y[19*point +: 19]) << EXTRA;
+      end
+    end else begin
+      for (int point = 0; point < 4; point++) begin
+        front[point] <= back[point];
+        back[point] <= move ? moved[point] : front[point];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (take) begin
-      depth <= 4'd0;
-      for (int index = 0; index < 4; index++) begin
-        current_x[index] <= X_WIDTH'(record_x[17*index +: 17]) << EXTRA;
-        current_y[index] <= Y_WIDTH'(record_y[19*index +: 19]) << EXTRA;
+      front_is_y <= 1'b0;
+    end else begin
+      front_is_y <= !front_is_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      phase <= PHASE_JUDGE;
+    end else if (take) begin
+      active <= 1'b1;
+      phase <= PHASE_JUDGE;
+    end else if (active) begin
+      if (phase == PHASE_JUDGE) begin
+        phase <= PHASE_FIRST;
+      end else if (phase == PHASE_FIRST) begin
+        if (move) begin
+          phase <= PHASE_SECOND;
+        end else if (piece_valid && piece_ready) begin
+          active <= 1'b0;
+        end
+      end else begin
+        phase <= grow_next ? PHASE_FIRST : PHASE_JUDGE;
       end
-    end else if (step && split) begin
-      depth <= depth + 4'd1;
-      current_x[1] <= X_WIDTH'(pair_x[0] >> 1);
-      current_x[2] <= left_quarter_x;
-      current_x[3] <= middle_x;
-      current_y[1] <= Y_WIDTH'(pair_y[0] >> 1);
-      current_y[2] <= left_quarter_y;
-      current_y[3] <= middle_y;
-    end else if (step && top != 4'd0) begin
-      depth <= top;
-      current_x[0] <= current_x[3];
-      current_y[0] <= current_y[3];
-      for (int index = 0; index < 3; index++) begin
-        current_x[index + 1] <= level_x[top][index];
-        current_y[index + 1] <= level_y[top][index];
+    end
+  end
+
+  // Step the position after the second axis moves
+  always_ff @(posedge clk) begin
+    if (take) begin
+      depth <= 4'd0;
+      index <= '0;
+    end else if (phase == PHASE_SECOND) begin
+      if (down) begin
+        depth <= depth + 4'd1;
+        index <= index << 1;
+      end else if (grow) begin
+        depth <= depth - 4'd1;
+        index <= index >> 1;
+      end else begin
+        index <= index + DEPTH'(1);
       end
     end
   end
