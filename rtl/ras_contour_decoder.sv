@@ -3,6 +3,7 @@
 module ras_contour_decoder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -322,6 +323,7 @@ module ras_contour_decoder (
   ras_decoder_halve u_halve (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .take        (halve_take),
     .record_x    (s6_x),
     .record_y    (s6_y),

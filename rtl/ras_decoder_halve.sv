@@ -3,6 +3,7 @@
 module ras_decoder_halve (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         take,
   input  logic [67:0]  record_x,
@@ -22,6 +23,7 @@ module ras_decoder_halve (
 
   localparam logic signed [19:0] MOVE_LIMIT = 20'sd2048;
 
+  // Judge a piece, then move the front axis and the other
   localparam logic [1:0] PHASE_JUDGE = 2'd0;
   localparam logic [1:0] PHASE_FIRST = 2'd1;
   localparam logic [1:0] PHASE_SECOND = 2'd2;
@@ -144,9 +146,9 @@ module ras_decoder_halve (
   logic [WIDTH-1:0] p1;
   logic [WIDTH-1:0] p2;
   logic [WIDTH-1:0] p3;
-  logic [WIDTH-1:0] near0;
-  logic [WIDTH-1:0] near1;
-  logic [WIDTH-1:0] near2;
+  logic [WIDTH-1:0] window0;
+  logic [WIDTH-1:0] window1;
+  logic [WIDTH-1:0] window2;
   logic [WIDTH:0]   term1 [2];
   logic [WIDTH+1:0] term2 [3];
   logic [WIDTH+2:0] term3 [6];
@@ -160,10 +162,10 @@ module ras_decoder_halve (
   assign p2 = front[2];
   assign p3 = front[3];
 
-  // Take the grow terms of the third point from one point lower than the shift terms
-  assign near0 = grow ? p0 : p1;
-  assign near1 = grow ? p1 : p2;
-  assign near2 = grow ? p2 : p3;
+  // Take the second sum's points one lower for grow than for shift
+  assign window0 = grow ? p0 : p1;
+  assign window1 = grow ? p1 : p2;
+  assign window2 = grow ? p2 : p3;
 
   always_comb begin
     if (down) begin
@@ -181,9 +183,9 @@ module ras_decoder_halve (
     end else begin
       term1[0] = (WIDTH+1)'(grow ? p1 : p3) << 2;
       term1[1] = ~((WIDTH+1)'(grow ? p0 : p2) << 1);
-      term2[0] = (WIDTH+2)'(near0) << 2;
-      term2[1] = ~((WIDTH+2)'(near1) << 4);
-      term2[2] = (WIDTH+2)'(near2) << 4;
+      term2[0] = (WIDTH+2)'(window0) << 2;
+      term2[1] = ~((WIDTH+2)'(window1) << 4);
+      term2[2] = (WIDTH+2)'(window2) << 4;
       term3[0] = ~((WIDTH+3)'(p0) << 3);
       term3[1] = (WIDTH+3)'(p1) << 4;
       term3[2] = (WIDTH+3)'(p1) << 5;
@@ -203,8 +205,19 @@ module ras_decoder_halve (
   assign moved[2] = WIDTH'(sum2 >> 2);
   assign moved[3] = WIDTH'(sum3 >> 3);
 
+  // Stop the banks while the step is idle, because they would otherwise swap
+  // the last piece's axes every cycle
+  logic bank_clk;
+
+  ras_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (active | take | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   // Swap the banks every cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (take) begin
       for (int point = 0; point < 4; point++) begin
         front[point] <= WIDTH'(record_x[17*point +: 17]) << EXTRA;
@@ -218,7 +231,7 @@ module ras_decoder_halve (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (take) begin
       front_is_y <= 1'b0;
     end else begin

@@ -135,6 +135,7 @@ module ras_top (
   ras_contour_decoder u_decoder (
     .clk           (clk),
     .rst_n         (decoder_rst_n),
+    .scan_en       (scan_en),
     .in_valid      (packet_valid),
     .in_ready      (packet_ready),
     .in_type       (packet_type),

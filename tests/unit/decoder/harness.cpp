@@ -61,6 +61,7 @@ int main(int argc, char** argv) {
 
     // Hold reset for a few cycles
     dut->rst_n = 0;
+    dut->scan_en = 0;
     dut->in_valid = 0;
     dut->out_ready = 0;
     for (int cycle = 0; cycle < 4; cycle++) {

@@ -15,7 +15,8 @@ from rasmodel.decoder import Decoder, KIND_CURVE, KIND_CONFIG
 
 BUILD = ROOT / "build" / "unit" / "decoder"
 BINARY = BUILD / "obj" / "Vras_contour_decoder"
-SOURCES = [ROOT / "rtl" / "ras_decoder_widen.sv", ROOT / "rtl" / "ras_decoder_halve.sv",
+SOURCES = [ROOT / "tb" / "models" / "ICGx1_ASAP7_75t_R.sv", ROOT / "rtl" / "ras_clock_gate.sv",
+           ROOT / "rtl" / "ras_decoder_widen.sv", ROOT / "rtl" / "ras_decoder_halve.sv",
            ROOT / "rtl" / "ras_contour_decoder.sv"]
 HARNESS = Path(__file__).resolve().parent / "harness.cpp"
 THREADS = 4
