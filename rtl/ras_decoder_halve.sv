@@ -100,15 +100,24 @@ module ras_decoder_halve (
   // Grow after the second axis moves while the piece is a left half
   assign grow_next = grow ? !index[1] : leaf && index[0];
 
+  // Keep a copy of the move for each group of sums, because one register would
+  // drive over 500 operand selects
+  logic [3:0] down_copy;
+  logic [1:0] grow_copy;
+
   always_ff @(posedge clk) begin
     if (phase == PHASE_JUDGE) begin
       down <= !whole && depth != 4'(DEPTH);
+      down_copy <= {4{!whole && depth != 4'(DEPTH)}};
       grow <= 1'b0;
+      grow_copy <= 2'b00;
       chord <= !whole && depth == 4'(DEPTH);
       last <= index == DEPTH'((10'd1 << depth) - 10'd1);
     end else if (phase == PHASE_SECOND) begin
       down <= 1'b0;
+      down_copy <= 4'b0000;
       grow <= grow_next;
+      grow_copy <= {2{grow_next}};
     end
   end
 
@@ -163,32 +172,44 @@ module ras_decoder_halve (
   assign p3 = front[3];
 
   // Take the second sum's points one lower for grow than for shift
-  assign window0 = grow ? p0 : p1;
-  assign window1 = grow ? p1 : p2;
-  assign window2 = grow ? p2 : p3;
+  assign window0 = grow_copy[1] ? p0 : p1;
+  assign window1 = grow_copy[1] ? p1 : p2;
+  assign window2 = grow_copy[1] ? p2 : p3;
 
   always_comb begin
-    if (down) begin
+    if (down_copy[0]) begin
       term1[0] = (WIDTH+1)'(p0);
       term1[1] = (WIDTH+1)'(p1);
+    end else begin
+      term1[0] = (WIDTH+1)'(grow_copy[0] ? p1 : p3) << 2;
+      term1[1] = ~((WIDTH+1)'(grow_copy[0] ? p0 : p2) << 1);
+    end
+
+    if (down_copy[1]) begin
       term2[0] = (WIDTH+2)'(p0);
       term2[1] = (WIDTH+2)'(p1) << 1;
       term2[2] = (WIDTH+2)'(p2);
+    end else begin
+      term2[0] = (WIDTH+2)'(window0) << 2;
+      term2[1] = ~((WIDTH+2)'(window1) << 4);
+      term2[2] = (WIDTH+2)'(window2) << 4;
+    end
+
+    if (down_copy[2]) begin
       term3[0] = (WIDTH+3)'(p0);
       term3[1] = (WIDTH+3)'(p1);
       term3[2] = (WIDTH+3)'(p1) << 1;
+    end else begin
+      term3[0] = ~((WIDTH+3)'(p0) << 3);
+      term3[1] = (WIDTH+3)'(p1) << 4;
+      term3[2] = (WIDTH+3)'(p1) << 5;
+    end
+
+    if (down_copy[3]) begin
       term3[3] = (WIDTH+3)'(p2);
       term3[4] = (WIDTH+3)'(p2) << 1;
       term3[5] = (WIDTH+3)'(p3);
     end else begin
-      term1[0] = (WIDTH+1)'(grow ? p1 : p3) << 2;
-      term1[1] = ~((WIDTH+1)'(grow ? p0 : p2) << 1);
-      term2[0] = (WIDTH+2)'(window0) << 2;
-      term2[1] = ~((WIDTH+2)'(window1) << 4);
-      term2[2] = (WIDTH+2)'(window2) << 4;
-      term3[0] = ~((WIDTH+3)'(p0) << 3);
-      term3[1] = (WIDTH+3)'(p1) << 4;
-      term3[2] = (WIDTH+3)'(p1) << 5;
       term3[3] = ~((WIDTH+3)'(p2) << 5);
       term3[4] = ~((WIDTH+3)'(p2) << 6);
       term3[5] = (WIDTH+3)'(p3) << 6;
@@ -196,40 +217,67 @@ module ras_decoder_halve (
   end
 
   // Add the carries of the inverted terms
-  assign sum1 = term1[0] + term1[1] + (WIDTH+1)'(!down);
-  assign sum2 = term2[0] + term2[1] + term2[2] + (WIDTH+2)'(!down);
-  assign sum3 = term3[0] + term3[1] + term3[2] + term3[3] + term3[4] + term3[5] + (WIDTH+3)'({!down, !down});
+  assign sum1 = term1[0] + term1[1] + (WIDTH+1)'(!down_copy[0]);
+  assign sum2 = term2[0] + term2[1] + term2[2] + (WIDTH+2)'(!down_copy[1]);
+  assign sum3 = term3[0] + term3[1] + term3[2] + term3[3] + term3[4] + term3[5]
+              + (WIDTH+3)'({!down_copy[2], !down_copy[3]});
 
-  assign moved[0] = (down || grow) ? p0 : p3;
+  assign moved[0] = (down_copy[0] || grow_copy[0]) ? p0 : p3;
   assign moved[1] = WIDTH'(sum1 >> 1);
   assign moved[2] = WIDTH'(sum2 >> 2);
   assign moved[3] = WIDTH'(sum3 >> 3);
 
   // Stop the banks while the step is idle, because they would otherwise swap
-  // the last piece's axes every cycle
+  // the last piece's axes every cycle. Each point of each bank has a gate of
+  // its own, because one clock net to all 368 flops pulls them together in
+  // placement, away from the logic they feed.
+  logic bank_enable;
   logic bank_clk;
 
-  ras_clock_gate u_bank_gate (
-    .clk         (clk),
-    .enable      (active | take | !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (bank_clk)
-  );
+  assign bank_enable = active | take | !rst_n;
 
-  // Swap the banks every cycle
-  always_ff @(posedge bank_clk) begin
-    if (take) begin
-      for (int point = 0; point < 4; point++) begin
-        front[point] <= WIDTH'(record_x[17*point +: 17]) << EXTRA;
-        back[point] <= WIDTH'(record_y[19*point +: 19]) << EXTRA;
-      end
-    end else begin
-      for (int point = 0; point < 4; point++) begin
-        front[point] <= back[point];
-        back[point] <= move ? moved[point] : front[point];
+  for (genvar point = 0; point < 4; point++) begin : g_point
+    logic             front_clk;
+    logic             back_clk;
+    logic [WIDTH-1:0] front_point;
+    logic [WIDTH-1:0] back_point;
+
+    ras_clock_gate u_front_gate (
+      .clk         (clk),
+      .enable      (bank_enable),
+      .test_enable (scan_en),
+      .gated_clk   (front_clk)
+    );
+
+    ras_clock_gate u_back_gate (
+      .clk         (clk),
+      .enable      (bank_enable),
+      .test_enable (scan_en),
+      .gated_clk   (back_clk)
+    );
+
+    // Swap the banks every cycle
+    always_ff @(posedge front_clk) begin
+      if (take) begin
+        front_point <= WIDTH'(record_x[17*point +: 17]) << EXTRA;
+      end else begin
+        front_point <= back_point;
       end
     end
+
+    always_ff @(posedge back_clk) begin
+      if (take) begin
+        back_point <= WIDTH'(record_y[19*point +: 19]) << EXTRA;
+      end else begin
+        back_point <= move ? moved[point] : front_point;
+      end
+    end
+
+    assign front[point] = front_point;
+    assign back[point] = back_point;
   end
+
+  assign bank_clk = g_point[0].front_clk;
 
   always_ff @(posedge bank_clk) begin
     if (take) begin
