@@ -134,18 +134,40 @@ Contour input
 =============
 
 An item is transferred in a cycle with ``ctr_valid`` and ``ctr_ready`` both 1.
-The block samples ``ctr_type`` and ``ctr_data`` only in such a cycle.
-``ctr_ready`` falls whenever the block cannot take more, for example while a
-record waits for free curve entries or for the raster (specification, section
-Curve lists and raster). Items are handled in stream order.
+The block samples ``ctr_type`` and ``ctr_data`` only in such a cycle. Items are
+handled in stream order.
 
-The contour decoder takes one item a cycle while records are ordinary, that is
-y-monotone with neighbouring control points at most 8 px apart on each axis. Any other
-record in the contract is halved into pieces, at most 40 of them (80 curves),
-and each piece is inserted as a record of its own. Such a record holds the
-decoder for three cycles for each piece it looks at, 6 n - 3 cycles for n pieces,
-and the items behind it wait. ``ctr_ready`` falls once the decoder's stages
-ahead of the halving step, its skid register and the input register are full.
+The input register has two entries, a head that the contour decoder takes from
+and a spare. ``ctr_ready`` is 1 while ``rst_n`` is 1 and the spare is empty.
+The spare fills only while the decoder holds the head, so ``ctr_ready`` falls
+once the decoder's stages ahead of its halving step, its skid register and both
+entries of the input register are full. This happens whenever the block cannot
+take more, for example while a record waits for free curve entries or for the
+raster (specification, section Curve lists and raster), or while the decoder
+halves a record.
+
+A record is ordinary when it is y-monotone with neighbouring control points at
+most 8 px apart on each axis. Any other record in the contract is halved into
+pieces, at most 40 of them (80 curves), and each piece is inserted as a record
+of its own. The decoder takes items at these rates when nothing behind it
+waits:
+
+.. list-table:: Decoder cycles for each item
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Cycles
+   * - Marker, configuration packet, dropped record, ordinary record that
+       leaves as one curve
+     - 1
+   * - Ordinary record that is split into two curves (k >= 4)
+     - 2
+   * - Record halved into n pieces, the last of them after d halvings
+     - 8 n - 5 - 2 d
+
+A halved record therefore takes at most 8 n - 7 cycles, 9 for a record cut
+into two halves, and the items behind it wait.
 
 .. list-table:: Item types
    :header-rows: 1
@@ -498,13 +520,13 @@ taken are lost, the band being sent is cut short, both gains of every tile
 return to 255, and the open band becomes band 0 of a new frame. The sender must
 start again with the first band of a frame.
 
-``ctr_ready`` is the empty flag of the input register ANDed with ``rst_n``. In
-the first cycle after ``rst_n`` rises, ``ctr_ready`` is 1 and an item offered
-then is taken. It is the first item of the new stream. The curve unit first
-clears the 256 bucket words, one a cycle, and takes no item from the decoder
-meanwhile. Items therefore wait in the input register and the decoder for about
-256 cycles, and ``ctr_ready`` falls once they are full. ``pix_valid`` stays 0
-until the first marked band has been rasterized.
+In the first cycle after ``rst_n`` rises, ``ctr_ready`` is 1 (section Contour
+input) and an item offered then is taken. It is the first item of the new
+stream. The curve unit first clears the 256 bucket words, one a cycle, and
+takes no item from the decoder meanwhile. Items therefore wait in the input
+register and the decoder for about 256 cycles, and ``ctr_ready`` falls once
+they are full. ``pix_valid`` stays 0 until the first marked band has been
+rasterized.
 
 The passing bus keeps running through a reset with its 10-cycle latency, and no
 beat is lost. After power-up ``cmap_out_valid`` is known 10 cycles after

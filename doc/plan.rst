@@ -109,9 +109,10 @@ estimate of 22,000. The top has 41,895 cells and 12,412 registers besides its
 and table reads under the raster hold (section Raster hold and output) were
 added later and bring the top to 12,700 registers (run record Curve unit
 throughput under the raster hold). Two choices account for most of the
-difference. The contour decoder registers a whole record in each of its eight
-stages so that it can take an item every cycle and meet the clock (2,251
-registers). The two engines hold 6,363 registers besides their holding
+difference. The contour decoder registers a whole record in each of its ten
+stages so that it can take an item every cycle and meet the clock (3,026
+registers, 396 of them in the halving step, run record Halving step without a
+stack). The two engines hold 6,363 registers besides their holding
 registers, and 3,136 of them are the two state stores (8 entries of 196 bits
 each), which take the place of the pool write-backs and keep continuing curves
 off the pool ports (section Throughput).
@@ -332,13 +333,38 @@ contours become few pieces. A circle of radius 90 px drawn by 12 B-spline
 records whose points hold the y extremes gives 48 curves, and one of radius 5 px
 from 8 records gives 10.
 
-The halving step takes three cycles for each piece it looks at. The first forms
-the moves of the floored piece and the sums of neighbouring points, the second
-its verdict and the quarter points, and the third halves it, sends it on or
-takes the next right half from its stack. A record of n pieces looks at 2 n - 1
-pieces and keeps the halving step busy for 6 n - 3 cycles or more. Stage 6 and
-the stages before it wait meanwhile, and ``ctr_ready`` falls once they and the
-skid register are full.
+The halving step holds one piece at a time and keeps no right halves for
+later. Halving is exact at 27 extra fractional bits, so every move from one
+piece to the next is an exact sum of the current piece's four points on each
+axis, and the step uses three moves:
+
+- down to the left half, as in step 4
+- on to the next piece of the same size along the curve, (B3, 2 B3 - B2,
+  4 B3 - 4 B2 + B1, 8 B3 - 12 B2 + 6 B1 - B0)
+- up to the piece of twice the size that starts at the same point, (B0, 2 B1 -
+  B0, 4 B2 - 4 B1 + B0, 8 B3 - 12 B2 + 6 B1 - B0)
+
+The step counts the depth of its piece and the piece's index among the
+2\ :sup:`depth` pieces of that depth. Halving doubles the index. After a piece
+goes on, the step moves on to the next index and then up, halving the index,
+for as long as the index is even. The piece it reaches is the right half that
+a depth-first walk takes next, so the pieces and their order are those of the
+walk. The record ends with the piece whose index is 2\ :sup:`depth` - 1.
+
+Two banks of four 46-bit points hold the piece's x and y. They swap every
+cycle, and one adder set applies the move to the bank in front, so a move takes
+two cycles. Each moved point is one sum of up to six terms. The step judges a
+piece in one cycle, from the floored points of both banks, and then moves it in
+two. A piece that goes on leaves in the first of these cycles and waits there
+while stage 7 is full. A record of n pieces whose last piece has depth d keeps
+the halving step busy for 8 n - 6 - 2 d cycles when stage 7 never waits, at
+most 8 n - 8, and so takes 8 n - 5 - 2 d cycles of the decoder's input. Pieces
+leave at least 3 cycles apart, so stage 7 keeps up even when every piece is
+split. The step has 396 registers, 368 of them in the two banks. While the step
+is idle, eight clock gates, one for each point of each bank, stop the banks,
+which would otherwise swap the last piece's axes every cycle. Stage 6 and the
+stages before it wait while the step is busy, and ``ctr_ready`` falls once
+they, the skid register and both entries of the input register are full.
 
 
 Step points
@@ -752,7 +778,8 @@ Clocks, modes and test
        raster hold, the accumulator banks, the carry register, the row register,
        idle engines, each entry of the engines' stores and queues, each
        open-band bucket word, the holding registers of pool and table reads,
-       and the reorder's gather, presented beat and spare entries. Each gate's
+       the banks of the decoder's halving step, and the reorder's gather,
+       presented beat and spare entries. Each gate's
        enable is ORed with the inverse of ``rst_n``.
 
 Each tile has four chains of 1,228 or 1,229 flops, which enter on the west and
