@@ -188,6 +188,15 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      -
      -
+   * - ``halving_step``
+     - top
+     - detailed placement
+     - -0.0 ps
+     - 0 ps
+     - not timed
+     - trial route, busiest spot 104%
+     - not run
+     - 60,897 cells, 9,714.5 um2
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are
