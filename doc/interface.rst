@@ -116,8 +116,8 @@ Top ports
      - out
      - 8
      - south
-     - Dropped records and packets, for the contract and for overflow,
-       saturating at 255
+     - Records and packets dropped for the contract, and pieces of records
+       dropped for overflow, saturating at 255
    * - ``stat_idle``
      - out
      - 1
@@ -134,10 +134,40 @@ Contour input
 =============
 
 An item is transferred in a cycle with ``ctr_valid`` and ``ctr_ready`` both 1.
-The block samples ``ctr_type`` and ``ctr_data`` only in such a cycle.
-``ctr_ready`` falls whenever the block cannot take more, for example while a
-record waits for free curve entries or for the raster (specification, section
-Curve lists and raster). Items are handled in stream order.
+The block samples ``ctr_type`` and ``ctr_data`` only in such a cycle. Items are
+handled in stream order.
+
+The input register has two entries, a head that the contour decoder takes from
+and a spare. ``ctr_ready`` is 1 while ``rst_n`` is 1 and the spare is empty.
+The spare fills only while the decoder holds the head, so ``ctr_ready`` falls
+once the decoder's stages ahead of its halving step, its skid register and both
+entries of the input register are full. This happens whenever the block cannot
+take more, for example while a record waits for free curve entries or for the
+raster (specification, section Curve lists and raster), or while the decoder
+halves a record.
+
+A record is ordinary when it is y-monotone with neighbouring control points at
+most 8 px apart on each axis. Any other record in the contract is halved into
+pieces, at most 40 of them (80 curves), and each piece is inserted as a record
+of its own. The decoder takes items at these rates when nothing behind it
+waits:
+
+.. list-table:: Decoder cycles for each item
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Cycles
+   * - Marker, configuration packet, dropped record, ordinary record that
+       leaves as one curve
+     - 1
+   * - Ordinary record that is split into two curves (k >= 4)
+     - 2
+   * - Record halved into n pieces, the last of them after d halvings
+     - 8 n - 5 - 2 d
+
+A halved record therefore takes at most 8 n - 7 cycles, 9 for a record cut
+into two halves, and the items behind it wait.
 
 .. list-table:: Item types
    :header-rows: 1
@@ -399,7 +429,8 @@ fields differently.
 
 A curve leaves the contour decoder as its control points C0 to C3 (x 17 bits and
 y 19 bits each, 8 fractional bits), k (3 bits), the winding bit, and a last bit
-that is 0 on the first half of a split record. A curve is stored in one pool
+that is 0 on the first half of a split piece. Each piece of a halved record is a
+record of its own to the curve lists. A curve is stored in one pool
 word.
 
 .. list-table:: Curve word
@@ -441,7 +472,7 @@ word.
 The coefficients are a = Q3 - 3 Q2 + 3 Q1, b = 3 Q2 - 6 Q1 and c = 3 Q1 of
 the offsets Q\ :sub:`j` = C\ :sub:`j` - C0, so the word holds the curve
 exactly. It holds no step index, because a curve is read once, or once more
-after a spill, and always starts at step 0. A curve visits at most 9 rows, so
+after a spill, and always starts at step 0. A curve visits at most 13 rows, so
 the start row is recovered from the raster row and its value mod 16.
 
 The engines keep continuing curves in one shared state store of 16 entries. An
@@ -489,13 +520,13 @@ taken are lost, the band being sent is cut short, both gains of every tile
 return to 255, and the open band becomes band 0 of a new frame. The sender must
 start again with the first band of a frame.
 
-``ctr_ready`` is the empty flag of the input register ANDed with ``rst_n``. In
-the first cycle after ``rst_n`` rises, ``ctr_ready`` is 1 and an item offered
-then is taken. It is the first item of the new stream. The curve unit first
-clears the 256 bucket words, one a cycle, and takes no item from the decoder
-meanwhile. Items therefore wait in the input register and the decoder for about
-256 cycles, and ``ctr_ready`` falls once they are full. ``pix_valid`` stays 0
-until the first marked band has been rasterized.
+In the first cycle after ``rst_n`` rises, ``ctr_ready`` is 1 (section Contour
+input) and an item offered then is taken. It is the first item of the new
+stream. The curve unit first clears the 256 bucket words, one a cycle, and
+takes no item from the decoder meanwhile. Items therefore wait in the input
+register and the decoder for about 256 cycles, and ``ctr_ready`` falls once
+they are full. ``pix_valid`` stays 0 until the first marked band has been
+rasterized.
 
 The passing bus keeps running through a reset with its 10-cycle latency, and no
 beat is lost. After power-up ``cmap_out_valid`` is known 10 cycles after
@@ -519,8 +550,8 @@ Requests that meet
        queue is full. Each access counts in the band's pool accesses of the
        throughput condition, and the order has no effect on the pixels. An
        insertion never adds a curve to a row the raster has started, because
-       its start row lies in an unmarked band. The two halves of a split record
-       are both inserted before the next record.
+       its start row lies in an unmarked band. The two halves of a split piece
+       are both inserted before the next piece.
    * - A pool or bucket table read and the rising raster hold
      - A read issued in the cycle before the hold rises returns its data in the
        first held cycle. The engine or the raster sequencer keeps that word in
