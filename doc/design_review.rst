@@ -10,7 +10,10 @@ cases through a later change of the architecture: each engine keeps the
 stepping state of continuing curves in its own store, and the pool word holds
 the curve's exact coefficients. Row C2 is a deadlock that the curve unit's unit
 test found after that change, and row C3 a stall of the raster under the raster
-hold that a probe of the ``stalls`` run found.
+hold that a probe of the ``stalls`` run found. Rows R1 to R12 come from a review
+of two later changes, given only the requirements and the specification: the
+decoder that halves every record into monotone pieces, and the curve unit whose
+insertions take only idle pool cycles and whose engines share one state store.
 
 The covering runs are the testbench runs of the specification (section
 Verification plan), the model checks, the unit tests, the project's own checks
@@ -164,12 +167,12 @@ and the flow runs, each with its run record.
        polygons are not y-monotone. Dropping them leaves a row with a left edge
        only, dosed to the east edge of the frame.
      - high
-     - Still open. The decoder keeps the y-monotone contract, and halving such
-       segments is not built, so they are dropped and counted. Listed as a known
-       limit, and senders must split contours at their y extremes.
-     - contract, whose smooth B-spline contour loses two records, and the
-       generator's closure check, which prints the two open rows. Listed in
-       ``tb/pending`` as ``bspline_extremes``.
+     - Fixed later. The decoder halves every record at t = 1/2, exactly, until
+       each piece is y-monotone and within the stepping span, and a piece that
+       still holds an extremum at depth 9 goes in as its chord (section Contour
+       decoder). Records are dropped only outside the frame or the window.
+     - contract, which draws this contour, a B-spline circle and an 18 px
+       Bezier edge bit-exact with every row closed, and the decoder unit test
    * - S4
      - A truncated forward-difference state moves a curve's end by up to 64 LSB
        at one write-back. The left cover of a shape becomes 1 - 1/64 against
@@ -251,3 +254,102 @@ and the flow runs, each with its run record.
      - the curve unit's hold case, 8 unheld cycles a row under seven hold
        patterns, its two cases of spilling curves under the hold, and stalls
        (run record Curve unit throughput under the raster hold)
+   * - R1
+     - Four new curves of 2, 6, 2 and 6 steps start in one row and are inserted
+       in that order. The pool rule puts both 6-step curves into one pool, and a
+       new curve is stepped only by its pool's engine, so the row takes 12
+       cycles with 16 steps and two reads a pool.
+     - high
+     - Not fixed. Either engine stepping a new curve needs its start state in
+       the shared store (32 entries), each visit's step count before it is
+       given out, and read queues of 8 curves, over 4,400 more registers on a
+       top already above its planned size. The specification states the row as
+       a known limit of the block (section Throughput).
+     - curve unit unit test ``pool_steps``, 12 cycles, pixels bit-exact
+   * - R2
+     - Twelve kept curves, four of them with 2 steps in the row, 16 steps in
+       all. The engines take kept visits as they come free without knowing
+       their length, and the row takes 9 cycles.
+     - high
+     - Not fixed, for the cost given in R1. No schedule of two engines that
+       step one curve at a time can finish rows whose visits cannot be split
+       into two sets of 8 steps (5, 5 and 6 steps). The specification gives the
+       exact bound T <= 17 - c for the sharing that is built.
+     - curve unit unit test ``kept_steps``, 9 cycles, pixels bit-exact
+   * - R3
+     - 511 pool entries are taken, the raster has no marked row, and a split
+       piece needs two entries. The text started an overflow only with both
+       pools full, so the input would hang.
+     - high
+     - Not a fault of the design. A record waits while both pools together
+       have fewer free entries than it has curves, and the overflow starts from
+       the same test. The text now says so.
+     - curve unit unit test ``overflow_split``, two drops as the model gives
+   * - R4
+     - A new curve spills into the next row's spill list after the walk has
+       read that list early, and is never stepped again.
+     - high
+     - Not a fault of the design. An engine reads a row's spill list only once
+       that row is being stepped, after every visit of the row before has
+       ended. The text now says so.
+     - curve unit unit test ``spill_full`` (16 kept curves fill the store,
+       spills in two rows), also under a 1-on 1-off hold, bit-exact
+   * - R5
+     - In a band whose first 16 rows use every pool cycle, the write queues
+       fill after about two rows, the input stops for 100 cycles, and the
+       raster waits about 54 cycles for the next band's marker although the
+       band's pool count fits.
+     - medium
+     - Kept as a limit and stated. The row condition now also asks that over
+       any stretch the pool accesses and arriving insertions exceed the
+       stretch by at most the 9 slots of the write queue.
+     - none beyond the condition's text
+   * - R6
+     - Records sent along their contours change bucket at every insertion, so
+       a band of 200 of them needs 264 table accesses in its 256 cycles.
+     - medium
+     - The row condition now counts the bucket table's accesses over the band.
+     - none beyond the condition's text
+   * - R7
+     - Records of 3 px split into two curves and go one every two cycles, and
+       a record of 40 pieces holds the decoder for over 150 cycles, while the
+       interface stated one item a cycle.
+     - medium
+     - The interface now gives the decoder's cycles for each kind of item, and
+       the row condition counts the input's cycles over the band.
+     - decoder unit test rate cases (one record a cycle, 9.02 and 161.02
+       cycles for 2 and 22 pieces)
+   * - R8
+     - Eleven kept curves that end and six new curves that continue fill the
+       store in the row's first cycles, so one new curve spills and the next
+       row of 16 steps takes 9 cycles.
+     - medium
+     - The condition now reads "the row before spilled no curve", and the row
+       after a spilling row is a known limit.
+     - ``spill_full``
+   * - R9
+     - Data flow, Step points, the units table and the register counts still
+       described two stores of 8 entries.
+     - low
+     - Fixed in the text.
+     - none
+   * - R10
+     - The two documents described ``ctr_ready`` differently.
+     - low
+     - Fixed. ``ctr_ready`` is defined once and both documents use it.
+     - decoder unit test backpressure cases, and ``reset``
+   * - R11
+     - The store entries had no mark of the row they are due in, so the other
+       engine could step an entry twice in one row.
+     - low
+     - Not a fault of the design. Only entries whose due flag is set can be
+       taken, a take clears it and only a write-back sets it. The text now
+       describes the held, due and row-parity flags.
+     - ``uneven``, which fails with extra lane parts if the choice is made from
+       held entries
+   * - R12
+     - The halving step's storage was not described or counted.
+     - low
+     - Fixed. The step holds one piece and walks the halving tree by exact
+       moves (396 registers), as the specification now states.
+     - decoder unit test, 16 cases against the model

@@ -671,6 +671,17 @@ when:
 - over the band, each pool's accesses fit in the band's 256 cycles: a read for
   each curve that starts in the band and a write for each insertion made while
   the band is rasterized, so that the input stays ahead of the raster
+- over any stretch of the band, the accesses of each pool's engine and the
+  insertions that arrive for that pool exceed the stretch's cycles by at most
+  the 9 slots of its write queue, so that the input never waits on a full queue
+- over the band, the bucket table's accesses fit in its 256 cycles: a fetch and
+  a clear for each row, a write each time an insertion moves to another bucket
+  of the open band, and a read and a write for each insertion beyond the open
+  band
+- over the band, the input's items fit in its 256 cycles: one cycle for each
+  record, packet and marker, one more for each record that is split, and 8n - 5
+  - 2d for a record halved into n pieces whose last piece has depth d (section
+  Contour decoder)
 - the row before spilled no curve, since a spilled curve is stepped again from
   step 0 and its steps above the row take cycles
 
@@ -679,9 +690,10 @@ for the raster. The reads of a row's new curves may start in the row before,
 since the walk runs up to three curves ahead of the stepper. A row of 16 steps
 whose kept visits have one step each meets the third bullet.
 
-The first bullet follows from the engines' rate, and the fourth from the two
-single-port pools, which allow at most 8 reads of each pool in a row and 256
-accesses of each pool in a band. The step limit of the second bullet and the
+The first bullet follows from the engines' rate, and the fourth to seventh from
+the two single-port pools, the single-port bucket table and the decoder's rate,
+which allow at most 8 reads of each pool in a row and 256 accesses of each
+memory and 256 input items in a band. The step limit of the second bullet and the
 third come from the way this design shares the visits, and rows of 16 steps
 outside them take 9 to 12 cycles (see the known limits below).
 A curve's steps within a row are sequential, so a visit runs on one engine from
