@@ -412,6 +412,7 @@ module ras_curve_unit (
 
   // Keep the continuing curves of both pools in one store, which either engine takes from
   ras_fd_store u_store (
+    .clk            (clk),
     .clk_raster     (clk_raster),
     .rst_n          (rst_n),
     .scan_en        (scan_en),

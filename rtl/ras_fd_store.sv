@@ -4,6 +4,7 @@ module ras_fd_store #(
   parameter int WIDTH = 197,
   parameter int DEPTH = 16
 ) (
+  input  logic             clk,
   input  logic             clk_raster,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -66,15 +67,18 @@ module ras_fd_store #(
     end
   end
 
+  // Gate the staging and entry registers from the free clock, not from the
+  // raster's gated clock: their enables already carry run, and gates nested
+  // under the raster gate left the tree builder a net of 300 gate copies.
   ras_clock_gate u_gate_stage0 (
-    .clk         (clk_raster),
+    .clk         (clk),
     .enable      ((run && write0) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (stage_clk0)
   );
 
   ras_clock_gate u_gate_stage1 (
-    .clk         (clk_raster),
+    .clk         (clk),
     .enable      ((run && write1) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (stage_clk1)
@@ -221,7 +225,7 @@ module ras_fd_store #(
     logic [WIDTH-1:0] value;
 
     ras_clock_gate u_gate (
-      .clk         (clk_raster),
+      .clk         (clk),
       .enable      ((run && written[index]) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
