@@ -55,7 +55,7 @@ views-tile: tile-stages
 
 # Top through detailed placement
 top-stages: synth-top
-	$(call layout_stage,top,$(TOP_DIR),1_floorplan,flow/floorplan_top.tcl,$(SYNTH_DIR)/top/ras_top.v $(TOP_SDC) $(TOP_DIR)/tileviews/copy.inputs)
+	$(call layout_stage,top,$(TOP_DIR),1_floorplan,flow/floorplan_top.tcl,flow/grid_top.tcl $(SYNTH_DIR)/top/ras_top.v $(TOP_SDC) $(TOP_DIR)/tileviews/copy.inputs)
 	$(call layout_stage,top,$(TOP_DIR),2_taps,flow/taps.tcl,$(TOP_DIR)/1_floorplan.inputs)
 	$(call layout_stage,top,$(TOP_DIR),3_power_grid,flow/power_grid_top.tcl,$(TOP_DIR)/2_taps.inputs)
 	$(call layout_stage,top,$(TOP_DIR),4_scan_swap,flow/scan_swap.tcl,$(TOP_DIR)/3_power_grid.inputs)
