@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/pins.tcl
+source $flow_dir/grid_top.tcl
 
 # Read the synthesized top with its memories and tiles
 read_lef $tech_lef
@@ -159,8 +160,8 @@ foreach port $contour y [lrange $heights 2 end] {
 }
 
 # Spread pixel output under tiles 2 to 6 between the supply straps, clock in the middle
-set m5_bands [strap_bands $strap_m5 $top_margin_x $die_width]
-set m7_bands [strap_bands $strap_m7 $top_margin_x $die_width]
+set m5_bands [strap_bands $strap_m5_top $top_margin_x $die_width]
+set m7_bands [strap_bands $strap_m7_top $top_margin_x $die_width]
 set left [expr {$tile_x + 2 * $tile_pitch}]
 set right [expr {$tile_x + 6 * $tile_pitch + $tile_width}]
 set m5_tracks [free_tracks [layer_tracks M5 $left $right] $m5_bands 0.1]

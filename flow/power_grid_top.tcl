@@ -1,6 +1,7 @@
 # Top power grid
 
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/grid_top.tcl
 load_stage 2_taps
 
 # Connect cell, memory and tile supplies
@@ -9,20 +10,14 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Take M8 and M9 straps of the widest the kit allows, two pairs in every 21.6 um
-# M9 has 0.4 ohm a square and carries the bumps' current across the block. With one pair of 1.6 um
-# straps in 21.6 um the block dropped 2.5% of VDD.
-set strap_m8_top {width 2.000 spacing 1.600 pitch 10.800 offset 2.000}
-set strap_m9_top {width 2.000 spacing 1.600 pitch 10.800 offset 2.000}
-
 # Build rails, straps and the M7 to M9 mesh, with the M9 straps as the block's supply pins
 # The cut pitches keep the stacked vias of M6 to M7 and M8 to M9 at the kit's via spacing.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid top -layer M5 {*}[dict_args $strap_m5]
-add_pdn_stripe -grid top -layer M6 {*}[dict_args $strap_m6]
-add_pdn_stripe -grid top -layer M7 {*}[dict_args $strap_m7]
+add_pdn_stripe -grid top -layer M5 {*}[dict_args $strap_m5_top]
+add_pdn_stripe -grid top -layer M6 {*}[dict_args $strap_m6_top]
+add_pdn_stripe -grid top -layer M7 {*}[dict_args $strap_m7_top]
 add_pdn_stripe -grid top -layer M8 {*}[dict_args $strap_m8_top]
 add_pdn_stripe -grid top -layer M9 {*}[dict_args $strap_m9_top]
 add_pdn_connect -grid top -layers {M1 M2}
