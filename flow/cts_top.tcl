@@ -301,6 +301,7 @@ repair_design
 report_figures "nets repaired"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+mend_reset_gate
 
 # Legalize the new cells
 detailed_placement

@@ -20,6 +20,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+mend_reset_gate
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $results/reports/congestion_route.rpt

@@ -203,3 +203,51 @@ proc balance_trunk {measure} {
     $delays [expr {$offset > 0 ? "trunk" : "register tree"}]]
   return $delays
 }
+
+# Find the instance that drives a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Put the gate ahead of ctr_ready back onto the rst_n port buffer
+# Repair that rebuilds the gate's cone may take its reset input from behind the fanout buffer, which
+# costs the path between the ports two buffers (47 ps once). The input goes back, and the buffers
+# that then drive nothing are removed.
+proc mend_reset_gate {} {
+  set block [ord::get_db_block]
+  set inside [$block findNet rst_n_logic]
+  set gate [net_driver [$block findNet ctr_ready_logic]]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $inside} { return }
+  }
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set chain {}
+    set net [$iterm getNet]
+    while {[$net getName] ne "rst_n_fanout"} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { break }
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {[$net getName] ne "rst_n_fanout"} { continue }
+    $iterm disconnect
+    $inside setDoNotTouch 0
+    $iterm connect $inside
+    $inside setDoNotTouch 1
+    set removed 0
+    foreach buffer $chain {
+      set output [[$buffer findITerm Y] getNet]
+      if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0} { break }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr removed
+    }
+    puts "rst_n: [$gate getName] back on the port buffer, $removed buffers removed"
+    return
+  }
+  puts "rst_n: [$gate getName] reads rst_n from neither buffer"
+}
