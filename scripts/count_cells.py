@@ -169,7 +169,7 @@ def driver_group(role, root, name, depth):
     if role == "port":
         return "ports"
     what = "registers" if role.startswith("register") else "logic"
-    return f"{what} of {unit_of(name, depth)}"
+    return f"{what} of {unit_of(root, depth)}"
 
 
 LAYOUT_KINDS = [
