@@ -181,7 +181,7 @@ LAYOUT_KINDS = [
     ("clock tree", lambda cell, name: re.match(r"^(clkbuf_|clkload|trunk_|tree_delay|cts)|.*\.u_cell_copy\d+$|.*_clock_buffer$", name)),
     ("hold buffers", lambda cell, name: re.match(r"^hold\d+$", name)),
     ("design repair", lambda cell, name: re.match(r"^(load_slew|max_length|max_cap|fanout|wire|split)\d+$", name)),
-    ("timing repair", lambda cell, name: re.match(r"^(rebuffer|remap|clone|gate_clone|sizeup|split_load)\d+$", name)),
+    ("placer and timing repair", lambda cell, name: re.match(r"^(rebuffer|remap|clone|gate_clone|sizeup|split_load)\d+$", name)),
     ("synthesis logic", lambda cell, name: True),
 ]
 
