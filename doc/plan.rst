@@ -36,8 +36,7 @@ into a band buffer of 32 rows and reads each finished band out strip by strip on
 the 256-bit pixel output.
 
 The table gives the plan's estimate for each unit and the synthesized count.
-The tile column is the current synthesis (``build/synth/tile/units.txt``). The
-top column is the synthesis at the end of run record Top placement closure,
+Both columns are the current synthesis (``build/synth/LEVEL/units.txt``),
 counted by instance, so the curve lists and the engines share one row.
 
 .. list-table:: Units and cells
@@ -54,29 +53,29 @@ counted by instance, so the curve lists and the engines share one row.
      - Registers the input stream and passes records, configuration packets and
        markers on in stream order
      - 1,500
-     - 719
+     - 661
    * - Contour decoder
      - top
      - B-spline conversion, orientation, contract checks, step count, split
      - 3,000
-     - 9,720
+     - 9,949
    * - Curve lists and forward-difference engines (2)
      - top
      - Bucket table port and the open band's bucket words, free bitmaps,
        insertion, raster sequencer, settings control, list walk, state store,
        stepping, row clip, slopes, lane output
      - 11,500
-     - 25,587
+     - 26,820
    * - Reorder
      - top
      - Gather of tile rows, band buffer, reader, output queue, raster hold
      - 4,000
-     - 2,982
+     - 2,984
    * - Passing bus, reset, status
      - top
      - Entry and exit registers, reset copies, status outputs
      - 1,500
-     - 2,887
+     - 3,088
    * - Coverage units (2)
      - tile
      - Column split, area and cover of each piece
@@ -104,17 +103,30 @@ counted by instance, so the curve lists and the engines share one row.
      - 873
 
 The tile has 19,432 cells (3,244 um\ :sup:`2`) against the requirements'
-estimate of 22,000. The top has 41,895 cells and 12,412 registers besides its
-15 macros, against an estimate of 16,000 cells. The registers that catch pool
-and table reads under the raster hold (section Raster hold and output) were
-added later and bring the top to 12,700 registers (run record Curve unit
-throughput under the raster hold). Two choices account for most of the
-difference. The contour decoder registers a whole record in each of its eight
-stages so that it can take an item every cycle and meet the clock (2,251
-registers). The two engines hold 6,363 registers besides their holding
-registers, and 3,136 of them are the two state stores (8 entries of 196 bits
-each), which take the place of the pool write-backs and keep continuing curves
-off the pool ports (section Throughput).
+estimate of 22,000. The top has 43,502 cells and 12,700 registers besides its
+15 macros, against the requirements' estimate of 16,000 cells of top logic.
+Three things account for most of the difference, and the run record Top cells
+and buffers gives the figures.
+
+- Every register keeps the polarity of the RTL, and the flip-flops that have a
+  scan twin have an inverted output only. 6,155 inverters restore the polarity
+  behind the registers whose readers need it. They are most of the 9,760
+  buffers and inverters of ``units.txt``, of which 133 are buffers.
+- The contour decoder registers a whole record in each of its eight stages so
+  that it can take an item every cycle and meet the clock (2,251 registers and
+  1,773 inverters behind them).
+- The two engines hold 6,363 registers besides their holding registers, and
+  3,136 of them are the two state stores (8 entries of 196 bits each), which
+  take the place of the pool write-backs and keep continuing curves off the
+  pool ports (section Throughput). The registers that catch pool and table
+  reads under the raster hold (section Raster hold and output) add more. The
+  curve unit has 8,598 registers in all, with 3,248 inverters behind them.
+
+The passing bus, reset and status row holds 536 registers, the 514 inverters
+behind the passing bus registers, and inverters of unit outputs that leave
+their unit, which synthesis names at the top level. The packet decoder and the
+reorder stay under their estimates. Placement and routing bring the top to
+60,595 cells besides taps and fill.
 
 The pixel columns of a tile (``COLUMNS``) may be set from 24 to 32 in steps of 4,
 choosing the value whose tile count is nearest 22,000 cells. Fewer columns only
@@ -929,10 +941,45 @@ Power grid and IR drop
 ======================
 
 The tile grid uses M1 and M2 rails with M5 and M6 straps, and its supply pins are
-the M6 straps. The top grid puts M7 straps onto the tile's M6 pins, joins the
-SRAMs' M4 supply bars from M5 straps, and adds straps on M8 and M9, which carry
-nothing else. The M9 straps are the block's supply pins. The static IR drop of
-2% a rail is shared between the levels, because their drops add:
+the M6 straps. The top grid has the same rails and straps on M5 to M9. Its M5
+straps join the SRAMs' M4 supply bars, its M7 straps land on the tile's M6
+pins, and M8 and M9 carry nothing else. The M9 straps are the block's supply
+pins, under the feed points of the bumps. Each strap is a VDD and VSS pair:
+
+.. list-table:: Top supply straps
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Layer
+     - Width
+     - Pair pitch
+     - Reason
+   * - M5
+     - 0.12 um
+     - 2.7 um
+     - Half the tile's pitch, so that rows ending at a memory's halo have a
+       strap within 2.7 um and the 8.36 um bucket table has three pairs
+       across its supply bars
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - As in the tile
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - One pair over every memory, and twice the landings on the tiles' M6
+       pins of a 10.8 um pitch
+   * - M8
+     - 2.0 um
+     - 7.2 um
+     - The widest the kit allows, packed with 1.6 um between the nets
+   * - M9
+     - 2.0 um
+     - 10.8 um
+     - The widest the kit allows, on the pitch of the bumps' feed points
+
+The static IR drop of 2% a rail is shared between the levels, because their
+drops add:
 
 .. list-table::
    :header-rows: 1
@@ -951,7 +998,9 @@ nothing else. The M9 straps are the block's supply pins. The static IR drop of
 
 The analysis takes 2 mW for each SRAM, 14 mW for the seven, and runs at TT.
 The routed tile drops 0.38% at 7.36 mW, the power of the testbench's workload
-run (run record First routed tile).
+run (run record First routed tile). The routed top drops 0.68% on VDD and
+0.72% on VSS at 116.7 mW, worst at the bucket table, which leaves room in its
+share for a larger netlist (run record Top IR drop).
 
 
 Timing budgets
