@@ -57,3 +57,11 @@ signoff-top: gds-top
 
 signoff-top-timing: route-top
 	$(SIGNOFF) run signoff/top.toml --only slack,electrical -j 4 --out build/signoff/top-timing
+
+# Tell what the synthesized top's buffers and inverters serve, and count the routed top's cells by origin
+.PHONY: cells-top
+cells-top: route-top
+	@python3 scripts/count_cells.py $(SYNTH_DIR)/top/ras_top.v --buffers \
+	  --liberty $(SS_LIBERTY) $(MEMORY_LIBERTY) $(TOP_TILE)/ras_tile_slow.lib > $(SYNTH_DIR)/top/buffers.txt
+	@python3 scripts/count_cells.py $(TOP_DIR)/final.v --layout > $(TOP_DIR)/reports/cells.txt
+	@cat $(SYNTH_DIR)/top/buffers.txt $(TOP_DIR)/reports/cells.txt
