@@ -8,12 +8,10 @@ not counting fill, taps and macros. These figures are those of the layout of
 run 2 in ``top_ir.rst``, which has the new supply grid and the committed flow.
 The signed-off layout of ``top_signoff.rst`` had 62,057 cells.
 
-The tables come from ``scripts/count_cells.py``::
-
-    python3 scripts/count_cells.py build/synth/top/ras_top.v --buffers \
-      --liberty SS_LIBERTY fakeram_256x128.lib fakeram7_256x32.lib build/top/tileviews/ras_tile_slow.lib
-    python3 scripts/count_cells.py build/top/final.v --layout
-
+The tables come from ``scripts/count_cells.py``, which ``make cells-top``
+runs on the synthesized and the routed top. It writes
+``build/synth/top/buffers.txt`` and ``build/top/reports/cells.txt``, and the
+other layout columns below come from the netlists of the earlier stages.
 ``--buffers`` follows every buffer and inverter up through other buffers and
 inverters to the cell or port that drives it, and names its role. ``--layout``
 sorts the cells of a layout netlist by the step that added them, which the
