@@ -11,7 +11,8 @@ The signed-off layout of ``top_signoff.rst`` had 62,057 cells.
 The tables come from ``scripts/count_cells.py``, which ``make cells-top``
 runs on the synthesized and the routed top. It writes
 ``build/synth/top/buffers.txt`` and ``build/top/reports/cells.txt``, and the
-other layout columns below come from the netlists of the earlier stages.
+other layout columns below come from the netlists of the earlier stages
+(``count_cells.py build/top/STAGE.v --layout``).
 ``--buffers`` follows every buffer and inverter up through other buffers and
 inverters to the cell or port that drives it, and names its role. ``--layout``
 sorts the cells of a layout netlist by the step that added them, which the
