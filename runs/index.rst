@@ -188,6 +188,27 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      -
      -
+   * - ``top_ir``
+     - top
+     - routed with the new supply grid, static drop 0.68% on VDD and 0.72% on
+       VSS; sign-off's power, ir, slack, clocks, electrical, grid, routing, lvs
+       and drc passed
+     - 0 ps at the head lockup latches, +22.2 ps between registers
+     - 0 ps
+     - +9.6 ps
+     - 57 gcell edges over adjusted capacity
+     - 0 beyond stock blocks, 244 of 1,220 windows
+     - 60,595 cells, 9,482 um2
+   * - ``top_cells``
+     - top
+     - buffers of synthesis and layout by role and origin; placement without
+       the placer's own buffers (not adopted)
+     - 0 ps (estimate)
+     - 0 ps
+     - not timed
+     -
+     -
+     - 43,502 cells at synthesis, 55,066 at placement (56,359 in the trial)
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are
