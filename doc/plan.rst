@@ -1083,8 +1083,10 @@ joint of tiles 0 and 1 with the bucket table east of them, beside the decoders
 and engines. Their channel is 20 um wide, so that rows of 16 um remain between
 the halos and the pool write-data multiplexers sit at the pins (run record Top
 placement closure, run 4). The four band buffers stand as two pairs across
-16 um channels, 10 um apart, under tiles 3 to 5, in the middle of the gather.
-The top logic fills the strip between and above the SRAMs. Pixel outputs reach the south pins on M5
+16 um channels, 10 um apart, under the joint of tiles 5 and 6, so that the
+curve unit and the decoders keep one strip west of them (run record Top
+closure after the curve unit's rework). The top logic fills the strip between
+and above the SRAMs. Pixel outputs reach the south pins on M5
 and M7 over the band buffers, whose blockages stop at M4. Routing uses M1 to M7,
 and M8 and M9 carry supply only.
 
@@ -1101,7 +1103,7 @@ and M8 and M9 carry supply only.
    * - East
      - Passing bus out (257) at the heights of tile 7's passing bus pins
    * - South
-     - Pixel output (258) and ``clk`` in the middle under tiles 2 to 6, on M5
+     - Pixel output (258) and ``clk`` in the middle under tiles 3 to 7, on M5
        and M7. ``scan_en``, ``scan_in``, ``scan_out`` and status (11) under
        tiles 0 and 1 on M5.
 

@@ -115,9 +115,12 @@ set x [place_ram [dict get $rams pool0] $x MY]
 set x [place_ram [dict get $rams pool1] [snap_up [expr {$x + $pool_channel}] $tile_x_step] R0]
 place_ram [dict get $rams bucket] [snap_up [expr {$x + $ram_channel}] $tile_x_step] R0
 
-# Put the band buffers under tiles 3 to 5
+# Put the band buffers under the joint of tiles 5 and 6
+# The curve unit and decoder then keep one strip west of the band buffers. Centred under tile 4,
+# the buffers split the curve unit, whose wires to its east part crossed them on M6 alone and
+# overflowed global routing (212% at the buffers' east edge).
 set group_width [expr {2 * $pair_width + $ram_group_gap}]
-set x [snap_up [expr {$tile_x + 4 * $tile_pitch + $tile_width / 2 - $group_width / 2}] $tile_x_step]
+set x [snap_up [expr {$tile_x + 6 * $tile_pitch - $channel / 2 - $group_width / 2}] $tile_x_step]
 set x [place_ram [dict get $rams band0] $x MY]
 set x [place_ram [dict get $rams band1] [snap_up [expr {$x + $ram_channel}] $tile_x_step] R0]
 set x [place_ram [dict get $rams band2] [snap_up [expr {$x + $ram_group_gap}] $tile_x_step] MY]
@@ -159,11 +162,11 @@ foreach port $contour y [lrange $heights 2 end] {
   edge_pin $port M4 west $y
 }
 
-# Spread pixel output under tiles 2 to 6 between the supply straps, clock in the middle
+# Spread pixel output under tiles 3 to 7 between the supply straps, clock in the middle
 set m5_bands [strap_bands $strap_m5_top $top_margin_x $die_width]
 set m7_bands [strap_bands $strap_m7_top $top_margin_x $die_width]
-set left [expr {$tile_x + 2 * $tile_pitch}]
-set right [expr {$tile_x + 6 * $tile_pitch + $tile_width}]
+set left [expr {$tile_x + 3 * $tile_pitch}]
+set right [expr {$tile_x + 7 * $tile_pitch + $tile_width}]
 set m5_tracks [free_tracks [layer_tracks M5 $left $right] $m5_bands 0.1]
 set m7_tracks [free_tracks [layer_tracks M7 $left $right] $m7_bands 0.1]
 set pixel_bits [port_bits pix_data]

@@ -226,14 +226,22 @@ proc mend_reset_gate {} {
   foreach iterm [$gate getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set chain {}
+    set inversions 0
     set net [$iterm getNet]
     while {[$net getName] ne "rst_n_fanout"} {
       set driver [net_driver $net]
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { break }
+      if {$driver eq ""} { break }
+      set master [[$driver getMaster] getName]
+      if {[string match INV* $master]} {
+        incr inversions
+      } elseif {![string match BUF* $master]} {
+        break
+      }
       lappend chain $driver
       set net [[$driver findITerm A] getNet]
     }
-    if {[$net getName] ne "rst_n_fanout"} { continue }
+    # Repair may rebuild the path with a pair of inverters, which keeps rst_n's polarity
+    if {[$net getName] ne "rst_n_fanout" || $inversions % 2} { continue }
     $iterm disconnect
     $inside setDoNotTouch 0
     $iterm connect $inside
