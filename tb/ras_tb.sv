@@ -50,6 +50,9 @@ module ras_tb;
   localparam int P_STEADY_WINDOW = 30;
   localparam int P_SEGMENT = 32;
   localparam int SEGMENT_WORDS = 6;
+  localparam int P_THIRD_WINDOW = 56;
+  localparam int P_FOURTH_WINDOW = 59;
+  localparam int P_TIMED_BANDS = 62;
 
   // figure kinds
   localparam int FIGURE_NONE = 0;
@@ -58,7 +61,10 @@ module ras_tb;
   localparam int FIGURE_DR3 = 3;
   localparam int FIGURE_DR5 = 4;
   localparam int FIGURE_STEADY = 5;
-  localparam int WINDOWS = 3;
+  localparam int FIGURE_PACED = 6;
+  localparam int FIGURE_UNEVEN = 7;
+  localparam int WINDOWS = 5;
+  localparam int TIMED_BANDS = 2;
 
   // reset triggers
   localparam int TRIGGER_NONE = 0;
@@ -192,6 +198,11 @@ module ras_tb;
   realtime window_start_time [WINDOWS];
   realtime window_end_time [WINDOWS];
 
+  // band times after their markers
+  int timed_band [TIMED_BANDS];
+  int timed_marker_cycle [TIMED_BANDS];
+  int timed_end_cycle [TIMED_BANDS];
+
   // input expectations
   bit expect_armed = 0;
   int expect_min = 0;
@@ -225,9 +236,13 @@ module ras_tb;
   // Window words: figure kind, first band, end band. The steady window has
   // no kind word, and its bands must come out at one beat a cycle.
   function automatic int window_word(input int window, input int word);
-    if (window == 2)
-      return word == 0 ? FIGURE_STEADY : int'(params[P_STEADY_WINDOW + word - 1]);
-    return int'(params[(window == 0 ? P_WINDOW : P_SECOND_WINDOW) + word]);
+    case (window)
+      0: return int'(params[P_WINDOW + word]);
+      1: return int'(params[P_SECOND_WINDOW + word]);
+      2: return word == 0 ? FIGURE_STEADY : int'(params[P_STEADY_WINDOW + word - 1]);
+      3: return int'(params[P_THIRD_WINDOW + word]);
+      default: return int'(params[P_FOURTH_WINDOW + word]);
+    endcase
   endfunction
 
   // Load case files
@@ -472,6 +487,10 @@ module ras_tb;
         end
       end
     end
+    if (segment == segment_count - 1)
+      for (int index = 0; index < TIMED_BANDS; index++)
+        if (segment_out == BAND_BEATS * (timed_band[index] + 1) - 1)
+          timed_end_cycle[index] = cycle;
     segment_out++;
     total_out++;
     if (segment_out % BAND_BEATS == 0)
@@ -539,8 +558,13 @@ module ras_tb;
           fail($sformatf("input entry %0d taken after %0d beats, expected %0d to %0d",
                          op_index, segment_out, expect_min, expect_max));
       end
-      if (ctr_type == 2'd3)
+      if (ctr_type == 2'd3) begin
+        if (segment == segment_count - 1)
+          for (int index = 0; index < TIMED_BANDS; index++)
+            if (timed_band[index] == markers_taken)
+              timed_marker_cycle[index] = cycle;
         markers_taken++;
+      end
       presenting = 1'b0;
       op_index++;
       segment_in++;
@@ -614,6 +638,8 @@ module ras_tb;
       end
       FIGURE_DR1: $display("FIGURE dr1_row_cycles %0.2f", row_cycles);
       FIGURE_DR3: $display("FIGURE dr3_row_cycles %0.2f", row_cycles);
+      FIGURE_PACED: $display("FIGURE paced_row_cycles %0.2f", row_cycles);
+      FIGURE_UNEVEN: $display("FIGURE uneven_row_cycles %0.2f", row_cycles);
       FIGURE_STEADY: $display("ras_tb: bands %0d to %0d out in %0d cycles", window_word(window, 1),
                               window_word(window, 2) - 1, window_cycles);
 
@@ -625,6 +651,27 @@ module ras_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // Compare the timed bands
+  // Each timed band is marked with the raster idle and holds only rows
+  // inside the throughput condition, so its last beat leaves a fixed number
+  // of cycles after its marker is taken, whatever the input does meanwhile.
+  task automatic report_timed_bands();
+    int length [TIMED_BANDS];
+    if (timed_band[0] < 0)
+      return;
+    for (int index = 0; index < TIMED_BANDS; index++) begin
+      if (timed_marker_cycle[index] == 0 || timed_end_cycle[index] == 0) begin
+        fail($sformatf("timed band %0d was not marked or not out", timed_band[index]));
+        return;
+      end
+      length[index] = timed_end_cycle[index] - timed_marker_cycle[index];
+      $display("ras_tb: band %0d out %0d cycles after its marker", timed_band[index], length[index]);
+    end
+    if (length[1] != length[0])
+      fail($sformatf("band %0d took %0d cycles after its marker, band %0d took %0d",
+                     timed_band[1], length[1], timed_band[0], length[0]));
   endtask
 
   // Report status and figures
@@ -646,6 +693,7 @@ module ras_tb;
 
     for (int window = 0; window < WINDOWS; window++)
       report_window(window);
+    report_timed_bands();
     if (params[P_CMAP_PATTERN] != 0 && latency > 0)
       $display("FIGURE cmap_latency_cycles %0d", latency);
     $display("FIGURE cycles %0d", cycle);
@@ -662,6 +710,11 @@ module ras_tb;
     phase = -1;
     segment = -1;
     latency = 0;
+    for (int index = 0; index < TIMED_BANDS; index++) begin
+      timed_band[index] = int'(params[P_TIMED_BANDS + index]) - 1;
+      timed_marker_cycle[index] = 0;
+      timed_end_cycle[index] = 0;
+    end
     for (int window = 0; window < WINDOWS; window++) begin
       window_start_cycle[window] = 0;
       window_end_cycle[window] = 0;

@@ -46,6 +46,8 @@ FIGURE_WORKLOAD = 1
 FIGURE_DR1 = 2
 FIGURE_DR3 = 3
 FIGURE_DR5 = 4
+FIGURE_PACED = 6
+FIGURE_UNEVEN = 7
 
 BAND_ROWS = 32
 BAND_BEATS = 256
@@ -57,6 +59,9 @@ STALL_BASE = 18
 SECOND_WINDOW_BASE = 26
 PHASE_OFFSET = 29
 STEADY_WINDOW_BASE = 30
+THIRD_WINDOW_BASE = 56
+FOURTH_WINDOW_BASE = 59
+TIMED_BANDS_BASE = 62
 STALL_SLOTS = 8
 MAX_SEGMENTS = 4
 INPUT_DEPTH = 16384
@@ -64,6 +69,8 @@ BEAT_DEPTH = 8192
 ORDER_DEPTH = 16384
 MAX_REPEAT = 0xFFFF
 SPREAD_LEAD = 5
+PACED_CYCLES = 288
+PACED_WAIT = 64
 
 
 def fixed(value):
@@ -380,19 +387,22 @@ class Scene:
             self.bands.setdefault(band, []).append(record)
 
     def emit(self, stream, bands, pace=0, rng=None, last=None, close=True):
-        """Send each band's records in row order, then its marker.
+        """Send each band's records in row order, then its marker, and return
+        the records in the order sent.
 
         With pace set, idle cycles spread each band over that many cycles. A
         band that repeats the one before it one band lower is sent as a
         repeat of its entries.
         """
         previous = None
+        sent = []
         for band in bands:
             records = sorted(self.bands.get(band, []), key=lambda record: record.start_row)
             if rng is not None:
                 rng.shuffle(records)
             if last is not None:
                 records.extend(last.pop(band, []))
+            sent.extend(records)
             signature = [(record.kind, record.points) for record in records]
             if previous is not None and close and signature == previous[0]:
                 stream.repeat(previous[1], 1, BAND_ROWS * 16)
@@ -414,6 +424,7 @@ class Scene:
                 stream.marker()
             shifted = [(kind, [(x, y + BAND_ROWS * 16) for x, y in points]) for kind, points in signature]
             previous = (shifted, len(stream.entries) - first) if close and rng is None else None
+        return sent
 
 
 def engine_load(scene, bands):
@@ -443,6 +454,41 @@ def engine_load(scene, bands):
                   for entry in visits.values()), default=0)
     steps = max((sum(entry[2]) for entry in visits.values()), default=0)
     return steps, lane, access
+
+
+def assign_pools(records, previous):
+    """Curves of records in stream order with the pool that the insertion
+    rule gives each: the pool with the lower count for the start row, or on a
+    tie the pool that did not take the previous curve. previous is the pool
+    of the curve inserted before the first record. No pool runs full here."""
+    counts = {}
+    placed = []
+    for record in records:
+        control, winding = record.oriented()
+        if model_decoder.is_horizontal(control):
+            continue
+        for points, k in model_decoder.record_curves(control):
+            curve = model_curves.Curve(tuple(x for x, _ in points), tuple(y for _, y in points), k, winding)
+            row_counts = counts.setdefault(curve.start_row, [0, 0])
+            if row_counts[0] != row_counts[1]:
+                pool = 0 if row_counts[0] < row_counts[1] else 1
+            else:
+                pool = 1 - previous
+            row_counts[pool] += 1
+            previous = pool
+            placed.append((curve, pool))
+    return placed
+
+
+def pool_rows(placed):
+    """Lane beats and continuing curves of each pool, by row."""
+    rows = {}
+    for curve, pool in placed:
+        for row, _ in model_curves.curve_parts(curve):
+            rows.setdefault(row, [[0, 0], [0, 0]])[0][pool] += 1
+        for row in range(curve.start_row, curve.end_row):
+            rows.setdefault(row, [[0, 0], [0, 0]])[1][pool] += 1
+    return rows
 
 
 # Closed contours
@@ -506,6 +552,11 @@ class Case:
         self.second_figure = FIGURE_NONE
         self.second_window = (0, 0)
         self.steady_window = (0, 0)
+        self.third_figure = FIGURE_NONE
+        self.third_window = (0, 0)
+        self.fourth_figure = FIGURE_NONE
+        self.fourth_window = (0, 0)
+        self.timed_bands = None
         self.closed = False
         self.cmap_pattern = 0
         self.cmap_seed = 1
@@ -595,6 +646,15 @@ class Case:
         put(SECOND_WINDOW_BASE + 2, self.second_window[1], "second window end band")
         put(STEADY_WINDOW_BASE, self.steady_window[0], "steady window first band")
         put(STEADY_WINDOW_BASE + 1, self.steady_window[1], "steady window end band")
+        put(THIRD_WINDOW_BASE, self.third_figure, "third figure")
+        put(THIRD_WINDOW_BASE + 1, self.third_window[0], "third window first band")
+        put(THIRD_WINDOW_BASE + 2, self.third_window[1], "third window end band")
+        put(FOURTH_WINDOW_BASE, self.fourth_figure, "fourth figure")
+        put(FOURTH_WINDOW_BASE + 1, self.fourth_window[0], "fourth window first band")
+        put(FOURTH_WINDOW_BASE + 2, self.fourth_window[1], "fourth window end band")
+        if self.timed_bands is not None:
+            put(TIMED_BANDS_BASE, self.timed_bands[0] + 1, "first timed band, plus one")
+            put(TIMED_BANDS_BASE + 1, self.timed_bands[1] + 1, "second timed band, plus one")
         put(16, self.cmap_pattern, "passing bus pattern")
         put(17, self.cmap_seed, "passing bus seed")
         for index, (mode, amount, seed) in enumerate(self.stalls):
@@ -737,6 +797,72 @@ def run_workload():
     return case
 
 
+def vertical_side(x, levels, upward):
+    """Vertical edge at x cut at the given y levels, in contour order."""
+    records = [line((x, y0), (x, y1)) for y0, y1 in zip(levels, levels[1:])]
+    if upward:
+        records = [Record(BEZIER, list(reversed(record.points))) for record in reversed(records)]
+    return records
+
+
+def side_levels(top, bottom, first, period):
+    """top, every period rows from first on, and bottom."""
+    levels = [top]
+    while first < bottom:
+        levels.append(first)
+        first += period
+    return levels + [bottom]
+
+
+def uneven_bars(top, bottom):
+    """Three tall bars whose rows hold 16 lane beats of continuing curves.
+
+    The four sides of the first two bars are cut every 4 rows, a quarter row
+    below each row boundary and staggered by a row, into curves of 8 steps
+    that take 12 lane beats over 5 rows. The two sides of the third bar are
+    cut every 2 rows on the row boundary, staggered by a row, into curves of
+    4 steps and 4 beats. A steady row therefore starts one long curve and then
+    one short one, which the insertion rule puts in opposite pools, and holds
+    12 beats of the long curves and 4 of the short ones.
+    """
+    row = math.floor(top)
+    records = []
+    for phase, x in enumerate((20.5, 28.5, 60.5, 68.5)):
+        levels = side_levels(top, bottom, top + phase + 1, 4)
+        records.append(vertical_side(x, levels, upward=phase % 2 == 0))
+    for phase, x in enumerate((100.5, 104.5)):
+        levels = side_levels(top, bottom, row + phase + 1, 2)
+        records.append(vertical_side(x, levels, upward=phase % 2 == 0))
+    return [record for side in records for record in side]
+
+
+def check_uneven(records, rows):
+    """Require 12 beats on one pool's curves and 4 on the other's in every
+    row, whichever pool took the curve before the first record."""
+    for previous in (0, 1):
+        counts = pool_rows(assign_pools(records, previous))
+        heavy = None
+        for row in rows:
+            beats, continuing = counts.get(row, [[0, 0], [0, 0]])
+            pool = 0 if beats[0] > beats[1] else 1
+            if sorted(beats) != [4, 12] or heavy not in (None, pool):
+                raise ValueError(f"uneven row {row}: beats {beats} on pools 0 and 1")
+            heavy = pool
+        print(f"    uneven, previous curve in pool {previous}: rows {rows[0]} to {rows[-1]} hold "
+              f"{beats[heavy]} beats of {continuing[heavy]} continuing curves on pool {heavy} and "
+              f"{beats[1 - heavy]} of {continuing[1 - heavy]} on pool {1 - heavy}")
+
+
+def short_bars(band):
+    """Two short bars in every row of the band."""
+    top = band * BAND_ROWS
+    records = []
+    for row in range(top, top + BAND_ROWS):
+        for left in (40.25 + row % 5, 170.5 - row % 3):
+            records += rectangle(left, row + 0.25, left + 3.5, row + 0.75, cuts=[])
+    return records
+
+
 def run_dr1():
     stream = Stream("dr1")
     scene = Scene()
@@ -745,11 +871,34 @@ def run_dr1():
         scene.add(hole(hole_center(boundary), boundary))
     report_load(scene, range(3, bands - 1))
     scene.emit(stream, range(bands))
+
+    # Rows of 16 steps of continuing curves, 12 of them on one pool's
+    # curves, after the output has run dry
+    stream.sync(bands * BAND_BEATS)
+    uneven = Scene()
+    uneven_bands = range(bands, bands + 5)
+    uneven.add(uneven_bars(bands * BAND_ROWS + 2.25, (bands + 4) * BAND_ROWS + 8.25))
+    sent = uneven.emit(stream, uneven_bands)
+    check_uneven(sent, range((bands + 1) * BAND_ROWS, (bands + 4) * BAND_ROWS))
+
+    # Time two bands of short bars from their markers, each marked with the
+    # raster idle, the second while the third band's records go in.
+    timed = bands + 5
+    stream.sync(timed * BAND_BEATS)
+    bars = Scene()
+    for band in range(timed, timed + 3):
+        bars.add(short_bars(band))
+    bars.emit(stream, [timed])
+    stream.sync((timed + 1) * BAND_BEATS)
+    bars.emit(stream, [timed + 1, timed + 2])
     stream.close()
 
     case = Case("dr1", stream)
     case.figure = FIGURE_DR1
     case.window = (3, bands)
+    case.fourth_figure = FIGURE_UNEVEN
+    case.fourth_window = (bands + 1, bands + 4)
+    case.timed_bands = (timed, timed + 1)
     case.status = (False, False, 0)
     case.closed = True
     return case
@@ -788,6 +937,22 @@ def run_dr3():
         stream.records(low.bands.get(band, []))
     for band in range(bands, bands + 4):
         stream.marker()
+
+    # Send the first band of a second set of rectangles at once behind an
+    # empty band, then one band every 288 cycles, 8 records in 9 cycles. The
+    # empty band and a short wait put each marker 60 to 160 cycles ahead of
+    # the raster at 8 cycles a row.
+    paced = bands + 5
+    stream.sync((paced - 1) * BAND_BEATS)
+    later = Scene()
+    for left, right in ((12.7, 33.1), (72.4, 95.9), (128.3, 149.6), (203.2, 238.8)):
+        later.add(half_row_rectangle(left, paced * BAND_ROWS, right, (paced + 6) * BAND_ROWS))
+    report_load(later, range(paced + 1, paced + 5))
+    stream.records(later.bands[paced])
+    stream.marker()
+    stream.marker()
+    stream.idle(PACED_WAIT)
+    later.emit(stream, range(paced + 1, paced + 6), pace=PACED_CYCLES)
     stream.close()
 
     case = Case("dr3", stream)
@@ -795,6 +960,8 @@ def run_dr3():
     case.window = (2, bands)
     case.second_figure = FIGURE_DR5
     case.second_window = (bands + 2, bands + 4)
+    case.third_figure = FIGURE_PACED
+    case.third_window = (paced + 1, paced + 5)
 
     # The last band of the first part is rasterized after the last insertion,
     # inside the throughput condition, so its rows take 8 cycles each.
