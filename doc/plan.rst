@@ -537,6 +537,13 @@ throughput under the raster hold).
      - 16 curves start low in the row with one step each, 8 on each engine, all
        inserted before the raster arrives
      - 8.00 cycles a row
+   * - dr3, third window (``paced_row_cycles``)
+     - As dr3, with the next band's records sent at 8 records in 9 cycles
+       while each band is rasterized
+     - 8.80 cycles a row
+   * - dr1, second window (``uneven_row_cycles``)
+     - 16 lane beats of continuing curves, 12 of them on one pool's curves
+     - 12.00 cycles a row
 
 The dr3 case itself is inside the condition. Each engine has 4 first reads, 4
 curves from its store and 8 lane beats a row. The rows rasterized while the
@@ -1086,13 +1093,20 @@ bands that must come out at one beat a cycle.
    * - dr1
      - A contact hole on every row boundary of bands 2 to 9, so that eight
        curves start in every row. Measures cycles a row over bands 3 to 9.
-     - DR1, open-band bucket words
+       Then three bars whose rows hold 16 lane beats of continuing curves, 12
+       on one pool's curves (``uneven_row_cycles``, bands 11 to 13), and two
+       bands of short bars, each marked with the raster idle, the second while
+       the third band's records go in. Both must come out equally long after
+       their markers.
+     - DR1, open-band bucket words, insertion beside an engine's first read
    * - dr3
      - Four rectangles whose side edges change segment at every half row,
        timed over bands 2 to 4. Band 4 is rasterized after the last insertion
        and must come out at one beat a cycle. In a second window
        (``dr5_row_cycles``), rows in which 16 curves start low with one step
-       each, all inserted before the raster arrives.
+       each, all inserted before the raster arrives. In a third
+       (``paced_row_cycles``, bands 11 to 14), four such rectangles behind an
+       empty band, with one band sent every 288 cycles.
      - DR3, S5, state store (C1)
    * - stalls
      - Workload, hole and random bands with input gaps and eight phases of

@@ -326,12 +326,11 @@ design by any input, and one stays.
        must come out at one beat a cycle. On the mutant its 256 beats take 259
        cycles with the change in one engine and 290 with it in both.
    * - ``urgent`` in the engine (line 165) stuck at 0
-     - Survives. A run of three bands of two short bars a row killed it: the
-       raster waits for the markers of bands 0 and 1, band 2's records follow
-       band 1's marker at once, and both bands must come out equally long
-       after their markers (303 cycles on the RTL, 304 on the mutant). It
-       would be a thirteenth testbench run, and the sign-off limits allow
-       twelve, so it was taken out again.
+     - Killed. ``dr1`` ends with three bands of two short bars a row. Bands
+       15 and 16 are each marked with the raster idle, band 17's records
+       follow band 16's marker at once, and both bands must come out equally
+       long after their markers. Their last beats leave 558 cycles after the
+       marker on the RTL, and 558 and 560 on the mutant.
    * - ``since_fire < 8`` compared with 10 (``rtl/ras_raster_sequencer.sv``
        line 149)
      - Equivalent. The counter saturates at 10 instead of 8, and ``fire``
@@ -348,5 +347,64 @@ design by any input, and one stays.
        so it changes nothing. A monitor over the 12 runs (338 dropping
        cycles) saw no case against it.
 
-The steady-band check was first seen to fail on a copy of the RTL with the
-mutant put in by hand. All twelve runs pass in Verilator.
+The steady-band check and the timed bands of ``dr1`` were first seen to
+fail on a copy of the RTL with the mutant put in by hand. All twelve runs
+pass in Verilator.
+
+Paced and uneven cases
+----------------------
+
+``dr3`` now ends with a second set of four half-row rectangles over bands 10
+to 15. Band 10 is sent at once behind the marker of an empty band 9, and bands
+11 to 15 follow one every 288 cycles, 8 records in 9 cycles, so that each
+band's insertions spread over the rows of the band before. At 8 cycles a row
+each marker of the window would still arrive 60 to 160 cycles before the
+raster needs it, so the input never sets the pace. ``FIGURE
+paced_row_cycles`` is taken over bands 11 to 14.
+
+``dr1`` now ends with three tall bars over bands 10 to 14. The four sides of
+two bars are cut every 4 rows into vertical curves of 8 steps that give 12
+lane beats over 5 rows, and the two sides of the third every 2 rows into
+curves of 4 steps and 4 beats, each side staggered by a row. A steady row
+starts one long curve and then one short one, and the insertion rule puts
+them in opposite pools. The generator places every curve by that rule, from
+either pool as the previous one, and requires 12 beats on one pool's curves
+and 4 on the other's in each of rows 352 to 447. It prints::
+
+    uneven, previous curve in pool 0: rows 352 to 447 hold 12 beats of 4 continuing curves on pool 1 and 4 of 1 on pool 0
+    uneven, previous curve in pool 1: rows 352 to 447 hold 12 beats of 4 continuing curves on pool 0 and 4 of 1 on pool 1
+
+Given rows 322 to 447 instead, which hold the bars' top, it stops at row 322
+with 6 and 4 beats. ``FIGURE uneven_row_cycles`` is taken over bands 11 to 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Verilator
+     - Simulator
+   * - ``dr1_row_cycles``
+     - ``dr1``
+     - 8.00
+     - 8.00
+   * - ``uneven_row_cycles``
+     - ``dr1``
+     - 12.00
+     - 12.00
+   * - ``dr3_row_cycles``
+     - ``dr3``
+     - 8.56
+     - 8.56
+   * - ``dr5_row_cycles``
+     - ``dr3``
+     - 8.00
+     - 8.00
+   * - ``paced_row_cycles``
+     - ``dr3``
+     - 8.80
+     - 8.80
+
+A probe of the row end in a copy of the bench shows 102 of the 128 paced rows
+at 9 cycles and 26 at 8. Every uneven row takes 12, one cycle for each beat of
+the busier engine.
