@@ -752,6 +752,8 @@ module ras_tb;
     end
 
     report();
+    if (errors > ERROR_PRINTS)
+      $display("ras_tb: %0d errors, the first %0d shown", errors, ERROR_PRINTS);
     if (errors == 0)
       $display("BENCH PASS");
     else

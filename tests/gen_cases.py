@@ -96,11 +96,33 @@ class Record:
         return control[0][1] >> 8
 
     def valid(self):
+        """In the contract and ordinary: y-monotone and within 8 px on each
+        axis, so that the decoder sends it on whole."""
         control = self.control
         if model_decoder.is_horizontal(control):
             return True
+        if not model_decoder.meets_contract(control, self.start_row // BAND_ROWS):
+            return False
         control, _ = model_decoder.orient(control)
-        return model_decoder.meets_contract(control, self.start_row // BAND_ROWS)
+        xs = [x for x, _ in control]
+        ys = [y for _, y in control]
+        return (ys == sorted(ys) and max(xs) - min(xs) <= model_decoder.SPAN_LIMIT
+                and max(ys) - min(ys) <= model_decoder.SPAN_LIMIT)
+
+    def curves(self):
+        """The curves that the decoder makes of the record, in stream order."""
+        control = self.control
+        if model_decoder.is_horizontal(control):
+            return []
+        curves = []
+        for points, _, _ in model_decoder.halve_record(control):
+            if model_decoder.is_horizontal(points):
+                continue
+            points, winding = model_decoder.orient(points)
+            for curve, k in model_decoder.record_curves(points):
+                curves.append(model_curves.Curve(tuple(x for x, _ in curve), tuple(y for _, y in curve),
+                                                 k, winding))
+        return curves
 
     def word(self):
         return encode_record(self.points)
@@ -433,12 +455,7 @@ def engine_load(scene, bands):
     visits = {}
     for band in bands:
         for record in scene.bands.get(band, []):
-            control, winding = record.oriented()
-            if model_decoder.is_horizontal(control):
-                continue
-            for points, k in model_decoder.record_curves(control):
-                curve = model_curves.Curve(tuple(x for x, _ in points), tuple(y for _, y in points),
-                                           k, winding)
+            for curve in record.curves():
                 row_counts = counts.setdefault(curve.start_row, [0, 0])
                 pool = 0 if row_counts[0] <= row_counts[1] else 1
                 row_counts[pool] += 1
@@ -464,11 +481,7 @@ def assign_pools(records, previous):
     counts = {}
     placed = []
     for record in records:
-        control, winding = record.oriented()
-        if model_decoder.is_horizontal(control):
-            continue
-        for points, k in model_decoder.record_curves(control):
-            curve = model_curves.Curve(tuple(x for x, _ in points), tuple(y for _, y in points), k, winding)
+        for curve in record.curves():
             row_counts = counts.setdefault(curve.start_row, [0, 0])
             if row_counts[0] != row_counts[1]:
                 pool = 0 if row_counts[0] < row_counts[1] else 1
@@ -1060,13 +1073,12 @@ def boundary_step_shape(rng, row):
         right = Record(BEZIER, points)
         if not right.valid() or model_decoder.is_horizontal(right.control):
             continue
-        control, _ = right.oriented()
-        curves = model_decoder.record_curves(control)
-        if len(curves) != 1 or control[0][1] >> 8 != row or control[3][1] >= boundary + 256:
+        curves = right.curves()
+        if len(curves) != 1 or curves[0].start_row != row or curves[0].cy[3] >= boundary + 256:
             continue
-        curve_points, k = curves[0]
+        k = curves[0].k
         steps = 1 << k
-        c0, c1, c2, c3 = (y for _, y in curve_points)
+        c0, c1, c2, c3 = curves[0].cy
         a = (c3 - c0) - 3 * (c2 - c0) + 3 * (c1 - c0)
         b = 3 * (c2 - c0) - 6 * (c1 - c0)
         c = 3 * (c1 - c0)
@@ -1083,13 +1095,11 @@ def notch_area(records):
     """Area terms, in 2^-17 px^2, of the pieces of records in each (row, column)."""
     terms = {}
     for record in records:
-        control, winding = record.oriented()
-        for points, k in model_decoder.record_curves(control):
-            curve = model_curves.Curve(tuple(x for x, _ in points), tuple(y for _, y in points), k, winding)
+        for curve in record.curves():
             for row, (x0, y0, x1, y1, slope, _) in model_curves.curve_parts(curve):
                 for u0, v0, u1, v1 in model_tile.pieces(x0, y0, x1, y1, slope):
                     column = (u0 + u1) >> 9
-                    height = -(v1 - v0) if winding else v1 - v0
+                    height = -(v1 - v0) if curve.winding else v1 - v0
                     terms.setdefault((row, column), []).append(height * (512 - (u0 + u1 - 512 * column)))
     return terms
 
@@ -1221,11 +1231,10 @@ def run_reset():
     first.emit(stream, range(12))
     stream.reset(TRIGGER_OUTPUT, 300, 16)
 
-    # After the first reset, the widening holds a B-spline record of too wide a
-    # reach for one parity of the table clear, and after the second for the
-    # other.
+    # After the first reset, the widening holds a B-spline record for one
+    # parity of the table clear, and after the second for the other.
     lead = sorted(first.bands[0], key=lambda record: record.start_row)
-    spread_records(stream, lead[:SPREAD_LEAD], 1)
+    spline_lead(stream, lead[:SPREAD_LEAD], 1)
     first.bands[0] = lead[SPREAD_LEAD:]
     first.emit(stream, range(12))
     first.bands[0] = lead
@@ -1235,7 +1244,7 @@ def run_reset():
     for band in range(3):
         second.add(light_band(band, band + 1))
     lead = sorted(second.bands[0], key=lambda record: record.start_row)
-    spread_records(stream, lead[:SPREAD_LEAD], 0)
+    spline_lead(stream, lead[:SPREAD_LEAD], 0)
     second.bands[0] = lead[SPREAD_LEAD:]
     stream.config(100, tile=1)
     stream.config(9, register=0)
@@ -1245,7 +1254,7 @@ def run_reset():
     case = Case("reset", stream)
     case.stalls = [(STALL_RANDOM, 128, 51), (STALL_BURST, 12, 52)]
     case.phase_beats = 200
-    case.status = (True, False, 3)
+    case.status = (True, False, 1)
     case.closed = True
     return case
 
@@ -1261,18 +1270,32 @@ def smooth_contour(top):
             for index in range(len(control))]
 
 
-def report_smooth_contour():
-    """Show what the monotone contract does to a smooth closed B-spline contour."""
-    model = Rasterizer()
-    for record in smooth_contour(2.0):
-        model.push(BSPLINE, record.word())
-    model.push(MARKER, encode_marker())
-    model.finish()
-    found = open_rows(model, model.beats)
-    print(f"    smooth B-spline contour: {model.stat_dropped} of {len(smooth_contour(2.0))} records dropped")
-    for row, carry, dosed in found:
-        print(f"    limit: row {row} is open, carry {carry}, dosed from column {dosed} to the frame's east edge")
-    return found
+def spline_circle(center_x, center_y, radius, points=16):
+    """Closed uniform B-spline contour on a circle of control points, turned
+    half a step so that the records at the top and bottom hold the y
+    extremes inside them."""
+    angles = [2 * math.pi * (index + 0.5) / points for index in range(points)]
+    return cyclic_spline([(fixed(center_x + radius * math.cos(angle)), fixed(center_y + radius * math.sin(angle)))
+                          for angle in angles])
+
+
+def wide_bezier(left, top):
+    """A Bezier edge 18 px wide that turns back in y, closed by straight
+    edges of at most 7.5 px."""
+    points = [(left, top + 2.0), (left + 6.0, top), (left + 12.0, top + 8.0), (left + 18.0, top + 6.0)]
+    curve = Record(BEZIER, [(fixed(x), fixed(y)) for x, y in points])
+    return [curve] + edge(points[3], points[0], [])
+
+
+def closed_with(record, points):
+    """A record closed back to its first point through the given points."""
+    start = [(x / 16, y / 16) for x, y in record.points]
+    path = [start[3]] + list(points) + [start[0]]
+    return [record] + [line(path[index], path[index + 1]) for index in range(len(path) - 1)]
+
+
+def curve_count(records):
+    return sum(len(record.curves()) for record in records)
 
 
 def overflow_band(stream, band, rows):
@@ -1293,20 +1316,38 @@ def overflow_band(stream, band, rows):
         stream.repeat(len(row), rows - 17, 20)
 
 
-def spread_records(stream, lead, idle):
-    """Send B-spline records whose control points lie too far apart, in y and
-    then in x, behind records that fill the decoder's last stages.
+def cyclic_spline(points):
+    """Closed uniform B-spline contour through a cycle of control points in
+    1/16 px."""
+    return [Record(BSPLINE, [points[(index + offset) % len(points)] for offset in range(4)])
+            for index in range(len(points))]
 
-    Taken modulo 2^15, the sums of these points would widen to points inside
-    the contract, so only the reach check drops them. While the bucket table
-    is cleared after reset, the x record waits in the widening's first stage,
-    for an odd or even number of cycles as the idle cycles before it decide.
+
+def spread_records(stream, lead, idle):
+    """Send two closed B-spline contours whose control points lie far apart,
+    in y and then in x, behind records that fill the decoder's last stages.
+
+    The widening's dividends reach -13776 in y and 51616 in x, outside the
+    range -12288 to 20479 of a 15-bit form. While the bucket table is cleared
+    after reset, the first record waits in the widening's first stage, for an
+    odd or even number of cycles as the idle cycles before it decide.
     """
     stream.records(lead)
     if idle:
         stream.idle(idle)
-    stream.record(Record(BSPLINE, list(zip((1600, 1616, 1632, 1648), (289, 166, 139, 3880)))))
-    stream.record(Record(BSPLINE, list(zip((3441, 3720, 3480, 254), (80, 96, 112, 128)))))
+    stream.records(cyclic_spline(list(zip((1600, 1616, 1632, 1648), (289, 1000, 139, 960)))))
+    stream.records(cyclic_spline(list(zip((3441, 3720, 3480, 254), (80, 96, 112, 128)))))
+
+
+def spline_lead(stream, lead, idle):
+    """Send a B-spline hole behind records that fill the decoder's last
+    stages, so that it waits in the widening while the bucket table is
+    cleared after reset, for an odd or even number of cycles as the idle
+    cycles before it decide."""
+    stream.records(lead)
+    if idle:
+        stream.idle(idle)
+    stream.records(hole(110.5, 7.0, full=40, diagonal=28))
 
 
 def run_contract():
@@ -1322,10 +1363,14 @@ def run_contract():
     stream.record(line((-0.5, 3.0), (2.0, 5.0)))
     stream.record(line((255.0, 3.0), (256.0625, 5.0)))
     stream.record(line((10.0, -0.5), (11.0, 3.0)))
-    stream.record(Record(BEZIER, [(fixed(30.0), fixed(10.0)), (fixed(30.5), fixed(9.5)),
-                                  (fixed(31.0), fixed(11.0)), (fixed(31.5), fixed(12.0))]))
-    stream.record(Record(BEZIER, [(fixed(10.0), fixed(5.0)), (fixed(14.0), fixed(5.5)),
-                                  (fixed(18.0625), fixed(6.0)), (fixed(18.0625), fixed(7.0))]))
+
+    # The decoder halves records that turn back in y or span over 8 px, so
+    # each of these is closed into a shape and drawn.
+    halved = closed_with(Record(BEZIER, [(fixed(30.0), fixed(10.0)), (fixed(30.5), fixed(9.5)),
+                                         (fixed(31.0), fixed(11.0)), (fixed(31.5), fixed(12.0))]), [])
+    halved += closed_with(Record(BEZIER, [(fixed(10.0), fixed(5.0)), (fixed(14.0), fixed(5.5)),
+                                          (fixed(18.0625), fixed(6.0)), (fixed(18.0625), fixed(7.0))]),
+                          [(14.0, 7.5)])
 
     # Spans over 8 px between two points that are not neighbours, one pair a
     # record, eastward and westward
@@ -1334,8 +1379,11 @@ def run_contract():
             xs = [54.0] * 4
             xs[first] = near
             xs[second] = far
-            stream.record(Record(BEZIER, [(fixed(x), fixed(y)) for x, y in zip(xs, (5.0, 5.5, 6.0, 7.0))]))
-    stream.record(line((30.0, 2.0), (30.5, 10.0625)))
+            halved += closed_with(Record(BEZIER, [(fixed(x), fixed(y)) for x, y in zip(xs, (5.0, 5.5, 6.0, 7.0))]),
+                                  [(54.0, 8.0)])
+    halved += closed_with(line((30.0, 2.0), (30.5, 10.0625)), [(28.5, 6.0)])
+    stream.records(halved)
+    print(f"    {len(halved)} records that turn back in y or span over 8 px make {curve_count(halved)} curves")
 
     stream.config(5, tile=2, register=0)
     stream.config(5, tile=2, register=2)
@@ -1352,11 +1400,16 @@ def run_contract():
     stream.records(polygon([(120.0, 2.0), (124.0, 2.0), (116.0, 10.0), (112.0, 10.0)], cuts=[]))
     stream.marker()
 
-    # Band 1: starts above the open band and too far below it
+    # Band 1: starts above the open band and too far below it, and ends in
+    # the window with a middle point above or below it
     stream.records(light_band(1, 1))
     stream.record(line((50.0, 10.0), (51.0, 12.0)))
     stream.record(line((50.0, 288.5), (51.0, 290.0)))
     stream.records(rectangle(60.25, 287.25, 75.5, 290.0, cuts=[]))
+    stream.record(Record(BEZIER, [(fixed(90.0), fixed(33.0)), (fixed(91.0), fixed(31.5)),
+                                  (fixed(92.0), fixed(34.0)), (fixed(93.0), fixed(36.0))]))
+    stream.record(Record(BEZIER, [(fixed(90.0), fixed(285.0)), (fixed(91.0), fixed(288.5)),
+                                  (fixed(92.0), fixed(288.0)), (fixed(93.0), fixed(287.5))]))
     stream.marker()
 
     # Bands 2 and 4 overflow; band 4 saturates the drop count.
@@ -1366,17 +1419,22 @@ def run_contract():
     stream.marker()
     overflow_band(stream, 4, 24)
     stream.marker()
+    # Smooth contours whose records turn back in y, and a wide Bezier edge
+    shapes = {6: light_band(6, 6), 7: smooth_contour(7 * BAND_ROWS),
+              8: spline_circle(120.5, 8 * BAND_ROWS + 16.0, 7.0),
+              9: wide_bezier(160.25, 9 * BAND_ROWS + 10.0)}
     for band in range(5, 10):
-        stream.records(light_band(band, band) if band == 6 else [])
-        if band == 7:
-            report_smooth_contour()
-            stream.records(smooth_contour(band * BAND_ROWS))
+        records = shapes.get(band, [])
+        if band > 6:
+            print(f"    band {band}: {len(records)} records make {curve_count(records)} curves")
+        stream.records(records)
         stream.marker()
     stream.close()
 
     case = Case("contract", stream)
     case.stalls = [(STALL_RANDOM, 180, 61)]
     case.status = (True, True, 255)
+    case.closed = True
     return case
 
 
