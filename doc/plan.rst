@@ -1177,16 +1177,19 @@ bands that must come out at one beat a cycle.
    * - reset
      - Two resets in mid-traffic with ``ctr_valid`` high, one after 300 output
        beats and one after 40 inputs, then a third stream with an item offered
-       in the first cycle after reset. Wide B-spline records wait in the
-       decoder during each table clear.
+       in the first cycle after reset. B-spline records wait in the decoder
+       during each table clear.
      - DR10, reset at the ports, sticky status cleared
    * - contract
-     - One record or packet of each contract violation, spans over 8 px between
-       points that are not neighbours, horizontal records, spans of exactly
-       8 px, records above and too far below the open band, a record whose last
-       row leaves the window, two overflows with a gain packet inside, the drop
-       count saturating at 255, and a smooth closed B-spline contour
-     - Input contract, C2, overflow, S3
+     - One record or packet of each contract violation, records above and too
+       far below the open band, records whose last row or a middle point leaves
+       the window, horizontal records, two overflows with a gain packet inside
+       and the drop count saturating at 255. Closed shapes of records that the
+       decoder halves: records that turn back in y, spans over 8 px between
+       neighbours and between points that are not, B-spline contours whose
+       points lie up to 216 px apart, the smooth B-spline contour of S3, a
+       B-spline circle and an 18 px Bezier edge.
+     - Input contract, halving, C2, overflow, S3
    * - frame
      - A whole frame and two bands of the next, markers sent far ahead of the
        raster, half of the next frame's first band sent while band 63 is open,
@@ -1211,11 +1214,13 @@ bands that must come out at one beat a cycle.
 
 The generator also checks every case made of closed contours with the model. It
 requires a zero carry out of tile 7 in every row, except rows with a part on the
-frame's east edge, and no dose east of the rightmost part of each row. Eleven
-cases, 5,696 rows, pass (S4). It prints the rows that the smooth B-spline
-contour of ``contract`` leaves open (S3).
+frame's east edge, and no dose east of the rightmost part of each row. All
+twelve cases, 6,496 rows, pass (S4), ``contract`` with the smooth B-spline
+contour of S3 among them.
 
-All twelve runs pass on the current RTL in the Verilator build of the testbench.
+All twelve runs pass on the current RTL in the Verilator build of the
+testbench, except ``contract``, whose halved records the current decoder RTL
+drops. It passes once the halving decoder is in the RTL.
 The team simulator passed all twelve in run record Testbench closure, and the
 ``stalls`` and ``dr3`` runs again after the change to the raster hold. Coverage
 and mutants were last measured in run record Testbench closure:
@@ -1264,5 +1269,5 @@ ideal clocks (run record Top placement closure), and flat timing of a first
 routed top with the eight tile netlists meets setup and hold in every class
 that crosses a tile edge, 70 of 70 (run record Flat timing across the tiles).
 The top's clock tree, routing and sign-off are being finished. The open items of
-the testbench stand in ``tb/pending``, which lists the smooth B-spline contour
-whose non-monotone records are dropped (S3).
+the testbench stand in ``tb/pending``, which lists the ``contract`` run that
+waits for the halving decoder.

@@ -251,10 +251,10 @@ Design review cases
    * - S3
      - ``contract``, generator
      - A closed B-spline contour whose control points pass its top at y = 13,
-       12, 11, 10, 12, 14, 16 and its bottom likewise. One record at each
-       extreme is not monotone and is dropped. The generator prints rows 12 and
-       27 of the contour as open (carry 128 and -128, dose from columns 55 and
-       51 to the frame's edge), and the output shows it. This is a known limit.
+       12, 11, 10, 12, 14, 16 and its bottom likewise. The decoder halves the
+       record at each extreme, and the 17 records make 25 curves. The generator
+       requires every row of the run closed, and the output must match the
+       model, which the current decoder RTL, dropping the two records, fails.
    * - S4
      - generator, every closed case
      - For every case made of closed contours, the generator requires a zero
@@ -298,8 +298,8 @@ each engine). It is listed in ``tb/pending`` until the cause is found.
 Open and unchecked
 ------------------
 
-- ``tb/pending`` lists the smooth B-spline contour (S3) and the 9-cycle row of
-  S5.
+- ``tb/pending`` lists the ``contract`` run, which waits for the halving
+  decoder, and the 9-cycle row of S5.
 - The runs were not tried on netlists (gatesim).
 - The seven uncovered branches need ``scan_en`` high during a hold, which no
   run applies.
@@ -350,6 +350,43 @@ design by any input, and one stays.
 The steady-band check and the timed bands of ``dr1`` were first seen to
 fail on a copy of the RTL with the mutant put in by hand. All twelve runs
 pass in Verilator.
+
+Halved records in the contract run
+----------------------------------
+
+The decoder now halves every record in the frame and the window into
+y-monotone pieces of at most 8 px, and the contract keeps only the frame, the
+window and the packet checks. ``contract`` was changed to match:
+
+- Each record that used to break the monotone or span check is closed into a
+  shape with straight edges and drawn: the record that turns back in y, the
+  record 8.06 px wide between neighbours, the six records over 8 px wide
+  between points that are not neighbours and the edge 8.06 px tall. These 26
+  records make 39 curves.
+- Bands 7 to 9 hold the smooth contour of S3 (17 records, 25 curves), a
+  B-spline circle of radius 7 px turned half a step, so that the records at
+  its top and bottom hold the extremes (16 records, 18 curves), and a Bezier
+  edge 18 px wide that turns back in y, closed by three straight edges (4
+  records, 14 curves).
+- The two far-apart B-spline records that waited in the widening during the
+  table clear are now closed contours of four records each. Their widening
+  dividends reach -13776 in y and 51616 in x.
+- Band 1 adds a record that ends in the window with a middle point above the
+  open band and one with a middle point 256 rows below it. Both are dropped.
+
+The generator now requires every row of ``contract`` closed, and all twelve
+cases, 6,496 rows, pass. Against the model of the decoder before the change,
+the same check stops with ``contract: 16 open rows, first row 2 with carry
+-256 and dose from column 125``. On the current RTL, whose decoder drops the
+halved records, ``contract`` fails with 122 beat errors, the first at band 0,
+row 2. It was not run on a halving decoder, which is not yet in the RTL.
+
+The far-apart records no longer suit ``reset``, which must pass on the
+current RTL, since the current decoder drops them while the model draws them.
+``reset`` now holds an ordinary B-spline hole in the widening during each table
+clear instead, and its final drop count is 1. The ``spline_q`` reach flag
+leaves the decoder with the halving, so no run that passes on the current RTL
+still kills its mutants.
 
 Paced and uneven cases
 ----------------------
