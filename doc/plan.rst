@@ -23,8 +23,8 @@ engines reads it from its pool.
 
 In every row each engine steps its active curves in sub-pixel steps, clips the
 steps to the row and sends them into tile 0 on its own lane, one step a cycle.
-A curve that continues into the next row keeps its stepping state in the
-engine's state store, so it is read from the pool only once. The steps pass
+A curve that continues into the next row keeps its stepping state in a state
+store that both engines share, so it is read from the pool only once. The steps pass
 east from tile to tile, one register a tile. Each tile clips a step to its
 32-pixel strip, splits it at column edges and adds the signed area and cover of
 every piece to the accumulators of the row.
@@ -63,8 +63,8 @@ counted by instance, so the curve lists and the engines share one row.
    * - Curve lists and forward-difference engines (2)
      - top
      - Bucket table port and the open band's bucket words, free bitmaps,
-       insertion, raster sequencer, settings control, list walk, state store,
-       stepping, row clip, slopes, lane output
+       insertion and its write queues, raster sequencer, settings control, list
+       walk, shared state store, stepping, row clip, slopes, lane output
      - 11,500
      - 25,587
    * - Reorder
@@ -111,10 +111,20 @@ added later and bring the top to 12,700 registers (run record Curve unit
 throughput under the raster hold). Two choices account for most of the
 difference. The contour decoder registers a whole record in each of its eight
 stages so that it can take an item every cycle and meet the clock (2,251
-registers). The two engines hold 6,363 registers besides their holding
-registers, and 3,136 of them are the two state stores (8 entries of 196 bits
-each), which take the place of the pool write-backs and keep continuing curves
-off the pool ports (section Throughput).
+registers). The two engines held 6,363 registers besides their holding
+registers, and 3,136 of them were their state stores, which take the place of
+the pool write-backs and keep continuing curves off the pool ports (section
+Throughput).
+
+The curve unit was reworked later so that insertions take only idle pool cycles
+and either engine steps any kept curve (run record Curve unit throughput for
+rows of up to 16 steps). Its synthesis gives the top 53,722 cells and 15,904
+registers. The two engines' stores of 8 entries of 196 bits became one shared
+store of 16 entries of 197 bits (3,152 registers, and 406 that stage its
+write-backs), which together with its flags and multiplexers has 7,839 cells.
+The two write queues add 9 entries of 139 bits for each pool (2,502 registers)
+and a staging register of 141 bits. The top is over the sign-off limit of 48,000
+cells.
 
 The pixel columns of a tile (``COLUMNS``) may be set from 24 to 32 in steps of 4,
 choosing the value whose tile count is nearest 22,000 cells. Fewer columns only
@@ -355,8 +365,8 @@ N\ :sup:`2`, D2 = 6 a + 2 b N and D3 = 6 a, which need only shifts and adds. It
 keeps each axis as a position in 1/256 px and a remainder of 3k bits, and adds
 the differences once a step, so every step point is the exact P(j) truncated
 once. When a curve continues into the next row, this state (position, remainder
-and differences of both axes, k, steps left, winding and pool entry, 196 bits)
-goes into the engine's state store. Nothing is written back to the pool and
+and differences of both axes, k, steps left, winding, pool entry and pool, 197
+bits) goes into the shared state store. Nothing is written back to the pool and
 nothing is truncated between rows. The first plan wrote a truncated difference
 state back to the pool after each row, which moved the curve's end and left
 contours open (design review, S4).
@@ -498,24 +508,82 @@ the other takes the curve. The two halves of a split record are placed one after
 the other by the same rule. A record is inserted whole or waits until the pools
 have entries for both halves.
 
-The raster works through marked bands in order and starts a band only after its
-marker. It fetches each row's bucket word ahead of the row and clears it if it
-held curves. Each marked band gives exactly 256 output beats, whether or not it
-holds any curve. Each engine walks its pool's list for the row ahead of its
-stepper and queues up to three curves. In each row it first takes up the
-curves kept in its store and then the curves that start in the row. The walk
-may take the queue's last slot for the row after the one being stepped, once
-that row's spill list has been read. In the cycle that brings the data of a
-row's last new curve, the engine reads the head of the next row's list, if its
-bucket word is ready and no insertion waits for the pool. Without these two
-rules a row of 8 new one-step curves on each engine took 9 cycles.
+The insertion decides a curve's pool, entry, link, bucket word and pool word in
+the cycle it takes the curve. The curve is then registered once and queued in a
+write queue of 9 entries for its pool. An entry holds the pool word, its pool
+entry and the start row's bits 7 to 4, which with the row mod 16 in the word
+tell the raster which row the write belongs to (139 bits). The oldest entry
+writes the pool in any cycle the pool's engine leaves the port idle. Insertions
+therefore never take a cycle from the raster, and the input waits only while the
+chosen pool's queue is full. Nine entries is the least depth that keeps the
+input ahead in the ``dr3`` rows (run record Curve unit throughput for rows of up
+to 16 steps). An open-band bucket word that is still to be written when an
+insertion moves to another bucket goes to a second word register, which is
+written as soon as the raster leaves the table idle.
 
-The state store of each engine holds 8 curves. A curve that continues while the
-store is full is spilled: its pool word is read and written back with its link
-set to the head of a spill list for the next row. In that row the engine reads
-the spill list and steps each spilled curve again from step 0. The steps above
-the row are taken but not sent, so the lane parts are the same as from the
-store. Spilling happens only in rows outside the throughput condition.
+The raster works through marked bands in order and takes a marker at once. It
+fetches each row's bucket word ahead of the row, but only once no pool write or
+bucket word for that row is still queued, so an engine never reads an entry
+before its write. It clears the word if it held curves. Each marked band gives
+exactly 256 output beats, whether or not it holds any curve.
+
+Each engine walks its own pool's list ahead of its stepper and queues up to three
+curves, because only that engine reads the pool. The walk may take the queue's
+last slot for the row after the one being stepped only once the stepped row's
+spill list has been read, because spilled curves join the queue at its front. In
+the cycle that brings the data of a row's last new curve, the engine reads the
+head of the next row's list if its bucket word is ready.
+
+A curve that continues into the next row is kept in a state store that both
+engines share. It has 16 entries of 197 bits, the stepping state and the curve's
+pool. A new curve that continues takes a free entry. The entry stays held while
+the curve is stepped in later rows, and each visit that continues writes the
+state back in place, so a kept curve never needs a new entry, whichever engine
+steps it. The entry is freed with the curve's pool entry after its last step.
+The free bitmap of each pool takes a release from each engine in a cycle.
+
+Besides its state, each entry has three flags:
+
+.. list-table:: State store flags
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Flag
+     - Meaning
+   * - held
+     - Set when an engine requests the write of a new curve's state, cleared
+       when the curve's last visit ends
+   * - due
+     - Set when a write-back reaches the entry, cleared when an engine takes
+       the entry. Only entries with this flag set can be taken.
+   * - row parity
+     - Parity of the row the entry is due in, written with the state
+
+An entry that has been visited in a row is therefore never taken again in that
+row, by either engine. The curve that goes on into the next row without a store
+write keeps its entry held with the due flag clear, and its engine writes the
+entry back, or frees it, when that visit ends.
+
+In each row an engine first steps its own pool's curves that start in the row,
+which only it can read, and takes a kept curve whenever its queue holds none for
+the row. Engine 0 takes the lowest kept entry of the row and engine 1 the
+highest, and a single remaining entry goes to engine 0. The choices are made a
+cycle ahead and registered, so each store read starts from flops. A write-back
+is also registered before it reaches its entry, and the entry can be taken from
+the second cycle after the write. At the end of a row the curve whose last step
+reaches the edge goes on into the next row without a store write, unless a new
+curve of that row is waiting.
+
+Only a new curve that continues while all 16 entries are held is spilled: its
+pool word is read and written back with its link set to the head of a spill list
+for the next row. New curves are stepped first, so the entries held when the row
+starts count against them even where their curves end in the row. No curve is
+spilled in a row where the entries held at its start and the new curves that
+continue number at most 16, which every row of at most 16 steps meets. An engine reads a row's spill list only once the row is
+stepped, which is after every visit of the row before has ended and its spill
+write is done, so no curve is spilled into a list that has been read. Each
+spilled curve is then stepped again from step 0. The steps above the row are
+taken but not sent, so the lane parts are the same as from the store.
 
 An input item waits, with ``ctr_ready`` low once the pipeline is full, in these
 cases:
@@ -529,44 +597,108 @@ b. a marker, while 224 or more marked rows are still unfetched, that is until
 c. a record while the pools lack free entries for it (a split record needs two)
 d. a marker while the open interval changed settings and a sealed set is still
    waiting (section Settings)
+e. a record while its pool's write queue is full
 
 The waits have no effect on the pixels. Rules a and b keep the input from
 overwriting bucket lists the raster has not yet read when the output stalls.
 
-The pool port serves one access a cycle. Spill writes and spill-list reads take
-it first. An insertion goes ahead of an engine's read of a new curve, unless the
-engine's queue is empty while its walk has reached the row being stepped. The
-bucket table port goes to the raster's fetch and clear first, except that an
-insertion into another open-band bucket first writes out the pending word.
+.. list-table:: Port order
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Order
+   * - Each pool
+     - The engine's spill write-backs, spill-list reads and new-curve reads,
+       then the oldest entry of the insertion's write queue
+   * - Bucket table
+     - The raster's fetch and clear, then an insertion's read of a bucket word
+       beyond the open band, then the second word register, the pending word or
+       an insertion's write beyond the open band, in that order
 
 
 Throughput
 ==========
 
-A tile needs 8 cycles to finish a row, so rows end at least 8 cycles apart. A
-row takes exactly 8 cycles when, for each engine, all of these hold:
+A tile needs 8 cycles to finish a row, so rows end at least 8 cycles apart. Each
+engine steps one step a cycle, so a row of up to 16 steps fits when its visits
+can be shared out with at most 8 steps on each engine. Kept curves can go to
+either engine, and the engines take them as they come free, without knowing how
+many steps each visit will take. A curve that starts in the row is read from its
+pool by that pool's engine and is stepped there. A row takes exactly 8 cycles
+when:
 
-- at most 8 steps of the engine's curves fall in the row, one lane beat each (a
-  step with no height takes its cycle but is not sent)
-- the engine's pool has at most 8 accesses in the row, a read for each curve
-  that starts in the row and a write for each insertion into that pool during
-  the row
-- at most 8 of the engine's curves continue into the next row, so that every
-  one keeps its state in the store
+- at most 16 steps fall in the row, one lane beat each (a step with no height
+  takes its cycle but is not sent)
+- the curves of each pool that start in the row have at most 8 steps in it, and
+  their engine reads them within the row's 8 cycles
+- the row's *T* steps and its longest kept visit of *c* steps meet
+  *T* <= 17 - *c*, so that the last kept visit to start ends within the row
+- over the band, each pool's accesses fit in the band's 256 cycles: a read for
+  each curve that starts in the band and a write for each insertion made while
+  the band is rasterized, so that the input stays ahead of the raster
+- the row before spilled no curve, since a spilled curve is stepped again from
+  step 0 and its steps above the row take cycles
 
-and the bucket table has at most 8 accesses in the row. A curve that continues
-from the row above costs no pool access. A row that breaks the condition takes
-at least as many cycles as its largest count, and a spilled curve adds a read
-and a write in its row, a read in the next row and a step cycle there for each
-of its steps above that row.
+A kept curve costs no pool access, and the bucket table needs two accesses a row
+for the raster. The reads of a row's new curves may start in the row before,
+since the walk runs up to three curves ahead of the stepper. A row of 16 steps
+whose kept visits have one step each meets the third bullet.
+
+The first bullet follows from the engines' rate, and the fourth from the two
+single-port pools, which allow at most 8 reads of each pool in a row and 256
+accesses of each pool in a band. The step limit of the second bullet and the
+third come from the way this design shares the visits, and rows of 16 steps
+outside them take 9 to 12 cycles (see the known limits below).
+A curve's steps within a row are sequential, so a visit runs on one engine from
+its first step to its last. No schedule of two one-step-a-cycle engines can
+therefore finish a row in 8 cycles when its visits cannot be split into two sets
+of at most 8 steps each, such as three visits of 5, 5 and 6 steps. Up to that
+limit, sharing would need all of the following:
+
+- either engine able to step a new curve, for example by writing its start state
+  into the shared store after the read. Because the next row's new curves are
+  read while this row's curves still hold their entries, the store grows to 32
+  entries, 3,152 more registers and two read multiplexers twice as wide.
+- each visit's step count known before it is given out, counted for the next
+  row at each write-back by a search of up to 8 steps on the y axis, and after
+  the read for a new curve
+- a split of each row's visits into two sets of at most 8 steps before the row
+  starts, which needs every new curve of the row read a row early, so each
+  engine's read queue grows from 3 to 8 curves of 126 bits (1,260 registers)
+
+That is more than 4,400 registers, so more than 4,400 cells before the
+multiplexers, step search and split logic, on a top of 53,722 cells against the
+sign-off limit of 48,000. The design does not build it. Rows outside the second
+and third bullets are therefore a known limit of the block. The requirement asks
+for every row of up to 16 steps in 8 cycles, so this limit has to be accepted
+against it.
+
+A row that breaks the condition takes at least as many cycles as the larger
+engine's steps. A spilled curve adds a read and a write in its row, a read in
+the next row and a step cycle there for each of its steps above that row. A band
+whose pool accesses exceed its cycles holds the input back, and the raster then
+waits for the next band's marker at that band's first row.
 
 While the raster hold is asserted (section Raster hold and output), these
-counts apply to unheld cycles. The curve unit's unit test runs two workloads
-inside the condition, one of 16 steps a row and one of 8 first reads and 8 steps
-on each engine, under seven hold patterns (none, 1 held and 1 unheld, 2 and 2,
-3 and 1, 1 and 3, random at 50%, and random at 30% in bursts of up to 4). Every
-steady row takes 8 unheld cycles under every pattern (run record Curve unit
-throughput under the raster hold).
+counts apply to unheld cycles. The curve unit's unit test runs four workloads
+inside the condition under seven hold patterns (none, 1 held and 1 unheld, 2 and
+2, 3 and 1, 1 and 3, random at 50%, and random at 30% in bursts of up to 4):
+
+- lines of 16 steps a row with few reads
+- 8 first reads and 8 steps on each engine in every row
+- the rows of the testbench's ``dr3`` run, with the later bands' records paced
+  out over 400 cycles each
+- rows of 16 steps of which 12 fall on curves of one pool and 12 on kept
+  curves
+
+Every steady row takes 8 unheld cycles under every pattern. The test also runs
+``dr3`` at the input's full rate without a hold, and the rows of two known
+limits below (``pool_steps`` and ``kept_steps``), where it checks the pixels and
+reports the row times. The first row of each band is
+not counted in either ``dr3`` workload, because the input may bring the band's
+marker after the raster could start the band, which the paced input does by
+design.
 
 .. list-table:: Throughput measured by the testbench
    :header-rows: 1
@@ -577,45 +709,49 @@ throughput under the raster hold).
      - Result
    * - workload
      - Row-ordered rectangles over wide diamonds, 16 steps a row
-     - 65,536 pixels in 2,048 cycles, 32 pixels a cycle
+     - to be measured
    * - dr1
      - Eight contact holes start in every row
-     - 8.00 cycles a row
+     - to be measured
    * - dr3
-     - Eight edges cross every row and change segment in its middle
-     - 8.56 cycles a row
+     - Eight edges cross every row and change segment in its middle, while the
+       later bands are inserted at the input's full rate
+     - to be measured
    * - dr3, second window (``dr5_row_cycles``)
-     - 16 curves start low in the row with one step each, 8 on each engine, all
+     - 16 curves start low in the row with one step, 8 on each engine, all
        inserted before the raster arrives
-     - 8.00 cycles a row
+     - to be measured
    * - dr3, third window (``paced_row_cycles``)
      - As dr3, with the next band's records sent at 8 records in 9 cycles
        while each band is rasterized
-     - 8.80 cycles a row
+     - to be measured
    * - dr1, second window (``uneven_row_cycles``)
      - 16 lane beats of continuing curves, 12 of them on one pool's curves
-     - 12.00 cycles a row
+     - to be measured
 
-The dr3 case itself is inside the condition. Each engine has 4 first reads, 4
-curves from its store and 8 lane beats a row. The rows rasterized while the
-later bands of the run are still being inserted also get 4 or 5 insertions into
-each pool, up to 9 pool accesses on one engine, and take 9 cycles. The rows
-after the last insertion take 8.
+Each band of the ``dr3`` run is 256 records and a marker, one input item more
+than the band's 256 cycles, and its pools have exactly 256 accesses a band. The
+raster keeps its rows at 8 cycles only while the input stays ahead.
 
-Insertions are never held, so under a long output stall more of them can fall
-between two row ends. In the ``stalls`` run, rows 38 to 41 and 45 take 9 or 10
-unheld cycles against 8 without stalls, and one pool serves 8 to 10 accesses
-between their row ends, mostly insertions.
+Insertions are never held. While the raster is held, the engines leave the
+pools idle and the write queues drain.
 
 The rows below fall outside the condition and are the block's known limits on
 throughput:
 
-- more than 8 steps of one engine in a row, which every row of more than 16
-  steps has
-- more than 8 first reads and insertions on one pool in a row, as in a band of
-  dense short curves inserted while the raster works on the band before it
-- more than 8 curves of one engine continuing into the next row, which spills
-  the rest
+- more than 16 steps in a row
+- more than 8 steps on one pool's new curves, even where each pool has only two
+  reads in the row. Four new curves of 2, 6, 2 and 6 steps, inserted in that
+  order, go 2 and 2 to one pool and 6 and 6 to the other, and the row takes 12
+  cycles (the unit test's ``pool_steps`` case).
+- a row with *T* > 17 - *c*. Twelve kept visits of which four have 2 steps can
+  take 9 cycles (``kept_steps``).
+- more pool accesses in a band than its cycles, as in a band of dense short
+  curves inserted while the raster works on the band before it
+- the row after a row whose held entries and continuing new curves number more
+  than 16. That row spills new curves, which can happen in a row of 17 steps
+  (11 kept curves that end and 6 new curves that continue), and the next row
+  then steps each spilled curve again from step 0
 
 
 Input contract and errors
@@ -641,14 +777,16 @@ convex hull of the record's points, so each piece is in the frame and the
 window too, and no piece waits for a raster that cannot move on before the
 marker behind it (design review, C2).
 
-While both pools are full, input records wait. If the raster then has no marked
-row left to work on, no entry can be freed, so the block sets
-``stat_overflow``, drops the waiting record and every record up to the next
-marker, and counts each of them. Configuration packets in that stretch are still
-applied, and the marker is handled normally. The curve lists take each piece of
-a halved record as a record of its own, so an overflow inside a halved record
-keeps the pieces already inserted, and drops and counts the rest piece by
-piece. An ordinary record is one piece and counts once.
+A record waits while the two pools together have fewer free entries than it
+has curves, which can happen with one entry still free, since a split record
+needs two. If the raster then has no marked row left to work on, no entry can
+be freed, so the block sets ``stat_overflow``, drops the waiting record and
+every record up to the next marker, and counts each of them. Configuration
+packets in that stretch are still applied, and the marker is handled normally.
+The curve lists take each piece of a halved record as a record of its own, so
+an overflow inside a halved record keeps the pieces already inserted, and drops
+and counts the rest piece by piece. An ordinary record is one piece and counts
+once.
 
 The frame holds 64 bands of 32 rows (2048 rows) and 256 pixel columns. After the
 marker of band 63 the open band is band 0 of the next frame. Internally rows are
@@ -712,10 +850,10 @@ Reset
 While it is low, every clock gate is open, so flops behind a gate also see the
 reset. After ``rst_n`` rises, the curve unit clears the 256 bucket words, one a
 cycle, and items wait in the input register and the decoder until then. A reset
-clears the curve lists, free bitmaps, engine stores and queues, settings (both
-gains to 255), sticky status, band buffer control and output queue, and sets the
-open band to band 0 of a new frame. The interface specification gives the
-behaviour at the ports.
+clears the curve lists, free bitmaps, write queues, state store, engine queues,
+settings (both gains to 255), sticky status, band buffer control and output
+queue, and sets the open band to band 0 of a new frame. The interface
+specification gives the behaviour at the ports.
 
 The packet decoder, the reorder and the status outputs take ``rst_n`` from the
 pin, so that ``ctr_ready``, ``pix_valid`` and the status answer from the first
@@ -749,8 +887,9 @@ Clocks, modes and test
    * - Clock gates
      - ``ras_clock_gate`` (an ICG cell, test enable from ``scan_en``) for the
        raster hold, the accumulator banks, the carry register, the row register,
-       idle engines, each entry of the engines' stores and queues, each
-       open-band bucket word, the holding registers of pool and table reads,
+       idle engines, each entry of the state store and of the engines' queues,
+       each write queue slot and the staging registers of the insertion and the
+       store, each open-band bucket word, the holding registers of pool and table reads,
        and the reorder's gather, presented beat and spare entries. Each gate's
        enable is ORed with the inverse of ``rst_n``.
 
@@ -1111,7 +1250,8 @@ The reference model (``model/rasmodel``) is the specification in executable
 form, and its checks (``make model``) hold it to the rules above, including the
 window check of record_leaving_window_dropped. Each unit has its own test
 (``make unit``). The curve unit's test includes the hold patterns of section
-Throughput and two cases of spilling curves under the hold. The self-checking
+Throughput, spilling curves under the hold and with every store entry held, an
+overflow started by a split record, and the rows of two known limits. The self-checking
 testbench (``tb/ras_tb.sv``) runs the whole block on cases that
 ``tests/gen_cases.py`` writes from the model, and ``scripts/bench.sh`` builds it
 and runs every case. The tile is judged with the same testbench, with the

@@ -21,10 +21,11 @@ module ras_curve_insert (
   input  logic         raster_idle,
 
   input  logic [1:0]   pool_open,
-  output logic [1:0]   pool_request,
   output logic [1:0]   pool_write,
-  output logic [7:0]   pool_addr,
-  output logic [127:0] pool_wdata,
+  output logic [7:0]   pool_addr0,
+  output logic [7:0]   pool_addr1,
+  output logic [127:0] pool_wdata0,
+  output logic [127:0] pool_wdata1,
   input  logic [7:0]   first_free0,
   input  logic [7:0]   first_free1,
   input  logic [8:0]   free_count0,
@@ -32,7 +33,6 @@ module ras_curve_insert (
   output logic [1:0]   pool_take,
 
   input  logic         table_busy,
-  output logic         table_claim,
   output logic         table_ce,
   output logic         table_we,
   output logic [7:0]   table_addr,
@@ -44,6 +44,7 @@ module ras_curve_insert (
   output logic [7:0]   cfg_gain,
   output logic         seal,
   output logic [5:0]   open_band,
+  output logic         row_waiting,
   input  logic         changed,
   input  logic         slot_busy,
 
@@ -137,7 +138,7 @@ module ras_curve_insert (
   logic        pool;
   logic [7:0]  entry;
   logic [31:0] new_word;
-  logic [127:0] curve_word;
+  logic [126:0] curve_word;
 
   assign count0 = word[24:18];
   assign count1 = word[31:25];
@@ -162,45 +163,48 @@ module ras_curve_insert (
   // [37:34], k [40:38], winding [41], then the cubic's coefficients a, b, c of
   // x [85:42] and of y [126:86]. With Q the offsets of C1 to C3 from C0,
   // a = Q3 - 3 Q2 + 3 Q1, b = 3 Q2 - 6 Q1 and c = 3 Q1 hold the points exactly.
-  logic signed [15:0] offset_x [1:3];
-  logic signed [15:0] offset_y [1:3];
-  logic signed [15:0] coefficient_x [3];
-  logic signed [15:0] coefficient_y [3];
+  logic [14:0] offset_x [1:3];
+  logic [13:0] offset_y [1:3];
 
   for (genvar point = 1; point <= 3; point++) begin : g_offset
-    assign offset_x[point] = 16'($signed({1'b0, beat_cx[17 * point +: 17]}) - $signed({1'b0, beat_cx[16:0]}));
-    assign offset_y[point] = 16'($signed({1'b0, beat_cy[19 * point +: 19]}) - $signed({1'b0, beat_cy[18:0]}));
+    assign offset_x[point] = 15'(beat_cx[17 * point +: 17] - beat_cx[16:0]);
+    assign offset_y[point] = 14'(beat_cy[19 * point +: 19] - beat_cy[18:0]);
   end
 
-  assign coefficient_x[0] = offset_x[3] - offset_x[2] * 16'sd3 + offset_x[1] * 16'sd3;
-  assign coefficient_x[1] = offset_x[2] * 16'sd3 - offset_x[1] * 16'sd6;
-  assign coefficient_x[2] = offset_x[1] * 16'sd3;
-  assign coefficient_y[0] = offset_y[3] - offset_y[2] * 16'sd3 + offset_y[1] * 16'sd3;
-  assign coefficient_y[1] = offset_y[2] * 16'sd3 - offset_y[1] * 16'sd6;
-  assign coefficient_y[2] = offset_y[1] * 16'sd3;
+  assign curve_word = {13'(offset_y[1] * 14'd3),
+                       14'(offset_y[2] * 14'd3 - offset_y[1] * 14'd6),
+                       14'(offset_y[3] - offset_y[2] * 14'd3 + offset_y[1] * 14'd3),
+                       14'(offset_x[1] * 15'd3),
+                       15'(offset_x[2] * 15'd3 - offset_x[1] * 15'd6),
+                       15'(offset_x[3] - offset_x[2] * 15'd3 + offset_x[1] * 15'd3),
+                       beat_winding, beat_k, beat_cy[11:0], beat_cx[16:0],
+                       pool ? word[17] : word[8], pool ? word[16:9] : word[7:0]};
 
-  always_comb begin
-    curve_word = '0;
-    curve_word[7:0] = pool ? word[16:9] : word[7:0];
-    curve_word[8] = pool ? word[17] : word[8];
-    curve_word[25:9] = beat_cx[16:0];
-    curve_word[37:26] = beat_cy[11:0];
-    curve_word[40:38] = beat_k;
-    curve_word[41] = beat_winding;
-    curve_word[56:42] = coefficient_x[0][14:0];
-    curve_word[71:57] = coefficient_x[1][14:0];
-    curve_word[85:72] = coefficient_x[2][13:0];
-    curve_word[99:86] = coefficient_y[0][13:0];
-    curve_word[113:100] = coefficient_y[1][13:0];
-    curve_word[126:114] = coefficient_y[2][12:0];
-  end
+  // A marker is taken at once, and the raster fetches a row only once the pool
+  // writes and table words of that row's curves are written
+  logic [1:0]             row_queued;
 
-  // Hold one table write
+  // Queue each pool's writes for the cycles its engine leaves idle. A slot
+  // holds the pool word, its entry and the start row's bits above the word's
+  // row mod 16.
+  localparam int WRITE_DEPTH = 9;
+  localparam int WRITE_POINTER = $clog2(WRITE_DEPTH);
+  localparam int WRITE_WIDTH = 4 + 8 + 127;
+
+  logic [1:0]             write_valid;
+  logic [1:0]             write_room;
+
+  // Hold the newest table write, and the one before it while the raster has the table
   logic        pending_valid;
   logic [7:0]  pending_addr;
   logic [31:0] pending_data;
+  logic        spare_valid;
+  logic [7:0]  spare_addr;
+  logic [31:0] spare_data;
   logic        open_commit;
   logic        drain;
+  logic        drain_spare;
+  logic        pending_free;
 
   // Decide on the beat
   logic commit;
@@ -214,20 +218,6 @@ module ras_curve_insert (
 
   assign rule_b_ok = rows_marked < RULE_B_ROWS;
   assign rule_d_ok = !changed || !slot_busy;
-
-  // Ask for the pool port ahead of the walker
-  logic ready_to_write;
-
-  assign ready_to_write = beat_valid && !clearing && beat_kind == KIND_CURVE && !dropping && enough
-                        && in_window && word_ready
-                        && (in_open ? (!pending_valid || pending_addr == start_row[7:0] || !table_busy)
-                                    : (!table_busy && !pending_valid));
-  assign pool_request = ready_to_write ? (pool ? 2'b10 : 2'b01) : 2'b00;
-
-  // An insertion into another bucket first writes out the pending word, ahead
-  // of the raster's bucket fetch, which runs well ahead of its rows
-  assign table_claim = beat_valid && !clearing && beat_kind == KIND_CURVE && !dropping && enough
-                     && in_window && word_ready && in_open && pending_valid && pending_addr != start_row[7:0];
 
   always_comb begin
     commit = 1'b0;
@@ -248,10 +238,10 @@ module ras_curve_insert (
           end else if (in_window) begin
             if (!word_ready) begin
               read_word = !word_reading && !table_busy;
-            end else if (pool_open[pool]) begin
+            end else if (write_room[pool]) begin
               if (in_open) begin
-                commit = !pending_valid || pending_addr == start_row[7:0] || !table_busy;
-              end else if (!table_busy && !pending_valid) begin
+                commit = pending_free;
+              end else if (!table_busy && !pending_valid && !spare_valid) begin
                 commit = 1'b1;
                 write_word = 1'b1;
               end
@@ -263,7 +253,7 @@ module ras_curve_insert (
           beat_done = 1'b1;
         end
         default: begin
-          marker_commit = !pending_valid && rule_b_ok && rule_d_ok;
+          marker_commit = rule_b_ok && rule_d_ok;
           beat_done = marker_commit;
         end
       endcase
@@ -275,10 +265,121 @@ module ras_curve_insert (
   assign cfg_gain = beat_gain;
   assign seal = marker_commit && changed;
 
-  assign pool_write = commit ? (pool ? 2'b10 : 2'b01) : 2'b00;
-  assign pool_addr = entry;
-  assign pool_wdata = curve_word;
-  assign pool_take = pool_write;
+  assign pool_take = commit ? (pool ? 2'b10 : 2'b01) : 2'b00;
+
+  logic [7:0]   send_addr [2];
+  logic [127:0] send_word [2];
+
+  // Register each decided curve once ahead of the queues, so that the beat's
+  // arithmetic drives one register and the staged word the queue slots
+  logic                   stage_valid;
+  logic                   stage_pool;
+  logic [WRITE_WIDTH-1:0] stage_word;
+  logic                   stage_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= commit;
+    end
+  end
+
+  ras_clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (commit || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_pool <= pool;
+    stage_word <= {start_row[7:4], entry, curve_word};
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_write
+    logic                                    push;
+    logic                                    send;
+    logic [WRITE_POINTER:0]                  count;
+    logic [WRITE_POINTER-1:0]                head;
+    logic [WRITE_POINTER-1:0]                tail;
+    logic [WRITE_DEPTH-1:0]                  used;
+    logic [WRITE_DEPTH-1:0][WRITE_WIDTH-1:0] slot;
+    logic [WRITE_WIDTH-1:0]                  oldest;
+
+    // The oldest write drives the pool port from its slot
+    assign push = stage_valid && stage_pool == 1'(index);
+    assign send = count != '0 && pool_open[index];
+    assign write_valid[index] = count != '0;
+    assign write_room[index] = count + (WRITE_POINTER + 1)'(push) < (WRITE_POINTER + 1)'(WRITE_DEPTH);
+    assign oldest = slot[head];
+    assign pool_write[index] = send;
+    assign send_addr[index] = oldest[134:127];
+    assign send_word[index] = {1'b0, oldest[126:0]};
+
+    // Find a queued write for the row the raster fetches next
+    logic [WRITE_DEPTH-1:0] slot_hit;
+
+    for (genvar position = 0; position < WRITE_DEPTH; position++) begin : g_hit
+      assign slot_hit[position] = used[position]
+                                  && {slot[position][138:135], slot[position][37:34]} == fetch_row[7:0];
+    end
+
+    assign row_queued[index] = slot_hit != '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+        head <= '0;
+        tail <= '0;
+        used <= '0;
+      end else begin
+        count <= count + (WRITE_POINTER + 1)'(push) - (WRITE_POINTER + 1)'(send);
+        if (push) begin
+          tail <= (tail == WRITE_POINTER'(WRITE_DEPTH - 1)) ? '0 : tail + 1'b1;
+        end
+        if (send) begin
+          head <= (head == WRITE_POINTER'(WRITE_DEPTH - 1)) ? '0 : head + 1'b1;
+        end
+        for (int position = 0; position < WRITE_DEPTH; position++) begin
+          if (push && tail == WRITE_POINTER'(position)) begin
+            used[position] <= 1'b1;
+          end else if (send && head == WRITE_POINTER'(position)) begin
+            used[position] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    // Load each slot on its own gated clock
+    for (genvar position = 0; position < WRITE_DEPTH; position++) begin : g_slot
+      logic                   slot_clk;
+      logic [WRITE_WIDTH-1:0] value;
+
+      ras_clock_gate u_gate (
+        .clk         (clk),
+        .enable      ((push && tail == WRITE_POINTER'(position)) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        value <= stage_word;
+      end
+
+      assign slot[position] = value;
+    end
+  end
+
+  assign row_waiting = row_queued != 2'b00
+                     || (stage_valid && {stage_word[138:135], stage_word[37:34]} == fetch_row[7:0])
+                     || (pending_valid && pending_addr == fetch_row[7:0])
+                     || (spare_valid && spare_addr == fetch_row[7:0]);
+
+  assign pool_addr0 = send_addr[0];
+  assign pool_addr1 = send_addr[1];
+  assign pool_wdata0 = send_word[0];
+  assign pool_wdata1 = send_word[1];
 
   assign drop_overflow = drop_beat && beat_last;
   assign overflow = start_overflow;
@@ -289,7 +390,11 @@ module ras_curve_insert (
 
   assign open_commit = commit && in_open;
   assign same_bucket = beat_valid && beat_kind == KIND_CURVE && in_open && pending_addr == start_row[7:0];
-  assign drain = pending_valid && !table_busy && !clearing && !read_word && !write_word && !same_bucket;
+  assign drain = (spare_valid || (pending_valid && !same_bucket)) && !table_busy && !clearing && !read_word && !write_word;
+  assign drain_spare = drain && spare_valid;
+
+  // A word for another bucket moves to the spare, unless it is written now
+  assign pending_free = !pending_valid || pending_addr == start_row[7:0] || !spare_valid || drain_spare;
 
   // Drive the table port
   always_comb begin
@@ -310,8 +415,8 @@ module ras_curve_insert (
     end else if (drain) begin
       table_ce = 1'b1;
       table_we = 1'b1;
-      table_addr = pending_addr;
-      table_wdata = pending_data;
+      table_addr = spare_valid ? spare_addr : pending_addr;
+      table_wdata = spare_valid ? spare_data : pending_data;
     end
   end
 
@@ -322,6 +427,7 @@ module ras_curve_insert (
       loaded <= 32'hffff_ffff;
       early_band <= 8'd0;
       pending_valid <= 1'b0;
+      spare_valid <= 1'b0;
       record_first <= 1'b1;
       dropping <= 1'b0;
       last_pool <= 1'b1;
@@ -347,6 +453,15 @@ module ras_curve_insert (
         pending_valid <= 1'b1;
         pending_addr <= start_row[7:0];
         pending_data <= new_word;
+        if (pending_valid && pending_addr != start_row[7:0] && !(drain && !spare_valid)) begin
+          spare_valid <= 1'b1;
+          spare_addr <= pending_addr;
+          spare_data <= pending_data;
+        end else if (drain_spare) begin
+          spare_valid <= 1'b0;
+        end
+      end else if (drain_spare) begin
+        spare_valid <= 1'b0;
       end else if (drain) begin
         pending_valid <= 1'b0;
       end
@@ -411,6 +526,7 @@ module ras_curve_insert (
     assign open_word[index] = value;
   end
 
-  assign busy = beat_valid || clearing || word_reading || pending_valid;
+  assign busy = beat_valid || clearing || word_reading || pending_valid || spare_valid || stage_valid
+                || write_valid != 2'b00;
 
 endmodule
