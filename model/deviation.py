@@ -16,8 +16,8 @@ from rasmodel.words import TYPE_BSPLINE, TYPE_BEZIER, TYPE_MARKER
 # Each axis of a step point is floored at most four times by less than one
 # LSB (T1 or none, T2, T3 when split, T4), all toward minus infinity. A chord
 # piece also leaves its curve by at most 3/4 of its second differences, which
-# the halving step limits to one LSB.
-CHORD_BOUND_LSB = 0.75
+# are at most 1/2 LSB at the depth where chords are taken.
+CHORD_BOUND_LSB = 0.375
 POINT_BOUND_PX = (4 + CHORD_BOUND_LSB) * math.sqrt(2) / 256
 
 # The stepped outline lies within the point bound plus the chord sagitta of a
@@ -27,6 +27,10 @@ AREA_BOUND_PX2_PER_PX = 0.03
 SEED = 20260
 SEGMENTS = 4000
 LARGE_SEGMENTS = 1500
+
+# A Bezier record with a piece that is still not y-monotone at depth 9 and whose
+# chord is not horizontal, found by a search over small bent records
+CHORD_RECORDS = [[(1451, 1007), (1677, 1019), (1025, 1013), (1366, 1016)]]
 CURVE_SAMPLES = 256
 SIXTEENTH = 16
 
@@ -145,14 +149,20 @@ def point_deviation():
     rng = random.Random(SEED)
     worst = {"ordinary": 0.0, "large": 0.0, "chord": 0.0}
     pieces = []
+    chords = 0
+    records = []
     for index in range(SEGMENTS + LARGE_SEGMENTS):
         record_type = TYPE_BSPLINE if index % 2 == 0 else TYPE_BEZIER
         large = index >= SEGMENTS
         maker = random_large_points if large else random_points
-        blocks = stepped_curves(record_type, maker(rng, record_type))
+        records.append((record_type, maker(rng, record_type), large))
+    records += [(TYPE_BEZIER, points, True) for points in CHORD_RECORDS]
+    for record_type, points, large in records:
+        blocks = stepped_curves(record_type, points)
         if large:
             pieces.append(len(blocks))
         for curve, exact, chord in blocks:
+            chords += chord
             steps = 1 << curve.k
             for j, (x, y) in enumerate(curves.step_points(curve)):
                 if chord:
@@ -163,7 +173,7 @@ def point_deviation():
                     error = math.hypot(float(x - ex), float(y - ey))
                 key = "large" if large else "ordinary"
                 worst[key] = max(worst[key], error / 256)
-    return worst, pieces
+    return worst, pieces, chords
 
 
 def bspline_circle(cx, cy, radius, count):
@@ -274,12 +284,12 @@ def shapes():
 
 
 def main():
-    print(f"stepping {SEGMENTS} ordinary and {LARGE_SEGMENTS} large records, seed {SEED}")
-    worst, pieces = point_deviation()
+    print(f"stepping {SEGMENTS} ordinary and {LARGE_SEGMENTS + len(CHORD_RECORDS)} large records, seed {SEED}")
+    worst, pieces, chords = point_deviation()
     worst_point = max(worst.values())
     failed = worst_point > POINT_BOUND_PX
     print(f"largest step point deviation {worst['ordinary']:.5f} px on ordinary records, "
-          f"{worst['large']:.5f} px on large ones, {worst['chord']:.5f} px on chords "
+          f"{worst['large']:.5f} px on large ones, {worst['chord']:.5f} px on {chords} chord curves "
           f"(bound {POINT_BOUND_PX:.5f})")
     print(f"curves of a large record: mean {sum(pieces) / len(pieces):.2f}, most {max(pieces)}")
 
