@@ -1142,6 +1142,55 @@ def bypass_row(rng, row):
     return records
 
 
+def store_ladder(top):
+    """Two halves of five rows, each row starting two tall bars and two dots.
+
+    Each bar side is one curve of 8 steps over 7 rows, and each dot holds
+    two curves inside its row. The records of a row go bar, dot, bar, dot,
+    so the insertion rule puts the four bar sides of every row in one pool
+    and the dots in the other. The pool of the bar sides holds 16 continuing
+    curves after four rows and spills in the fifth. A triangle of three
+    curves in its own row between the halves moves the bar sides of the
+    second half to the other pool.
+    """
+    records = []
+    column = 0
+    for half in range(2):
+        first = top + 1 + 14 * half
+        if half:
+            row = first - 2
+            records += polygon([(244.0, row + 0.2), (246.0, row + 0.5), (245.0, row + 0.8)], cuts=[])
+        for row in range(first, first + 5):
+            for _ in range(2):
+                left = 4.0 + 12.0 * column
+                column += 1
+                bar = rectangle(left, row + 0.25, left + 2.5, row + 6.25, cuts=[])
+                dot = diamond(left + 7.0, row + 0.25, 0.4, 0.5)
+                records += [bar[0], dot[0], bar[1], dot[1]]
+    return records
+
+
+def check_ladder(records, top):
+    """Require the bar sides of one half on pool 0 and of the other on pool
+    1, whichever pool took the curve before the first record."""
+    for previous in (0, 1):
+        placed = assign_pools(records, previous)
+        halves = []
+        for half in range(2):
+            first = top + 1 + 14 * half
+            pools = {pool for curve, pool in placed
+                     if first <= curve.start_row < first + 5 and curve.end_row > curve.start_row}
+            dots = {pool for curve, pool in placed
+                    if first <= curve.start_row < first + 5 and curve.end_row == curve.start_row}
+            if len(pools) != 1 or dots != {1 - min(pools)}:
+                raise ValueError(f"store ladder half {half}: bar sides on pools {pools}, dots on {dots}")
+            halves.append(min(pools))
+        if sorted(halves) != [0, 1]:
+            raise ValueError(f"store ladder: both halves put their bar sides on pool {halves[0]}")
+        print(f"    store ladder, previous curve in pool {previous}: 20 bar sides in rows {top + 1} to "
+              f"{top + 5} on pool {halves[0]}, in rows {top + 15} to {top + 19} on pool {halves[1]}")
+
+
 def run_edges():
     stream = Stream("edges")
     scene = Scene()
@@ -1210,7 +1259,12 @@ def run_edges():
         shapes.append(bypass_row(rng, row))
     for shape in shapes:
         scene.add(shape)
-    scene.emit(stream, range(5))
+
+    # Band 5: fill the curve state store from either end until it spills
+    ladder = store_ladder(5 * BAND_ROWS)
+    scene.add(ladder)
+    check_ladder(ladder, 5 * BAND_ROWS)
+    scene.emit(stream, range(6))
     stream.close()
 
     case = Case("edges", stream)
@@ -1372,8 +1426,8 @@ def run_contract():
                                           (fixed(18.0625), fixed(6.0)), (fixed(18.0625), fixed(7.0))]),
                           [(14.0, 7.5)])
 
-    # Spans over 8 px between two points that are not neighbours, one pair a
-    # record, eastward and westward
+    # Spans over 8 px between two points that are not neighbours, eastward
+    # and westward
     for first, second in ((0, 2), (0, 3), (1, 3)):
         for near, far in ((50.0, 58.0625), (58.0625, 50.0)):
             xs = [54.0] * 4
@@ -1382,6 +1436,23 @@ def run_contract():
             halved += closed_with(Record(BEZIER, [(fixed(x), fixed(y)) for x, y in zip(xs, (5.0, 5.5, 6.0, 7.0))]),
                                   [(54.0, 8.0)])
     halved += closed_with(line((30.0, 2.0), (30.5, 10.0625)), [(28.5, 6.0)])
+
+    # A move of over 8 px between neighbouring points, on each of the three
+    # moves, eastward and westward, then southward and northward. The other
+    # axis bows, and the shapes lie clear of the band's other shapes, so that
+    # a curve drawn whole instead of halved changes the doses.
+    across = ([0.0, 8.0625, 0.5, 1.0], [4.0, 0.0, 8.0625, 1.0], [8.0, 1.0, 0.0, 8.0625])
+    down = ([0.0, 8.0625, 8.5, 9.0], [0.0, 0.25, 8.3125, 12.0], [0.0, 0.5, 1.0, 9.0625])
+    for move in range(3):
+        for backward in (False, True):
+            left = 174.0 + 9.0 * (2 * move + backward)
+            xs = [8.0625 - x if backward else x for x in across[move]]
+            points = [(fixed(left + x), fixed(2.0 + y)) for x, y in zip(xs, (0.0, 2.0, 4.0, 6.0))]
+            halved += closed_with(Record(BEZIER, points), [])
+            points = [(fixed(left + x), fixed(11.0 + y)) for x, y in zip((0.0, 7.5, 7.5, 0.0), down[move])]
+            if backward:
+                points.reverse()
+            halved += closed_with(Record(BEZIER, points), [])
     stream.records(halved)
     print(f"    {len(halved)} records that turn back in y or span over 8 px make {curve_count(halved)} curves")
 
