@@ -717,25 +717,25 @@ design.
      - Result
    * - workload
      - Row-ordered rectangles over wide diamonds, 16 steps a row
-     - to be measured
+     - 65,536 pixels in 2,048 cycles, 32 pixels a cycle
    * - dr1
      - Eight contact holes start in every row
-     - to be measured
+     - 8.00 cycles a row
    * - dr3
      - Eight edges cross every row and change segment in its middle, while the
        later bands are inserted at the input's full rate
-     - to be measured
+     - 8.00 cycles a row
    * - dr3, second window (``dr5_row_cycles``)
      - 16 curves start low in the row with one step, 8 on each engine, all
        inserted before the raster arrives
-     - to be measured
+     - 8.00 cycles a row
    * - dr3, third window (``paced_row_cycles``)
      - As dr3, with the next band's records sent at 8 records in 9 cycles
        while each band is rasterized
-     - to be measured
+     - 8.00 cycles a row
    * - dr1, second window (``uneven_row_cycles``)
      - 16 lane beats of continuing curves, 12 of them on one pool's curves
-     - to be measured
+     - 8.80 cycles a row
 
 Each band of the ``dr3`` run is 256 records and a marker, one input item more
 than the band's 256 cycles, and its pools have exactly 256 accesses a band. The
@@ -1320,8 +1320,12 @@ bands that must come out at one beat a cycle.
        shapes, the DR9 step, B-spline and Bezier blobs, a 32-step cubic split in
        two, a cubic that starts flat, 256 curves starting in one row, steep bars
        across column edges, steps truncated onto a row boundary as the row
-       ends, and small holes inside covered pixels
-     - DR9, S4, tile arithmetic T6 to T9, saturated bucket counts
+       ends, and small holes inside covered pixels. In band 5, five rows that
+       each start four continuing bar sides in one pool and two dots in the
+       other, then five rows with the pools swapped, so that each engine in
+       turn fills the shared state store and spills.
+     - DR9, S4, tile arithmetic T6 to T9, saturated bucket counts, state
+       store held flags and spills
    * - reset
      - Two resets in mid-traffic with ``ctr_valid`` high, one after 300 output
        beats and one after 40 inputs, then a third stream with an item offered
@@ -1334,7 +1338,8 @@ bands that must come out at one beat a cycle.
        the window, horizontal records, two overflows with a gain packet inside
        and the drop count saturating at 255. Closed shapes of records that the
        decoder halves: records that turn back in y, spans over 8 px between
-       neighbours and between points that are not, B-spline contours whose
+       points that are not neighbours, a move of over 8 px on each of the
+       three moves in each direction of both axes, B-spline contours whose
        points lie up to 216 px apart, the smooth B-spline contour of S3, a
        B-spline circle and an 18 px Bezier edge.
      - Input contract, halving, C2, overflow, S3
@@ -1363,12 +1368,11 @@ bands that must come out at one beat a cycle.
 The generator also checks every case made of closed contours with the model. It
 requires a zero carry out of tile 7 in every row, except rows with a part on the
 frame's east edge, and no dose east of the rightmost part of each row. All
-twelve cases, 6,496 rows, pass (S4), ``contract`` with the smooth B-spline
+twelve cases, 6,528 rows, pass (S4), ``contract`` with the smooth B-spline
 contour of S3 among them.
 
-All twelve runs pass on the current RTL in the Verilator build of the
-testbench, except ``contract``, whose halved records the current decoder RTL
-drops. It passes once the halving decoder is in the RTL.
+All twelve runs pass on the current RTL, with the halving decoder, in the
+Verilator build of the testbench.
 The team simulator passed all twelve in run record Testbench closure, and the
 ``stalls`` and ``dr3`` runs again after the change to the raster hold. Coverage
 and mutants were last measured in run record Testbench closure:
