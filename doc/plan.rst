@@ -1368,7 +1368,7 @@ bands that must come out at one beat a cycle.
 The generator also checks every case made of closed contours with the model. It
 requires a zero carry out of tile 7 in every row, except rows with a part on the
 frame's east edge, and no dose east of the rightmost part of each row. All
-twelve cases, 6,528 rows, pass (S4), ``contract`` with the smooth B-spline
+twelve cases, 6,560 rows, pass (S4), ``contract`` with the smooth B-spline
 contour of S3 among them.
 
 All twelve runs pass on the current RTL, with the halving decoder, in the

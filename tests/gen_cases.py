@@ -1352,6 +1352,27 @@ def curve_count(records):
     return sum(len(record.curves()) for record in records)
 
 
+def neighbour_moves(top):
+    """Shapes whose record has a move of over 8 px between neighbouring
+    points, on each of the three moves, eastward and westward, then southward
+    and northward. The other axis bows, so that a curve drawn whole instead
+    of halved changes the doses."""
+    records = []
+    across = ([0.0, 8.0625, 0.5, 1.0], [4.0, 0.0, 8.0625, 1.0], [8.0, 1.0, 0.0, 8.0625])
+    down = ([0.0, 8.0625, 8.5, 9.0], [0.0, 0.25, 8.3125, 12.0], [0.0, 0.5, 1.0, 9.0625])
+    for move in range(3):
+        for backward in (False, True):
+            left = 174.0 + 9.0 * (2 * move + backward)
+            xs = [8.0625 - x if backward else x for x in across[move]]
+            points = [(fixed(left + x), fixed(top + 2.0 + y)) for x, y in zip(xs, (0.0, 2.0, 4.0, 6.0))]
+            records += closed_with(Record(BEZIER, points), [])
+            points = [(fixed(left + x), fixed(top + 11.0 + y)) for x, y in zip((0.0, 7.5, 7.5, 0.0), down[move])]
+            if backward:
+                points.reverse()
+            records += closed_with(Record(BEZIER, points), [])
+    return records
+
+
 def overflow_band(stream, band, rows):
     """Send rows of diamonds with no marker until the curve pools overflow.
 
@@ -1437,22 +1458,6 @@ def run_contract():
                                   [(54.0, 8.0)])
     halved += closed_with(line((30.0, 2.0), (30.5, 10.0625)), [(28.5, 6.0)])
 
-    # A move of over 8 px between neighbouring points, on each of the three
-    # moves, eastward and westward, then southward and northward. The other
-    # axis bows, and the shapes lie clear of the band's other shapes, so that
-    # a curve drawn whole instead of halved changes the doses.
-    across = ([0.0, 8.0625, 0.5, 1.0], [4.0, 0.0, 8.0625, 1.0], [8.0, 1.0, 0.0, 8.0625])
-    down = ([0.0, 8.0625, 8.5, 9.0], [0.0, 0.25, 8.3125, 12.0], [0.0, 0.5, 1.0, 9.0625])
-    for move in range(3):
-        for backward in (False, True):
-            left = 174.0 + 9.0 * (2 * move + backward)
-            xs = [8.0625 - x if backward else x for x in across[move]]
-            points = [(fixed(left + x), fixed(2.0 + y)) for x, y in zip(xs, (0.0, 2.0, 4.0, 6.0))]
-            halved += closed_with(Record(BEZIER, points), [])
-            points = [(fixed(left + x), fixed(11.0 + y)) for x, y in zip((0.0, 7.5, 7.5, 0.0), down[move])]
-            if backward:
-                points.reverse()
-            halved += closed_with(Record(BEZIER, points), [])
     stream.records(halved)
     print(f"    {len(halved)} records that turn back in y or span over 8 px make {curve_count(halved)} curves")
 
@@ -1490,11 +1495,12 @@ def run_contract():
     stream.marker()
     overflow_band(stream, 4, 24)
     stream.marker()
-    # Smooth contours whose records turn back in y, and a wide Bezier edge
+    # Smooth contours whose records turn back in y, a wide Bezier edge
+    # and records with a move of over 8 px between neighbours
     shapes = {6: light_band(6, 6), 7: smooth_contour(7 * BAND_ROWS),
               8: spline_circle(120.5, 8 * BAND_ROWS + 16.0, 7.0),
-              9: wide_bezier(160.25, 9 * BAND_ROWS + 10.0)}
-    for band in range(5, 10):
+              9: wide_bezier(160.25, 9 * BAND_ROWS + 10.0), 10: neighbour_moves(10 * BAND_ROWS)}
+    for band in range(5, 11):
         records = shapes.get(band, [])
         if band > 6:
             print(f"    band {band}: {len(records)} records make {curve_count(records)} curves")
