@@ -1372,10 +1372,8 @@ twelve cases, 6,560 rows, pass (S4), ``contract`` with the smooth B-spline
 contour of S3 among them.
 
 All twelve runs pass on the current RTL, with the halving decoder, in the
-Verilator build of the testbench.
-The team simulator passed all twelve in run record Testbench closure, and the
-``stalls`` and ``dr3`` runs again after the change to the raster hold. Coverage
-and mutants were last measured in run record Testbench closure:
+Verilator build of the testbench and in the team simulator. Coverage and
+mutants were last measured in run record Testbench closure:
 
 .. list-table::
    :header-rows: 1
@@ -1386,19 +1384,20 @@ and mutants were last measured in run record Testbench closure:
      - Result
    * - Top lines, branches
      - 90%
-     - 100%, 98.6%
+     - 100%, 98.4%
    * - Tile lines, branches
      - 90%
      - 100%, 100%
    * - Top mutants, all modules and control logic
      - 26 of 30, 14 of 20
-     - 27 of 30, 15 of 20
+     - 29 of 30, 20 of 20
    * - Tile mutants, all modules and control logic
      - 26 of 30, 14 of 20
      - 28 of 30, 19 of 20
 
-The seven uncovered top branches need ``scan_en`` high during a hold, which no
-run applies. The tile's sign-off also runs the testbench on its synthesized and
+Ten top branches are not covered, among them eight held arms of registers in
+the curve unit and one in the decoder's halving step. They have not been
+examined on this RTL. The tile's sign-off also runs the testbench on its synthesized and
 routed netlists. The project's own checks (run record Project checks) add a
 four-state simulation in which no control output is unknown after reset
 (DR11), a scan shift simulation through every chain (DR13) and the targets that

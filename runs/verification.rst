@@ -447,3 +447,149 @@ with 6 and 4 beats. ``FIGURE uneven_row_cycles`` is taken over bands 11 to 13.
 A probe of the row end in a copy of the bench shows 102 of the 128 paced rows
 at 9 cycles and 26 at 8. Every uneven row takes 12, one cycle for each beat of
 the busier engine.
+
+Halving decoder and shared state store
+--------------------------------------
+
+The testbench now runs on the RTL with the halving decoder, whose pieces are
+judged by their floored points, and the curve unit with one shared 16-entry
+state store. ``make cases`` regenerated every case from the final decoder
+model. Against the cases of the earlier halving rule only ``contract`` changed,
+in one beat. All twelve runs pass in Verilator, ``contract`` and ``reset``
+among them, bit-exact against the model. The generator's closure check passes
+on all twelve cases, 6,560 rows, with no dose east of the shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Before
+     - Verilator
+     - Simulator
+   * - ``workload_cycles``
+     - ``workload``
+     - 2048
+     - 2048
+     - 2048
+   * - ``dr1_row_cycles``
+     - ``dr1``
+     - 8.00
+     - 8.00
+     - 8.00
+   * - ``uneven_row_cycles``
+     - ``dr1``
+     - 12.00
+     - 8.80
+     - 8.80
+   * - ``dr3_row_cycles``
+     - ``dr3``
+     - 8.56
+     - 8.00
+     - 8.00
+   * - ``dr5_row_cycles``
+     - ``dr3``
+     - 8.00
+     - 8.00
+     - 8.00
+   * - ``paced_row_cycles``
+     - ``dr3``
+     - 8.80
+     - 8.00
+     - 8.00
+
+The uneven rows hold 16 lane beats, and their kept visits send up to 3 beats
+each, so they break the condition *T* <= 17 - *c* of the specification and stay
+open in ``tb/pending`` at 8.80.
+
+Two additions came from mutants that the runs missed:
+
+- A record whose neighbouring points lie more than 8 px apart must be halved
+  even where it is y-monotone. Band 10 of ``contract`` holds twelve such
+  records, one for each of the three moves, in each direction, on each axis.
+  The other axis bows and the band holds nothing else, so a record sent on
+  whole changes the doses. Before, the sign-off mutant that forces the
+  eastward compare true survived, because the records of band 0 with long
+  moves either turned back in y or lay inside a covered rectangle. Each of the
+  twelve compares, forced true by hand at each move, now fails ``contract``.
+- Band 5 of ``edges`` fills the state store from either end. Each of five rows
+  starts two tall bars, whose four sides continue for 7 rows, and two dots
+  inside the row, sent bar, dot, bar, dot so that the insertion rule puts the
+  bar sides in one pool. A triangle of three curves then moves the next five
+  rows' bar sides to the other pool. The generator places every curve by the
+  rule, from either pool as the previous one, and requires the two halves on
+  opposite pools.
+
+The held flag of an entry is set from a compare of each engine's write index.
+With the compare of one entry changed by hand, so that it matches the index
+with bit 3 inverted, the runs fail as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Entries caught
+     - Entries that survive every run
+   * - 0
+     - 0 to 12, 15
+     - 13, 14
+   * - 1
+     - 2, 4 to 15
+     - 0, 1, 3
+
+A survivor leaks a held flag rather than losing a curve. Engine 0 takes the
+lowest free entry and engine 1 the highest, so the entry whose flag the
+mutant sets is one that the other end reaches last, and the mutant's own entry
+is held already when its engine reaches it. One entry fewer only costs spills,
+and spills do not change the pixels. Only a timed window in which every entry
+is needed could catch it, and the store does not offer one: in band 5 of
+``edges`` engine 1 spills 12 new curves while entry 0 is free
+(``held=1111111111111110`` in a probe of the store in a copy of the bench).
+The specification's section Curve lists and raster says that only a new curve
+that continues while all 16 entries are held is spilled, so this is a
+difference between the RTL and the specification. It is listed in
+``tb/pending`` as ``store_last_entry``.
+
+The sign-off command's ``lock``, ``design``, ``bench``, ``coverage`` and
+``mutants`` checks pass on both levels (top at 2 jobs, tile at 2 jobs)::
+
+    top   PASS  mutants      2 of 2 items passed, 908 s
+            note: survivor 10 (all): rtl/ras_raster_sequencer.sv:149: bit 1 of a constant inverted in 'since_fire < 4'(ROW_CYCLES)', ...
+    tile  PASS  mutants      2 of 2 items passed, 122 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top
+     - Tile
+   * - Lines
+     - 100% (1,355 of 1,355)
+     - 100% (222 of 222)
+   * - Branches
+     - 98.4% (611 of 621)
+     - 100% (78 of 78)
+   * - Mutants, all modules
+     - 29 of 30
+     - 28 of 30
+   * - Mutants, control logic
+     - 20 of 20
+     - 19 of 20
+
+The top's draw holds the held compare of engine 1 (number 3) and the near
+compare of the decoder (number 92). Both are caught by ``contract``. Number 3
+survived a run in which band 0 of ``contract`` held the new records with long
+moves, which changed the order of insertions, so those records now have a band
+of their own. The catch rests on that order, not on a check of the flag. The
+tile's survivors are an inverted clock at a bank's clock gate, the saturation
+constant of the finisher (256 against 257, which gives the same dose) and the
+reset of ``row_end_delay`` in the step input. They were not examined here.
+
+Not run or not settled:
+
+- ``make proof`` fails to elaborate, because its miter connects the port
+  ``table_yield``, which the raster sequencer no longer has. The ``since_fire``
+  survivor is therefore not proved equivalent on this RTL.
+- No run times a row that needs every entry of the state store, so the held
+  compare survivors above and ``store_last_entry`` go unchecked.
+- The ten uncovered top branches were not examined.
