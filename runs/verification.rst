@@ -509,9 +509,9 @@ Two additions came from mutants that the runs missed:
   records, one for each of the three moves, in each direction, on each axis.
   The other axis bows and the band holds nothing else, so a record sent on
   whole changes the doses. Before, the sign-off mutant that forces the
-  eastward compare true survived, because the records of band 0 with long
-  moves either turned back in y or lay inside a covered rectangle. Each of the
-  twelve compares, forced true by hand at each move, now fails ``contract``.
+  eastward compare true survived, because no record of the run with a move of
+  over 8 px between neighbours was otherwise ordinary. Each of the twelve
+  compares, forced true by hand at each move, now fails ``contract``.
 - Band 5 of ``edges`` fills the state store from either end. Each of five rows
   starts two tall bars, whose four sides continue for 7 rows, and two dots
   inside the row, sent bar, dot, bar, dot so that the insertion rule puts the
