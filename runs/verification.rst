@@ -251,10 +251,10 @@ Design review cases
    * - S3
      - ``contract``, generator
      - A closed B-spline contour whose control points pass its top at y = 13,
-       12, 11, 10, 12, 14, 16 and its bottom likewise. One record at each
-       extreme is not monotone and is dropped. The generator prints rows 12 and
-       27 of the contour as open (carry 128 and -128, dose from columns 55 and
-       51 to the frame's edge), and the output shows it. This is a known limit.
+       12, 11, 10, 12, 14, 16 and its bottom likewise. The decoder halves the
+       record at each extreme, and the 17 records make 25 curves. The generator
+       requires every row of the run closed, and the output must match the
+       model, which the current decoder RTL, dropping the two records, fails.
    * - S4
      - generator, every closed case
      - For every case made of closed contours, the generator requires a zero
@@ -298,8 +298,8 @@ each engine). It is listed in ``tb/pending`` until the cause is found.
 Open and unchecked
 ------------------
 
-- ``tb/pending`` lists the smooth B-spline contour (S3) and the 9-cycle row of
-  S5.
+- ``tb/pending`` lists the ``contract`` run, which waits for the halving
+  decoder, and the 9-cycle row of S5.
 - The runs were not tried on netlists (gatesim).
 - The seven uncovered branches need ``scan_en`` high during a hold, which no
   run applies.
@@ -326,12 +326,11 @@ design by any input, and one stays.
        must come out at one beat a cycle. On the mutant its 256 beats take 259
        cycles with the change in one engine and 290 with it in both.
    * - ``urgent`` in the engine (line 165) stuck at 0
-     - Survives. A run of three bands of two short bars a row killed it: the
-       raster waits for the markers of bands 0 and 1, band 2's records follow
-       band 1's marker at once, and both bands must come out equally long
-       after their markers (303 cycles on the RTL, 304 on the mutant). It
-       would be a thirteenth testbench run, and the sign-off limits allow
-       twelve, so it was taken out again.
+     - Killed. ``dr1`` ends with three bands of two short bars a row. Bands
+       15 and 16 are each marked with the raster idle, band 17's records
+       follow band 16's marker at once, and both bands must come out equally
+       long after their markers. Their last beats leave 558 cycles after the
+       marker on the RTL, and 558 and 560 on the mutant.
    * - ``since_fire < 8`` compared with 10 (``rtl/ras_raster_sequencer.sv``
        line 149)
      - Equivalent, proved. The counter saturates at 10 instead of 8, and
@@ -350,5 +349,247 @@ design by any input, and one stays.
        so it changes nothing. A monitor over the 12 runs (338 dropping
        cycles) saw no case against it.
 
-The steady-band check was first seen to fail on a copy of the RTL with the
-mutant put in by hand. All twelve runs pass in Verilator.
+The steady-band check and the timed bands of ``dr1`` were first seen to
+fail on a copy of the RTL with the mutant put in by hand. All twelve runs
+pass in Verilator.
+
+Halved records in the contract run
+----------------------------------
+
+The decoder now halves every record in the frame and the window into
+y-monotone pieces of at most 8 px, and the contract keeps only the frame, the
+window and the packet checks. ``contract`` was changed to match:
+
+- Each record that used to break the monotone or span check is closed into a
+  shape with straight edges and drawn: the record that turns back in y, the
+  record 8.06 px wide between neighbours, the six records over 8 px wide
+  between points that are not neighbours and the edge 8.06 px tall. These 26
+  records make 39 curves.
+- Bands 7 to 9 hold the smooth contour of S3 (17 records, 25 curves), a
+  B-spline circle of radius 7 px turned half a step, so that the records at
+  its top and bottom hold the extremes (16 records, 18 curves), and a Bezier
+  edge 18 px wide that turns back in y, closed by three straight edges (4
+  records, 14 curves).
+- The two far-apart B-spline records that waited in the widening during the
+  table clear are now closed contours of four records each. Their widening
+  dividends reach -13776 in y and 51616 in x.
+- Band 1 adds a record that ends in the window with a middle point above the
+  open band and one with a middle point 256 rows below it. Both are dropped.
+
+The generator now requires every row of ``contract`` closed, and all twelve
+cases, 6,496 rows, pass. Against the model of the decoder before the change,
+the same check stops with ``contract: 16 open rows, first row 2 with carry
+-256 and dose from column 125``. On the current RTL, whose decoder drops the
+halved records, ``contract`` fails with 122 beat errors, the first at band 0,
+row 2. It was not run on a halving decoder, which is not yet in the RTL.
+
+The far-apart records no longer suit ``reset``, which must pass on the
+current RTL, since the current decoder drops them while the model draws them.
+``reset`` now holds an ordinary B-spline hole in the widening during each table
+clear instead, and its final drop count is 1. The ``spline_q`` reach flag
+leaves the decoder with the halving, so no run that passes on the current RTL
+still kills its mutants.
+
+Paced and uneven cases
+----------------------
+
+``dr3`` now ends with a second set of four half-row rectangles over bands 10
+to 15. Band 10 is sent at once behind the marker of an empty band 9, and bands
+11 to 15 follow one every 288 cycles, 8 records in 9 cycles, so that each
+band's insertions spread over the rows of the band before. At 8 cycles a row
+each marker of the window would still arrive 60 to 160 cycles before the
+raster needs it, so the input never sets the pace. ``FIGURE
+paced_row_cycles`` is taken over bands 11 to 14.
+
+``dr1`` now ends with three tall bars over bands 10 to 14. The four sides of
+two bars are cut every 4 rows into vertical curves of 8 steps that give 12
+lane beats over 5 rows, and the two sides of the third every 2 rows into
+curves of 4 steps and 4 beats, each side staggered by a row. A steady row
+starts one long curve and then one short one, and the insertion rule puts
+them in opposite pools. The generator places every curve by that rule, from
+either pool as the previous one, and requires 12 beats on one pool's curves
+and 4 on the other's in each of rows 352 to 447. It prints::
+
+    uneven, previous curve in pool 0: rows 352 to 447 hold 12 beats of 4 continuing curves on pool 1 and 4 of 1 on pool 0
+    uneven, previous curve in pool 1: rows 352 to 447 hold 12 beats of 4 continuing curves on pool 0 and 4 of 1 on pool 1
+
+Given rows 322 to 447 instead, which hold the bars' top, it stops at row 322
+with 6 and 4 beats. ``FIGURE uneven_row_cycles`` is taken over bands 11 to 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Verilator
+     - Simulator
+   * - ``dr1_row_cycles``
+     - ``dr1``
+     - 8.00
+     - 8.00
+   * - ``uneven_row_cycles``
+     - ``dr1``
+     - 12.00
+     - 12.00
+   * - ``dr3_row_cycles``
+     - ``dr3``
+     - 8.56
+     - 8.56
+   * - ``dr5_row_cycles``
+     - ``dr3``
+     - 8.00
+     - 8.00
+   * - ``paced_row_cycles``
+     - ``dr3``
+     - 8.80
+     - 8.80
+
+A probe of the row end in a copy of the bench shows 102 of the 128 paced rows
+at 9 cycles and 26 at 8. Every uneven row takes 12, one cycle for each beat of
+the busier engine.
+
+Halving decoder and shared state store
+--------------------------------------
+
+The testbench now runs on the RTL with the halving decoder, whose pieces are
+judged by their floored points, and the curve unit with one shared 16-entry
+state store. ``make cases`` regenerated every case from the final decoder
+model. Against the cases of the earlier halving rule only ``contract`` changed,
+in one beat. All twelve runs pass in Verilator, ``contract`` and ``reset``
+among them, bit-exact against the model. The generator's closure check passes
+on all twelve cases, 6,560 rows, with no dose east of the shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Before
+     - Verilator
+     - Simulator
+   * - ``workload_cycles``
+     - ``workload``
+     - 2048
+     - 2048
+     - 2048
+   * - ``dr1_row_cycles``
+     - ``dr1``
+     - 8.00
+     - 8.00
+     - 8.00
+   * - ``uneven_row_cycles``
+     - ``dr1``
+     - 12.00
+     - 8.80
+     - 8.80
+   * - ``dr3_row_cycles``
+     - ``dr3``
+     - 8.56
+     - 8.00
+     - 8.00
+   * - ``dr5_row_cycles``
+     - ``dr3``
+     - 8.00
+     - 8.00
+     - 8.00
+   * - ``paced_row_cycles``
+     - ``dr3``
+     - 8.80
+     - 8.00
+     - 8.00
+
+The uneven rows hold 16 lane beats, and their kept visits send up to 3 beats
+each, so they break the condition *T* <= 17 - *c* of the specification and stay
+open in ``tb/pending`` at 8.80.
+
+Two additions came from mutants that the runs missed:
+
+- A record whose neighbouring points lie more than 8 px apart must be halved
+  even where it is y-monotone. Band 10 of ``contract`` holds twelve such
+  records, one for each of the three moves, in each direction, on each axis.
+  The other axis bows and the band holds nothing else, so a record sent on
+  whole changes the doses. Before, the sign-off mutant that forces the
+  eastward compare true survived, because no record of the run with a move of
+  over 8 px between neighbours was otherwise ordinary. Each of the twelve
+  compares, forced true by hand at each move, now fails ``contract``.
+- Band 5 of ``edges`` fills the state store from either end. Each of five rows
+  starts two tall bars, whose four sides continue for 7 rows, and two dots
+  inside the row, sent bar, dot, bar, dot so that the insertion rule puts the
+  bar sides in one pool. A triangle of three curves then moves the next five
+  rows' bar sides to the other pool. The generator places every curve by the
+  rule, from either pool as the previous one, and requires the two halves on
+  opposite pools.
+
+The held flag of an entry is set from a compare of each engine's write index.
+With the compare of one entry changed by hand, so that it matches the index
+with bit 3 inverted, the runs fail as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Entries caught
+     - Entries that survive every run
+   * - 0
+     - 0 to 12, 15
+     - 13, 14
+   * - 1
+     - 2, 4 to 15
+     - 0, 1, 3
+
+A survivor leaks a held flag rather than losing a curve. Engine 0 takes the
+lowest free entry and engine 1 the highest, so the entry whose flag the
+mutant sets is one that the other end reaches last, and the mutant's own entry
+is held already when its engine reaches it. One entry fewer only costs spills,
+and spills do not change the pixels. Only a timed window in which every entry
+is needed could catch it, and the store does not offer one: in band 5 of
+``edges`` engine 1 spills 12 new curves while entry 0 is free
+(``held=1111111111111110`` in a probe of the store in a copy of the bench).
+The specification's section Curve lists and raster says that only a new curve
+that continues while all 16 entries are held is spilled, so this is a
+difference between the RTL and the specification. It is listed in
+``tb/pending`` as ``store_last_entry``.
+
+The sign-off command's ``lock``, ``design``, ``bench``, ``coverage`` and
+``mutants`` checks pass on both levels (top at 2 jobs, tile at 2 jobs)::
+
+    top   PASS  mutants      2 of 2 items passed, 908 s
+            note: survivor 10 (all): rtl/ras_raster_sequencer.sv:149: bit 1 of a constant inverted in 'since_fire < 4'(ROW_CYCLES)', ...
+    tile  PASS  mutants      2 of 2 items passed, 122 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top
+     - Tile
+   * - Lines
+     - 100% (1,355 of 1,355)
+     - 100% (222 of 222)
+   * - Branches
+     - 98.4% (611 of 621)
+     - 100% (78 of 78)
+   * - Mutants, all modules
+     - 29 of 30
+     - 28 of 30
+   * - Mutants, control logic
+     - 20 of 20
+     - 19 of 20
+
+The top's draw holds the held compare of engine 1 (number 3) and the near
+compare of the decoder (number 92). Both are caught by ``contract``. Number 3
+survived a run in which band 0 of ``contract`` held the new records with long
+moves, which changed the order of insertions, so those records now have a band
+of their own. The catch rests on that order, not on a check of the flag. The
+tile's survivors are an inverted clock at a bank's clock gate, the saturation
+constant of the finisher (256 against 257, which gives the same dose) and the
+reset of ``row_end_delay`` in the step input. They were not examined here.
+
+Not run or not settled:
+
+- ``make proof`` fails to elaborate, because its miter connects the port
+  ``table_yield``, which the raster sequencer no longer has. The ``since_fire``
+  survivor is therefore not proved equivalent on this RTL.
+- No run times a row that needs every entry of the state store, so the held
+  compare survivors above and ``store_last_entry`` go unchecked.
+- The ten uncovered top branches were not examined.

@@ -46,6 +46,8 @@ FIGURE_WORKLOAD = 1
 FIGURE_DR1 = 2
 FIGURE_DR3 = 3
 FIGURE_DR5 = 4
+FIGURE_PACED = 6
+FIGURE_UNEVEN = 7
 
 BAND_ROWS = 32
 BAND_BEATS = 256
@@ -57,6 +59,9 @@ STALL_BASE = 18
 SECOND_WINDOW_BASE = 26
 PHASE_OFFSET = 29
 STEADY_WINDOW_BASE = 30
+THIRD_WINDOW_BASE = 56
+FOURTH_WINDOW_BASE = 59
+TIMED_BANDS_BASE = 62
 STALL_SLOTS = 8
 MAX_SEGMENTS = 4
 INPUT_DEPTH = 16384
@@ -64,6 +69,8 @@ BEAT_DEPTH = 8192
 ORDER_DEPTH = 16384
 MAX_REPEAT = 0xFFFF
 SPREAD_LEAD = 5
+PACED_CYCLES = 288
+PACED_WAIT = 64
 
 
 def fixed(value):
@@ -89,11 +96,33 @@ class Record:
         return control[0][1] >> 8
 
     def valid(self):
+        """In the contract and ordinary: y-monotone and within 8 px on each
+        axis, so that the decoder sends it on whole."""
         control = self.control
         if model_decoder.is_horizontal(control):
             return True
+        if not model_decoder.meets_contract(control, self.start_row // BAND_ROWS):
+            return False
         control, _ = model_decoder.orient(control)
-        return model_decoder.meets_contract(control, self.start_row // BAND_ROWS)
+        xs = [x for x, _ in control]
+        ys = [y for _, y in control]
+        return (ys == sorted(ys) and max(xs) - min(xs) <= model_decoder.SPAN_LIMIT
+                and max(ys) - min(ys) <= model_decoder.SPAN_LIMIT)
+
+    def curves(self):
+        """The curves that the decoder makes of the record, in stream order."""
+        control = self.control
+        if model_decoder.is_horizontal(control):
+            return []
+        curves = []
+        for points, _, _ in model_decoder.halve_record(control):
+            if model_decoder.is_horizontal(points):
+                continue
+            points, winding = model_decoder.orient(points)
+            for curve, k in model_decoder.record_curves(points):
+                curves.append(model_curves.Curve(tuple(x for x, _ in curve), tuple(y for _, y in curve),
+                                                 k, winding))
+        return curves
 
     def word(self):
         return encode_record(self.points)
@@ -380,19 +409,22 @@ class Scene:
             self.bands.setdefault(band, []).append(record)
 
     def emit(self, stream, bands, pace=0, rng=None, last=None, close=True):
-        """Send each band's records in row order, then its marker.
+        """Send each band's records in row order, then its marker, and return
+        the records in the order sent.
 
         With pace set, idle cycles spread each band over that many cycles. A
         band that repeats the one before it one band lower is sent as a
         repeat of its entries.
         """
         previous = None
+        sent = []
         for band in bands:
             records = sorted(self.bands.get(band, []), key=lambda record: record.start_row)
             if rng is not None:
                 rng.shuffle(records)
             if last is not None:
                 records.extend(last.pop(band, []))
+            sent.extend(records)
             signature = [(record.kind, record.points) for record in records]
             if previous is not None and close and signature == previous[0]:
                 stream.repeat(previous[1], 1, BAND_ROWS * 16)
@@ -414,6 +446,7 @@ class Scene:
                 stream.marker()
             shifted = [(kind, [(x, y + BAND_ROWS * 16) for x, y in points]) for kind, points in signature]
             previous = (shifted, len(stream.entries) - first) if close and rng is None else None
+        return sent
 
 
 def engine_load(scene, bands):
@@ -422,12 +455,7 @@ def engine_load(scene, bands):
     visits = {}
     for band in bands:
         for record in scene.bands.get(band, []):
-            control, winding = record.oriented()
-            if model_decoder.is_horizontal(control):
-                continue
-            for points, k in model_decoder.record_curves(control):
-                curve = model_curves.Curve(tuple(x for x, _ in points), tuple(y for _, y in points),
-                                           k, winding)
+            for curve in record.curves():
                 row_counts = counts.setdefault(curve.start_row, [0, 0])
                 pool = 0 if row_counts[0] <= row_counts[1] else 1
                 row_counts[pool] += 1
@@ -443,6 +471,37 @@ def engine_load(scene, bands):
                   for entry in visits.values()), default=0)
     steps = max((sum(entry[2]) for entry in visits.values()), default=0)
     return steps, lane, access
+
+
+def assign_pools(records, previous):
+    """Curves of records in stream order with the pool that the insertion
+    rule gives each: the pool with the lower count for the start row, or on a
+    tie the pool that did not take the previous curve. previous is the pool
+    of the curve inserted before the first record. No pool runs full here."""
+    counts = {}
+    placed = []
+    for record in records:
+        for curve in record.curves():
+            row_counts = counts.setdefault(curve.start_row, [0, 0])
+            if row_counts[0] != row_counts[1]:
+                pool = 0 if row_counts[0] < row_counts[1] else 1
+            else:
+                pool = 1 - previous
+            row_counts[pool] += 1
+            previous = pool
+            placed.append((curve, pool))
+    return placed
+
+
+def pool_rows(placed):
+    """Lane beats and continuing curves of each pool, by row."""
+    rows = {}
+    for curve, pool in placed:
+        for row, _ in model_curves.curve_parts(curve):
+            rows.setdefault(row, [[0, 0], [0, 0]])[0][pool] += 1
+        for row in range(curve.start_row, curve.end_row):
+            rows.setdefault(row, [[0, 0], [0, 0]])[1][pool] += 1
+    return rows
 
 
 # Closed contours
@@ -506,6 +565,11 @@ class Case:
         self.second_figure = FIGURE_NONE
         self.second_window = (0, 0)
         self.steady_window = (0, 0)
+        self.third_figure = FIGURE_NONE
+        self.third_window = (0, 0)
+        self.fourth_figure = FIGURE_NONE
+        self.fourth_window = (0, 0)
+        self.timed_bands = None
         self.closed = False
         self.cmap_pattern = 0
         self.cmap_seed = 1
@@ -595,6 +659,15 @@ class Case:
         put(SECOND_WINDOW_BASE + 2, self.second_window[1], "second window end band")
         put(STEADY_WINDOW_BASE, self.steady_window[0], "steady window first band")
         put(STEADY_WINDOW_BASE + 1, self.steady_window[1], "steady window end band")
+        put(THIRD_WINDOW_BASE, self.third_figure, "third figure")
+        put(THIRD_WINDOW_BASE + 1, self.third_window[0], "third window first band")
+        put(THIRD_WINDOW_BASE + 2, self.third_window[1], "third window end band")
+        put(FOURTH_WINDOW_BASE, self.fourth_figure, "fourth figure")
+        put(FOURTH_WINDOW_BASE + 1, self.fourth_window[0], "fourth window first band")
+        put(FOURTH_WINDOW_BASE + 2, self.fourth_window[1], "fourth window end band")
+        if self.timed_bands is not None:
+            put(TIMED_BANDS_BASE, self.timed_bands[0] + 1, "first timed band, plus one")
+            put(TIMED_BANDS_BASE + 1, self.timed_bands[1] + 1, "second timed band, plus one")
         put(16, self.cmap_pattern, "passing bus pattern")
         put(17, self.cmap_seed, "passing bus seed")
         for index, (mode, amount, seed) in enumerate(self.stalls):
@@ -737,6 +810,72 @@ def run_workload():
     return case
 
 
+def vertical_side(x, levels, upward):
+    """Vertical edge at x cut at the given y levels, in contour order."""
+    records = [line((x, y0), (x, y1)) for y0, y1 in zip(levels, levels[1:])]
+    if upward:
+        records = [Record(BEZIER, list(reversed(record.points))) for record in reversed(records)]
+    return records
+
+
+def side_levels(top, bottom, first, period):
+    """top, every period rows from first on, and bottom."""
+    levels = [top]
+    while first < bottom:
+        levels.append(first)
+        first += period
+    return levels + [bottom]
+
+
+def uneven_bars(top, bottom):
+    """Three tall bars whose rows hold 16 lane beats of continuing curves.
+
+    The four sides of the first two bars are cut every 4 rows, a quarter row
+    below each row boundary and staggered by a row, into curves of 8 steps
+    that take 12 lane beats over 5 rows. The two sides of the third bar are
+    cut every 2 rows on the row boundary, staggered by a row, into curves of
+    4 steps and 4 beats. A steady row therefore starts one long curve and then
+    one short one, which the insertion rule puts in opposite pools, and holds
+    12 beats of the long curves and 4 of the short ones.
+    """
+    row = math.floor(top)
+    records = []
+    for phase, x in enumerate((20.5, 28.5, 60.5, 68.5)):
+        levels = side_levels(top, bottom, top + phase + 1, 4)
+        records.append(vertical_side(x, levels, upward=phase % 2 == 0))
+    for phase, x in enumerate((100.5, 104.5)):
+        levels = side_levels(top, bottom, row + phase + 1, 2)
+        records.append(vertical_side(x, levels, upward=phase % 2 == 0))
+    return [record for side in records for record in side]
+
+
+def check_uneven(records, rows):
+    """Require 12 beats on one pool's curves and 4 on the other's in every
+    row, whichever pool took the curve before the first record."""
+    for previous in (0, 1):
+        counts = pool_rows(assign_pools(records, previous))
+        heavy = None
+        for row in rows:
+            beats, continuing = counts.get(row, [[0, 0], [0, 0]])
+            pool = 0 if beats[0] > beats[1] else 1
+            if sorted(beats) != [4, 12] or heavy not in (None, pool):
+                raise ValueError(f"uneven row {row}: beats {beats} on pools 0 and 1")
+            heavy = pool
+        print(f"    uneven, previous curve in pool {previous}: rows {rows[0]} to {rows[-1]} hold "
+              f"{beats[heavy]} beats of {continuing[heavy]} continuing curves on pool {heavy} and "
+              f"{beats[1 - heavy]} of {continuing[1 - heavy]} on pool {1 - heavy}")
+
+
+def short_bars(band):
+    """Two short bars in every row of the band."""
+    top = band * BAND_ROWS
+    records = []
+    for row in range(top, top + BAND_ROWS):
+        for left in (40.25 + row % 5, 170.5 - row % 3):
+            records += rectangle(left, row + 0.25, left + 3.5, row + 0.75, cuts=[])
+    return records
+
+
 def run_dr1():
     stream = Stream("dr1")
     scene = Scene()
@@ -745,11 +884,34 @@ def run_dr1():
         scene.add(hole(hole_center(boundary), boundary))
     report_load(scene, range(3, bands - 1))
     scene.emit(stream, range(bands))
+
+    # Rows of 16 steps of continuing curves, 12 of them on one pool's
+    # curves, after the output has run dry
+    stream.sync(bands * BAND_BEATS)
+    uneven = Scene()
+    uneven_bands = range(bands, bands + 5)
+    uneven.add(uneven_bars(bands * BAND_ROWS + 2.25, (bands + 4) * BAND_ROWS + 8.25))
+    sent = uneven.emit(stream, uneven_bands)
+    check_uneven(sent, range((bands + 1) * BAND_ROWS, (bands + 4) * BAND_ROWS))
+
+    # Time two bands of short bars from their markers, each marked with the
+    # raster idle, the second while the third band's records go in.
+    timed = bands + 5
+    stream.sync(timed * BAND_BEATS)
+    bars = Scene()
+    for band in range(timed, timed + 3):
+        bars.add(short_bars(band))
+    bars.emit(stream, [timed])
+    stream.sync((timed + 1) * BAND_BEATS)
+    bars.emit(stream, [timed + 1, timed + 2])
     stream.close()
 
     case = Case("dr1", stream)
     case.figure = FIGURE_DR1
     case.window = (3, bands)
+    case.fourth_figure = FIGURE_UNEVEN
+    case.fourth_window = (bands + 1, bands + 4)
+    case.timed_bands = (timed, timed + 1)
     case.status = (False, False, 0)
     case.closed = True
     return case
@@ -788,6 +950,22 @@ def run_dr3():
         stream.records(low.bands.get(band, []))
     for band in range(bands, bands + 4):
         stream.marker()
+
+    # Send the first band of a second set of rectangles at once behind an
+    # empty band, then one band every 288 cycles, 8 records in 9 cycles. The
+    # empty band and a short wait put each marker 60 to 160 cycles ahead of
+    # the raster at 8 cycles a row.
+    paced = bands + 5
+    stream.sync((paced - 1) * BAND_BEATS)
+    later = Scene()
+    for left, right in ((12.7, 33.1), (72.4, 95.9), (128.3, 149.6), (203.2, 238.8)):
+        later.add(half_row_rectangle(left, paced * BAND_ROWS, right, (paced + 6) * BAND_ROWS))
+    report_load(later, range(paced + 1, paced + 5))
+    stream.records(later.bands[paced])
+    stream.marker()
+    stream.marker()
+    stream.idle(PACED_WAIT)
+    later.emit(stream, range(paced + 1, paced + 6), pace=PACED_CYCLES)
     stream.close()
 
     case = Case("dr3", stream)
@@ -795,6 +973,8 @@ def run_dr3():
     case.window = (2, bands)
     case.second_figure = FIGURE_DR5
     case.second_window = (bands + 2, bands + 4)
+    case.third_figure = FIGURE_PACED
+    case.third_window = (paced + 1, paced + 5)
 
     # The last band of the first part is rasterized after the last insertion,
     # inside the throughput condition, so its rows take 8 cycles each.
@@ -893,13 +1073,12 @@ def boundary_step_shape(rng, row):
         right = Record(BEZIER, points)
         if not right.valid() or model_decoder.is_horizontal(right.control):
             continue
-        control, _ = right.oriented()
-        curves = model_decoder.record_curves(control)
-        if len(curves) != 1 or control[0][1] >> 8 != row or control[3][1] >= boundary + 256:
+        curves = right.curves()
+        if len(curves) != 1 or curves[0].start_row != row or curves[0].cy[3] >= boundary + 256:
             continue
-        curve_points, k = curves[0]
+        k = curves[0].k
         steps = 1 << k
-        c0, c1, c2, c3 = (y for _, y in curve_points)
+        c0, c1, c2, c3 = curves[0].cy
         a = (c3 - c0) - 3 * (c2 - c0) + 3 * (c1 - c0)
         b = 3 * (c2 - c0) - 6 * (c1 - c0)
         c = 3 * (c1 - c0)
@@ -916,13 +1095,11 @@ def notch_area(records):
     """Area terms, in 2^-17 px^2, of the pieces of records in each (row, column)."""
     terms = {}
     for record in records:
-        control, winding = record.oriented()
-        for points, k in model_decoder.record_curves(control):
-            curve = model_curves.Curve(tuple(x for x, _ in points), tuple(y for _, y in points), k, winding)
+        for curve in record.curves():
             for row, (x0, y0, x1, y1, slope, _) in model_curves.curve_parts(curve):
                 for u0, v0, u1, v1 in model_tile.pieces(x0, y0, x1, y1, slope):
                     column = (u0 + u1) >> 9
-                    height = -(v1 - v0) if winding else v1 - v0
+                    height = -(v1 - v0) if curve.winding else v1 - v0
                     terms.setdefault((row, column), []).append(height * (512 - (u0 + u1 - 512 * column)))
     return terms
 
@@ -963,6 +1140,55 @@ def bypass_row(rng, row):
         left = 8.5 + 62.0 * index + rng.randrange(16) / 16
         records += rectangle(left, row + 0.125, left + 3.25, row + 0.875, cuts=[])
     return records
+
+
+def store_ladder(top):
+    """Two halves of five rows, each row starting two tall bars and two dots.
+
+    Each bar side is one curve of 8 steps over 7 rows, and each dot holds
+    two curves inside its row. The records of a row go bar, dot, bar, dot,
+    so the insertion rule puts the four bar sides of every row in one pool
+    and the dots in the other. The pool of the bar sides holds 16 continuing
+    curves after four rows and spills in the fifth. A triangle of three
+    curves in its own row between the halves moves the bar sides of the
+    second half to the other pool.
+    """
+    records = []
+    column = 0
+    for half in range(2):
+        first = top + 1 + 14 * half
+        if half:
+            row = first - 2
+            records += polygon([(244.0, row + 0.2), (246.0, row + 0.5), (245.0, row + 0.8)], cuts=[])
+        for row in range(first, first + 5):
+            for _ in range(2):
+                left = 4.0 + 12.0 * column
+                column += 1
+                bar = rectangle(left, row + 0.25, left + 2.5, row + 6.25, cuts=[])
+                dot = diamond(left + 7.0, row + 0.25, 0.4, 0.5)
+                records += [bar[0], dot[0], bar[1], dot[1]]
+    return records
+
+
+def check_ladder(records, top):
+    """Require the bar sides of one half on pool 0 and of the other on pool
+    1, whichever pool took the curve before the first record."""
+    for previous in (0, 1):
+        placed = assign_pools(records, previous)
+        halves = []
+        for half in range(2):
+            first = top + 1 + 14 * half
+            pools = {pool for curve, pool in placed
+                     if first <= curve.start_row < first + 5 and curve.end_row > curve.start_row}
+            dots = {pool for curve, pool in placed
+                    if first <= curve.start_row < first + 5 and curve.end_row == curve.start_row}
+            if len(pools) != 1 or dots != {1 - min(pools)}:
+                raise ValueError(f"store ladder half {half}: bar sides on pools {pools}, dots on {dots}")
+            halves.append(min(pools))
+        if sorted(halves) != [0, 1]:
+            raise ValueError(f"store ladder: both halves put their bar sides on pool {halves[0]}")
+        print(f"    store ladder, previous curve in pool {previous}: 20 bar sides in rows {top + 1} to "
+              f"{top + 5} on pool {halves[0]}, in rows {top + 15} to {top + 19} on pool {halves[1]}")
 
 
 def run_edges():
@@ -1033,7 +1259,12 @@ def run_edges():
         shapes.append(bypass_row(rng, row))
     for shape in shapes:
         scene.add(shape)
-    scene.emit(stream, range(5))
+
+    # Band 5: fill the curve state store from either end until it spills
+    ladder = store_ladder(5 * BAND_ROWS)
+    scene.add(ladder)
+    check_ladder(ladder, 5 * BAND_ROWS)
+    scene.emit(stream, range(6))
     stream.close()
 
     case = Case("edges", stream)
@@ -1054,11 +1285,10 @@ def run_reset():
     first.emit(stream, range(12))
     stream.reset(TRIGGER_OUTPUT, 300, 16)
 
-    # After the first reset, the widening holds a B-spline record of too wide a
-    # reach for one parity of the table clear, and after the second for the
-    # other.
+    # After the first reset, the widening holds a B-spline record for one
+    # parity of the table clear, and after the second for the other.
     lead = sorted(first.bands[0], key=lambda record: record.start_row)
-    spread_records(stream, lead[:SPREAD_LEAD], 1)
+    spline_lead(stream, lead[:SPREAD_LEAD], 1)
     first.bands[0] = lead[SPREAD_LEAD:]
     first.emit(stream, range(12))
     first.bands[0] = lead
@@ -1068,7 +1298,7 @@ def run_reset():
     for band in range(3):
         second.add(light_band(band, band + 1))
     lead = sorted(second.bands[0], key=lambda record: record.start_row)
-    spread_records(stream, lead[:SPREAD_LEAD], 0)
+    spline_lead(stream, lead[:SPREAD_LEAD], 0)
     second.bands[0] = lead[SPREAD_LEAD:]
     stream.config(100, tile=1)
     stream.config(9, register=0)
@@ -1078,7 +1308,7 @@ def run_reset():
     case = Case("reset", stream)
     case.stalls = [(STALL_RANDOM, 128, 51), (STALL_BURST, 12, 52)]
     case.phase_beats = 200
-    case.status = (True, False, 3)
+    case.status = (True, False, 1)
     case.closed = True
     return case
 
@@ -1094,18 +1324,53 @@ def smooth_contour(top):
             for index in range(len(control))]
 
 
-def report_smooth_contour():
-    """Show what the monotone contract does to a smooth closed B-spline contour."""
-    model = Rasterizer()
-    for record in smooth_contour(2.0):
-        model.push(BSPLINE, record.word())
-    model.push(MARKER, encode_marker())
-    model.finish()
-    found = open_rows(model, model.beats)
-    print(f"    smooth B-spline contour: {model.stat_dropped} of {len(smooth_contour(2.0))} records dropped")
-    for row, carry, dosed in found:
-        print(f"    limit: row {row} is open, carry {carry}, dosed from column {dosed} to the frame's east edge")
-    return found
+def spline_circle(center_x, center_y, radius, points=16):
+    """Closed uniform B-spline contour on a circle of control points, turned
+    half a step so that the records at the top and bottom hold the y
+    extremes inside them."""
+    angles = [2 * math.pi * (index + 0.5) / points for index in range(points)]
+    return cyclic_spline([(fixed(center_x + radius * math.cos(angle)), fixed(center_y + radius * math.sin(angle)))
+                          for angle in angles])
+
+
+def wide_bezier(left, top):
+    """A Bezier edge 18 px wide that turns back in y, closed by straight
+    edges of at most 7.5 px."""
+    points = [(left, top + 2.0), (left + 6.0, top), (left + 12.0, top + 8.0), (left + 18.0, top + 6.0)]
+    curve = Record(BEZIER, [(fixed(x), fixed(y)) for x, y in points])
+    return [curve] + edge(points[3], points[0], [])
+
+
+def closed_with(record, points):
+    """A record closed back to its first point through the given points."""
+    start = [(x / 16, y / 16) for x, y in record.points]
+    path = [start[3]] + list(points) + [start[0]]
+    return [record] + [line(path[index], path[index + 1]) for index in range(len(path) - 1)]
+
+
+def curve_count(records):
+    return sum(len(record.curves()) for record in records)
+
+
+def neighbour_moves(top):
+    """Shapes whose record has a move of over 8 px between neighbouring
+    points, on each of the three moves, eastward and westward, then southward
+    and northward. The other axis bows, so that a curve drawn whole instead
+    of halved changes the doses."""
+    records = []
+    across = ([0.0, 8.0625, 0.5, 1.0], [4.0, 0.0, 8.0625, 1.0], [8.0, 1.0, 0.0, 8.0625])
+    down = ([0.0, 8.0625, 8.5, 9.0], [0.0, 0.25, 8.3125, 12.0], [0.0, 0.5, 1.0, 9.0625])
+    for move in range(3):
+        for backward in (False, True):
+            left = 174.0 + 9.0 * (2 * move + backward)
+            xs = [8.0625 - x if backward else x for x in across[move]]
+            points = [(fixed(left + x), fixed(top + 2.0 + y)) for x, y in zip(xs, (0.0, 2.0, 4.0, 6.0))]
+            records += closed_with(Record(BEZIER, points), [])
+            points = [(fixed(left + x), fixed(top + 11.0 + y)) for x, y in zip((0.0, 7.5, 7.5, 0.0), down[move])]
+            if backward:
+                points.reverse()
+            records += closed_with(Record(BEZIER, points), [])
+    return records
 
 
 def overflow_band(stream, band, rows):
@@ -1126,20 +1391,38 @@ def overflow_band(stream, band, rows):
         stream.repeat(len(row), rows - 17, 20)
 
 
-def spread_records(stream, lead, idle):
-    """Send B-spline records whose control points lie too far apart, in y and
-    then in x, behind records that fill the decoder's last stages.
+def cyclic_spline(points):
+    """Closed uniform B-spline contour through a cycle of control points in
+    1/16 px."""
+    return [Record(BSPLINE, [points[(index + offset) % len(points)] for offset in range(4)])
+            for index in range(len(points))]
 
-    Taken modulo 2^15, the sums of these points would widen to points inside
-    the contract, so only the reach check drops them. While the bucket table
-    is cleared after reset, the x record waits in the widening's first stage,
-    for an odd or even number of cycles as the idle cycles before it decide.
+
+def spread_records(stream, lead, idle):
+    """Send two closed B-spline contours whose control points lie far apart,
+    in y and then in x, behind records that fill the decoder's last stages.
+
+    The widening's dividends reach -13776 in y and 51616 in x, outside the
+    range -12288 to 20479 of a 15-bit form. While the bucket table is cleared
+    after reset, the first record waits in the widening's first stage, for an
+    odd or even number of cycles as the idle cycles before it decide.
     """
     stream.records(lead)
     if idle:
         stream.idle(idle)
-    stream.record(Record(BSPLINE, list(zip((1600, 1616, 1632, 1648), (289, 166, 139, 3880)))))
-    stream.record(Record(BSPLINE, list(zip((3441, 3720, 3480, 254), (80, 96, 112, 128)))))
+    stream.records(cyclic_spline(list(zip((1600, 1616, 1632, 1648), (289, 1000, 139, 960)))))
+    stream.records(cyclic_spline(list(zip((3441, 3720, 3480, 254), (80, 96, 112, 128)))))
+
+
+def spline_lead(stream, lead, idle):
+    """Send a B-spline hole behind records that fill the decoder's last
+    stages, so that it waits in the widening while the bucket table is
+    cleared after reset, for an odd or even number of cycles as the idle
+    cycles before it decide."""
+    stream.records(lead)
+    if idle:
+        stream.idle(idle)
+    stream.records(hole(110.5, 7.0, full=40, diagonal=28))
 
 
 def run_contract():
@@ -1155,20 +1438,28 @@ def run_contract():
     stream.record(line((-0.5, 3.0), (2.0, 5.0)))
     stream.record(line((255.0, 3.0), (256.0625, 5.0)))
     stream.record(line((10.0, -0.5), (11.0, 3.0)))
-    stream.record(Record(BEZIER, [(fixed(30.0), fixed(10.0)), (fixed(30.5), fixed(9.5)),
-                                  (fixed(31.0), fixed(11.0)), (fixed(31.5), fixed(12.0))]))
-    stream.record(Record(BEZIER, [(fixed(10.0), fixed(5.0)), (fixed(14.0), fixed(5.5)),
-                                  (fixed(18.0625), fixed(6.0)), (fixed(18.0625), fixed(7.0))]))
 
-    # Spans over 8 px between two points that are not neighbours, one pair a
-    # record, eastward and westward
+    # The decoder halves records that turn back in y or span over 8 px, so
+    # each of these is closed into a shape and drawn.
+    halved = closed_with(Record(BEZIER, [(fixed(30.0), fixed(10.0)), (fixed(30.5), fixed(9.5)),
+                                         (fixed(31.0), fixed(11.0)), (fixed(31.5), fixed(12.0))]), [])
+    halved += closed_with(Record(BEZIER, [(fixed(10.0), fixed(5.0)), (fixed(14.0), fixed(5.5)),
+                                          (fixed(18.0625), fixed(6.0)), (fixed(18.0625), fixed(7.0))]),
+                          [(14.0, 7.5)])
+
+    # Spans over 8 px between two points that are not neighbours, eastward
+    # and westward
     for first, second in ((0, 2), (0, 3), (1, 3)):
         for near, far in ((50.0, 58.0625), (58.0625, 50.0)):
             xs = [54.0] * 4
             xs[first] = near
             xs[second] = far
-            stream.record(Record(BEZIER, [(fixed(x), fixed(y)) for x, y in zip(xs, (5.0, 5.5, 6.0, 7.0))]))
-    stream.record(line((30.0, 2.0), (30.5, 10.0625)))
+            halved += closed_with(Record(BEZIER, [(fixed(x), fixed(y)) for x, y in zip(xs, (5.0, 5.5, 6.0, 7.0))]),
+                                  [(54.0, 8.0)])
+    halved += closed_with(line((30.0, 2.0), (30.5, 10.0625)), [(28.5, 6.0)])
+
+    stream.records(halved)
+    print(f"    {len(halved)} records that turn back in y or span over 8 px make {curve_count(halved)} curves")
 
     stream.config(5, tile=2, register=0)
     stream.config(5, tile=2, register=2)
@@ -1185,11 +1476,16 @@ def run_contract():
     stream.records(polygon([(120.0, 2.0), (124.0, 2.0), (116.0, 10.0), (112.0, 10.0)], cuts=[]))
     stream.marker()
 
-    # Band 1: starts above the open band and too far below it
+    # Band 1: starts above the open band and too far below it, and ends in
+    # the window with a middle point above or below it
     stream.records(light_band(1, 1))
     stream.record(line((50.0, 10.0), (51.0, 12.0)))
     stream.record(line((50.0, 288.5), (51.0, 290.0)))
     stream.records(rectangle(60.25, 287.25, 75.5, 290.0, cuts=[]))
+    stream.record(Record(BEZIER, [(fixed(90.0), fixed(33.0)), (fixed(91.0), fixed(31.5)),
+                                  (fixed(92.0), fixed(34.0)), (fixed(93.0), fixed(36.0))]))
+    stream.record(Record(BEZIER, [(fixed(90.0), fixed(285.0)), (fixed(91.0), fixed(288.5)),
+                                  (fixed(92.0), fixed(288.0)), (fixed(93.0), fixed(287.5))]))
     stream.marker()
 
     # Bands 2 and 4 overflow; band 4 saturates the drop count.
@@ -1199,17 +1495,23 @@ def run_contract():
     stream.marker()
     overflow_band(stream, 4, 24)
     stream.marker()
-    for band in range(5, 10):
-        stream.records(light_band(band, band) if band == 6 else [])
-        if band == 7:
-            report_smooth_contour()
-            stream.records(smooth_contour(band * BAND_ROWS))
+    # Smooth contours whose records turn back in y, a wide Bezier edge
+    # and records with a move of over 8 px between neighbours
+    shapes = {6: light_band(6, 6), 7: smooth_contour(7 * BAND_ROWS),
+              8: spline_circle(120.5, 8 * BAND_ROWS + 16.0, 7.0),
+              9: wide_bezier(160.25, 9 * BAND_ROWS + 10.0), 10: neighbour_moves(10 * BAND_ROWS)}
+    for band in range(5, 11):
+        records = shapes.get(band, [])
+        if band > 6:
+            print(f"    band {band}: {len(records)} records make {curve_count(records)} curves")
+        stream.records(records)
         stream.marker()
     stream.close()
 
     case = Case("contract", stream)
     case.stalls = [(STALL_RANDOM, 180, 61)]
     case.status = (True, True, 255)
+    case.closed = True
     return case
 
 
