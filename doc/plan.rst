@@ -615,13 +615,17 @@ the second cycle after the write. At the end of a row the curve whose last step
 reaches the edge goes on into the next row without a store write, unless a new
 curve of that row is waiting.
 
-Only a new curve that continues while all 16 entries are held is spilled: its
+A new curve that continues takes a free entry, engine 0 the lowest and engine 1
+the highest. Engine 1 takes one only while at least two are free, so that the
+two engines never take the same entry, and both see the free entries of the
+cycle before. A new curve that finds no entry for its engine is spilled: its
 pool word is read and written back with its link set to the head of a spill list
 for the next row. New curves are stepped first, so the entries held when the row
 starts count against them even where their curves end in the row. No curve is
 spilled in a row where the entries held at its start and the new curves that
-continue number at most 16, which every row of at most 16 steps meets. An engine reads a row's spill list only once the row is
-stepped, which is after every visit of the row before has ended and its spill
+continue number at most 15, which every row of at most 15 steps meets. At 16,
+engine 1's last new curve can find one entry free and spill. An engine reads a
+row's spill list only once the row is stepped, which is after every visit of the row before has ended and its spill
 write is done, so no curve is spilled into a list that has been read. Each
 spilled curve is then stepped again from step 0. The steps above the row are
 taken but not sent, so the lane parts are the same as from the store.
@@ -802,7 +806,7 @@ throughput:
 - more pool accesses in a band than its cycles, as in a band of dense short
   curves inserted while the raster works on the band before it
 - the row after a row whose held entries and continuing new curves number more
-  than 16. That row spills new curves, which can happen in a row of 17 steps
+  than 15 (section Curve lists and raster). That row can spill new curves, which can happen in a row of 17 steps
   (11 kept curves that end and 6 new curves that continue), and the next row
   then steps each spilled curve again from step 0
 
