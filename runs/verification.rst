@@ -545,10 +545,10 @@ and spills do not change the pixels. Only a timed window in which every entry
 is needed could catch it, and the store does not offer one: in band 5 of
 ``edges`` engine 1 spills 12 new curves while entry 0 is free
 (``held=1111111111111110`` in a probe of the store in a copy of the bench).
-The specification's section Curve lists and raster says that only a new curve
-that continues while all 16 entries are held is spilled, so this is a
-difference between the RTL and the specification. It is listed in
-``tb/pending`` as ``store_last_entry``.
+The specification's section Curve lists and raster then said that only a new
+curve that continues while all 16 entries are held is spilled. The RTL lets
+engine 1 take an entry only while two are free, so that the engines never take
+the same one, and the specification now states that rule.
 
 The sign-off command's ``lock``, ``design``, ``bench``, ``coverage`` and
 ``mutants`` checks pass on both levels (top at 2 jobs, tile at 2 jobs)::
@@ -587,9 +587,10 @@ reset of ``row_end_delay`` in the step input. They were not examined here.
 
 Not run or not settled:
 
-- ``make proof`` fails to elaborate, because its miter connects the port
-  ``table_yield``, which the raster sequencer no longer has. The ``since_fire``
-  survivor is therefore not proved equivalent on this RTL.
+- ``make proof`` first failed to elaborate, because its miter connected the
+  port ``table_yield``, which the raster sequencer no longer has. The miter now
+  connects ``fetch_wait``, and the proof passes on this RTL (limit 10 proved
+  equal, limit 7 fails as it must).
 - No run times a row that needs every entry of the state store, so the held
-  compare survivors above and ``store_last_entry`` go unchecked.
+  compare survivors above go unchecked.
 - The ten uncovered top branches were not examined.
