@@ -142,17 +142,17 @@ mean arrival, not against the pin alone.
      - Mean arrival at the registers, sign-off
      - Run record
    * - SS, 0.63 V, 100 C
-     - 276.2 and 363.4 ps
-     - 355.4 ps
-     - Hand-off views
+     - 298.2 and 362.9 ps
+     - MEAN_SS
+     - Hand-off views, final layout
    * - TT
-     - 214.8 and 287.2 ps
-     - 267.8 ps
-     - Hand-off views
+     - 231.0 and 287.3 ps
+     - MEAN_TT
+     - Hand-off views, final layout
    * - FF
-     - 180.5 and 245.0 ps
-     - 221.0 ps
-     - Hand-off views
+     - 193.7 and 247.8 ps
+     - MEAN_FF
+     - Hand-off views, final layout
 
 The Liberty figures carry the 5% OCV derate of the constraints on each side.
 Inside the macro, the clock arrivals at all 39,312 tile flops spread over
@@ -233,8 +233,8 @@ Scan
 
 The macro has eight scan chains, shifted at 100 MHz with ``scan_en`` at 1.
 ``scan_en`` is 0 in functional mode. The chains were traced and shifted through
-the routed netlists by the project's scan shift check (run record Hand-off
-views).
+the routed netlists by the project's scan shift check (run record Own checks,
+final layout after the curve unit's rework).
 
 .. list-table::
    :header-rows: 1
@@ -254,10 +254,10 @@ views).
      - 9, placed as for chains 0 and 2
    * - 4 to 7
      - The top's other registers, in four bands from west to east
-     - 3,171 each
+     - 4,164 (chain 4) and 4,165
      - none
 
-Chains 0 to 3 return the shifted data true and chains 4 to 7 return it
+Chains 0 to 4 return the shifted data true and chains 5 to 7 return it
 inverted. The lockup latches open on the falling edge, so the bit from
 ``scan_in`` of chains 0 to 3 passes its latch in the first half of the cycle,
 and each tile's last bit passes in the second half. The longest chain needs

@@ -15,17 +15,18 @@ interface specification.
 Data flow
 =========
 
-A record enters on the west edge, is converted to a Bezier segment, oriented
-top to bottom and checked against the input contract. A long segment is split
-in two. Each curve then waits in the curve lists, in a bucket for its starting
+A record enters on the west edge, is converted to a Bezier segment and checked
+against the input contract. A segment that is not y-monotone or spans more than
+8 px is halved until every piece is, and each piece is oriented top to bottom.
+A long piece is split in two. Each curve then waits in the curve lists, in a bucket for its starting
 row, until the raster reaches that row and one of the two forward-difference
 engines reads it from its pool.
 
 In every row each engine steps its active curves in sub-pixel steps, clips the
 steps to the row and sends them into tile 0 on its own lane, one step a cycle.
 A curve that continues into the next row keeps its stepping state in a state
-store that both engines share, so it is read from the pool only once. The steps pass
-east from tile to tile, one register a tile. Each tile clips a step to its
+store that both engines share, so it is read from the pool only once. The
+steps pass east from tile to tile, one register a tile. Each tile clips a step to its
 32-pixel strip, splits it at column edges and adds the signed area and cover of
 every piece to the accumulators of the row.
 
@@ -53,29 +54,30 @@ counted by instance, so the curve lists and the engines share one row.
      - Registers the input stream and passes records, configuration packets and
        markers on in stream order
      - 1,500
-     - 661
+     - 659
    * - Contour decoder
      - top
-     - B-spline conversion, orientation, contract checks, step count, split
+     - B-spline conversion, halving into monotone pieces, orientation, contract
+       checks, step count, split
      - 3,000
-     - 9,949
+     - 15,495
    * - Curve lists and forward-difference engines (2)
      - top
      - Bucket table port and the open band's bucket words, free bitmaps,
        insertion and its write queues, raster sequencer, settings control, list
        walk, shared state store, stepping, row clip, slopes, lane output
      - 11,500
-     - 26,820
+     - 37,583
    * - Reorder
      - top
      - Gather of tile rows, band buffer, reader, output queue, raster hold
      - 4,000
-     - 2,984
+     - 2,977
    * - Passing bus, reset, status
      - top
      - Entry and exit registers, reset copies, status outputs
      - 1,500
-     - 3,088
+     - 3,233
    * - Coverage units (2)
      - tile
      - Column split, area and cover of each piece
@@ -103,7 +105,8 @@ counted by instance, so the curve lists and the engines share one row.
      - 873
 
 The tile has 19,432 cells (3,244 um\ :sup:`2`) against the requirements'
-estimate of 22,000. At synthesis the top has 59,264 cells and 16,675 registers
+estimate of 22,000. At synthesis the top has 59,947 cells (59,707 without
+buffers and ties, the count of sign-off's size check) and 16,675 registers
 besides its 15 macros, against the requirements' estimate of 16,000 cells of
 top logic and the sign-off limit of 48,000 (1.5 times the planned 32,000). Four
 things account for most of the difference. The run records Top cells and
@@ -117,7 +120,7 @@ to 16 steps give the figures.
   were buffers).
 - The contour decoder registers a whole record in each of its ten stages so
   that it can take an item every cycle and meet the clock, and its halving step
-  walks the halving tree with one piece held (15,347 cells and 3,026 registers,
+  walks the halving tree with one piece held (15,495 cells and 3,026 registers,
   396 of them in the halving step).
 - The engines keep continuing curves in one shared store of 16 entries of 197
   bits (3,152 registers, and 406 that stage its write-backs, 7,839 cells with
@@ -125,7 +128,7 @@ to 16 steps give the figures.
   and lets either engine step any kept curve (section Throughput).
 - The write queues hold 9 entries of 139 bits for each pool (2,502 registers)
   and a staging register of 141 bits, so that insertions take only the pool
-  cycles the raster leaves idle. The curve unit has 37,155 cells and 11,798
+  cycles the raster leaves idle. The curve unit has 37,583 cells and 11,798
   registers in all.
 
 The passing bus, reset and status row holds 536 registers, the 514 inverters

@@ -213,6 +213,29 @@ simulator)::
 
 Chains 2 and 3 match chains 0 and 1, and chains 5 to 7 match chain 4.
 
+Final layout after the curve unit's rework
+------------------------------------------
+
+``make handoff`` ran again on the layouts of commit fb5ae22 (the top of
+``top_closure_rework.rst``, run 5, and the unchanged tile), from the built
+layouts in 1 min 41 s. Every view was written and read back. The GDS check
+found geometry in every one of 186 cells of the tile and 287 of the top. The
+top's abstract keeps its 936 pins on the same edges and layers. The probe paths
+through the top's pins have setup slack of 335.1 ps (``pix_data[0]``) and more
+at SS, and the top's timing view gives a clock insertion of 298.2 to 362.9 ps
+at SS, 231.0 to 287.3 ps at TT and 193.7 to 247.8 ps at FF at 20 ps slew. In all 12
+constraint sessions the setup check is clean (every register clocked, every
+endpoint and input constrained). The top's functional session at SS reads the
+known port path short::
+
+      read-back: top func constraints at slow
+      worst setup slack -13.9 ps, worst hold slack 11.9 ps, setup tns -13.9 ps
+      rst_n to ctr_ready, setup: slack -13.9 ps
+
+As before, the layout tool's timer counts this path from another reference
+register than sign-off, which passes it (``top_signoff.rst``). The same path
+reads +24.7 ps at TT and +44.2 ps at FF, with hold +3.9 and +0.2 ps.
+
 Runs that must fail
 -------------------
 

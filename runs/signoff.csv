@@ -1,13 +1,15 @@
 name,figure,value
 tile,bench_cmap_latency_cycles,10
-tile,bench_cycles,3700
+tile,bench_cycles,3699
 tile,bench_dr1_row_cycles,8
-tile,bench_dr3_row_cycles,8.56
+tile,bench_dr3_row_cycles,8
 tile,bench_dr5_row_cycles,8
+tile,bench_paced_row_cycles,8
+tile,bench_uneven_row_cycles,8.8
 tile,bench_workload_cycles,2048
-tile,bench_workload_end_ns,3301
+tile,bench_workload_end_ns,3300
 tile,bench_workload_pixels,65536
-tile,bench_workload_start_ns,1253
+tile,bench_workload_start_ns,1252
 tile,cell_area_um2,3971.05
 tile,core_area_um2,5787.33
 tile,die_area_um2,6049.77
@@ -15,7 +17,7 @@ tile,excepted_endpoints,0
 tile,exceptions,1
 tile,hold_slack_ns,0.007225
 tile,period_ns,1
-tile,power_mw,7.36371
+tile,power_mw,7.35916
 tile,setup_slack_ns,0.014318
 tile,synth_cells,19432
 tile,timed_endpoints,21632

@@ -46,6 +46,27 @@ The whole run was repeated on the same layout after the top's RTL changes of
 ``top_signoff.rst`` and the steady-band check of ``dr3``, and passed again with
 the same figures (26 passed). Its mutant draw caught 28 of 30 and 19 of 20.
 
+Repeat on the halving decoder and the reworked curve unit
+--------------------------------------------------------
+
+The tile's RTL and layout did not change, but its bench runs the whole block, so
+the whole run was made again on the final RTL and testbench of the top's
+closure (``top_closure_rework.rst``), with the updated limits that add the
+outline goal, and recorded into ``signoff.csv`` (18 min at 4 jobs)::
+
+    PASS  slack        30 of 30 items passed, 246 s
+    PASS  bench        15 of 15 items passed, 484 s
+    PASS  drc          3 of 3 items passed, 953 s
+    PASS  gatesim      24 of 24 items passed, 1041 s
+    PASS  mutants      2 of 2 items passed, 1071 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Slack, areas and cells are those of the table above. The bench figures moved
+with the testbench and the curve unit (dr3 8.00 cycles a row, paced 8.00,
+uneven 8.80), and power on the workload run is 7.36 mW.
+
 Not covered by this run: the DRC deck checks 36 of the die's 70 windows (the
 others can be drawn with ``--seed``), ASAP7 has no antenna rules and no device
 extraction for LVS, and the tile's timing inside the top is judged by the

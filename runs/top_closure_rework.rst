@@ -5,7 +5,8 @@ These runs take the top with the halving decoder, the reworked curve unit and
 the denser supply grid from synthesis to a routed layout. Each run is
 ``make gds-top`` on the committed flow, from the stage whose inputs changed.
 Synthesis gives 59,264 cells and 16,675 registers (``make synth-top``, 19 s),
-against 43,502 and 12,700 before. Flow figures are the layout tool's own
+against 43,502 and 12,700 before, and 59,947 cells once the store's gates take
+the free clock (run 2 on). Flow figures are the layout tool's own
 reads at SS with the functional constraints. Sign-off figures come from
 ``signoff run signoff/top.toml --only ...`` on the routed layout.
 
