@@ -143,23 +143,23 @@ mean arrival, not against the pin alone.
      - Run record
    * - SS, 0.63 V, 100 C
      - 298.2 and 362.9 ps
-     - MEAN_SS
-     - Hand-off views, final layout
+     - 388.3 ps
+     - Hand-off views and Top sign-off, final layout
    * - TT
      - 231.0 and 287.3 ps
-     - MEAN_TT
-     - Hand-off views, final layout
+     - 288.5 ps
+     - Hand-off views and Top sign-off, final layout
    * - FF
      - 193.7 and 247.8 ps
-     - MEAN_FF
-     - Hand-off views, final layout
+     - 236.1 ps
+     - Hand-off views and Top sign-off, final layout
 
 The Liberty figures carry the 5% OCV derate of the constraints on each side.
 Inside the macro, the clock arrivals at all 39,312 tile flops spread over
-25.7 ps (run record Flat timing across the tiles). Sign-off of the top, which
-sees each tile as its Liberty view, reports a clock skew of 59.3 ps and every
-register on a port path within 27.1 ps of the mean arrival (figures quoted in
-run record Hand-off views). You need to balance nothing inside the macro.
+25.4 ps (``make check-targets`` on the flat timing of the final layout). Sign-off
+of the top, which sees each tile as its Liberty view, puts every register on a
+port path within 20.3 ps of the mean arrival at SS. You need to balance nothing
+inside the macro.
 
 
 Port budgets
@@ -328,10 +328,10 @@ rail over each of these points, or the IR figures below no longer hold.
 The static IR limit is 2% a rail, and the slow corner's timing assumes that
 whole drop (specification, section Corners). The limit is shared between the
 levels because their drops add: the tile takes 0.5% and the top 1.5%, which
-leaves nothing to the chip's grid by budget. The measured drops leave 0.13% of
-the supply (about 0.9 mV at the TT supply of 0.70 V) for the path from your
-bumps to the M9 straps, so the bumps must sit directly on the straps as
-assumed above.
+leaves nothing to the chip's grid by budget. The measured drops leave 0.84% of
+the supply (about 5.9 mV at the TT supply of 0.70 V) on the worse rail for the
+path from your bumps to the M9 straps, and the figures hold only with the bumps
+on the straps as assumed above.
 
 .. list-table:: Power and IR drop (changes with the final layout)
    :header-rows: 1
@@ -343,24 +343,23 @@ assumed above.
      - Run record
    * - Power on the workload run, TT
      - 7.36 mW
-     - 117.4 mW, 92.8 mW of it in the tiles and SRAMs
+     - 121.0 mW, 58.9 mW of it in the eight tiles
      - Tile sign-off, Top sign-off
-   * - Static IR drop, VDD and VSS
+   * - Static IR drop
      - 0.38% (2.7 mV)
-     - 1.49% (10.4 mV)
-     - First routed tile, Top sign-off, and the tile's drop in mV from
-       Hand-off views
+     - 0.68% on VDD (4.79 mV), 0.78% on VSS (5.46 mV)
+     - Tile sign-off, Top sign-off
    * - Share of the 2% limit
      - 0.5%
      - 1.5%
      - Specification
    * - Left to the chip's grid
-     - 
-     - 0.13%, the 2% limit less both drops
-     - 
+     -
+     - 0.84% on VSS, the 2% limit less both drops
+     -
 
 The power comes from the activity of the testbench's workload run, 2,048 cycles
-at 32 pixels a cycle (from 1,253 to 3,301 ns). The analysis takes each SRAM at
+at 32 pixels a cycle (from 1,252 to 3,300 ns). The analysis takes each SRAM at
 2 mW.
 
 

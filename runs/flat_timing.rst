@@ -262,3 +262,24 @@ registers, has +24.7 ps of setup at SS and +9.2 ps of hold at FF. Tile 0's
 inputs from the top hold by +17.6 ps at FF, the passing bus by +18.7 ps and
 the carry by +35.2 ps. Skew over the 39,312 flops of the eight tiles is
 22.0 ps (latest 401.5 ps in tile 0, earliest 379.5 ps in tile 7).
+
+Top after the curve unit's rework
+---------------------------------
+
+``make flat-timing`` on the routed top of ``top_closure_rework.rst`` (run 5)
+and the unchanged tile, with the SS and FF parasitics of both levels' whole
+sign-off runs, gave 70 passed and 0 failed in 58 s::
+
+    func_slow: 23 passed, 0 failed
+    shift_slow: 23 passed, 0 failed
+    func_fast: 12 passed, 0 failed
+    shift_fast: 12 passed, 0 failed
+    70 passed, 0 failed
+
+The whole design, between registers, has +21.3 ps of setup at SS and +9.2 ps
+of hold at FF. At FF, tile 0's inputs from the top hold by +15.8 ps, the
+passing bus by +12.6 ps and the carry by +29.0 ps. Port paths read -20.3 ps of
+setup at SS and -4.1 ps of hold at FF here, because this run counts the port
+budgets from the mean arrival over the tiles' flops as well. Sign-off judges
+those paths from the top's own registers and passes them. Skew over the tile
+flops is read by ``make check-targets`` (``own_checks.rst``).

@@ -238,6 +238,56 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      -
      - 43,502 cells at synthesis, 55,066 at placement (56,359 in the trial)
+   * - ``top_closure_rework``
+     - top
+     - routed after five runs: a 126-level clock tree (store gates on the
+       raster's gated clock), then global routing overflow at the band
+       buffers (212%), then routed with the band buffers under tiles 5 and 6
+     - -15.4 ps in the flow (``rst_n`` to ``ctr_ready``), sign-off passes
+     - -15.4 ps
+     - +10.0 ps
+     - none in the routed run
+     - not run
+     - 73,386 cells at placement
+   * - ``tile_signoff``
+     - tile
+     - SIGNOFF PASS again on the final RTL and testbench, recorded
+     - +14.3 ps
+     - 0 ps
+     - +7.2 ps
+     - 0
+     - 0 beyond stock blocks, 36 of 70 windows
+     - 19,432 cells at synthesis, 3,971.1 um2
+   * - ``top_signoff``
+     - top
+     - SIGNOFF OPEN: 27 passed, size (59,707 cells against 48,000) and the
+       uneven goal (8.80 cycles a row) open, recorded
+     - 0 ps at the head lockup latches, +13.0 ps on every other path
+     - 0 ps
+     - +9.9 ps
+     - 0
+     - 0 beyond stock blocks, 244 of 1,220 windows
+     - 59,947 cells at synthesis, 13,040 um2
+   * - ``flat_timing``
+     - top and tiles
+     - flat timing of the top after the rework with the eight tiles and
+       sign-off parasitics, 70 of 70, skew 25.4 ps over all tile flops
+     - +21.3 ps
+     - 0 ps
+     - +9.2 ps
+     -
+     -
+     -
+   * - ``handoff``
+     - top and tile
+     - hand-off views of the final layouts, each read back alone
+     - -13.9 ps in the layout tool's timer (``rst_n`` to ``ctr_ready``),
+       +35.8 ps in sign-off
+     - -13.9 ps
+     - +0.2 ps in the layout tool's timer at FF, +30.7 ps in sign-off
+     -
+     - not run
+     - 287 cells in the top's GDS, every one with geometry
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are

@@ -208,3 +208,33 @@ The skew and IR-drop targets fail as not measurable until the arrival reports
 and the sign-off runs of both levels exist. The top scan run used a placed
 netlist, and must be repeated on the routed top. The scan bench shifts only,
 so capture through the functional paths is not covered.
+
+Final layout after the curve unit's rework
+------------------------------------------
+
+The project's checks ran on the layouts of commit fb5ae22 (the top of
+``top_closure_rework.rst``, run 5, and the unchanged tile), after both levels'
+whole sign-off runs had written their parasitics and reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-top`` (11 min 40 s)
+     - 19 passed, 0 failed. Chains 0 to 3 shift 9,828 and 9,836 flops through
+       the eight tiles, chains 4 to 7 shift 4,164 and 4,165 of the top's own
+       flops, chains 0 to 4 come out true and 5 to 7 inverted, 0 wrong bits
+   * - ``make xprop-top``
+     - 9 passed, 0 failed, 1,007 records in, 1,067 pixel beats and 1,485
+       passing-bus beats out after reset from unknown values
+   * - ``make flat-timing`` (58 s)
+     - 70 passed, 0 failed (``flat_timing.rst``)
+   * - ``make check-targets``
+     - 11 passed, 0 failed: channels 4.752 um, pins 0.00 tracks, tile shape
+       1.385 and 56.1%, SLVT 13.6% (tile) and 22.8% (top), hold buffers
+       1.34%, skew 25.4 ps over 39,312 tile flops, passing bus 10 cycles, IR
+       0.380% (tile) and 0.781% (top)
+
+The tile's scan check was not run again, because the tile's netlist did not
+change.

@@ -23,24 +23,26 @@ tile,synth_cells,19432
 tile,timed_endpoints,21632
 tile,wire_length_um,149193
 top,bench_cmap_latency_cycles,10
-top,bench_cycles,3700
+top,bench_cycles,3699
 top,bench_dr1_row_cycles,8
-top,bench_dr3_row_cycles,8.56
+top,bench_dr3_row_cycles,8
 top,bench_dr5_row_cycles,8
+top,bench_paced_row_cycles,8
+top,bench_uneven_row_cycles,8.8
 top,bench_workload_cycles,2048
-top,bench_workload_end_ns,3301
+top,bench_workload_end_ns,3300
 top,bench_workload_pixels,65536
-top,bench_workload_start_ns,1253
-top,cell_area_um2,9703.68
+top,bench_workload_start_ns,1252
+top,cell_area_um2,13039.7
 top,core_area_um2,112194
 top,die_area_um2,114791
 top,excepted_endpoints,0
 top,exceptions,1
-top,hold_slack_ns,0.009971
+top,hold_slack_ns,0.009929
 top,period_ns,1
 top,pixels_per_cycle,32
-top,power_mw,117.433
+top,power_mw,120.985
 top,setup_slack_ns,0
-top,synth_cells,43502
-top,timed_endpoints,62282
-top,wire_length_um,770921
+top,synth_cells,59947
+top,timed_endpoints,79336
+top,wire_length_um,982441

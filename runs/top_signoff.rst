@@ -140,6 +140,79 @@ and 165), and ``!dropping`` in the insert unit's ``table_claim``
 and last cannot be told apart from the design by any input, and the third
 stays (``verification.rst``, section Survivors at the top's sign-off).
 
+Whole run after the curve unit's rework
+---------------------------------------
+
+The top was run whole again on the layout of ``top_closure_rework.rst`` (run
+5), with the halving decoder, the reworked curve unit, the denser supply grid
+and the updated limits, after the tile's own whole run had passed on the same
+RTL and testbench (``tile_signoff.rst``). ``signoff run signoff/top.toml -j 4
+--record`` took 91 minutes, most of it in the DRC deck and the mutants::
+
+    PASS  slack        36 of 36 items passed, 1547 s
+    PASS  rtl          7 of 7 items passed, 2554 s
+    PASS  clocks       10 of 10 items passed, 2668 s
+    PASS  ir           2 of 2 items passed, 2770 s
+    PASS  mutants      2 of 2 items passed, 4774 s
+            note: survivor 11 (all): rtl/ras_raster_sequencer.sv:149: ... 'since_fire < 4'(ROW_CYCLES)'
+    PASS  drc          3 of 3 items passed, 5419 s
+            note: the deck ran on 244 of the die's 1220 windows; --seed draws others
+            note: 393328 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  size         1 of 2 items passed, 38 s
+            fail cells: 59707 cells (at most 48000), buffers and ties aside; 32000 planned
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail bench_uneven_row_cycles: 8.8 (at most 8)
+    SIGNOFF OPEN top (not signed off): 27 passed; open: size, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both open items stand in ``tb/pending`` with their cause: the function that the
+closure added exceeds the planned size, and the uneven rows break the sharing
+bound of the specification's section Throughput. The new outline goal, the
+other four row-cycle goals and the throughput goal pass. The only mutant that
+survived is the ``since_fire`` limit, which ``make proof`` shows to be equal
+to the design on this RTL. The markers that the DRC deck does not judge
+doubled with the denser grid's vias, as in ``top_ir.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the rework
+     - Now
+   * - Setup slack, worst mode and corner
+     - 0 ps at the head lockup latches (159.6 ps borrowed)
+     - 0 ps at the head lockup latches (194.5 ps borrowed)
+   * - Next worst setup path, func, SS
+     - +20.1 ps between registers
+     - +13.0 ps, ``rst_n`` to the reorder's gather clock gate
+   * - Hold slack, worst mode and corner
+     - +10.0 ps (FF)
+     - +9.9 ps (FF)
+   * - ``rst_n`` to ``ctr_ready``
+     - setup +43.7 ps (SS), hold +26.0 ps (FF)
+     - setup +35.8 ps (SS), hold +30.7 ps (FF)
+   * - Port registers from the mean clock arrival
+     -
+     - 20.3 ps at SS, limit 50 ps
+   * - Static IR drop, VDD and VSS
+     - 1.49% and 1.49%
+     - 0.68% and 0.78% (4.79 and 5.46 mV), limit 1.5%
+   * - Cells at synthesis
+     - 43,502
+     - 59,947 (59,707 without buffers and ties)
+   * - Cell area
+     - 9,703.7 um2
+     - 13,040 um2
+   * - Power on the workload run
+     - 117.4 mW
+     - 121.0 mW
+   * - Wire length
+     - 770,921 um
+     - 982,440 um
+   * - Coverage, mutants
+     - lines 100%, branches 98.5%, 29 of 30, 18 of 20
+     - lines 100%, branches 98.4%, 29 of 30, 20 of 20
+
 Not covered by these runs: the DRC deck checks 244 of the die's 1,220 windows,
 ASAP7 has no antenna rules and no device extraction for LVS, the SRAMs' timing
 and power come from typical-only views, and timing inside the tiles is judged
