@@ -54,8 +54,9 @@ and the flow runs, each with its run record.
      - None at first, and the specification stated the exact condition. Since
        C1 a continuing curve costs no pool access, so the row needs 4 reads on
        each engine and fits the condition.
-     - dr3, 8.56 cycles a row, 9 in the rows that share their pools with
-       insertions of later bands and 8 after the last insertion
+     - dr3, 8.00 cycles a row since insertions take only idle pool cycles (it
+       was 8.56 before, with 9 in the rows that shared their pools with
+       insertions of later bands), and the paced case in dr3, 8.00
    * - DR4
      - A one-cycle ``pix_ready`` stall just before a band's read ends makes that
        read and the next band's first write meet on one SRAM. Holding the
@@ -192,8 +193,9 @@ and the flow runs, each with its run record.
        edges leave the pools free for insertions, and the 16 curves need 8 lane
        beats and 8 store entries on each engine. The walk rules of C3 remove
        the cycle that each row change cost.
-     - dr3, 8.56 cycles a row, and its second window of 16 one-step curves a
-       row (``dr5_row_cycles``), 8.00 cycles a row since C3
+     - dr3, 8.00 cycles a row since insertions take only idle pool cycles
+       (8.56 before), and its second window of 16 one-step curves a row
+       (``dr5_row_cycles``), 8.00 cycles a row since C3
    * - S6
      - A new gain travels the chain, which is never held, while a hold freezes
        row 31 of the old band in tiles 3 to 7. Those tiles finish row 31 with
