@@ -258,6 +258,15 @@ figures are estimates. The sign-off figures of both levels are also kept in
      - 0
      - 0 beyond stock blocks, 36 of 70 windows
      - 19,432 cells at synthesis, 3,971.1 um2
+   * - ``tile_signoff``
+     - tile
+     - ``--release``: SIGNOFF PASS, 28 passed, record 25 of 25
+     - +14.3 ps
+     - 0 ps
+     - +7.2 ps
+     - 0
+     - 0 beyond stock blocks, 36 of 70 windows
+     - 19,432 cells at synthesis, 3,971.1 um2
    * - ``top_signoff``
      - top
      - SIGNOFF OPEN: 27 passed, size (59,707 cells against 48,000) and the

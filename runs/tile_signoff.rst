@@ -67,6 +67,21 @@ Slack, areas and cells are those of the table above. The bench figures moved
 with the testbench and the curve unit (dr3 8.00 cycles a row, paced 8.00,
 uneven 8.80), and power on the workload run is 7.36 mW.
 
+Release bars
+------------
+
+``signoff run signoff/tile.toml --release -j 6`` on the same layout, RTL and
+testbench, with its own output folder, took 13 minutes and gave the same checks
+and a record check against ``signoff.csv`` that passes::
+
+    PASS  mutants      2 of 2 items passed, 770 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's release run was not made, since its whole run is open on size and
+one goal (``top_signoff.rst``).
+
 Not covered by this run: the DRC deck checks 36 of the die's 70 windows (the
 others can be drawn with ``--seed``), ASAP7 has no antenna rules and no device
 extraction for LVS, and the tile's timing inside the top is judged by the
