@@ -12,7 +12,7 @@ include tools/route_top.mk
 include tools/handoff.mk
 
 .PHONY: help ci model unit unit-decoder unit-tile unit-reorder unit-curves bench bench-simulator cases \
-	check-floorplan signoff-function signoff-early corner proof clean
+	check-floorplan signoff-function signoff-early corner proof image clean
 
 help:
 	@echo "make ci                 the checks that run on every landing"
@@ -29,6 +29,7 @@ help:
 	@echo "make signoff-early      sign-off constraint checks of both levels before routing"
 	@echo "make signoff            both levels to GDS, the sign-off command on each, and the project's own checks"
 	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make image              picture of the top's hand-off GDS with its tiles and memories"
 
 # Model and unit tests
 model:
@@ -76,6 +77,11 @@ signoff-early: tile-stages synth-top
 
 # Landing checks
 ci: model signoff-function check-floorplan equiv-placed-tile signoff-early
+
+# Picture of the merged top, for the README
+image: handoff-top
+	@mkdir -p build/images
+	python3 scripts/gds_image.py --gds build/handoff/top/ras_top.gds --width 1200 --out build/images/top_gds.png
 
 corner:
 	python3 scripts/corner_study.py --out build/corner
