@@ -283,6 +283,8 @@ module ras_curve_unit (
   logic [1:0]   kept_valid;
   logic [1:0]   kept_next;
   logic [3:0]   kept_index [2];
+  logic         kept_shared;
+  logic         kept_yield;
   logic [196:0] kept_word [2];
   logic [1:0]   room_valid;
   logic [3:0]   room_index [2];
@@ -330,6 +332,7 @@ module ras_curve_unit (
     .kept_valid        (kept_valid[0]),
     .kept_next         (kept_next[0]),
     .kept_index        (kept_index[0]),
+    .kept_yield        (1'b0),
     .kept_word         (kept_word[0]),
     .room_valid        (room_valid[0]),
     .room_index        (room_index[0]),
@@ -384,6 +387,7 @@ module ras_curve_unit (
     .kept_valid        (kept_valid[1]),
     .kept_next         (kept_next[1]),
     .kept_index        (kept_index[1]),
+    .kept_yield        (kept_yield),
     .kept_word         (kept_word[1]),
     .room_valid        (room_valid[1]),
     .room_index        (room_index[1]),
@@ -409,6 +413,10 @@ module ras_curve_unit (
     .lane_row_end      (engine_row_end[1]),
     .lane_row_apply    (engine_row_apply[1])
   );
+
+  // Leave a single entry offered to both engines to engine 0 in a cycle that
+  // engine 0 takes it, and at a row end, where engine 0's take waits on fire
+  assign kept_yield = kept_shared && (fire || store_take[0]);
 
   // Keep the continuing curves of both pools in one store, which either engine takes from
   ras_fd_store u_store (
@@ -437,6 +445,7 @@ module ras_curve_unit (
     .kept_next1     (kept_next[1]),
     .kept_index0    (kept_index[0]),
     .kept_index1    (kept_index[1]),
+    .kept_shared    (kept_shared),
     .kept_word0     (kept_word[0]),
     .kept_word1     (kept_word[1]),
     .room_valid0    (room_valid[0]),

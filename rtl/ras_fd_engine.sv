@@ -35,6 +35,7 @@ module ras_fd_engine #(
   input  logic         kept_valid,
   input  logic         kept_next,
   input  logic [3:0]   kept_index,
+  input  logic         kept_yield,
   input  logic [196:0] kept_word,
   input  logic         room_valid,
   input  logic [3:0]   room_index,
@@ -595,13 +596,13 @@ module ras_fd_engine #(
       if (run && next_row_marked && !stall) begin
         load_queue = queue_next;
         load_bypass = !queue_next && visit_end && continues;
-        load_store = !queue_next && !(visit_end && continues) && kept_ahead;
+        load_store = !queue_next && !(visit_end && continues) && kept_ahead && !kept_yield;
       end
     end else if (work && !step_done) begin
       if (queue_current) begin
         load_queue = 1'b1;
       end else begin
-        load_store = kept_current;
+        load_store = kept_current && !kept_yield;
       end
     end
   end

@@ -31,6 +31,7 @@ module ras_fd_store #(
   output logic             kept_next1,
   output logic [3:0]       kept_index0,
   output logic [3:0]       kept_index1,
+  output logic             kept_shared,
   output logic [WIDTH-1:0] kept_word0,
   output logic [WIDTH-1:0] kept_word1,
   output logic             room_valid0,
@@ -126,18 +127,37 @@ module ras_fd_store #(
   assign waiting_next = (waiting & ~taken) | written;
   assign parity_next = (parity & ~written) | (written & written_parity);
 
+  // Split each row's due entries by the steps their curves have left, bits 13
+  // to 9 of the state word. A curve on its last step takes one cycle, so those
+  // entries go after the others.
+  localparam int LEFT_LSB = 9;
+
+  logic [DEPTH-1:0] last_step;
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_last
+    assign last_step[index] = entry[index][LEFT_LSB +: 5] == 5'd1;
+  end
+
   // Find the lowest and highest entries of each set, and whether it has two
-  logic [DEPTH-1:0] candidates [3];
-  logic [3:0]       lowest [3];
-  logic [3:0]       highest [3];
-  logic [2:0]       any;
-  logic [2:0]       several;
+  localparam int SETS = 5;
+  localparam int FREE = 4;
 
-  assign candidates[0] = waiting_next & ~parity_next;
-  assign candidates[1] = waiting_next & parity_next;
-  assign candidates[2] = ~held_next;
+  logic [DEPTH-1:0] candidates [SETS];
+  logic [3:0]       lowest [SETS];
+  logic [3:0]       highest [SETS];
+  logic [SETS-1:0]  any;
+  logic [SETS-1:0]  several;
 
-  for (genvar set = 0; set < 3; set++) begin : g_set
+  for (genvar row = 0; row < 2; row++) begin : g_split
+    logic [DEPTH-1:0] due;
+
+    assign due = waiting_next & (row == 0 ? ~parity_next : parity_next);
+    assign candidates[2 * row] = due & ~last_step;
+    assign candidates[2 * row + 1] = due & last_step;
+  end
+  assign candidates[FREE] = ~held_next;
+
+  for (genvar set = 0; set < SETS; set++) begin : g_set
     always_comb begin
       lowest[set] = 4'd0;
       highest[set] = 4'd0;
@@ -156,29 +176,42 @@ module ras_fd_store #(
     assign several[set] = (candidates[set] & (candidates[set] - 1'b1)) != '0;
   end
 
-  // Engine 0 takes the lowest entry and engine 1 the highest, of the output
-  // row if it has any and of the next row otherwise, never the same one. The
-  // choice is made for both parities of the next output row, and the row end
-  // picks one just ahead of the registers, so the read multiplexers start from
-  // flops.
-  logic       choice_valid0 [2];
-  logic       choice_next0 [2];
+  // Pick two entries of each row, longer visits first. Engine 0 takes the lowest
+  // and engine 1 the highest. A single entry is offered to both, and engine 1
+  // takes it only in a cycle that engine 0 does not.
+  logic [1:0] row_any;
+  logic [1:0] row_several;
+  logic [3:0] pick0 [2];
+  logic [3:0] pick1 [2];
+
+  for (genvar row = 0; row < 2; row++) begin : g_pick
+    localparam int LONG = 2 * row;
+    localparam int LAST = 2 * row + 1;
+
+    assign row_any[row] = any[LONG] || any[LAST];
+    assign row_several[row] = several[LONG] || several[LAST] || (any[LONG] && any[LAST]);
+    assign pick0[row] = any[LONG] ? lowest[LONG] : lowest[LAST];
+    assign pick1[row] = (several[LONG] || !any[LAST]) ? highest[LONG] : highest[LAST];
+  end
+
+  // Offer the output row's entries if it has any and the next row's otherwise.
+  // The choice is made for both parities of the next output row, and the row
+  // end picks one just ahead of the registers, so the read multiplexers start
+  // from flops.
+  logic       choice_valid [2];
+  logic       choice_next [2];
+  logic       choice_shared [2];
   logic [3:0] choice_index0 [2];
-  logic       choice_valid1 [2];
-  logic       choice_next1 [2];
   logic [3:0] choice_index1 [2];
 
   for (genvar current = 0; current < 2; current++) begin : g_choice
     localparam int AHEAD = 1 - current;
 
-    assign choice_valid0[current] = any[current] || any[AHEAD];
-    assign choice_next0[current] = !any[current];
-    assign choice_index0[current] = any[current] ? lowest[current] : lowest[AHEAD];
-
-    assign choice_valid1[current] = several[current] || (any[current] && any[AHEAD])
-                                    || (!any[current] && several[AHEAD]);
-    assign choice_next1[current] = !several[current];
-    assign choice_index1[current] = several[current] ? highest[current] : highest[AHEAD];
+    assign choice_valid[current] = row_any[current] || row_any[AHEAD];
+    assign choice_next[current] = !row_any[current];
+    assign choice_shared[current] = row_any[current] ? !row_several[current] : !row_several[AHEAD];
+    assign choice_index0[current] = row_any[current] ? pick0[current] : pick0[AHEAD];
+    assign choice_index1[current] = row_any[current] ? pick1[current] : pick1[AHEAD];
   end
 
   logic parity_after;
@@ -196,6 +229,7 @@ module ras_fd_store #(
       kept_valid1 <= 1'b0;
       kept_next1 <= 1'b0;
       kept_index1 <= 4'd0;
+      kept_shared <= 1'b0;
       room_valid0 <= 1'b1;
       room_index0 <= 4'd0;
       room_valid1 <= 1'b1;
@@ -204,16 +238,17 @@ module ras_fd_store #(
       held <= held_next;
       waiting <= waiting_next;
       parity <= parity_next;
-      kept_valid0 <= choice_valid0[parity_after];
-      kept_next0 <= choice_next0[parity_after];
+      kept_valid0 <= choice_valid[parity_after];
+      kept_next0 <= choice_next[parity_after];
       kept_index0 <= choice_index0[parity_after];
-      kept_valid1 <= choice_valid1[parity_after];
-      kept_next1 <= choice_next1[parity_after];
+      kept_valid1 <= choice_valid[parity_after];
+      kept_next1 <= choice_next[parity_after];
       kept_index1 <= choice_index1[parity_after];
-      room_valid0 <= any[2];
-      room_index0 <= lowest[2];
-      room_valid1 <= several[2];
-      room_index1 <= highest[2];
+      kept_shared <= choice_shared[parity_after];
+      room_valid0 <= any[FREE];
+      room_index0 <= lowest[FREE];
+      room_valid1 <= several[FREE];
+      room_index1 <= highest[FREE];
     end
   end
 
