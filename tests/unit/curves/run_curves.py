@@ -444,9 +444,9 @@ def case_pool_steps(bands=2):
 def kept_steps_records(bands, pattern=(0, 1, 0, 0, 0, 1, 0, 1, 0, 1, 0, 0)):
     """Rows of 12 kept curves, four of them with 2 steps in the row and the rest with 1.
 
-    The curves start low in the row before with one step there. The engines
-    share the kept visits as they come free, without knowing their lengths, and
-    these 16 steps take 9 cycles. This is a known limit of the design.
+    The curves start low in the row before with one step there. The eight
+    curves on their last step are taken after the four others, so both
+    engines end the row at 8 cycles.
     """
     records = []
     for row in range(2, bands * BAND_ROWS - 2, 3):
@@ -462,6 +462,34 @@ def kept_steps_records(bands, pattern=(0, 1, 0, 0, 0, 1, 0, 1, 0, 1, 0, 0)):
 
 def case_kept_steps(bands=2):
     stream = banded_stream(kept_steps_records(bands), bands=bands)
+    return stream, set(range(2, bands * BAND_ROWS - 2, 3))
+
+
+def kept_lengths_records(bands):
+    """Rows of four kept visits with 2, 6, 2 and 6 steps, the short ones on one pool.
+
+    Each curve starts in the row before. The two short lines have 2 steps and
+    the two long ones 8 shallow steps, of which 6 fall in the row. The pool
+    rule puts the short lines on one pool and the long ones on the other, so
+    one engine holds the two short visits in its end of the store. Engine 0
+    takes the lowest entry and engine 1 the highest, so one engine steps both
+    short visits and then a long one, and the row takes 10 cycles. This is a
+    known limit of the design.
+    """
+    records = []
+    for row in range(2, bands * BAND_ROWS - 2, 3):
+        edge = row * PX
+        shift = (row % 5) * 4
+        for index in range(2):
+            short = (12 + 70 * index) * PX + shift
+            shallow = (40 + 70 * index) * PX + shift
+            records.append(line_record(short, edge - 2, short + 2, edge + 14))
+            records.append(line_record(shallow, edge - 5, shallow + 96, edge + 10))
+    return records
+
+
+def case_kept_lengths(bands=2):
+    stream = banded_stream(kept_lengths_records(bands), bands=bands)
     return stream, set(range(2, bands * BAND_ROWS - 2, 3))
 
 
@@ -684,6 +712,41 @@ def case_uneven(bands=3):
     return stream, set(range(8, bands * BAND_ROWS - 8))
 
 
+def bar_side(x, levels, upward):
+    """A vertical side at x px cut at the given row levels, in contour order."""
+    records = [line_record(x * PX, upper * PX, x * PX, lower * PX) for upper, lower in zip(levels, levels[1:])]
+    if upward:
+        records = [(kind, list(reversed(points))) for kind, points in reversed(records)]
+    return records
+
+
+def kept_order_records(bands):
+    """The testbench's uneven bars: rows of 16 steps whose kept visits have 3, 3, 3, 2 and 1 steps.
+
+    Four sides are cut every 4 rows a quarter row below the edge, staggered by a
+    row, into lines of 8 steps, and two more every 2 rows on the edge into lines
+    of 4 steps. Each row starts one long line and one short one, on opposite
+    pools, and keeps three long lines with 3 steps in it, one on its last step
+    and one short line with 2.
+    """
+    top = 2.25
+    bottom = bands * BAND_ROWS - 3.75
+    records = []
+    for phase, x in enumerate((20.5, 28.5, 60.5, 68.5)):
+        levels = [top] + [top + level for level in range(phase + 1, int(bottom - top), 4)] + [bottom]
+        records += bar_side(x, levels, phase % 2 == 0)
+    for phase, x in enumerate((100.5, 104.5)):
+        levels = [top] + [float(level) for level in range(int(top) + phase + 1, int(bottom), 2)] + [bottom]
+        records += bar_side(x, levels, phase % 2 == 0)
+    records.sort(key=start_row)
+    return records
+
+
+def case_kept_order(bands=3):
+    stream = banded_stream(kept_order_records(bands), bands=bands)
+    return stream, set(range(BAND_ROWS, bands * BAND_ROWS - 8))
+
+
 # Hold patterns as (on, off) cycles, or a random hold with its percentage and longest burst
 HOLD_PATTERNS = [
     ("none", {}),
@@ -818,9 +881,11 @@ def main():
         failed += not ok
 
     # The testbench's dr3 rows with later bands inserted meanwhile, at full rate and paced,
-    # and rows with twelve of their sixteen steps on one pool's curves
+    # rows with twelve of their sixteen steps on one pool's curves, and rows of kept visits
+    # of uneven lengths
     for name, make in (("dr3_streamed", lambda: case_dr3_streamed()), ("dr3_paced", lambda: case_dr3_paced()),
-                       ("uneven", lambda: case_uneven())):
+                       ("uneven", lambda: case_uneven()), ("kept_order", lambda: case_kept_order()),
+                       ("kept_steps", lambda: case_kept_steps())):
         if arguments.only and arguments.only != name:
             continue
         stream, steady = make()
@@ -839,11 +904,10 @@ def main():
         passed += ok
         failed += not ok
 
-    # A known limit: new curves stay on their pool's engine, so 16 steps can take 12 cycles
-    # Known limits: new curves stay on their pool's engine, and kept visits are shared
-    # without knowing their lengths, so rows of 16 steps can take 12 and 9 cycles
+    # Known limits: new curves stay on their pool's engine, and kept visits of more than one
+    # step are taken in entry order, so rows of 16 steps can take 12 and 10 cycles
     limits = (("pool_steps", case_pool_steps, "2, 6, 2 and 6 steps on new curves"),
-              ("kept_steps", case_kept_steps, "12 kept visits, 4 of them of 2 steps"))
+              ("kept_lengths", case_kept_lengths, "kept visits of 2, 6, 2 and 6 steps"))
     for name, make, label in limits:
         if arguments.only and arguments.only != name:
             continue
