@@ -60,24 +60,24 @@ counted by instance, so the curve lists and the engines share one row.
      - B-spline conversion, halving into monotone pieces, orientation, contract
        checks, step count, split
      - 3,000
-     - 15,495
+     - 15,089
    * - Curve lists and forward-difference engines (2)
      - top
      - Bucket table port and the open band's bucket words, free bitmaps,
        insertion and its write queues, raster sequencer, settings control, list
        walk, shared state store, stepping, row clip, slopes, lane output
      - 11,500
-     - 37,583
+     - 37,085
    * - Reorder
      - top
      - Gather of tile rows, band buffer, reader, output queue, raster hold
      - 4,000
-     - 2,977
+     - 2,967
    * - Passing bus, reset, status
      - top
      - Entry and exit registers, reset copies, status outputs
      - 1,500
-     - 3,233
+     - 3,067
    * - Coverage units (2)
      - tile
      - Column split, area and cover of each piece
@@ -105,8 +105,8 @@ counted by instance, so the curve lists and the engines share one row.
      - 873
 
 The tile has 19,432 cells (3,244 um\ :sup:`2`) against the requirements'
-estimate of 22,000. At synthesis the top has 59,947 cells (59,707 without
-buffers and ties, the count of sign-off's size check) and 16,675 registers
+estimate of 22,000. At synthesis the top has 58,867 cells (58,662 without
+buffers and ties, the count of sign-off's size check) and 16,676 registers
 besides its 15 macros, against the requirements' estimate of 16,000 cells of
 top logic and the sign-off limit of 48,000 (1.5 times the planned 32,000). Four
 things account for most of the difference. The run records Top cells and
@@ -120,15 +120,15 @@ to 16 steps give the figures.
   were buffers).
 - The contour decoder registers a whole record in each of its ten stages so
   that it can take an item every cycle and meet the clock, and its halving step
-  walks the halving tree with one piece held (15,495 cells and 3,026 registers,
+  walks the halving tree with one piece held (15,089 cells and 3,026 registers,
   396 of them in the halving step).
 - The engines keep continuing curves in one shared store of 16 entries of 197
-  bits (3,152 registers, and 406 that stage its write-backs, 7,839 cells with
+  bits (3,152 registers, and 406 that stage its write-backs, 8,091 cells with
   its flags and multiplexers), which keeps continuing curves off the pool ports
   and lets either engine step any kept curve (section Throughput).
 - The write queues hold 9 entries of 139 bits for each pool (2,502 registers)
   and a staging register of 141 bits, so that insertions take only the pool
-  cycles the raster leaves idle. The curve unit has 37,583 cells and 11,798
+  cycles the raster leaves idle. The curve unit has 37,085 cells and 11,799
   registers in all.
 
 The passing bus, reset and status row holds 536 registers, the 514 inverters
@@ -610,8 +610,14 @@ entry back, or frees it, when that visit ends.
 
 In each row an engine first steps its own pool's curves that start in the row,
 which only it can read, and takes a kept curve whenever its queue holds none for
-the row. Engine 0 takes the lowest kept entry of the row and engine 1 the
-highest, and a single remaining entry goes to engine 0. The choices are made a
+the row. The kept entries of the row whose curves have more than one step left
+are taken first, engine 0 taking the lowest of them and engine 1 the highest.
+The entries whose curves are on their last step follow in the same way. Each of
+those visits takes exactly one cycle, so they fill the end of the row on
+whichever engine comes free. The step count is read from the entry's own state,
+so the order needs no register of its own. A single remaining entry is offered
+to both engines, and engine 1 takes it in any cycle in which engine 0 does not,
+except at a row end, where it waits for engine 0. The choices are made a
 cycle ahead and registered, so each store read starts from flops. A write-back
 is also registered before it reaches its entry, and the entry can be taken from
 the second cycle after the write. At the end of a row the curve whose last step
@@ -671,17 +677,21 @@ Throughput
 A tile needs 8 cycles to finish a row, so rows end at least 8 cycles apart. Each
 engine steps one step a cycle, so a row of up to 16 steps fits when its visits
 can be shared out with at most 8 steps on each engine. Kept curves can go to
-either engine, and the engines take them as they come free, without knowing how
-many steps each visit will take. A curve that starts in the row is read from its
-pool by that pool's engine and is stepped there. A row takes exactly 8 cycles
-when:
+either engine, and the engines take them as they come free, knowing of each
+visit only whether it is its curve's last step. A curve that starts in the row
+is read from its pool by that pool's engine and is stepped there. A row takes
+exactly 8 cycles when:
 
 - at most 16 steps fall in the row, one lane beat each (a step with no height
   takes its cycle but is not sent)
 - the curves of each pool that start in the row have at most 8 steps in it, and
   their engine reads them within the row's 8 cycles
-- the row's *T* steps and its longest kept visit of *c* steps meet
-  *T* <= 17 - *c*, so that the last kept visit to start ends within the row
+- the kept visits of curves with more than one step left, given out in entry
+  order as the engines come free (engine 0 from the lowest entry, engine 1
+  from the highest, each after its own new curves), end by the row's eighth
+  cycle on both engines. The visits on a curve's last step take one cycle each
+  and fill in behind them on either engine. With *u* such one-step visits and
+  *c* the longest of the other kept visits, *T* - *u* + *c* <= 17 is enough.
 - over the band, each pool's accesses fit in the band's 256 cycles: a read for
   each curve that starts in the band and a write for each insertion made while
   the band is rasterized, so that the input stays ahead of the raster
@@ -698,6 +708,13 @@ when:
   Contour decoder)
 - the row before spilled no curve, since a spilled curve is stepped again from
   step 0 and its steps above the row take cycles
+
+The uneven rows of the ``dr1`` run meet the third bullet although *T* - *u* +
+*c* is 18. Each row starts a long and a short curve with 2 steps in it, one on
+each engine, and keeps visits of 3, 3, 3 and 2 steps and one last step. In the
+steady rows engine 0 steps its new curve and two 3s, and engine 1 its new
+curve, the 2 and a 3, so engine 1 comes free after cycle 7 and takes the last
+step, and both end at cycle 8.
 
 A kept curve costs no pool access, and the bucket table needs two accesses a row
 for the raster. The reads of a row's new curves may start in the row before,
@@ -752,10 +769,12 @@ inside the condition under seven hold patterns (none, 1 held and 1 unheld, 2 and
 - rows of 16 steps of which 12 fall on curves of one pool and 12 on kept
   curves
 
-Every steady row takes 8 unheld cycles under every pattern. The test also runs
-``dr3`` at the input's full rate without a hold, and the rows of two known
-limits below (``pool_steps`` and ``kept_steps``), where it checks the pixels and
-reports the row times. The first row of each band is
+Every steady row takes 8 unheld cycles under every pattern. Without a hold, the
+test also runs ``dr3`` at the input's full rate, the testbench's uneven bars
+(``kept_order``) and rows of 12 kept visits of which four have 2 steps
+(``kept_steps``), whose steady rows must take 8 cycles. It runs the rows of two
+known limits below (``pool_steps`` and ``kept_lengths``), where it checks the
+pixels and reports the row times. The first row of each band is
 not counted in either ``dr3`` workload, because the input may bring the band's
 marker after the raster could start the band, which the paced input does by
 design.
@@ -787,7 +806,7 @@ design.
      - 8.00 cycles a row
    * - dr1, second window (``uneven_row_cycles``)
      - 16 lane beats of continuing curves, 12 of them on one pool's curves
-     - 8.80 cycles a row
+     - 8.00 cycles a row
 
 Each band of the ``dr3`` run is 256 records and a marker, one input item more
 than the band's 256 cycles, and its pools have exactly 256 accesses a band. The
@@ -804,8 +823,16 @@ throughput:
   reads in the row. Four new curves of 2, 6, 2 and 6 steps, inserted in that
   order, go 2 and 2 to one pool and 6 and 6 to the other, and the row takes 12
   cycles (the unit test's ``pool_steps`` case).
-- a row with *T* > 17 - *c*. Twelve kept visits of which four have 2 steps can
-  take 9 cycles (``kept_steps``).
+- a row whose kept visits of more than one step, given out in entry order,
+  end late on one engine. Take four curves that start in the row before and
+  have 2, 6, 2 and 6 steps in the row (``kept_lengths``). The pool rule puts
+  the two short curves on one pool, here pool 0, whose engine writes them to
+  the two lowest free entries, and the long ones go to the two highest. At the
+  row start engine 0 takes a 2 and engine 1 a 6. Engine 0 ends its visit at
+  cycle 2, takes the other 2 and ends it at cycle 4, and then takes the second
+  6, the only entry left. Engine 1 ends at cycle 6 with nothing left to take,
+  so the row takes 10 cycles for 16 steps (*u* is 0 and *c* is 6, so
+  *T* - *u* + *c* is 22).
 - more pool accesses in a band than its cycles, as in a band of dense short
   curves inserted while the raster works on the band before it
 - the row after a row whose held entries and continuing new curves number more
