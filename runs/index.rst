@@ -297,6 +297,15 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      - not run
      - 287 cells in the top's GDS, every one with geometry
+   * - ``curve_order``
+     - top
+     - RTL unit test and testbench, synthesis
+     - -212 ps (estimate)
+     -
+     - not timed
+     -
+     -
+     - 58,867 cells, 17,938 um2 at synthesis
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are
