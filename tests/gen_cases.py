@@ -1233,7 +1233,9 @@ def run_edges():
     shapes.append([Record(record.kind, list(reversed(record.points)))
                    for record in hole(110.5, 48.0, full=60, diagonal=40)])
     # A row that starts 256 curves, 128 in each pool, so that both counts of
-    # its bucket word saturate
+    # its bucket word saturate. A curve in each pool in the row above makes
+    # each engine read the saturated list as its last new curve arrives.
+    shapes.append(diamond(120.0, 79.25, 0.4, 0.5))
     shapes.append([record for index in range(128)
                    for record in diamond(1.0 + 2.0 * index, 80.25, 0.4, 0.5)])
 
@@ -1611,6 +1613,12 @@ def run_ahead():
     near = [record for record in records if record.start_row < 9 * BAND_ROWS + 4]
     far = [record for record in records if record.start_row >= 9 * BAND_ROWS + 4]
     stream.records(near)
+
+    # A record that turns back in y follows a dot in the band's last row,
+    # which waits, so that the halving step holds a finished piece while the
+    # decoder's later stages are full
+    stream.records(diamond(250.0, 10 * BAND_ROWS - 0.75, 0.4, 0.5))
+    stream.records(wide_bezier(200.25, 9 * BAND_ROWS + 8.0))
     stream.records(far[:-1])
     stream.expect(first=stall_beat + 1)
     stream.record(far[-1])
