@@ -1233,8 +1233,8 @@ def run_edges():
     shapes.append([Record(record.kind, list(reversed(record.points)))
                    for record in hole(110.5, 48.0, full=60, diagonal=40)])
     # A row that starts 256 curves, 128 in each pool, so that both counts of
-    # its bucket word saturate. A curve in each pool in the row above makes
-    # each engine read the saturated list as its last new curve arrives.
+    # its bucket word saturate. A dot in the row above makes each engine read
+    # the saturated list as the dot's curve arrives.
     shapes.append(diamond(120.0, 79.25, 0.4, 0.5))
     shapes.append([record for index in range(128)
                    for record in diamond(1.0 + 2.0 * index, 80.25, 0.4, 0.5)])
@@ -1266,7 +1266,12 @@ def run_edges():
     ladder = store_ladder(5 * BAND_ROWS)
     scene.add(ladder)
     check_ladder(ladder, 5 * BAND_ROWS)
-    scene.emit(stream, range(6))
+
+    # Band 6: another saturated row, under empty rows, whose list each
+    # engine reads as it starts the row
+    scene.add([record for index in range(128)
+               for record in diamond(1.0 + 2.0 * index, 6 * BAND_ROWS + 4.25, 0.4, 0.5)])
+    scene.emit(stream, range(7))
     stream.close()
 
     case = Case("edges", stream)
