@@ -1361,7 +1361,9 @@ bit-exact, and checks that a beat stays unchanged until it is taken, that the
 passing bus repeats its input at a fixed latency of at most 11 cycles and
 delivers at least one beat, that ``stat_idle`` rises after the stream but not
 before every beat of the accepted markers is out, and that the status outputs
-end as the model says. An input entry can carry an expected wait, the range of
+end as the model says. A check bound to every clock gate cell fails the run if
+a gated clock rises while ``clk`` is low, which no pixel would show in
+zero-delay simulation. An input entry can carry an expected wait, the range of
 output beats within which the item behind it must be taken. A run can also name
 bands that must come out at one beat a cycle.
 
@@ -1409,7 +1411,8 @@ bands that must come out at one beat a cycle.
    * - edges
      - Shapes on column, strip and frame edges, both windings, overlapping
        shapes, the DR9 step, B-spline and Bezier blobs, a 32-step cubic split in
-       two, a cubic that starts flat, 256 curves starting in one row, steep bars
+       two, a cubic that starts flat, 256 curves starting in one row under a
+       dot and again in band 6 under empty rows, steep bars
        across column edges, steps truncated onto a row boundary as the row
        ends, and small holes inside covered pixels. In band 5, five rows that
        each start four continuing bar sides in one pool and two dots in the
@@ -1448,8 +1451,9 @@ bands that must come out at one beat a cycle.
      - Bands 0 and 1 marked, the output stalled for 2,040 cycles after 64
        beats, markers 2 to 8 taken during the stall, and records of band 9 in
        buckets that band 1 still holds, the last of them taken only after the
-       stall
-     - S1, wait rules a and b
+       stall. An 18 px Bezier edge follows a dot that waits, so that the
+       halving step holds a finished piece while the decoder is full.
+     - S1, wait rules a and b, halving under a full decoder
    * - gains
      - Sixteen bands, each interval changing gains with one to three packets,
        and output stalls of 24 or 48 cycles over the beats at which row 31 is
@@ -1475,7 +1479,7 @@ mutants were last measured in run record Testbench closure:
      - Result
    * - Top lines, branches
      - 90%
-     - 100%, 98.4%
+     - 100%, 98.7%
    * - Tile lines, branches
      - 90%
      - 100%, 100%
@@ -1486,10 +1490,14 @@ mutants were last measured in run record Testbench closure:
      - 26 of 30, 14 of 20
      - 28 of 30, 19 of 20
 
-Ten top branches are not covered, among them eight held arms of registers in
-the curve unit and one in the decoder's halving step. They have not been
-examined on this RTL. The tile's sign-off also runs the testbench on its synthesized and
-routed netlists. The project's own checks (run record Project checks) add a
+The top's branch figure is from the bench and coverage probe of run record
+Testbench survivors. Eight top branches are not covered. They are the held arms
+of ``if (run)`` in registers of the curve unit that the raster clock gate
+already stops while ``run`` is low, so they are reached only with ``scan_en``
+high. The tile mutant of a saturated coverage of 257 and the one without the
+reset of the row end delay are equivalent at the ports, as that record shows.
+The tile's sign-off also runs the testbench on its synthesized and routed
+netlists. The project's own checks (run record Project checks) add a
 four-state simulation in which no control output is unknown after reset
 (DR11), a scan shift simulation through every chain (DR13) and the targets that
 sign-off does not measure. Flat timing of the top with every tile as its routed

@@ -297,6 +297,16 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      - not run
      - 287 cells in the top's GDS, every one with geometry
+   * - ``testbench_survivors``
+     - both
+     - RTL testbench, 12 runs, three tile mutants and ten top branches
+       examined
+     -
+     -
+     -
+     -
+     -
+     -
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are
