@@ -39,7 +39,9 @@ bank gate of copy 0 clocked from ``!clk`` in a scratch copy of
    workload   FAIL     0.0 s
        ERROR cycle 1: ras_tb.dut.u_tile0.u_accumulators.g_bank[0].g_copy[0].u_bank_gate.u_cell.u_gate_check: gated clock rose with clk low
 
-Killed. On the real RTL all twelve runs pass.
+Killed. On the real RTL all twelve runs pass. The team simulator
+(``make bench-simulator``) gives the same, twelve runs passing on the real RTL
+and the same errors with the mutant.
 
 Saturated coverage of 257
 -------------------------
