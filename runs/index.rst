@@ -306,6 +306,16 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      -
      - 58,867 cells, 17,938 um2 at synthesis
+   * - ``testbench_survivors``
+     - both
+     - RTL testbench, 12 runs, three tile mutants and ten top branches
+       examined
+     -
+     -
+     -
+     -
+     -
+     -
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are
