@@ -28,20 +28,30 @@ the gated clock then rises on the falling edge of ``clk``. The bank flops take
 the same values half a cycle early, so every pixel stays right and the mutant
 survived.
 
-The testbench now binds a check to every instance of the clock gate cell. It
-fails the run if a gated clock rises while ``clk`` is low. The check covers the
-RTL and the flattened netlists alike, since both use the same cell. With the
-bank gate of copy 0 clocked from ``!clk`` in a scratch copy of
-``ras_tile_accumulators.sv``, every run fails in its first cycle:
+A check bound to every instance of the clock gate cell killed it: it failed
+the run if a gated clock rose while ``clk`` was low, and with the bank gate of
+copy 0 clocked from ``!clk`` in a scratch copy of ``ras_tile_accumulators.sv``
+every run failed in its first cycle:
 
 .. code-block:: text
 
    workload   FAIL     0.0 s
        ERROR cycle 1: ras_tb.dut.u_tile0.u_accumulators.g_bank[0].g_copy[0].u_bank_gate.u_cell.u_gate_check: gated clock rose with clk low
 
-Killed. On the real RTL all twelve runs pass. The team simulator
-(``make bench-simulator``) gives the same, twelve runs passing on the real RTL
-and the same errors with the mutant.
+The sign-off's design check then failed the tile, because the bind reaches
+inside the design, which the testbench must not do:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 47 s
+           fail bench/inside: 1 places where the bench reaches inside the design: tb/ras_tb.sv:782 bind ICGx1_ASAP7_75t_R
+
+The bind was removed, so the mutant survives again and stays listed. From the
+ports it cannot be seen in zero-delay simulation: the bank flops take their
+values half a cycle early, and the banks are read only in later cycles. The
+layout's timing analysis would see the gate on the inverted clock as
+half-cycle paths, and the netlist is proved equal to the RTL, but neither is a
+test of the RTL, so the weakness is listed as open.
 
 Saturated coverage of 257
 -------------------------

@@ -762,21 +762,3 @@ module ras_tb;
   end
 
 endmodule
-
-// Gated clock check
-
-module ras_tb_gate_check (
-  input logic gated_clk
-);
-
-  // Fail a gated clock that rises while clk is low. With the gate's clock pin
-  // inverted, the flops behind it still take the same values in zero-delay
-  // simulation, half a cycle early, so no pixel shows it.
-  always @(posedge gated_clk) begin
-    if (ras_tb.clk !== 1'b1)
-      ras_tb.fail($sformatf("%m: gated clock rose with clk low"));
-  end
-
-endmodule
-
-bind ICGx1_ASAP7_75t_R ras_tb_gate_check u_gate_check (.gated_clk(GCLK));
