@@ -5,7 +5,7 @@ tile,bench_dr1_row_cycles,8
 tile,bench_dr3_row_cycles,8
 tile,bench_dr5_row_cycles,8
 tile,bench_paced_row_cycles,8
-tile,bench_uneven_row_cycles,8.8
+tile,bench_uneven_row_cycles,8
 tile,bench_workload_cycles,2048
 tile,bench_workload_end_ns,3300
 tile,bench_workload_pixels,65536
