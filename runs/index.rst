@@ -306,6 +306,15 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      -
      - 58,867 cells, 17,938 um2 at synthesis
+   * - ``top_reset_gate``
+     - top
+     - routed and extracted, sign-off slack and electrical only
+     - -14.2 ps
+     - -125.9 ps
+     - +9.8 ps
+     -
+     - not run
+     - not counted
    * - ``testbench_survivors``
      - both
      - RTL testbench, 12 runs, three tile mutants and ten top branches

@@ -86,3 +86,25 @@ Not covered by this run: the DRC deck checks 36 of the die's 70 windows (the
 others can be drawn with ``--seed``), ASAP7 has no antenna rules and no device
 extraction for LVS, and the tile's timing inside the top is judged by the
 project's flat timing (``flat_timing.rst``), not here.
+
+Run on the kept-entry order
+---------------------------
+
+The tile's whole run was repeated with ``--record`` on the same layout after
+the curve unit's kept-entry order and the testbench's later stimulus, from a
+clean build folder (about 20 minutes). The first attempt failed its design
+check, because a clock-gate check bound into the testbench reached inside the
+design::
+
+    FAIL  design       13 of 14 items passed, 47 s
+            fail bench/inside: 1 places where the bench reaches inside the design: tb/ras_tb.sv:782 bind ICGx1_ASAP7_75t_R
+
+With the bind removed (``testbench_survivors.rst``) the run passed::
+
+    PASS  slack        30 of 30 items passed, 150 s
+    PASS  mutants      2 of 2 items passed, 955 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    figures: ... bench_uneven_row_cycles=8 ... setup_slack_ns=0.014318 hold_slack_ns=0.007225
+
+The uneven rows now read 8 cycles, and ``signoff.csv`` holds the new figures.
