@@ -493,6 +493,32 @@ def case_kept_lengths(bands=2):
     return stream, set(range(2, bands * BAND_ROWS - 2, 3))
 
 
+def one_long_records(bands, count=10):
+    """Rows of ten kept curves, one with 7 steps in the row and nine on their last step.
+
+    The curves start low in the row before. The long line moves one place on
+    in the record order from row to row, so its entry lies at either end of
+    the store or between the last-step entries. With one entry of more than
+    one step left due beside last-step entries, engine 0 takes the long entry
+    and engine 1 the highest last-step one, and the row takes 8 cycles.
+    """
+    records = []
+    for group, row in enumerate(range(2, bands * BAND_ROWS - 2, 3)):
+        top = (row - 1) * PX
+        for index in range(count):
+            x = (6 + 24 * index + row % 3) * PX
+            if index == group % count:
+                records.append(line_record(x, top + 14, x + 6 * PX, top + 28))
+            else:
+                records.append(line_record(x, top + 13, x + 1, top + 19))
+    return records
+
+
+def case_kept_one_long(bands=2):
+    stream = banded_stream(one_long_records(bands), bands=bands)
+    return stream, set(range(2, bands * BAND_ROWS - 2, 3))
+
+
 def condition_rows(records, bands):
     """Per row and pool: visits, write-backs and steps, with the pool rule replayed."""
     counts = {}
@@ -760,13 +786,18 @@ HOLD_PATTERNS = [
 
 
 def hold_throughput():
-    """Both workloads under short hold patterns, rows timed in unheld cycles."""
+    """The workloads under short hold patterns, rows timed in unheld cycles."""
     lines, lines_inside = case_workload(22, bands=3)
     short, short_inside = case_short()
     paced, paced_steady = case_dr3_paced()
     uneven, uneven_steady = case_uneven()
+    bars, bars_steady = case_kept_order()
+    steps, steps_steady = case_kept_steps()
+    one_long, one_long_steady = case_kept_one_long()
     workloads = [("lines", lines, lines_inside, 8), ("short", short, short_inside, 2),
-                 ("paced", paced, paced_steady, 0), ("uneven", uneven, uneven_steady, 0)]
+                 ("paced", paced, paced_steady, 0), ("uneven", uneven, uneven_steady, 0),
+                 ("kept_order", bars, bars_steady, 0), ("kept_steps", steps, steps_steady, 0),
+                 ("kept_one_long", one_long, one_long_steady, 0)]
     ok = True
     for workload, stream, inside, first_row in workloads:
         for label, options in HOLD_PATTERNS:
@@ -881,11 +912,11 @@ def main():
         failed += not ok
 
     # The testbench's dr3 rows with later bands inserted meanwhile, at full rate and paced,
-    # rows with twelve of their sixteen steps on one pool's curves, and rows of kept visits
-    # of uneven lengths
+    # rows with twelve of their sixteen steps on one pool's curves, rows of kept visits
+    # of uneven lengths, and rows with one long kept visit among last steps
     for name, make in (("dr3_streamed", lambda: case_dr3_streamed()), ("dr3_paced", lambda: case_dr3_paced()),
                        ("uneven", lambda: case_uneven()), ("kept_order", lambda: case_kept_order()),
-                       ("kept_steps", lambda: case_kept_steps())):
+                       ("kept_steps", lambda: case_kept_steps()), ("kept_one_long", lambda: case_kept_one_long())):
         if arguments.only and arguments.only != name:
             continue
         stream, steady = make()
