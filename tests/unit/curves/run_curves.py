@@ -519,6 +519,45 @@ def case_kept_one_long(bands=2):
     return stream, set(range(2, bands * BAND_ROWS - 2, 3))
 
 
+def late_write_records(bands, three=True):
+    """Rows whose kept curve is written back in the last cycle of the row before.
+
+    In row p one pool's engine steps new curves of 2 and 4 steps and then a
+    shallow line with 2 steps in row p and 6 in row p + 1, so its visit ends in
+    the row-end cycle while that engine's new curve of row p + 1 waits, and
+    the line is written back instead of going on. Row p + 1 starts a curve of
+    1 step on that engine and, with three set, one of 3 steps on the other.
+    The entry can be taken from the row's second cycle only. The first engine
+    is done by then, so the other takes the 6 steps after its 3, and the row
+    takes 9 cycles. Without the 3-step curve both engines are done before the
+    entry can be taken, and the line is stepped two rows late.
+    """
+    records = []
+    for group, row in enumerate(range(2, bands * BAND_ROWS - 3, 4)):
+        top = row * PX
+        edge = (row + 1) * PX
+        x = 8 * PX + (group % 3) * 5
+        records.append(line_record(x + 80 * PX, edge - 6, x + 86 * PX, edge + 18))
+        records.append(line_record(x + 120 * PX, top + 2, x + 122 * PX, top + 6))
+        records.append(line_record(x, top + 2, x + 2 * PX, top + 6))
+        records.append(line_record(x + 150 * PX, top + 3, x + 151 * PX, top + 7))
+        records.append(line_record(x + 40 * PX, top + 3, x + 41 * PX, top + 7))
+        records.append(line_record(x + 180 * PX, top + 3, x + 181 * PX, top + 7))
+        records.append(line_record(x + 60 * PX, edge + 4, x + 60 * PX, edge + 12))
+        if three:
+            records.append(line_record(x + 200 * PX, edge + 7, x + 202 * PX, edge + 19))
+    return records
+
+
+def case_late_write(bands=2):
+    stream = banded_stream(late_write_records(bands), bands=bands)
+    return stream, set(range(3, bands * BAND_ROWS - 2, 4))
+
+
+def case_late_write_alone(bands=2):
+    return banded_stream(late_write_records(bands, three=False), bands=bands)
+
+
 def condition_rows(records, bands):
     """Per row and pool: visits, write-backs and steps, with the pool rule replayed."""
     counts = {}
@@ -847,6 +886,7 @@ def main():
         ("spill_full", lambda: case_spill_full(), {}),
         ("spill_full_hold", lambda: case_spill_full(), {"pattern": (1, 1)}),
         ("overflow_split", lambda: case_overflow_split(), {}),
+        ("late_write_alone", lambda: case_late_write_alone(), {}),
         ("reset", lambda: case_random(15, bands=3, density=20),
          {"hold": 10, "seed": 7, "reset_at": 1500, "after_reset": case_random(16, bands=2, density=12)}),
     ]
@@ -935,11 +975,13 @@ def main():
         passed += ok
         failed += not ok
 
-    # Known limits: new curves stay on their pool's engine, and kept visits of more than one
-    # step are taken in entry order, so rows of 16 steps can take 12 and 10 cycles
-    limits = (("pool_steps", case_pool_steps, "2, 6, 2 and 6 steps on new curves"),
-              ("kept_lengths", case_kept_lengths, "kept visits of 2, 6, 2 and 6 steps"))
-    for name, make, label in limits:
+    # Known limits: new curves stay on their pool's engine, kept visits of more than one
+    # step are taken in entry order, and a curve written back in a row's last cycle waits
+    # for the next row's second cycle, so rows can take 12, 10 and 9 cycles
+    limits = (("pool_steps", case_pool_steps, "2, 6, 2 and 6 steps on new curves", None),
+              ("kept_lengths", case_kept_lengths, "kept visits of 2, 6, 2 and 6 steps", None),
+              ("late_write", case_late_write, "new curves of 1 and 3 steps and a late kept 6", 9))
+    for name, make, label, figure in limits:
         if arguments.only and arguments.only != name:
             continue
         stream, pattern = make()
@@ -949,6 +991,9 @@ def main():
         steps = [len(row["parts"]) for row in rows if row["index"] in pattern]
         print(f"curves: {name}: {len(times)} rows of {label} "
               f"({sum(steps) / max(1, len(steps)):.1f} parts), cycles a row {dict(Counter(times))}")
+        if figure is not None and (not times or any(time != figure for time in times)):
+            print(f"curves:   expected every row at {figure} cycles")
+            ok = False
         passed += ok
         failed += not ok
 
