@@ -558,6 +558,30 @@ def case_late_write_alone(bands=2):
     return banded_stream(late_write_records(bands, three=False), bands=bands)
 
 
+def lone_start_records(bands):
+    """Rows that start with one kept curve of 8 steps on pool 1 and a new 1-step curve on pool 0.
+
+    The shallow line starts just above the row with a step across the edge,
+    so its whole visit of 8 steps falls in the row, and it is the only entry
+    due. At the row end engine 0 loads its new curve, and engine 1 waits for
+    engine 0 on the lone entry, so the line is taken in the row's first
+    cycle and the row takes 9 cycles for 9 steps. A short line above the
+    first group turns the pool rule, so that every line lands on pool 1.
+    """
+    records = [line_record(208 * PX, 1 * PX + 4, 208 * PX, 1 * PX + 10)]
+    for group, row in enumerate(range(2, bands * BAND_ROWS - 3, 4)):
+        edge = (row + 1) * PX
+        x = 8 * PX + (group % 3) * 5
+        records.append(line_record(x + 80 * PX, edge - 1, x + 86 * PX, edge + 14))
+        records.append(line_record(x + 60 * PX, edge + 4, x + 60 * PX, edge + 12))
+    return records
+
+
+def case_lone_start(bands=2):
+    stream = banded_stream(lone_start_records(bands), bands=bands)
+    return stream, set(range(3, bands * BAND_ROWS - 2, 4))
+
+
 def condition_rows(records, bands):
     """Per row and pool: visits, write-backs and steps, with the pool rule replayed."""
     counts = {}
@@ -976,11 +1000,13 @@ def main():
         failed += not ok
 
     # Known limits: new curves stay on their pool's engine, kept visits of more than one
-    # step are taken in entry order, and a curve written back in a row's last cycle waits
-    # for the next row's second cycle, so rows can take 12, 10 and 9 cycles
+    # step are taken in entry order, a curve written back in a row's last cycle waits
+    # for the next row's second cycle, and a lone entry waits for engine 0 at a row end,
+    # so rows can take 12, 10 and 9 cycles
     limits = (("pool_steps", case_pool_steps, "2, 6, 2 and 6 steps on new curves", None),
               ("kept_lengths", case_kept_lengths, "kept visits of 2, 6, 2 and 6 steps", None),
-              ("late_write", case_late_write, "new curves of 1 and 3 steps and a late kept 6", 9))
+              ("late_write", case_late_write, "new curves of 1 and 3 steps and a late kept 6", 9),
+              ("lone_start", case_lone_start, "a lone kept 8 beside engine 0's new 1", 9))
     for name, make, label, figure in limits:
         if arguments.only and arguments.only != name:
             continue
