@@ -618,11 +618,39 @@ whichever engine comes free. The step count is read from the entry's own state,
 so the order needs no register of its own. A single remaining entry is offered
 to both engines, and engine 1 takes it in any cycle in which engine 0 does not,
 except at a row end, where it waits for engine 0. The choices are made a
-cycle ahead and registered, so each store read starts from flops. A write-back
-is also registered before it reaches its entry, and the entry can be taken from
-the second cycle after the write. At the end of a row the curve whose last step
-reaches the edge goes on into the next row without a store write, unless a new
-curve of that row is waiting.
+cycle ahead and registered, so each store read starts from flops.
+
+A write-back is registered before it reaches its entry, and the entry can be
+taken from the second cycle after the write. In that first cycle the entry is
+still sorted by the state it held before the write, because the sort reads the
+entry while the write is on its way. A curve written back two or more cycles
+before a row end can therefore be taken at the row end, one written back in the
+cycle before the row end in the next row's first cycle, and one written back in
+the row-end cycle itself only in the next row's second cycle, so that its steps
+start in the third.
+
+A row ends (``fire``) in the first cycle in which both engines are done with
+it, at least 8 cycles after the row before ended, and not while a band's gains
+are still being sent (section Settings). An engine is done once it is free, its
+walk has passed the row, the row's spill list is read, and neither its queue nor
+the store offers it a visit of the row. From the next cycle on it takes nothing more in that row, so an engine
+that finishes early waits idle until the row end. In the row-end cycle each
+engine loads its first visit of the next row: a new curve of that row if one
+waits in its queue, otherwise the curve whose visit reaches the edge in that
+cycle, which goes on into the next row without a store write, otherwise a kept
+entry of the next row. On the engine that finishes last, the last step of a row
+and the first step of the next are therefore in consecutive cycles.
+
+A curve whose visit reaches the edge in the row-end cycle while its engine's
+next new curve waits is written back, and the store offers it only from the next
+row's second cycle. If both engines are done with the row in its first cycle,
+neither takes the entry, and the row ends with it still due. Its parity bit then
+matches the row after next, so the store offers it as an entry of the following
+row, an engine takes it at that row's end, and the curve's steps of the missed
+row are sent two rows late. This is an open fault of the RTL (design review,
+K5), which the unit test's ``late_write_alone`` case shows. When one engine is
+still busy in the row's second cycle, that engine takes the entry once it comes
+free, and the row can take more than 8 cycles (section Throughput).
 
 A new curve that continues takes a free entry, engine 0 the lowest and engine 1
 the highest. Engine 1 takes one only while at least two are free, so that the
@@ -689,9 +717,17 @@ exactly 8 cycles when:
 - the kept visits of curves with more than one step left, given out in entry
   order as the engines come free (engine 0 from the lowest entry, engine 1
   from the highest, each after its own new curves), end by the row's eighth
-  cycle on both engines. The visits on a curve's last step take one cycle each
-  and fill in behind them on either engine. With *u* such one-step visits and
-  *c* the longest of the other kept visits, *T* - *u* + *c* <= 17 is enough.
+  cycle on both engines. The visits on a curve's last step that the engines
+  take from the store come after them, take one cycle each and fill in on
+  either engine. With *T* the steps in the row, *u* the number of those
+  last-step visits and *c* the longest of the row's other kept visits,
+  *T* - *u* + *c* <= 17 is enough when no kept curve of the row was written
+  back in the last three cycles of the row before. A row that starts with a
+  single kept entry due needs *T* - *u* + *c* <= 16, because at the row end
+  that entry waits for engine 0, which may start the row with another curve.
+  A curve that goes on from the row before on the engine already stepping it
+  is not taken from the store, so it counts in *T* but not in *u*, even on
+  its last step.
 - over the band, each pool's accesses fit in the band's 256 cycles: a read for
   each curve that starts in the band and a write for each insertion made while
   the band is rasterized, so that the input stays ahead of the raster
@@ -709,24 +745,29 @@ exactly 8 cycles when:
 - the row before spilled no curve, since a spilled curve is stepped again from
   step 0 and its steps above the row take cycles
 
-The uneven rows of the ``dr1`` run meet the third bullet although *T* - *u* +
-*c* is 18. Each row starts a long and a short curve with 2 steps in it, one on
-each engine, and keeps visits of 3, 3, 3 and 2 steps and one last step. In the
+The uneven rows of the ``dr1`` run end at cycle 8 although *T* - *u* + *c* is
+18. Each row starts a long and a short curve with 2 steps in it, one on each
+engine, and keeps visits of 3, 3, 3 and 2 steps and one last step, 16 steps in
+all. The last step belongs to a curve whose visit reached the edge in the
+row-end cycle of the row before while engine 0's new curve waited, so it was
+written back and is taken from the store, and *u* is 1 with *c* 3. In the
 steady rows engine 0 steps its new curve and two 3s, and engine 1 its new
 curve, the 2 and a 3, so engine 1 comes free after cycle 7 and takes the last
-step, and both end at cycle 8.
+step, and both end at cycle 8. The late write-back costs nothing here, because
+the last step is due from the row's second cycle and taken in its seventh.
 
 A kept curve costs no pool access, and the bucket table needs two accesses a row
 for the raster. The reads of a row's new curves may start in the row before,
 since the walk runs up to three curves ahead of the stepper. A row of 16 steps
-whose kept visits have one step each meets the third bullet.
+whose kept visits have one step each meets the third bullet when none of its
+kept curves was written back in the last three cycles of the row before.
 
 The first bullet follows from the engines' rate, and the fourth to seventh from
 the two single-port pools, the single-port bucket table and the decoder's rate,
 which allow at most 8 reads of each pool in a row and 256 accesses of each
 memory and 256 input items in a band. The step limit of the second bullet and the
-third come from the way this design shares the visits, and rows of 16 steps
-outside them take 9 to 12 cycles (see the known limits below).
+third come from the way this design shares the visits, and rows outside them
+take 9 to 12 cycles (see the known limits below).
 A curve's steps within a row are sequential, so a visit runs on one engine from
 its first step to its last. No schedule of two one-step-a-cycle engines can
 therefore finish a row in 8 cycles when its visits cannot be split into two sets
@@ -758,26 +799,77 @@ whose pool accesses exceed its cycles holds the input back, and the raster then
 waits for the next band's marker at that band's first row.
 
 While the raster hold is asserted (section Raster hold and output), these
-counts apply to unheld cycles. The curve unit's unit test runs four workloads
-inside the condition under seven hold patterns (none, 1 held and 1 unheld, 2 and
-2, 3 and 1, 1 and 3, random at 50%, and random at 30% in bursts of up to 4):
+counts apply to unheld cycles. The curve unit's unit test runs the cases below.
+Those marked for the hold run under seven hold patterns (none, 1 held and 1
+unheld, 2 and 2, 3 and 1, 1 and 3, random at 50%, and random at 30% in bursts of
+up to 4), and every steady row must take 8 unheld cycles under every pattern.
+The others run without a hold. In every case the pixels must be bit-exact. For
+the known limits the test reports the row times, and for ``late_write`` and
+``lone_start`` it also checks the figure in the table. The first row of each
+band is not counted in either ``dr3`` case, because the input may bring the
+band's marker after the raster could start the band, which the paced input does
+by design.
 
-- lines of 16 steps a row with few reads
-- 8 first reads and 8 steps on each engine in every row
-- the rows of the testbench's ``dr3`` run, with the later bands' records paced
-  out over 400 cycles each
-- rows of 16 steps of which 12 fall on curves of one pool and 12 on kept
-  curves
+.. list-table:: Throughput cases of the curve unit's test
+   :header-rows: 1
+   :widths: 18 44 12 26
 
-Every steady row takes 8 unheld cycles under every pattern. Without a hold, the
-test also runs ``dr3`` at the input's full rate, the testbench's uneven bars
-(``kept_order``) and rows of 12 kept visits of which four have 2 steps
-(``kept_steps``), whose steady rows must take 8 cycles. It runs the rows of two
-known limits below (``pool_steps`` and ``kept_lengths``), where it checks the
-pixels and reports the row times. The first row of each band is
-not counted in either ``dr3`` workload, because the input may bring the band's
-marker after the raster could start the band, which the paced input does by
-design.
+   * - Case
+     - Rows
+     - Hold
+     - Result
+   * - ``hold_lines``
+     - Lines of 16 steps a row with few reads
+     - seven patterns
+     - 8 in 88 of 88 rows
+   * - ``hold_short``
+     - 8 first reads and 8 steps on each engine in every row
+     - seven patterns
+     - 8 in 30 of 30 rows
+   * - ``hold_paced``, ``dr3_paced``
+     - The rows of the testbench's ``dr3`` run, with the later bands' records
+       paced out over 400 cycles each
+     - seven patterns
+     - 8 in 93 of 93 rows
+   * - ``dr3_streamed``
+     - As ``dr3_paced``, with the later bands at the input's full rate
+     - none
+     - 8 in 93 of 93 rows
+   * - ``uneven``
+     - 16 steps, of which 12 fall on curves of one pool and 12 on kept curves
+     - seven patterns
+     - 8 in 80 of 80 rows
+   * - ``kept_order``
+     - The testbench's uneven bars, kept visits of 3, 3, 3, 2 and 1 steps
+     - seven patterns
+     - 8 in 56 of 56 rows
+   * - ``kept_steps``
+     - 12 kept visits, four of them with 2 steps
+     - seven patterns
+     - 8 in 20 of 20 rows
+   * - ``kept_one_long``
+     - One kept visit of 7 steps beside nine last steps, the long entry at
+       either end of the store or between them
+     - seven patterns
+     - 8 in 20 of 20 rows
+   * - ``pool_steps``
+     - New curves of 2, 6, 2 and 6 steps (known limit)
+     - none
+     - 12 in 20 of 21 rows, 16 in the first
+   * - ``kept_lengths``
+     - Kept visits of 2, 6, 2 and 6 steps (known limit)
+     - none
+     - 10 in 20 of 20 rows
+   * - ``late_write``
+     - New curves of 1 and 3 steps and a kept visit of 6 written back in the
+       row-end cycle before (known limit)
+     - none
+     - 9 in 15 of 15 rows
+   * - ``lone_start``
+     - A lone kept visit of 8 steps beside a new 1-step curve on engine 0
+       (known limit)
+     - none
+     - 9 in 15 of 15 rows
 
 .. list-table:: Throughput measured by the testbench
    :header-rows: 1
@@ -833,6 +925,23 @@ throughput:
   6, the only entry left. Engine 1 ends at cycle 6 with nothing left to take,
   so the row takes 10 cycles for 16 steps (*u* is 0 and *c* is 6, so
   *T* - *u* + *c* is 22).
+- a row whose kept curve was written back in the row-end cycle of the row
+  before, which happens when an engine's visit reaches the edge in that cycle
+  while the engine's new curve of the row waits. The entry can be taken only
+  in the row's second cycle, and an engine that is done by then takes nothing
+  more. In the unit test's ``late_write`` case the row starts new curves of 1
+  and 3 steps, one on each engine, and keeps 6 steps of such a curve. The
+  engine with the 1-step curve is done in the first cycle, the other takes the
+  6 after its 3, and the row takes 9 cycles for 10 steps (*T* - *u* + *c* is
+  16). A write-back in either of the two cycles before the row end can also
+  start late or be sorted by its old state for a cycle (section Curve lists
+  and raster). When neither engine is busy in the second cycle, the curve is
+  missed in the row, which is the open fault of that section.
+- a row that starts with a single kept entry due while engine 0 starts it with
+  its own new curve or a curve that goes on. Engine 1 yields the entry at the
+  row end and takes it a cycle later. With 8 kept steps and a new curve of 1
+  step on engine 0 (``lone_start``), the row takes 9 cycles for 9 steps
+  (*T* - *u* + *c* is 17).
 - more pool accesses in a band than its cycles, as in a band of dense short
   curves inserted while the raster works on the band before it
 - the row after a row whose held entries and continuing new curves number more
@@ -1377,7 +1486,10 @@ form, and its checks (``make model``) hold it to the rules above, including the
 window check of record_leaving_window_dropped. Each unit has its own test
 (``make unit``). The curve unit's test includes the hold patterns of section
 Throughput, spilling curves under the hold and with every store entry held, an
-overflow started by a split record, and the rows of two known limits. The self-checking
+overflow started by a split record, and the rows of four known limits. It also
+holds ``late_write_alone``, a listed miss that fails on the current RTL: a curve
+written back in a row-end cycle, with both engines done in the next row's first
+cycle, is stepped two rows late (section Curve lists and raster). The self-checking
 testbench (``tb/ras_tb.sv``) runs the whole block on cases that
 ``tests/gen_cases.py`` writes from the model, and ``scripts/bench.sh`` builds it
 and runs every case. The tile is judged with the same testbench, with the
