@@ -567,10 +567,23 @@ Requests that meet
        gives the same step points and lane parts as a curve taken from the
        store, so only the row time grows.
    * - Both engines and the kept curves of a row
-     - Either engine steps any kept curve, engine 0 from the lowest entry and
-       engine 1 from the highest, after its own pool's new curves. A curve
+     - Either engine steps any kept curve, after its own pool's new curves.
+       Entries whose curves have more than one step left go first and those
+       on their curve's last step after them, engine 0 taking the lowest entry
+       of each set and engine 1 the highest. A single remaining entry is
+       offered to both, and engine 1 takes it in a cycle in which engine 0
+       does not, except at a row end. The order changes only the row time,
+       as the throughput condition of the specification gives it. A curve
        that ends releases its pool entry to its own pool's free bitmap,
        whichever engine stepped it.
+   * - A kept curve written back at a row end
+     - A curve whose visit reaches the row's lower edge in the row-end cycle
+       goes on into the next row on its engine, unless that engine's next new
+       curve waits. It is then written back and can be taken from the next
+       row's second cycle. If an engine is still busy then, the row can take
+       more than 8 cycles. If both engines are done with the row by then, the
+       curve's steps of that row come out two rows late. This is an open fault
+       (specification, section Curve lists and raster).
    * - An insertion and the raster on one bucket word
      - Cannot happen. An insertion's row lies in an unmarked band, while the
        raster reads only rows of marked bands. A row that shares the bucket
