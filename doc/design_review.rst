@@ -14,6 +14,8 @@ hold that a probe of the ``stalls`` run found. Rows R1 to R12 come from a review
 of two later changes, given only the requirements and the specification: the
 decoder that halves every record into monotone pieces, and the curve unit whose
 insertions take only idle pool cycles and whose engines share one state store.
+Rows K1 to K8 come from a review of the kept-entry order, given only the
+requirements and the specification.
 
 The covering runs are the testbench runs of the specification (section
 Verification plan), the model checks, the unit tests, the project's own checks
@@ -273,11 +275,19 @@ and the flow runs, each with its run record.
        all. The engines take kept visits as they come free without knowing
        their length, and the row takes 9 cycles.
      - high
-     - Not fixed, for the cost given in R1. No schedule of two engines that
-       step one curve at a time can finish rows whose visits cannot be split
-       into two sets of 8 steps (5, 5 and 6 steps). The specification gives the
-       exact bound T <= 17 - c for the sharing that is built.
-     - curve unit unit test ``kept_steps``, 9 cycles, pixels bit-exact
+     - Fixed by the kept-entry order. Entries whose curves have more than one
+       step left are taken first and those on their last step after them, and
+       a lone entry is offered to both engines, so the row takes 8 cycles.
+       Kept visits of 2, 6, 2 and 6 steps stay a known limit at 10 cycles,
+       because the longer visits are still taken in entry order whatever their
+       length, and sharing by length costs what R1 gives. No schedule of two
+       engines that step one curve at a time can finish rows whose visits
+       cannot be split into two sets of 8 steps (5, 5 and 6 steps). The
+       specification gives the rule T - u + c <= 17 for the sharing that is
+       built, with its exceptions (section Throughput).
+     - curve unit unit test ``kept_steps``, 8 cycles in 20 of 20 rows, also
+       under seven hold patterns, and ``kept_lengths``, 10 cycles in 20 of 20
+       rows, pixels bit-exact
    * - R3
      - 511 pool entries are taken, the raster has no marked row, and a split
        piece needs two entries. The text started an overflow only with both
@@ -355,3 +365,86 @@ and the flow runs, each with its run record.
      - Fixed. The step holds one piece and walks the halving tree by exact
        moves (396 registers), as the specification now states.
      - decoder unit test, 16 cases against the model
+   * - K1
+     - One kept entry with more than one step left is due beside entries on
+       their last step. If engine 0's lowest and engine 1's highest entry were
+       the same, both engines would step it.
+     - high
+     - Not a fault of the design. With entries of both sets due and only one
+       of more than one step left, engine 0 is offered that entry and engine 1
+       the highest last-step entry, and the two sets never share an entry. A
+       single entry in all is offered to both engines, and engine 1 takes it
+       only in a cycle in which engine 0 does not.
+     - curve unit unit test ``kept_one_long``, one kept visit of 7 steps beside
+       nine last steps with the long entry at each place in the store, 8
+       cycles in 20 of 20 rows without a hold and under seven hold patterns,
+       pixels bit-exact
+   * - K2
+     - The row rule's u counted last steps of curves that go on from the row
+       before on the engine already stepping them. Those are not taken from
+       the store and cannot fill in on the other engine.
+     - high
+     - Fixed in the text. u counts only the last-step visits taken from the
+       store, and a curve that goes on counts in T. The ``dr1`` example now
+       says that its last step is written back at the row end and taken from
+       the store, so u is 1 there.
+     - ``kept_order``, 8 cycles in 56 of 56 rows, and the testbench figure
+       ``uneven_row_cycles``, 8.00 (run record Kept-entry order for uneven rows)
+   * - K3
+     - A write-back reaches its entry only in the second cycle after the
+       request. A row that starts new curves of 1 and 3 steps and keeps 6 steps
+       of a curve written back in the row-end cycle before takes 9 cycles,
+       inside the rule as it was written.
+     - high
+     - Not fixed in the RTL, which is under sign-off. The rule now excludes rows
+       whose kept curves were written back in the last three cycles of the row
+       before, and the row is a known limit. Checking the rule also found a
+       lone kept entry that waits for engine 0 at the row end, 9 cycles at
+       T - u + c = 17, so the rule asks T - u + c <= 16 for a row that starts
+       with a single entry due.
+     - ``late_write``, 9 cycles in 15 of 15 rows, and ``lone_start``, 9 cycles
+       in 15 of 15 rows, both checked at that figure, pixels bit-exact
+   * - K4
+     - How long the engines wait at a row end was not stated.
+     - medium
+     - Fixed in the text, from the RTL. A row ends in the first cycle in which
+       both engines are done and at least 8 cycles have passed since the row
+       before ended. An engine that is done waits idle and takes nothing more
+       in the row, and each engine loads its first visit of the next row in
+       the row-end cycle.
+     - ``late_write``, in which the engine that is done in the first cycle
+       leaves the late entry to the other
+   * - K5
+     - What happens at a row end while a due entry was not taken was not
+       stated. The RTL shows a fault there.
+     - high
+     - Stated from the RTL, and not fixed while sign-off runs on the RTL. A
+       curve written back in the row-end cycle, with both engines done in the
+       next row's first cycle, is not taken in its row. Its parity bit then
+       matches the row after next, and its steps of the missed row are sent
+       two rows late. Keeping both engines from reporting the row done while a
+       write-back for the row is on its way would fix it.
+     - ``late_write_alone``, which fails with the curve's parts two rows late,
+       a listed miss
+   * - K6
+     - T, u and c were not defined where the row rule is given.
+     - low
+     - Fixed. The third bullet of the rule defines them.
+     - none beyond the text
+   * - K7
+     - The interface still stated the old entry order.
+     - medium
+     - Fixed. The interface gives the two sets of entries and the lone entry,
+       and a new row gives what a curve written back at a row end does at the
+       ports.
+     - none beyond the text
+   * - K8
+     - The verification plan did not run ``kept_order`` and ``kept_steps``
+       under the hold patterns, and its tables lacked their rows.
+     - medium
+     - Fixed. Both run under the seven hold patterns with ``kept_one_long``,
+       and a table in section Throughput lists each throughput case of the
+       curve unit's test with its result.
+     - ``hold_kept_order``, ``hold_kept_steps`` and ``hold_kept_one_long``, 8
+       unheld cycles in each of their 56, 20 and 20 steady rows under each
+       pattern
