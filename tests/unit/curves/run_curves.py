@@ -493,6 +493,95 @@ def case_kept_lengths(bands=2):
     return stream, set(range(2, bands * BAND_ROWS - 2, 3))
 
 
+def one_long_records(bands, count=10):
+    """Rows of ten kept curves, one with 7 steps in the row and nine on their last step.
+
+    The curves start low in the row before. The long line moves one place on
+    in the record order from row to row, so its entry lies at either end of
+    the store or between the last-step entries. With one entry of more than
+    one step left due beside last-step entries, engine 0 takes the long entry
+    and engine 1 the highest last-step one, and the row takes 8 cycles.
+    """
+    records = []
+    for group, row in enumerate(range(2, bands * BAND_ROWS - 2, 3)):
+        top = (row - 1) * PX
+        for index in range(count):
+            x = (6 + 24 * index + row % 3) * PX
+            if index == group % count:
+                records.append(line_record(x, top + 14, x + 6 * PX, top + 28))
+            else:
+                records.append(line_record(x, top + 13, x + 1, top + 19))
+    return records
+
+
+def case_kept_one_long(bands=2):
+    stream = banded_stream(one_long_records(bands), bands=bands)
+    return stream, set(range(2, bands * BAND_ROWS - 2, 3))
+
+
+def late_write_records(bands, three=True):
+    """Rows whose kept curve is written back in the last cycle of the row before.
+
+    In row p one pool's engine steps new curves of 2 and 4 steps and then a
+    shallow line with 2 steps in row p and 6 in row p + 1, so its visit ends in
+    the row-end cycle while that engine's new curve of row p + 1 waits, and
+    the line is written back instead of going on. Row p + 1 starts a curve of
+    1 step on that engine and, with three set, one of 3 steps on the other.
+    The entry can be taken from the row's second cycle only. The first engine
+    is done by then, so the other takes the 6 steps after its 3, and the row
+    takes 9 cycles. Without the 3-step curve both engines are done before the
+    entry can be taken, and the line is stepped two rows late.
+    """
+    records = []
+    for group, row in enumerate(range(2, bands * BAND_ROWS - 3, 4)):
+        top = row * PX
+        edge = (row + 1) * PX
+        x = 8 * PX + (group % 3) * 5
+        records.append(line_record(x + 80 * PX, edge - 6, x + 86 * PX, edge + 18))
+        records.append(line_record(x + 120 * PX, top + 2, x + 122 * PX, top + 6))
+        records.append(line_record(x, top + 2, x + 2 * PX, top + 6))
+        records.append(line_record(x + 150 * PX, top + 3, x + 151 * PX, top + 7))
+        records.append(line_record(x + 40 * PX, top + 3, x + 41 * PX, top + 7))
+        records.append(line_record(x + 180 * PX, top + 3, x + 181 * PX, top + 7))
+        records.append(line_record(x + 60 * PX, edge + 4, x + 60 * PX, edge + 12))
+        if three:
+            records.append(line_record(x + 200 * PX, edge + 7, x + 202 * PX, edge + 19))
+    return records
+
+
+def case_late_write(bands=2):
+    stream = banded_stream(late_write_records(bands), bands=bands)
+    return stream, set(range(3, bands * BAND_ROWS - 2, 4))
+
+
+def case_late_write_alone(bands=2):
+    return banded_stream(late_write_records(bands, three=False), bands=bands)
+
+
+def lone_start_records(bands):
+    """Rows that start with one kept curve of 8 steps on pool 1 and a new 1-step curve on pool 0.
+
+    The shallow line starts just above the row with a step across the edge,
+    so its whole visit of 8 steps falls in the row, and it is the only entry
+    due. At the row end engine 0 loads its new curve, and engine 1 waits for
+    engine 0 on the lone entry, so the line is taken in the row's first
+    cycle and the row takes 9 cycles for 9 steps. A short line above the
+    first group turns the pool rule, so that every line lands on pool 1.
+    """
+    records = [line_record(208 * PX, 1 * PX + 4, 208 * PX, 1 * PX + 10)]
+    for group, row in enumerate(range(2, bands * BAND_ROWS - 3, 4)):
+        edge = (row + 1) * PX
+        x = 8 * PX + (group % 3) * 5
+        records.append(line_record(x + 80 * PX, edge - 1, x + 86 * PX, edge + 14))
+        records.append(line_record(x + 60 * PX, edge + 4, x + 60 * PX, edge + 12))
+    return records
+
+
+def case_lone_start(bands=2):
+    stream = banded_stream(lone_start_records(bands), bands=bands)
+    return stream, set(range(3, bands * BAND_ROWS - 2, 4))
+
+
 def condition_rows(records, bands):
     """Per row and pool: visits, write-backs and steps, with the pool rule replayed."""
     counts = {}
@@ -760,13 +849,18 @@ HOLD_PATTERNS = [
 
 
 def hold_throughput():
-    """Both workloads under short hold patterns, rows timed in unheld cycles."""
+    """The workloads under short hold patterns, rows timed in unheld cycles."""
     lines, lines_inside = case_workload(22, bands=3)
     short, short_inside = case_short()
     paced, paced_steady = case_dr3_paced()
     uneven, uneven_steady = case_uneven()
+    bars, bars_steady = case_kept_order()
+    steps, steps_steady = case_kept_steps()
+    one_long, one_long_steady = case_kept_one_long()
     workloads = [("lines", lines, lines_inside, 8), ("short", short, short_inside, 2),
-                 ("paced", paced, paced_steady, 0), ("uneven", uneven, uneven_steady, 0)]
+                 ("paced", paced, paced_steady, 0), ("uneven", uneven, uneven_steady, 0),
+                 ("kept_order", bars, bars_steady, 0), ("kept_steps", steps, steps_steady, 0),
+                 ("kept_one_long", one_long, one_long_steady, 0)]
     ok = True
     for workload, stream, inside, first_row in workloads:
         for label, options in HOLD_PATTERNS:
@@ -816,6 +910,7 @@ def main():
         ("spill_full", lambda: case_spill_full(), {}),
         ("spill_full_hold", lambda: case_spill_full(), {"pattern": (1, 1)}),
         ("overflow_split", lambda: case_overflow_split(), {}),
+        ("late_write_alone", lambda: case_late_write_alone(), {}),
         ("reset", lambda: case_random(15, bands=3, density=20),
          {"hold": 10, "seed": 7, "reset_at": 1500, "after_reset": case_random(16, bands=2, density=12)}),
     ]
@@ -881,11 +976,11 @@ def main():
         failed += not ok
 
     # The testbench's dr3 rows with later bands inserted meanwhile, at full rate and paced,
-    # rows with twelve of their sixteen steps on one pool's curves, and rows of kept visits
-    # of uneven lengths
+    # rows with twelve of their sixteen steps on one pool's curves, rows of kept visits
+    # of uneven lengths, and rows with one long kept visit among last steps
     for name, make in (("dr3_streamed", lambda: case_dr3_streamed()), ("dr3_paced", lambda: case_dr3_paced()),
                        ("uneven", lambda: case_uneven()), ("kept_order", lambda: case_kept_order()),
-                       ("kept_steps", lambda: case_kept_steps())):
+                       ("kept_steps", lambda: case_kept_steps()), ("kept_one_long", lambda: case_kept_one_long())):
         if arguments.only and arguments.only != name:
             continue
         stream, steady = make()
@@ -904,11 +999,15 @@ def main():
         passed += ok
         failed += not ok
 
-    # Known limits: new curves stay on their pool's engine, and kept visits of more than one
-    # step are taken in entry order, so rows of 16 steps can take 12 and 10 cycles
-    limits = (("pool_steps", case_pool_steps, "2, 6, 2 and 6 steps on new curves"),
-              ("kept_lengths", case_kept_lengths, "kept visits of 2, 6, 2 and 6 steps"))
-    for name, make, label in limits:
+    # Known limits: new curves stay on their pool's engine, kept visits of more than one
+    # step are taken in entry order, a curve written back in a row's last cycle waits
+    # for the next row's second cycle, and a lone entry waits for engine 0 at a row end,
+    # so rows can take 12, 10 and 9 cycles
+    limits = (("pool_steps", case_pool_steps, "2, 6, 2 and 6 steps on new curves", None),
+              ("kept_lengths", case_kept_lengths, "kept visits of 2, 6, 2 and 6 steps", None),
+              ("late_write", case_late_write, "new curves of 1 and 3 steps and a late kept 6", 9),
+              ("lone_start", case_lone_start, "a lone kept 8 beside engine 0's new 1", 9))
+    for name, make, label, figure in limits:
         if arguments.only and arguments.only != name:
             continue
         stream, pattern = make()
@@ -918,6 +1017,9 @@ def main():
         steps = [len(row["parts"]) for row in rows if row["index"] in pattern]
         print(f"curves: {name}: {len(times)} rows of {label} "
               f"({sum(steps) / max(1, len(steps)):.1f} parts), cycles a row {dict(Counter(times))}")
+        if figure is not None and (not times or any(time != figure for time in times)):
+            print(f"curves:   expected every row at {figure} cycles")
+            ok = False
         passed += ok
         failed += not ok
 
