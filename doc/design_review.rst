@@ -402,8 +402,9 @@ and the flow runs, each with its run record.
        lone kept entry that waits for engine 0 at the row end, 9 cycles at
        T - u + c = 17, so the rule asks T - u + c <= 16 for a row that starts
        with a single entry due.
-     - ``late_write``, 9 cycles in 15 of 15 rows, and ``lone_start``, 9 cycles
-       in 15 of 15 rows, both checked at that figure, pixels bit-exact
+     - ``late_write``, 8 cycles in 15 of 15 rows since the K5 fix (9 before
+       it), and ``lone_start``, 9 cycles in 15 of 15 rows, both checked at
+       that figure, pixels bit-exact
    * - K4
      - How long the engines wait at a row end was not stated.
      - medium
@@ -412,20 +413,21 @@ and the flow runs, each with its run record.
        before ended. An engine that is done waits idle and takes nothing more
        in the row, and each engine loads its first visit of the next row in
        the row-end cycle.
-     - ``late_write``, in which the engine that is done in the first cycle
-       leaves the late entry to the other
+     - ``late_write``, in which the engine that is free in the first cycle
+       waits for the late entry and takes it
    * - K5
      - What happens at a row end while a due entry was not taken was not
        stated. The RTL shows a fault there.
      - high
-     - Stated from the RTL, and not fixed while sign-off runs on the RTL. A
-       curve written back in the row-end cycle, with both engines done in the
-       next row's first cycle, is not taken in its row. Its parity bit then
-       matches the row after next, and its steps of the missed row are sent
-       two rows late. Keeping both engines from reporting the row done while a
-       write-back for the row is on its way would fix it.
-     - ``late_write_alone``, which fails with the curve's parts two rows late,
-       a listed miss
+     - Fixed in the RTL. A curve written back in the row-end cycle, with both
+       engines done in the next row's first cycle, was not taken in its row.
+       Its parity bit then matched the row after next, and its steps of the
+       missed row were sent two rows late. The store now reports a staged
+       write-back for the output row as pending, and an engine is not done
+       with the row while one is.
+     - ``late_write_alone``, which failed on the earlier RTL with the curve's
+       parts two rows late and passes since the fix (run record Late
+       write-back at a row end)
    * - K6
      - T, u and c were not defined where the row rule is given.
      - low

@@ -580,10 +580,10 @@ Requests that meet
      - A curve whose visit reaches the row's lower edge in the row-end cycle
        goes on into the next row on its engine, unless that engine's next new
        curve waits. It is then written back and can be taken from the next
-       row's second cycle. If an engine is still busy then, the row can take
-       more than 8 cycles. If both engines are done with the row by then, the
-       curve's steps of that row come out two rows late. This is an open fault
-       (specification, section Curve lists and raster).
+       row's second cycle. The engines do not end the row while the write is
+       on its way, so the curve is stepped in its row. If both engines are
+       busy then, the row can take more than 8 cycles (specification, section
+       Curve lists and raster).
    * - An insertion and the raster on one bucket word
      - Cannot happen. An insertion's row lies in an unmarked band, while the
        raster reads only rows of marked bands. A row that shares the bucket

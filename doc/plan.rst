@@ -643,14 +643,15 @@ and the first step of the next are therefore in consecutive cycles.
 
 A curve whose visit reaches the edge in the row-end cycle while its engine's
 next new curve waits is written back, and the store offers it only from the next
-row's second cycle. If both engines are done with the row in its first cycle,
-neither takes the entry, and the row ends with it still due. Its parity bit then
-matches the row after next, so the store offers it as an entry of the following
-row, an engine takes it at that row's end, and the curve's steps of the missed
-row are sent two rows late. This is an open fault of the RTL (design review,
-K5), which the unit test's ``late_write_alone`` case shows. When one engine is
-still busy in the row's second cycle, that engine takes the entry once it comes
-free, and the row can take more than 8 cycles (section Throughput).
+row's second cycle. While the write is staged in the row's first cycle, the
+store reports it as pending, and an engine is not done with the row while a
+write for it is pending. An engine that is free then takes the entry in the
+second cycle and steps it from the third. Otherwise the row could end with the
+entry still due, and since its parity bit would then match the row after next,
+the curve's steps of the missed row would be sent two rows late (design review,
+K5, and the unit test's ``late_write_alone`` case). When both engines are busy
+in the row's second cycle, the first to come free takes the entry, and the row
+can take more than 8 cycles (section Throughput).
 
 A new curve that continues takes a free entry, engine 0 the lowest and engine 1
 the highest. Engine 1 takes one only while at least two are free, so that the
@@ -864,7 +865,7 @@ by design.
      - New curves of 1 and 3 steps and a kept visit of 6 written back in the
        row-end cycle before (known limit)
      - none
-     - 9 in 15 of 15 rows
+     - 8 in 15 of 15 rows
    * - ``lone_start``
      - A lone kept visit of 8 steps beside a new 1-step curve on engine 0
        (known limit)
@@ -928,15 +929,15 @@ throughput:
 - a row whose kept curve was written back in the row-end cycle of the row
   before, which happens when an engine's visit reaches the edge in that cycle
   while the engine's new curve of the row waits. The entry can be taken only
-  in the row's second cycle, and an engine that is done by then takes nothing
-  more. In the unit test's ``late_write`` case the row starts new curves of 1
-  and 3 steps, one on each engine, and keeps 6 steps of such a curve. The
-  engine with the 1-step curve is done in the first cycle, the other takes the
-  6 after its 3, and the row takes 9 cycles for 10 steps (*T* - *u* + *c* is
-  16). A write-back in either of the two cycles before the row end can also
-  start late or be sorted by its old state for a cycle (section Curve lists
-  and raster). When neither engine is busy in the second cycle, the curve is
-  missed in the row, which is the open fault of that section.
+  in the row's second cycle, so its steps start in the third at the earliest.
+  In the unit test's ``late_write`` case the row starts new curves of 1 and 3
+  steps, one on each engine, and keeps 6 steps of such a curve. The engine
+  with the 1-step curve waits for the entry, takes it in the second cycle,
+  and ends at cycle 8, so this row is at 8 cycles. By the same count a
+  1-step new curve beside 7 kept steps of such a curve takes 9 cycles for 8
+  steps, a figure derived from the rule and not run. A write-back in either
+  of the two cycles before the row end can also start late or be sorted by
+  its old state for a cycle (section Curve lists and raster).
 - a row that starts with a single kept entry due while engine 0 starts it with
   its own new curve or a curve that goes on. Engine 1 yields the entry at the
   row end and takes it a cycle later. With 8 kept steps and a new curve of 1
@@ -1486,10 +1487,10 @@ form, and its checks (``make model``) hold it to the rules above, including the
 window check of record_leaving_window_dropped. Each unit has its own test
 (``make unit``). The curve unit's test includes the hold patterns of section
 Throughput, spilling curves under the hold and with every store entry held, an
-overflow started by a split record, and the rows of four known limits. It also
-holds ``late_write_alone``, a listed miss that fails on the current RTL: a curve
-written back in a row-end cycle, with both engines done in the next row's first
-cycle, is stepped two rows late (section Curve lists and raster). The self-checking
+overflow started by a split record, the rows of four known limits, and
+``late_write_alone``, in which a curve written back in a row-end cycle must be
+stepped in the next row although both engines are free in its first cycle
+(section Curve lists and raster). The self-checking
 testbench (``tb/ras_tb.sv``) runs the whole block on cases that
 ``tests/gen_cases.py`` writes from the model, and ``scripts/bench.sh`` builds it
 and runs every case. The tile is judged with the same testbench, with the

@@ -285,6 +285,7 @@ module ras_curve_unit (
   logic [3:0]   kept_index [2];
   logic         kept_shared;
   logic         kept_yield;
+  logic         kept_pending;
   logic [196:0] kept_word [2];
   logic [1:0]   room_valid;
   logic [3:0]   room_index [2];
@@ -333,6 +334,7 @@ module ras_curve_unit (
     .kept_next         (kept_next[0]),
     .kept_index        (kept_index[0]),
     .kept_yield        (1'b0),
+    .kept_pending      (kept_pending),
     .kept_word         (kept_word[0]),
     .room_valid        (room_valid[0]),
     .room_index        (room_index[0]),
@@ -388,6 +390,7 @@ module ras_curve_unit (
     .kept_next         (kept_next[1]),
     .kept_index        (kept_index[1]),
     .kept_yield        (kept_yield),
+    .kept_pending      (kept_pending),
     .kept_word         (kept_word[1]),
     .room_valid        (room_valid[1]),
     .room_index        (room_index[1]),
@@ -446,6 +449,7 @@ module ras_curve_unit (
     .kept_index0    (kept_index[0]),
     .kept_index1    (kept_index[1]),
     .kept_shared    (kept_shared),
+    .kept_pending   (kept_pending),
     .kept_word0     (kept_word[0]),
     .kept_word1     (kept_word[1]),
     .room_valid0    (room_valid[0]),

@@ -36,6 +36,7 @@ module ras_fd_engine #(
   input  logic         kept_next,
   input  logic [3:0]   kept_index,
   input  logic         kept_yield,
+  input  logic         kept_pending,
   input  logic [196:0] kept_word,
   input  logic         room_valid,
   input  logic [3:0]   room_index,
@@ -610,7 +611,8 @@ module ras_fd_engine #(
   assign store_take = load_store;
   assign head_state = kept_word;
   assign queue_pop = load_queue;
-  assign row_done = step_done || (work && !kept_current && !queue_current && walker_past && spill_finished);
+  assign row_done = step_done || (work && !kept_current && !kept_pending && !queue_current && walker_past
+                                   && spill_finished);
 
   // Select the loaded visit
   logic [STATE_WIDTH-1:0] kept_state;

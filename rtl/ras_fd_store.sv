@@ -32,6 +32,7 @@ module ras_fd_store #(
   output logic [3:0]       kept_index0,
   output logic [3:0]       kept_index1,
   output logic             kept_shared,
+  output logic             kept_pending,
   output logic [WIDTH-1:0] kept_word0,
   output logic [WIDTH-1:0] kept_word1,
   output logic             room_valid0,
@@ -92,6 +93,11 @@ module ras_fd_store #(
   always_ff @(posedge stage_clk1) begin
     staged_data1 <= write_data1;
   end
+
+  // Report a row-end write-back for the output row while it is staged. The
+  // entry is offered only from the next cycle, and an engine that found the
+  // row done in this one would miss it for the whole row.
+  assign kept_pending = (staged0 && staged_parity0 == out_parity) || (staged1 && staged_parity1 == out_parity);
 
   // An entry is held until its curve ends, and waits between a write and the
   // next take, for the row of its parity

@@ -325,6 +325,15 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      -
      -
+   * - ``late_write_back``
+     - tile
+     - RTL unit test of the curve unit and testbench
+     -
+     -
+     -
+     -
+     -
+     -
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are

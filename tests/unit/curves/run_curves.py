@@ -527,10 +527,11 @@ def late_write_records(bands, three=True):
     the row-end cycle while that engine's new curve of row p + 1 waits, and
     the line is written back instead of going on. Row p + 1 starts a curve of
     1 step on that engine and, with three set, one of 3 steps on the other.
-    The entry can be taken from the row's second cycle only. The first engine
-    is done by then, so the other takes the 6 steps after its 3, and the row
-    takes 9 cycles. Without the 3-step curve both engines are done before the
-    entry can be taken, and the line is stepped two rows late.
+    The entry can be taken from the row's second cycle only. The engine with
+    the 1-step curve waits for it and steps the 6 from the third cycle, so the
+    row takes 8 cycles. Without the 3-step curve both engines are free before
+    the entry can be taken, and a design that lets them end the row then steps
+    the line two rows late.
     """
     records = []
     for group, row in enumerate(range(2, bands * BAND_ROWS - 3, 4)):
@@ -1002,10 +1003,10 @@ def main():
     # Known limits: new curves stay on their pool's engine, kept visits of more than one
     # step are taken in entry order, a curve written back in a row's last cycle waits
     # for the next row's second cycle, and a lone entry waits for engine 0 at a row end,
-    # so rows can take 12, 10 and 9 cycles
+    # so rows can take 12, 10, 8 and 9 cycles
     limits = (("pool_steps", case_pool_steps, "2, 6, 2 and 6 steps on new curves", None),
               ("kept_lengths", case_kept_lengths, "kept visits of 2, 6, 2 and 6 steps", None),
-              ("late_write", case_late_write, "new curves of 1 and 3 steps and a late kept 6", 9),
+              ("late_write", case_late_write, "new curves of 1 and 3 steps and a late kept 6", 8),
               ("lone_start", case_lone_start, "a lone kept 8 beside engine 0's new 1", 9))
     for name, make, label, figure in limits:
         if arguments.only and arguments.only != name:
