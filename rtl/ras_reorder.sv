@@ -61,9 +61,18 @@ module ras_reorder (
   // Capture only in cycles without hold, in step with the tiles
   assign gather_capture = (|tile_pix_valid) & !hold;
 
+  // Open the gather gate during reset from a register of rst_n. The reset pin is
+  // on the west edge, 320 um or more from the gate's copies, and missed setup at
+  // their enables when it drove them directly.
+  logic gather_reset;
+
+  always_ff @(posedge clk) begin
+    gather_reset <= !rst_n;
+  end
+
   ras_clock_gate u_gather_gate (
     .clk         (clk),
-    .enable      (gather_capture | !rst_n),
+    .enable      (gather_capture | gather_reset),
     .test_enable (scan_en),
     .gated_clk   (gather_clk)
   );
