@@ -2,6 +2,8 @@
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# Extra options of the whole runs, such as --record or --release
+SIGNOFF_FLAGS ?=
 TILE_FINAL := $(TILE_DIR)/final
 TILE_ROUTED_VIEWS := $(TILE_DIR)/views_routed
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -52,7 +54,7 @@ views-routed-tile: route-tile
 
 # Sign-off of the routed tile: all checks, or timing and limits alone between layouts
 signoff-tile: gds-tile
-	$(SIGNOFF) run signoff/tile.toml -j 4 --out build/signoff/tile
+	$(SIGNOFF) run signoff/tile.toml $(SIGNOFF_FLAGS) -j 4 --out build/signoff/tile
 
 signoff-tile-timing: route-tile
 	$(SIGNOFF) run signoff/tile.toml --only slack,electrical -j 4 --out build/signoff/tile-timing

@@ -53,7 +53,7 @@ gds-top: route-top
 
 # Sign-off of the routed top: all checks, or timing and limits alone between layouts
 signoff-top: gds-top
-	$(SIGNOFF) run signoff/top.toml -j 4 --out build/signoff/top
+	$(SIGNOFF) run signoff/top.toml $(SIGNOFF_FLAGS) -j 4 --out build/signoff/top
 
 signoff-top-timing: route-top
 	$(SIGNOFF) run signoff/top.toml --only slack,electrical -j 4 --out build/signoff/top-timing
