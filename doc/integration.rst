@@ -12,9 +12,9 @@ on M8 and M9 and its supply pins on M9. The ports, stream formats and reset
 rules are given in the interface specification, and this guide gives what you
 need to place, connect, clock and power the macro.
 
-Figures that will change when the final layout is built (clock insertion delay,
-power and IR drop) stand in tables of their own, each with the run it comes
-from, so that they can be refreshed from the next run records.
+Figures that change with the layout (clock insertion delay, power and IR drop)
+stand in tables of their own, each with the run record it comes from, so that
+they can be refreshed when the layout is built again.
 
 
 Placement
@@ -33,10 +33,11 @@ Placement
    * - Signal routing inside
      - M1 to M7, obstructed in full in the abstract
    * - Supply grid inside
-     - M8, 35 horizontal straps 2.0 um wide, obstructed in full in the abstract
+     - M8, horizontal straps 2.0 um wide, one VDD and VSS pair every 7.2 um,
+       obstructed in full in the abstract
    * - Supply pins
-     - M9, 55 VDD and 56 VSS vertical straps 2.0 um wide, 10.8 um apart on
-       each rail, from y = 1.611 to 189.279 um. The rest of M9 is obstructed in
+     - M9, 111 vertical straps 2.0 um wide, 55 VDD and 56 VSS, one pair every
+       10.8 um, from y = 1.611 to 189.279 um. The rest of M9 is obstructed in
        the abstract.
    * - Cells next to the outline
      - The macro keeps its own cells 1.728 um inside its east and west edges and
@@ -60,7 +61,8 @@ Pins
 
 Every signal pin lies on the outline and reaches 0.192 um into the macro. The
 table gives the pins by edge and layer as the abstract's read-back counts them
-(run record Hand-off views).
+(run record Hand-off views). Positions are those of the LEF abstract, which
+holds the exact figures for every pin.
 
 .. list-table::
    :header-rows: 1
@@ -89,14 +91,14 @@ table gives the pins by edge and layer as the abstract's read-back counts them
    * - South
      - M5
      - 159
-     - ``scan_en`` at x = 26.172 um, ``scan_in[0:7]`` from 31.068 to
-       64.764 um, ``scan_out[0:7]`` from 69.660 to 103.404 um, status from
-       108.300 to 156.684 um, ``pix_valid`` at 165.036 um, ``pix_ready`` at
-       166.284 um, the even bits of ``pix_data`` and ``clk`` at 340.236 um
+     - Under tiles 0 and 1, from west to east, ``scan_en``, ``scan_in[0:7]``,
+       ``scan_out[0:7]``, ``stat_contract``, ``stat_overflow``,
+       ``stat_dropped[0:7]`` and ``stat_idle``. Under tiles 3 to 7,
+       ``pix_valid``, ``pix_ready``, half of ``pix_data`` and ``clk``
    * - South
      - M7
      - 128
-     - The odd bits of ``pix_data``
+     - The other half of ``pix_data``
    * - Supply
      - M9
      - 2
@@ -108,9 +110,11 @@ proximity-correction block and on to the formatter can stay on M6 tracks.
 
 Both wide buses keep their bit order along the edge. ``ctr_data`` rises from
 bit 0 at the south end of its group to bit 127 at the north end, about
-0.69 um apart. ``pix_data`` runs from bit 0 at x = 167.484 um to bit 255 at
-513.036 um, about 1.355 um apart, alternating between M5 (even bits) and M7
-(odd bits). Byte *p* of a beat (bits 8\ *p* + 7 to 8\ *p*) is pixel
+0.69 um apart. ``pix_data`` runs from bit 0 at the west end of its group to
+bit 255 at the east end, with ``clk`` between bits 127 and 128. The pins
+alternate between M5 and M7 along the edge, and ``clk`` takes one M5 place, so
+the even bits of 0 to 127 and the odd bits of 128 to 255 are on M5 and the
+others on M7. Byte *p* of a beat (bits 8\ *p* + 7 to 8\ *p*) is pixel
 32\ *s* + *p* of the strip being sent, so the formatter's columns rise from
 west to east along the south edge.
 
@@ -127,49 +131,53 @@ synchronizer.
 
 The Liberty view of each corner gives the insertion delay as the earliest and
 latest rising edge at the macro's registers, as a function of the slew at
-``clk``. Your clock tree must treat ``clk`` as a sink with this delay. Every
-port budget below counts from the mean clock arrival at the macro's registers,
-so you must balance the registers of the contour decompressor, the blanker
-formatter and the proximity-correction block against the ``clk`` pin plus the
-mean arrival, not against the pin alone.
+``clk``. Your clock tree must treat ``clk`` as a sink with this delay.
 
-.. list-table:: Clock insertion delay (changes with the final layout)
+Every port budget below counts from the mean clock arrival at the top's own
+registers, without the tiles' flops. You must therefore balance the registers
+of the contour decompressor, the blanker formatter and the proximity-correction
+block against the ``clk`` pin plus that mean arrival, not against the pin
+alone. The hand-off constraints of each corner name a register at the mean
+arrival as the reference of every port delay (section Hand-off views), so your
+timer reads the figure from them. The mean arrival of the current layout is not
+given in a run record.
+
+.. list-table:: Clock insertion delay
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 20 40 40
 
    * - Corner
      - Liberty view, earliest and latest rise at 20 ps slew
-     - Mean arrival at the registers, sign-off
      - Run record
    * - SS, 0.63 V, 100 C
      - 298.2 and 362.9 ps
-     - 388.3 ps
-     - Hand-off views and Top sign-off, final layout
+     - Hand-off views, section Final layout after the curve unit's rework
    * - TT
      - 231.0 and 287.3 ps
-     - 288.5 ps
-     - Hand-off views and Top sign-off, final layout
+     - Same
    * - FF
      - 193.7 and 247.8 ps
-     - 236.1 ps
-     - Hand-off views and Top sign-off, final layout
+     - Same
 
 The Liberty figures carry the 5% OCV derate of the constraints on each side.
 Inside the macro, the clock arrivals at all 39,312 tile flops spread over
-25.4 ps (``make check-targets`` on the flat timing of the final layout). Sign-off
-of the top, which sees each tile as its Liberty view, puts every register on a
-port path within 20.3 ps of the mean arrival at SS. You need to balance nothing
-inside the macro.
+25.4 ps against a limit of 100 ps (run record Project checks, section Final
+layout after the curve unit's rework). Sign-off of the top, which sees each
+tile as its Liberty view, puts every register on a port path within 20.3 ps of
+the mean arrival at SS, against a limit of 50 ps (run record Top sign-off). You
+need to balance nothing inside the macro.
 
 
 Port budgets
 ============
 
 Each budget is the delay outside the macro, counted from the mean clock arrival
-at the macro's registers. An input must arrive by the given time after the
+at the top's own registers. An input must arrive by the given time after the
 clock edge, and an output is ready by the given time before the next edge. Every
-minimum delay is 0 ps. The budgets are the specification's and are the ones
-that sign-off times the macro against.
+minimum delay is 0 ps. The functional budgets of the contour input, the pixel
+output and the passing bus are the block's targets. In shift every input has
+45% of the 10 ns period and every output 40%. Sign-off times the macro against
+these constraints in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -222,10 +230,11 @@ that sign-off times the macro against.
      - Test controller, status registers
 
 Note that ``rst_n`` reaches ``ctr_ready`` through one gate, the only path from
-a port to a port. The two budgets leave it 120 ps, and sign-off timed it with
-+43.7 ps of setup slack at SS and +26.0 ps of hold slack at FF (run record Top
-sign-off). Sign-off assumes a BUFx4 (``BUFx4_ASAP7_75t_R``) driving each input
-and a load of 5 fF on every port.
+a port to a port. The two budgets leave it 120 ps (specification, section
+Timing budgets), and sign-off timed it with +35.8 ps of setup slack at SS and
++30.7 ps of hold slack at FF (run record Top sign-off, section Whole run after
+the curve unit's rework). Sign-off assumes a BUFx4 (``BUFx4_ASAP7_75t_R``)
+driving each input and a load of 5 fF on every port but ``clk``.
 
 
 Scan
@@ -233,8 +242,8 @@ Scan
 
 The macro has eight scan chains, shifted at 100 MHz with ``scan_en`` at 1.
 ``scan_en`` is 0 in functional mode. The chains were traced and shifted through
-the routed netlists by the project's scan shift check (run record Own checks,
-final layout after the curve unit's rework).
+the routed netlists by the project's scan shift check (run record Project
+checks, section Final layout after the curve unit's rework).
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +263,7 @@ final layout after the curve unit's rework).
      - 9, placed as for chains 0 and 2
    * - 4 to 7
      - The top's other registers, in four bands from west to east
-     - 4,164 (chain 4) and 4,165
+     - 4,164 or 4,165
      - none
 
 Chains 0 to 4 return the shifted data true and chains 5 to 7 return it
@@ -305,12 +314,14 @@ Passing bus
 ===========
 
 ``cmap_out`` repeats ``cmap_in`` exactly 10 cycles later, with no handshake.
-The testbench measured 10 cycles in every run, at least and at most, in the
-sign-off runs of both levels (run record Hand-off views). The latency is fixed
-by the ten registers on the way, one at the entry, one in each tile and one at
-the exit, and does not depend on reset, on ``pix_ready`` or on the contour
-stream. The formatter must align the map with the pixels by these
-10 cycles. The specification bounds the latency at 11 cycles.
+The testbench measured 10 cycles, at least and at most, in the top's sign-off
+(run record Hand-off views), and the project's target check reads 10 cycles on
+the current build (run record Project checks, section Final layout after the
+curve unit's rework). The latency is fixed by the ten registers on the way, one at the
+entry, one in each tile and one at the exit, and does not depend on reset, on
+``pix_ready`` or on the contour stream. Your formatter therefore sees each map
+beat 10 cycles after the proximity-correction block sends it. The
+specification bounds the latency at 11 cycles.
 
 
 Power and IR drop
@@ -327,13 +338,14 @@ rail over each of these points, or the IR figures below no longer hold.
 
 The static IR limit is 2% a rail, and the slow corner's timing assumes that
 whole drop (specification, section Corners). The limit is shared between the
-levels because their drops add: the tile takes 0.5% and the top 1.5%, which
-leaves nothing to the chip's grid by budget. The measured drops leave 0.84% of
-the supply (about 5.9 mV at the TT supply of 0.70 V) on the worse rail for the
-path from your bumps to the M9 straps, and the figures hold only with the bumps
-on the straps as assumed above.
+levels, because their drops add. The tile takes 0.5% and the top 1.5%
+(specification, section Power grid and IR drop), so the budget leaves nothing
+to the chip's grid. The measured drops leave 0.84% of the supply (about 5.9 mV
+at the TT supply of 0.70 V) on the worse rail, VSS, for the path from your
+bumps to the M9 straps, and 0.94% on VDD. These figures hold only with the
+bumps on the straps as assumed above.
 
-.. list-table:: Power and IR drop (changes with the final layout)
+.. list-table:: Power and IR drop
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -343,24 +355,25 @@ on the straps as assumed above.
      - Run record
    * - Power on the workload run, TT
      - 7.36 mW
-     - 121.0 mW, 58.9 mW of it in the eight tiles
+     - 121.0 mW, the eight tiles included
      - Tile sign-off, Top sign-off
    * - Static IR drop
      - 0.38% (2.7 mV)
      - 0.68% on VDD (4.79 mV), 0.78% on VSS (5.46 mV)
-     - Tile sign-off, Top sign-off
+     - First routed tile and Hand-off views, Top sign-off
    * - Share of the 2% limit
      - 0.5%
      - 1.5%
      - Specification
    * - Left to the chip's grid
      -
-     - 0.84% on VSS, the 2% limit less both drops
+     - 0.84% on VSS and 0.94% on VDD, the 2% limit less both drops
      -
 
-The power comes from the activity of the testbench's workload run, 2,048 cycles
-at 32 pixels a cycle (from 1,252 to 3,300 ns). The analysis takes each SRAM at
-2 mW.
+Sign-off takes the activity for power from the testbench's workload run, over
+the window that the run marks, 2,048 cycles at 32 pixels a cycle from 1,252 to
+3,300 ns. No average toggle rate of that window is reported. Each SRAM counts
+with the power of its typical view plus 2 mW (run record Top IR drop).
 
 
 Hand-off views
@@ -394,16 +407,18 @@ and netlist instantiate the tile (``ras_tile``).
        ``ras_tile``
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each
        written in a session with one corner's cells and the extracted wires,
-       from the functional constraints without their driving cells. The kit has TT views of every standard cell
-       used, so the TT view is written too.
+       from the functional constraints without their driving cells. The kit
+       has TT views of every standard cell used, so the TT view is written
+       too.
    * - Netlist
      - ``ras_top.v`` and ``ras_top_physical.v``, likewise for ``ras_tile``
      - The routed netlist without and with the taps and fill cells
    * - SPEF
      - ``ras_top_slow.spef``, ``_typical.spef``, ``_fast.spef``, likewise for
        ``ras_tile``
-     - The routed wires. The kit has one set of extraction rules, so the three
-       files hold the same extraction.
+     - The routed wires as the layout flow extracts them, not sign-off's own
+       extraction. The kit has one set of extraction rules, so the three files
+       hold the same extraction.
    * - SDC
      - ``ras_top_func_slow.sdc``, ``ras_top_shift_slow.sdc`` and so on for
        each mode and corner, likewise for ``ras_tile``
@@ -417,6 +432,46 @@ and netlist instantiate the tile (``ras_tile``).
 Times in the Liberty and SDC files are in ps and capacitances in fF, the units
 of the kit's libraries.
 
+The views of the current layout were read back as below (run record Hand-off
+views, section Final layout after the curve unit's rework).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - View
+     - Read-back
+     - Result
+   * - GDS
+     - Every cell is counted with its shapes, and a cell without geometry
+       fails the check
+     - Geometry in all 186 cells of the tile and 287 of the top
+   * - LEF and Liberty
+     - At each corner the abstract and the Liberty view are read beside the
+       kit's cells, and the block is linked between launch and capture flops.
+       The probe fails when the two views differ in their pins, when a pin
+       lies away from the edge, or when no path passes a probed pin.
+     - 936 pins on the edges and layers of the table in section Pins. Paths
+       through the probed pins have 335.1 ps of setup slack or more at SS
+       (``pix_data[0]``).
+   * - SDC with netlist and SPEF
+     - Each of the 12 files is refused if it sources another file, names a
+       path under ``/opt``, or holds a variable or an expression. It is
+       then read alone with the netlist and SPEF of its corner, and the
+       timer's setup check must be clean.
+     - All 12 clean, every register clocked and every endpoint and input
+       constrained
+
+The layout tool's timer reads one path short from the top's functional
+constraints at SS. It counts ``rst_n`` to ``ctr_ready`` from the reference
+register's late arrival for the input and its early arrival for the output, and
+removes no common-path pessimism between them, so it reports -13.9 ps of setup
+slack where sign-off reports +35.8 ps. On the earlier signed-off layout, OpenSTA
+took the late arrival on both sides, as sign-off does, and reproduced
+sign-off's figures for this path within 0.2 ps. That OpenSTA read-back was not
+repeated on the current layout. The GDS was not run through DRC or LVS at
+hand-off.
+
 
 Estimates and open points
 =========================
@@ -426,11 +481,14 @@ These figures rest on estimates or on checks that did not cover everything:
 - The kit's SRAMs have typical timing views only. Sign-off derates them by 10%
   each way (with the slow corner's droop on the late side), so every path
   through an SRAM, and the Liberty views' arcs that include one, are estimates.
-  The power analysis takes each SRAM at 2 mW.
+  Their power in the analysis rests on the same typical views.
 - The SRAM cells in the GDS hold their abstracts only, not a layout.
 - DRC ran on sampled windows: 36 of the tile's 70 and 244 of the top's 1,220.
   The kit has no antenna rules.
 - LVS ran without device extraction, which the kit does not provide.
-- The insertion delay, power and IR figures above come from the layouts that
-  were signed off, and must be read again from the run records of the final
-  layout.
+- The views and the figures above are those of the layout of run record Top
+  closure after the curve unit's rework (run 5), with the tile unchanged. The
+  top's whole sign-off on that layout passed 27 checks and ended open on its
+  cell count and one row-cycle goal, so the top is not signed off (run record
+  Top sign-off). The RTL has changed since, and the views and figures must be
+  taken again from the next layout that is built.

@@ -512,7 +512,8 @@ is low:
   edge at which ``rst_n`` is sampled low, and a beat taken in that cycle counts
   as delivered. From that edge on, ``pix_valid`` is 0.
 - the status outputs are 0 from that edge on
-- every clock gate is open, so gated flops are reset too
+- every clock gate is open, so gated flops are reset too. The reorder's gather
+  gate opens one cycle later than the others.
 - ``hold`` to the tiles is 0
 
 A reset discards everything in flight. Records, markers and packets already

@@ -1045,7 +1045,8 @@ Reset
 ``rst_n`` is active low, synchronous to ``clk`` and must stay low for at least
 16 cycles. It resets the whole block except the passing bus, which has no reset.
 While it is low, every clock gate is open, so flops behind a gate also see the
-reset. After ``rst_n`` rises, the curve unit clears the 256 bucket words, one a
+reset. The reorder's gather gate takes its reset term from a register of
+``rst_n`` and opens from the second cycle of the reset. After ``rst_n`` rises, the curve unit clears the 256 bucket words, one a
 cycle, and items wait in the input register and the decoder until then. A reset
 clears the curve lists, free bitmaps, write queues, state store, engine queues,
 settings (both gains to 255), sticky status, band buffer control and output
@@ -1088,7 +1089,10 @@ Clocks, modes and test
        each write queue slot and the staging registers of the insertion and the
        store, each open-band bucket word, the holding registers of pool and table
        reads, the banks of the decoder's halving step, and the reorder's gather,
-       presented beat and spare entries. Each gate's enable is ORed with the inverse of ``rst_n``.
+       presented beat and spare entries. Each gate's enable is ORed with the inverse of ``rst_n``, and
+       the gather gate's with that inverse registered once, because ``rst_n``
+       comes from the west edge and missed setup at the gate's copies when it
+       drove them directly.
 
 Each tile has four chains of 1,228 or 1,229 flops, which enter on the west and
 end in a lockup latch (``scan0_lockup`` to ``scan3_lockup``) beside the east

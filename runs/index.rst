@@ -315,6 +315,15 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      - not run
      - not counted
+   * - ``top_reset_gate``, fix
+     - top
+     - routed and extracted, sign-off slack and electrical only
+     - 0 ps at the lockup latches, no failing endpoint
+     - 0 ps
+     - +9.7 ps
+     -
+     - not run
+     - not counted
    * - ``testbench_survivors``
      - both
      - RTL testbench, 12 runs, three tile mutants and ten top branches

@@ -108,3 +108,26 @@ With the bind removed (``testbench_survivors.rst``) the run passed::
     figures: ... bench_uneven_row_cycles=8 ... setup_slack_ns=0.014318 hold_slack_ns=0.007225
 
 The uneven rows now read 8 cycles, and ``signoff.csv`` holds the new figures.
+
+Release run on the late write-back fix
+--------------------------------------
+
+After the curve unit's late write-back fix and the reorder's registered gather
+gate reset (``late_write_back.rst``, ``top_reset_gate.rst``), the tile's layout
+was rebuilt from a clean build folder on a new machine and judged with the
+release bars, with no recording run first, since the tile's RTL and flow did not
+change::
+
+    signoff run signoff/tile.toml --release -j 4 --out build/signoff/tile
+
+It took 16.8 minutes. Every figure lies within the record, so the layout is
+the one the record was written from::
+
+    PASS  slack        30 of 30 items passed, 279 s
+    PASS  power        3 of 3 items passed, 511 s
+    PASS  mutants      2 of 2 items passed, 1006 s
+    PASS  record       25 of 25 items passed, 0 s
+    figures: ... bench_dr3_row_cycles=8 bench_paced_row_cycles=8 bench_uneven_row_cycles=8 ... power_mw=7.3592 setup_slack_ns=0.014318 hold_slack_ns=0.007225
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The exclusions of the earlier release run stand.

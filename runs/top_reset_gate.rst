@@ -57,14 +57,46 @@ on the hold of ``rst_n`` to ``ctr_ready`` in the top's settings describes. The
 router therefore sees this path as met and does not repair it. The wire itself
 already runs mostly on M5 to M7, so moving it to higher layers gains little.
 
-Next fix, not yet made
-----------------------
+Fix
+---
 
-Either time the top's input ports in the router from the register that sign-off
-uses, so that repair sees the 14 ps, or take the reset term of the gate enables
-from a register of ``!rst_n`` placed near the reorder. The second is an RTL
-change: the gates would open from the second cycle of reset and close one
-cycle after it, which the 16-cycle minimum reset allows, and the testbench's
-reset run and the four-state reset check would have to show it. Neither was
-run. The top's whole sign-off was not repeated on this layout, and the top's
-last whole run (``top_signoff.rst``) is on the RTL before the kept-entry order.
+The reset term of the gather gate's enable now comes from a register of
+``!rst_n`` (``gather_reset`` in the reorder), so the gate opens from the second
+cycle of a reset and closes one cycle after it. The 16-cycle minimum reset
+leaves 15 cycles with the gate open, and the testbench's 12 runs, the reorder's
+unit test and the four-state reset check (``make check-xprop``, 9 of 9) pass on
+the changed RTL. The port now drives one register D pin with 550 ps of budget,
+and the register drives the enables with a full cycle. The flow was not changed.
+
+The top was rebuilt from a clean build folder with the fix and the curve unit's
+late write-back fix (``late_write_back.rst``), in 7.6 minutes after the tile,
+and judged for timing and electrical limits alone again (13.0 minutes):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 778 s
+   PASS  slack        36 of 36 items passed, 780 s
+   figures: period_ns=1 setup_slack_ns=0 hold_slack_ns=0.009739
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sign-off, top
+     - Before
+     - After
+   * - Setup, worst
+     - -14.2 ps at the gather gate enables
+     - 0 ps at the head lockup latches, which borrow
+   * - Failing endpoints
+     - 15 of 39,123
+     - none
+   * - Hold, worst
+     - +9.8 ps
+     - +9.7 ps
+
+The router's timer still reads -16.0 ps on the port-to-port path from
+``rst_n`` to ``ctr_ready`` at the final stage, which sign-off passes because
+it counts both budgets from one register (section Cause above and
+``handoff.rst``). The whole run of the top on this layout is in
+``top_signoff.rst``.
