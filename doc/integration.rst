@@ -150,13 +150,13 @@ given in a run record.
      - Liberty view, earliest and latest rise at 20 ps slew
      - Run record
    * - SS, 0.63 V, 100 C
-     - 298.2 and 362.9 ps
-     - Hand-off views, section Final layout after the curve unit's rework
+     - 280.6 and 360.2 ps
+     - Hand-off views, section Layout after the late write-back fix
    * - TT
-     - 231.0 and 287.3 ps
+     - 219.3 and 288.8 ps
      - Same
    * - FF
-     - 193.7 and 247.8 ps
+     - 185.6 and 249.6 ps
      - Same
 
 The Liberty figures carry the 5% OCV derate of the constraints on each side.

@@ -236,6 +236,49 @@ As before, the layout tool's timer counts this path from another reference
 register than sign-off, which passes it (``top_signoff.rst``). The same path
 reads +24.7 ps at TT and +44.2 ps at FF, with hold +3.9 and +0.2 ps.
 
+Layout after the late write-back fix
+------------------------------------
+
+``make handoff image`` ran on the layouts of commit e0461b7 (the curve unit's
+late write-back fix and the registered gather gate reset, ``late_write_back.rst``
+and ``top_reset_gate.rst``, tile unchanged), built from a clean build folder on
+a new machine. With the layouts built it took 1 min 40 s. Every view was
+written and read back. The GDS check found geometry in every one of 186 cells
+of the tile (placed 330,154 times) and 293 of the top (placed 4,930,833 times).
+Both abstracts keep their pins on the same edges and layers as in the table
+above. The probe gives at SS::
+
+    path through u_block/cmap_in_data[0]: setup slack 1000.3 ps at slow
+    path through u_block/ctr_data[0]: setup slack 970.4 ps at slow
+    path through u_block/cmap_out_data[0]: setup slack 484.1 ps at slow
+    path through u_block/pix_data[0]: setup slack 374.2 ps at slow
+
+.. list-table:: Insertion delay in the Liberty views of this layout, at 20 ps clock slew
+   :header-rows: 1
+
+   * - Corner
+     - Tile
+     - Top
+   * - SS
+     - 148.3 and 176.5 ps
+     - 280.6 and 360.2 ps
+   * - TT
+     - 110.9 and 133.0 ps
+     - 219.3 and 288.8 ps
+   * - FF
+     - 89.0 and 108.0 ps
+     - 185.6 and 249.6 ps
+
+In all 12 constraint sessions the setup check is clean. The tile's figures are
+those of the earlier table. The top's functional session reads the known port
+path from ``rst_n`` to ``ctr_ready`` at -16.9 ps of setup at SS and -0.3 ps of
+hold at FF, for the reason given above. Sign-off passes it. The worst hold
+figure of every top session (+5.5, +2.5 and -0.3 ps at SS, TT and FF) is on that
+path, and the worst setup at TT and FF is the 0 ps of the head lockup latches,
+which borrow. The picture of the merged
+GDS in the README (``doc/images/top_gds.png``) was drawn from this top's
+hand-off GDS by ``make image``.
+
 Runs that must fail
 -------------------
 
