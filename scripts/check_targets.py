@@ -435,7 +435,8 @@ def main():
     parser.add_argument("targets", nargs="*", metavar="TARGET", help=f"any of {', '.join(TARGETS)} (default all)")
     build = Path("build")
     parser.add_argument("--top-def", default=first_present(build / "top/final.def", build / "top/7_detail_place.def"))
-    parser.add_argument("--tile-lef", default=build / "tile/views/ras_tile.lef")
+    parser.add_argument("--tile-lef", default=first_present(build / "tile/views_routed/ras_tile.lef",
+                                                            build / "tile/views/ras_tile.lef"))
     parser.add_argument("--tile-floorplan", default=build / "tile/1_floorplan.def")
     parser.add_argument("--tile-netlist", default=first_present(build / "tile/final.v", build / "tile/7_detail_place.v"))
     parser.add_argument("--top-netlist", default=first_present(build / "top/final.v", build / "top/7_detail_place.v",
