@@ -97,4 +97,4 @@ handoff: handoff-tile handoff-top
 	@ls -l $(HANDOFF_DIR)/tile $(HANDOFF_DIR)/top
 
 # Every level from the sources to GDS, the sign-off command on each, then the project's own checks
-signoff: signoff-tile signoff-top bench checks flat-timing
+signoff: signoff-tile signoff-top bench flat-timing checks
