@@ -28,21 +28,21 @@ top,bench_dr1_row_cycles,8
 top,bench_dr3_row_cycles,8
 top,bench_dr5_row_cycles,8
 top,bench_paced_row_cycles,8
-top,bench_uneven_row_cycles,8.8
+top,bench_uneven_row_cycles,8
 top,bench_workload_cycles,2048
 top,bench_workload_end_ns,3300
 top,bench_workload_pixels,65536
 top,bench_workload_start_ns,1252
-top,cell_area_um2,13039.7
+top,cell_area_um2,12943.6
 top,core_area_um2,112194
 top,die_area_um2,114791
 top,excepted_endpoints,0
 top,exceptions,1
-top,hold_slack_ns,0.009929
+top,hold_slack_ns,0.009739
 top,period_ns,1
 top,pixels_per_cycle,32
-top,power_mw,120.985
+top,power_mw,120.944
 top,setup_slack_ns,0
-top,synth_cells,59947
-top,timed_endpoints,79336
-top,wire_length_um,982441
+top,synth_cells,58837
+top,timed_endpoints,79282
+top,wire_length_um,994024
