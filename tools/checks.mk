@@ -65,3 +65,10 @@ check-targets:
 .PHONY: bench-simulator
 bench-simulator:
 	BENCH_SIMULATOR="$(POPPY) sim" scripts/bench.sh --simulator
+
+# State store of the curve unit alone, in four states
+.PHONY: unit-store
+unit-store:
+	@mkdir -p build/unit/store
+	cd build/unit/store && $(POPPY) sim $(CURDIR)/rtl/ras_clock_gate.sv $(CURDIR)/tb/models/ICGx1_ASAP7_75t_R.sv \
+	  $(CURDIR)/rtl/ras_fd_store.sv $(CURDIR)/tests/unit/store/store_bench.sv --top store_bench --seed $(CHECK_SEED)
