@@ -17,7 +17,7 @@ include tools/handoff.mk
 help:
 	@echo "make ci                 the checks that run on every landing"
 	@echo "make model              reference model checks and the curve deviation study"
-	@echo "make unit               unit tests of decoder, tile, reorder and curve unit"
+	@echo "make unit               unit tests of decoder, tile, reorder, curve unit and state store"
 	@echo "make bench              every testbench run in Verilator"
 	@echo "make bench-simulator    every testbench run in the team simulator"
 	@echo "make cases              regenerate tests/cases from the model"
@@ -36,7 +36,7 @@ model:
 	python3 tests/model/test_model.py
 	python3 model/deviation.py
 
-unit: unit-decoder unit-tile unit-reorder unit-curves
+unit: unit-decoder unit-tile unit-reorder unit-curves unit-store
 
 unit-decoder:
 	python3 tests/unit/decoder/run_decoder.py

@@ -224,3 +224,43 @@ The mutant scores were not measured again, because no whole sign-off run was
 made. The top's surviving mutant in the raster sequencer's ``since_fire``
 limit was not part of this work. It is covered by the proof that the limit is
 free above 8 (``make proof``).
+
+Survivors of the whole runs at commit e0461b7
+---------------------------------------------
+
+The whole runs of both levels in the fresh-clone ``make signoff``
+(``release.rst``) passed their mutant checks with these survivors. The tile
+kept its three, which are described above. The top, at 96.7% of all mutants and
+90% of control mutants, left three:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - What sees it
+   * - ``since_fire < 4'(ROW_CYCLES)`` with bit 1 of the constant inverted
+       (``ras_raster_sequencer.sv`` line 149)
+     - Nothing at a port. The proof that the limit is free above 8 (``make
+       proof``) shows the mutant equal to the design.
+   * - ``any[LONG] && any[LAST]`` stuck at 0 in ``row_several``
+       (``ras_fd_store.sv`` line 198)
+     - The state store's unit test (``make unit-store``), which fails on it
+       with ``FAIL one long and one last-step entry are not offered as a single
+       entry``. In the whole block the mutant offers such a pair to both
+       engines as one entry, so engine 1 waits a cycle for its last step. No
+       testbench run has a row whose time that cycle lengthens, so the
+       testbench does not see it.
+   * - ``rst_n`` stuck at 1 in the enable of entry 10's clock gate
+       (``ras_fd_store.sv`` line 270)
+     - The state store's unit test, which reads every entry inside the store
+       after reset and fails with ``FAIL every entry known after reset``. An
+       entry that was never written reaches no port of the store or the block,
+       so no port-level test can see the mutant.
+
+The unit test also fails when the store never reports a row-end write-back as
+pending (``FAIL a row-end write-back is pending in the row's first cycle``).
+Each of these three mutants was made by hand in a scratch copy of the store
+outside the repository and run through ``tests/unit/store/store_bench.sv``,
+which passed 11 of 11 on the design. The testbench was not changed, so the
+sign-off's mutant figures stand as above.
