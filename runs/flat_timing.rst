@@ -283,3 +283,20 @@ setup at SS and -4.1 ps of hold at FF here, because this run counts the port
 budgets from the mean arrival over the tiles' flops as well. Sign-off judges
 those paths from the top's own registers and passes them. Skew over the tile
 flops is read by ``make check-targets`` (``own_checks.rst``).
+
+Top after the late write-back fix
+---------------------------------
+
+``make flat-timing`` on the layouts of commit e0461b7, in the fresh clone of
+the release run (``release.rst``) and with the SS and FF parasitics of both
+levels' whole sign-off runs, gave 70 passed and 0 failed in about a minute::
+
+    PASS setup, whole design: worst 10.7 ps between registers, 0 endpoints failing
+    PASS hold, whole design: worst 9.2 ps between registers, 0 endpoints failing
+    70 passed, 0 failed
+
+Setup between registers fell from +21.3 ps to +10.7 ps at SS, and hold stays
+at +9.2 ps at FF. The port paths read -17.7 ps of setup at SS and -7.9 ps of
+hold at FF here, for the reason given in the section before, and sign-off
+passes them. Skew over the 39,312 tile flops is 19.8 ps
+(``own_checks.rst``).

@@ -238,3 +238,28 @@ whole sign-off runs had written their parasitics and reports.
 
 The tile's scan check was not run again, because the tile's netlist did not
 change.
+
+Layout after the late write-back fix
+------------------------------------
+
+The fresh-clone ``make signoff`` of the release run (``release.rst``) ran the
+checks on the layouts of commit e0461b7, after both levels' whole sign-off
+runs. ``make scan-tile`` passed 11 of 11 and ``make scan-top`` 19 of 19 (chains
+0 to 3 of 9,828 and 9,836 flops, chains 4 to 7 of 4,165 and 4,166, 0 wrong
+bits, 575 s in the simulator). ``make xprop-tile`` passed 8 of 8 and ``make
+xprop-top`` 9 of 9, with 1,055 records in and 1,099 pixel beats out after the
+reset.
+
+``make check-targets`` first failed 3 of 11 as not measurable, because
+``make signoff`` ran the checks before flat timing and the targets script read
+the placed tile abstract, which ``make signoff`` never builds::
+
+    FAIL channels: not measurable: build/tile/views/ras_tile.lef is missing
+    FAIL skew: not measurable: build/tile/reports/clock_arrival.txt is missing
+
+The script now takes the routed abstract where it is built, and ``make
+signoff`` runs flat timing first. Run again in the same clone, the targets
+passed 11 of 11: channels 4.752 um, pins 0.00 tracks, tile shape 1.385 and
+56.1%, SLVT 13.6% (tile) and 25.1% (top), hold buffers 1.34%, skew 19.8 ps
+over 39,312 tile flops, passing bus 10 cycles, IR 0.380% (tile) and 0.735%
+(top).

@@ -213,6 +213,74 @@ doubled with the denser grid's vias, as in ``top_ir.rst``.
      - lines 100%, branches 98.5%, 29 of 30, 18 of 20
      - lines 100%, branches 98.4%, 29 of 30, 20 of 20
 
+Whole run after the late write-back fix
+---------------------------------------
+
+The top was run whole on the layout of commit e0461b7, which holds the curve
+unit's late write-back fix (``late_write_back.rst``) and the registered reset
+of the gather gate (``top_reset_gate.rst``). The run is part of the
+fresh-clone ``make signoff`` (``release.rst``), with ``SIGNOFF_FLAGS=--record``,
+after the tile's whole run on the same RTL and testbench had passed. It took
+87 minutes::
+
+    OPEN  size         1 of 2 items passed, 41 s
+            fail cells: 58682 cells (at most 48000), buffers and ties aside; 32000 planned
+    PASS  slack        36 of 36 items passed, 1484 s
+    PASS  ir           2 of 2 items passed, 2676 s
+    PASS  mutants      2 of 2 items passed, 4705 s
+    PASS  drc          3 of 3 items passed, 5168 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF OPEN top (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+
+The size check is the only open item (``tb/pending``). Every goal passes,
+the uneven rows among them at 8 cycles a row, and the gather gate's enables no
+longer miss setup. The mutant check's survivors are listed in
+``testbench_survivors.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Previous whole run
+     - This run
+   * - Setup slack, worst mode and corner
+     - 0 ps at the head lockup latches
+     - 0 ps at the head lockup latches
+   * - Hold slack, worst mode and corner
+     - +9.9 ps (FF)
+     - +9.7 ps (FF)
+   * - ``rst_n`` to ``ctr_ready``
+     - setup +35.8 ps (SS), hold +30.7 ps (FF)
+     - setup +36.5 ps (SS), hold +29.6 ps (FF)
+   * - Port registers from the mean clock arrival
+     - 20.3 ps at SS, limit 50 ps
+     - 17.7 ps at FF and 17.5 ps at SS, limit 50 ps
+   * - Mean clock arrival at the top's registers, SS, TT and FF
+     -
+     - 367.0, 273.1 and 224.6 ps
+   * - Static IR drop, VDD and VSS
+     - 0.68% and 0.78%
+     - 0.68% and 0.74% (4.76 and 5.15 mV), limit 1.5%
+   * - Cells at synthesis
+     - 59,947 (59,707 without buffers and ties)
+     - 58,837 (58,682 without buffers and ties)
+   * - Cell area
+     - 13,040 um2
+     - 12,944 um2
+   * - Power on the workload run
+     - 121.0 mW
+     - 120.9 mW
+   * - Wire length
+     - 982,440 um
+     - 994,024 um
+   * - Coverage, mutants
+     - lines 100%, branches 98.4%, 29 of 30, 20 of 20
+     - lines 100%, branches 98.7%, 29 of 30, 18 of 20
+   * - Uneven rows
+     - 8.8 cycles a row (goal open)
+     - 8 cycles a row
+
 Not covered by these runs: the DRC deck checks 244 of the die's 1,220 windows,
 ASAP7 has no antenna rules and no device extraction for LVS, the SRAMs' timing
 and power come from typical-only views, and timing inside the tiles is judged

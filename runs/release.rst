@@ -1,0 +1,85 @@
+Release 1.0
+===========
+
+Version 1.0 is cut from the layouts that commit e0461b7 builds. The tile is
+signed off. The top ends its whole run in SIGNOFF OPEN, with the size check as
+its one open item, so the top is released with that item listed and is not
+signed off.
+
+Fresh-clone make signoff
+------------------------
+
+The repository was cloned at commit e0461b7 into an empty folder on a machine
+whose build cache was empty, and ``make signoff SIGNOFF_FLAGS=--record`` was
+started there. It synthesized and laid out both levels, ran the whole sign-off
+of each with its figures recorded, then the testbench, and stopped at the
+targets script::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN top (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+    12 passed, 0 failed                      (make bench)
+    19 passed, 0 failed                      (make scan-top; scan-tile 11 of 11)
+    9 passed, 0 failed                       (make xprop-top; xprop-tile 8 of 8)
+    8 passed, 3 failed                       (make check-targets)
+    real    121m47.831s
+
+The three failures were targets the script could not measure, since ``make
+signoff`` ran the checks before flat timing and the script read an abstract
+that only the placement flow writes (``own_checks.rst``). Both faults were
+fixed in the make rules and the script (commits 4c69b32 and ce3a3f1), and the
+rest of the run was taken in the same clone with the fixes pulled, on the same
+layouts::
+
+    make flat-timing check-targets
+    70 passed, 0 failed                      (make flat-timing)
+    11 passed, 0 failed                      (make check-targets)
+    real    1m4.994s
+
+The clone's layouts match those of the working build folder: the DEF files of
+both levels are identical byte for byte. The clone's ``runs/signoff.csv`` was
+committed as the record of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Stage
+     - Tile
+     - Top
+     - Time
+   * - Synthesis to GDS and views
+     - 19,432 cells at synthesis
+     - 58,837 cells at synthesis, 82,583 placed
+     - about 20 minutes for both
+   * - Whole sign-off
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF OPEN, 28 passed, size open
+     - 17 and 87 minutes
+   * - Setup and hold
+     - +14.3 ps, +7.2 ps
+     - 0 ps (lockup latches), +9.7 ps
+     -
+   * - Power on the workload run, IR drop
+     - 7.36 mW, 0.38%
+     - 120.9 mW, 0.68% VDD and 0.74% VSS
+     -
+   * - Project checks and flat timing
+     - scan 11 of 11, reset 8 of 8
+     - scan 19 of 19, reset 9 of 9, flat 70 of 70, targets 11 of 11
+     - about 15 minutes
+
+Compared with the README before this run, the top's figures moved with the RTL
+(cells 59,947 to 58,837, IR on VSS 0.78% to 0.74%, uneven rows 8.8 to 8 cycles,
+flat setup between registers +21.3 to +10.7 ps, skew over the tile flops 25.4
+to 19.8 ps), and the README now gives the figures of this run.
+
+Release bars
+------------
+
+``signoff run signoff/tile.toml --release -j 4`` on the tile's layout of the
+same RTL ran before the record (``tile_signoff.rst``), and its record check
+passed against the figures then committed, which this run left unchanged::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
