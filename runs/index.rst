@@ -335,9 +335,55 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      -
    * - ``late_write_back``
-     - tile
+     - top
      - RTL unit test of the curve unit and testbench
      -
+     -
+     -
+     -
+     -
+     -
+   * - ``tile_signoff``, release bars on the late write-back fix
+     - tile
+     - routed, whole sign-off with the release bars, SIGNOFF PASS
+     - +14.3 ps
+     - 0 ps
+     - +7.2 ps
+     -
+     - 0 in 36 of 70 windows
+     - 19,432 cells at synthesis, 3,971.1 um2
+   * - ``top_signoff``, after the late write-back fix
+     - top
+     - routed, whole sign-off, SIGNOFF OPEN on size alone
+     - 0 ps at the lockup latches
+     - 0 ps
+     - +9.7 ps
+     -
+     - 0 in 244 of 1,220 windows
+     - 58,837 cells at synthesis, 82,583 placed, 12,944 um2
+   * - ``flat_timing``, after the late write-back fix
+     - top
+     - flat, all tiles as netlists, sign-off parasitics
+     - +10.7 ps between registers
+     - 0 ps
+     - +9.2 ps
+     -
+     -
+     -
+   * - ``handoff``, after the late write-back fix
+     - both
+     - hand-off views written and read back
+     - -16.9 ps at the port path in the layout tool's timer
+     -
+     - -0.3 ps at the same path
+     -
+     - not run
+     - 293 top cells in the GDS, every one with geometry
+   * - ``release``
+     - both
+     - fresh-clone ``make signoff`` at commit e0461b7, tile SIGNOFF PASS, top
+       SIGNOFF OPEN on size, own checks and flat timing pass
+     - as the rows above
      -
      -
      -
