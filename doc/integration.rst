@@ -139,8 +139,9 @@ of the contour decompressor, the blanker formatter and the proximity-correction
 block against the ``clk`` pin plus that mean arrival, not against the pin
 alone. The hand-off constraints of each corner name a register at the mean
 arrival as the reference of every port delay (section Hand-off views), so your
-timer reads the figure from them. The mean arrival of the current layout is not
-given in a run record.
+timer reads the figure from them. On the current layout the mean arrival is
+367.0 ps at SS, 273.1 ps at TT and 224.6 ps at FF (run record Top sign-off,
+section Whole run after the late write-back fix).
 
 .. list-table:: Clock insertion delay
    :header-rows: 1
@@ -161,9 +162,9 @@ given in a run record.
 
 The Liberty figures carry the 5% OCV derate of the constraints on each side.
 Inside the macro, the clock arrivals at all 39,312 tile flops spread over
-25.4 ps against a limit of 100 ps (run record Project checks, section Final
-layout after the curve unit's rework). Sign-off of the top, which sees each
-tile as its Liberty view, puts every register on a port path within 20.3 ps of
+19.8 ps against a limit of 100 ps (run record Project checks, section Layout
+after the late write-back fix). Sign-off of the top, which sees each
+tile as its Liberty view, puts every register on a port path within 17.7 ps of
 the mean arrival at SS, against a limit of 50 ps (run record Top sign-off). You
 need to balance nothing inside the macro.
 
@@ -231,9 +232,9 @@ these constraints in both modes.
 
 Note that ``rst_n`` reaches ``ctr_ready`` through one gate, the only path from
 a port to a port. The two budgets leave it 120 ps (specification, section
-Timing budgets), and sign-off timed it with +35.8 ps of setup slack at SS and
-+30.7 ps of hold slack at FF (run record Top sign-off, section Whole run after
-the curve unit's rework). Sign-off assumes a BUFx4 (``BUFx4_ASAP7_75t_R``)
+Timing budgets), and sign-off timed it with +36.5 ps of setup slack at SS and
++29.6 ps of hold slack at FF (run record Top sign-off, section Whole run after
+the late write-back fix). Sign-off assumes a BUFx4 (``BUFx4_ASAP7_75t_R``)
 driving each input and a load of 5 fF on every port but ``clk``.
 
 
@@ -243,7 +244,7 @@ Scan
 The macro has eight scan chains, shifted at 100 MHz with ``scan_en`` at 1.
 ``scan_en`` is 0 in functional mode. The chains were traced and shifted through
 the routed netlists by the project's scan shift check (run record Project
-checks, section Final layout after the curve unit's rework).
+checks, section Layout after the late write-back fix).
 
 .. list-table::
    :header-rows: 1
@@ -263,10 +264,10 @@ checks, section Final layout after the curve unit's rework).
      - 9, placed as for chains 0 and 2
    * - 4 to 7
      - The top's other registers, in four bands from west to east
-     - 4,164 or 4,165
+     - 4,165 or 4,166
      - none
 
-Chains 0 to 4 return the shifted data true and chains 5 to 7 return it
+Chains 0 to 3 and 7 return the shifted data true and chains 4 to 6 return it
 inverted. The lockup latches open on the falling edge, so the bit from
 ``scan_in`` of chains 0 to 3 passes its latch in the first half of the cycle,
 and each tile's last bit passes in the second half. The longest chain needs
@@ -316,8 +317,8 @@ Passing bus
 ``cmap_out`` repeats ``cmap_in`` exactly 10 cycles later, with no handshake.
 The testbench measured 10 cycles, at least and at most, in the top's sign-off
 (run record Hand-off views), and the project's target check reads 10 cycles on
-the current build (run record Project checks, section Final layout after the
-curve unit's rework). The latency is fixed by the ten registers on the way, one at the
+the current build (run record Project checks, section Layout after the late
+write-back fix). The latency is fixed by the ten registers on the way, one at the
 entry, one in each tile and one at the exit, and does not depend on reset, on
 ``pix_ready`` or on the contour stream. Your formatter therefore sees each map
 beat 10 cycles after the proximity-correction block sends it. The
@@ -340,7 +341,7 @@ The static IR limit is 2% a rail, and the slow corner's timing assumes that
 whole drop (specification, section Corners). The limit is shared between the
 levels, because their drops add. The tile takes 0.5% and the top 1.5%
 (specification, section Power grid and IR drop), so the budget leaves nothing
-to the chip's grid. The measured drops leave 0.84% of the supply (about 5.9 mV
+to the chip's grid. The measured drops leave 0.88% of the supply (about 6.2 mV
 at the TT supply of 0.70 V) on the worse rail, VSS, for the path from your
 bumps to the M9 straps, and 0.94% on VDD. These figures hold only with the
 bumps on the straps as assumed above.
@@ -355,11 +356,11 @@ bumps on the straps as assumed above.
      - Run record
    * - Power on the workload run, TT
      - 7.36 mW
-     - 121.0 mW, the eight tiles included
+     - 120.9 mW, the eight tiles included
      - Tile sign-off, Top sign-off
    * - Static IR drop
      - 0.38% (2.7 mV)
-     - 0.68% on VDD (4.79 mV), 0.78% on VSS (5.46 mV)
+     - 0.68% on VDD (4.76 mV), 0.74% on VSS (5.15 mV)
      - First routed tile and Hand-off views, Top sign-off
    * - Share of the 2% limit
      - 0.5%
@@ -367,7 +368,7 @@ bumps on the straps as assumed above.
      - Specification
    * - Left to the chip's grid
      -
-     - 0.84% on VSS and 0.94% on VDD, the 2% limit less both drops
+     - 0.88% on VSS and 0.94% on VDD, the 2% limit less both drops
      -
 
 Sign-off takes the activity for power from the testbench's workload run, over
@@ -433,7 +434,7 @@ Times in the Liberty and SDC files are in ps and capacitances in fF, the units
 of the kit's libraries.
 
 The views of the current layout were read back as below (run record Hand-off
-views, section Final layout after the curve unit's rework).
+views, section Layout after the late write-back fix).
 
 .. list-table::
    :header-rows: 1
@@ -445,14 +446,14 @@ views, section Final layout after the curve unit's rework).
    * - GDS
      - Every cell is counted with its shapes, and a cell without geometry
        fails the check
-     - Geometry in all 186 cells of the tile and 287 of the top
+     - Geometry in all 186 cells of the tile and 293 of the top
    * - LEF and Liberty
      - At each corner the abstract and the Liberty view are read beside the
        kit's cells, and the block is linked between launch and capture flops.
        The probe fails when the two views differ in their pins, when a pin
        lies away from the edge, or when no path passes a probed pin.
      - 936 pins on the edges and layers of the table in section Pins. Paths
-       through the probed pins have 335.1 ps of setup slack or more at SS
+       through the probed pins have 374.2 ps of setup slack or more at SS
        (``pix_data[0]``).
    * - SDC with netlist and SPEF
      - Each of the 12 files is refused if it sources another file, names a
@@ -465,8 +466,8 @@ views, section Final layout after the curve unit's rework).
 The layout tool's timer reads one path short from the top's functional
 constraints at SS. It counts ``rst_n`` to ``ctr_ready`` from the reference
 register's late arrival for the input and its early arrival for the output, and
-removes no common-path pessimism between them, so it reports -13.9 ps of setup
-slack where sign-off reports +35.8 ps. On the earlier signed-off layout, OpenSTA
+removes no common-path pessimism between them, so it reports -16.9 ps of setup
+slack where sign-off reports +36.5 ps. On the earlier signed-off layout, OpenSTA
 took the late arrival on both sides, as sign-off does, and reproduced
 sign-off's figures for this path within 0.2 ps. That OpenSTA read-back was not
 repeated on the current layout. The GDS was not run through DRC or LVS at
@@ -486,9 +487,7 @@ These figures rest on estimates or on checks that did not cover everything:
 - DRC ran on sampled windows: 36 of the tile's 70 and 244 of the top's 1,220.
   The kit has no antenna rules.
 - LVS ran without device extraction, which the kit does not provide.
-- The views and the figures above are those of the layout of run record Top
-  closure after the curve unit's rework (run 5), with the tile unchanged. The
-  top's whole sign-off on that layout passed 27 checks and ended open on its
-  cell count and one row-cycle goal, so the top is not signed off (run record
-  Top sign-off). The RTL has changed since, and the views and figures must be
-  taken again from the next layout that is built.
+- The views and the figures above are those of release 1.0, the layouts of
+  commit e0461b7, with the tile unchanged. The top's whole sign-off on that
+  layout passed 28 checks and ended open on its cell count alone, so the top
+  is not signed off (run records Top sign-off and Release 1.0).
