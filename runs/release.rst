@@ -83,3 +83,14 @@ passed against the figures then committed, which this run left unchanged::
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+New-user check
+--------------
+
+A fresh clone of commit b256891 ran ``bash .ci/run`` with an empty HOME and
+``CI=true`` in 14 min 34 s, exit 0. In that clone, again with an empty HOME,
+``make help`` listed the targets that the README names, and the README's
+commands outside sign-off ran as written: ``make bench`` (12 of 12, 11 s),
+``make unit`` (every unit test, 39 s) and ``make proof`` (the ``since_fire``
+limit, 19 s). ``make signoff`` and ``make handoff`` are the runs above and in
+``handoff.rst``.
+
