@@ -382,7 +382,8 @@ figures are estimates. The sign-off figures of both levels are also kept in
    * - ``release``
      - both
      - fresh-clone ``make signoff`` at commit e0461b7, tile SIGNOFF PASS, top
-       SIGNOFF OPEN on size, own checks and flat timing pass
+       SIGNOFF OPEN on size, own checks and flat timing pass; release bars:
+       tile SIGNOFF PASS, top SIGNOFF FAIL on size alone
      - as the rows above
      -
      -

@@ -83,6 +83,22 @@ passed against the figures then committed, which this run left unchanged::
     PASS  record       25 of 25 items passed, 0 s
     SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
+``signoff run signoff/top.toml --release -j 4`` on the top's layout of commit
+e0461b7, with its own output folder and after the record was committed, took
+84 minutes. Every check but the size check passes, the record check among
+them, and the open size item fails under the release bars::
+
+    FAIL  size         1 of 2 items passed, 40 s
+            fail cells: 58682 cells (at most 48000), buffers and ties aside; 32000 planned
+    PASS  drc          3 of 3 items passed, 5031 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF FAIL top (not signed off): 29 passed; failed: size; not applicable: frozen, antenna, rebuilt, faults
+
+The release verdict of the top is therefore SIGNOFF FAIL, and the one item it
+names is ``top:size:cells`` of ``tb/pending``.
+
 New-user check
 --------------
 
