@@ -60,24 +60,24 @@ counted by instance, so the curve lists and the engines share one row.
      - B-spline conversion, halving into monotone pieces, orientation, contract
        checks, step count, split
      - 3,000
-     - 15,089
+     - 15,061
    * - Curve lists and forward-difference engines (2)
      - top
      - Bucket table port and the open band's bucket words, free bitmaps,
        insertion and its write queues, raster sequencer, settings control, list
        walk, shared state store, stepping, row clip, slopes, lane output
      - 11,500
-     - 37,085
+     - 36,959
    * - Reorder
      - top
      - Gather of tile rows, band buffer, reader, output queue, raster hold
      - 4,000
-     - 2,967
+     - 2,987
    * - Passing bus, reset, status
      - top
      - Entry and exit registers, reset copies, status outputs
      - 1,500
-     - 3,067
+     - 3,171
    * - Coverage units (2)
      - tile
      - Column split, area and cover of each piece
@@ -105,8 +105,8 @@ counted by instance, so the curve lists and the engines share one row.
      - 873
 
 The tile has 19,432 cells (3,244 um\ :sup:`2`) against the requirements'
-estimate of 22,000. At synthesis the top has 58,867 cells (58,662 without
-buffers and ties, the count of sign-off's size check) and 16,676 registers
+estimate of 22,000. At synthesis the top has 58,837 cells (58,682 without
+buffers and ties, the count of sign-off's size check) and 16,681 registers
 besides its 15 macros, against the requirements' estimate of 16,000 cells of
 top logic and the sign-off limit of 48,000 (1.5 times the planned 32,000). Four
 things account for most of the difference. The run records Top cells and
@@ -120,7 +120,7 @@ to 16 steps give the figures.
   were buffers).
 - The contour decoder registers a whole record in each of its ten stages so
   that it can take an item every cycle and meet the clock, and its halving step
-  walks the halving tree with one piece held (15,089 cells and 3,026 registers,
+  walks the halving tree with one piece held (15,061 cells and 3,026 registers,
   396 of them in the halving step).
 - The engines keep continuing curves in one shared store of 16 entries of 197
   bits (3,152 registers, and 406 that stage its write-backs, 8,091 cells with
@@ -128,7 +128,7 @@ to 16 steps give the figures.
   and lets either engine step any kept curve (section Throughput).
 - The write queues hold 9 entries of 139 bits for each pool (2,502 registers)
   and a staging register of 141 bits, so that insertions take only the pool
-  cycles the raster leaves idle. The curve unit has 37,085 cells and 11,799
+  cycles the raster leaves idle. The curve unit has 36,959 cells and 11,799
   registers in all.
 
 The passing bus, reset and status row holds 536 registers, the 514 inverters
