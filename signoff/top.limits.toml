@@ -1,7 +1,10 @@
 # Williton-RAS top: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 32000
+# Top logic is planned at 60,000 cells with the halving decoder, the shared state store and the
+# write queues (specification, section Units). The setting is twice that, since synthesis settings
+# alone move the count by half.
+cells = 120000
 
 [limits]
 ir_drop_pct = 1.5
