@@ -261,6 +261,81 @@ The layout flow's worst endpoint is ``ctr_ready`` in every one of these
 figures. Its timer counts port budgets from another register than sign-off
 does, so its figure on this path is lower than sign-off's (``settings_top.tcl``).
 
+Release layout
+--------------
+
+The layout of release 1.0.1 (the same DEF as release 1.0) was counted by the
+same script on the netlists of its stages (``count_cells.py build/top/STAGE.v
+--layout``, and ``make cells-top`` for the routed one). Synthesis gives 58,837
+cells, and routing ends at 82,583, not counting 5,983 taps, fill and the 15
+macros.
+
+.. list-table:: Cells of the release top by the step that added them
+   :header-rows: 1
+
+   * - Origin
+     - Global placement
+     - Detailed placement
+     - Clock tree
+     - Global route
+     - Routed
+   * - Synthesis (logic and inverters)
+     - 58,690
+     - 57,842
+     - 57,340
+     - 56,184
+     - 56,184
+   * - Placer and timing repair
+     - 13,715
+     - 12,436
+     - 11,569
+     - 15,988
+     - 15,989
+   * - Hold buffers
+     -
+     - 2
+     - 3,098
+     - 5,104
+     - 7,191
+   * - Clock tree
+     -
+     -
+     - 1,618
+     - 1,618
+     - 1,618
+   * - Port buffers
+     -
+     - 904
+     - 883
+     - 883
+     - 883
+   * - Design repair
+     -
+     - 1,080
+     - 878
+     - 647
+     - 647
+   * - Tie cells
+     - 1
+     - 71
+     - 71
+     - 71
+     - 71
+   * - Total
+     - 72,406
+     - 72,335
+     - 75,457
+     - 80,495
+     - 82,583
+
+Against the earlier layout above, the top has the halving decoder and the
+shared state store, so synthesis gives 15,000 more cells, and the hold buffers
+grew from 6,529 to 7,191. Of the chains of hold buffers, 3,769 end at scan
+inputs of registers, 614 at data inputs and 342 at other gates or buffers. The
+synthesized netlist has 12,312 buffers and inverters, of which 154 are
+buffers and 6,896 restore the polarity behind a register
+(``build/synth/top/buffers.txt``).
+
 Units against the estimate
 --------------------------
 
