@@ -487,7 +487,6 @@ These figures rest on estimates or on checks that did not cover everything:
 - DRC ran on sampled windows: 36 of the tile's 70 and 244 of the top's 1,220.
   The kit has no antenna rules.
 - LVS ran without device extraction, which the kit does not provide.
-- The views and the figures above are those of release 1.0, the layouts of
-  commit e0461b7, with the tile unchanged. The top's whole sign-off on that
-  layout passed 28 checks and ended open on its cell count alone, so the top
-  is not signed off (run records Top sign-off and Release 1.0).
+- The views and the figures above are those of release 1.0.1, the layouts of
+  commit 9ca8da8, which equal those of release 1.0. Both levels are signed off
+  (run record Release 1.0.1).

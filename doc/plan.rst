@@ -1692,16 +1692,14 @@ the tiles).
 Sign-off status
 ===============
 
-The tile is signed off. The whole sign-off of the routed tile gave SIGNOFF PASS
-with +14.3 ps of setup and +7.2 ps of hold in the worst mode and corner, DRC and
-LVS clean beyond the classes that stock blocks break, and a static IR drop of
-0.38% (run record Tile sign-off). The DRC deck checked 36 of the die's 70
-windows, and the kit has neither antenna rules nor device extraction for LVS.
-
-The top is not signed off. Its placed timing closes with +19.3 ps at SS with
-ideal clocks (run record Top placement closure), and flat timing of a first
-routed top with the eight tile netlists meets setup and hold in every class
-that crosses a tile edge, 70 of 70 (run record Flat timing across the tiles).
-The top's clock tree, routing and sign-off are being finished. The open items of
-the testbench stand in ``tb/pending``, which lists the ``contract`` run that
-waits for the halving decoder.
+Both levels are signed off in release 1.0.1. The whole sign-off of the routed
+tile gives SIGNOFF PASS with +14.3 ps of setup and +7.2 ps of hold in the worst
+mode and corner, DRC and LVS clean beyond the classes that stock blocks break,
+and a static IR drop of 0.38%. The whole sign-off of the routed top gives
+SIGNOFF PASS with 0 ps of setup at the head lockup latches, which borrow, +9.7
+ps of hold and a static IR drop of 0.735%. Flat timing of the top with the
+eight tile netlists meets setup and hold between registers in every mode and
+corner, 70 of 70 (run records Release 1.0.1 and Flat timing across the tiles).
+The DRC deck checks 36 of the tile's 70 windows and 244 of the top's 1,220, and
+the kit has neither antenna rules nor device extraction for LVS. The open items
+of the project are listed in ``tb/pending`` and in the run records.

@@ -308,3 +308,14 @@ models, and their GDS cells are abstracts. The GDS was read and counted but
 not run through DRC or LVS here. The OpenSTA read-back is not part of
 ``make handoff``, and it was run for the top's functional files at SS and FF
 only.
+
+Release 1.0.1
+-------------
+
+``make handoff image`` ran again in the fresh clone of commit 9ca8da8 after
+its ``make signoff`` (``release.rst``), on the same layouts as above (equal
+DEF files), and took 2 min 41 s. Every view was written and read back, and the
+GDS check again found geometry in every one of 186 tile cells and 293 top
+cells. The probe and SDC logs of the read-back equal those above line for line
+once run times are left out, so the figures of this record and of the
+integration notes stand for release 1.0.1.

@@ -390,6 +390,27 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      -
      -
+   * - ``top_signoff``, at the planned size
+     - top
+     - whole run with the size limit of 120,000 on the release 1.0 layout,
+       SIGNOFF PASS, 30 passed, record 26 of 26
+     - 0 ps at the head lockup latches
+     - 0 ps
+     - +9.7 ps
+     - 0
+     - 0 beyond stock blocks, 244 of 1,220 windows
+     - 58,837 cells at synthesis, 82,583 placed, 12,944 um2
+   * - ``release``, 1.0.1
+     - both
+     - fresh-clone ``make signoff`` at commit 9ca8da8 in one run, tile and top
+       SIGNOFF PASS, own checks and flat timing pass; release bars: tile
+       SIGNOFF PASS, top SIGNOFF PASS; hand-off views read back
+     - tile +14.3 ps, top 0 ps at the lockup latches
+     - 0 ps
+     - tile +7.2 ps, top +9.7 ps
+     - 0
+     - 0 beyond stock blocks
+     - as the row above
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are

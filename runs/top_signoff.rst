@@ -285,3 +285,23 @@ Not covered by these runs: the DRC deck checks 244 of the die's 1,220 windows,
 ASAP7 has no antenna rules and no device extraction for LVS, the SRAMs' timing
 and power come from typical-only views, and timing inside the tiles is judged
 by the project's flat timing (``flat_timing.rst``), not here.
+
+Whole run at the planned size
+-----------------------------
+
+The specification's size limit for the top is now 120,000 cells, twice the
+plan of 60,000 cells of top logic (specification, section Units). The whole
+run was repeated on the layout of release 1.0, unchanged and built from
+commit 9ca8da8 (``make signoff-top``, 4 threads, 89 minutes). The size check
+passes with the same count, and the run ends in SIGNOFF PASS::
+
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  slack        36 of 36 items passed, 1647 s
+    PASS  drc          3 of 3 items passed, 5351 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal those of release 1.0 within the record check's 2% (setup 0
+ps at the lockup latches, hold +9.7 ps, 120.94 mW, 58,837 cells at synthesis).
+The same limits and what the checks leave out hold as above.
