@@ -15,7 +15,11 @@ of two later changes, given only the requirements and the specification: the
 decoder that halves every record into monotone pieces, and the curve unit whose
 insertions take only idle pool cycles and whose engines share one state store.
 Rows K1 to K8 come from a review of the kept-entry order, given only the
-requirements and the specification.
+requirements and the specification. Rows P1 to P6 come from a review of the draft of
+the paired engines, given the requirements, the specification and the draft,
+and rows Q1 to Q17 from a review of the specification once the draft was in
+it, given only the requirements and the specification. Both reviews worked
+concrete cases through the text before the RTL was changed.
 
 The covering runs are the testbench runs of the specification (section
 Verification plan), the model checks, the unit tests, the project's own checks
@@ -267,9 +271,12 @@ and the flow runs, each with its run record.
      - Not fixed. Either engine stepping a new curve needs its start state in
        the shared store (32 entries), each visit's step count before it is
        given out, and read queues of 8 curves, over 4,400 more registers on a
-       top already above its planned size. The specification states the row as
-       a known limit of the block (section Throughput).
-     - curve unit unit test ``pool_steps``, 12 cycles, pixels bit-exact
+       top already above its planned size. The specification stated the row as
+       a known limit of the block. The paired engines later fixed it: either
+       engine takes either pool's new curves, and a free engine shares the
+       other's visit (rows P1 to Q17).
+     - curve unit unit test ``pool_steps``, 12 cycles before the paired
+       engines and 8 since, pixels bit-exact
    * - R2
      - Twelve kept curves, four of them with 2 steps in the row, 16 steps in
        all. The engines take kept visits as they come free without knowing
@@ -283,11 +290,13 @@ and the flow runs, each with its run record.
        length, and sharing by length costs what R1 gives. No schedule of two
        engines that step one curve at a time can finish rows whose visits
        cannot be split into two sets of 8 steps (5, 5 and 6 steps). The
-       specification gives the rule T - u + c <= 17 for the sharing that is
-       built, with its exceptions (section Throughput).
+       specification gave the rule T - u + c <= 17 for the sharing that was
+       built, with its exceptions. The paired engines later removed the rule
+       and its limits, since a free engine shares the other's visit (rows P1
+       to Q17).
      - curve unit unit test ``kept_steps``, 8 cycles in 20 of 20 rows, also
        under seven hold patterns, and ``kept_lengths``, 10 cycles in 20 of 20
-       rows, pixels bit-exact
+       rows before the paired engines and 8 since, pixels bit-exact
    * - R3
      - 511 pool entries are taken, the raster has no marked row, and a split
        piece needs two entries. The text started an overflow only with both
@@ -401,7 +410,9 @@ and the flow runs, each with its run record.
        before, and the row is a known limit. Checking the rule also found a
        lone kept entry that waits for engine 0 at the row end, 9 cycles at
        T - u + c = 17, so the rule asks T - u + c <= 16 for a row that starts
-       with a single entry due.
+       with a single entry due. The paired engines later removed the limit: a
+       curve whose visit reaches the edge in the row-end cycle goes on, and
+       a write-back of the cycle before is taken from its staging register.
      - ``late_write``, 8 cycles in 15 of 15 rows since the K5 fix (9 before
        it), and ``lone_start``, 9 cycles in 15 of 15 rows, both checked at
        that figure, pixels bit-exact
@@ -450,3 +461,164 @@ and the flow runs, each with its run record.
      - ``hold_kept_order``, ``hold_kept_steps`` and ``hold_kept_one_long``, 8
        unheld cycles in each of their 56, 20 and 20 steady rows under each
        pattern
+   * - P1
+     - Kept visits of 8 and 7 steps, the 8 going on into the next row. The
+       engine that ends the 7 joins the 8 with two steps of it left, sends its
+       last step of the row, and the draft carried the pair on into the next
+       row from both engines' states. The engine that was joined then held a
+       state two steps too far on, and one step of the next row was never
+       sent.
+     - high
+     - Fixed in the text before the RTL. An engine joins only when neither the
+       other engine's step in that cycle nor its next step is the last of its
+       visit, and no pair goes on across a row end: the engine that sends the
+       last step goes on alone, and the other may start a pair on it.
+     - ``pair_edges``
+   * - P2
+     - A row of 16 kept one-step visits, two of them on their curve's last step
+       in the row-end cycle, then a row of 14 of those curves and two new
+       curves that continue. With 17 entries a request in the first cycle saw
+       16 held and one free, so engine 1's curve spilled in a row of 16 steps.
+     - medium
+     - Fixed. The store has 18 entries. A request sees every release up to two
+       cycles before, and in a row of at most 16 steps after one of at most 16
+       it sees at most 16 entries held (section Curve lists and raster).
+     - ``store_bound``
+   * - P3
+     - A spilled curve of row R + 1 joins its pool's queue at the front after
+       the walk has decoded a curve of row R + 2 into the head register. The
+       spilled curve would wait behind a curve that cannot be taken before R +
+       1 ends, and R + 1 cannot end while it waits.
+     - high
+     - Fixed in the text before the RTL. The head register is a copy of the
+       queue's front entry and is loaded again in the cycle after the front
+       changes, by a take or by a spilled curve.
+     - ``spill_hold``, ``spill_bursts``, ``spill_full`` and ``random_rows``
+   * - P4
+     - The rebase of a pair's state across a row end was stated for one engine
+       only.
+     - low
+     - Fixed. With no pair going on across a row end, both engines load the
+       same rebased state at a row-end pair start.
+     - ``one_visit``
+   * - P5
+     - The draft's size estimate counted the queue slots of one pool only.
+     - low
+     - The size table gives the synthesized count (section Data flow).
+     - ``make synth``
+   * - P6
+     - A row-timing trace counted 14 held entries, which holds only if its
+       curves were new in the row before.
+     - low
+     - Fixed in the text.
+     - none beyond the text
+   * - Q1
+     - The head register was loaded again in the cycle after each take and
+       offered no curve in that cycle, so each pool gave one new curve every
+       two cycles, and a row of 16 one-step new curves took 15 cycles.
+     - high
+     - Fixed in the text before the RTL. In the cycle of a take the head
+       register loads the entry behind the front, so it offers a curve every
+       cycle.
+     - ``hold_short`` and the testbench's ``dr5_row_cycles``
+   * - Q2
+     - A store choice made a cycle ahead still saw an entry taken in that
+       cycle, so in the 5, 5, 6 trace engine 1 would take B a second time.
+     - high
+     - Fixed in the text. A choice leaves out the entries taken in its cycle.
+     - ``visits_556``
+   * - Q3
+     - Choices that read only the due flags miss a write held in a staging
+       register, and a row-end choice needs the next row's parity. Two kept
+       visits of 8 written back two cycles before a row end took 9 cycles.
+     - medium
+     - Fixed in the text. A choice counts a staged write as due, with its
+       parity, and offers the next row's entries in a row-end cycle.
+     - ``late_writes``
+   * - Q4
+     - It was not stated whether a request for a free entry sees the grant of
+       the cycle before. If not, one entry is granted twice.
+     - medium
+     - Fixed in the text. A request sees every grant up to the cycle before.
+     - ``continuing_ones``
+   * - Q5
+     - The interface released a finished curve's pool entry to the engine's
+       own pool's bitmap.
+     - medium
+     - Fixed. The release goes to the free bitmap of the curve's pool.
+     - ``pool_twelve``
+   * - Q6
+     - With a pool's list empty for row R, the walk could fill the queue with
+       curves of R + 1 while R - 1 is stepped, leaving no slot for R's spill
+       list.
+     - medium
+     - Fixed in the text. The walk runs at most one row ahead of the output
+       row.
+     - ``spill_hold``, ``spill_bursts``, ``spill_full`` and ``random_rows``
+   * - Q7
+     - A spill pushed in the cycle before a row end could be written to the
+       wrong row's spill list.
+     - medium
+     - Fixed in the text. Each spill queue entry carries the parity of its
+       row, and a row's spill list is read only once no spill into that row is
+       queued.
+     - ``spill_hold``, ``spill_bursts``, ``spill_full`` and ``random_rows``
+   * - Q8
+     - "The walk has passed the row" was not defined, so a row could end while
+       its last curve's word was on the memory output.
+     - medium
+     - Fixed in the text. The walk has passed a row once its last word is in
+       the queue.
+     - ``random_rows``
+   * - Q9
+     - The store bound needs each entry released in the cycle of its curve's
+       last step.
+     - low
+     - Fixed in the text.
+     - ``store_bound``
+   * - Q10
+     - At a row-end pair start, the engine that goes on was not told of the
+       pair and would send a step twice.
+     - low
+     - Fixed in the text. It learns of the pair from the other engine's
+       registered flag, as at a join.
+     - ``one_visit``
+   * - Q11
+     - A pair start from a head register could count as two takes.
+     - low
+     - Fixed in the text. It counts as one.
+     - ``one_visit``
+   * - Q12
+     - A curve whose last steps are flat on a row boundary is stepped in the
+       row below, against the end-row rule as written.
+     - low
+     - Fixed in the text. Those steps are taken in the row below and not sent,
+       and the throughput case counts steps by the engines' visit rule.
+     - ``random_rows``
+   * - Q13
+     - "Output row" was not defined where a staged write holds the row end.
+     - low
+     - Fixed in the text.
+     - none beyond the text
+   * - Q14
+     - If a spill wait stopped the engine's pool port, its spill queue could
+       not drain.
+     - low
+     - Fixed in the text. Only stepping waits.
+     - ``spill_full``
+   * - Q15
+     - The size text still gave the store 16 entries.
+     - low
+     - Fixed with the synthesized counts.
+     - ``make synth``
+   * - Q16
+     - Engine 1's order in the trace of sixteen one-step curves was reversed.
+     - low
+     - Fixed in the text.
+     - none beyond the text
+   * - Q17
+     - When an engine of a pair takes its next visit was not stated.
+     - low
+     - Fixed in the text. It takes it in any cycle in which it will not send
+       again.
+     - ``kept_lengths``

@@ -475,7 +475,7 @@ exactly. It holds no step index, because a curve is read once, or once more
 after a spill, and always starts at step 0. A curve visits at most 13 rows, so
 the start row is recovered from the raster row and its value mod 16.
 
-The engines keep continuing curves in one shared state store of 16 entries. An
+The engines keep continuing curves in one shared state store of 18 entries. An
 entry holds 197 bits: position, remainder and three differences of each axis,
 k, steps left, winding, pool entry and pool.
 
@@ -563,28 +563,28 @@ Requests that meet
        applies.
    * - A continuing curve and a full state store
      - A kept curve goes back to its own entry and never spills. A new curve
-       that continues while all 16 entries are held is spilled to its pool's
+       that finds no free entry for its engine is spilled to its pool's
        spill list of the next row and stepped again from step 0 in that row. It
        gives the same step points and lane parts as a curve taken from the
-       store, so only the row time grows.
-   * - Both engines and the kept curves of a row
-     - Either engine steps any kept curve, after its own pool's new curves.
-       Entries whose curves have more than one step left go first and those
-       on their curve's last step after them, engine 0 taking the lowest entry
-       of each set and engine 1 the highest. A single remaining entry is
-       offered to both, and engine 1 takes it in a cycle in which engine 0
-       does not, except at a row end. The order changes only the row time,
-       as the throughput condition of the specification gives it. A curve
-       that ends releases its pool entry to its own pool's free bitmap,
-       whichever engine stepped it.
+       store, so only the row time grows. No curve spills in a row of at
+       most 16 steps whose row before has at most 16 steps.
+   * - Both engines and the visits of a row
+     - Either engine takes any new curve of either pool, any kept curve and,
+       at a row end, a write-back of the cycle before from its staging
+       register. An engine with nothing else to take joins the other engine's
+       visit, and the two send alternate steps of that curve on their own
+       lanes. The engine that sends a visit's last step writes the state back
+       or releases the curve's pool entry to the free bitmap of the curve's
+       pool. The
+       order of the steps and of the lanes changes only the row time, never
+       the pixels.
    * - A kept curve written back at a row end
      - A curve whose visit reaches the row's lower edge in the row-end cycle
-       goes on into the next row on its engine, unless that engine's next new
-       curve waits. It is then written back and can be taken from the next
-       row's second cycle. The engines do not end the row while the write is
-       on its way, so the curve is stepped in its row. If both engines are
-       busy then, the row can take more than 8 cycles (specification, section
-       Curve lists and raster).
+       goes on into the next row on the engine that sent that step, and is
+       not written back. A write-back in the cycle before the row end can be
+       taken at the row end from its staging register. The engines do not end
+       a row while a write-back due in it is on its way, so every kept curve
+       is stepped in its row (specification, section Curve lists and raster).
    * - An insertion and the raster on one bucket word
      - Cannot happen. An insertion's row lies in an unmarked band, while the
        raster reads only rows of marked bands. A row that shares the bucket

@@ -24,6 +24,8 @@ engines reads it from its pool.
 
 In every row each engine steps its active curves in sub-pixel steps, clips the
 steps to the row and sends them into tile 0 on its own lane, one step a cycle.
+An engine with nothing else to step shares the other engine's visit, and the two
+then send alternate steps of that curve.
 A curve that continues into the next row keeps its stepping state in a state
 store that both engines share, so it is read from the pool only once. The
 steps pass east from tile to tile, one register a tile. Each tile clips a step to its
@@ -453,6 +455,51 @@ nothing is truncated between rows. The first plan wrote a truncated difference
 state back to the pool after each row, which moved the curve's end and left
 contours open (design review, S4).
 
+An engine of a pair (section Curve lists and raster, subsection Paired engines)
+advances two steps a cycle. The state *m* steps on is a closed form of the
+current state: S grows by *m* D1 + C(*m*, 2) D2 + C(*m*, 3) D3, D1 becomes D1 +
+*m* D2 + C(*m*, 2) D3, and D2 becomes D2 + *m* D3. The single step is this form
+for *m* = 1, so the form gives the state of *m* single steps bit for bit, and
+the position and remainder follow from the new S as in T4. Each engine builds
+the form for *m* = 2 on both axes beside the single step, in the same cycle, and
+for *m* = 3 on the y travel alone.
+
+.. list-table:: Two-step update of an axis
+   :header-rows: 1
+   :widths: 36 38 26
+
+   * - Value
+     - Sum
+     - Width
+   * - Sum of the two moves
+     - remainder + 2 D1 + D2
+     - 23 bits
+   * - Move of two steps
+     - bits 3k + 9 to 3k of that sum
+     - 10 bits signed
+   * - Position, remainder
+     - position + move, low 3k bits of the sum
+     - 18 bits (x), 13 bits (y), 12 bits
+   * - First difference
+     - D1 + 2 D2 + D3
+     - 23 bits
+   * - Second difference
+     - D2 + 2 D3
+     - 23 bits
+   * - Distance after two steps (y)
+     - distance - (2 D1 + D2)
+     - 25 bits
+   * - Distance after three steps (y)
+     - distance - (3 D1 + 3 D2 + D3)
+     - 25 bits
+
+A stored curve has every control move at most 1024 and N <= 16, so in units of
+2\ :sup:`-(8+3k)` px the first difference is below 2\ :sup:`20`, the second
+below 2\ :sup:`18` and the third below 2\ :sup:`15` in magnitude, and the 23-bit
+sums never wrap. One step moves at most 192 LSB and two steps at most 384, which
+the 10-bit move holds. The y travel of three steps stays below 2\ :sup:`24`, so
+the 25-bit distance holds it.
+
 Step j runs from P(j) to P(j+1), with dx = x1 - x0 and dy = y1 - y0 >= 0. Both
 are less than 256 in magnitude. For each step the engine computes (T5)
 
@@ -481,8 +528,10 @@ exactly on Y only to the lower row.
 
 A curve is active from its start row to its end row, max(start row, (C3.y - 1) >>
 8), so a curve that ends exactly on a row boundary does not visit the row below.
-The engine visits each active curve once a row and sends that row's parts in step
-order. A visit ends at the step that reaches the row's lower edge or at the
+The engines visit each active curve once a row, one engine alone or both as a
+pair (section Curve lists and raster), and send that row's parts. A curve whose
+last steps have no height and lie on a row boundary is still visited in the row
+below, where those steps are taken and not sent. A visit ends at the step that reaches the row's lower edge or at the
 curve's last step. A step that crosses the edge is kept whole in the store and
 taken again in the next row, where only its lower part is sent. The pool entry
 is freed after the curve's last step. The order of curves within a row is free,
@@ -611,20 +660,34 @@ bucket word for that row is still queued, so an engine never reads an entry
 before its write. It clears the word if it held curves. Each marked band gives
 exactly 256 output beats, whether or not it holds any curve.
 
-Each engine walks its own pool's list ahead of its stepper and queues up to three
-curves, because only that engine reads the pool. The walk may take the queue's
-last slot for the row after the one being stepped only once the stepped row's
-spill list has been read, because spilled curves join the queue at its front. In
+Each engine walks its own pool's list ahead of the steppers and queues up to
+five curves, because only that engine reads the pool. The front curve of each
+queue is decoded into a head register of 206 bits, which holds its start state
+(section Step points), its pool entry and its row, ready for either engine to
+load. In the cycle of a take the head register loads the entry behind the
+front, so it offers one curve a cycle while the queue holds curves, and a curve
+captured into an empty queue reaches it in the next cycle. When a spilled curve
+joins the queue at its front, the head register loads that curve in the next
+cycle and offers none during that cycle, so a spilled curve never waits behind
+a curve of a later row.
+
+The output row is the row whose visits the engines take, up to its row end.
+The walk reads a row's list only once the row before it is the output row, so
+it runs at most one row ahead, and it takes the queue's last slot for the row
+after the output row only once the output row's spill list has been read. In
 the cycle that brings the data of a row's last new curve, the engine reads the
-head of the next row's list if its bucket word is ready.
+head of the next row's list if its bucket word is ready. The walk has passed a
+row once the word of the row's last curve is in the queue, and a read in flight
+or a word caught under the hold still counts as a curve of its row.
 
 A curve that continues into the next row is kept in a state store that both
-engines share. It has 16 entries of 197 bits, the stepping state and the curve's
+engines share. It has 18 entries of 197 bits, the stepping state and the curve's
 pool. A new curve that continues takes a free entry. The entry stays held while
 the curve is stepped in later rows, and each visit that continues writes the
 state back in place, so a kept curve never needs a new entry, whichever engine
-steps it. The entry is freed with the curve's pool entry after its last step.
-The free bitmap of each pool takes a release from each engine in a cycle.
+steps it. The entry is freed with the curve's pool entry in the cycle of its
+last step. The free bitmap of each pool takes a release from each engine in a
+cycle.
 
 Besides its state, each entry has three flags:
 
@@ -648,65 +711,71 @@ row, by either engine. The curve that goes on into the next row without a store
 write keeps its entry held with the due flag clear, and its engine writes the
 entry back, or frees it, when that visit ends.
 
-In each row an engine first steps its own pool's curves that start in the row,
-which only it can read, and takes a kept curve whenever its queue holds none for
-the row. The kept entries of the row whose curves have more than one step left
-are taken first, engine 0 taking the lowest of them and engine 1 the highest.
-The entries whose curves are on their last step follow in the same way. Each of
-those visits takes exactly one cycle, so they fill the end of the row on
-whichever engine comes free. The step count is read from the entry's own state,
-so the order needs no register of its own. A single remaining entry is offered
-to both engines, and engine 1 takes it in any cycle in which engine 0 does not,
-except at a row end, where it waits for engine 0. The choices are made a
-cycle ahead and registered, so each store read starts from flops.
+Either engine can take any visit of the row: a new curve from either pool's
+head register, a kept curve from the store, a write-back of the cycle before
+from its staging register at a row end, or a share of the other engine's visit
+(subsection Paired engines). An engine takes its next visit in the cycle in
+which it sends its last step of the visit, in the order of the table Sources
+of the next visit. The store offers engine 0 its lowest due entry of the row and engine 1
+its highest, and a single due entry to both. These choices are made a cycle
+ahead and registered, so each store read starts from flops. A choice made in a
+cycle leaves out the entries that either engine takes in that cycle, and it
+counts a write-back held in a staging register as due, with that write's row
+parity. It offers the output row's due entries, and in a row-end cycle the next
+row's, which an engine takes only in that cycle.
 
-A write-back is registered before it reaches its entry, and the entry can be
-taken from the second cycle after the write. In that first cycle the entry is
-still sorted by the state it held before the write, because the sort reads the
-entry while the write is on its way. A curve written back two or more cycles
-before a row end can therefore be taken at the row end, one written back in the
-cycle before the row end in the next row's first cycle, and one written back in
-the row-end cycle itself only in the next row's second cycle, so that its steps
-start in the third.
+A write-back is registered in a staging register before it reaches its entry,
+and the entry can be taken from the second cycle after the write. The store's
+two read ports take either staging register as well as the entries, so at a row
+end an engine can also take a write-back of the cycle before straight from its
+staging register, and a take in the cycle in which that write reaches its entry
+clears the entry's due flag. A curve written back two or more cycles before a
+row end is therefore taken from the store at the row end, and one written back
+in the cycle before from its staging register. A curve whose visit reaches the
+edge in the row-end cycle is not written back, because its engine goes on with
+it.
 
 A row ends (``fire``) in the first cycle in which both engines are done with
 it, at least 8 cycles after the row before ended, and not while a band's gains
-are still being sent (section Settings). An engine is done once it is free, its
-walk has passed the row, the row's spill list is read, and neither its queue nor
-the store offers it a visit of the row. From the next cycle on it takes nothing more in that row, so an engine
-that finishes early waits idle until the row end. In the row-end cycle each
-engine loads its first visit of the next row: a new curve of that row if one
-waits in its queue, otherwise the curve whose visit reaches the edge in that
-cycle, which goes on into the next row without a store write, otherwise a kept
-entry of the next row. On the engine that finishes last, the last step of a row
-and the first step of the next are therefore in consecutive cycles.
+are still being sent (section Settings). An engine is done once it sends no
+further step of the row, both walks have passed the row, both spill lists of
+the row are read, and no head register, queue, staging register or store entry
+offers a visit of the row. In the row-end cycle each engine loads its first
+visit of the next row in the order of the sources. An engine whose last step
+of the row reaches the edge goes on with that curve without a store write,
+whether or not a new curve of the next row waits. On the engine that finishes
+last, the last step of a row and the first step of the next are therefore in
+consecutive cycles. While a write-back due in the output row is staged, the
+store reports it as pending, and no engine is done with the row until it is
+taken (design review, K5). A staged write-back due in a later row does not hold
+the row end.
 
-A curve whose visit reaches the edge in the row-end cycle while its engine's
-next new curve waits is written back, and the store offers it only from the next
-row's second cycle. While the write is staged in the row's first cycle, the
-store reports it as pending, and an engine is not done with the row while a
-write for it is pending. An engine that is free then takes the entry in the
-second cycle and steps it from the third. Otherwise the row could end with the
-entry still due, and since its parity bit would then match the row after next,
-the curve's steps of the missed row would be sent two rows late (design review,
-K5, and the unit test's ``late_write_alone`` case). When both engines are busy
-in the row's second cycle, the first to come free takes the entry, and the row
-can take more than 8 cycles (section Throughput).
+A new curve that continues takes a free entry, requested by the engine that
+sends its visit's last step, engine 0 taking the lowest and engine 1 the
+highest. Engine 1 takes one only while at least two are free, so that the two
+engines never take the same entry. A request in cycle *c* sees every grant up
+to cycle *c* - 1 and every release up to cycle *c* - 2. A new curve that finds
+no entry for its engine is spilled: its pool word is read and written back by
+its pool's engine, whichever engine stepped it, with its link set to the head
+of the spill list of the next row. Each pool keeps the head of one spill list
+for each row parity. Its spill queue has four entries, each with the parity of
+the row it spills into, and takes a push from each engine in a cycle. An
+engine's stepping waits while the spill queue of its curve's pool has fewer
+than two free entries, and its walk and pool port go on. A spill costs a read
+and a write of the pool, and a row's spill list is read only once its pool's
+spill queue holds no spill into that row.
 
-A new curve that continues takes a free entry, engine 0 the lowest and engine 1
-the highest. Engine 1 takes one only while at least two are free, so that the
-two engines never take the same entry, and both see the free entries of the
-cycle before. A new curve that finds no entry for its engine is spilled: its
-pool word is read and written back with its link set to the head of a spill list
-for the next row. New curves are stepped first, so the entries held when the row
-starts count against them even where their curves end in the row. No curve is
-spilled in a row where the entries held at its start and the new curves that
-continue number at most 15, which every row of at most 15 steps meets. At 16,
-engine 1's last new curve can find one entry free and spill. An engine reads a
-row's spill list only once the row is stepped, which is after every visit of the row before has ended and its spill
-write is done, so no curve is spilled into a list that has been read. Each
-spilled curve is then stepped again from step 0. The steps above the row are
-taken but not sent, so the lane parts are the same as from the store.
+No curve is spilled in a row *R* of at most 16 steps whose row before has at
+most 16 steps. In the first cycle of *R* the entries that a request sees held
+belong to *R*'s kept curves and to curves of *R* - 1 that ended in the row-end
+cycle, all of them visits of *R* - 1, and in any later cycle they belong to
+curves of *R*'s visits. Either way at most 16 of the 18 entries are held, so
+both engines find an entry. A row of more than 16 steps, or the row after one,
+can spill. An engine reads a row's spill list only once the row is stepped,
+which is after every visit of the row before has ended and its spill write is
+done, so no curve is spilled into a list that has been read. Each spilled curve
+is then stepped again from step 0. The steps above the row are taken but not
+sent, so the lane parts are the same as from the store.
 
 An input item waits, with ``ctr_ready`` low once the pipeline is full, in these
 cases:
@@ -732,43 +801,211 @@ overwriting bucket lists the raster has not yet read when the output stalls.
    * - Port
      - Order
    * - Each pool
-     - The engine's spill write-backs, spill-list reads and new-curve reads,
-       then the oldest entry of the insertion's write queue
+     - The engine's spill reads and write-backs, spill-list reads and
+       new-curve reads, then the oldest entry of the insertion's write queue
    * - Bucket table
      - The raster's fetch and clear, then an insertion's read of a bucket word
        beyond the open band, then the second word register, the pending word or
        an insertion's write beyond the open band, in that order
 
 
+Paired engines
+--------------
+
+Each engine sends one step a cycle, so a row of 16 steps keeps both engines
+busy in every one of its 8 cycles. The engines share a row by pairing. An
+engine that has nothing else to take joins the other engine's visit, and from
+the next cycle each of them sends every second remaining step of that curve.
+Each engine of a pair advances by two steps a cycle with the two-step update of
+section Step points and sends one of them. No engine needs to know ahead how
+many steps a visit has. Each engine compares the distance to the row's lower
+edge with the y travel of its next one, two or three steps, and the engine that
+sends a visit's last step writes the state back, as a single engine does. The
+order of the steps within a visit is free for the same reason as the order of
+curves in a row, so the two engines' lanes may carry a visit's steps in any
+interleaving.
+
+An engine that holds the state before step *j* can send step *j* (normal) or
+step *j* + 1 (lagged). The lagged step runs from the one-step position to the
+two-step position, and its move is the two-step move less the one-step move. An
+engine alone on a visit is normal and advances one step a cycle. A step reaches
+the edge when the distance after it is at most 0, and it crosses the edge when
+its end lies below the row. A step that reaches the edge without crossing it
+ends on the edge.
+
+.. list-table:: What an engine holding step *j* sends
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Mode
+     - Sends
+     - The step is the visit's last when
+     - It sends again in the next cycle when
+   * - Alone, normal
+     - step *j*
+     - step *j* reaches the edge, or 1 step is left
+     - step *j* is not the last
+   * - Paired, normal
+     - step *j*
+     - step *j* reaches the edge, or 1 step is left
+     - neither step *j* nor *j* + 1 reaches the edge, and 3 or more steps are
+       left
+   * - Paired, lagged
+     - step *j* + 1, if step *j* does not reach the edge and 2 or more steps
+       are left
+     - step *j* + 1 reaches the edge, or 2 steps are left
+     - none of steps *j* to *j* + 2 reaches the edge, and 4 or more steps are
+       left
+
+An engine takes its next visit in any cycle in which the last column of the
+table is false for its mode, whether or not the step it sends is the visit's
+last. An engine sends nothing in a cycle only after a pair start on a visit of
+one step, and it is then free in that cycle. A
+step with no height takes its cycle but is not sent, and a step above the row (a
+spilled curve taken from step 0) is not sent either.
+
+A pair forms in two ways, and neither costs a cycle.
+
+- Pair start. When the only visit left to take is offered to both engines in
+  the same cycle, both load the same state, engine 0 in normal mode from step 0
+  and engine 1 in lagged mode. At a row end an engine with nothing else to take
+  starts a pair in the same way on the curve that the other engine goes on
+  with. It loads the same rebased state, which the other engine's write-back
+  select forms in that cycle, and the engine that goes on is the normal one.
+  That engine learns of the pair from the other engine's flag registered in
+  the pair-start cycle, as at a join, and is paired from the next cycle. A pair
+  start from a head register or a store entry counts as one take.
+- Join. An engine that comes free with nothing else to take loads the registers
+  of the other engine when that engine is alone on a visit in normal mode,
+  holds step *j*, and neither step *j* nor step *j* + 1 is the last of its
+  visit. In that cycle the other engine sends step *j* and advances one step.
+  From the next cycle the joining engine sends step *j* + 1 and the other
+  engine step *j* + 2, both lagged, because the joining engine's registered
+  join flag tells the other engine of the join. A join on a visit with fewer
+  steps left would leave both engines on the last step, and it saves no cycle.
+
+A pair keeps its visit until the visit ends. The engine that sends the visit's
+last step writes the state back, frees the pool and store entries, or spills
+the curve, exactly as a single engine does, and the other engine writes
+nothing. Both engines copy the curve's store entry, pool and pool entry when the
+pair forms. No pair goes on across a row end as a pair: the engine that sends
+the last step of a visit that reaches the edge goes on alone, and the other
+engine may start a new pair on it.
+
+.. list-table:: State written back, or carried on, by the engine that sends the last step
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Mode
+     - Last step crosses the edge
+     - Last step ends on the edge
+   * - Normal (holds step *j*)
+     - its own registers, step *j*
+     - its one-step update, step *j* + 1
+   * - Lagged (holds step *j*)
+     - its one-step update, step *j* + 1
+     - its two-step update, step *j* + 2
+
+In every case y is rebased by -256 and the distance by +256 N\ :sup:`3`.
+
+.. list-table:: Sources of an engine's next visit, in order
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - Order
+     - Source
+     - Rule
+   * - 1
+     - Its own visit that goes on
+     - At a row end only, when its last step of the row reaches the edge and
+       the curve goes on
+   * - 2
+     - A new curve
+     - From the head register of the pool that has more of the row's new
+       curves still to take, its own pool on a tie
+   * - 3
+     - A staging register
+     - At a row end only, a write-back of the cycle before, its own engine's
+       first
+   * - 4
+     - The store
+     - A kept curve due in the row, engine 0 the lowest entry and engine 1 the
+       highest
+   * - 5
+     - A new curve of the other pool
+     - Its head register
+   * - 6
+     - The other engine's visit
+     - A join, or at a row end a pair start on the curve that the other
+       engine goes on with
+
+When both engines come free in one cycle, engine 0 chooses first, and engine 1
+takes the next source on its list that engine 0 does not take. A source that is
+the only one left goes to both, as a pair start. Each pool counts the new curves
+of the output row, and of the next row, that are still to be taken. A count is
+loaded from the bucket word's count when the walk starts the row and falls by
+one at every take of that pool's head for the row, by either engine. A count of
+127 means unknown and does not fall. Taking the pool with more curves left first
+lets both pools run out together, so that neither engine waits at the row's end
+for the other pool's head register, which brings one curve a cycle. The counts
+only order the takes, so a wrong count costs cycles and never pixels.
+
+.. list-table:: Cycles of each step of the mechanism
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Cycles
+   * - Two-step update, lagged step, end checks
+     - Inside the cycle of the step they belong to
+   * - Pair start and join
+     - None. Both engines send a step in the next cycle.
+   * - Choice of the next visit
+     - In the cycle of the engine's last step, the store's picks registered a
+       cycle ahead
+   * - New curve from its read to its first step
+     - Read in cycle *c*, in the queue at the end of *c* + 1, in the head
+       register at the end of *c* + 2, taken in *c* + 3, first step in *c* + 4
+   * - Write-back to a take of the same curve
+     - At a row end, the next cycle from the staging register, otherwise the
+       second cycle from the store
+
+Two paths cross between the engines in one cycle. The join reads the other
+engine's registers through its one- and two-step end checks into this engine's
+load select. The pair start at a row end reads the other engine's registers
+through its step adders, write-back select and rebase into this engine's load
+select, the path of an engine's own row-end load with the wire between the
+engines added. The engine-1 choice after engine 0's take is a third, short
+path. All three are single-cycle paths, timed as such (section Timing budgets).
+
+The raster hold freezes both engines, their modes and the flags between them,
+the queues, the head registers and the store, so a pair goes on in the first
+unheld cycle where it stopped. A reset clears every valid bit, flag, count and
+pointer of the engines and the store: the visit, pair, lag and join flags, the
+head registers' valid bits, the counts of curves to take, the queue and spill
+queue counts, the staging registers' valid bits and the registered picks. A
+reset in the middle of a row drops the row, its pairs and its write-backs with
+everything else in flight, and the first row after it starts from empty lists
+once the bucket words are cleared.
+
+
 Throughput
 ==========
 
 A tile needs 8 cycles to finish a row, so rows end at least 8 cycles apart. Each
-engine steps one step a cycle, so a row of up to 16 steps fits when its visits
-can be shared out with at most 8 steps on each engine. Kept curves can go to
-either engine, and the engines take them as they come free, knowing of each
-visit only whether it is its curve's last step. A curve that starts in the row
-is read from its pool by that pool's engine and is stepped there. A row takes
-exactly 8 cycles when:
+engine takes one step a cycle, and a pair shares any visit between both
+engines, so a row of *T* steps needs ceil(*T*/2) cycles when its visits are
+there in time. *T* counts every step taken in the row, one lane beat each, and
+a step with no height takes its cycle but is not sent. A row of at most 16
+steps takes exactly 8 cycles when:
 
-- at most 16 steps fall in the row, one lane beat each (a step with no height
-  takes its cycle but is not sent)
-- the curves of each pool that start in the row have at most 8 steps in it, and
-  their engine reads them within the row's 8 cycles
-- the kept visits of curves with more than one step left, given out in entry
-  order as the engines come free (engine 0 from the lowest entry, engine 1
-  from the highest, each after its own new curves), end by the row's eighth
-  cycle on both engines. The visits on a curve's last step that the engines
-  take from the store come after them, take one cycle each and fill in on
-  either engine. With *T* the steps in the row, *u* the number of those
-  last-step visits and *c* the longest of the row's other kept visits,
-  *T* - *u* + *c* <= 17 is enough when no kept curve of the row was written
-  back in the last three cycles of the row before. A row that starts with a
-  single kept entry due needs *T* - *u* + *c* <= 16, because at the row end
-  that entry waits for engine 0, which may start the row with another curve.
-  A curve that goes on from the row before on the engine already stepping it
-  is not taken from the store, so it counts in *T* but not in *u*, even on
-  its last step.
+- each of the three rows before it has at most 16 steps, so that no curve was
+  spilled into the row or into the row before it
+- its new curves lie on the two pools as the pool rule places them, with at
+  most one more of them on either pool
+- the raster did not wait for a band's marker at the row or at the row before
+  it, since a row's bucket word is fetched only once its band is marked, and
+  its new curves reach the head registers five cycles after that
 - over the band, each pool's accesses fit in the band's 256 cycles: a read for
   each curve that starts in the band and a write for each insertion made while
   the band is rasterized, so that the input stays ahead of the raster
@@ -783,134 +1020,350 @@ exactly 8 cycles when:
   record, packet and marker, one more for each record that is split, and 8n - 5
   - 2d for a record halved into n pieces whose last piece has depth d (section
   Contour decoder)
-- the row before spilled no curve, since a spilled curve is stepped again from
-  step 0 and its steps above the row take cycles
 
-The uneven rows of the ``dr1`` run end at cycle 8 although *T* - *u* + *c* is
-18. Each row starts a long and a short curve with 2 steps in it, one on each
-engine, and keeps visits of 3, 3, 3 and 2 steps and one last step, 16 steps in
-all. The last step belongs to a curve whose visit reached the edge in the
-row-end cycle of the row before while engine 0's new curve waited, so it was
-written back and is taken from the store, and *u* is 1 with *c* 3. In the
-steady rows engine 0 steps its new curve and two 3s, and engine 1 its new
-curve, the 2 and a 3, so engine 1 comes free after cycle 7 and takes the last
-step, and both end at cycle 8. The late write-back costs nothing here, because
-the last step is due from the row's second cycle and taken in its seventh.
+It does not matter how the row's steps fall among new and kept curves, pools,
+engines and visits, nor when its kept curves were written back. An engine is
+free only when no source offers it a visit of the row and the other engine has
+no step it could share, so both engines send a step in every cycle until the
+row's last step is sent, and the row's steps are all sent by cycle
+ceil(*T*/2) <= 8. Every kept visit is ready at the row end: a visit that reached
+the edge in the row-end cycle goes on, one that ended in the cycle before waits
+in a staging register, and any earlier one waits in the store. Only new curves
+can come late, and the second to fifth bullets are the conditions under which
+they come in time. A join that is refused because only the last two steps of
+the other engine's visit are left costs nothing, since those two steps are then
+all that the row has left.
 
-A kept curve costs no pool access, and the bucket table needs two accesses a row
-for the raster. The reads of a row's new curves may start in the row before,
-since the walk runs up to three curves ahead of the stepper. A row of 16 steps
-whose kept visits have one step each meets the third bullet when none of its
-kept curves was written back in the last three cycles of the row before.
+The first bullet comes from rows of more than 16 steps. Only such a row, or the
+row after one, can spill a curve (section Curve lists and raster). A spilled
+curve costs a pool read and a write in its row, a read in the next row, and a
+step cycle there for each of its steps above that row, so the next row can take
+more than 8 cycles. A row of more than 16 steps takes ceil(*T*/2) cycles when
+nothing else holds it.
 
-The first bullet follows from the engines' rate, and the fourth to seventh from
-the two single-port pools, the single-port bucket table and the decoder's rate,
-which allow at most 8 reads of each pool in a row and 256 accesses of each
-memory and 256 input items in a band. The step limit of the second bullet and the
-third come from the way this design shares the visits, and rows outside them
-take 9 to 12 cycles (see the known limits below).
-A curve's steps within a row are sequential, so a visit runs on one engine from
-its first step to its last. No schedule of two one-step-a-cycle engines can
-therefore finish a row in 8 cycles when its visits cannot be split into two sets
-of at most 8 steps each, such as three visits of 5, 5 and 6 steps. Up to that
-limit, sharing would need all of the following:
+The second bullet comes from the single port of each pool. Its head register
+brings one new curve a cycle, three cycles after the read, and the walk reads at
+most five curves ahead. The pool rule places a row's new curves alternately, so
+a row of at most 16 steps has at most 8 of them on each pool, and it puts more
+on one pool only when the other has no free entry. Such a row takes at least as
+many cycles as its fuller pool has new curves: twelve one-step new curves on one
+pool beside two curves of 2 steps on the other take at least 12 cycles.
 
-- either engine able to step a new curve, for example by writing its start state
-  into the shared store after the read. Because the next row's new curves are
-  read while this row's curves still hold their entries, the store grows to 32
-  entries, 3,152 more registers and two read multiplexers twice as wide.
-- each visit's step count known before it is given out, counted for the next
-  row at each write-back by a search of up to 8 steps on the y axis, and after
-  the read for a new curve
-- a split of each row's visits into two sets of at most 8 steps before the row
-  starts, which needs every new curve of the row read a row early, so each
-  engine's read queue grows from 3 to 8 curves of 126 bits (1,260 registers)
+The third bullet comes from the input's rate. When the raster has waited for a
+marker, the first marked row ends as soon as its visits are done, so the next
+row's reads cannot overlap 8 cycles of the row before. In the unit test's
+``pool_steps`` case the first row after the marker takes 13 cycles: 5 from the
+bucket fetch to the first step and 8 of steps.
 
-That is more than 4,400 registers, so more than 4,400 cells before the
-multiplexers, step search and split logic, on a top then of 53,722 cells against
-a size limit of 48,000. The design does not build it. Rows outside the second
-and third bullets are therefore a known limit of the block. The requirement asks
-for every row of up to 16 steps in 8 cycles, so this limit has to be accepted
-against it.
+The fourth and fifth bullets come from the single-port pools, which serve the
+engines first and the write queues in the cycles left idle. The raster fetches
+a row only once no pool write for it is queued, and the walk reads a row only
+after its fetch. The sixth bullet comes from the single-port bucket table and
+the seventh from the decoder's rate. A band whose
+accesses exceed its cycles holds the input back, and the raster then waits for
+the next band's marker at that band's first row.
 
-A row that breaks the condition takes at least as many cycles as the larger
-engine's steps. A spilled curve adds a read and a write in its row, a read in
-the next row and a step cycle there for each of its steps above that row. A band
-whose pool accesses exceed its cycles holds the input back, and the raster then
-waits for the next band's marker at that band's first row.
+The design that each engine stepped only its own pool's new curves, taking one
+kept visit per engine, took 12 cycles for new curves of 2, 6, 2 and 6 steps, 10
+for kept visits of 2, 6, 2 and 6 steps and 9 for a lone kept visit of 8 steps
+beside a new curve of 1 step (run record Curve unit throughput for rows of up to
+16 steps). Pairing removes these limits.
 
 While the raster hold is asserted (section Raster hold and output), these
-counts apply to unheld cycles. The curve unit's unit test runs the cases below.
-Those marked for the hold run under seven hold patterns (none, 1 held and 1
-unheld, 2 and 2, 3 and 1, 1 and 3, random at 50%, and random at 30% in bursts of
-up to 4), and every steady row must take 8 unheld cycles under every pattern.
-The others run without a hold. In every case the pixels must be bit-exact. For
-the known limits the test reports the row times, and for ``late_write`` and
-``lone_start`` it also checks the figure in the table. The first row of each
-band is not counted in either ``dr3`` case, because the input may bring the
+counts apply to unheld cycles.
+
+Row timing
+----------
+
+In the tables cycle 0 is the row-end cycle of the row before, in which the
+engines load their first visits. The row's steps are sent in cycles 1 to 8, and
+its row end is cycle 8. A4 is step 4 of curve A's visit in the row, counted
+from the visit's first step, and negative cycles belong to the row before.
+
+.. list-table:: Kept visits of 5, 5 and 6 steps (A, B and C), written back early in the row before
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Engine 0
+     - Engine 1
+   * - 0
+     - takes A from the store
+     - takes C from the store
+   * - 1 to 4
+     - A0 to A3
+     - C0 to C3
+   * - 5
+     - A4, takes B from the store
+     - C4
+   * - 6
+     - B0
+     - C5, joins B
+   * - 7
+     - B2
+     - B1
+   * - 8
+     - B4, writes B back
+     - B3
+
+.. list-table:: One visit of 16 steps (A)
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Engine 0
+     - Engine 1
+   * - 0
+     - sends A's crossing step of the row before and goes on with A
+     - sends its last step of the row before and, with nothing else to take,
+       starts a pair on A
+   * - 1
+     - A0
+     - A1
+   * - 2 to 8
+     - A2, A4 to A14
+     - A3, A5 to A15
+
+The same cycles hold when A comes from the store or is a new curve of 16
+steps in the row. In cycle 0 both engines then load A from the same store
+entry or head register.
+
+.. list-table:: New curves of 6 and 6 steps on pool 0 (A, C) and 2 and 2 on pool 1 (B, D)
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Engine 0
+     - Engine 1
+   * - 0
+     - takes A (pool 0)
+     - takes B (pool 1)
+   * - 1
+     - A0
+     - B0
+   * - 2
+     - A1
+     - B1, takes D (pool 1)
+   * - 3
+     - A2
+     - D0
+   * - 4
+     - A3
+     - D1, takes C (pool 0, the only pool with curves left)
+   * - 5
+     - A4
+     - C0
+   * - 6
+     - A5, joins C
+     - C1
+   * - 7
+     - C2
+     - C3
+   * - 8
+     - C4
+     - C5
+
+.. list-table:: Sixteen one-step curves a to p, new in the row before, that go on into a row of 16 one-step visits
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Engine 0
+     - Engine 1
+   * - -7 to -1
+     - a0 to g0, each written back as it ends
+     - i0 to o0, each written back as it ends
+   * - 0
+     - h0, goes on with h
+     - p0, goes on with p
+   * - 1
+     - h0, takes a from the store
+     - p0, takes i from the store
+   * - 2 to 7
+     - a0 to f0, taking b to g
+     - i0 to n0, taking j to o
+   * - 8
+     - g0
+     - o0
+
+The writes of g and o in cycle -1 wait in the staging registers during cycle
+0 and reach the store by cycle 1. Fourteen entries are held, and the two
+curves that go on hold none until they are written back.
+
+.. list-table:: A new curve of one step (N, pool 0) beside 7 kept steps of A, whose visit reaches the edge in the row-end cycle on engine 0
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Engine 0
+     - Engine 1
+   * - 0
+     - sends A's last step of the row before, goes on with A
+     - takes N (pool 0)
+   * - 1
+     - A0
+     - N0, joins A
+   * - 2
+     - A2
+     - A1
+   * - 3
+     - A4
+     - A3
+   * - 4
+     - A6
+     - A5
+
+Engine 0 goes on with A although a new curve waits, and engine 1 takes the
+new curve, so A needs no store write. The row's other 8 steps, if it has them,
+fill cycles 5 to 8.
+
+.. list-table:: Visits that end in cycles 6, 7 and 8 of the row before and go on with 3 (A to D) and 2 (E, F) steps
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Engine 0
+     - Engine 1
+   * - -2
+     - A's last step, written back
+     - B's last step, written back
+   * - -1
+     - C's last step, written back
+     - D's last step, written back
+   * - 0
+     - E's last step, goes on with E
+     - F's last step, goes on with F
+   * - 1
+     - E0
+     - F0
+   * - 2
+     - E1, takes A from the store
+     - F1, takes D from the store
+   * - 3 to 5
+     - A0 to A2, takes B in 5
+     - D0 to D2, takes C in 5
+   * - 6 to 8
+     - B0 to B2
+     - C0 to C2
+
+.. list-table:: Curves A and B with 8 steps in the row, written back in cycle -1 while each engine's last visit of the row before ends
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Cycle
+     - Engine 0
+     - Engine 1
+   * - -1
+     - A's last step, written back
+     - B's last step, written back
+   * - 0
+     - last step of a curve that ends, takes A from its staging register
+     - last step of a curve that ends, takes B from its staging register
+   * - 1 to 8
+     - A0 to A7
+     - B0 to B7
+
+Engine 1 takes engine 0's staging register in the same way when engine 0
+goes on with a curve of its own in cycle 0.
+
+New curves of 2, 6, 2 and 6 steps (``pool_steps``) run as the table of new
+curves above. Kept visits of 2, 6, 2 and
+6 steps (``kept_lengths``) end at cycle 8, with engine 1 joining the second
+visit of 6 in cycle 6. A lone kept visit of 8 beside a new curve of 1 on
+engine 0 (``lone_start``) goes to engine 1 in cycle 0, and engine 0 joins it
+in cycle 1, so its steps end in cycle 5.
+
+Throughput cases
+----------------
+
+The curve unit's unit test runs the cases below. Those marked for the hold run
+under seven hold patterns (none, 1 held and 1 unheld, 2 and 2, 3 and 1, 1 and
+3, random at 50%, and random at 30% in bursts of up to 4), and every row of
+their pattern must take 8 unheld cycles under every pattern. The others run
+without a hold, and every row of their pattern must take 8 cycles. In every case
+the lane parts must equal the reference model's, bit for bit. The first row of
+each band is not counted in either ``dr3`` case, because the input may bring the
 band's marker after the raster could start the band, which the paced input does
-by design.
+by design. The random case classifies each row by the conditions above, from
+the model's steps per row and a replay of the pool rule, and checks every row
+that meets them.
 
 .. list-table:: Throughput cases of the curve unit's test
    :header-rows: 1
-   :widths: 18 44 12 26
+   :widths: 20 60 20
 
    * - Case
      - Rows
      - Hold
-     - Result
    * - ``hold_lines``
      - Lines of 16 steps a row with few reads
      - seven patterns
-     - 8 in 88 of 88 rows
    * - ``hold_short``
      - 8 first reads and 8 steps on each engine in every row
      - seven patterns
-     - 8 in 30 of 30 rows
    * - ``hold_paced``, ``dr3_paced``
      - The rows of the testbench's ``dr3`` run, with the later bands' records
        paced out over 400 cycles each
      - seven patterns
-     - 8 in 93 of 93 rows
    * - ``dr3_streamed``
      - As ``dr3_paced``, with the later bands at the input's full rate
      - none
-     - 8 in 93 of 93 rows
    * - ``uneven``
      - 16 steps, of which 12 fall on curves of one pool and 12 on kept curves
      - seven patterns
-     - 8 in 80 of 80 rows
    * - ``kept_order``
      - The testbench's uneven bars, kept visits of 3, 3, 3, 2 and 1 steps
      - seven patterns
-     - 8 in 56 of 56 rows
    * - ``kept_steps``
      - 12 kept visits, four of them with 2 steps
      - seven patterns
-     - 8 in 20 of 20 rows
    * - ``kept_one_long``
-     - One kept visit of 7 steps beside nine last steps, the long entry at
-       either end of the store or between them
+     - One kept visit of 7 steps beside nine last steps
      - seven patterns
-     - 8 in 20 of 20 rows
    * - ``pool_steps``
-     - New curves of 2, 6, 2 and 6 steps (known limit)
-     - none
-     - 12 in 20 of 21 rows, 16 in the first
+     - New curves of 2, 6, 2 and 6 steps
+     - seven patterns
    * - ``kept_lengths``
-     - Kept visits of 2, 6, 2 and 6 steps (known limit)
-     - none
-     - 10 in 20 of 20 rows
+     - Kept visits of 2, 6, 2 and 6 steps
+     - seven patterns
    * - ``late_write``
-     - New curves of 1 and 3 steps and a kept visit of 6 written back in the
-       row-end cycle before (known limit)
-     - none
-     - 8 in 15 of 15 rows
+     - New curves of 1 and 3 steps and a kept visit of 6 that reached the edge
+       in the row-end cycle before
+     - seven patterns
    * - ``lone_start``
      - A lone kept visit of 8 steps beside a new 1-step curve on engine 0
-       (known limit)
-     - none
-     - 9 in 15 of 15 rows
+     - seven patterns
+   * - ``late_seven``
+     - A new 1-step curve beside 7 kept steps of a curve that reached the edge
+       in the row-end cycle on the same engine
+     - seven patterns
+   * - ``visits_556``
+     - Kept visits of 5, 5 and 6 steps, in every store order
+     - seven patterns
+   * - ``one_visit``
+     - One visit of 16 steps, from the store, going on from the row end, and
+       as a new curve
+     - seven patterns
+   * - ``pool_twelve``
+     - 12 of 16 steps on one pool's new curves, as 6 and 6 beside 2 and 2, and
+       as 12 beside 2 and 2
+     - seven patterns
+   * - ``continuing_ones``
+     - 16 one-step curves that go on into a row of 16 one-step visits, then a
+       row of 16 steps
+     - seven patterns
+   * - ``late_writes``
+     - Visits that end in the last three cycles of the row before, going on
+       with 16 steps, and write-backs taken from the staging registers
+     - seven patterns
+   * - ``pair_edges``
+     - Pairs and joins whose last step of a row crosses the edge or ends on it
+     - seven patterns
+   * - ``random_rows``
+     - At least 10,240 rows from random records, with new, kept and last-step
+       visits, write-backs late in the row before, and rows of more than 16
+       steps that spill
+     - none, and random bursts
 
 .. list-table:: Throughput measured by the testbench
    :header-rows: 1
@@ -947,48 +1400,6 @@ raster keeps its rows at 8 cycles only while the input stays ahead.
 
 Insertions are never held. While the raster is held, the engines leave the
 pools idle and the write queues drain.
-
-The rows below fall outside the condition and are the block's known limits on
-throughput:
-
-- more than 16 steps in a row
-- more than 8 steps on one pool's new curves, even where each pool has only two
-  reads in the row. Four new curves of 2, 6, 2 and 6 steps, inserted in that
-  order, go 2 and 2 to one pool and 6 and 6 to the other, and the row takes 12
-  cycles (the unit test's ``pool_steps`` case).
-- a row whose kept visits of more than one step, given out in entry order,
-  end late on one engine. Take four curves that start in the row before and
-  have 2, 6, 2 and 6 steps in the row (``kept_lengths``). The pool rule puts
-  the two short curves on one pool, here pool 0, whose engine writes them to
-  the two lowest free entries, and the long ones go to the two highest. At the
-  row start engine 0 takes a 2 and engine 1 a 6. Engine 0 ends its visit at
-  cycle 2, takes the other 2 and ends it at cycle 4, and then takes the second
-  6, the only entry left. Engine 1 ends at cycle 6 with nothing left to take,
-  so the row takes 10 cycles for 16 steps (*u* is 0 and *c* is 6, so
-  *T* - *u* + *c* is 22).
-- a row whose kept curve was written back in the row-end cycle of the row
-  before, which happens when an engine's visit reaches the edge in that cycle
-  while the engine's new curve of the row waits. The entry can be taken only
-  in the row's second cycle, so its steps start in the third at the earliest.
-  In the unit test's ``late_write`` case the row starts new curves of 1 and 3
-  steps, one on each engine, and keeps 6 steps of such a curve. The engine
-  with the 1-step curve waits for the entry, takes it in the second cycle,
-  and ends at cycle 8, so this row is at 8 cycles. By the same count a
-  1-step new curve beside 7 kept steps of such a curve takes 9 cycles for 8
-  steps, a figure derived from the rule and not run. A write-back in either
-  of the two cycles before the row end can also start late or be sorted by
-  its old state for a cycle (section Curve lists and raster).
-- a row that starts with a single kept entry due while engine 0 starts it with
-  its own new curve or a curve that goes on. Engine 1 yields the entry at the
-  row end and takes it a cycle later. With 8 kept steps and a new curve of 1
-  step on engine 0 (``lone_start``), the row takes 9 cycles for 9 steps
-  (*T* - *u* + *c* is 17).
-- more pool accesses in a band than its cycles, as in a band of dense short
-  curves inserted while the raster works on the band before it
-- the row after a row whose held entries and continuing new curves number more
-  than 15 (section Curve lists and raster). That row can spill new curves, which can happen in a row of 17 steps
-  (11 kept curves that end and 6 new curves that continue), and the next row
-  then steps each spilled curve again from step 0
 
 
 Input contract and errors
@@ -1471,6 +1882,11 @@ below the fastest clock-to-output of the flops in use (24 ps, SLVT at FF).
      - Pool read to the next address: SRAM output 240 ps and setup 55 ps (the
        typical model's 218 ps and 50 ps with 10% derate) and one link
        multiplexer. The SRAM model is typical only, so this is an estimate.
+   * - Engine step, join and pair start
+     - 970 ps
+     - One engine's state registers through its one- and two-step adders, end
+       checks and write-back select to its own or the other engine's load
+       select, with the wire between the engines
    * - Accumulator
      - 700 ps
      - Lane register copied for each group of 8 columns, then the add of each
@@ -1531,10 +1947,10 @@ form, and its checks (``make model``) hold it to the rules above, including the
 window check of record_leaving_window_dropped. Each unit has its own test
 (``make unit``). The curve unit's test includes the hold patterns of section
 Throughput, spilling curves under the hold and with every store entry held, an
-overflow started by a split record, the rows of four known limits, and
-``late_write_alone``, in which a curve written back in a row-end cycle must be
-stepped in the next row although both engines are free in its first cycle
-(section Curve lists and raster). The self-checking
+overflow started by a split record, the throughput cases of section Throughput
+with their randomized rows, and ``late_write_alone``, in which a curve whose visit reaches the edge in a
+row-end cycle while a new curve waits must be stepped in the next row although
+both engines are free in its first cycle (section Curve lists and raster). The self-checking
 testbench (``tb/ras_tb.sv``) runs the whole block on cases that
 ``tests/gen_cases.py`` writes from the model, and ``scripts/bench.sh`` builds it
 and runs every case. The tile is judged with the same testbench, with the
