@@ -282,19 +282,19 @@ module ras_curve_unit (
   logic [7:0]   free_entry [2];
   logic [1:0]   kept_valid;
   logic [1:0]   kept_next;
-  logic [3:0]   kept_index [2];
+  logic [4:0]   kept_index [2];
   logic         kept_shared;
   logic         kept_yield;
   logic         kept_pending;
   logic [196:0] kept_word [2];
   logic [1:0]   room_valid;
-  logic [3:0]   room_index [2];
+  logic [4:0]   room_index [2];
   logic [1:0]   store_take;
   logic [1:0]   store_write;
-  logic [3:0]   store_index [2];
+  logic [4:0]   store_index [2];
   logic [196:0] store_data [2];
   logic [1:0]   store_release;
-  logic [3:0]   store_release_index [2];
+  logic [4:0]   store_release_index [2];
   logic [1:0]   engine_lane_valid;
   logic [1:0]   engine_lane_winding;
   logic [17:0]  engine_lane_x0 [2];
@@ -432,6 +432,8 @@ module ras_curve_unit (
     .fire           (fire),
     .take0          (store_take[0]),
     .take1          (store_take[1]),
+    .take_staged0   (2'b00),
+    .take_staged1   (2'b00),
     .write0         (store_write[0]),
     .write1         (store_write[1]),
     .write_index0   (store_index[0]),
@@ -452,6 +454,11 @@ module ras_curve_unit (
     .kept_pending   (kept_pending),
     .kept_word0     (kept_word[0]),
     .kept_word1     (kept_word[1]),
+    .staged_valid   (),
+    .staged_index0  (),
+    .staged_index1  (),
+    .staged_word0   (),
+    .staged_word1   (),
     .room_valid0    (room_valid[0]),
     .room_valid1    (room_valid[1]),
     .room_index0    (room_index[0]),

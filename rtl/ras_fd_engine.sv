@@ -34,18 +34,18 @@ module ras_fd_engine #(
 
   input  logic         kept_valid,
   input  logic         kept_next,
-  input  logic [3:0]   kept_index,
+  input  logic [4:0]   kept_index,
   input  logic         kept_yield,
   input  logic         kept_pending,
   input  logic [196:0] kept_word,
   input  logic         room_valid,
-  input  logic [3:0]   room_index,
+  input  logic [4:0]   room_index,
   output logic         store_take,
   output logic         store_write,
-  output logic [3:0]   store_index,
+  output logic [4:0]   store_index,
   output logic [196:0] store_data,
   output logic         store_release,
-  output logic [3:0]   store_release_index,
+  output logic [4:0]   store_release_index,
 
   input  logic [10:0]  out_row,
   input  logic         out_row_marked,
@@ -452,7 +452,7 @@ module ras_fd_engine #(
   logic [4:0]  step_left;
   logic        step_done;
   logic        step_held;
-  logic [3:0]  step_slot;
+  logic [4:0]  step_slot;
   logic        step_pool;
 
   logic signed [17:0] x_position;
@@ -667,7 +667,7 @@ module ras_fd_engine #(
       step_left <= 5'd0;
       step_done <= 1'b0;
       step_held <= 1'b0;
-      step_slot <= 4'd0;
+      step_slot <= 5'd0;
       step_pool <= POOL;
     end else if (run) begin
       step_done <= !fire && row_done;

@@ -2,7 +2,7 @@
 
 module ras_fd_store #(
   parameter int WIDTH = 197,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 18
 ) (
   input  logic             clk,
   input  logic             clk_raster,
@@ -14,31 +14,38 @@ module ras_fd_store #(
 
   input  logic             take0,
   input  logic             take1,
+  input  logic [1:0]       take_staged0,
+  input  logic [1:0]       take_staged1,
   input  logic             write0,
   input  logic             write1,
-  input  logic [3:0]       write_index0,
-  input  logic [3:0]       write_index1,
+  input  logic [4:0]       write_index0,
+  input  logic [4:0]       write_index1,
   input  logic [WIDTH-1:0] write_data0,
   input  logic [WIDTH-1:0] write_data1,
   input  logic             release0,
   input  logic             release1,
-  input  logic [3:0]       release_index0,
-  input  logic [3:0]       release_index1,
+  input  logic [4:0]       release_index0,
+  input  logic [4:0]       release_index1,
 
   output logic             kept_valid0,
   output logic             kept_valid1,
   output logic             kept_next0,
   output logic             kept_next1,
-  output logic [3:0]       kept_index0,
-  output logic [3:0]       kept_index1,
+  output logic [4:0]       kept_index0,
+  output logic [4:0]       kept_index1,
   output logic             kept_shared,
   output logic             kept_pending,
   output logic [WIDTH-1:0] kept_word0,
   output logic [WIDTH-1:0] kept_word1,
+  output logic [1:0]       staged_valid,
+  output logic [4:0]       staged_index0,
+  output logic [4:0]       staged_index1,
+  output logic [WIDTH-1:0] staged_word0,
+  output logic [WIDTH-1:0] staged_word1,
   output logic             room_valid0,
   output logic             room_valid1,
-  output logic [3:0]       room_index0,
-  output logic [3:0]       room_index1
+  output logic [4:0]       room_index0,
+  output logic [4:0]       room_index1
 );
 
   // Register each engine's write, so that the stepping results drive one
@@ -46,8 +53,6 @@ module ras_fd_store #(
   // taken once the registered write has reached it.
   logic             staged0;
   logic             staged1;
-  logic [3:0]       staged_index0;
-  logic [3:0]       staged_index1;
   logic             staged_parity0;
   logic             staged_parity1;
   logic [WIDTH-1:0] staged_data0;
@@ -94,6 +99,11 @@ module ras_fd_store #(
     staged_data1 <= write_data1;
   end
 
+  // Offer the staged writes of the next row at a row end, beside the entries
+  assign staged_valid = {staged1 && staged_parity1 != out_parity, staged0 && staged_parity0 != out_parity};
+  assign staged_word0 = staged_data0;
+  assign staged_word1 = staged_data1;
+
   // Report a row-end write-back for the output row while it is staged. The
   // entry is offered only from the next cycle, and an engine that found the
   // row done in this one would miss it for the whole row.
@@ -113,24 +123,31 @@ module ras_fd_store #(
   logic [DEPTH-1:0] held_next;
   logic [DEPTH-1:0] waiting_next;
   logic [DEPTH-1:0] parity_next;
+  logic             staged_taken0;
+  logic             staged_taken1;
+
+  assign staged_taken0 = take_staged0[0] || take_staged1[0];
+  assign staged_taken1 = take_staged0[1] || take_staged1[1];
 
   for (genvar index = 0; index < DEPTH; index++) begin : g_mask
     logic from0;
     logic from1;
 
-    assign from0 = staged0 && staged_index0 == 4'(index);
-    assign from1 = staged1 && staged_index1 == 4'(index);
+    assign from0 = staged0 && staged_index0 == 5'(index);
+    assign from1 = staged1 && staged_index1 == 5'(index);
     assign written0[index] = from0;
-    assign requested[index] = (write0 && write_index0 == 4'(index)) || (write1 && write_index1 == 4'(index));
+    assign requested[index] = (write0 && write_index0 == 5'(index)) || (write1 && write_index1 == 5'(index));
     assign written[index] = from0 || from1;
     assign written_parity[index] = from0 ? staged_parity0 : staged_parity1;
-    assign taken[index] = (take0 && kept_index0 == 4'(index)) || (take1 && kept_index1 == 4'(index));
-    assign released[index] = (release0 && release_index0 == 4'(index)) || (release1 && release_index1 == 4'(index));
+    assign taken[index] = (take0 && kept_index0 == 5'(index)) || (take1 && kept_index1 == 5'(index))
+                        || (from0 && staged_taken0) || (from1 && staged_taken1);
+    assign released[index] = (release0 && release_index0 == 5'(index)) || (release1 && release_index1 == 5'(index));
   end
 
-  // Write-backs during a row wait for the next one
+  // Write-backs during a row wait for the next one. A take from the staging
+  // register lands with its write, so the entry is never due.
   assign held_next = (held & ~released) | requested;
-  assign waiting_next = (waiting & ~taken) | written;
+  assign waiting_next = (waiting | written) & ~taken;
   assign parity_next = (parity & ~written) | (written & written_parity);
 
   // Split each row's due entries by the steps their curves have left, bits 13
@@ -149,8 +166,8 @@ module ras_fd_store #(
   localparam int FREE = 4;
 
   logic [DEPTH-1:0] candidates [SETS];
-  logic [3:0]       lowest [SETS];
-  logic [3:0]       highest [SETS];
+  logic [4:0]       lowest [SETS];
+  logic [4:0]       highest [SETS];
   logic [SETS-1:0]  any;
   logic [SETS-1:0]  several;
 
@@ -165,16 +182,16 @@ module ras_fd_store #(
 
   for (genvar set = 0; set < SETS; set++) begin : g_set
     always_comb begin
-      lowest[set] = 4'd0;
-      highest[set] = 4'd0;
+      lowest[set] = 5'd0;
+      highest[set] = 5'd0;
       for (int index = DEPTH - 1; index >= 0; index--) begin
         if (candidates[set][index]) begin
-          lowest[set] = 4'(index);
+          lowest[set] = 5'(index);
         end
       end
       for (int index = 0; index < DEPTH; index++) begin
         if (candidates[set][index]) begin
-          highest[set] = 4'(index);
+          highest[set] = 5'(index);
         end
       end
     end
@@ -187,8 +204,8 @@ module ras_fd_store #(
   // takes it only in a cycle that engine 0 does not.
   logic [1:0] row_any;
   logic [1:0] row_several;
-  logic [3:0] pick0 [2];
-  logic [3:0] pick1 [2];
+  logic [4:0] pick0 [2];
+  logic [4:0] pick1 [2];
 
   for (genvar row = 0; row < 2; row++) begin : g_pick
     localparam int LONG = 2 * row;
@@ -207,8 +224,8 @@ module ras_fd_store #(
   logic       choice_valid [2];
   logic       choice_next [2];
   logic       choice_shared [2];
-  logic [3:0] choice_index0 [2];
-  logic [3:0] choice_index1 [2];
+  logic [4:0] choice_index0 [2];
+  logic [4:0] choice_index1 [2];
 
   for (genvar current = 0; current < 2; current++) begin : g_choice
     localparam int AHEAD = 1 - current;
@@ -231,15 +248,15 @@ module ras_fd_store #(
       parity <= '0;
       kept_valid0 <= 1'b0;
       kept_next0 <= 1'b0;
-      kept_index0 <= 4'd0;
+      kept_index0 <= 5'd0;
       kept_valid1 <= 1'b0;
       kept_next1 <= 1'b0;
-      kept_index1 <= 4'd0;
+      kept_index1 <= 5'd0;
       kept_shared <= 1'b0;
       room_valid0 <= 1'b1;
-      room_index0 <= 4'd0;
+      room_index0 <= 5'd0;
       room_valid1 <= 1'b1;
-      room_index1 <= 4'(DEPTH - 1);
+      room_index1 <= 5'(DEPTH - 1);
     end else if (run) begin
       held <= held_next;
       waiting <= waiting_next;
