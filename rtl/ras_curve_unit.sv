@@ -48,11 +48,9 @@ module ras_curve_unit (
   end
 
   // Gate the raster under hold and each engine also when idle
-  logic clk_raster;
-  logic clk_engine0;
-  logic clk_engine1;
-  logic engine_active0;
-  logic engine_active1;
+  logic       clk_raster;
+  logic [1:0] clk_engine;
+  logic [1:0] engine_active;
 
   ras_clock_gate u_gate_raster (
     .clk         (clk),
@@ -63,16 +61,16 @@ module ras_curve_unit (
 
   ras_clock_gate u_gate_engine0 (
     .clk         (clk),
-    .enable      ((!hold && engine_active0) || !rst_n),
+    .enable      ((!hold && engine_active[0]) || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (clk_engine0)
+    .gated_clk   (clk_engine[0])
   );
 
   ras_clock_gate u_gate_engine1 (
     .clk         (clk),
-    .enable      ((!hold && engine_active1) || !rst_n),
+    .enable      ((!hold && engine_active[1]) || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (clk_engine1)
+    .gated_clk   (clk_engine[1])
   );
 
   // Place the memories
@@ -270,8 +268,9 @@ module ras_curve_unit (
     .busy          (sequencer_busy)
   );
 
-  // Step each pool's curves
+  // Step the curves of both pools on both engines
   logic [1:0]   engine_busy;
+  logic [1:0]   engine_lending;
   logic [1:0]   engine_reserve;
   logic [1:0]   engine_ce;
   logic [1:0]   engine_we;
@@ -284,17 +283,37 @@ module ras_curve_unit (
   logic [1:0]   kept_next;
   logic [4:0]   kept_index [2];
   logic         kept_shared;
-  logic         kept_yield;
   logic         kept_pending;
   logic [196:0] kept_word [2];
+  logic [1:0]   staged_valid;
+  logic [4:0]   staged_index [2];
+  logic [196:0] staged_word [2];
   logic [1:0]   room_valid;
   logic [4:0]   room_index [2];
   logic [1:0]   store_take;
+  logic [1:0]   store_take_staged [2];
   logic [1:0]   store_write;
   logic [4:0]   store_index [2];
   logic [196:0] store_data [2];
   logic [1:0]   store_release;
   logic [4:0]   store_release_index [2];
+  logic [1:0]   head_current;
+  logic [1:0]   head_next;
+  logic [194:0] head_word [2];
+  logic [6:0]   head_count [2];
+  logic [6:0]   head_count_next [2];
+  logic [1:0]   other_head_take;
+  logic [1:0]   pool_work;
+  logic [1:0]   spill_room;
+  logic [1:0]   spill_cross;
+  logic [7:0]   spill_cross_entry [2];
+  logic [1:0]   spill_cross_parity;
+  logic [231:0] share_state [2];
+  logic [1:0]   joinable;
+  logic [1:0]   goes_on;
+  logic [1:0]   joined;
+  logic [1:0]   started;
+  logic [5:0]   choice [2];
   logic [1:0]   engine_lane_valid;
   logic [1:0]   engine_lane_winding;
   logic [17:0]  engine_lane_x0 [2];
@@ -305,121 +324,108 @@ module ras_curve_unit (
   logic [1:0]   engine_row_end;
   logic [1:0]   engine_row_apply;
 
-  ras_fd_engine #(.POOL(1'b0)) u_engine0 (
-    .clk               (clk),
-    .clk_raster        (clk_raster),
-    .clk_engine        (clk_engine0),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .hold              (hold),
-    .held_last         (held_last),
-    .active            (engine_active0),
-    .busy              (engine_busy[0]),
-    .bucket_valid      (bucket_valid),
-    .bucket_row        (bucket_row),
-    .bucket_head       (bucket_word[7:0]),
-    .bucket_head_valid (bucket_word[8]),
-    .bucket_count      (bucket_word[24:18]),
-    .bucket_take       (bucket_take[0]),
-    .pool_reserve      (engine_reserve[0]),
-    .pool_ce           (engine_ce[0]),
-    .pool_we           (engine_we[0]),
-    .pool_addr         (engine_addr[0]),
-    .pool_wdata        (engine_wdata[0]),
-    .pool_rdata        (pool_rdata[0]),
-    .free_valid        (free_valid[0]),
-    .free_pool         (free_pool[0]),
-    .free_entry        (free_entry[0]),
-    .kept_valid        (kept_valid[0]),
-    .kept_next         (kept_next[0]),
-    .kept_index        (kept_index[0]),
-    .kept_yield        (1'b0),
-    .kept_pending      (kept_pending),
-    .kept_word         (kept_word[0]),
-    .room_valid        (room_valid[0]),
-    .room_index        (room_index[0]),
-    .store_take        (store_take[0]),
-    .store_write       (store_write[0]),
-    .store_index       (store_index[0]),
-    .store_data        (store_data[0]),
-    .store_release     (store_release[0]),
-    .store_release_index (store_release_index[0]),
-    .out_row           (out_row),
-    .out_row_marked    (out_row_marked),
-    .next_row_marked   (next_row_marked),
-    .fire              (fire),
-    .fire_apply        (fire_apply),
-    .row_done          (row_done[0]),
-    .lane_valid        (engine_lane_valid[0]),
-    .lane_winding      (engine_lane_winding[0]),
-    .lane_x0           (engine_lane_x0[0]),
-    .lane_y0           (engine_lane_y0[0]),
-    .lane_x1           (engine_lane_x1[0]),
-    .lane_y1           (engine_lane_y1[0]),
-    .lane_slope        (engine_lane_slope[0]),
-    .lane_row_end      (engine_row_end[0]),
-    .lane_row_apply    (engine_row_apply[0])
-  );
+  // Engine 1 chooses after engine 0 and sees its pick; engine 0 sees none
+  for (genvar engine = 0; engine < 2; engine++) begin : g_engine
+    localparam int OTHER = 1 - engine;
 
-  ras_fd_engine #(.POOL(1'b1)) u_engine1 (
-    .clk               (clk),
-    .clk_raster        (clk_raster),
-    .clk_engine        (clk_engine1),
-    .rst_n             (rst_n),
-    .scan_en           (scan_en),
-    .hold              (hold),
-    .held_last         (held_last),
-    .active            (engine_active1),
-    .busy              (engine_busy[1]),
-    .bucket_valid      (bucket_valid),
-    .bucket_row        (bucket_row),
-    .bucket_head       (bucket_word[16:9]),
-    .bucket_head_valid (bucket_word[17]),
-    .bucket_count      (bucket_word[31:25]),
-    .bucket_take       (bucket_take[1]),
-    .pool_reserve      (engine_reserve[1]),
-    .pool_ce           (engine_ce[1]),
-    .pool_we           (engine_we[1]),
-    .pool_addr         (engine_addr[1]),
-    .pool_wdata        (engine_wdata[1]),
-    .pool_rdata        (pool_rdata[1]),
-    .free_valid        (free_valid[1]),
-    .free_pool         (free_pool[1]),
-    .free_entry        (free_entry[1]),
-    .kept_valid        (kept_valid[1]),
-    .kept_next         (kept_next[1]),
-    .kept_index        (kept_index[1]),
-    .kept_yield        (kept_yield),
-    .kept_pending      (kept_pending),
-    .kept_word         (kept_word[1]),
-    .room_valid        (room_valid[1]),
-    .room_index        (room_index[1]),
-    .store_take        (store_take[1]),
-    .store_write       (store_write[1]),
-    .store_index       (store_index[1]),
-    .store_data        (store_data[1]),
-    .store_release     (store_release[1]),
-    .store_release_index (store_release_index[1]),
-    .out_row           (out_row),
-    .out_row_marked    (out_row_marked),
-    .next_row_marked   (next_row_marked),
-    .fire              (fire),
-    .fire_apply        (fire_apply),
-    .row_done          (row_done[1]),
-    .lane_valid        (engine_lane_valid[1]),
-    .lane_winding      (engine_lane_winding[1]),
-    .lane_x0           (engine_lane_x0[1]),
-    .lane_y0           (engine_lane_y0[1]),
-    .lane_x1           (engine_lane_x1[1]),
-    .lane_y1           (engine_lane_y1[1]),
-    .lane_slope        (engine_lane_slope[1]),
-    .lane_row_end      (engine_row_end[1]),
-    .lane_row_apply    (engine_row_apply[1])
-  );
-
-  // Leave a single entry offered to both engines to engine 0 in a cycle that
-  // engine 0 takes it, and at a row end, where engine 0's take waits on fire
-  assign kept_yield = kept_shared && (fire || store_take[0]);
+    ras_fd_engine #(.POOL(1'(engine))) u_engine (
+      .clk                   (clk),
+      .clk_raster            (clk_raster),
+      .clk_engine            (clk_engine[engine]),
+      .rst_n                 (rst_n),
+      .scan_en               (scan_en),
+      .hold                  (hold),
+      .held_last             (held_last),
+      .active                (engine_active[engine]),
+      .busy                  (engine_busy[engine]),
+      .lending               (engine_lending[engine]),
+      .partner_lending       (engine_lending[OTHER]),
+      .bucket_valid          (bucket_valid),
+      .bucket_row            (bucket_row),
+      .bucket_head           (engine == 0 ? bucket_word[7:0] : bucket_word[16:9]),
+      .bucket_head_valid     (engine == 0 ? bucket_word[8] : bucket_word[17]),
+      .bucket_count          (engine == 0 ? bucket_word[24:18] : bucket_word[31:25]),
+      .bucket_take           (bucket_take[engine]),
+      .pool_reserve          (engine_reserve[engine]),
+      .pool_ce               (engine_ce[engine]),
+      .pool_we               (engine_we[engine]),
+      .pool_addr             (engine_addr[engine]),
+      .pool_wdata            (engine_wdata[engine]),
+      .pool_rdata            (pool_rdata[engine]),
+      .free_valid            (free_valid[engine]),
+      .free_pool             (free_pool[engine]),
+      .free_entry            (free_entry[engine]),
+      .kept_valid            (kept_valid[engine]),
+      .kept_next             (kept_next[engine]),
+      .kept_index            (kept_index[engine]),
+      .kept_shared           (kept_shared),
+      .kept_pending          (kept_pending),
+      .kept_word             (kept_word[engine]),
+      .staged_valid          (staged_valid),
+      .staged_index0         (staged_index[0]),
+      .staged_index1         (staged_index[1]),
+      .staged_word0          (staged_word[0]),
+      .staged_word1          (staged_word[1]),
+      .room_valid            (room_valid[engine]),
+      .room_index            (room_index[engine]),
+      .store_take            (store_take[engine]),
+      .store_take_staged     (store_take_staged[engine]),
+      .store_write           (store_write[engine]),
+      .store_index           (store_index[engine]),
+      .store_data            (store_data[engine]),
+      .store_release         (store_release[engine]),
+      .store_release_index   (store_release_index[engine]),
+      .head_current          (head_current[engine]),
+      .head_next             (head_next[engine]),
+      .head_word             (head_word[engine]),
+      .head_count            (head_count[engine]),
+      .head_count_next       (head_count_next[engine]),
+      .head_taken            (other_head_take[OTHER]),
+      .other_head_current    (head_current[OTHER]),
+      .other_head_next       (head_next[OTHER]),
+      .other_head_word       (head_word[OTHER]),
+      .other_head_count      (head_count[OTHER]),
+      .other_head_count_next (head_count_next[OTHER]),
+      .other_head_take       (other_head_take[engine]),
+      .pool_work             (pool_work[engine]),
+      .other_pool_work       (pool_work[OTHER]),
+      .spill_room            (spill_room[engine]),
+      .other_spill_room      (spill_room[OTHER]),
+      .spill_cross           (spill_cross[engine]),
+      .spill_cross_entry     (spill_cross_entry[engine]),
+      .spill_cross_parity    (spill_cross_parity[engine]),
+      .partner_spill         (spill_cross[OTHER]),
+      .partner_spill_entry   (spill_cross_entry[OTHER]),
+      .partner_spill_parity  (spill_cross_parity[OTHER]),
+      .share_state           (share_state[engine]),
+      .partner_state         (share_state[OTHER]),
+      .joinable              (joinable[engine]),
+      .partner_joinable      (joinable[OTHER]),
+      .goes_on               (goes_on[engine]),
+      .partner_goes_on       (goes_on[OTHER]),
+      .joined                (joined[engine]),
+      .partner_joined        (joined[OTHER]),
+      .started               (started[engine]),
+      .partner_started       (started[OTHER]),
+      .choice                (choice[engine]),
+      .partner_choice        (engine == 0 ? 6'd0 : choice[0]),
+      .out_row               (out_row),
+      .out_row_marked        (out_row_marked),
+      .next_row_marked       (next_row_marked),
+      .fire                  (fire),
+      .fire_apply            (fire_apply),
+      .row_done              (row_done[engine]),
+      .lane_valid            (engine_lane_valid[engine]),
+      .lane_winding          (engine_lane_winding[engine]),
+      .lane_x0               (engine_lane_x0[engine]),
+      .lane_y0               (engine_lane_y0[engine]),
+      .lane_x1               (engine_lane_x1[engine]),
+      .lane_y1               (engine_lane_y1[engine]),
+      .lane_slope            (engine_lane_slope[engine]),
+      .lane_row_end          (engine_row_end[engine]),
+      .lane_row_apply        (engine_row_apply[engine])
+    );
+  end
 
   // Keep the continuing curves of both pools in one store, which either engine takes from
   ras_fd_store u_store (
@@ -432,8 +438,8 @@ module ras_curve_unit (
     .fire           (fire),
     .take0          (store_take[0]),
     .take1          (store_take[1]),
-    .take_staged0   (2'b00),
-    .take_staged1   (2'b00),
+    .take_staged0   (store_take_staged[0]),
+    .take_staged1   (store_take_staged[1]),
     .write0         (store_write[0]),
     .write1         (store_write[1]),
     .write_index0   (store_index[0]),
@@ -454,11 +460,11 @@ module ras_curve_unit (
     .kept_pending   (kept_pending),
     .kept_word0     (kept_word[0]),
     .kept_word1     (kept_word[1]),
-    .staged_valid   (),
-    .staged_index0  (),
-    .staged_index1  (),
-    .staged_word0   (),
-    .staged_word1   (),
+    .staged_valid   (staged_valid),
+    .staged_index0  (staged_index[0]),
+    .staged_index1  (staged_index[1]),
+    .staged_word0   (staged_word[0]),
+    .staged_word1   (staged_word[1]),
     .room_valid0    (room_valid[0]),
     .room_valid1    (room_valid[1]),
     .room_index0    (room_index[0]),

@@ -13,6 +13,8 @@ module ras_fd_engine #(
   input  logic         held_last,
   output logic         active,
   output logic         busy,
+  output logic         lending,
+  input  logic         partner_lending,
 
   input  logic         bucket_valid,
   input  logic [10:0]  bucket_row,
@@ -35,17 +37,60 @@ module ras_fd_engine #(
   input  logic         kept_valid,
   input  logic         kept_next,
   input  logic [4:0]   kept_index,
-  input  logic         kept_yield,
+  input  logic         kept_shared,
   input  logic         kept_pending,
   input  logic [196:0] kept_word,
+  input  logic [1:0]   staged_valid,
+  input  logic [4:0]   staged_index0,
+  input  logic [4:0]   staged_index1,
+  input  logic [196:0] staged_word0,
+  input  logic [196:0] staged_word1,
   input  logic         room_valid,
   input  logic [4:0]   room_index,
   output logic         store_take,
+  output logic [1:0]   store_take_staged,
   output logic         store_write,
   output logic [4:0]   store_index,
   output logic [196:0] store_data,
   output logic         store_release,
   output logic [4:0]   store_release_index,
+
+  output logic         head_current,
+  output logic         head_next,
+  output logic [194:0] head_word,
+  output logic [6:0]   head_count,
+  output logic [6:0]   head_count_next,
+  input  logic         head_taken,
+  input  logic         other_head_current,
+  input  logic         other_head_next,
+  input  logic [194:0] other_head_word,
+  input  logic [6:0]   other_head_count,
+  input  logic [6:0]   other_head_count_next,
+  output logic         other_head_take,
+  output logic         pool_work,
+  input  logic         other_pool_work,
+
+  output logic         spill_room,
+  input  logic         other_spill_room,
+  output logic         spill_cross,
+  output logic [7:0]   spill_cross_entry,
+  output logic         spill_cross_parity,
+  input  logic         partner_spill,
+  input  logic [7:0]   partner_spill_entry,
+  input  logic         partner_spill_parity,
+
+  output logic [231:0] share_state,
+  input  logic [231:0] partner_state,
+  output logic         joinable,
+  input  logic         partner_joinable,
+  output logic         goes_on,
+  input  logic         partner_goes_on,
+  output logic         joined,
+  input  logic         partner_joined,
+  output logic         started,
+  input  logic         partner_started,
+  output logic [5:0]   choice,
+  input  logic [5:0]   partner_choice,
 
   input  logic [10:0]  out_row,
   input  logic         out_row_marked,
@@ -68,6 +113,8 @@ module ras_fd_engine #(
   localparam int DIVIDER_STAGES = (16 + DIVIDER_BITS - 1) / DIVIDER_BITS;
   localparam int OUT_STAGES = DIVIDER_STAGES + 3;
   localparam int STATE_WIDTH = 197;
+  localparam int LOAD_WIDTH = 232;
+  localparam int HEAD_WIDTH = 195;
 
   localparam logic [1:0] READ_NEW = 2'd0;
   localparam logic [1:0] READ_LIST = 2'd1;
@@ -126,31 +173,34 @@ module ras_fd_engine #(
   assign read_link = read_word[7:0];
   assign read_link_valid = read_word[8];
 
-  // Curves read for the stepper wait in a queue of three. Its credit counts
+  // Curves read for the stepper wait in a queue of five. Its credit counts
   // registers only, so the port reservation does not wait for the stepper.
-  localparam int QUEUE_DEPTH = 3;
+  localparam int QUEUE_DEPTH = 5;
 
-  logic [1:0]   queue_count;
+  logic [2:0]   queue_count;
   logic         queue_pop;
   logic         credit;
 
   // Ahead of the output row the walker leaves one slot for that row's spill list
-  logic [2:0]   queue_used;
+  logic [3:0]   queue_used;
   logic         walker_credit;
 
-  assign queue_used = 3'(queue_count) + 3'(read_inflight && read_kind != READ_SPILL);
-  assign credit = queue_used < 3'(QUEUE_DEPTH);
+  assign queue_used = 4'(queue_count) + 4'(read_inflight && read_kind != READ_SPILL);
+  assign credit = queue_used < 4'(QUEUE_DEPTH);
 
-  // Queue spilled curves for their write-back
-  logic [1:0]  spill_count;
-  logic [7:0]  spill_entry [2];
-  logic [1:0]  spill_parity;
-  logic        spill_wanted;
-  logic        spill_push;
-  logic        spill_push_parity;
-  logic [7:0]  spill_push_entry;
+  // Queue spilled curves of this pool for their write-back, from either engine
+  localparam int SPILL_DEPTH = 4;
 
-  assign spill_wanted = spill_count != 2'd0 && !read_inflight;
+  logic [2:0]             spill_count;
+  logic [7:0]             spill_entry [SPILL_DEPTH];
+  logic [SPILL_DEPTH-1:0] spill_parity;
+  logic                   spill_wanted;
+  logic                   spill_push;
+  logic                   spill_push_parity;
+  logic [7:0]             spill_push_entry;
+
+  assign spill_wanted = spill_count != 3'd0 && !read_inflight;
+  assign spill_room = spill_count <= 3'(SPILL_DEPTH - 2);
 
   // Read the output row's spill list once its write-backs are done
   logic out_parity;
@@ -160,7 +210,7 @@ module ras_fd_engine #(
   logic spill_finished;
 
   assign out_parity = out_row[0];
-  assign spill_list_ready = spill_count == 2'd0 && !(read_inflight && read_kind == READ_SPILL);
+  assign spill_list_ready = spill_count == 3'd0 && !(read_inflight && read_kind == READ_SPILL);
   assign list_start = run && !listing && out_row_marked && spill_list_ready && spill_head_valid[out_parity];
   assign list_read = list_pending && !read_inflight && !spill_wanted && credit;
   assign spill_finished = spill_list_ready && !spill_head_valid[out_parity] && !listing;
@@ -168,7 +218,13 @@ module ras_fd_engine #(
   // The last slot may also go to the next row once the output row's spill list is
   // done, since every curve queued then is stepped before the row after
   assign walker_credit = queue_used < ((walk_row == out_row || (walk_row == out_row + 11'd1 && spill_finished))
-                                       ? 3'(QUEUE_DEPTH) : 3'(QUEUE_DEPTH - 1));
+                                       ? 4'(QUEUE_DEPTH) : 4'(QUEUE_DEPTH - 1));
+
+  // Start the walk of a row only up to one row ahead of the output row, which
+  // keeps the counts of curves still to take to two rows
+  logic walk_near;
+
+  assign walk_near = walk_row == out_row || walk_row == out_row + 11'd1;
 
   // Walk the new curves; insertions take only the cycles the engine leaves idle
   logic       bucket_here;
@@ -182,7 +238,7 @@ module ras_fd_engine #(
     walker_addr = walk_addr;
     if (!read_inflight && !spill_wanted && !list_read && walker_credit) begin
       if (!walking) begin
-        walker_read = bucket_here && bucket_head_valid;
+        walker_read = bucket_here && bucket_head_valid && walk_near;
         walker_addr = bucket_head;
       end else begin
         walker_read = pending;
@@ -208,7 +264,7 @@ module ras_fd_engine #(
   // walker never trails the stepper, so every curve queued while it reads the
   // output row leaves the queue by that row's end.
   assign next_here = bucket_valid && bucket_row == walk_row + 11'd1 && bucket_head_valid;
-  assign next_read = run && data_new && list_left == 7'd0 && next_here && walker_credit;
+  assign next_read = run && data_new && list_left == 7'd0 && next_here && walker_credit && walk_row == out_row;
 
   always_comb begin
     if (follow_mode && held_last && caught_word[8]) begin
@@ -239,7 +295,7 @@ module ras_fd_engine #(
   logic row_finish;
   logic bucket_start;
 
-  assign bucket_start = run && !walking && bucket_here;
+  assign bucket_start = run && !walking && bucket_here && walk_near;
   assign bucket_take = bucket_start || next_read;
   assign row_finish = (bucket_start && !bucket_head_valid) || (run && data_new && !read_link_valid);
 
@@ -318,26 +374,32 @@ module ras_fd_engine #(
     end
   end
 
-  // Keep the spill queue
+  // Keep the spill queue. Both engines may push in one cycle, and an engine
+  // stalls while fewer than two slots are free.
+  logic [2:0] spill_base;
+  logic [2:0] spill_second;
+
+  assign spill_base = spill_count - 3'(spill_data);
+  assign spill_second = spill_base + 3'(spill_push);
+
   always_ff @(posedge clk_raster) begin
     if (!rst_n) begin
-      spill_count <= 2'd0;
-      spill_parity <= 2'b00;
+      spill_count <= 3'd0;
+      spill_parity <= '0;
     end else if (run) begin
-      if (spill_data) begin
-        spill_entry[0] <= spill_entry[1];
-        spill_parity[0] <= spill_parity[1];
-      end
-      if (spill_push) begin
-        if (spill_count - 2'(spill_data) == 2'd0) begin
-          spill_entry[0] <= spill_push_entry;
-          spill_parity[0] <= spill_push_parity;
-        end else begin
-          spill_entry[1] <= spill_push_entry;
-          spill_parity[1] <= spill_push_parity;
+      for (int slot = 0; slot < SPILL_DEPTH; slot++) begin
+        if (spill_push && spill_base == 3'(slot)) begin
+          spill_entry[slot] <= spill_push_entry;
+          spill_parity[slot] <= spill_push_parity;
+        end else if (partner_spill && spill_second == 3'(slot)) begin
+          spill_entry[slot] <= partner_spill_entry;
+          spill_parity[slot] <= partner_spill_parity;
+        end else if (spill_data && slot < SPILL_DEPTH - 1) begin
+          spill_entry[slot] <= spill_entry[(slot + 1) % SPILL_DEPTH];
+          spill_parity[slot] <= spill_parity[(slot + 1) % SPILL_DEPTH];
         end
       end
-      spill_count <= spill_count + 2'(spill_push) - 2'(spill_data);
+      spill_count <= spill_second + 3'(partner_spill);
     end
   end
 
@@ -348,36 +410,41 @@ module ras_fd_engine #(
 
   logic [QUEUE_DEPTH-1:0][QUEUE_WIDTH-1:0] queue_entry;
   logic [QUEUE_WIDTH-1:0] capture_data;
-  logic [QUEUE_WIDTH-1:0] queue_head;
   logic [10:0]  queue_row [QUEUE_DEPTH];
-  logic [1:0]   queue_read;
-  logic [1:0]   queue_write;
-  logic [1:0]   read_next;
-  logic [1:0]   queue_front;
-  logic [1:0]   capture_index;
+  logic [2:0]   queue_read;
+  logic [2:0]   queue_write;
+  logic [2:0]   read_after;
+  logic [2:0]   write_after;
+  logic [2:0]   read_next;
+  logic [2:0]   queue_front;
+  logic [2:0]   capture_index;
   logic         capture;
+  logic         front_capture;
 
   // New curves join at the back; a spilled curve of the output row goes to the front
   assign capture = run && (data_new || data_list);
+  assign front_capture = capture && data_list;
   assign capture_data = {read_word[126:9], read_addr};
-  assign read_next = queue_pop ? ((queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1) : queue_read;
-  assign queue_front = (read_next == 2'd0) ? 2'd2 : read_next - 2'd1;
+  assign read_after = (queue_read == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_read + 3'd1;
+  assign write_after = (queue_write == 3'(QUEUE_DEPTH - 1)) ? 3'd0 : queue_write + 3'd1;
+  assign read_next = queue_pop ? read_after : queue_read;
+  assign queue_front = (read_next == 3'd0) ? 3'(QUEUE_DEPTH - 1) : read_next - 3'd1;
   assign capture_index = data_list ? queue_front : queue_write;
 
   always_ff @(posedge clk_raster) begin
     if (!rst_n) begin
-      queue_count <= 2'd0;
-      queue_read <= 2'd0;
-      queue_write <= 2'd0;
+      queue_count <= 3'd0;
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
     end else if (run) begin
-      queue_read <= (capture && data_list) ? queue_front : read_next;
+      queue_read <= front_capture ? queue_front : read_next;
       if (capture) begin
         queue_row[capture_index] <= data_list ? out_row : walk_row;
       end
       if (capture && !data_list) begin
-        queue_write <= (queue_write == 2'd2) ? 2'd0 : queue_write + 2'd1;
+        queue_write <= write_after;
       end
-      queue_count <= queue_count + 2'(capture) - 2'(queue_pop);
+      queue_count <= queue_count + 3'(capture) - 3'(queue_pop);
     end
   end
 
@@ -387,7 +454,7 @@ module ras_fd_engine #(
 
     ras_clock_gate u_gate (
       .clk         (clk_engine),
-      .enable      ((capture && capture_index == 2'(index)) || !rst_n),
+      .enable      ((capture && capture_index == 3'(index)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -399,22 +466,53 @@ module ras_fd_engine #(
     assign queue_entry[index] = value;
   end
 
-  assign queue_head = queue_entry[queue_read];
+  // Decode the front curve into the head register, which either engine loads.
+  // After a take the head is refilled from the entry behind it, so the pool
+  // offers a curve a cycle. A spilled curve captured at the front refills it a
+  // cycle later, and the head offers nothing meanwhile.
+  logic [2:0]             decode_index;
+  logic [QUEUE_WIDTH-1:0] decode_entry;
+  logic [10:0]            decode_row;
+  logic                   head_valid;
+  logic                   head_load;
+  logic                   head_valid_next;
+  logic [10:0]            head_row;
+  logic [HEAD_WIDTH-1:0]  head_value;
 
-  // Form the head curve's first differences
+  assign decode_index = head_valid ? read_after : queue_read;
+  assign decode_entry = queue_entry[decode_index];
+  assign decode_row = queue_row[decode_index];
+
+  always_comb begin
+    if (front_capture) begin
+      head_valid_next = 1'b0;
+    end else if (queue_pop) begin
+      head_valid_next = queue_count >= 3'd2;
+    end else if (!head_valid) begin
+      head_valid_next = queue_count != 3'd0;
+    end else begin
+      head_valid_next = 1'b1;
+    end
+  end
+
+  assign head_load = run && head_valid_next && (queue_pop || !head_valid);
+
+  // Form the decoded curve's first differences and distance to the edge
   logic signed [14:0] head_x_a;
   logic signed [14:0] head_x_b;
   logic signed [13:0] head_x_c;
   logic signed [13:0] head_y_a;
   logic signed [13:0] head_y_b;
   logic [12:0]        head_y_c;
-  logic [16:0]        queue_origin;
-  logic [7:0]         queue_fraction;
-  logic [3:0]         queue_start_row;
-  logic [2:0]         queue_k;
-  logic               queue_winding;
-  logic [7:0]         queue_addr;
-  logic [3:0]         queue_rows_below;
+  logic [16:0]        decode_origin;
+  logic [7:0]         decode_fraction;
+  logic [3:0]         decode_start_row;
+  logic [2:0]         decode_k;
+  logic               decode_winding;
+  logic [7:0]         decode_addr;
+  logic [3:0]         decode_rows_below;
+  logic signed [12:0] decode_y_position;
+  logic signed [24:0] decode_distance;
   logic [22:0]        start_x_first;
   logic [22:0]        start_x_second;
   logic [17:0]        start_x_third;
@@ -423,11 +521,13 @@ module ras_fd_engine #(
   logic [17:0]        start_y_third;
 
   assign {head_y_c, head_y_b, head_y_a, head_x_c, head_x_b, head_x_a,
-          queue_winding, queue_k, queue_start_row, queue_fraction, queue_origin, queue_addr} = queue_head;
-  assign queue_rows_below = queue_row[queue_read][3:0] - queue_start_row;
+          decode_winding, decode_k, decode_start_row, decode_fraction, decode_origin, decode_addr} = decode_entry;
+  assign decode_rows_below = decode_row[3:0] - decode_start_row;
+  assign decode_y_position = $signed({5'd0, decode_fraction}) - $signed({1'b0, decode_rows_below, 8'd0});
+  assign decode_distance = 25'(13'sd256 - decode_y_position) <<< (5'(decode_k) * 5'd3);
 
   ras_fd_start u_start_x (
-    .k      (queue_k),
+    .k      (decode_k),
     .a      (16'(head_x_a)),
     .b      (16'(head_x_b)),
     .c      (16'(head_x_c)),
@@ -437,7 +537,7 @@ module ras_fd_engine #(
   );
 
   ras_fd_start u_start_y (
-    .k      (queue_k),
+    .k      (decode_k),
     .a      (16'(head_y_a)),
     .b      (16'(head_y_b)),
     .c      ($signed({3'd0, head_y_c})),
@@ -445,6 +545,66 @@ module ras_fd_engine #(
     .second (start_y_second),
     .third  (start_y_third)
   );
+
+  always_ff @(posedge clk_raster) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (run) begin
+      head_valid <= head_valid_next;
+    end
+  end
+
+  logic head_clk;
+
+  ras_clock_gate u_gate_head (
+    .clk         (clk_engine),
+    .enable      (head_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_row <= decode_row;
+    head_value <= {decode_origin, start_x_first, start_x_second, start_x_third,
+                   decode_y_position, start_y_first, start_y_second, start_y_third,
+                   decode_distance, decode_k, decode_winding, decode_addr};
+  end
+
+  assign head_word = head_value;
+  assign head_current = head_valid && head_row == out_row;
+  assign head_next = head_valid && head_row == out_row + 11'd1;
+
+  // Count the output row's and the next row's curves still to take, from the
+  // bucket counts; a count of 127 means unknown
+  logic       count_start;
+  logic [10:0] count_row;
+  logic [6:0] count_less;
+  logic [6:0] count_next_less;
+
+  assign count_start = bucket_start || next_read;
+  assign count_row = next_read ? walk_row + 11'd1 : walk_row;
+  assign count_less = (queue_pop && head_count != 7'd0 && head_count != 7'd127) ? head_count - 7'd1 : head_count;
+  assign count_next_less = (queue_pop && head_count_next != 7'd0 && head_count_next != 7'd127)
+                           ? head_count_next - 7'd1 : head_count_next;
+
+  always_ff @(posedge clk_raster) begin
+    if (!rst_n) begin
+      head_count <= 7'd0;
+      head_count_next <= 7'd0;
+    end else if (run) begin
+      if (fire) begin
+        head_count <= (count_start && count_row == out_row + 11'd1) ? bucket_count : count_next_less;
+        head_count_next <= 7'd0;
+      end else begin
+        head_count <= (count_start && count_row == out_row) ? bucket_count : count_less;
+        head_count_next <= (count_start && count_row == out_row + 11'd1) ? bucket_count : head_count_next;
+      end
+    end
+  end
+
+  // Report work of the output row left in this pool
+  assign pool_work = (queue_count != 3'd0 && queue_row[queue_read] == out_row) || walk_row == out_row
+                   || !spill_finished;
 
   // Step the curves
 
@@ -454,6 +614,8 @@ module ras_fd_engine #(
   logic        step_held;
   logic [4:0]  step_slot;
   logic        step_pool;
+  logic        step_pair;
+  logic        step_lag;
 
   logic signed [17:0] x_position;
   logic [11:0] x_remainder;
@@ -470,17 +632,27 @@ module ras_fd_engine #(
   logic        step_winding;
   logic [7:0]  step_addr;
 
-  // Take one step on both axes
+  // Take one and two steps on both axes
   logic signed [9:0]  x_move;
   logic signed [17:0] x_position_next;
   logic [11:0] x_remainder_next;
   logic [22:0] x_first_next;
   logic [22:0] x_second_next;
+  logic signed [9:0]  x_move_two;
+  logic signed [17:0] x_position_two;
+  logic [11:0] x_remainder_two;
+  logic [22:0] x_first_two;
+  logic [22:0] x_second_two;
   logic signed [9:0]  y_move;
   logic signed [12:0] y_position_next;
   logic [11:0] y_remainder_next;
   logic [22:0] y_first_next;
   logic [22:0] y_second_next;
+  logic signed [9:0]  y_move_two;
+  logic signed [12:0] y_position_two;
+  logic [11:0] y_remainder_two;
+  logic [22:0] y_first_two;
+  logic [22:0] y_second_two;
 
   ras_fd_axis #(.POSITION_WIDTH(18)) u_axis_x (
     .k              (step_k),
@@ -493,7 +665,12 @@ module ras_fd_engine #(
     .position_next  (x_position_next),
     .remainder_next (x_remainder_next),
     .first_next     (x_first_next),
-    .second_next    (x_second_next)
+    .second_next    (x_second_next),
+    .move_two       (x_move_two),
+    .position_two   (x_position_two),
+    .remainder_two  (x_remainder_two),
+    .first_two      (x_first_two),
+    .second_two     (x_second_two)
   );
 
   ras_fd_axis #(.POSITION_WIDTH(13)) u_axis_y (
@@ -507,159 +684,378 @@ module ras_fd_engine #(
     .position_next  (y_position_next),
     .remainder_next (y_remainder_next),
     .first_next     (y_first_next),
-    .second_next    (y_second_next)
+    .second_next    (y_second_next),
+    .move_two       (y_move_two),
+    .position_two   (y_position_two),
+    .remainder_two  (y_remainder_two),
+    .first_two      (y_first_two),
+    .second_two     (y_second_two)
   );
 
-  // Visit end: the step reaches the row's lower edge, or it is the curve's last.
-  // The distance to the edge, in 1/N^3 of 1/256 px, decides without the carry chain.
+  // Find the distance to the row's lower edge after one, two and three steps,
+  // in 1/N^3 of 1/256 px, which decides without the carry chain
+  logic signed [24:0] y_first_wide;
+  logic signed [24:0] y_second_wide;
+  logic signed [24:0] y_third_wide;
   logic signed [24:0] distance_next;
-  logic        stall;
-  logic        reach;
-  logic        last;
-  logic        crossing;
-  logic        visit_end;
-  logic        continues;
+  logic signed [24:0] distance_two;
+  logic signed [24:0] distance_three;
+  logic        reach_one;
+  logic        reach_two;
+  logic        reach_three;
 
-  assign stall = spill_count == 2'd2;
-  assign distance_next = distance - 25'($signed(y_first));
-  assign reach = distance_next[24] || distance_next == 25'sd0;
-  assign last = step_left == 5'd1;
-  assign crossing = y_position_next > 13'sd256;
-  assign visit_end = run && step_active && !stall && (reach || last);
-  assign continues = reach && (!last || crossing);
+  assign y_first_wide = 25'($signed(y_first));
+  assign y_second_wide = 25'($signed(y_second));
+  assign y_third_wide = 25'($signed(y_third));
+  assign distance_next = distance - y_first_wide;
+  assign distance_two = distance - ((y_first_wide <<< 1) + y_second_wide);
+  assign distance_three = distance - ((y_first_wide <<< 1) + y_first_wide + (y_second_wide <<< 1) + y_second_wide
+                                      + y_third_wide);
+  assign reach_one = distance_next[24] || distance_next == 25'sd0;
+  assign reach_two = distance_two[24] || distance_two == 25'sd0;
+  assign reach_three = distance_three[24] || distance_three == 25'sd0;
 
-  // Load the next visit
-  logic load_store;
-  logic load_bypass;
-  logic load_queue;
+  // Pair mode: the other engine's registered join or pair start turns this
+  // engine's visit into a pair from the next cycle. A paired engine advances
+  // two steps a cycle; a lagged one sends the step after the one it holds.
+  logic pair;
+  logic lag;
 
-  // Keep the crossing step, or the step after the edge
-  logic                    keep;
-  logic                    keep_room;
-  logic [STATE_WIDTH-1:0]  push_state;
-  logic [STATE_WIDTH-1:0]  head_state;
-  logic signed [12:0]      keep_y;
+  assign pair = step_pair || partner_joined || partner_started;
+  assign lag = step_lag || partner_joined;
 
-  assign keep_y = (crossing ? y_position : y_position_next) - 13'sd256;
+  // Visit end: the sent step reaches the row's lower edge, or it is the curve's
+  // last. A paired engine is also free when its next step belongs to the other.
+  logic stall;
+  logic stepping;
+  logic valid;
+  logic sent_reach;
+  logic sent_last;
+  logic final_step;
+  logic further;
+  logic send;
+  logic visit_end;
+  logic step_free;
+  logic crossing;
+  logic continues;
+
+  assign stall = (step_pool == POOL) ? !spill_room : !other_spill_room;
+  assign stepping = run && step_active && !stall;
+  assign valid = !lag || (step_left >= 5'd2 && !reach_one);
+  assign sent_reach = lag ? reach_two : reach_one;
+  assign sent_last = step_left == (lag ? 5'd2 : 5'd1);
+  assign final_step = sent_reach || sent_last;
+  assign further = !final_step && (!pair || (lag ? !reach_three && step_left >= 5'd4
+                                                 : !reach_two && step_left >= 5'd3));
+  assign send = stepping && valid;
+  assign visit_end = send && final_step;
+  assign step_free = !step_active || (stepping && !(valid && further));
+
+  // Take the sent step's end points
+  logic [16:0]        sent_x0;
+  logic signed [9:0]  sent_x_move;
+  logic signed [12:0] sent_y0;
+  logic signed [12:0] sent_y1;
+  logic signed [9:0]  sent_y_move;
+
+  assign sent_x0 = lag ? x_position_next[16:0] : x_position[16:0];
+  assign sent_x_move = lag ? x_move_two - x_move : x_move;
+  assign sent_y0 = lag ? y_position_next : y_position;
+  assign sent_y1 = lag ? y_position_two : y_position_next;
+  assign sent_y_move = lag ? y_move_two - y_move : y_move;
+  assign crossing = sent_y1 > 13'sd256;
+  assign continues = sent_reach && (!sent_last || crossing);
+
+  // Keep the crossing step, or the step after the edge, rebased to the next row
+  logic [1:0]         keep_level;
+  logic signed [17:0] keep_x_position;
+  logic [11:0]        keep_x_remainder;
+  logic [22:0]        keep_x_first;
+  logic [22:0]        keep_x_second;
+  logic signed [12:0] keep_y;
+  logic [11:0]        keep_y_remainder;
+  logic [22:0]        keep_y_first;
+  logic [22:0]        keep_y_second;
+  logic signed [24:0] keep_distance;
+  logic [4:0]         keep_left;
+  logic [LOAD_WIDTH-1:0]  carry_state;
+  logic [LOAD_WIDTH-1:0]  register_state;
+  logic [STATE_WIDTH-1:0] push_state;
+
+  assign keep_level = 2'(lag) + 2'(!crossing);
 
   always_comb begin
-    if (crossing) begin
-      push_state = {step_pool, x_position[16:0], x_remainder, x_first, x_second, x_third[17:0],
-                    keep_y[9:0], y_remainder, y_first, y_second, y_third[17:0],
-                    step_k, step_left, step_winding, step_addr};
-    end else begin
-      push_state = {step_pool, x_position_next[16:0], x_remainder_next, x_first_next, x_second_next, x_third[17:0],
-                    keep_y[9:0], y_remainder_next, y_first_next, y_second_next, y_third[17:0],
-                    step_k, step_left - 5'd1, step_winding, step_addr};
-    end
+    case (keep_level)
+      2'd0: begin
+        keep_x_position = x_position;
+        keep_x_remainder = x_remainder;
+        keep_x_first = x_first;
+        keep_x_second = x_second;
+        keep_y = y_position;
+        keep_y_remainder = y_remainder;
+        keep_y_first = y_first;
+        keep_y_second = y_second;
+        keep_distance = distance;
+      end
+      2'd1: begin
+        keep_x_position = x_position_next;
+        keep_x_remainder = x_remainder_next;
+        keep_x_first = x_first_next;
+        keep_x_second = x_second_next;
+        keep_y = y_position_next;
+        keep_y_remainder = y_remainder_next;
+        keep_y_first = y_first_next;
+        keep_y_second = y_second_next;
+        keep_distance = distance_next;
+      end
+      default: begin
+        keep_x_position = x_position_two;
+        keep_x_remainder = x_remainder_two;
+        keep_x_first = x_first_two;
+        keep_x_second = x_second_two;
+        keep_y = y_position_two;
+        keep_y_remainder = y_remainder_two;
+        keep_y_first = y_first_two;
+        keep_y_second = y_second_two;
+        keep_distance = distance_two;
+      end
+    endcase
   end
 
-  // A kept curve goes back to its own entry, a new one takes a free entry or is spilled.
-  // Only new curves spill, and they always belong to this engine's pool.
-  assign keep = visit_end && continues && !load_bypass;
-  assign keep_room = step_held || room_valid;
-  assign store_write = keep && keep_room;
-  assign store_index = step_held ? step_slot : room_index;
-  assign store_data = push_state;
-  assign spill_push = keep && !keep_room;
-  assign spill_push_entry = step_addr;
-  assign spill_push_parity = !out_row[0];
-  assign free_valid = visit_end && !continues;
-  assign free_pool = step_pool;
-  assign free_entry = step_addr;
-  assign store_release = free_valid && step_held;
-  assign store_release_index = step_slot;
+  logic signed [12:0] rebased_y;
+  logic signed [24:0] rebased_distance;
 
-  // Take this pool's new curves first, then kept curves of either pool
-  logic step_free;
-  logic walker_past;
-  logic queue_current;
-  logic queue_next;
-  logic work;
+  assign keep_left = step_left - 5'(keep_level);
+  assign rebased_y = keep_y - 13'sd256;
+  assign rebased_distance = keep_distance + (25'sd256 <<< (5'(step_k) * 5'd3));
+
+  assign carry_state = {step_pool, step_held, step_slot, keep_x_position, keep_x_remainder, keep_x_first,
+                        keep_x_second, x_third[17:0], rebased_y, keep_y_remainder, keep_y_first, keep_y_second,
+                        y_third[17:0], rebased_distance, step_k, keep_left, step_winding, step_addr};
+  assign register_state = {step_pool, step_held, step_slot, x_position, x_remainder, x_first, x_second,
+                           x_third[17:0], y_position, y_remainder, y_first, y_second, y_third[17:0], distance,
+                           step_k, step_left, step_winding, step_addr};
+  assign push_state = {step_pool, keep_x_position[16:0], keep_x_remainder, keep_x_first, keep_x_second,
+                       x_third[17:0], rebased_y[9:0], keep_y_remainder, keep_y_first, keep_y_second,
+                       y_third[17:0], step_k, keep_left, step_winding, step_addr};
+
+  // Offer this engine's registers for a join, or at a row end the state it goes on with
+  assign share_state = fire ? carry_state : register_state;
+
+  // Let the other engine join only while this one is alone in normal mode and
+  // neither this step nor the next is the visit's last
+  assign joinable = stepping && !pair && !reach_two && step_left >= 5'd3;
+
+  // Choose the next visit
+
   logic kept_current;
   logic kept_ahead;
+  logic work;
+  logic row_end_load;
+  logic take_now;
 
-  assign step_free = !step_active || visit_end;
-  assign walker_past = walk_row != out_row;
-  assign queue_current = queue_count != 2'd0 && queue_row[queue_read] == out_row;
-  assign queue_next = queue_count != 2'd0 && queue_row[queue_read] == out_row + 11'd1;
-  assign work = run && out_row_marked && step_free && !stall;
   assign kept_current = kept_valid && !kept_next;
   assign kept_ahead = kept_valid && kept_next;
+  assign work = run && out_row_marked && step_free && !stall;
+  assign row_end_load = fire && run && next_row_marked && !stall;
+  assign take_now = fire ? row_end_load : (work && !step_done);
 
-  // At the row's end the curve that reaches the edge goes on into the next row
-  // without a store write when no new curve of that row waits
+  // Sources of the row, indexed by pool and by engine; engine 1 leaves out
+  // what engine 0 takes in the same cycle
+  logic [1:0] head_offer;
+  logic [6:0] head_count_pool [2];
+  logic [1:0] staged_offer;
+  logic       store_offer;
+  logic       prefer;
+  logic       own_first;
+
   always_comb begin
-    load_store = 1'b0;
-    load_bypass = 1'b0;
-    load_queue = 1'b0;
-    if (fire) begin
-      if (run && next_row_marked && !stall) begin
-        load_queue = queue_next;
-        load_bypass = !queue_next && visit_end && continues;
-        load_store = !queue_next && !(visit_end && continues) && kept_ahead && !kept_yield;
-      end
-    end else if (work && !step_done) begin
-      if (queue_current) begin
-        load_queue = 1'b1;
-      end else begin
-        load_store = kept_current && !kept_yield;
+    head_offer[POOL] = fire ? head_next : head_current;
+    head_offer[!POOL] = fire ? other_head_next : other_head_current;
+    head_count_pool[POOL] = fire ? head_count_next : head_count;
+    head_count_pool[!POOL] = fire ? other_head_count_next : other_head_count;
+    head_offer = head_offer & ~partner_choice[2:1];
+    staged_offer = (fire ? staged_valid : 2'b00) & ~partner_choice[4:3];
+  end
+
+  assign store_offer = (fire ? kept_ahead : kept_current) && !(kept_shared && partner_choice[5]);
+
+  // Take the head of the pool with more of the row's curves left first, own on a tie
+  assign prefer = (head_count_pool[!POOL] > head_count_pool[POOL]) ? !POOL : POOL;
+  assign own_first = staged_offer[POOL];
+
+  logic       pick_go_on;
+  logic [1:0] pick_head;
+  logic [1:0] pick_staged;
+  logic       pick_store;
+  logic       pick_partner;
+  logic       pick_copy;
+  logic       partner_took;
+
+  assign partner_took = partner_choice != 6'd0;
+
+  always_comb begin
+    pick_go_on = 1'b0;
+    pick_head = 2'b00;
+    pick_staged = 2'b00;
+    pick_store = 1'b0;
+    pick_partner = 1'b0;
+    pick_copy = 1'b0;
+    if (take_now) begin
+      if (fire && visit_end && continues) begin
+        pick_go_on = 1'b1;
+      end else if (head_offer[prefer]) begin
+        pick_head[prefer] = 1'b1;
+      end else if (staged_offer != 2'b00) begin
+        pick_staged[own_first ? POOL : !POOL] = 1'b1;
+      end else if (store_offer) begin
+        pick_store = 1'b1;
+      end else if (head_offer[!prefer]) begin
+        pick_head[!prefer] = 1'b1;
+      end else if (partner_took) begin
+        pick_copy = 1'b1;
+      end else if (fire ? partner_goes_on : partner_joinable) begin
+        pick_partner = 1'b1;
       end
     end
   end
 
-  assign store_take = load_store;
-  assign head_state = kept_word;
-  assign queue_pop = load_queue;
-  assign row_done = step_done || (work && !kept_current && !kept_pending && !queue_current && walker_past
-                                   && spill_finished);
+  assign goes_on = pick_go_on;
+  assign choice = {pick_store, pick_staged, pick_head, pick_go_on};
 
-  // Select the loaded visit
-  logic [STATE_WIDTH-1:0] kept_state;
-  logic [16:0]        kept_x_position;
-  logic [11:0]        kept_x_remainder;
-  logic [22:0]        kept_x_first;
-  logic [22:0]        kept_x_second;
-  logic [17:0]        kept_x_third;
-  logic signed [9:0]  kept_y_position;
-  logic [11:0]        kept_y_remainder;
-  logic [22:0]        kept_y_first;
-  logic [22:0]        kept_y_second;
-  logic [17:0]        kept_y_third;
-  logic [2:0]         kept_k;
-  logic [4:0]         kept_left;
-  logic               kept_winding;
-  logic [7:0]         kept_addr;
-  logic               kept_pool;
+  // Load the pick, or the same visit as engine 0 as a pair start
+  logic       select_push;
+  logic [1:0] select_head;
+  logic [1:0] select_staged;
+  logic       select_entry;
+  logic       select_partner;
+  logic       load;
+  logic       load_join;
+  logic       load_start;
+
+  assign select_push = pick_go_on;
+  assign select_head = pick_head | ({2{pick_copy}} & partner_choice[2:1]);
+  assign select_staged = pick_staged | ({2{pick_copy}} & partner_choice[4:3]);
+  assign select_entry = pick_store || (pick_copy && partner_choice[5]);
+  assign select_partner = pick_partner || (pick_copy && partner_choice[0]);
+  assign load = select_push || select_head != 2'b00 || select_staged != 2'b00 || select_entry || select_partner;
+  assign load_join = pick_partner && !fire;
+  assign load_start = pick_copy || (pick_partner && fire);
+
+  assign store_take = select_entry;
+  assign store_take_staged = select_staged;
+  assign queue_pop = select_head[POOL] || head_taken;
+  assign other_head_take = select_head[!POOL];
+
+  // Done with the row once free and nothing of it is left to take or join
+  assign row_done = step_done || (work && !kept_current && !kept_pending && !pool_work && !other_pool_work
+                                   && !partner_joinable);
+
+  // Bring every source to the register layout before the select
+  logic [LOAD_WIDTH-1:0] head_state [2];
+  logic [LOAD_WIDTH-1:0] entry_state;
+  logic [LOAD_WIDTH-1:0] staged_state [2];
+  logic [LOAD_WIDTH-1:0] load_state;
+
+  for (genvar pool = 0; pool < 2; pool++) begin : g_head_state
+    logic [HEAD_WIDTH-1:0] word;
+    logic [16:0]           origin;
+    logic [22:0]           x_first_start;
+    logic [22:0]           x_second_start;
+    logic [17:0]           x_third_start;
+    logic signed [12:0]    y_start;
+    logic [22:0]           y_first_start;
+    logic [22:0]           y_second_start;
+    logic [17:0]           y_third_start;
+    logic signed [24:0]    distance_start;
+    logic [2:0]            k;
+    logic                  winding;
+    logic [7:0]            addr;
+
+    assign word = (pool == int'(POOL)) ? head_word : other_head_word;
+    assign {origin, x_first_start, x_second_start, x_third_start, y_start, y_first_start, y_second_start,
+            y_third_start, distance_start, k, winding, addr} = word;
+    assign head_state[pool] = {1'(pool), 1'b0, 5'd0, $signed({1'b0, origin}), 12'd0, x_first_start, x_second_start,
+                               x_third_start, y_start, 12'd0, y_first_start, y_second_start, y_third_start,
+                               distance_start, k, 5'd1 << k, winding, addr};
+  end
+
+  // Find each kept word's distance to the edge beside the select
+  for (genvar port = 0; port < 3; port++) begin : g_kept_state
+    logic [STATE_WIDTH-1:0] word;
+    logic [4:0]             slot;
+    logic                   kept_pool;
+    logic [16:0]            x_kept;
+    logic [11:0]            x_remainder_kept;
+    logic [22:0]            x_first_kept;
+    logic [22:0]            x_second_kept;
+    logic [17:0]            x_third_kept;
+    logic signed [9:0]      y_kept;
+    logic [11:0]            y_remainder_kept;
+    logic [22:0]            y_first_kept;
+    logic [22:0]            y_second_kept;
+    logic [17:0]            y_third_kept;
+    logic [2:0]             k;
+    logic [4:0]             left;
+    logic                   winding;
+    logic [7:0]             addr;
+    logic signed [24:0]     distance_kept;
+    logic [LOAD_WIDTH-1:0]  state;
+
+    if (port == 0) begin : g_entry
+      assign word = kept_word;
+      assign slot = kept_index;
+    end else if (port == 1) begin : g_staged0
+      assign word = staged_word0;
+      assign slot = staged_index0;
+    end else begin : g_staged1
+      assign word = staged_word1;
+      assign slot = staged_index1;
+    end
+
+    assign {kept_pool, x_kept, x_remainder_kept, x_first_kept, x_second_kept, x_third_kept,
+            y_kept, y_remainder_kept, y_first_kept, y_second_kept, y_third_kept,
+            k, left, winding, addr} = word;
+    assign distance_kept = (25'(13'sd256 - 13'(y_kept)) <<< (5'(k) * 5'd3)) - 25'(y_remainder_kept);
+    assign state = {kept_pool, 1'b1, slot, $signed({1'b0, x_kept}), x_remainder_kept, x_first_kept, x_second_kept,
+                    x_third_kept, 13'(y_kept), y_remainder_kept, y_first_kept, y_second_kept, y_third_kept,
+                    distance_kept, k, left, winding, addr};
+  end
+
+  assign entry_state = g_kept_state[0].state;
+  assign staged_state[0] = g_kept_state[1].state;
+  assign staged_state[1] = g_kept_state[2].state;
+
+  assign load_state = ({LOAD_WIDTH{select_push}} & carry_state)
+                    | ({LOAD_WIDTH{select_head[0]}} & head_state[0])
+                    | ({LOAD_WIDTH{select_head[1]}} & head_state[1])
+                    | ({LOAD_WIDTH{select_entry}} & entry_state)
+                    | ({LOAD_WIDTH{select_staged[0]}} & staged_state[0])
+                    | ({LOAD_WIDTH{select_staged[1]}} & staged_state[1])
+                    | ({LOAD_WIDTH{select_partner}} & partner_state);
+
+  logic               load_pool;
+  logic               load_held;
+  logic [4:0]         load_slot;
+  logic signed [17:0] load_x_position;
+  logic [11:0]        load_x_remainder;
+  logic [22:0]        load_x_first;
+  logic [22:0]        load_x_second;
+  logic [17:0]        load_x_third;
   logic signed [12:0] load_y_position;
   logic [11:0]        load_y_remainder;
+  logic [22:0]        load_y_first;
+  logic [22:0]        load_y_second;
+  logic [17:0]        load_y_third;
+  logic signed [24:0] load_distance;
   logic [2:0]         load_k;
+  logic [4:0]         load_left;
+  logic               load_winding;
+  logic [7:0]         load_addr;
 
-  assign kept_state = load_bypass ? push_state : head_state;
-  assign {kept_pool, kept_x_position, kept_x_remainder, kept_x_first, kept_x_second, kept_x_third,
-          kept_y_position, kept_y_remainder, kept_y_first, kept_y_second, kept_y_third,
-          kept_k, kept_left, kept_winding, kept_addr} = kept_state;
-
-  // Find each source's distance to the edge before the select
-  logic signed [12:0] queue_y_position;
-  logic signed [24:0] queue_distance;
-  logic signed [24:0] head_distance;
-  logic signed [24:0] bypass_distance;
-  logic [2:0]         head_k;
-  logic signed [9:0]  head_y_position;
-  logic [11:0]        head_y_remainder;
-
-  assign queue_y_position = $signed({5'd0, queue_fraction}) - $signed({1'b0, queue_rows_below, 8'd0});
-  assign queue_distance = 25'(13'sd256 - queue_y_position) <<< (5'(queue_k) * 5'd3);
-  assign head_k = head_state[16:14];
-  assign head_y_position = head_state[102:93];
-  assign head_y_remainder = head_state[92:81];
-  assign head_distance = (25'(13'sd256 - 13'(head_y_position)) <<< (5'(head_k) * 5'd3)) - 25'(head_y_remainder);
-  assign bypass_distance = (crossing ? distance : distance_next) + (25'sd256 <<< (5'(step_k) * 5'd3));
-
-  assign load_k = load_queue ? queue_k : kept_k;
-  assign load_y_position = load_queue ? queue_y_position : 13'(kept_y_position);
-  assign load_y_remainder = load_queue ? 12'd0 : kept_y_remainder;
+  assign {load_pool, load_held, load_slot, load_x_position, load_x_remainder, load_x_first, load_x_second,
+          load_x_third, load_y_position, load_y_remainder, load_y_first, load_y_second, load_y_third,
+          load_distance, load_k, load_left, load_winding, load_addr} = load_state;
 
   always_ff @(posedge clk_raster) begin
     if (!rst_n) begin
@@ -669,62 +1065,62 @@ module ras_fd_engine #(
       step_held <= 1'b0;
       step_slot <= 5'd0;
       step_pool <= POOL;
+      step_pair <= 1'b0;
+      step_lag <= 1'b0;
+      joined <= 1'b0;
+      started <= 1'b0;
     end else if (run) begin
       step_done <= !fire && row_done;
+      joined <= load_join;
+      started <= load_start;
 
-      // Track the store entry and pool of the curve being stepped
-      if (load_queue) begin
-        step_held <= 1'b0;
-        step_pool <= POOL;
-      end else if (load_store) begin
-        step_held <= 1'b1;
-        step_slot <= kept_index;
-        step_pool <= kept_pool;
-      end
-
-      if (load_queue) begin
+      // Track the store entry, pool and mode of the curve being stepped
+      if (load) begin
         step_active <= 1'b1;
-        step_left <= 5'd1 << queue_k;
-      end else if (load_store || load_bypass) begin
-        step_active <= 1'b1;
-        step_left <= kept_left;
-      end else if (step_active && !stall) begin
-        step_active <= !visit_end;
-        step_left <= step_left - 5'd1;
+        step_left <= load_left;
+        step_held <= load_held;
+        step_slot <= load_slot;
+        step_pool <= load_pool;
+        step_pair <= load_join || load_start;
+        step_lag <= load_join || load_start;
+      end else begin
+        step_pair <= pair;
+        step_lag <= lag;
+        if (stepping) begin
+          step_active <= valid && further;
+          step_left <= step_left - (pair ? 5'd2 : 5'd1);
+        end
       end
     end
   end
 
   always_ff @(posedge clk_engine) begin
-    if (load_queue || load_store || load_bypass) begin
+    if (load) begin
       step_k <= load_k;
+      x_position <= load_x_position;
+      x_remainder <= load_x_remainder;
+      x_first <= load_x_first;
+      x_second <= load_x_second;
+      x_third <= 23'($signed(load_x_third));
       y_position <= load_y_position;
       y_remainder <= load_y_remainder;
-      distance <= load_queue ? queue_distance : (load_bypass ? bypass_distance : head_distance);
-    end
-    if (load_queue) begin
-      x_position <= $signed({1'b0, queue_origin});
-      x_remainder <= 12'd0;
-      x_first <= start_x_first;
-      x_second <= start_x_second;
-      x_third <= 23'($signed(start_x_third));
-      y_first <= start_y_first;
-      y_second <= start_y_second;
-      y_third <= 23'($signed(start_y_third));
-      step_winding <= queue_winding;
-      step_addr <= queue_addr;
-    end else if (load_store || load_bypass) begin
-      x_position <= $signed({1'b0, kept_x_position});
-      x_remainder <= kept_x_remainder;
-      x_first <= kept_x_first;
-      x_second <= kept_x_second;
-      x_third <= 23'($signed(kept_x_third));
-      y_first <= kept_y_first;
-      y_second <= kept_y_second;
-      y_third <= 23'($signed(kept_y_third));
-      step_winding <= kept_winding;
-      step_addr <= kept_addr;
-    end else if (run && step_active && !stall) begin
+      y_first <= load_y_first;
+      y_second <= load_y_second;
+      y_third <= 23'($signed(load_y_third));
+      distance <= load_distance;
+      step_winding <= load_winding;
+      step_addr <= load_addr;
+    end else if (stepping && pair) begin
+      x_position <= x_position_two;
+      x_remainder <= x_remainder_two;
+      x_first <= x_first_two;
+      x_second <= x_second_two;
+      y_position <= y_position_two;
+      y_remainder <= y_remainder_two;
+      y_first <= y_first_two;
+      y_second <= y_second_two;
+      distance <= distance_two;
+    end else if (stepping) begin
       x_position <= x_position_next;
       x_remainder <= x_remainder_next;
       x_first <= x_first_next;
@@ -737,6 +1133,30 @@ module ras_fd_engine #(
     end
   end
 
+  // A kept curve goes back to its own entry, a new one takes a free entry or is
+  // spilled into its own pool's list, whichever engine steps it
+  logic keep;
+  logic keep_room;
+  logic spill;
+
+  assign keep = visit_end && continues && !pick_go_on;
+  assign keep_room = step_held || room_valid;
+  assign store_write = keep && keep_room;
+  assign store_index = step_held ? step_slot : room_index;
+  assign store_data = push_state;
+  assign spill = keep && !keep_room;
+  assign spill_push = spill && step_pool == POOL;
+  assign spill_push_entry = step_addr;
+  assign spill_push_parity = !out_row[0];
+  assign spill_cross = spill && step_pool != POOL;
+  assign spill_cross_entry = step_addr;
+  assign spill_cross_parity = !out_row[0];
+  assign free_valid = visit_end && !continues;
+  assign free_pool = step_pool;
+  assign free_entry = step_addr;
+  assign store_release = free_valid && step_held;
+  assign store_release_index = step_slot;
+
   // Send the steps down the lane
 
   logic [OUT_STAGES-1:0] out_valid;
@@ -745,7 +1165,7 @@ module ras_fd_engine #(
   logic                  emit;
 
   // Steps above the row (a visit from step 0) and flat steps send nothing
-  assign emit = run && step_active && !stall && y_position_next > 13'sd0 && y_move != 10'sd0;
+  assign emit = send && sent_y1 > 13'sd0 && sent_y_move != 10'sd0;
 
   always_ff @(posedge clk_raster) begin
     if (!rst_n) begin
@@ -773,19 +1193,19 @@ module ras_fd_engine #(
   logic [7:0]  e_depth;
   logic        e_winding;
 
-  assign step_top = y_position < 13'sd0;
-  assign step_bottom = y_position_next > 13'sd256;
+  assign step_top = sent_y0 < 13'sd0;
+  assign step_bottom = crossing;
 
   always_ff @(posedge clk_engine) begin
-    e_x0 <= x_position[16:0];
-    e_negative <= x_move < 10'sd0;
-    e_adx <= (x_move < 10'sd0) ? 8'(-x_move) : 8'(x_move);
-    e_dy <= 8'(y_move);
-    e_y0 <= step_top ? 9'd0 : 9'(y_position);
-    e_y1 <= step_bottom ? 9'd256 : 9'(y_position_next);
+    e_x0 <= sent_x0;
+    e_negative <= sent_x_move < 10'sd0;
+    e_adx <= (sent_x_move < 10'sd0) ? 8'(-sent_x_move) : 8'(sent_x_move);
+    e_dy <= 8'(sent_y_move);
+    e_y0 <= step_top ? 9'd0 : 9'(sent_y0);
+    e_y1 <= step_bottom ? 9'd256 : 9'(sent_y1);
     e_top <= step_top;
     e_bottom <= step_bottom;
-    e_depth <= step_top ? 8'(-y_position) : 8'(13'sd256 - y_position);
+    e_depth <= step_top ? 8'(-sent_y0) : 8'(13'sd256 - sent_y0);
     e_winding <= step_winding;
   end
 
@@ -884,9 +1304,12 @@ module ras_fd_engine #(
 
   // Report activity
 
-  // States kept for a row of the open band are no work until its marker
-  assign active = read_inflight || queue_count != 2'd0 || step_active || fire || (|out_valid)
-                || (kept_current && out_row_marked);
-  assign busy = active || walking || listing || spill_count != 2'd0 || step_done || (|out_row_end);
+  // States kept for a row of the open band are no work until its marker. The
+  // clock also runs while the other engine steps or holds a head curve, either
+  // of which this engine can load.
+  assign lending = step_active || head_valid;
+  assign active = read_inflight || queue_count != 3'd0 || head_valid || step_active || fire || (|out_valid)
+                || (kept_current && out_row_marked) || partner_lending;
+  assign busy = active || walking || listing || spill_count != 3'd0 || step_done || (|out_row_end);
 
 endmodule

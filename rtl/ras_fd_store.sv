@@ -150,20 +150,9 @@ module ras_fd_store #(
   assign waiting_next = (waiting | written) & ~taken;
   assign parity_next = (parity & ~written) | (written & written_parity);
 
-  // Split each row's due entries by the steps their curves have left, bits 13
-  // to 9 of the state word. A curve on its last step takes one cycle, so those
-  // entries go after the others.
-  localparam int LEFT_LSB = 9;
-
-  logic [DEPTH-1:0] last_step;
-
-  for (genvar index = 0; index < DEPTH; index++) begin : g_last
-    assign last_step[index] = entry[index][LEFT_LSB +: 5] == 5'd1;
-  end
-
   // Find the lowest and highest entries of each set, and whether it has two
-  localparam int SETS = 5;
-  localparam int FREE = 4;
+  localparam int SETS = 3;
+  localparam int FREE = 2;
 
   logic [DEPTH-1:0] candidates [SETS];
   logic [4:0]       lowest [SETS];
@@ -171,13 +160,8 @@ module ras_fd_store #(
   logic [SETS-1:0]  any;
   logic [SETS-1:0]  several;
 
-  for (genvar row = 0; row < 2; row++) begin : g_split
-    logic [DEPTH-1:0] due;
-
-    assign due = waiting_next & (row == 0 ? ~parity_next : parity_next);
-    assign candidates[2 * row] = due & ~last_step;
-    assign candidates[2 * row + 1] = due & last_step;
-  end
+  assign candidates[0] = waiting_next & ~parity_next;
+  assign candidates[1] = waiting_next & parity_next;
   assign candidates[FREE] = ~held_next;
 
   for (genvar set = 0; set < SETS; set++) begin : g_set
@@ -199,28 +183,11 @@ module ras_fd_store #(
     assign several[set] = (candidates[set] & (candidates[set] - 1'b1)) != '0;
   end
 
-  // Pick two entries of each row, longer visits first. Engine 0 takes the lowest
-  // and engine 1 the highest. A single entry is offered to both, and engine 1
-  // takes it only in a cycle that engine 0 does not.
-  logic [1:0] row_any;
-  logic [1:0] row_several;
-  logic [4:0] pick0 [2];
-  logic [4:0] pick1 [2];
-
-  for (genvar row = 0; row < 2; row++) begin : g_pick
-    localparam int LONG = 2 * row;
-    localparam int LAST = 2 * row + 1;
-
-    assign row_any[row] = any[LONG] || any[LAST];
-    assign row_several[row] = several[LONG] || several[LAST] || (any[LONG] && any[LAST]);
-    assign pick0[row] = any[LONG] ? lowest[LONG] : lowest[LAST];
-    assign pick1[row] = (several[LONG] || !any[LAST]) ? highest[LONG] : highest[LAST];
-  end
-
-  // Offer the output row's entries if it has any and the next row's otherwise.
-  // The choice is made for both parities of the next output row, and the row
-  // end picks one just ahead of the registers, so the read multiplexers start
-  // from flops.
+  // Offer the output row's entries if it has any and the next row's otherwise,
+  // engine 0 the lowest and engine 1 the highest. A single entry is offered to
+  // both. The choice is made for both parities of the next output row, and the
+  // row end picks one just ahead of the registers, so the read multiplexers
+  // start from flops.
   logic       choice_valid [2];
   logic       choice_next [2];
   logic       choice_shared [2];
@@ -230,11 +197,11 @@ module ras_fd_store #(
   for (genvar current = 0; current < 2; current++) begin : g_choice
     localparam int AHEAD = 1 - current;
 
-    assign choice_valid[current] = row_any[current] || row_any[AHEAD];
-    assign choice_next[current] = !row_any[current];
-    assign choice_shared[current] = row_any[current] ? !row_several[current] : !row_several[AHEAD];
-    assign choice_index0[current] = row_any[current] ? pick0[current] : pick0[AHEAD];
-    assign choice_index1[current] = row_any[current] ? pick1[current] : pick1[AHEAD];
+    assign choice_valid[current] = any[current] || any[AHEAD];
+    assign choice_next[current] = !any[current];
+    assign choice_shared[current] = any[current] ? !several[current] : !several[AHEAD];
+    assign choice_index0[current] = any[current] ? lowest[current] : lowest[AHEAD];
+    assign choice_index1[current] = any[current] ? highest[current] : highest[AHEAD];
   end
 
   logic parity_after;

@@ -131,13 +131,13 @@ module store_bench;
     expect_true(room_valid0 && room_valid1 && room_index0 == 5'd0 && room_index1 == 5'd17,
                 "engine 0 is given entry 0 and engine 1 entry 17 as room");
 
-    // Write back a curve with steps left and one on its last step for the next row
+    // Write back a curve on its last step below one with steps left, for the next row
     write0 = 1'b1;
     write_index0 = 5'd2;
-    write_data0 = state_with_left(5'd5, 8'h33);
+    write_data0 = state_with_left(5'd1, 8'h33);
     write1 = 1'b1;
     write_index1 = 5'd9;
-    write_data1 = state_with_left(5'd1, 8'h44);
+    write_data1 = state_with_left(5'd5, 8'h44);
     step();
     write0 = 1'b0;
     write1 = 1'b0;
@@ -147,7 +147,7 @@ module store_bench;
     expect_true(kept_valid0 && kept_valid1 && kept_next0 && kept_next1, "both entries offered as next-row entries");
     expect_true(!kept_shared, "two due entries are not offered as a single entry");
     expect_true(kept_index0 == 5'd2 && kept_index1 == 5'd9,
-                "engine 0 gets the lowest entry and engine 1 the highest");
+                "engine 0 gets the lowest entry and engine 1 the highest, whatever their steps left");
     expect_true(kept_word0[7:0] == 8'h33 && kept_word1[7:0] == 8'h44, "each engine reads its entry's state");
 
     // Take the lowest entry, which leaves a single one to share
