@@ -18,6 +18,8 @@ from rasmodel.decoder import (Decoder, widen, orient, is_horizontal,  # noqa: E4
                               record_curves, BAND_ROWS)
 from rasmodel.curves import axis_points  # noqa: E402
 from rasmodel.words import TYPE_BEZIER, TYPE_BSPLINE, TYPE_CONFIG, TYPE_MARKER  # noqa: E402
+import throughput_cases  # noqa: E402
+from throughput_cases import Rows  # noqa: E402
 
 BUILD = ROOT / "build" / "unit" / "curves"
 BINARY = BUILD / "obj" / "Vras_curve_unit"
@@ -422,11 +424,12 @@ def pool_steps_records(bands):
     """Rows with four new curves of 2, 6, 2 and 6 steps in them, in that order.
 
     The pool rule puts the two short curves on one pool and the two long ones
-    on the other, and each engine steps only its own pool's new curves, so the
-    row takes 12 cycles for 16 steps. This is a known limit of the design.
+    on the other, so 12 of the row's 16 steps fall on one pool's curves. An
+    engine that steps only its own pool's new curves takes 12 cycles. The long
+    curves have 3 steps left in the next row.
     """
     records = []
-    for row in range(1, bands * BAND_ROWS - 2, 3):
+    for row in range(4, bands * BAND_ROWS - 2, 3):
         top = row * PX
         shift = (row % 5) * 4
         records.append(line_record(300 + shift, top + 1, 309 + shift, top + 15))
@@ -438,7 +441,7 @@ def pool_steps_records(bands):
 
 def case_pool_steps(bands=2):
     stream = banded_stream(pool_steps_records(bands), bands=bands)
-    return stream, set(range(1, bands * BAND_ROWS - 2, 3))
+    return stream, set(range(4, bands * BAND_ROWS - 2, 3))
 
 
 def kept_steps_records(bands, pattern=(0, 1, 0, 0, 0, 1, 0, 1, 0, 1, 0, 0)):
@@ -471,10 +474,9 @@ def kept_lengths_records(bands):
     Each curve starts in the row before. The two short lines have 2 steps and
     the two long ones 8 shallow steps, of which 6 fall in the row. The pool
     rule puts the short lines on one pool and the long ones on the other, so
-    one engine holds the two short visits in its end of the store. Engine 0
-    takes the lowest entry and engine 1 the highest, so one engine steps both
-    short visits and then a long one, and the row takes 10 cycles. This is a
-    known limit of the design.
+    one engine writes the two short visits to its end of the store. Engines
+    that each take their own end of the store and never share a visit step
+    both short visits and then a long one on one engine, in 10 cycles.
     """
     records = []
     for row in range(2, bands * BAND_ROWS - 2, 3):
@@ -520,18 +522,16 @@ def case_kept_one_long(bands=2):
 
 
 def late_write_records(bands, three=True):
-    """Rows whose kept curve is written back in the last cycle of the row before.
+    """Rows whose kept curve reached the edge in the row-end cycle of the row before.
 
-    In row p one pool's engine steps new curves of 2 and 4 steps and then a
-    shallow line with 2 steps in row p and 6 in row p + 1, so its visit ends in
-    the row-end cycle while that engine's new curve of row p + 1 waits, and
-    the line is written back instead of going on. Row p + 1 starts a curve of
-    1 step on that engine and, with three set, one of 3 steps on the other.
-    The entry can be taken from the row's second cycle only. The engine with
-    the 1-step curve waits for it and steps the 6 from the third cycle, so the
-    row takes 8 cycles. Without the 3-step curve both engines are free before
-    the entry can be taken, and a design that lets them end the row then steps
-    the line two rows late.
+    In row p one pool holds new curves of 2 and 4 steps and then a shallow
+    line with 2 steps in row p and 6 in row p + 1, so its visit reaches the
+    edge in the row-end cycle while that pool's new curve of row p + 1 waits.
+    Row p + 1 starts a curve of 1 step on that pool and, with three set, one
+    of 3 steps on the other. A design that writes the line back takes it from
+    the row's second cycle and steps it from the third. Without the 3-step
+    curve both engines can be free before the entry can be taken, and a design
+    that lets them end the row then steps the line two rows late.
     """
     records = []
     for group, row in enumerate(range(2, bands * BAND_ROWS - 3, 4)):
@@ -564,10 +564,10 @@ def lone_start_records(bands):
 
     The shallow line starts just above the row with a step across the edge,
     so its whole visit of 8 steps falls in the row, and it is the only entry
-    due. At the row end engine 0 loads its new curve, and engine 1 waits for
-    engine 0 on the lone entry, so the line is taken in the row's first
-    cycle and the row takes 9 cycles for 9 steps. A short line above the
-    first group turns the pool rule, so that every line lands on pool 1.
+    due when the row starts. A design in which engine 1 waits for engine 0 on
+    a lone entry at the row end takes the line in the row's first cycle and
+    the row in 9 cycles. A short line above the first group turns the pool
+    rule, so that every line lands on pool 1.
     """
     records = [line_record(208 * PX, 1 * PX + 4, 208 * PX, 1 * PX + 10)]
     for group, row in enumerate(range(2, bands * BAND_ROWS - 3, 4)):
@@ -879,6 +879,49 @@ def hold_throughput():
     return ok
 
 
+def case_paired(make):
+    records, bands, pattern = make()
+    return banded_stream(records, bands=bands), pattern
+
+
+def claim_times(claim, rows, key="unheld"):
+    """Time of each row from row 2 on, since row 0 ends as soon as the raster has fetched it."""
+    times = {}
+    for before, after in zip(rows, rows[1:]):
+        if after["index"] >= 2:
+            times[after["index"]] = after[key] - before[key]
+    return times
+
+
+def claim_case(name, stream, pattern, holds, cycles=60000):
+    """Rows inside the row claim at 8 cycles, or 8 unheld cycles, under each hold."""
+    claim = Rows(stream)
+    ok = True
+    for row in sorted(pattern):
+        print(f"curves: {name}: {claim.describe(row)}")
+        reason = claim.inside(row)
+        if reason:
+            print(f"curves:   row {row} of the pattern is outside the claim: {reason}")
+            ok = False
+    inside = {row for row in range(2, claim.bands * BAND_ROWS) if claim.inside(row) is None}
+    for label, options in holds:
+        run = f"{name}_" + label.replace("/", "_").replace(" ", "_")
+        model, beats, rows, events, end = run_case(run, stream, cycles=cycles, **options)
+        passed = check(run, model, beats, rows, events, end)
+        times = claim_times(claim, rows)
+        wanted = [times[row] for row in sorted(pattern) if row in times]
+        others = [times[row] for row in sorted(inside - pattern) if row in times]
+        slow = [row for row in sorted(inside) if row in times and times[row] != 8]
+        print(f"curves: {name} {label}: pattern rows {dict(sorted(Counter(wanted).items()))}, "
+              f"other rows inside the claim {dict(sorted(Counter(others).items()))}", flush=True)
+        if slow:
+            print(f"curves:   rows not at 8: " + ", ".join(f"{row} ({times[row]})" for row in slow[:12]))
+        if len(wanted) != len(pattern):
+            print(f"curves:   {len(pattern) - len(wanted)} rows of the pattern not finished")
+        ok = ok and passed and not slow and len(wanted) == len(pattern)
+    return ok
+
+
 def main():
     global BUILD, BINARY
     parser = argparse.ArgumentParser(description=__doc__)
@@ -1000,27 +1043,16 @@ def main():
         passed += ok
         failed += not ok
 
-    # Known limits: new curves stay on their pool's engine, kept visits of more than one
-    # step are taken in entry order, a curve written back in a row's last cycle waits
-    # for the next row's second cycle, and a lone entry waits for engine 0 at a row end,
-    # so rows can take 12, 10, 8 and 9 cycles
-    limits = (("pool_steps", case_pool_steps, "2, 6, 2 and 6 steps on new curves", None),
-              ("kept_lengths", case_kept_lengths, "kept visits of 2, 6, 2 and 6 steps", None),
-              ("late_write", case_late_write, "new curves of 1 and 3 steps and a late kept 6", 8),
-              ("lone_start", case_lone_start, "a lone kept 8 beside engine 0's new 1", 9))
-    for name, make, label, figure in limits:
+    # Rows inside the row claim: at most 16 steps in the row and the three before it, new
+    # curves split by the pool rule and the band budgets met, at 8 cycles under the hold patterns
+    claims = [("pool_steps", case_pool_steps), ("kept_lengths", case_kept_lengths),
+              ("late_write", case_late_write), ("lone_start", case_lone_start)]
+    claims += [(name, lambda make=make: case_paired(make)) for name, make in throughput_cases.CASES]
+    for name, make in claims:
         if arguments.only and arguments.only != name:
             continue
         stream, pattern = make()
-        model, beats, rows, events, end = run_case(name, stream)
-        ok = check(name, model, beats, rows, events, end)
-        times = row_times(rows, pattern)
-        steps = [len(row["parts"]) for row in rows if row["index"] in pattern]
-        print(f"curves: {name}: {len(times)} rows of {label} "
-              f"({sum(steps) / max(1, len(steps)):.1f} parts), cycles a row {dict(Counter(times))}")
-        if figure is not None and (not times or any(time != figure for time in times)):
-            print(f"curves:   expected every row at {figure} cycles")
-            ok = False
+        ok = claim_case(name, stream, pattern, HOLD_PATTERNS)
         passed += ok
         failed += not ok
 

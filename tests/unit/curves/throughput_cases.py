@@ -1,0 +1,273 @@
+"""Row throughput cases and the row claim"""
+
+import heapq
+from bisect import bisect_left, bisect_right
+from collections import Counter
+
+from rasmodel.curves import axis_points
+from rasmodel.decoder import (Decoder, widen, orient, is_horizontal, meets_contract,
+                              halve_record, record_curves, BAND_ROWS, FRAME_ROWS, KIND_CURVE)
+from rasmodel.words import TYPE_BEZIER, TYPE_BSPLINE, TYPE_MARKER, decode_record
+
+PX = 16
+ROW = 256
+BAND_CYCLES = BAND_ROWS * 8
+POOL_ENTRIES = 256
+QUEUE_SLOTS = 9
+IDLE = "idle"
+
+
+# Visits of every curve, from the decoder's beats
+
+def visits(cy, k):
+    """(row, steps, last visit) of one curve in absolute rows.
+
+    A step that crosses a row edge is stepped in both rows, and one that ends
+    on the edge only in the upper one, as the engines do.
+    """
+    ys = axis_points(*cy, k)
+    n = 1 << k
+    row = ys[0] >> 8
+    first = 0
+    result = []
+    while True:
+        edge = ROW * (row + 1)
+        last = next((j for j in range(first, n) if ys[j + 1] >= edge), n - 1)
+        ends = last == n - 1 and ys[n] <= edge
+        result.append((row, last - first + 1, ends))
+        if ends:
+            return result
+        first = last if ys[last + 1] > edge else last + 1
+        row += 1
+
+
+def record_cost(record_type, data, open_band):
+    """Input cycles of a record: one, one more if split, 8n - 5 - 2d if halved."""
+    control = widen(record_type, decode_record(data))
+    if is_horizontal(control) or not meets_contract(control, open_band):
+        return 1
+    pieces = halve_record(control)
+    if len(pieces) > 1:
+        return 8 * len(pieces) - 5 - 2 * pieces[-1][1]
+    points, _ = orient(pieces[0][0])
+    return 1 + (len(record_curves(points)) - 1)
+
+
+class Rows:
+    """Row structure of a stream and the row claim of the paired engines.
+
+    A row is inside the claim when it and the three rows before it have at
+    most 16 steps, its new curves differ by at most one between the pools as
+    the pool rule places them, and its band meets the band budgets.
+    """
+
+    def __init__(self, stream):
+        self.steps = Counter()
+        self.new = {}
+        self.kept = {}
+        self.reads = Counter()
+        self.crowded = set()
+        self.curves = []
+        self.late = set()
+        events = {0: [], 1: []}
+        moves = []
+        markers = []
+        starts = []
+        band_cost = Counter()
+        decoder = Decoder()
+        open_first = 0
+        time = 0
+        counts = {}
+        last_pool = 1
+        last_row = None
+        held = []
+
+        # Replay the insertion and the pool rule, one cycle for each decoder beat, and
+        # count the items of each band at the decoder's rate
+        for record_type, data in stream:
+            if record_type == IDLE:
+                time += data
+                continue
+            band = len(markers)
+            if record_type == TYPE_MARKER:
+                # Hold a marker until the raster fetches the first row seven bands back
+                if band >= 7:
+                    time = max(time, starts[band - 7])
+                markers.append(time)
+                begin = max(time + 16, starts[-1] + BAND_CYCLES if starts else 0)
+                if starts and begin > starts[-1] + BAND_CYCLES:
+                    self.late.add(band)
+                starts.append(begin)
+                decoder.push(record_type, data)
+                band_cost[band] += 1
+                time += 1
+                open_first += BAND_ROWS
+                continue
+            if record_type not in (TYPE_BEZIER, TYPE_BSPLINE):
+                decoder.push(record_type, data)
+                band_cost[band] += 1
+                time += 1
+                continue
+            cost = record_cost(record_type, data, decoder.open_band)
+            beats, _ = decoder.push(record_type, data)
+            band_cost[band] += cost
+            for beat in beats:
+                if beat.kind != KIND_CURVE:
+                    continue
+                row = beat.cy[0] >> 8
+                start = open_first + (row - open_first) % FRAME_ROWS
+                offset = (start - row) << 8
+                cy = tuple(y + offset for y in beat.cy)
+                count = counts.setdefault(start, [0, 0])
+                pool = 1 if count[1] < count[0] or (count[1] == count[0] and last_pool == 0) else 0
+                count[pool] += 1
+                last_pool = pool
+                events[pool].append(time)
+                if start != last_row:
+                    moves.append(time)
+                last_row = start
+                self.reads[(start // BAND_ROWS, pool)] += 1
+
+                path = visits(cy, beat.k)
+                held.append((time, pool, start, path[-1][0]))
+                self.curves.append((start // BAND_ROWS, pool, path[-1][0]))
+
+                for index, (visit_row, steps, ends) in enumerate(path):
+                    self.steps[visit_row] += steps
+                    if index == 0:
+                        self.new.setdefault(visit_row, ([], []))[pool].append(steps)
+                    else:
+                        self.kept.setdefault(visit_row, []).append((steps, not ends))
+                time += 1
+        markers.append(time)
+        self.bands = len(markers) - 1
+        self._pool_entries(held, starts)
+        self.budget = {}
+        self._budgets(events, moves, markers, band_cost)
+
+    def _pool_entries(self, held, starts):
+        """Mark rows whose new curves may find their pool full, with rows at 8 cycles."""
+        def row_end(row):
+            band = min(row // BAND_ROWS, self.bands - 1)
+            return starts[band] + 8 * (row - band * BAND_ROWS + 1) if starts else 0
+
+        frees = {0: [], 1: []}
+        for time, pool, start, end in held:
+            while frees[pool] and frees[pool][0] <= time:
+                heapq.heappop(frees[pool])
+            if len(frees[pool]) >= POOL_ENTRIES - 16:
+                self.crowded.add(start)
+            heapq.heappush(frees[pool], row_end(end))
+
+    def _budgets(self, events, moves, markers, band_cost):
+        """Band budgets, with insertions at the times the unit takes them."""
+        lengths = [8 * rows for rows in range(1, BAND_ROWS + 1)]
+        window = {}
+        for pool in (0, 1):
+            for length in lengths:
+                window[(pool, length)] = _window_counts(events[pool], length)
+        move_window = _window_counts(moves, BAND_CYCLES)
+
+        for band in range(self.bands):
+            begin = markers[band]
+            end = markers[min(band + 8, self.bands)]
+            problems = []
+
+            # Count pool accesses over the band and over every stretch
+            for pool in (0, 1):
+                times = events[pool]
+                low = bisect_left(times, begin)
+                high = bisect_left(times, end + 1)
+                inserts = {length: max(window[(pool, length)][low:high], default=0) for length in lengths}
+                total = [0]
+                for row in range(band * BAND_ROWS, (band + 1) * BAND_ROWS + 1):
+                    total.append(total[-1] + self.new_count(row, pool))
+                if self.reads[(band, pool)] + inserts[BAND_CYCLES] > BAND_CYCLES:
+                    problems.append(f"pool {pool} accesses")
+                for rows in range(1, BAND_ROWS + 1):
+                    most = max(total[first + rows + 1] - total[first]
+                               for first in range(BAND_ROWS - rows + 1))
+                    if most + inserts[8 * rows] > 8 * rows + QUEUE_SLOTS:
+                        problems.append(f"pool {pool} write queue over {rows} rows")
+                        break
+
+            # Check the bucket table and the input
+            low = bisect_left(moves, begin)
+            high = bisect_left(moves, end + 1)
+            if 2 * BAND_ROWS + max(move_window[low:high], default=0) > BAND_CYCLES:
+                problems.append("bucket table")
+            if band_cost[band] > BAND_CYCLES or band_cost[band + 1] > BAND_CYCLES:
+                problems.append("input items")
+            self.budget[band] = problems
+
+    def new_count(self, row, pool):
+        return len(self.new.get(row, ([], []))[pool])
+
+    def inside(self, row):
+        """Why a row is outside the claim, or None."""
+        if any(self.steps[before] > 16 for before in range(row - 3, row + 1)):
+            return "more than 16 steps in it or a row before"
+        pools = [self.new_count(row, pool) for pool in (0, 1)]
+        if abs(pools[0] - pools[1]) > 1 or row in self.crowded:
+            return "new curves uneven over the pools"
+        problems = self.budget.get(row // BAND_ROWS)
+        if problems:
+            return "band budget: " + ", ".join(problems)
+        if row // BAND_ROWS in self.late:
+            return "input behind the raster"
+        return None
+
+    def run_outside(self, rows, events):
+        """Rows of one run that its input timing puts outside the claim.
+
+        A row is outside when the raster reached its band before the band's
+        marker, or when the band's curves and the entries still held at the
+        marker before it come within 16 of a pool's 256, so that a new curve
+        of the band may have gone to the other pool.
+        """
+        ends = [row["cycle"] for row in rows]
+        markers = [cycle for kind, cycle, _ in events if kind == "marker"]
+        outside = {}
+        by_band = {}
+        for band, pool, end in self.curves:
+            by_band.setdefault(band, []).append((pool, end))
+        for band, cycle in enumerate(markers[:self.bands]):
+            first = band * BAND_ROWS
+            if 0 < first <= len(ends) and ends[first - 1] < cycle + 16:
+                for row in range(first, first + BAND_ROWS):
+                    outside[row] = "band marker after the raster reached the band"
+            done = bisect_right(ends, markers[band - 1] if band else 0) - 1
+            held = Counter()
+            for earlier in range(max(0, band - 8), band + 1):
+                for pool, end in by_band.get(earlier, []):
+                    if end > done:
+                        held[pool] += 1
+            if max(held.values(), default=0) >= POOL_ENTRIES - 16:
+                for row in range(first, first + BAND_ROWS):
+                    outside.setdefault(row, "pool nearly full at the band marker")
+        return outside
+
+    def describe(self, row):
+        new = self.new.get(row, ([], []))
+        kept = self.kept.get(row, [])
+        going = [steps for steps, on in kept if on]
+        ending = [steps for steps, on in kept if not on]
+        last = sum(1 for steps in ending if steps == 1)
+        text = (f"row {row}: {self.steps[row]} steps, new pool 0 {new[0]} pool 1 {new[1]}, "
+                f"kept going on {going}, kept ending {[steps for steps in ending if steps > 1]}")
+        return text + (f" and {last} last steps" if last else "")
+
+
+def _window_counts(times, length):
+    """For each event, the events in the window of length cycles that it opens."""
+    counts = []
+    high = 0
+    for low, start in enumerate(times):
+        while high < len(times) and times[high] < start + length:
+            high += 1
+        counts.append(high - low)
+    return counts
+
+
+CASES = [
+]
