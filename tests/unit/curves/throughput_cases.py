@@ -17,6 +17,17 @@ QUEUE_SLOTS = 9
 IDLE = "idle"
 
 
+# Records, points in 1/16 px
+
+def bezier(points):
+    return (TYPE_BEZIER, [(int(x), int(y)) for x, y in points])
+
+
+def straight(x0, y0, x1, y1):
+    """A line with its inner points at the thirds, rounded to 1/16 px."""
+    return bezier([(x0 + (x1 - x0) * t // 3, y0 + (y1 - y0) * t // 3) for t in range(4)])
+
+
 # Visits of every curve, from the decoder's beats
 
 def visits(cy, k):
@@ -269,5 +280,35 @@ def _window_counts(times, length):
     return counts
 
 
+# Cases, each as (records, bands, rows of its pattern)
+
+def late_seven_records(bands=2):
+    """A new 1-step curve beside 7 kept steps of a curve that reached the edge at the row end.
+
+    In row p each pool holds new curves of 2, 4 and 2 steps, and the last one
+    taken on one pool is a shallow line with 2 steps in row p, the second
+    crossing the edge in the row-end cycle, and 7 steps in row p + 1. Row
+    p + 1 starts a new 1-step curve on the line's pool. An engine that writes
+    the line back because its new curve waits starts the 7 steps in the third
+    cycle and ends the row at 9.
+    """
+    records = []
+    pattern = set()
+    for group, row in enumerate(range(2, bands * BAND_ROWS - 3, 4)):
+        top = PX * row
+        edge = PX * (row + 1)
+        x = 8 * PX + (group % 3) * 5
+        records.append(straight(x + 80 * PX, edge - 5, x + 86 * PX, edge + 16))
+        records.append(straight(x + 120 * PX, top + 2, x + 122 * PX, top + 6))
+        records.append(straight(x, top + 2, x + 2 * PX, top + 6))
+        records.append(straight(x + 150 * PX, top + 3, x + 151 * PX, top + 7))
+        records.append(straight(x + 40 * PX, top + 3, x + 41 * PX, top + 7))
+        records.append(straight(x + 180 * PX, top + 3, x + 181 * PX, top + 7))
+        records.append(straight(x + 60 * PX, edge + 4, x + 60 * PX, edge + 12))
+        pattern.update((row, row + 1))
+    return records, bands, pattern
+
+
 CASES = [
+    ("late_seven", late_seven_records),
 ]
