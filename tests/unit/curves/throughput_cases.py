@@ -309,6 +309,30 @@ def late_seven_records(bands=2):
     return records, bands, pattern
 
 
+def visits_556_records(bands=2):
+    """Rows of kept visits of 5, 5 and 6 steps, the 6 placed first, middle and last.
+
+    Three new lines start just above the row, each with one step across the
+    edge in the row before, so all three are written back early in that row.
+    The 6 comes first, second or third in the record order, and the pools turn
+    from group to group, so that across the groups the 6 lies in the lowest,
+    the middle and the highest of the three entries. Below the row the lines
+    have 3, 4 and 4 steps left.
+    """
+    records = []
+    pattern = set()
+    orders = [(6, 5, 5), (5, 6, 5), (5, 5, 6)]
+    for group, row in enumerate(range(3, bands * BAND_ROWS - 2, 4)):
+        x = (10 + (group % 5) * 6) * PX
+        for index, steps in enumerate(orders[group % 3]):
+            height = 24 if steps == 6 else 30
+            left = x + index * 70 * PX
+            records.append(straight(left, PX * row - 1, left + 64, PX * row - 1 + height))
+        pattern.add(row)
+    return records, bands, pattern
+
+
 CASES = [
     ("late_seven", late_seven_records),
+    ("visits_556", visits_556_records),
 ]
