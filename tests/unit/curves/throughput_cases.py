@@ -28,6 +28,16 @@ def straight(x0, y0, x1, y1):
     return bezier([(x0 + (x1 - x0) * t // 3, y0 + (y1 - y0) * t // 3) for t in range(4)])
 
 
+def short_line(x, row, top, height, width):
+    """A line inside one row, from top to top + height (1/16 px)."""
+    return straight(x, PX * row + top, x + width, PX * row + top + height)
+
+
+ONE_STEP = 8
+TWO_STEPS = 18
+FOUR_STEPS = 32
+
+
 # Visits of every curve, from the decoder's beats
 
 def visits(cy, k):
@@ -332,7 +342,49 @@ def visits_556_records(bands=2):
     return records, bands, pattern
 
 
+def one_visit_records(bands=3):
+    """Rows of one visit of 16 steps, from the store, going on from the row before, or new.
+
+    Each record is split into two curves of 16 steps. Taken from the store, the
+    first curve has one step across the edge in the row before, written back
+    in the row's first cycles, and its 16 steps in the row end on the lower
+    edge. Going on, the same curve's step across the edge is the last new
+    curve of its pool in a row of 16 steps, so its engine sends it in the
+    row-end cycle. In both the second curve starts on that edge and is a new
+    curve of 16 steps in the row below. New, a straight record has its first
+    curve's 16 steps in one row ending on the edge and the second's in the
+    next. A 1-step line between groups turns the pools for three groups in
+    every six.
+    """
+    records = []
+    pattern = set()
+    for group, row in enumerate(range(4, bands * BAND_ROWS - 3, 5)):
+        x = (8 + (group % 4) * 10) * PX
+        kind = group % 3
+        if (group // 3) % 2:
+            records.append(short_line(200 * PX, row - 2, 2, 4, ONE_STEP))
+        if kind == 2:
+            records.append(straight(x, PX * (row - 1) + 1, x + 16 * PX, PX * row + 15))
+            pattern.update((row - 1, row))
+            continue
+        records.append(bezier([(x, PX * row - 1), (x + 5 * PX, PX * row + 12),
+                               (x + 10 * PX, PX * row + 21), (x + 16 * PX, PX * row + 30)]))
+        pattern.update((row, row + 1))
+        if kind == 1:
+            pools = [[(0, 4, FOUR_STEPS), (2, 4, TWO_STEPS), (4, 3, ONE_STEP)],
+                     [(0, 4, FOUR_STEPS), (2, 4, TWO_STEPS), (4, 3, ONE_STEP), (8, 3, ONE_STEP)]]
+            for index in (3, 2, 1, 0):
+                for pool, lines in enumerate(pools):
+                    if index < len(lines):
+                        top, height, width = lines[index]
+                        left = (120 + pool * 60 + index * 12) * PX
+                        records.append(short_line(left, row - 1, top, height, width))
+            pattern.add(row - 1)
+    return records, bands, pattern
+
+
 CASES = [
     ("late_seven", late_seven_records),
     ("visits_556", visits_556_records),
+    ("one_visit", one_visit_records),
 ]
