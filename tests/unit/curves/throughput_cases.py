@@ -28,6 +28,18 @@ def straight(x0, y0, x1, y1):
     return bezier([(x0 + (x1 - x0) * t // 3, y0 + (y1 - y0) * t // 3) for t in range(4)])
 
 
+def shaped(x, row, shape, reach=24):
+    """A curve from row's top edge with y moves (offset, first, second, third) in 1/16 px.
+
+    The x moves of reach 1/16 px set k: 24 gives curves of 8 steps, 96
+    records split into two curves of 16.
+    """
+    offset, first, second, third = shape
+    y = PX * row + offset
+    return bezier([(x, y), (x + reach, y + first), (x + 2 * reach, y + first + second),
+                   (x + 3 * reach, y + first + second + third)])
+
+
 def short_line(x, row, top, height, width):
     """A line inside one row, from top to top + height (1/16 px)."""
     return straight(x, PX * row + top, x + width, PX * row + top + height)
@@ -383,8 +395,42 @@ def one_visit_records(bands=3):
     return records, bands, pattern
 
 
+def pool_twelve_records(bands=2):
+    """Rows of 16 steps on new curves, 12 of them on one pool.
+
+    Either two lines of 6 steps share a pool beside two of 2 steps, inserted
+    long first or short first, or one curve of 12 steps shares its row with
+    two of 2 steps on the other pool. The 12 is the second curve of a split
+    record whose first curve has 16 steps in the row above. The pools turn
+    from group to group. Below the row the long curves have 3 steps left, and
+    the 12 has 5.
+    """
+    records = []
+    pattern = set()
+    for group, row in enumerate(range(4, bands * BAND_ROWS - 3, 4)):
+        top = PX * row
+        x = (6 + (group % 5) * 3) * PX
+        kind = group % 3
+        if kind == 2:
+            records.append(short_line(x + 150 * PX, row, 2, 4, TWO_STEPS))
+            records.append(shaped(x, row, (-12, 3, 14, 19), reach=96))
+            records.append(short_line(x + 200 * PX, row, 3, 4, TWO_STEPS))
+            pattern.update((row - 1, row))
+            continue
+        lines = []
+        for index in range(2):
+            left = x + index * 100 * PX
+            lines.append((straight(left + 40 * PX, top + 1, left + 40 * PX + 90, top + 22),
+                          short_line(left, row, 2, 4, TWO_STEPS)))
+        for long, short in lines:
+            records.extend((long, short) if kind == 0 else (short, long))
+        pattern.add(row)
+    return records, bands, pattern
+
+
 CASES = [
     ("late_seven", late_seven_records),
     ("visits_556", visits_556_records),
     ("one_visit", one_visit_records),
+    ("pool_twelve", pool_twelve_records),
 ]
