@@ -428,9 +428,35 @@ def pool_twelve_records(bands=2):
     return records, bands, pattern
 
 
+def continuing_ones_records(bands=3):
+    """Rows of 16 new one-step curves that go on into a row of their 16 last steps.
+
+    Every line has one step, which starts low in its row and crosses the
+    edge, so it is stepped in both rows. Three such pairs of rows follow one
+    another, so each row of 16 last steps is followed by a row of 16 new
+    curves that ask for store entries while the last steps release theirs.
+    In the rows of new curves each engine's last two curves end in the last
+    two cycles, one written back in the cycle before the row end and one
+    going on at the row end. The 432 curves fit the pools together, so that
+    none waits for an entry however far the input runs ahead under a hold.
+    """
+    records = []
+    pattern = set()
+    for band in range(bands):
+        for start in (2, 12, 22):
+            for pair in range(3):
+                row = band * BAND_ROWS + start + 2 * pair
+                for index in range(16):
+                    x = (6 + index * 15 + (row % 4)) * PX
+                    records.append(straight(x, PX * row + 12, x + 3, PX * row + 19))
+                pattern.update((row, row + 1))
+    return records, bands, pattern
+
+
 CASES = [
     ("late_seven", late_seven_records),
     ("visits_556", visits_556_records),
     ("one_visit", one_visit_records),
     ("pool_twelve", pool_twelve_records),
+    ("continuing_ones", continuing_ones_records),
 ]
