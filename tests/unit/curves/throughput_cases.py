@@ -453,10 +453,62 @@ def continuing_ones_records(bands=3):
     return records, bands, pattern
 
 
+def late_writes_records(bands=2):
+    """Rows whose kept curves were written back in the last cycles of the row before.
+
+    In the row before, each pool's engine steps new curves of 4 and 1 steps
+    and then three lines of one step across the edge, in cycles 6, 7 and 8.
+    The first two are written back, one in time for the store and one into
+    the staging register, and the third goes on at the row end. In the row
+    the first four lines have 3 steps and the last two 2, 16 in all. In the
+    second layout each pool ends the row before with new curves of 4 and 2
+    steps, a line written back in cycle 7 that has 8 steps in the row, and a
+    1-step curve that ends in cycle 8, so both engines take the lines from
+    their staging registers. In the third only one pool's lines cross the
+    edge, and its engine goes on with one of them while the other engine takes
+    the other from the first engine's staging register. A 1-step line between
+    groups turns the pools for three groups in every six.
+    """
+    records = []
+    pattern = set()
+    for group, row in enumerate(range(4, bands * BAND_ROWS - 2, 4)):
+        edge = PX * row - 1
+        x = (4 + (group % 3) * 4) * PX
+        kind = group % 3
+        if (group // 3) % 2:
+            records.append(short_line(240 * PX, row - 2, 2, 3, ONE_STEP))
+        if kind == 0:
+            late = [straight(x + index * 24 * PX, edge, x + index * 24 * PX + 36, edge + 24)
+                    for index in range(4)]
+            last = [straight(x + (100 + index * 24) * PX, edge, x + (100 + index * 24) * PX + 18, edge + 12)
+                    for index in range(2)]
+            records += last + [late[2], late[3], late[0], late[1]]
+            for pool in range(2):
+                records.append(short_line(x + (150 + pool * 20) * PX, row - 1, 2, 3, ONE_STEP))
+            for pool in range(2):
+                records.append(short_line(x + (200 + pool * 20) * PX, row - 1, 2, 4, FOUR_STEPS))
+            pattern.update((row, row + 1))
+            continue
+        long = [straight(x + index * 60 * PX, edge, x + index * 60 * PX + 96, edge + 15)
+                for index in range(2)]
+        ending = [short_line(x + (20 + index * 60) * PX, row - 1, 8, 4, ONE_STEP) for index in range(2)]
+        if kind == 1:
+            records += [ending[0], ending[1], long[0], long[1]]
+        else:
+            records += [long[0], ending[0], long[1], ending[1]]
+        for pool in range(2):
+            records.append(short_line(x + (130 + pool * 20) * PX, row - 1, 2, 4, TWO_STEPS))
+        for pool in range(2):
+            records.append(short_line(x + (180 + pool * 20) * PX, row - 1, 2, 4, FOUR_STEPS))
+        pattern.add(row)
+    return records, bands, pattern
+
+
 CASES = [
     ("late_seven", late_seven_records),
     ("visits_556", visits_556_records),
     ("one_visit", one_visit_records),
     ("pool_twelve", pool_twelve_records),
     ("continuing_ones", continuing_ones_records),
+    ("late_writes", late_writes_records),
 ]
