@@ -504,6 +504,71 @@ def late_writes_records(bands=2):
     return records, bands, pattern
 
 
+# Y moves (offset from the row's top edge, then three control moves, 1/16 px) of curves
+# that go on below the row, keyed by their steps in the row and how their last step
+# there meets the lower edge
+LONE_VISITS = {
+    (5, "cross"): (-1, 3, 15, 17), (5, "on"): (-1, 3, 14, 19),
+    (6, "cross"): (-1, 3, 8, 18), (6, "on"): (-1, 4, 6, 19),
+    (7, "cross"): (-1, 3, 3, 17), (7, "on"): (-1, 4, 8, 8),
+    (8, "cross"): (-1, 3, 3, 12),
+}
+ROW_END_VISITS = [
+    (15, "cross", (-9, 5, 5, 17)), (15, "on", (3, 6, 12, 24)), (16, "cross", (-14, 12, 3, 16)),
+    (15, "cross", (-1, 12, 14, 13)), (15, "on", (-1, 13, 7, 27)), (16, "cross", (-1, 17, 1, 17)),
+]
+JOINED_VISITS = {
+    (8, "on"): (-32, 0, 39, 16),
+    (10, "cross"): (-4, 4, 37, 2), (10, "on"): (-28, 20, 11, 23),
+    (11, "cross"): (-30, 14, 26, 10), (11, "on"): (-6, 17, 18, 9),
+    (12, "cross"): (-2, 2, 31, 14), (12, "on"): (-25, 3, 29, 10),
+}
+SHORT_VISITS = {4: (-3, 2, 2, 2), 5: (-3, 2, 3, 11), 6: (-2, 2, 5, 4), 7: (-1, 2, 8, 2)}
+
+
+def pair_edges_records(bands=5):
+    """Pairs and joins whose last step in a row crosses the lower edge or ends on it.
+
+    Every long visit goes on into the row below, its last step in the row
+    either crossing the edge or ending exactly on it. A lone kept visit of 5
+    to 8 steps is stepped by a pair from the row start and written back in
+    the row's middle, for an odd count by the engine in normal mode and for
+    an even count by the lagged one. A lone visit of 15 or 16 steps, new or
+    kept, has its last step at the row end, where the engine that sent it
+    goes on. A kept visit of 8 beside one of 7, 6 or 5 leaves the short
+    visit's engine free with two, three or four steps of the 8 left, where it
+    must not join with two left. A kept visit of 10 to 12 beside one of 4 or 6
+    is joined, and its last step falls in the row-end cycle, sent by either
+    engine of the pair. The long curves of 10 steps and more are split
+    records of two curves of 16 steps.
+    """
+    layouts = [("lone", key) for key in LONE_VISITS]
+    layouts += [("row end", visit) for visit in ROW_END_VISITS]
+    layouts += [("joined", (8, edge, short)) for edge in ("cross", "on") for short in (7, 6, 5)]
+    layouts += [("joined", (long, edge, short)) for long, short in ((12, 4), (11, 4), (10, 6))
+                for edge in ("cross", "on")]
+    records = []
+    pattern = set()
+    for group, (kind, layout) in enumerate(layouts):
+        row = 4 + 6 * group
+        x = (6 + (group % 4) * 20) * PX
+        pattern.add(row)
+        if kind == "lone":
+            records.append(shaped(x, row, LONE_VISITS[layout]))
+        elif kind == "row end":
+            records.append(shaped(x, row, layout[2], reach=96))
+        else:
+            long, edge, short = layout
+            if (long, edge) == (8, "cross"):
+                first = shaped(x, row, LONE_VISITS[(8, "cross")])
+            else:
+                first = shaped(x, row, JOINED_VISITS[(long, edge)], reach=96)
+            second = shaped(x + 120 * PX, row, SHORT_VISITS[short])
+            records.extend((first, second) if group % 2 else (second, first))
+    assert 4 + 6 * len(layouts) <= bands * BAND_ROWS
+    return records, bands, pattern
+
+
 CASES = [
     ("late_seven", late_seven_records),
     ("visits_556", visits_556_records),
@@ -511,4 +576,5 @@ CASES = [
     ("pool_twelve", pool_twelve_records),
     ("continuing_ones", continuing_ones_records),
     ("late_writes", late_writes_records),
+    ("pair_edges", pair_edges_records),
 ]
