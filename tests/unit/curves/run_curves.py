@@ -915,10 +915,61 @@ def claim_case(name, stream, pattern, holds, cycles=60000):
         print(f"curves: {name} {label}: pattern rows {dict(sorted(Counter(wanted).items()))}, "
               f"other rows inside the claim {dict(sorted(Counter(others).items()))}", flush=True)
         if slow:
-            print(f"curves:   rows not at 8: " + ", ".join(f"{row} ({times[row]})" for row in slow[:12]))
+            print("curves:   rows not at 8: " + ", ".join(f"{row} ({times[row]})" for row in slow[:12]))
         if len(wanted) != len(pattern):
             print(f"curves:   {len(pattern) - len(wanted)} rows of the pattern not finished")
         ok = ok and passed and not slow and len(wanted) == len(pattern)
+    return ok
+
+
+def random_rows_case():
+    """Rows of random records, every row inside the row claim at 8 cycles."""
+    frames = throughput_cases.random_rows_records(41, 5)
+    plain = []
+    for frame, records in enumerate(frames):
+        plain += banded_stream(records, bands=64, first_band=64 * frame)
+
+    # Classify the rows and count their visits
+    claim = Rows(plain)
+    rows_total = claim.bands * BAND_ROWS
+    reasons = Counter()
+    inside = set()
+    for row in range(2, rows_total):
+        reason = claim.inside(row)
+        if reason is None:
+            inside.add(row)
+        else:
+            reasons[reason.split(":")[0]] += 1
+    steps = Counter(claim.steps[row] for row in range(rows_total))
+    print(f"curves: random_rows: {rows_total} rows, {sum(len(records) for records in frames)} records, "
+          f"steps a row {dict(sorted(steps.items()))}")
+    new = sum(len(lists[0]) + len(lists[1]) for lists in claim.new.values())
+    kept = [visit for visits in claim.kept.values() for visit in visits]
+    going = sum(1 for _, on in kept if on)
+    last = sum(1 for steps, on in kept if not on and steps == 1)
+    print(f"curves: random_rows: {new} new visits, {going} kept visits going on, "
+          f"{len(kept) - going - last} ending and {last} last steps")
+    print(f"curves: random_rows: {len(inside)} rows inside the claim, outside {dict(reasons)}", flush=True)
+
+    # Run without a hold and under random bursts, leaving out rows that the input timing of the run puts outside
+    ok = True
+    for label, options in (("none", {}), ("random bursts", {"hold": 30, "burst": 4, "seed": 9})):
+        run = "random_rows_" + label.replace(" ", "_")
+        model, beats, rows, events, end = run_case(run, plain, cycles=800000, **options)
+        passed = check(run, model, beats, rows, events, end)
+        times = claim_times(claim, rows)
+        timing = claim.run_outside(rows, events)
+        counted = inside - set(timing)
+        wanted = Counter(times[row] for row in counted if row in times)
+        others = Counter(time for row, time in times.items() if row not in counted)
+        slow = sorted(row for row in counted if row in times and times[row] != 8)
+        print(f"curves: random_rows {label}: {len(inside & set(timing))} rows outside by this run's input timing "
+              f"{dict(Counter(timing[row] for row in inside & set(timing)))}")
+        print(f"curves: random_rows {label}: {sum(wanted.values())} rows inside the claim, times "
+              f"{dict(sorted(wanted.items()))}; rows outside it {dict(sorted(others.items()))}", flush=True)
+        if slow:
+            print("curves:   rows not at 8: " + ", ".join(f"{row} ({times[row]})" for row in slow[:12]))
+        ok = ok and passed and not slow and sum(wanted.values()) == len(counted)
     return ok
 
 
@@ -1053,6 +1104,11 @@ def main():
             continue
         stream, pattern = make()
         ok = claim_case(name, stream, pattern, HOLD_PATTERNS)
+        passed += ok
+        failed += not ok
+
+    if not arguments.only or arguments.only == "random_rows":
+        ok = random_rows_case()
         passed += ok
         failed += not ok
 

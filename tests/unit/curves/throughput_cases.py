@@ -1,6 +1,8 @@
 """Row throughput cases and the row claim"""
 
 import heapq
+import math
+import random
 from bisect import bisect_left, bisect_right
 from collections import Counter
 
@@ -567,6 +569,118 @@ def pair_edges_records(bands=5):
             records.extend((first, second) if group % 2 else (second, first))
     assert 4 + 6 * len(layouts) <= bands * BAND_ROWS
     return records, bands, pattern
+
+
+def record_visits(record):
+    """Visits of each curve of a record, in frame rows."""
+    control = widen(*record)
+    if is_horizontal(control):
+        return []
+    paths = []
+    for points, _, _ in halve_record(control):
+        if is_horizontal(points):
+            continue
+        points, _ = orient(points)
+        for curve, k in record_curves(points):
+            paths.append(visits(tuple(y for _, y in curve), k))
+    return paths
+
+
+def random_record(rng, top, bottom, largest):
+    """A line, Bezier or B-spline record starting between rows top and bottom (px).
+
+    The record spans up to 2 ** largest px.
+    """
+    x = rng.uniform(4, 244) * PX
+    y = rng.uniform(top, bottom) * PX
+    kind = rng.random()
+    if kind < 0.15:
+        # Draw one step across a row edge
+        y = (int(y / PX) + 1) * PX - rng.randint(1, 5)
+        return straight(int(x), int(y), int(x) + rng.randint(-4, 4), int(y) + rng.randint(6, 12))
+    size = PX * 2 ** rng.uniform(largest - 4, largest)
+    if kind < 0.5:
+        angle = rng.uniform(0.1, 3.04)
+        if rng.random() < 0.5:
+            angle = rng.choice((0, math.pi)) + rng.choice((1, -1)) * rng.uniform(0.05, 0.4)
+        return straight(int(x), int(y), int(x + size * math.cos(angle)), int(y + size * math.sin(angle)))
+
+    # Keep most curved records monotone in y, so that the decoder does not halve them
+    rises = sorted(rng.uniform(0, size) for _ in range(3))
+    if rng.random() < 0.05:
+        rng.shuffle(rises)
+    points = [(x, y)] + [(x + rng.uniform(-1, 1) * size, y + rise) for rise in rises]
+    points = [(min(max(int(px), 0), 256 * PX), int(py)) for px, py in points]
+    return (TYPE_BEZIER if kind < 0.8 else TYPE_BSPLINE, points)
+
+
+def random_rows_records(seed, frames):
+    """Random records for every band of the frames, per frame in frame rows.
+
+    Records are drawn until a band holds its share of curves, keeping every
+    row at 16 steps and 8 new curves or fewer. One band in eight has twice the
+    share of smaller records. Nine bands never hold more than 460 curves, so
+    the pools never fill while the input runs its seven bands ahead. In about
+    one band in thirty a row also starts 20 one-step curves across its lower
+    edge, so that row and the next have 20 steps and some of the curves spill.
+    """
+    rng = random.Random(seed)
+    result = []
+    for frame in range(frames):
+        load = Counter()
+        new = Counter()
+        records = []
+        for band in range(FRAME_ROWS // BAND_ROWS):
+            first = band * BAND_ROWS
+            top = first + (4 if frame == 0 and band == 0 else 0)
+            bottom = first + BAND_ROWS - (8 if band == FRAME_ROWS // BAND_ROWS - 1 else 0)
+            dense = band % 8 == 3
+            share = rng.randint(70, 90) if dense else rng.randint(28, 46)
+            curves = 0
+            chosen = []
+
+            # Start a row of curves that spill
+            if rng.random() < 0.035:
+                row = rng.randrange(top, bottom - 2)
+                for index in range(20):
+                    x = (4 + index * 12 + rng.randint(0, 3)) * PX
+                    record = straight(x, PX * row + 12, x + rng.randint(-3, 3), PX * row + 19)
+                    chosen.append((row, record))
+                    for path in record_visits(record):
+                        new[path[0][0]] += 1
+                        for visit_row, steps, _ in path:
+                            load[visit_row] += steps
+                curves += 20
+
+            for _ in range(20 * share):
+                if curves >= share:
+                    break
+                record = random_record(rng, top, bottom, 2 if dense else 3.8)
+                paths = record_visits(record)
+                if not paths:
+                    continue
+                rows = Counter()
+                starts = Counter()
+                for path in paths:
+                    starts[path[0][0]] += 1
+                    for visit_row, steps, _ in path:
+                        rows[visit_row] += steps
+                if max(rows) >= FRAME_ROWS - 1:
+                    continue
+                if any(load[row] + steps > 16 for row, steps in rows.items()):
+                    continue
+                if any(new[row] + count > 8 for row, count in starts.items()):
+                    continue
+                chosen.append((min(starts), record))
+                load.update(rows)
+                new.update(starts)
+                curves += len(paths)
+
+            # Send the band in row order, as a sender of row-ordered contours does
+            chosen.sort(key=lambda item: item[0])
+            records += [record for _, record in chosen]
+        result.append(records)
+    return result
 
 
 CASES = [
