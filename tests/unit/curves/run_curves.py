@@ -884,7 +884,7 @@ def case_paired(make):
     return banded_stream(records, bands=bands), pattern
 
 
-def claim_times(claim, rows, key="unheld"):
+def claim_times(rows, key="unheld"):
     """Time of each row from row 2 on, since row 0 ends as soon as the raster has fetched it."""
     times = {}
     for before, after in zip(rows, rows[1:]):
@@ -908,7 +908,7 @@ def claim_case(name, stream, pattern, holds, cycles=60000):
         run = f"{name}_" + label.replace("/", "_").replace(" ", "_")
         model, beats, rows, events, end = run_case(run, stream, cycles=cycles, **options)
         passed = check(run, model, beats, rows, events, end)
-        times = claim_times(claim, rows)
+        times = claim_times(rows)
         wanted = [times[row] for row in sorted(pattern) if row in times]
         others = [times[row] for row in sorted(inside - pattern) if row in times]
         slow = [row for row in sorted(inside) if row in times and times[row] != 8]
@@ -957,7 +957,7 @@ def random_rows_case():
         run = "random_rows_" + label.replace(" ", "_")
         model, beats, rows, events, end = run_case(run, plain, cycles=800000, **options)
         passed = check(run, model, beats, rows, events, end)
-        times = claim_times(claim, rows)
+        times = claim_times(rows)
         timing = claim.run_outside(rows, events)
         counted = inside - set(timing)
         wanted = Counter(times[row] for row in counted if row in times)
