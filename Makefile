@@ -76,7 +76,7 @@ signoff-early: tile-stages synth-top
 	signoff run signoff/top.toml -D tile_views=none --early $(SYNTH_DIR)/top/ras_top.v -j 4 --out build/signoff/early-top
 
 # Landing checks
-ci: model signoff-function check-floorplan equiv-placed-tile signoff-early
+ci: model unit signoff-function check-floorplan equiv-placed-tile signoff-early
 
 # Picture of the merged top, for the README
 image: handoff-top

@@ -347,7 +347,7 @@ and the flow runs, each with its run record.
      - medium
      - The condition now reads "the row before spilled no curve", and the row
        after a spilling row is a known limit.
-     - ``spill_full``
+     - ``spill_full`` and ``spill_full_hold``, pixels bit-exact
    * - R9
      - Data flow, Step points, the units table and the register counts still
        described two stores of 8 entries.
@@ -473,7 +473,8 @@ and the flow runs, each with its run record.
        other engine's step in that cycle nor its next step is the last of its
        visit, and no pair goes on across a row end: the engine that sends the
        last step goes on alone, and the other may start a pair on it.
-     - ``pair_edges``
+     - ``pair_edges``, 8 cycles in 25 of 25 pattern rows and in 133 other
+       rows of the claim, under seven hold patterns, pixels bit-exact
    * - P2
      - A row of 16 kept one-step visits, two of them on their curve's last step
        in the row-end cycle, then a row of 14 of those curves and two new
@@ -483,7 +484,10 @@ and the flow runs, each with its run record.
      - Fixed. The store has 18 entries. A request sees every release up to two
        cycles before, and in a row of at most 16 steps after one of at most 16
        it sees at most 16 entries held (section Curve lists and raster).
-     - ``store_bound``
+     - No case. The layout needs kept one-step visits that go on, which a
+       step of at most 192 LSB cannot make, and a spill shows in no row time
+       or lane part (a store of 14 entries still passes ``continuing_ones``).
+       The bound stands on the text's argument alone.
    * - P3
      - A spilled curve of row R + 1 joins its pool's queue at the front after
        the walk has decoded a curve of row R + 2 into the head register. The
@@ -493,14 +497,15 @@ and the flow runs, each with its run record.
      - Fixed in the text before the RTL. The head register is a copy of the
        queue's front entry and is loaded again in the cycle after the front
        changes, by a take or by a spilled curve.
-     - ``spill_hold``, ``spill_bursts``, ``spill_full`` and ``random_rows``
+     - ``spill_hold``, ``spill_bursts``, ``spill_full`` and the spilling rows
+       of ``random_rows``, pixels bit-exact
    * - P4
      - The rebase of a pair's state across a row end was stated for one engine
        only.
      - low
      - Fixed. With no pair going on across a row end, both engines load the
        same rebased state at a row-end pair start.
-     - ``one_visit``
+     - ``one_visit``, 8 cycles in 42 of 42 pattern rows, under seven hold patterns
    * - P5
      - The draft's size estimate counted the queue slots of one pool only.
      - low
@@ -520,13 +525,15 @@ and the flow runs, each with its run record.
      - Fixed in the text before the RTL. In the cycle of a take the head
        register loads the entry behind the front, so it offers a curve every
        cycle.
-     - ``hold_short`` and the testbench's ``dr5_row_cycles``
+     - ``hold_short``, 8 unheld cycles in 30 of 30 rows under seven hold patterns, and
+       the testbench's ``dr5_row_cycles``, 8.00
    * - Q2
      - A store choice made a cycle ahead still saw an entry taken in that
        cycle, so in the 5, 5, 6 trace engine 1 would take B a second time.
      - high
      - Fixed in the text. A choice leaves out the entries taken in its cycle.
-     - ``visits_556``
+     - ``visits_556``, 8 cycles in 15 of 15 pattern rows with the 6 first,
+       between and last in the store, under seven hold patterns, pixels bit-exact
    * - Q3
      - Choices that read only the due flags miss a write held in a staging
        register, and a row-end choice needs the next row's parity. Two kept
@@ -534,19 +541,21 @@ and the flow runs, each with its run record.
      - medium
      - Fixed in the text. A choice counts a staged write as due, with its
        parity, and offers the next row's entries in a row-end cycle.
-     - ``late_writes``
+     - ``late_writes``, 8 cycles in 20 of 20 pattern rows, under seven hold patterns
    * - Q4
      - It was not stated whether a request for a free entry sees the grant of
        the cycle before. If not, one entry is granted twice.
      - medium
      - Fixed in the text. A request sees every grant up to the cycle before.
-     - ``continuing_ones``
+     - ``continuing_ones``, 8 cycles in 54 of 54 pattern rows, under seven hold patterns,
+       pixels bit-exact
    * - Q5
      - The interface released a finished curve's pool entry to the engine's
        own pool's bitmap.
      - medium
      - Fixed. The release goes to the free bitmap of the curve's pool.
-     - ``pool_twelve``
+     - ``pool_twelve``, in which engines finish curves of the other pool,
+       pixels bit-exact in every run
    * - Q6
      - With a pool's list empty for row R, the walk could fill the queue with
        curves of R + 1 while R - 1 is stepped, leaving no slot for R's spill
@@ -554,7 +563,8 @@ and the flow runs, each with its run record.
      - medium
      - Fixed in the text. The walk runs at most one row ahead of the output
        row.
-     - ``spill_hold``, ``spill_bursts``, ``spill_full`` and ``random_rows``
+     - ``spill_hold``, ``spill_bursts``, ``spill_full`` and the spilling rows
+       of ``random_rows``, pixels bit-exact
    * - Q7
      - A spill pushed in the cycle before a row end could be written to the
        wrong row's spill list.
@@ -562,39 +572,42 @@ and the flow runs, each with its run record.
      - Fixed in the text. Each spill queue entry carries the parity of its
        row, and a row's spill list is read only once no spill into that row is
        queued.
-     - ``spill_hold``, ``spill_bursts``, ``spill_full`` and ``random_rows``
+     - ``spill_hold``, ``spill_bursts``, ``spill_full`` and the spilling rows
+       of ``random_rows``, pixels bit-exact
    * - Q8
      - "The walk has passed the row" was not defined, so a row could end while
        its last curve's word was on the memory output.
      - medium
      - Fixed in the text. The walk has passed a row once its last word is in
        the queue.
-     - ``random_rows``
+     - ``random_rows``, 10,183 rows of the claim among 10,240, each at 8
+       cycles, pixels bit-exact
    * - Q9
      - The store bound needs each entry released in the cycle of its curve's
        last step.
      - low
      - Fixed in the text.
-     - ``store_bound``
+     - No case, as for P2.
    * - Q10
      - At a row-end pair start, the engine that goes on was not told of the
        pair and would send a step twice.
      - low
      - Fixed in the text. It learns of the pair from the other engine's
        registered flag, as at a join.
-     - ``one_visit``
+     - ``one_visit``, 8 cycles in 42 of 42 pattern rows, under seven hold patterns
    * - Q11
      - A pair start from a head register could count as two takes.
      - low
      - Fixed in the text. It counts as one.
-     - ``one_visit``
+     - ``one_visit``, 8 cycles in 42 of 42 pattern rows, under seven hold patterns
    * - Q12
      - A curve whose last steps are flat on a row boundary is stepped in the
        row below, against the end-row rule as written.
      - low
      - Fixed in the text. Those steps are taken in the row below and not sent,
        and the throughput case counts steps by the engines' visit rule.
-     - ``random_rows``
+     - ``random_rows``, 10,183 rows of the claim among 10,240, each at 8
+       cycles, pixels bit-exact
    * - Q13
      - "Output row" was not defined where a staged write holds the row end.
      - low
@@ -605,7 +618,7 @@ and the flow runs, each with its run record.
        not drain.
      - low
      - Fixed in the text. Only stepping waits.
-     - ``spill_full``
+     - ``spill_full`` and ``spill_full_hold``, pixels bit-exact
    * - Q15
      - The size text still gave the store 16 entries.
      - low
@@ -621,4 +634,4 @@ and the flow runs, each with its run record.
      - low
      - Fixed in the text. It takes it in any cycle in which it will not send
        again.
-     - ``kept_lengths``
+     - ``kept_lengths``, 8 cycles in 20 of 20 pattern rows, under seven hold patterns
