@@ -79,8 +79,8 @@ module ras_fd_engine #(
   input  logic [7:0]   partner_spill_entry,
   input  logic         partner_spill_parity,
 
-  output logic [231:0] share_state,
-  input  logic [231:0] partner_state,
+  output logic [306:0] share_state,
+  input  logic [306:0] partner_state,
   output logic         joinable,
   input  logic         partner_joinable,
   output logic         goes_on,
@@ -113,7 +113,7 @@ module ras_fd_engine #(
   localparam int DIVIDER_STAGES = (16 + DIVIDER_BITS - 1) / DIVIDER_BITS;
   localparam int OUT_STAGES = DIVIDER_STAGES + 3;
   localparam int STATE_WIDTH = 197;
-  localparam int LOAD_WIDTH = 232;
+  localparam int LOAD_WIDTH = 307;
   localparam int HEAD_WIDTH = 195;
 
   localparam logic [1:0] READ_NEW = 2'd0;
@@ -608,6 +608,34 @@ module ras_fd_engine #(
 
   // Step the curves
 
+  // Find the distances after one, two and three steps from a state's own,
+  // by the closed form of the y travel
+  function automatic logic [99:0] distances_ahead(input logic [24:0] start, input logic [22:0] first,
+                                                  input logic [22:0] second, input logic [22:0] third);
+    logic [24:0] first_wide;
+    logic [24:0] second_wide;
+    logic [24:0] third_wide;
+
+    first_wide = 25'($signed(first));
+    second_wide = 25'($signed(second));
+    third_wide = 25'($signed(third));
+    return {start - ((first_wide <<< 1) + first_wide + (second_wide <<< 1) + second_wide + third_wide),
+            start - ((first_wide <<< 1) + second_wide), start - first_wide, start};
+  endfunction
+
+  function automatic logic reaches(input logic [24:0] value);
+    return value[24] || value == 25'd0;
+  endfunction
+
+  // A step crosses the edge when its end lies at least 1/256 px below it, at a
+  // distance of -N^3 or less: negative, and not within -N^3 + 1 to -1
+  function automatic logic crosses(input logic [24:0] value, input logic [2:0] k);
+    logic [24:0] fraction;
+
+    fraction = (25'd1 << (5'(k) * 5'd3)) - 25'd1;
+    return value[24] && !(&(value | fraction) && (value & fraction) != 25'd0);
+  endfunction
+
   logic        step_active;
   logic [4:0]  step_left;
   logic        step_done;
@@ -627,7 +655,7 @@ module ras_fd_engine #(
   logic [22:0] y_first;
   logic [22:0] y_second;
   logic [22:0] y_third;
-  logic signed [24:0] distance;
+  logic [3:0][24:0] distance;
   logic [2:0]  step_k;
   logic        step_winding;
   logic [7:0]  step_addr;
@@ -692,28 +720,35 @@ module ras_fd_engine #(
     .second_two     (y_second_two)
   );
 
-  // Find the distance to the row's lower edge after one, two and three steps,
-  // in 1/N^3 of 1/256 px, which decides without the carry chain
-  logic signed [24:0] y_first_wide;
-  logic signed [24:0] y_second_wide;
-  logic signed [24:0] y_third_wide;
-  logic signed [24:0] distance_next;
-  logic signed [24:0] distance_two;
-  logic signed [24:0] distance_three;
+  // The registers hold the distance to the row's lower edge after none to
+  // three steps, in 1/N^3 of 1/256 px, so the end checks read flops. Stepping
+  // moves them on by one or two steps with the travel from step 3.
+  logic [24:0] y_first_wide;
+  logic [24:0] y_second_wide;
+  logic [24:0] y_third_wide;
+  logic [24:0] travel_four;
+  logic [24:0] travel_five;
+  logic [24:0] distance_four;
+  logic [24:0] distance_five;
   logic        reach_one;
   logic        reach_two;
   logic        reach_three;
+  logic        cross_one;
+  logic        cross_two;
 
   assign y_first_wide = 25'($signed(y_first));
   assign y_second_wide = 25'($signed(y_second));
   assign y_third_wide = 25'($signed(y_third));
-  assign distance_next = distance - y_first_wide;
-  assign distance_two = distance - ((y_first_wide <<< 1) + y_second_wide);
-  assign distance_three = distance - ((y_first_wide <<< 1) + y_first_wide + (y_second_wide <<< 1) + y_second_wide
-                                      + y_third_wide);
-  assign reach_one = distance_next[24] || distance_next == 25'sd0;
-  assign reach_two = distance_two[24] || distance_two == 25'sd0;
-  assign reach_three = distance_three[24] || distance_three == 25'sd0;
+  assign travel_four = y_first_wide + (y_second_wide <<< 1) + y_second_wide + (y_third_wide <<< 1) + y_third_wide;
+  assign travel_five = (y_first_wide <<< 1) + (y_second_wide <<< 3) - y_second_wide + (y_third_wide <<< 3)
+                     + y_third_wide;
+  assign distance_four = distance[3] - travel_four;
+  assign distance_five = distance[3] - travel_five;
+  assign reach_one = reaches(distance[1]);
+  assign reach_two = reaches(distance[2]);
+  assign reach_three = reaches(distance[3]);
+  assign cross_one = crosses(distance[1], step_k);
+  assign cross_two = crosses(distance[2], step_k);
 
   // Pair mode: the other engine's registered join or pair start turns this
   // engine's visit into a pair from the next cycle. A paired engine advances
@@ -763,7 +798,7 @@ module ras_fd_engine #(
   assign sent_y0 = lag ? y_position_next : y_position;
   assign sent_y1 = lag ? y_position_two : y_position_next;
   assign sent_y_move = lag ? y_move_two - y_move : y_move;
-  assign crossing = sent_y1 > 13'sd256;
+  assign crossing = lag ? cross_two : cross_one;
   assign continues = sent_reach && (!sent_last || crossing);
 
   // Keep the crossing step, or the step after the edge, rebased to the next row
@@ -776,7 +811,6 @@ module ras_fd_engine #(
   logic [11:0]        keep_y_remainder;
   logic [22:0]        keep_y_first;
   logic [22:0]        keep_y_second;
-  logic signed [24:0] keep_distance;
   logic [4:0]         keep_left;
   logic [LOAD_WIDTH-1:0]  carry_state;
   logic [LOAD_WIDTH-1:0]  register_state;
@@ -795,7 +829,6 @@ module ras_fd_engine #(
         keep_y_remainder = y_remainder;
         keep_y_first = y_first;
         keep_y_second = y_second;
-        keep_distance = distance;
       end
       2'd1: begin
         keep_x_position = x_position_next;
@@ -806,7 +839,6 @@ module ras_fd_engine #(
         keep_y_remainder = y_remainder_next;
         keep_y_first = y_first_next;
         keep_y_second = y_second_next;
-        keep_distance = distance_next;
       end
       default: begin
         keep_x_position = x_position_two;
@@ -817,21 +849,38 @@ module ras_fd_engine #(
         keep_y_remainder = y_remainder_two;
         keep_y_first = y_first_two;
         keep_y_second = y_second_two;
-        keep_distance = distance_two;
       end
     endcase
   end
 
   logic signed [12:0] rebased_y;
-  logic signed [24:0] rebased_distance;
+  logic [24:0]        rebase;
+  logic [5:0][24:0]   rebased_distance;
+  logic [99:0]        keep_distance;
 
   assign keep_left = step_left - 5'(keep_level);
   assign rebased_y = keep_y - 13'sd256;
-  assign rebased_distance = keep_distance + (25'sd256 <<< (5'(step_k) * 5'd3));
+
+  // Rebase the distances of every level the kept state can start from
+  assign rebase = 25'd256 << (5'(step_k) * 5'd3);
+  assign rebased_distance[0] = distance[0] + rebase;
+  assign rebased_distance[1] = distance[1] + rebase;
+  assign rebased_distance[2] = distance[2] + rebase;
+  assign rebased_distance[3] = distance[3] + rebase;
+  assign rebased_distance[4] = distance[3] + rebase - travel_four;
+  assign rebased_distance[5] = distance[3] + rebase - travel_five;
+
+  always_comb begin
+    case (keep_level)
+      2'd0: keep_distance = rebased_distance[3:0];
+      2'd1: keep_distance = rebased_distance[4:1];
+      default: keep_distance = rebased_distance[5:2];
+    endcase
+  end
 
   assign carry_state = {step_pool, step_held, step_slot, keep_x_position, keep_x_remainder, keep_x_first,
                         keep_x_second, x_third[17:0], rebased_y, keep_y_remainder, keep_y_first, keep_y_second,
-                        y_third[17:0], rebased_distance, step_k, keep_left, step_winding, step_addr};
+                        y_third[17:0], keep_distance, step_k, keep_left, step_winding, step_addr};
   assign register_state = {step_pool, step_held, step_slot, x_position, x_remainder, x_first, x_second,
                            x_third[17:0], y_position, y_remainder, y_first, y_second, y_third[17:0], distance,
                            step_k, step_left, step_winding, step_addr};
@@ -971,16 +1020,18 @@ module ras_fd_engine #(
     logic [2:0]            k;
     logic                  winding;
     logic [7:0]            addr;
+    logic [99:0]           distances;
 
     assign word = (pool == int'(POOL)) ? head_word : other_head_word;
     assign {origin, x_first_start, x_second_start, x_third_start, y_start, y_first_start, y_second_start,
             y_third_start, distance_start, k, winding, addr} = word;
+    assign distances = distances_ahead(distance_start, y_first_start, y_second_start, 23'($signed(y_third_start)));
     assign head_state[pool] = {1'(pool), 1'b0, 5'd0, $signed({1'b0, origin}), 12'd0, x_first_start, x_second_start,
                                x_third_start, y_start, 12'd0, y_first_start, y_second_start, y_third_start,
-                               distance_start, k, 5'd1 << k, winding, addr};
+                               distances, k, 5'd1 << k, winding, addr};
   end
 
-  // Find each kept word's distance to the edge beside the select
+  // Find each kept word's distances to the edge beside the select
   for (genvar port = 0; port < 3; port++) begin : g_kept_state
     logic [STATE_WIDTH-1:0] word;
     logic [4:0]             slot;
@@ -999,7 +1050,12 @@ module ras_fd_engine #(
     logic [4:0]             left;
     logic                   winding;
     logic [7:0]             addr;
-    logic signed [24:0]     distance_kept;
+    logic [24:0]            edge_scaled;
+    logic [24:0]            y_scaled;
+    logic [24:0]            first_wide;
+    logic [24:0]            second_wide;
+    logic [24:0]            third_wide;
+    logic [99:0]            distances;
     logic [LOAD_WIDTH-1:0]  state;
 
     if (port == 0) begin : g_entry
@@ -1016,10 +1072,20 @@ module ras_fd_engine #(
     assign {kept_pool, x_kept, x_remainder_kept, x_first_kept, x_second_kept, x_third_kept,
             y_kept, y_remainder_kept, y_first_kept, y_second_kept, y_third_kept,
             k, left, winding, addr} = word;
-    assign distance_kept = (25'(13'sd256 - 13'(y_kept)) <<< (5'(k) * 5'd3)) - 25'(y_remainder_kept);
+    // Sum each distance in one adder from the kept position and remainder
+    assign edge_scaled = 25'd256 << (5'(k) * 5'd3);
+    assign y_scaled = 25'($signed(y_kept)) << (5'(k) * 5'd3);
+    assign first_wide = 25'($signed(y_first_kept));
+    assign second_wide = 25'($signed(y_second_kept));
+    assign third_wide = 25'($signed(y_third_kept));
+    assign distances[24:0] = edge_scaled - y_scaled - 25'(y_remainder_kept);
+    assign distances[49:25] = edge_scaled - y_scaled - 25'(y_remainder_kept) - first_wide;
+    assign distances[74:50] = edge_scaled - y_scaled - 25'(y_remainder_kept) - (first_wide <<< 1) - second_wide;
+    assign distances[99:75] = edge_scaled - y_scaled - 25'(y_remainder_kept) - (first_wide <<< 1) - first_wide
+                            - (second_wide <<< 1) - second_wide - third_wide;
     assign state = {kept_pool, 1'b1, slot, $signed({1'b0, x_kept}), x_remainder_kept, x_first_kept, x_second_kept,
                     x_third_kept, 13'(y_kept), y_remainder_kept, y_first_kept, y_second_kept, y_third_kept,
-                    distance_kept, k, left, winding, addr};
+                    distances, k, left, winding, addr};
   end
 
   assign entry_state = g_kept_state[0].state;
@@ -1047,7 +1113,7 @@ module ras_fd_engine #(
   logic [22:0]        load_y_first;
   logic [22:0]        load_y_second;
   logic [17:0]        load_y_third;
-  logic signed [24:0] load_distance;
+  logic [99:0]        load_distance;
   logic [2:0]         load_k;
   logic [4:0]         load_left;
   logic               load_winding;
@@ -1119,7 +1185,7 @@ module ras_fd_engine #(
       y_remainder <= y_remainder_two;
       y_first <= y_first_two;
       y_second <= y_second_two;
-      distance <= distance_two;
+      distance <= {distance_five, distance_four, distance[3:2]};
     end else if (stepping) begin
       x_position <= x_position_next;
       x_remainder <= x_remainder_next;
@@ -1129,7 +1195,7 @@ module ras_fd_engine #(
       y_remainder <= y_remainder_next;
       y_first <= y_first_next;
       y_second <= y_second_next;
-      distance <= distance_next;
+      distance <= {distance_four, distance[3:1]};
     end
   end
 

@@ -2,7 +2,10 @@
 
 module ras_fd_store #(
   parameter int WIDTH = 197,
-  parameter int DEPTH = 18
+  parameter int DEPTH = 18,
+  parameter int K_LOW = 14,
+  parameter int Y_LOW = 17,
+  parameter int Y_HIGH = 102
 ) (
   input  logic             clk,
   input  logic             clk_raster,
@@ -157,6 +160,8 @@ module ras_fd_store #(
   logic [DEPTH-1:0] candidates [SETS];
   logic [4:0]       lowest [SETS];
   logic [4:0]       highest [SETS];
+  logic [DEPTH-1:0] lowest_select [SETS];
+  logic [DEPTH-1:0] highest_select [SETS];
   logic [SETS-1:0]  any;
   logic [SETS-1:0]  several;
 
@@ -181,6 +186,21 @@ module ras_fd_store #(
     end
     assign any[set] = candidates[set] != '0;
     assign several[set] = (candidates[set] & (candidates[set] - 1'b1)) != '0;
+
+    // Decode the same picks, entry 0 when the set is empty
+    for (genvar index = 0; index < DEPTH; index++) begin : g_select
+      if (index == 0) begin : g_first
+        assign lowest_select[set][index] = candidates[set][0] || !any[set];
+        assign highest_select[set][index] = candidates[set] == DEPTH'(1) || !any[set];
+      end else begin : g_other
+        assign lowest_select[set][index] = candidates[set][index] && candidates[set][index-1:0] == '0;
+        if (index == DEPTH - 1) begin : g_last
+          assign highest_select[set][index] = candidates[set][index];
+        end else begin : g_inner
+          assign highest_select[set][index] = candidates[set][index] && candidates[set][DEPTH-1:index+1] == '0;
+        end
+      end
+    end
   end
 
   // Offer the output row's entries if it has any and the next row's otherwise,
@@ -193,6 +213,8 @@ module ras_fd_store #(
   logic       choice_shared [2];
   logic [4:0] choice_index0 [2];
   logic [4:0] choice_index1 [2];
+  logic [DEPTH-1:0] choice_select0 [2];
+  logic [DEPTH-1:0] choice_select1 [2];
 
   for (genvar current = 0; current < 2; current++) begin : g_choice
     localparam int AHEAD = 1 - current;
@@ -202,9 +224,13 @@ module ras_fd_store #(
     assign choice_shared[current] = any[current] ? !several[current] : !several[AHEAD];
     assign choice_index0[current] = any[current] ? lowest[current] : lowest[AHEAD];
     assign choice_index1[current] = any[current] ? highest[current] : highest[AHEAD];
+    assign choice_select0[current] = any[current] ? lowest_select[current] : lowest_select[AHEAD];
+    assign choice_select1[current] = any[current] ? highest_select[current] : highest_select[AHEAD];
   end
 
   logic parity_after;
+  logic [DEPTH-1:0] kept_select0 [3];
+  logic [DEPTH-1:0] kept_select1 [3];
 
   assign parity_after = out_parity ^ fire;
 
@@ -216,9 +242,11 @@ module ras_fd_store #(
       kept_valid0 <= 1'b0;
       kept_next0 <= 1'b0;
       kept_index0 <= 5'd0;
+      kept_select0 <= '{default: DEPTH'(1)};
       kept_valid1 <= 1'b0;
       kept_next1 <= 1'b0;
       kept_index1 <= 5'd0;
+      kept_select1 <= '{default: DEPTH'(1)};
       kept_shared <= 1'b0;
       room_valid0 <= 1'b1;
       room_index0 <= 5'd0;
@@ -231,9 +259,11 @@ module ras_fd_store #(
       kept_valid0 <= choice_valid[parity_after];
       kept_next0 <= choice_next[parity_after];
       kept_index0 <= choice_index0[parity_after];
+      kept_select0 <= '{default: choice_select0[parity_after]};
       kept_valid1 <= choice_valid[parity_after];
       kept_next1 <= choice_next[parity_after];
       kept_index1 <= choice_index1[parity_after];
+      kept_select1 <= '{default: choice_select1[parity_after]};
       kept_shared <= choice_shared[parity_after];
       room_valid0 <= any[FREE];
       room_index0 <= lowest[FREE];
@@ -263,7 +293,21 @@ module ras_fd_store #(
     assign entry[index] = value;
   end
 
-  assign kept_word0 = entry[kept_index0];
-  assign kept_word1 = entry[kept_index1];
+  // Read through the decoded picks, which keeps the index decoder off the read.
+  // The engines sum their distances to the edge from k and the y fields, so
+  // these bits are read through copies of the picks of their own.
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_read
+    localparam int COPY = (bit_index >= K_LOW && bit_index < Y_LOW) ? 0
+                        : (bit_index >= Y_LOW && bit_index <= Y_HIGH) ? 1 : 2;
+
+    logic [DEPTH-1:0] column;
+
+    for (genvar index = 0; index < DEPTH; index++) begin : g_column
+      assign column[index] = entry[index][bit_index];
+    end
+
+    assign kept_word0[bit_index] = |(kept_select0[COPY] & column);
+    assign kept_word1[bit_index] = |(kept_select1[COPY] & column);
+  end
 
 endmodule
