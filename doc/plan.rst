@@ -497,8 +497,17 @@ A stored curve has every control move at most 1024 and N <= 16, so in units of
 2\ :sup:`-(8+3k)` px the first difference is below 2\ :sup:`20`, the second
 below 2\ :sup:`18` and the third below 2\ :sup:`15` in magnitude, and the 23-bit
 sums never wrap. One step moves at most 192 LSB and two steps at most 384, which
-the 10-bit move holds. The y travel of three steps stays below 2\ :sup:`24`, so
+the 10-bit move holds. The y travel of five steps stays below 2\ :sup:`24`, so
 the 25-bit distance holds it.
+
+Each engine keeps the distances to the row's lower edge after 0, 1, 2 and 3
+steps of its state in registers (d0 to d3), so that its end checks are sign and
+zero tests of registers and no adder lies between them and the choice of the
+next visit. A step of one shifts them to d1 to d4 and a step of two to d2 to
+d5, with d4 = d3 - (D1 + 3 D2 + 3 D3) and d5 = d3 - (2 D1 + 7 D2 + 9 D3) from the
+y differences held. A visit loaded from a head register, a store entry or a
+staging register brings its four distances, formed beside the load select from
+its own fields, and a join copies the other engine's registers.
 
 Step j runs from P(j) to P(j+1), with dx = x1 - x0 and dy = y1 - y0 >= 0. Both
 are less than 256 in magnitude. For each step the engine computes (T5)
@@ -830,7 +839,7 @@ step *j* + 1 (lagged). The lagged step runs from the one-step position to the
 two-step position, and its move is the two-step move less the one-step move. An
 engine alone on a visit is normal and advances one step a cycle. A step reaches
 the edge when the distance after it is at most 0, and it crosses the edge when
-its end lies below the row. A step that reaches the edge without crossing it
+that distance is -N\ :sup:`3` or less, so that its end lies below the row. A step that reaches the edge without crossing it
 ends on the edge.
 
 .. list-table:: What an engine holding step *j* sends
@@ -971,8 +980,7 @@ only order the takes, so a wrong count costs cycles and never pixels.
        second cycle from the store
 
 Two paths cross between the engines in one cycle. The join reads the other
-engine's registers through its one- and two-step end checks into this engine's
-load select. The pair start at a row end reads the other engine's registers
+engine's distance registers and flags into this engine's load select. The pair start at a row end reads the other engine's registers
 through its step adders, write-back select and rebase into this engine's load
 select, the path of an engine's own row-end load with the wire between the
 engines added. The engine-1 choice after engine 0's take is a third, short
