@@ -57,30 +57,30 @@ the engines share one row). The tile is planned at 22,000 cells and the top at
      - Registers the input stream and passes records, configuration packets and
        markers on in stream order
      - 800
-     - 659
+     - 664
    * - Contour decoder
      - top
      - B-spline conversion, halving into monotone pieces, orientation, contract
        checks, step count, split
      - 15,500
-     - 15,061
+     - 15,528
    * - Curve lists and forward-difference engines (2)
      - top
      - Bucket table port and the open band's bucket words, free bitmaps,
        insertion and its write queues, raster sequencer, settings control, list
        walk, shared state store, stepping, row clip, slopes, lane output
      - 37,500
-     - 36,959
+     - 53,051
    * - Reorder
      - top
      - Gather of tile rows, band buffer, reader, output queue, raster hold
      - 3,000
-     - 2,987
+     - 2,997
    * - Passing bus, reset, status
      - top
      - Entry and exit registers, reset copies, status outputs
      - 3,200
-     - 3,171
+     - 3,068
    * - Coverage units (2)
      - tile
      - Column split, area and cover of each piece
@@ -108,31 +108,40 @@ the engines share one row). The tile is planned at 22,000 cells and the top at
      - 873
 
 The tile has 19,432 cells (3,244 um\ :sup:`2`) against its plan of 22,000. At
-synthesis the top has 58,837 cells (58,682 without buffers and ties, the count
-of sign-off's size check) and 16,677 registers besides its 15 macros, against
-its plan of 60,000. The requirements estimate 16,000 cells of top logic. The
-top's plan is larger because of the function that the requirements ask of it,
-and four things make the difference. The run records Top cells and buffers,
+synthesis the top has 75,323 cells and 18,331 registers besides its 15
+macros, against its plan of 60,000 and the sign-off limit of 120,000. Release
+1.0.1 had 58,837. The paired engines (section Curve lists and raster,
+subsection Paired engines) add 16,092 cells and 1,650 registers to the curve
+unit: the two-step update and lagged step of both engines, the head register
+of each pool, two more queue slots a pool, two more store entries, the
+distance registers that keep the end checks off the adders (section Step
+points) and the selects between the engines. The other units moved by under
+500 cells between the two netlists.
+
+The requirements estimate 16,000 cells of top logic. The top's plan is larger
+because of the function that the requirements ask of it, and four things make
+the difference. The run records Top cells and buffers,
 Halving step without a stack and Curve unit throughput for rows of up to 16
 steps give the figures.
 
 - The contour decoder draws every record. It registers a whole record in each
   of its ten stages so that it can take an item every cycle and meet the clock,
-  and its halving step walks the halving tree with one piece held (15,061 cells
+  and its halving step walks the halving tree with one piece held (15,528 cells
   and 3,026 registers, 396 of them in the halving step).
-- The engines keep continuing curves in one shared store of 16 entries of 197
-  bits (3,152 registers, and 406 that stage its write-backs, 8,091 cells with
-  its flags and multiplexers). It keeps continuing curves off the pool ports
-  and lets either engine step any kept curve, which rows of 16 steps in 8
-  cycles need (section Throughput).
+- The engines keep continuing curves in one shared store of 18 entries of 197
+  bits (3,546 registers). At release 1.0.1 the store had 16 entries, 3,152
+  registers and 406 that staged its write-backs, 8,091 cells with its flags and
+  multiplexers. It keeps continuing curves off the pool ports and lets either
+  engine step any kept curve, which rows of 16 steps in 8 cycles need (section
+  Throughput).
 - The write queues hold 9 entries of 139 bits for each pool (2,502 registers)
   and a staging register of 141 bits, so that insertions take only the pool
-  cycles that the raster leaves idle. The curve unit has 36,959 cells and
-  11,799 registers in all.
+  cycles that the raster leaves idle. The curve unit has 53,051 cells and
+  13,449 registers in all.
 - Every register keeps the polarity of the RTL, and the flip-flops that have a
   scan twin have an inverted output only. Inverters restore the polarity behind
   the registers whose readers need it (6,896 of the 12,312 buffers and
-  inverters of the netlist, of which 154 are buffers).
+  inverters of the release 1.0.1 netlist, of which 154 are buffers).
 
 The passing bus, reset and status row holds 536 registers, the 514 inverters
 behind the passing bus registers, and inverters of unit outputs that leave
@@ -2116,7 +2125,10 @@ the tiles).
 Sign-off status
 ===============
 
-Both levels are signed off in release 1.0.1. The whole sign-off of the routed
+Both levels are signed off in release 1.0.1, whose RTL has the engines of the
+known limits. The paired engines of section Curve lists and raster are not
+signed off: their top misses setup by 156.6 ps on an engine's distance update
+(run record Paired engines). In release 1.0.1 the whole sign-off of the routed
 tile gives SIGNOFF PASS with +14.3 ps of setup and +7.2 ps of hold in the worst
 mode and corner, DRC and LVS clean beyond the classes that stock blocks break,
 and a static IR drop of 0.38%. The whole sign-off of the routed top gives

@@ -411,6 +411,17 @@ figures are estimates. The sign-off figures of both levels are also kept in
      - 0
      - 0 beyond stock blocks
      - as the row above
+   * - ``paired_engines``
+     - top
+     - unit tests of the paired engines; top through the flow in the frozen
+       outline; sign-off's slack and electrical checks alone, SIGNOFF FAIL on
+       setup
+     - -156.6 ps
+     - -9,378 ps
+     - +0.012 ps
+     - 0
+     - 0 (router)
+     - 75,323 cells at synthesis, 102,406 placed
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are
