@@ -308,7 +308,7 @@ module ras_curve_unit (
   logic [1:0]   spill_cross;
   logic [7:0]   spill_cross_entry [2];
   logic [1:0]   spill_cross_parity;
-  logic [306:0] share_state [2];
+  logic [356:0] share_state [2];
   logic [1:0]   joinable;
   logic [1:0]   goes_on;
   logic [1:0]   joined;

@@ -79,8 +79,8 @@ module ras_fd_engine #(
   input  logic [7:0]   partner_spill_entry,
   input  logic         partner_spill_parity,
 
-  output logic [306:0] share_state,
-  input  logic [306:0] partner_state,
+  output logic [356:0] share_state,
+  input  logic [356:0] partner_state,
   output logic         joinable,
   input  logic         partner_joinable,
   output logic         goes_on,
@@ -113,7 +113,7 @@ module ras_fd_engine #(
   localparam int DIVIDER_STAGES = (16 + DIVIDER_BITS - 1) / DIVIDER_BITS;
   localparam int OUT_STAGES = DIVIDER_STAGES + 3;
   localparam int STATE_WIDTH = 197;
-  localparam int LOAD_WIDTH = 307;
+  localparam int LOAD_WIDTH = 357;
   localparam int HEAD_WIDTH = 195;
 
   localparam logic [1:0] READ_NEW = 2'd0;
@@ -623,6 +623,20 @@ module ras_fd_engine #(
             start - ((first_wide <<< 1) + second_wide), start - first_wide, start};
   endfunction
 
+  // Find the y travel of steps 3 and 4 of a state, D1 + j D2 + j (j - 1) / 2 D3
+  function automatic logic [49:0] travels_ahead(input logic [22:0] first, input logic [22:0] second,
+                                                input logic [22:0] third);
+    logic [24:0] first_wide;
+    logic [24:0] second_wide;
+    logic [24:0] third_wide;
+
+    first_wide = 25'($signed(first));
+    second_wide = 25'($signed(second));
+    third_wide = 25'($signed(third));
+    return {first_wide + (second_wide <<< 2) + (third_wide <<< 2) + (third_wide <<< 1),
+            first_wide + (second_wide <<< 1) + second_wide + (third_wide <<< 1) + third_wide};
+  endfunction
+
   function automatic logic reaches(input logic [24:0] value);
     return value[24] || value == 25'd0;
   endfunction
@@ -656,6 +670,7 @@ module ras_fd_engine #(
   logic [22:0] y_second;
   logic [22:0] y_third;
   logic [3:0][24:0] distance;
+  logic [1:0][24:0] travel;
   logic [2:0]  step_k;
   logic        step_winding;
   logic [7:0]  step_addr;
@@ -721,13 +736,13 @@ module ras_fd_engine #(
   );
 
   // The registers hold the distance to the row's lower edge after none to
-  // three steps, in 1/N^3 of 1/256 px, so the end checks read flops. Stepping
-  // moves them on by one or two steps with the travel from step 3.
-  logic [24:0] y_first_wide;
+  // three steps, in 1/N^3 of 1/256 px, so the end checks read flops. Beside
+  // them are the y travels of steps 3 and 4, so stepping the distances on by
+  // one or two steps takes a sum of at most three registers.
   logic [24:0] y_second_wide;
   logic [24:0] y_third_wide;
-  logic [24:0] travel_four;
   logic [24:0] travel_five;
+  logic [24:0] travel_six;
   logic [24:0] distance_four;
   logic [24:0] distance_five;
   logic        reach_one;
@@ -736,14 +751,12 @@ module ras_fd_engine #(
   logic        cross_one;
   logic        cross_two;
 
-  assign y_first_wide = 25'($signed(y_first));
   assign y_second_wide = 25'($signed(y_second));
   assign y_third_wide = 25'($signed(y_third));
-  assign travel_four = y_first_wide + (y_second_wide <<< 1) + y_second_wide + (y_third_wide <<< 1) + y_third_wide;
-  assign travel_five = (y_first_wide <<< 1) + (y_second_wide <<< 3) - y_second_wide + (y_third_wide <<< 3)
-                     + y_third_wide;
-  assign distance_four = distance[3] - travel_four;
-  assign distance_five = distance[3] - travel_five;
+  assign travel_five = travel[1] + y_second_wide + (y_third_wide <<< 2);
+  assign travel_six = travel[1] + (y_second_wide <<< 1) + (y_third_wide <<< 3) + y_third_wide;
+  assign distance_four = distance[3] - travel[0];
+  assign distance_five = distance[3] - travel[0] - travel[1];
   assign reach_one = reaches(distance[1]);
   assign reach_two = reaches(distance[2]);
   assign reach_three = reaches(distance[3]);
@@ -857,6 +870,7 @@ module ras_fd_engine #(
   logic [24:0]        rebase;
   logic [5:0][24:0]   rebased_distance;
   logic [99:0]        keep_distance;
+  logic [49:0]        keep_travel;
 
   assign keep_left = step_left - 5'(keep_level);
   assign rebased_y = keep_y - 13'sd256;
@@ -867,23 +881,32 @@ module ras_fd_engine #(
   assign rebased_distance[1] = distance[1] + rebase;
   assign rebased_distance[2] = distance[2] + rebase;
   assign rebased_distance[3] = distance[3] + rebase;
-  assign rebased_distance[4] = distance[3] + rebase - travel_four;
-  assign rebased_distance[5] = distance[3] + rebase - travel_five;
+  assign rebased_distance[4] = distance[3] + rebase - travel[0];
+  assign rebased_distance[5] = distance[3] + rebase - travel[0] - travel[1];
 
   always_comb begin
     case (keep_level)
-      2'd0: keep_distance = rebased_distance[3:0];
-      2'd1: keep_distance = rebased_distance[4:1];
-      default: keep_distance = rebased_distance[5:2];
+      2'd0: begin
+        keep_distance = rebased_distance[3:0];
+        keep_travel = travel;
+      end
+      2'd1: begin
+        keep_distance = rebased_distance[4:1];
+        keep_travel = {travel_five, travel[1]};
+      end
+      default: begin
+        keep_distance = rebased_distance[5:2];
+        keep_travel = {travel_six, travel_five};
+      end
     endcase
   end
 
   assign carry_state = {step_pool, step_held, step_slot, keep_x_position, keep_x_remainder, keep_x_first,
                         keep_x_second, x_third[17:0], rebased_y, keep_y_remainder, keep_y_first, keep_y_second,
-                        y_third[17:0], keep_distance, step_k, keep_left, step_winding, step_addr};
+                        y_third[17:0], keep_distance, keep_travel, step_k, keep_left, step_winding, step_addr};
   assign register_state = {step_pool, step_held, step_slot, x_position, x_remainder, x_first, x_second,
                            x_third[17:0], y_position, y_remainder, y_first, y_second, y_third[17:0], distance,
-                           step_k, step_left, step_winding, step_addr};
+                           travel, step_k, step_left, step_winding, step_addr};
   assign push_state = {step_pool, keep_x_position[16:0], keep_x_remainder, keep_x_first, keep_x_second,
                        x_third[17:0], rebased_y[9:0], keep_y_remainder, keep_y_first, keep_y_second,
                        y_third[17:0], step_k, keep_left, step_winding, step_addr};
@@ -1021,17 +1044,19 @@ module ras_fd_engine #(
     logic                  winding;
     logic [7:0]            addr;
     logic [99:0]           distances;
+    logic [49:0]           travels;
 
     assign word = (pool == int'(POOL)) ? head_word : other_head_word;
     assign {origin, x_first_start, x_second_start, x_third_start, y_start, y_first_start, y_second_start,
             y_third_start, distance_start, k, winding, addr} = word;
     assign distances = distances_ahead(distance_start, y_first_start, y_second_start, 23'($signed(y_third_start)));
+    assign travels = travels_ahead(y_first_start, y_second_start, 23'($signed(y_third_start)));
     assign head_state[pool] = {1'(pool), 1'b0, 5'd0, $signed({1'b0, origin}), 12'd0, x_first_start, x_second_start,
                                x_third_start, y_start, 12'd0, y_first_start, y_second_start, y_third_start,
-                               distances, k, 5'd1 << k, winding, addr};
+                               distances, travels, k, 5'd1 << k, winding, addr};
   end
 
-  // Find each kept word's distances to the edge beside the select
+  // Find each kept word's distances to the edge and travels beside the select
   for (genvar port = 0; port < 3; port++) begin : g_kept_state
     logic [STATE_WIDTH-1:0] word;
     logic [4:0]             slot;
@@ -1056,6 +1081,7 @@ module ras_fd_engine #(
     logic [24:0]            second_wide;
     logic [24:0]            third_wide;
     logic [99:0]            distances;
+    logic [49:0]            travels;
     logic [LOAD_WIDTH-1:0]  state;
 
     if (port == 0) begin : g_entry
@@ -1083,9 +1109,10 @@ module ras_fd_engine #(
     assign distances[74:50] = edge_scaled - y_scaled - 25'(y_remainder_kept) - (first_wide <<< 1) - second_wide;
     assign distances[99:75] = edge_scaled - y_scaled - 25'(y_remainder_kept) - (first_wide <<< 1) - first_wide
                             - (second_wide <<< 1) - second_wide - third_wide;
+    assign travels = travels_ahead(y_first_kept, y_second_kept, 23'($signed(y_third_kept)));
     assign state = {kept_pool, 1'b1, slot, $signed({1'b0, x_kept}), x_remainder_kept, x_first_kept, x_second_kept,
                     x_third_kept, 13'(y_kept), y_remainder_kept, y_first_kept, y_second_kept, y_third_kept,
-                    distances, k, left, winding, addr};
+                    distances, travels, k, left, winding, addr};
   end
 
   assign entry_state = g_kept_state[0].state;
@@ -1114,6 +1141,7 @@ module ras_fd_engine #(
   logic [22:0]        load_y_second;
   logic [17:0]        load_y_third;
   logic [99:0]        load_distance;
+  logic [49:0]        load_travel;
   logic [2:0]         load_k;
   logic [4:0]         load_left;
   logic               load_winding;
@@ -1121,7 +1149,7 @@ module ras_fd_engine #(
 
   assign {load_pool, load_held, load_slot, load_x_position, load_x_remainder, load_x_first, load_x_second,
           load_x_third, load_y_position, load_y_remainder, load_y_first, load_y_second, load_y_third,
-          load_distance, load_k, load_left, load_winding, load_addr} = load_state;
+          load_distance, load_travel, load_k, load_left, load_winding, load_addr} = load_state;
 
   always_ff @(posedge clk_raster) begin
     if (!rst_n) begin
@@ -1174,6 +1202,7 @@ module ras_fd_engine #(
       y_second <= load_y_second;
       y_third <= 23'($signed(load_y_third));
       distance <= load_distance;
+      travel <= load_travel;
       step_winding <= load_winding;
       step_addr <= load_addr;
     end else if (stepping && pair) begin
@@ -1186,6 +1215,7 @@ module ras_fd_engine #(
       y_first <= y_first_two;
       y_second <= y_second_two;
       distance <= {distance_five, distance_four, distance[3:2]};
+      travel <= {travel_six, travel_five};
     end else if (stepping) begin
       x_position <= x_position_next;
       x_remainder <= x_remainder_next;
@@ -1196,6 +1226,7 @@ module ras_fd_engine #(
       y_first <= y_first_next;
       y_second <= y_second_next;
       distance <= {distance_four, distance[3:1]};
+      travel <= {travel_five, travel[1]};
     end
   end
 
