@@ -57,30 +57,30 @@ the engines share one row). The tile is planned at 22,000 cells and the top at
      - Registers the input stream and passes records, configuration packets and
        markers on in stream order
      - 800
-     - 664
+     - 658
    * - Contour decoder
      - top
      - B-spline conversion, halving into monotone pieces, orientation, contract
        checks, step count, split
      - 15,500
-     - 15,528
+     - 14,934
    * - Curve lists and forward-difference engines (2)
      - top
      - Bucket table port and the open band's bucket words, free bitmaps,
        insertion and its write queues, raster sequencer, settings control, list
        walk, shared state store, stepping, row clip, slopes, lane output
      - 37,500
-     - 53,051
+     - 54,383
    * - Reorder
      - top
      - Gather of tile rows, band buffer, reader, output queue, raster hold
      - 3,000
-     - 2,997
+     - 2,984
    * - Passing bus, reset, status
      - top
      - Entry and exit registers, reset copies, status outputs
      - 3,200
-     - 3,068
+     - 3,214
    * - Coverage units (2)
      - tile
      - Column split, area and cover of each piece
@@ -108,15 +108,15 @@ the engines share one row). The tile is planned at 22,000 cells and the top at
      - 873
 
 The tile has 19,432 cells (3,244 um\ :sup:`2`) against its plan of 22,000. At
-synthesis the top has 75,323 cells and 18,331 registers besides its 15
+synthesis the top has 76,188 cells and 18,431 registers besides its 15
 macros, against its plan of 60,000 and the sign-off limit of 120,000. Release
 1.0.1 had 58,837. The paired engines (section Curve lists and raster,
-subsection Paired engines) add 16,092 cells and 1,650 registers to the curve
+subsection Paired engines) add 17,424 cells and 1,750 registers to the curve
 unit: the two-step update and lagged step of both engines, the head register
 of each pool, two more queue slots a pool, two more store entries, the
 distance registers that keep the end checks off the adders (section Step
 points) and the selects between the engines. The other units moved by under
-500 cells between the two netlists.
+600 cells between the two netlists.
 
 The requirements estimate 16,000 cells of top logic. The top's plan is larger
 because of the function that the requirements ask of it, and four things make
@@ -126,7 +126,7 @@ steps give the figures.
 
 - The contour decoder draws every record. It registers a whole record in each
   of its ten stages so that it can take an item every cycle and meet the clock,
-  and its halving step walks the halving tree with one piece held (15,528 cells
+  and its halving step walks the halving tree with one piece held (14,934 cells
   and 3,026 registers, 396 of them in the halving step).
 - The engines keep continuing curves in one shared store of 18 entries of 197
   bits (3,546 registers). At release 1.0.1 the store had 16 entries, 3,152
@@ -136,8 +136,8 @@ steps give the figures.
   Throughput).
 - The write queues hold 9 entries of 139 bits for each pool (2,502 registers)
   and a staging register of 141 bits, so that insertions take only the pool
-  cycles that the raster leaves idle. The curve unit has 53,051 cells and
-  13,449 registers in all.
+  cycles that the raster leaves idle. The curve unit has 54,383 cells and
+  13,549 registers in all.
 - Every register keeps the polarity of the RTL, and the flip-flops that have a
   scan twin have an inverted output only. Inverters restore the polarity behind
   the registers whose readers need it (6,896 of the 12,312 buffers and
@@ -513,10 +513,13 @@ Each engine keeps the distances to the row's lower edge after 0, 1, 2 and 3
 steps of its state in registers (d0 to d3), so that its end checks are sign and
 zero tests of registers and no adder lies between them and the choice of the
 next visit. A step of one shifts them to d1 to d4 and a step of two to d2 to
-d5, with d4 = d3 - (D1 + 3 D2 + 3 D3) and d5 = d3 - (2 D1 + 7 D2 + 9 D3) from the
-y differences held. A visit loaded from a head register, a store entry or a
-staging register brings its four distances, formed beside the load select from
-its own fields, and a join copies the other engine's registers.
+d5. The y move of step *j* + *m* is the first difference *m* steps on, F\ :sub:`m`
+= D1 + *m* D2 + C(*m*, 2) D3, and each engine keeps F3 and F4 in registers too,
+so that d4 = d3 - F3 and d5 = d3 - F3 - F4. A step of one moves them to F4 and
+F4 + D2 + 4 D3, a step of two to F4 + D2 + 4 D3 and F4 + 2 D2 + 9 D3. A visit
+loaded from a head register, a store entry or a staging register brings its
+distances and travels, formed beside the load select from its own fields, and
+a join copies the other engine's registers.
 
 Step j runs from P(j) to P(j+1), with dx = x1 - x0 and dy = y1 - y0 >= 0. Both
 are less than 256 in magnitude. For each step the engine computes (T5)
@@ -1303,7 +1306,8 @@ each band is not counted in either ``dr3`` case, because the input may bring the
 band's marker after the raster could start the band, which the paced input does
 by design. The random case classifies each row by the conditions above, from
 the model's steps per row and a replay of the pool rule, and checks every row
-that meets them.
+that meets them. The run record Paired engines gives each case's row times
+before and after the paired engines.
 
 .. list-table:: Throughput cases of the curve unit's test
    :header-rows: 1
@@ -2127,8 +2131,8 @@ Sign-off status
 
 Both levels are signed off in release 1.0.1, whose RTL has the engines of the
 known limits. The paired engines of section Curve lists and raster are not
-signed off: their top misses setup by 156.6 ps on an engine's distance update
-(run record Paired engines). In release 1.0.1 the whole sign-off of the routed
+signed off: their top misses setup by 81.4 ps on engine 1's choice of the next
+visit into the store's registered choice (run record Paired engines). In release 1.0.1 the whole sign-off of the routed
 tile gives SIGNOFF PASS with +14.3 ps of setup and +7.2 ps of hold in the worst
 mode and corner, DRC and LVS clean beyond the classes that stock blocks break,
 and a static IR drop of 0.38%. The whole sign-off of the routed top gives

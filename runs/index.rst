@@ -416,12 +416,12 @@ figures are estimates. The sign-off figures of both levels are also kept in
      - unit tests of the paired engines; top through the flow in the frozen
        outline; sign-off's slack and electrical checks alone, SIGNOFF FAIL on
        setup
-     - -156.6 ps
-     - -9,378 ps
-     - +0.012 ps
+     - -81.4 ps (-156.6 ps before the registered travels)
+     - -5,516 ps
+     - +5.8 ps
      - 0
      - 0 (router)
-     - 75,323 cells at synthesis, 102,406 placed
+     - 76,188 cells at synthesis, 110,340 placed
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are

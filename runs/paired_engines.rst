@@ -33,8 +33,8 @@ added from the specification: ``late_seven``, ``visits_556``, ``one_visit``,
 rows timed in unheld cycles. Each case checks every row that the Throughput
 conditions cover, not only its pattern rows, from a replay of the pool rule and
 the band budgets. The figures before are from the same cases on the RTL of
-release 1.0.1, after are from commit 6975f15 (``make unit``, 34 s for every
-unit test).
+release 1.0.1, after are from commits 6975f15 and 22653fc, whose results are byte-identical
+(``make unit``, 34 s for every unit test).
 
 .. list-table:: Row times of the pattern rows, cycles (count of rows)
    :header-rows: 1
@@ -120,78 +120,92 @@ timing.
 
 .. list-table:: Top through the flow in the frozen outline
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Stage
      - Release 1.0.1
      - First paired netlist
      - Registered distances
+     - Registered travels
    * - Synthesis, cells
      - 58,837
      - 69,340
      - 75,323
+     - 76,188
    * - Synthesis estimate
      - about -170 ps
      - -452 ps
      - -165 ps
+     - -274 ps
    * - Placement, setup WNS and TNS
      -
      - -398 ps, -139 ns
      - -465 ps, -29.9 ns
+     - -355 ps, -24.9 ns
    * - Clock tree
      -
      -
      - -112 ps, -8.1 ns
+     - -99 ps, -9.2 ns
    * - Global route
      -
      -
      - -187 ps, -21.9 ns, 550 endpoints
+     - -136 ps, -29.0 ns
    * - Detailed route, extracted
      - met
      -
      - -167 ps, -10.8 ns, hold -0.3 ps, 0 DRC
+     - -92.2 ps, -7.4 ns, hold +5.9 ps, 0 DRC
    * - Routed cells without fill, taps and macros
      - 82,583
      -
      - 102,406
+     - 110,340
 
-The placement figure is set by ``rst_n`` paths with ideal clocks, which the
-clock tree brings to -112 ps. After global routing the worst path is again an
-engine's own step: ``y_second`` through the four- and five-step distance sums
-(d4 = d3 - (D1 + 3 D2 + 3 D3), d5 = d3 - (2 D1 + 7 D2 + 9 D3)) and the stride
-select into the distance registers, 1,187 ps for a 1,000 ps period. The
-router's timer gives -167 ps after detailed routing. The layout is not closed,
-so neither level was given to sign-off as a whole run on this RTL.
+The placement figures are set by ``rst_n`` paths with ideal clocks, which the
+clock tree brings to about -100 ps. With the registered distances, the worst
+path after global routing was again an engine's own step: ``y_second`` through
+the four- and five-step distance sums (d4 = d3 - (D1 + 3 D2 + 3 D3), d5 = d3 -
+(2 D1 + 7 D2 + 9 D3)) and the stride select into the distance registers, 1,187
+ps for a 1,000 ps period. Sign-off's slack check on that layout gave -156.6 ps
+on the same path, 191 of 42,766 endpoints and -9.378 ns in all, with hold at
++0.012 ps and the electrical limits passing.
+
+The y move of step j + k is the first difference k steps on, so registers for
+the first differences three and four steps ahead (F3, F4) turn d4 and d5 into
+sums of two and three registers (section Step points). Row times and lane
+parts stayed byte-identical in every unit-test case. The synthesis estimate
+read worse (-274 ps, and two rewrites of the same logic gave -317 and -320 ps),
+because it does not rank such changes while the clock is out of its reach, so
+the change was judged at global routing, where it gained 51 ps of WNS, and
+kept after detailed routing gave -92.2 ps against -167.4 ps. Its worst path
+after global routing runs from engine 1's queue pointer through the choice of
+the next visit into the store's registered choice (``kept_select1``), 1,136 ps.
 
 Sign-off of timing
 ------------------
 
-The routed top was judged for timing and electrical limits alone::
+The routed top with the registered travels was judged for timing and
+electrical limits alone, on a build of the same RTL in a separate folder::
 
-    signoff run signoff/top.toml --only slack,electrical -j 4 --out build/signoff/top-timing-pair
+    signoff run signoff/top.toml --only slack,electrical -j 4 --out build/signoff/top-timing-fstep
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 976 s
-   FAIL  slack        35 of 36 items passed, 977 s
-           fail setup/func/SS: -0.15659 ns (at least 0), u_curves.g_engine[0].u_engine.y_second[0]$_DFFE_PP_/QN to u_curves.g_engine[0].u_engine.distance[99]$_DFFE_PP_/D; 191 of 42766 endpoints miss, by 9.378 ns in all
-   figures: period_ns=1 setup_slack_ns=-0.15659 hold_slack_ns=1.2e-05
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        35 of 36 items passed, 886 s
+           fail setup/func/SS: -0.081363 ns (at least 0), u_curves.g_engine[1].u_engine.queue_read[0]$_SDFFE_PP0P_/QN to u_curves.u_store.kept_shared$_SDFFE_PP0P_/D; 168 of 42989 endpoints miss, by 5.516 ns in all
+   figures: period_ns=1 setup_slack_ns=-0.081363 hold_slack_ns=0.005793
 
-Hold passes at +0.012 ps, the electrical limits pass, and setup misses by
-156.6 ps on the same engine path that the router's timer gives. The top is
-therefore not given to a whole sign-off run on this RTL, and release 1.0.1
-stays the signed-off release.
-
-One way to take the four- and five-step sums off the distance update was tried
-and not kept. The y move of step j + k is the first difference k steps on, so
-registers for the first differences three and four steps ahead turn d4 and d5
-into sums of two and three registers. Row times and lane parts stayed identical
-in every unit-test case, but the synthesis estimate went from -165 ps to -274
-ps (76,188 cells), with the worst paths moving to the store's choice and the
-kept word's distance sums, and two rewrites of the same logic gave -317 and
--320 ps. The estimate does not rank such changes while the clock is out of its
-reach, so the next attempt has to be judged at global routing.
+Setup misses by 81.4 ps on 168 endpoints, -5.516 ns in all (against -156.6 ps,
+191 endpoints and -9.378 ns with the registered distances alone), on engine
+1's queue pointer into the store's registered choice. Hold passes at +5.8 ps
+and the electrical limits pass. The top is therefore not given to a whole sign-off run on this
+RTL, and release 1.0.1 stays the signed-off release. The paths that remain are
+the choice of the next visit and the store's registered choice behind it, which
+the next attempt has to shorten and judge at global routing.
 
 Not run on this RTL: the whole sign-off of either level, flat timing, the scan
-and four-state checks, the hand-off views and ``make equiv-placed-tile`` beyond
-the landing checks (the tile is unchanged).
+and four-state checks, the hand-off views and the picture (the tile is
+unchanged, and the picture stays that of release 1.0.1).
