@@ -476,8 +476,9 @@ after a spill, and always starts at step 0. A curve visits at most 13 rows, so
 the start row is recovered from the raster row and its value mod 16.
 
 The engines keep continuing curves in one shared state store of 18 entries. An
-entry holds 197 bits: position, remainder and three differences of each axis,
-k, steps left, winding, pool entry and pool.
+entry holds 222 bits: position, remainder and three differences of each axis,
+k, steps left, winding, pool entry and pool, and the distance to the row's lower
+edge after three steps.
 
 .. list-table:: Bucket word
    :header-rows: 1

@@ -128,8 +128,8 @@ steps give the figures.
   of its ten stages so that it can take an item every cycle and meet the clock,
   and its halving step walks the halving tree with one piece held (14,934 cells
   and 3,026 registers, 396 of them in the halving step).
-- The engines keep continuing curves in one shared store of 18 entries of 197
-  bits (3,546 registers). At release 1.0.1 the store had 16 entries, 3,152
+- The engines keep continuing curves in one shared store of 18 entries of 222
+  bits (3,996 registers). At release 1.0.1 the store had 16 entries, 3,152
   registers and 406 that staged its write-backs, 8,091 cells with its flags and
   multiplexers. It keeps continuing curves off the pool ports and lets either
   engine step any kept curve, which rows of 16 steps in 8 cycles need (section
@@ -453,16 +453,17 @@ S(j) is N\ :sup:`3` times the offset from C0 of the exact Bezier point at t =
 j/N, so P(0) = C0 and P(N) = C3 exactly, and consecutive curves of a contour
 meet at the same point.
 
-An engine starts a curve at step 0 from the differences D1 = a + b N + c
-N\ :sup:`2`, D2 = 6 a + 2 b N and D3 = 6 a, which need only shifts and adds. It
+An engine starts a curve at step 0 from the differences D1 = a + b N + c N\
+:sup:`2`, D2 = 6 a + 2 b N and D3 = 6 a, which need only shifts and adds. It
 keeps each axis as a position in 1/256 px and a remainder of 3k bits, and adds
 the differences once a step, so every step point is the exact P(j) truncated
 once. When a curve continues into the next row, this state (position, remainder
 and differences of both axes, k, steps left, winding, pool entry and pool, 197
-bits) goes into the shared state store. Nothing is written back to the pool and
-nothing is truncated between rows. The first plan wrote a truncated difference
-state back to the pool after each row, which moved the curve's end and left
-contours open (design review, S4).
+bits, with the distance d3 of the next paragraph, 25 bits) goes into the shared
+state store. Nothing is written back to the pool and nothing is truncated
+between rows. The first plan wrote a truncated difference state back to the pool
+after each row, which moved the curve's end and left contours open (design
+review, S4).
 
 An engine of a pair (section Curve lists and raster, subsection Paired engines)
 advances two steps a cycle. The state *m* steps on is a closed form of the
@@ -519,7 +520,10 @@ so that d4 = d3 - F3 and d5 = d3 - F3 - F4. A step of one moves them to F4 and
 F4 + D2 + 4 D3, a step of two to F4 + D2 + 4 D3 and F4 + 2 D2 + 9 D3. A visit
 loaded from a head register, a store entry or a staging register brings its
 distances and travels, formed beside the load select from its own fields, and
-a join copies the other engine's registers.
+a join copies the other engine's registers. A store entry and a staging
+register also hold d3 as the engine that wrote the curve back found it, rebased
+to the next row, since its sum of eight terms would be the longest path of a
+store read.
 
 Step j runs from P(j) to P(j+1), with dx = x1 - x0 and dy = y1 - y0 >= 0. Both
 are less than 256 in magnitude. For each step the engine computes (T5)
@@ -702,13 +706,13 @@ row once the word of the row's last curve is in the queue, and a read in flight
 or a word caught under the hold still counts as a curve of its row.
 
 A curve that continues into the next row is kept in a state store that both
-engines share. It has 18 entries of 197 bits, the stepping state and the curve's
-pool. A new curve that continues takes a free entry. The entry stays held while
-the curve is stepped in later rows, and each visit that continues writes the
-state back in place, so a kept curve never needs a new entry, whichever engine
-steps it. The entry is freed with the curve's pool entry in the cycle of its
-last step. The free bitmap of each pool takes a release from each engine in a
-cycle.
+engines share. It has 18 entries of 222 bits, the stepping state, the curve's
+pool and its distance d3 (section Step points). A new curve that continues takes
+a free entry. The entry stays held while the curve is stepped in later rows, and
+each visit that continues writes the state back in place, so a kept curve never
+needs a new entry, whichever engine steps it. The entry is freed with the
+curve's pool entry in the cycle of its last step. The free bitmap of each pool
+takes a release from each engine in a cycle.
 
 Besides its state, each entry has three flags:
 
@@ -962,14 +966,19 @@ In every case y is rebased by -256 and the distance by +256 N\ :sup:`3`.
 
 When both engines come free in one cycle, engine 0 chooses first, and engine 1
 takes the next source on its list that engine 0 does not take. A source that is
-the only one left goes to both, as a pair start. Each pool counts the new curves
-of the output row, and of the next row, that are still to be taken. A count is
-loaded from the bucket word's count when the walk starts the row and falls by
-one at every take of that pool's head for the row, by either engine. A count of
-127 means unknown and does not fall. Taking the pool with more curves left first
-lets both pools run out together, so that neither engine waits at the row's end
-for the other pool's head register, which brings one curve a cycle. The counts
-only order the takes, so a wrong count costs cycles and never pixels.
+the only one left goes to both, as a pair start. Engine 0 takes at most one
+source, so engine 1 forms its pick for each source that engine 0 could take, and
+for none, beside engine 0's pick, and engine 0's choice only selects among them;
+the two picks are not in series. The row end is among the latest signals of a
+cycle, so each engine also forms its picks both for a cycle inside the row and
+for a row-end cycle, and the row end selects between them. Each pool counts the
+new curves of the output row, and of the next row, that are still to be taken. A
+count is loaded from the bucket word's count when the walk starts the row and
+falls by one at every take of that pool's head for the row, by either engine. A
+count of 127 means unknown and does not fall. Taking the pool with more curves
+left first lets both pools run out together, so that neither engine waits at the
+row's end for the other pool's head register, which brings one curve a cycle.
+The counts only order the takes, so a wrong count costs cycles and never pixels.
 
 .. list-table:: Cycles of each step of the mechanism
    :header-rows: 1
@@ -1908,6 +1917,17 @@ below the fastest clock-to-output of the flops in use (24 ps, SLVT at FF).
      - One engine's state registers through its one- and two-step adders, end
        checks and write-back select to its own or the other engine's load
        select, with the wire between the engines
+   * - Row end to the store's choice
+     - 970 ps
+     - Both engines' end checks to the row end, which selects among picks
+       formed ahead (inside the row and at a row end, and in engine 1 for each
+       source that engine 0 can take), then the takes through the store's
+       choice to the choice registers
+   * - Store read
+     - 970 ps
+     - Choice registers through the read, the distance sums d0 to d2 and the
+       load select to the state registers; d3, the longest sum, is kept in the
+       entry
    * - Accumulator
      - 700 ps
      - Lane register copied for each group of 8 columns, then the add of each

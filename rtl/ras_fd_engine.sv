@@ -39,19 +39,19 @@ module ras_fd_engine #(
   input  logic [4:0]   kept_index,
   input  logic         kept_shared,
   input  logic         kept_pending,
-  input  logic [196:0] kept_word,
+  input  logic [221:0] kept_word,
   input  logic [1:0]   staged_valid,
   input  logic [4:0]   staged_index0,
   input  logic [4:0]   staged_index1,
-  input  logic [196:0] staged_word0,
-  input  logic [196:0] staged_word1,
+  input  logic [221:0] staged_word0,
+  input  logic [221:0] staged_word1,
   input  logic         room_valid,
   input  logic [4:0]   room_index,
   output logic         store_take,
   output logic [1:0]   store_take_staged,
   output logic         store_write,
   output logic [4:0]   store_index,
-  output logic [196:0] store_data,
+  output logic [221:0] store_data,
   output logic         store_release,
   output logic [4:0]   store_release_index,
 
@@ -112,7 +112,7 @@ module ras_fd_engine #(
 
   localparam int DIVIDER_STAGES = (16 + DIVIDER_BITS - 1) / DIVIDER_BITS;
   localparam int OUT_STAGES = DIVIDER_STAGES + 3;
-  localparam int STATE_WIDTH = 197;
+  localparam int STATE_WIDTH = 222;
   localparam int LOAD_WIDTH = 357;
   localparam int HEAD_WIDTH = 195;
 
@@ -907,7 +907,7 @@ module ras_fd_engine #(
   assign register_state = {step_pool, step_held, step_slot, x_position, x_remainder, x_first, x_second,
                            x_third[17:0], y_position, y_remainder, y_first, y_second, y_third[17:0], distance,
                            travel, step_k, step_left, step_winding, step_addr};
-  assign push_state = {step_pool, keep_x_position[16:0], keep_x_remainder, keep_x_first, keep_x_second,
+  assign push_state = {keep_distance[99:75], step_pool, keep_x_position[16:0], keep_x_remainder, keep_x_first, keep_x_second,
                        x_third[17:0], rebased_y[9:0], keep_y_remainder, keep_y_first, keep_y_second,
                        y_third[17:0], step_k, keep_left, step_winding, step_addr};
 
@@ -923,38 +923,103 @@ module ras_fd_engine #(
   logic kept_current;
   logic kept_ahead;
   logic work;
-  logic row_end_load;
-  logic take_now;
 
   assign kept_current = kept_valid && !kept_next;
   assign kept_ahead = kept_valid && kept_next;
   assign work = run && out_row_marked && step_free && !stall;
-  assign row_end_load = fire && run && next_row_marked && !stall;
-  assign take_now = fire ? row_end_load : (work && !step_done);
+  // The row end is one of the latest signals of the cycle, so each engine picks
+  // both for a cycle inside the row and for a row-end cycle, and the row end
+  // only selects between the two picks. Engine 1 leaves out what engine 0 takes
+  // in the same cycle; engine 0 takes at most one source, so engine 1 also picks
+  // for each of them, and for none, and engine 0's choice selects among those.
+  localparam int PICKS = 7;
 
-  // Sources of the row, indexed by pool and by engine; engine 1 leaves out
-  // what engine 0 takes in the same cycle
-  logic [1:0] head_offer;
-  logic [6:0] head_count_pool [2];
-  logic [1:0] staged_offer;
-  logic       store_offer;
-  logic       prefer;
-  logic       own_first;
+  logic [7:0] pick_case [2][PICKS];
 
-  always_comb begin
-    head_offer[POOL] = fire ? head_next : head_current;
-    head_offer[!POOL] = fire ? other_head_next : other_head_current;
-    head_count_pool[POOL] = fire ? head_count_next : head_count;
-    head_count_pool[!POOL] = fire ? other_head_count_next : other_head_count;
-    head_offer = head_offer & ~partner_choice[2:1];
-    staged_offer = (fire ? staged_valid : 2'b00) & ~partner_choice[4:3];
+  for (genvar row_end = 0; row_end < 2; row_end++) begin : g_row_end
+    logic [1:0] head_offer;
+    logic [6:0] head_count_pool [2];
+    logic [1:0] staged_offer;
+    logic       store_offer;
+    logic       prefer;
+    logic       take;
+    logic       go_on_due;
+    logic       partner_due;
+
+    // Sources of the row, indexed by pool
+    if (row_end == 1) begin : g_end
+      assign head_offer[POOL] = head_next;
+      assign head_offer[!POOL] = other_head_next;
+      assign head_count_pool[POOL] = head_count_next;
+      assign head_count_pool[!POOL] = other_head_count_next;
+      assign staged_offer = staged_valid;
+      assign store_offer = kept_ahead;
+      assign take = run && next_row_marked && !stall;
+      assign go_on_due = visit_end && continues;
+      assign partner_due = partner_goes_on;
+    end else begin : g_inside
+      assign head_offer[POOL] = head_current;
+      assign head_offer[!POOL] = other_head_current;
+      assign head_count_pool[POOL] = head_count;
+      assign head_count_pool[!POOL] = other_head_count;
+      assign staged_offer = 2'b00;
+      assign store_offer = kept_current;
+      assign take = work && !step_done;
+      assign go_on_due = 1'b0;
+      assign partner_due = partner_joinable;
+    end
+
+    // Take the head of the pool with more of the row's curves left first, own on a tie
+    assign prefer = (head_count_pool[!POOL] > head_count_pool[POOL]) ? !POOL : POOL;
+
+    for (genvar other = 0; other < PICKS; other++) begin : g_pick
+      localparam logic [5:0] TAKEN = (other == 0) ? 6'd0 : 6'(1) << (other - 1);
+
+      logic [1:0] head_left;
+      logic [1:0] staged_left;
+      logic       store_left;
+      logic       own_first;
+      logic       go_on;
+      logic [1:0] head;
+      logic [1:0] staged;
+      logic       store;
+      logic       partner;
+      logic       copy;
+
+      assign head_left = head_offer & ~TAKEN[2:1];
+      assign staged_left = staged_offer & ~TAKEN[4:3];
+      assign store_left = store_offer && !(kept_shared && TAKEN[5]);
+      assign own_first = staged_left[POOL];
+
+      always_comb begin
+        go_on = 1'b0;
+        head = 2'b00;
+        staged = 2'b00;
+        store = 1'b0;
+        partner = 1'b0;
+        copy = 1'b0;
+        if (take) begin
+          if (go_on_due) begin
+            go_on = 1'b1;
+          end else if (head_left[prefer]) begin
+            head[prefer] = 1'b1;
+          end else if (staged_left != 2'b00) begin
+            staged[own_first ? POOL : !POOL] = 1'b1;
+          end else if (store_left) begin
+            store = 1'b1;
+          end else if (head_left[!prefer]) begin
+            head[!prefer] = 1'b1;
+          end else if (TAKEN != 6'd0) begin
+            copy = 1'b1;
+          end else if (partner_due) begin
+            partner = 1'b1;
+          end
+        end
+      end
+
+      assign pick_case[row_end][other] = {copy, partner, store, staged, head, go_on};
+    end
   end
-
-  assign store_offer = (fire ? kept_ahead : kept_current) && !(kept_shared && partner_choice[5]);
-
-  // Take the head of the pool with more of the row's curves left first, own on a tie
-  assign prefer = (head_count_pool[!POOL] > head_count_pool[POOL]) ? !POOL : POOL;
-  assign own_first = staged_offer[POOL];
 
   logic       pick_go_on;
   logic [1:0] pick_head;
@@ -962,35 +1027,16 @@ module ras_fd_engine #(
   logic       pick_store;
   logic       pick_partner;
   logic       pick_copy;
-  logic       partner_took;
-
-  assign partner_took = partner_choice != 6'd0;
+  logic [7:0] pick;
 
   always_comb begin
-    pick_go_on = 1'b0;
-    pick_head = 2'b00;
-    pick_staged = 2'b00;
-    pick_store = 1'b0;
-    pick_partner = 1'b0;
-    pick_copy = 1'b0;
-    if (take_now) begin
-      if (fire && visit_end && continues) begin
-        pick_go_on = 1'b1;
-      end else if (head_offer[prefer]) begin
-        pick_head[prefer] = 1'b1;
-      end else if (staged_offer != 2'b00) begin
-        pick_staged[own_first ? POOL : !POOL] = 1'b1;
-      end else if (store_offer) begin
-        pick_store = 1'b1;
-      end else if (head_offer[!prefer]) begin
-        pick_head[!prefer] = 1'b1;
-      end else if (partner_took) begin
-        pick_copy = 1'b1;
-      end else if (fire ? partner_goes_on : partner_joinable) begin
-        pick_partner = 1'b1;
-      end
+    pick = (partner_choice == 6'd0) ? pick_case[fire][0] : 8'd0;
+    for (int other = 1; other < PICKS; other++) begin
+      pick = pick | ({8{partner_choice[other - 1]}} & pick_case[fire][other]);
     end
   end
+
+  assign {pick_copy, pick_partner, pick_store, pick_staged, pick_head, pick_go_on} = pick;
 
   assign goes_on = pick_go_on;
   assign choice = {pick_store, pick_staged, pick_head, pick_go_on};
@@ -1056,7 +1102,9 @@ module ras_fd_engine #(
                                distances, travels, k, 5'd1 << k, winding, addr};
   end
 
-  // Find each kept word's distances to the edge and travels beside the select
+  // Find each kept word's distances to the edge and travels beside the select.
+  // The distance after three steps, the longest sum, is kept in the word as the
+  // engine that wrote it back found it.
   for (genvar port = 0; port < 3; port++) begin : g_kept_state
     logic [STATE_WIDTH-1:0] word;
     logic [4:0]             slot;
@@ -1080,6 +1128,7 @@ module ras_fd_engine #(
     logic [24:0]            first_wide;
     logic [24:0]            second_wide;
     logic [24:0]            third_wide;
+    logic [24:0]            distance_three;
     logic [99:0]            distances;
     logic [49:0]            travels;
     logic [LOAD_WIDTH-1:0]  state;
@@ -1095,7 +1144,7 @@ module ras_fd_engine #(
       assign slot = staged_index1;
     end
 
-    assign {kept_pool, x_kept, x_remainder_kept, x_first_kept, x_second_kept, x_third_kept,
+    assign {distance_three, kept_pool, x_kept, x_remainder_kept, x_first_kept, x_second_kept, x_third_kept,
             y_kept, y_remainder_kept, y_first_kept, y_second_kept, y_third_kept,
             k, left, winding, addr} = word;
     // Sum each distance in one adder from the kept position and remainder
@@ -1107,8 +1156,7 @@ module ras_fd_engine #(
     assign distances[24:0] = edge_scaled - y_scaled - 25'(y_remainder_kept);
     assign distances[49:25] = edge_scaled - y_scaled - 25'(y_remainder_kept) - first_wide;
     assign distances[74:50] = edge_scaled - y_scaled - 25'(y_remainder_kept) - (first_wide <<< 1) - second_wide;
-    assign distances[99:75] = edge_scaled - y_scaled - 25'(y_remainder_kept) - (first_wide <<< 1) - first_wide
-                            - (second_wide <<< 1) - second_wide - third_wide;
+    assign distances[99:75] = distance_three;
     assign travels = travels_ahead(y_first_kept, y_second_kept, 23'($signed(y_third_kept)));
     assign state = {kept_pool, 1'b1, slot, $signed({1'b0, x_kept}), x_remainder_kept, x_first_kept, x_second_kept,
                     x_third_kept, 13'(y_kept), y_remainder_kept, y_first_kept, y_second_kept, y_third_kept,

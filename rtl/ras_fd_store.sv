@@ -1,11 +1,12 @@
 // Shared curve state store
 
 module ras_fd_store #(
-  parameter int WIDTH = 197,
+  parameter int WIDTH = 222,
   parameter int DEPTH = 18,
   parameter int K_LOW = 14,
   parameter int Y_LOW = 17,
-  parameter int Y_HIGH = 102
+  parameter int Y_HIGH = 102,
+  parameter int D3_LOW = 197
 ) (
   input  logic             clk,
   input  logic             clk_raster,
@@ -297,7 +298,7 @@ module ras_fd_store #(
   // The engines sum their distances to the edge from k and the y fields, so
   // these bits are read through copies of the picks of their own.
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_read
-    localparam int COPY = (bit_index >= K_LOW && bit_index < Y_LOW) ? 0
+    localparam int COPY = (bit_index >= K_LOW && bit_index < Y_LOW) || bit_index >= D3_LOW ? 0
                         : (bit_index >= Y_LOW && bit_index <= Y_HIGH) ? 1 : 2;
 
     logic [DEPTH-1:0] column;

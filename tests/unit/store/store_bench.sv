@@ -48,7 +48,7 @@ module store_bench;
   int passes = 0;
   int failures = 0;
 
-  ras_fd_store #(.DEPTH(DEPTH)) u_store (
+  ras_fd_store #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_store (
     .clk            (clk),
     .clk_raster     (clk),
     .rst_n          (rst_n),
