@@ -63,24 +63,24 @@ the engines share one row). The tile is planned at 22,000 cells and the top at
      - B-spline conversion, halving into monotone pieces, orientation, contract
        checks, step count, split
      - 15,500
-     - 14,934
+     - 15,473
    * - Curve lists and forward-difference engines (2)
      - top
      - Bucket table port and the open band's bucket words, free bitmaps,
        insertion and its write queues, raster sequencer, settings control, list
        walk, shared state store, stepping, row clip, slopes, lane output
      - 37,500
-     - 54,383
+     - 54,975
    * - Reorder
      - top
      - Gather of tile rows, band buffer, reader, output queue, raster hold
      - 3,000
-     - 2,984
+     - 2,991
    * - Passing bus, reset, status
      - top
      - Entry and exit registers, reset copies, status outputs
      - 3,200
-     - 3,214
+     - 3,156
    * - Coverage units (2)
      - tile
      - Column split, area and cover of each piece
@@ -108,14 +108,15 @@ the engines share one row). The tile is planned at 22,000 cells and the top at
      - 873
 
 The tile has 19,432 cells (3,244 um\ :sup:`2`) against its plan of 22,000. At
-synthesis the top has 76,188 cells and 18,431 registers besides its 15
+synthesis the top has 77,253 cells and 18,927 registers besides its 15
 macros, against its plan of 60,000 and the sign-off limit of 120,000. Release
 1.0.1 had 58,837. The paired engines (section Curve lists and raster,
-subsection Paired engines) add 17,424 cells and 1,750 registers to the curve
+subsection Paired engines) add 18,016 cells and 2,250 registers to the curve
 unit: the two-step update and lagged step of both engines, the head register
 of each pool, two more queue slots a pool, two more store entries, the
 distance registers that keep the end checks off the adders (section Step
-points) and the selects between the engines. The other units moved by under
+points), the distance d3 in each store entry, the picks formed ahead of the row
+end and the selects between the engines. The other units moved by under
 600 cells between the two netlists.
 
 The requirements estimate 16,000 cells of top logic. The top's plan is larger
@@ -126,7 +127,7 @@ steps give the figures.
 
 - The contour decoder draws every record. It registers a whole record in each
   of its ten stages so that it can take an item every cycle and meet the clock,
-  and its halving step walks the halving tree with one piece held (14,934 cells
+  and its halving step walks the halving tree with one piece held (15,473 cells
   and 3,026 registers, 396 of them in the halving step).
 - The engines keep continuing curves in one shared store of 18 entries of 222
   bits (3,996 registers). At release 1.0.1 the store had 16 entries, 3,152
@@ -136,8 +137,8 @@ steps give the figures.
   Throughput).
 - The write queues hold 9 entries of 139 bits for each pool (2,502 registers)
   and a staging register of 141 bits, so that insertions take only the pool
-  cycles that the raster leaves idle. The curve unit has 54,383 cells and
-  13,549 registers in all.
+  cycles that the raster leaves idle. The curve unit has 54,975 cells and
+  14,049 registers in all.
 - Every register keeps the polarity of the RTL, and the flip-flops that have a
   scan twin have an inverted output only. Inverters restore the polarity behind
   the registers whose readers need it (6,896 of the 12,312 buffers and

@@ -414,14 +414,16 @@ figures are estimates. The sign-off figures of both levels are also kept in
    * - ``paired_engines``
      - top
      - unit tests of the paired engines; top through the flow in the frozen
-       outline; sign-off's slack and electrical checks alone, SIGNOFF FAIL on
-       setup
-     - -81.4 ps (-156.6 ps before the registered travels)
-     - -5,516 ps
-     - +5.8 ps
+       outline; six RTL attempts at timing; sign-off's slack and electrical
+       checks alone: FAIL on setup before, PASS with the picks ahead of the row
+       end and d3 in the store (commit 0cf43a6)
+     - 0 ps at the lockup latches (-81.4 ps before the picks ahead of the row
+       end, -156.6 ps before the registered travels)
+     - 0 ps
+     - +9.7 ps
      - 0
      - 0 (router)
-     - 76,188 cells at synthesis, 110,340 placed
+     - 77,253 cells at synthesis, 109,649 placed
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are

@@ -206,6 +206,127 @@ RTL, and release 1.0.1 stays the signed-off release. The paths that remain are
 the choice of the next visit and the store's registered choice behind it, which
 the next attempt has to shorten and judge at global routing.
 
-Not run on this RTL: the whole sign-off of either level, flat timing, the scan
-and four-state checks, the hand-off views and the picture (the tile is
-unchanged, and the picture stays that of release 1.0.1).
+That layout was not given to the whole sign-off of either level, flat timing,
+the scan and four-state checks, the hand-off views or the picture.
+
+Picks ahead of the row end
+--------------------------
+
+The routed top with the registered travels was read with sign-off's own
+parasitics and propagated clocks in the router's timer, which gave sign-off's
+figures exactly (-81.6 ps, 168 endpoints). Its failing endpoints fell into
+classes by cause:
+
+- 104 endpoints of the store's choice registers (``kept_select``,
+  ``kept_index``, ``kept_shared``, to -81.6 ps): engine 1's queue pointer sets
+  the pool's work flag, both engines' work flags give the row end, the row end
+  selects each engine's sources, engine 0's pick goes to engine 1's, and the
+  takes go through the store's choice of the next entries. The picks took
+  about 360 ps of the path and the store's choice about 310 ps.
+- 37 endpoints of the engines' distance and travel registers (to -68.6 ps): a
+  store read through the sum of eight terms for d3 (d0 minus 3 D1 + 3 D2 + D3,
+  with the edge and the position shifted by k), about 650 ps of adders behind
+  the read.
+- Single paths of the decoder, the insertion stage word and the divider, which
+  the flow's repair leaves while the worst endpoints are out of its reach.
+
+Five RTL changes were laid out, each judged at the clock tree, global routing
+or detailed routing, not by the synthesis estimate. Every one left row times
+and lane parts byte-identical in every unit-test case (``make unit``), and the
+locked testbench passed 12 of 12 with the five row-cycle goals at 8.00.
+
+.. list-table:: Attempts on the store's choice and the engines' picks, top layout of each
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Change
+     - Cells at synthesis
+     - Clock tree
+     - Global route
+     - Detailed route
+     - Kept
+   * - Ranked store choice (the six lowest and highest due entries of each
+       parity ranked before the takes), engine 1 picking for each source of
+       engine 0, and d0 to d3 and both travels kept in each store entry (347
+       bits)
+     - 79,193
+     - -178.6 ps, -39.2 ns
+     - not run
+     - not run
+     - no: wire length +21% (HPWL 1.226 m against 1.016 m), every class worse
+   * - The same without the kept distances and travels
+     - 79,554
+     - -105.6 ps, -22.4 ns
+     - -889 ps; 22,802 gcell edges over capacity (5,286 before), at the
+       reorder by the die's lower edge
+     - -179.6 ps, -34.2 ns, 700 endpoints
+     - no: the choice registers stayed at -106 ps, congestion
+   * - Store choice worked out for all 16 patterns of takes
+     - 86,115
+     - not run: -341 ps at placement on the ranking behind the patterns
+     -
+     -
+     - no
+   * - Ranked store choice with the picks formed ahead of the row end
+     - 80,371
+     - global routing stopped: 6% of the die over capacity near (483, 83) um
+     -
+     -
+     - no
+   * - Picks formed ahead of the row end (inside the row and at a row end,
+       engine 1 for each source of engine 0), store unchanged
+     - 78,620
+     - -198.7 ps, -12.6 ns
+     - -90.2 ps, -2.2 ns
+     - -73.9 ps, -0.56 ns; hold +4.4 ps
+     - in part: the choice registers passed; the store reads into d3 stayed
+       (-73.9 ps)
+   * - The same, and d3 kept in each store entry and staging register (222
+       bits)
+     - 77,253
+     - -80.9 ps, -2.1 ns
+     - -132.9 ps, -1.5 ns; 2,091 gcell edges over capacity
+     - -11.6 ps, -11.6 ps (``rst_n`` to ``ctr_ready`` only); hold +10.1 ps
+     - yes (commit 0cf43a6)
+
+The row end is among the latest signals of a cycle, and each engine's pick is a
+short priority over its sources once the row end is known. Forming the picks for
+both values of the row end, and engine 1's also for each source that engine 0
+can take, puts the row end and engine 0's choice a select or two from the
+takes, which removed most of the first class. A store entry holds the state of
+a curve written back by an engine that already had its distances to the next
+row's edge, rebased, so keeping d3 in the entry costs 25 bits an entry and no
+adder. The ranked store choice cost wire and cells more than it gained, and
+was dropped.
+
+The kept RTL routed with 109,649 cells (16,529.9 um2 of cells, hold buffers
+4.40% of it, SLVT 27.5% of the cells against the limit of 28%) and 0 router
+DRC markers. The flow's last figure, -11.6 ps, is the path from ``rst_n`` to
+``ctr_ready``, whose port budgets the router's timer counts from another
+register than sign-off (run record Top reset gate). The router's timer with
+``rst_n`` and ``scan_en`` set aside gave +10.6 ps at the worst register.
+
+The store's choice logic of the first two attempts was compared with the
+committed store in a lockstep simulation of both, 400,000 cycles of random
+inputs in each of three mixes, with every output compared each cycle: no
+difference. The same comparison found a copy with three ranks in place of six
+(3,201 cycles differ) and a copy that ignored one staging take (82,688). The
+comparison was a scratch check and is not part of the repository; that design
+was not kept.
+
+Sign-off of timing with the picks ahead of the row end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed top of commit 0cf43a6 (built in a separate folder from the same
+files; the main build's stage stamps matched it and only the GDS was merged
+again)::
+
+    signoff run signoff/top.toml --only slack,electrical -j 4 --out build/signoff/top-timing-v7
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1089 s
+   PASS  slack        36 of 36 items passed, 1090 s
+   figures: period_ns=1 setup_slack_ns=0 hold_slack_ns=0.00974
+
+Setup and hold pass in every mode and corner, and the electrical limits pass.
