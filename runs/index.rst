@@ -411,6 +411,17 @@ figures are estimates. The sign-off figures of both levels are also kept in
      - 0
      - 0 beyond stock blocks
      - as the row above
+   * - ``release``, commit 0cf43a6
+     - both
+     - fresh-clone ``make signoff`` of the paired engines: tile SIGNOFF PASS;
+       top whole run not ended when recorded (25 checks passed, DRC in
+       progress); release bars: tile SIGNOFF PASS, top not run
+     - top 0 ps at the lockup latches
+     - 0 ps
+     - top +9.7 ps
+     - 0
+     - DRC not ended
+     - 77,253 cells at synthesis, 109,649 routed
    * - ``paired_engines``
      - top
      - unit tests of the paired engines; top through the flow in the frozen

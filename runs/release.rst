@@ -1,6 +1,95 @@
 Releases
 ========
 
+Main line at commit 0cf43a6 (paired engines)
+--------------------------------------------
+
+Commit 0cf43a6 carries the paired engines, which take every row of up to 16
+steps under the Throughput conditions in 8 cycles, with the picks formed ahead
+of the row end and the distance d3 kept in the store (run record Paired
+engines). It is a candidate for release 1.1 and is not released: the top's
+whole run in the fresh clone had not ended when these records were written, and
+the top's run with the release bars has not been made.
+
+Fresh-clone make signoff
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repository was cloned at commit 0cf43a6 into an empty folder, with an empty
+build folder and an empty HOME, and ``make signoff SIGNOFF_FLAGS=--record`` was
+started there at 17:33. It synthesized and laid out both levels, and the
+tile's whole run ended in SIGNOFF PASS. The top's whole run had passed every
+check that had ended when these records were written, 5,523 s into it; its DRC
+had judged 142 of 244 windows, and its mutants, levels, goals and record
+checks, and the rest of ``make signoff`` (testbench, flat timing, scan, four-state
+reset and targets), had not run. The console lines so far, in order::
+
+    SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    signoff run signoff/top.toml --record -j 4 --out build/signoff/top
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  coverage     3 of 3 items passed, 58 s
+    PASS  design       14 of 14 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 73 s
+    PASS  bench        15 of 15 items passed, 86 s
+    PASS  crossings    2 of 2 items passed, 242 s
+    PASS  equiv        6 of 6 items passed, 278 s
+    PASS  lvs          7 of 7 items passed, 834 s
+    PASS  placement    4 of 4 items passed, 1313 s
+    PASS  grid         7 of 7 items passed, 1921 s
+    PASS  power        3 of 3 items passed, 2216 s
+    PASS  electrical   13 of 13 items passed, 2260 s
+    PASS  parasitics   3 of 3 items passed, 2262 s
+    PASS  slack        36 of 36 items passed, 2267 s
+    PASS  corners      11 of 11 items passed, 2272 s
+    PASS  gatesim      24 of 24 items passed, 2332 s
+    PASS  rtl          7 of 7 items passed, 2893 s
+    PASS  exceptions   3 of 3 items passed, 4326 s
+    PASS  constrained  19 of 19 items passed, 4327 s
+    PASS  clocks       10 of 10 items passed, 4327 s
+    PASS  sdc          20 of 20 items passed, 4328 s
+    PASS  ir           2 of 2 items passed, 4348 s
+    PASS  macros       15 of 15 items passed, 4355 s
+    PASS  routing      6 of 6 items passed, 5523 s
+
+The top's run was left running when the work was landed, and its verdict is
+not known here; the recorded ``runs/signoff.csv`` is therefore unchanged.
+
+The DEF files of both levels equal those of the working build folder (MD5
+ae5e80fc65a7 for the tile, the tile of release 1.0.1, and fa167ddbe8dc for the
+top, first 12 digits). The clone's parent folder had no copy of the locked
+limits while the tile ran, so the tile's lock check was not applicable there
+(26 checks, against 27 at release 1.0.1); the folder was added before the top
+started, and the top's lock check ran. ``signoff lock`` on the main line and
+the tile's run with the release bars below both pass the lock check.
+
+Release bars
+~~~~~~~~~~~~
+
+The tile's run with the release bars, on the working build folder, whose tile
+layout is the clone's::
+
+    signoff run signoff/tile.toml --release -j 4 --out build/signoff/tile-release
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    real    17m52s
+
+The top's run with the release bars was started on the working build folder
+beside the fresh clone and was ended by the machine running out of memory
+after 39 minutes, when every check it had finished had passed (lock,
+placement, size, structure, design, LVS, grid, equivalence, crossings,
+routing, power, electrical, parasitics, slack, corners and the gate-level
+simulation). Two whole runs of the top do not fit beside each other in 47 GB.
+It was not repeated: with its DRC of about 90 minutes it could not end within
+the session. It is the one step left before release 1.1, with the hand-off
+views and the README's release section.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff image`` on the working build folder wrote every view of both
+levels from these layouts and read each back (``read-back: every view read
+back``, 3 min 1 s). The picture in the README is the new ``top_gds.png``.
+
 Release 1.0.1
 -------------
 
