@@ -2151,10 +2151,9 @@ Sign-off status
 ===============
 
 Both levels are signed off in release 1.0.1, whose RTL has the engines of the
-known limits. The paired engines of section Curve lists and raster meet the
-clock at the top and pass every check of the top's whole sign-off that had
-ended in a fresh clone of commit 0cf43a6, with DRC and the release bars still
-to come (run records Paired engines and Releases). In release 1.0.1 the whole sign-off of the routed
+known limits. The paired engines of section Curve lists and raster pass both
+levels' whole sign-off in a fresh clone of commit 0cf43a6; the top's run with
+the release bars is still to come (run records Paired engines and Releases). In release 1.0.1 the whole sign-off of the routed
 tile gives SIGNOFF PASS with +14.3 ps of setup and +7.2 ps of hold in the worst
 mode and corner, DRC and LVS clean beyond the classes that stock blocks break,
 and a static IR drop of 0.38%. The whole sign-off of the routed top gives

@@ -413,14 +413,14 @@ figures are estimates. The sign-off figures of both levels are also kept in
      - as the row above
    * - ``release``, commit 0cf43a6
      - both
-     - fresh-clone ``make signoff`` of the paired engines: tile SIGNOFF PASS;
-       top whole run not ended when recorded (25 checks passed, DRC in
-       progress); release bars: tile SIGNOFF PASS, top not run
+     - fresh-clone ``make signoff`` of the paired engines: tile and top
+       SIGNOFF PASS, testbench and flat timing pass; release bars: tile
+       SIGNOFF PASS, top not run
      - top 0 ps at the lockup latches
      - 0 ps
      - top +9.7 ps
      - 0
-     - DRC not ended
+     - 0
      - 77,253 cells at synthesis, 109,649 routed
    * - ``paired_engines``
      - top

@@ -7,21 +7,18 @@ Main line at commit 0cf43a6 (paired engines)
 Commit 0cf43a6 carries the paired engines, which take every row of up to 16
 steps under the Throughput conditions in 8 cycles, with the picks formed ahead
 of the row end and the distance d3 kept in the store (run record Paired
-engines). It is a candidate for release 1.1 and is not released: the top's
-whole run in the fresh clone had not ended when these records were written, and
-the top's run with the release bars has not been made.
+engines). Both levels pass their whole sign-off in a fresh clone of it. It is
+a candidate for release 1.1 and is not released: the top's run with the
+release bars has not been made.
 
 Fresh-clone make signoff
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The repository was cloned at commit 0cf43a6 into an empty folder, with an empty
 build folder and an empty HOME, and ``make signoff SIGNOFF_FLAGS=--record`` was
-started there at 17:33. It synthesized and laid out both levels, and the
-tile's whole run ended in SIGNOFF PASS. The top's whole run had passed every
-check that had ended when these records were written, 5,523 s into it; its DRC
-had judged 142 of 244 windows, and its mutants, levels, goals and record
-checks, and the rest of ``make signoff`` (testbench, flat timing, scan, four-state
-reset and targets), had not run. The console lines so far, in order::
+started there at 17:33. It synthesized and laid out both levels, and both
+whole runs ended in SIGNOFF PASS; the testbench, flat timing and the scan check
+of the tile followed. The console lines, in order::
 
     SIGNOFF PASS tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
     signoff run signoff/top.toml --record -j 4 --out build/signoff/top
@@ -50,9 +47,26 @@ reset and targets), had not run. The console lines so far, in order::
     PASS  ir           2 of 2 items passed, 4348 s
     PASS  macros       15 of 15 items passed, 4355 s
     PASS  routing      6 of 6 items passed, 5523 s
+    PASS  mutants      2 of 2 items passed, 6564 s
+    PASS  drc          3 of 3 items passed, 6882 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    12 passed, 0 failed                      (make bench)
+    func_slow: 23 passed, 0 failed
+    shift_slow: 23 passed, 0 failed
+    func_fast: 12 passed, 0 failed
+    shift_fast: 12 passed, 0 failed
+    70 passed, 0 failed                      (make flat-timing)
+    11 passed, 0 failed                      (make scan-tile)
 
-The top's run was left running when the work was landed, and its verdict is
-not known here; the recorded ``runs/signoff.csv`` is therefore unchanged.
+The scan check of the top, the four-state reset checks and the targets script
+were still running when these records were written, so their results on this
+commit are not recorded here. The clone's ``runs/signoff.csv`` is committed as
+recorded; its tile rows differ from release 1.0.1's only in the testbench's
+start, end and cycle figures (1 ns and 1 cycle later), which come from the
+paired engines' RTL, not from the tile.
 
 The DEF files of both levels equal those of the working build folder (MD5
 ae5e80fc65a7 for the tile, the tile of release 1.0.1, and fa167ddbe8dc for the
