@@ -139,9 +139,9 @@ of the contour decompressor, the blanker formatter and the proximity-correction
 block against the ``clk`` pin plus that mean arrival, not against the pin
 alone. The hand-off constraints of each corner name a register at the mean
 arrival as the reference of every port delay (section Hand-off views), so your
-timer reads the figure from them. On the current layout the mean arrival is
-367.0 ps at SS, 273.1 ps at TT and 224.6 ps at FF (run record Top sign-off,
-section Whole run after the late write-back fix).
+timer reads the figure from them. On the layout of release 1.1 the mean
+arrival is 405.6 ps at SS, 304.5 ps at TT and 251.9 ps at FF (run record
+Releases, section Release 1.1).
 
 .. list-table:: Clock insertion delay
    :header-rows: 1
@@ -151,22 +151,22 @@ section Whole run after the late write-back fix).
      - Liberty view, earliest and latest rise at 20 ps slew
      - Run record
    * - SS, 0.63 V, 100 C
-     - 280.6 and 360.2 ps
-     - Hand-off views, section Layout after the late write-back fix
+     - 308.9 and 390.2 ps
+     - Hand-off views, section Release 1.1
    * - TT
-     - 219.3 and 288.8 ps
+     - 242.8 and 308.1 ps
      - Same
    * - FF
-     - 185.6 and 249.6 ps
+     - 205.3 and 267.1 ps
      - Same
 
 The Liberty figures carry the 5% OCV derate of the constraints on each side.
 Inside the macro, the clock arrivals at all 39,312 tile flops spread over
-19.8 ps against a limit of 100 ps (run record Project checks, section Layout
-after the late write-back fix). Sign-off of the top, which sees each
-tile as its Liberty view, puts every register on a port path within 17.7 ps of
-the mean arrival at SS, against a limit of 50 ps (run record Top sign-off). You
-need to balance nothing inside the macro.
+24.7 ps against a limit of 100 ps (``make check-targets`` in the run of run
+record Releases, section Release 1.1). Sign-off of the top, which sees each
+tile as its Liberty view, puts every register on a port path within 22.0 ps of
+the mean arrival at SS, against a limit of 50 ps (same run). You need to
+balance nothing inside the macro.
 
 
 Port budgets
@@ -232,10 +232,10 @@ these constraints in both modes.
 
 Note that ``rst_n`` reaches ``ctr_ready`` through one gate, the only path from
 a port to a port. The two budgets leave it 120 ps (specification, section
-Timing budgets), and sign-off timed it with +36.5 ps of setup slack at SS and
-+29.6 ps of hold slack at FF (run record Top sign-off, section Whole run after
-the late write-back fix). Sign-off assumes a BUFx4 (``BUFx4_ASAP7_75t_R``)
-driving each input and a load of 5 fF on every port but ``clk``.
+Timing budgets), and sign-off timed it with +43.7 ps of setup slack at SS and
++26.3 ps of hold slack at FF (run record Releases, section Release 1.1).
+Sign-off assumes a BUFx4 (``BUFx4_ASAP7_75t_R``) driving each input and a load
+of 5 fF on every port but ``clk``.
 
 
 Scan
@@ -243,8 +243,8 @@ Scan
 
 The macro has eight scan chains, shifted at 100 MHz with ``scan_en`` at 1.
 ``scan_en`` is 0 in functional mode. The chains were traced and shifted through
-the routed netlists by the project's scan shift check (run record Project
-checks, section Layout after the late write-back fix).
+the routed netlists by the project's scan shift check (``make scan-top`` in
+the run of run record Releases, section Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +264,10 @@ checks, section Layout after the late write-back fix).
      - 9, placed as for chains 0 and 2
    * - 4 to 7
      - The top's other registers, in four bands from west to east
-     - 4,165 or 4,166
+     - 4,727 or 4,728
      - none
 
-Chains 0 to 3 and 7 return the shifted data true and chains 4 to 6 return it
+Chains 0 to 3 and 5 to 7 return the shifted data true and chain 4 returns it
 inverted. The lockup latches open on the falling edge, so the bit from
 ``scan_in`` of chains 0 to 3 passes its latch in the first half of the cycle,
 and each tile's last bit passes in the second half. The longest chain needs
@@ -317,8 +317,7 @@ Passing bus
 ``cmap_out`` repeats ``cmap_in`` exactly 10 cycles later, with no handshake.
 The testbench measured 10 cycles, at least and at most, in the top's sign-off
 (run record Hand-off views), and the project's target check reads 10 cycles on
-the current build (run record Project checks, section Layout after the late
-write-back fix). The latency is fixed by the ten registers on the way, one at the
+the layouts of release 1.1 (run record Releases, section Release 1.1). The latency is fixed by the ten registers on the way, one at the
 entry, one in each tile and one at the exit, and does not depend on reset, on
 ``pix_ready`` or on the contour stream. Your formatter therefore sees each map
 beat 10 cycles after the proximity-correction block sends it. The
@@ -343,7 +342,7 @@ levels, because their drops add. The tile takes 0.5% and the top 1.5%
 (specification, section Power grid and IR drop), so the budget leaves nothing
 to the chip's grid. The measured drops leave 0.88% of the supply (about 6.2 mV
 at the TT supply of 0.70 V) on the worse rail, VSS, for the path from your
-bumps to the M9 straps, and 0.94% on VDD. These figures hold only with the
+bumps to the M9 straps, and 0.95% on VDD. These figures hold only with the
 bumps on the straps as assumed above.
 
 .. list-table:: Power and IR drop
@@ -356,24 +355,24 @@ bumps on the straps as assumed above.
      - Run record
    * - Power on the workload run, TT
      - 7.36 mW
-     - 120.9 mW, the eight tiles included
-     - Tile sign-off, Top sign-off
+     - 125.0 mW, the eight tiles included
+     - Tile sign-off, Releases
    * - Static IR drop
      - 0.38% (2.7 mV)
-     - 0.68% on VDD (4.76 mV), 0.74% on VSS (5.15 mV)
-     - First routed tile and Hand-off views, Top sign-off
+     - 0.68% on VDD (4.73 mV), 0.74% on VSS (5.20 mV)
+     - Tile sign-off, Releases
    * - Share of the 2% limit
      - 0.5%
      - 1.5%
      - Specification
    * - Left to the chip's grid
      -
-     - 0.88% on VSS and 0.94% on VDD, the 2% limit less both drops
+     - 0.88% on VSS and 0.95% on VDD, the 2% limit less both drops
      -
 
 Sign-off takes the activity for power from the testbench's workload run, over
-the window that the run marks, 2,048 cycles at 32 pixels a cycle from 1,252 to
-3,300 ns. No average toggle rate of that window is reported. Each SRAM counts
+the window that the run marks, 2,048 cycles at 32 pixels a cycle from 1,253 to
+3,301 ns. No average toggle rate of that window is reported. Each SRAM counts
 with the power of its typical view plus 2 mW (run record Top IR drop).
 
 
@@ -433,8 +432,8 @@ and netlist instantiate the tile (``ras_tile``).
 Times in the Liberty and SDC files are in ps and capacitances in fF, the units
 of the kit's libraries.
 
-The views of the current layout were read back as below (run record Hand-off
-views, section Layout after the late write-back fix).
+The views of release 1.1 were read back as below (run record Hand-off views,
+section Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -446,14 +445,14 @@ views, section Layout after the late write-back fix).
    * - GDS
      - Every cell is counted with its shapes, and a cell without geometry
        fails the check
-     - Geometry in all 186 cells of the tile and 293 of the top
+     - Geometry in all 186 cells of the tile and 298 of the top
    * - LEF and Liberty
      - At each corner the abstract and the Liberty view are read beside the
        kit's cells, and the block is linked between launch and capture flops.
        The probe fails when the two views differ in their pins, when a pin
        lies away from the edge, or when no path passes a probed pin.
      - 936 pins on the edges and layers of the table in section Pins. Paths
-       through the probed pins have 374.2 ps of setup slack or more at SS
+       through the probed pins have 403.2 ps of setup slack or more at SS
        (``pix_data[0]``).
    * - SDC with netlist and SPEF
      - Each of the 12 files is refused if it sources another file, names a
@@ -466,11 +465,12 @@ views, section Layout after the late write-back fix).
 The layout tool's timer reads one path short from the top's functional
 constraints at SS. It counts ``rst_n`` to ``ctr_ready`` from the reference
 register's late arrival for the input and its early arrival for the output, and
-removes no common-path pessimism between them, so it reports -16.9 ps of setup
-slack where sign-off reports +36.5 ps. On the earlier signed-off layout, OpenSTA
+removes no common-path pessimism between them, so it reports -14.3 ps of setup
+slack at SS where sign-off reports +43.7 ps, and -5.1 to -7.3 ps of hold where
+sign-off reports +26.3 ps or more. On an earlier signed-off layout, OpenSTA
 took the late arrival on both sides, as sign-off does, and reproduced
 sign-off's figures for this path within 0.2 ps. That OpenSTA read-back was not
-repeated on the current layout. The GDS was not run through DRC or LVS at
+repeated on the layout of release 1.1. The GDS was not run through DRC or LVS at
 hand-off.
 
 
@@ -487,6 +487,6 @@ These figures rest on estimates or on checks that did not cover everything:
 - DRC ran on sampled windows: 36 of the tile's 70 and 244 of the top's 1,220.
   The kit has no antenna rules.
 - LVS ran without device extraction, which the kit does not provide.
-- The views and the figures above are those of release 1.0.1, the layouts of
-  commit 9ca8da8, which equal those of release 1.0. Both levels are signed off
-  (run record Release 1.0.1).
+- The views and the figures above are those of release 1.1, the layouts of
+  commit ed11f19 (the tile's equals that of release 1.0.1). Both levels are
+  signed off (run record Releases, section Release 1.1).

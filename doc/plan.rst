@@ -2110,7 +2110,8 @@ contour of S3 among them.
 
 All twelve runs pass on the current RTL, with the halving decoder, in the
 Verilator build of the testbench and in the team simulator. Coverage and
-mutants were last measured in run record Testbench closure:
+mutants below are those of both levels' whole sign-off runs of release 1.1
+(run record Releases):
 
 .. list-table::
    :header-rows: 1
@@ -2121,22 +2122,27 @@ mutants were last measured in run record Testbench closure:
      - Result
    * - Top lines, branches
      - 90%
-     - 100%, 98.7%
+     - 100% of 1,500, 98.4% of 678
    * - Tile lines, branches
      - 90%
      - 100%, 100%
    * - Top mutants, all modules and control logic
      - 26 of 30, 14 of 20
-     - 29 of 30, 20 of 20
+     - 28 of 30, 19 of 20 (29 and 18 at release 1.0.1)
    * - Tile mutants, all modules and control logic
      - 26 of 30, 14 of 20
      - 28 of 30, 19 of 20
 
-The top's branch figure is from the bench and coverage probe of run record
-Testbench survivors. Eight top branches are not covered. They are the held arms
-of ``if (run)`` in registers of the curve unit that the raster clock gate
-already stops while ``run`` is low, so they are reached only with ``scan_en``
-high. The tile mutant of a saturated coverage of 257 and the one without the
+Eleven top branches are not covered (the uncovered list of the top's run).
+Ten are the held arms of ``if (run)`` in registers of the curve unit that the
+raster clock gate already stops while ``run`` is low, so they are reached only
+with ``scan_en`` high (run record Testbench survivors). The eleventh is the
+arm of the list walk that keeps a bucket count of 127, the code for an unknown
+count, instead of counting it down. The top's mutant survivors of release 1.1 are the
+parity test of the state store's pending flag for engine 1's staging register,
+``rst_n`` stuck at 1 in the enable of store entry 10's clock gate, and the
+``since_fire`` limit; the state store's unit test fails on the first two, and
+``make proof`` shows the third equal to the design. The tile mutant of a saturated coverage of 257 and the one without the
 reset of the row end delay are equivalent at the ports, as that record shows.
 The tile's sign-off also runs the testbench on its synthesized and routed
 netlists. The project's own checks (run record Project checks) add a
@@ -2150,17 +2156,18 @@ the tiles).
 Sign-off status
 ===============
 
-Both levels are signed off in release 1.0.1, whose RTL has the engines of the
-known limits. The paired engines of section Curve lists and raster pass both
-levels' whole sign-off in a fresh clone of commit 0cf43a6; the top's run with
-the release bars is still to come (run records Paired engines and Releases). In release 1.0.1 the whole sign-off of the routed
-tile gives SIGNOFF PASS with +14.3 ps of setup and +7.2 ps of hold in the worst
-mode and corner, DRC and LVS clean beyond the classes that stock blocks break,
-and a static IR drop of 0.38%. The whole sign-off of the routed top gives
-SIGNOFF PASS with 0 ps of setup at the head lockup latches, which borrow, +9.7
-ps of hold and a static IR drop of 0.735%. Flat timing of the top with the
-eight tile netlists meets setup and hold between registers in every mode and
-corner, 70 of 70 (run records Release 1.0.1 and Flat timing across the tiles).
+Both levels are signed off in release 1.1, whose top carries the paired
+engines of section Curve lists and raster. In release 1.1 the whole sign-off of
+the routed tile gives SIGNOFF PASS with +14.3 ps of setup and +7.2 ps of hold
+in the worst mode and corner, DRC and LVS clean beyond the classes that stock
+blocks break, and a static IR drop of 0.38% (the tile of release 1.0.1). The
+whole sign-off of the routed top gives SIGNOFF PASS with 0 ps of setup at the
+head lockup latches, which borrow, +9.7 ps of hold and a static IR drop of
+0.742%. Flat timing of the top with the eight tile netlists meets setup and
+hold between registers in every mode and corner, 70 of 70 (run records
+Releases and Flat timing across the tiles). Both levels also pass the release
+bars. Release 1.0.1, whose RTL has the engines of the former known limits,
+stays buildable from its commit.
 The DRC deck checks 36 of the tile's 70 windows and 244 of the top's 1,220, and
 the kit has neither antenna rules nor device extraction for LVS. The open items
 of the project are listed in ``tb/pending`` and in the run records.

@@ -300,3 +300,24 @@ at +9.2 ps at FF. The port paths read -17.7 ps of setup at SS and -7.9 ps of
 hold at FF here, for the reason given in the section before, and sign-off
 passes them. Skew over the 39,312 tile flops is 19.8 ps
 (``own_checks.rst``).
+
+Release 1.1
+-----------
+
+``make flat-timing`` on the layouts of commit ed11f19 (the paired engines' top,
+the tile of release 1.0.1), in the fresh clone of the release run
+(``release.rst``, section Release 1.1) and with the SS and FF parasitics of
+both levels' whole sign-off runs, gave 70 passed and 0 failed::
+
+    PASS setup, whole design: worst 19.4 ps between registers, 0 endpoints failing
+    PASS hold, whole design: worst 24.6 ps between registers, 0 endpoints failing
+    PASS hold, whole design: worst 9.2 ps between registers, 0 endpoints failing
+    70 passed, 0 failed
+
+The first two lines come from the functional session at SS and the third from
+the functional session at FF. Setup between registers is +19.4 ps at SS (+10.7 ps
+at release 1.0.1) and hold +9.2 ps at FF. The port paths read -14.5 ps of setup
+at SS and -9.9 ps of hold at FF here, for the reason given in section Classes,
+and sign-off passes them (its worst port path, ``rst_n`` to ``ctr_ready``,
+has +43.7 ps of setup at SS and +26.3 ps of hold at FF). Skew over the 39,312 tile flops is
+24.7 ps (``make check-targets`` in the same run).

@@ -319,3 +319,51 @@ GDS check again found geometry in every one of 186 tile cells and 293 top
 cells. The probe and SDC logs of the read-back equal those above line for line
 once run times are left out, so the figures of this record and of the
 integration notes stand for release 1.0.1.
+
+Release 1.1
+-----------
+
+``make handoff image`` ran in the fresh clone of commit ed11f19 after its
+``make signoff`` and both runs with the release bars (``release.rst``, section
+Release 1.1), and took 2 min 35 s with the layouts built. Every view was written
+and read back (``read-back: every view read back``). The tile's layout is that
+of release 1.0.1, and its probe, insertion and constraint figures equal those
+above. The GDS check found geometry in every one of 186 cells of the tile
+(placed 330,154 times) and 298 of the top (placed 5,149,520 times). The top's
+abstract keeps its 936 pins on the same edges and layers. The probe gives at
+SS::
+
+    path through u_block/cmap_in_data[0]: setup slack 977.8 ps at slow
+    path through u_block/ctr_data[0]: setup slack 953.6 ps at slow
+    path through u_block/cmap_out_data[0]: setup slack 436.2 ps at slow
+    path through u_block/pix_data[0]: setup slack 403.2 ps at slow
+
+.. list-table:: Insertion delay in the top's Liberty views of release 1.1, at 20 ps clock slew
+   :header-rows: 1
+
+   * - Corner
+     - Top
+   * - SS
+     - 308.9 and 390.2 ps
+   * - TT
+     - 242.8 and 308.1 ps
+   * - FF
+     - 205.3 and 267.1 ps
+
+In all 12 constraint sessions the setup check is clean (every register
+clocked, every endpoint and input constrained). The top's functional session at
+SS reads the known port path short::
+
+      read-back: top func constraints at slow
+      worst setup slack -14.3 ps, worst hold slack -5.1 ps, setup tns -14.3 ps
+      rst_n to ctr_ready, setup: slack -14.3 ps
+      rst_n to ctr_ready, hold: slack -5.1 ps
+
+The same path reads +26.6 ps of setup at TT and +46.8 ps at FF, and its hold
+reads -6.4 ps at TT and -7.3 ps at FF; it is the worst hold figure of every top
+session. The worst setup at TT and FF is the 0 ps of the head lockup latches,
+which borrow. As before, the layout tool's timer counts the path from the
+reference register's late arrival for the input and its early arrival for the
+output; sign-off passes it with +43.7 ps of setup at SS and +26.3 ps of hold
+at FF. The picture made by ``make image`` from this hand-off GDS has the same
+pixels as ``doc/images/top_gds.png`` (its decoded image data compared equal).

@@ -435,6 +435,18 @@ figures are estimates. The sign-off figures of both levels are also kept in
      - 0
      - 0 (router)
      - 77,253 cells at synthesis, 109,649 placed
+   * - ``release``, 1.1
+     - both
+     - fresh-clone ``make signoff`` at commit ed11f19 (RTL of commit 0cf43a6)
+       in one run, tile and top SIGNOFF PASS, own checks and flat timing
+       pass; release bars: tile SIGNOFF PASS, top SIGNOFF PASS; hand-off views
+       read back
+     - tile +14.3 ps, top 0 ps at the lockup latches
+     - 0 ps
+     - tile +7.2 ps, top +9.7 ps
+     - 0
+     - 0 beyond stock blocks
+     - tile 19,432 cells at synthesis; top 77,253 at synthesis, 109,649 routed
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are

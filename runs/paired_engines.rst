@@ -330,3 +330,12 @@ again)::
    figures: period_ns=1 setup_slack_ns=0 hold_slack_ns=0.00974
 
 Setup and hold pass in every mode and corner, and the electrical limits pass.
+
+Both levels' whole sign-off
+---------------------------
+
+The layouts of commit 0cf43a6 passed both levels' whole sign-off in a fresh
+clone of that commit, and again, with every own check, flat timing and both
+runs with the release bars, in the fresh clone of release 1.1 (commit ed11f19,
+the same RTL and layout scripts, the same DEF files). The run record Releases,
+section Release 1.1, gives the console lines and figures.

@@ -1,15 +1,157 @@
 Releases
 ========
 
-Main line at commit 0cf43a6 (paired engines)
---------------------------------------------
+Release 1.1
+-----------
+
+Version 1.1 is cut from commit ed11f19. Its RTL, constraints and layout
+scripts are those of commit 0cf43a6 (the paired engines, run record Paired
+engines); the commits between change only records, documents, the README's
+picture, the project's own rows of ``tb/pending`` and ``runs/signoff.csv``. Both levels are signed off.
+
+Fresh-clone make signoff
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine's build cache was empty. The repository was cloned at commit
+ed11f19 into an empty folder beside a copy of the locked limits, with an empty
+build folder and an empty HOME, and ``make signoff SIGNOFF_FLAGS=--record`` ran
+there once, end to end, from 20:52. It synthesized and laid out both levels,
+ran the whole sign-off of each with its figures recorded, then the testbench,
+flat timing and the project's own checks. The console lines of the run, in
+order::
+
+    signoff run signoff/tile.toml --record -j 4 --out build/signoff/tile
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    signoff run signoff/top.toml --record -j 4 --out build/signoff/top
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  structure    7 of 7 items passed, 64 s
+    PASS  bench        15 of 15 items passed, 78 s
+    PASS  placement    4 of 4 items passed, 142 s
+    PASS  design       14 of 14 items passed, 168 s
+    PASS  coverage     3 of 3 items passed, 208 s
+    PASS  equiv        6 of 6 items passed, 534 s
+    PASS  crossings    2 of 2 items passed, 599 s
+    PASS  lvs          7 of 7 items passed, 789 s
+    PASS  electrical   13 of 13 items passed, 1952 s
+    PASS  parasitics   3 of 3 items passed, 1952 s
+    PASS  slack        36 of 36 items passed, 1956 s
+    PASS  corners      11 of 11 items passed, 1956 s
+    PASS  power        3 of 3 items passed, 2000 s
+    PASS  grid         7 of 7 items passed, 2151 s
+    PASS  gatesim      24 of 24 items passed, 2179 s
+    PASS  rtl          7 of 7 items passed, 2981 s
+    PASS  exceptions   3 of 3 items passed, 4064 s
+    PASS  clocks       10 of 10 items passed, 4066 s
+    PASS  constrained  19 of 19 items passed, 4066 s
+    PASS  sdc          20 of 20 items passed, 4067 s
+    PASS  macros       15 of 15 items passed, 4177 s
+    PASS  ir           2 of 2 items passed, 4530 s
+    PASS  routing      6 of 6 items passed, 5690 s
+    PASS  mutants      2 of 2 items passed, 6148 s
+    PASS  drc          3 of 3 items passed, 6377 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    12 passed, 0 failed                      (make bench)
+    func_slow: 23 passed, 0 failed
+    shift_slow: 23 passed, 0 failed
+    func_fast: 12 passed, 0 failed
+    shift_fast: 12 passed, 0 failed
+    70 passed, 0 failed                      (make flat-timing)
+    11 passed, 0 failed                      (make scan-tile)
+    19 passed, 0 failed                      (make scan-top)
+    8 passed, 0 failed                       (make xprop-tile)
+    9 passed, 0 failed                       (make xprop-top)
+    11 passed, 0 failed                      (make check-targets)
+    real    159m14.951s
+    make signoff rc=0
+
+The run took longer than release 1.0.1's 132 minutes because both runs with
+the release bars below shared the machine with it. With ``--record`` the
+record check writes the figures and is not applicable, so each level counts one
+check less than in a run without it.
+
+The recorded ``runs/signoff.csv`` came out byte for byte equal to the committed
+file, so nothing was committed from it. The DEF files of both levels equal
+those of the first fresh clone of the paired engines (MD5 ae5e80fc65a7 for the
+tile, the tile of release 1.0.1, and fa167ddbe8dc for the top, first 12
+digits).
+
+The figures: tile setup +14.3 ps and hold +7.2 ps, 7.36 mW and 0.380% IR drop
+(as release 1.0.1); top setup 0 ps at the head lockup latches (which borrow)
+and hold +9.7 ps, 125.05 mW and 0.742% IR drop (VSS; 0.675% VDD), 109,649
+routed cells; top coverage 100% of 1,500 lines and 98.4% of 678 branches,
+mutants 28 of 30 and 19 of 20 (survivors: the store's pending-flag parity for
+engine 1's staging register, the ``since_fire`` constant, ``rst_n`` stuck at 1
+in entry 10's clock-gate enable; ``testbench_survivors.rst``); flat timing +19.4 ps of setup and +9.2 ps of hold between registers (the port
+paths, -14.5 ps of setup at SS and -9.9 ps of hold at FF in the flat run, are
+judged by sign-off, which passes them; ``flat_timing.rst`` gives the reason); skew over
+the 39,312 tile flops 24.7 ps; hold buffers 1.34% of the tile's cell area; SLVT
+13.6% of the tile's 22,946 cells and 27.4% of the top's 109,728, as the
+targets script counts them in the routed netlists.
+
+The top's scan check traced and shifted its eight chains through the routed
+netlists of both levels (``make scan-top``, 955 s in the simulator)::
+
+    PASS trace chain 0: 9828 flops from scan_in[0] to scan_out[0], not inverting
+    PASS trace chain 1: 9836 flops from scan_in[1] to scan_out[1], not inverting
+    PASS trace chain 4: 4727 flops from scan_in[4] to scan_out[4], inverting
+    PASS trace chain 5: 4728 flops from scan_in[5] to scan_out[5], not inverting
+    PASS every scan flop on a chain: 58239 scan flops, 0 off the chains
+    PASS shift chain 4: 15073 bits out after 4727 cycles, inverted, 0 wrong
+    PASS shift chain 7: 15072 bits out after 4728 cycles, true, 0 wrong
+    19 passed, 0 failed
+
+Chains 2 and 3 match chains 0 and 1, and chains 6 and 7 match chain 5.
+
+Release bars
+~~~~~~~~~~~~
+
+Both runs took the clone's layouts and its recorded ``runs/signoff.csv``, each
+with its own output folder and 4 threads. The tile's ran beside the top's
+layout, the top's beside the testbench, flat timing and own checks of the run
+above, never beside another whole run of the top::
+
+    signoff run signoff/tile.toml --release -j 4 --out build/signoff/tile-release
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    real    18m15.280s
+
+    signoff run signoff/top.toml --release -j 4 --out build/signoff/top-release
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 2053 s
+    PASS  routing      6 of 6 items passed, 5564 s
+    PASS  mutants      2 of 2 items passed, 6321 s
+    PASS  drc          3 of 3 items passed, 6590 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    real    110m9.777s
+
+Both levels therefore pass the release bars, and nothing is open in either.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff image`` in the same clone, after the runs above, wrote every view
+of both levels and read each back (``read-back: every view read back``, 2 min
+35 s). The figures of the top's views are in ``handoff.rst``, section Release
+1.1, and the integration notes now give them. The picture of the merged GDS has
+the same pixels as the one in the README.
+
+Paired engines at commit 0cf43a6, first fresh clone
+----------------------------------------------------
 
 Commit 0cf43a6 carries the paired engines, which take every row of up to 16
 steps under the Throughput conditions in 8 cycles, with the picks formed ahead
 of the row end and the distance d3 kept in the store (run record Paired
-engines). Both levels pass their whole sign-off in a fresh clone of it. It is
-a candidate for release 1.1 and is not released: the top's run with the
-release bars has not been made.
+engines). Both levels passed their whole sign-off in a fresh clone of it. The
+top's run with the release bars could not be made in that session, so this
+clone did not release it; release 1.1 above repeats the whole sequence on a
+later commit with the same RTL.
 
 Fresh-clone make signoff
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -94,7 +236,7 @@ placement, size, structure, design, LVS, grid, equivalence, crossings,
 routing, power, electrical, parasitics, slack, corners and the gate-level
 simulation). Two whole runs of the top do not fit beside each other in 47 GB.
 It was not repeated: with its DRC of about 90 minutes it could not end within
-the session. It is the one step left before release 1.1, with the hand-off
+the session. It was the one step left before release 1.1, with the hand-off
 views and the README's release section.
 
 Hand-off views

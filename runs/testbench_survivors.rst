@@ -264,3 +264,40 @@ Each of these three mutants was made by hand in a scratch copy of the store
 outside the repository and run through ``tests/unit/store/store_bench.sv``,
 which passed 11 of 11 on the design. The testbench was not changed, so the
 sign-off's mutant figures stand as above.
+
+Survivors of the whole runs of release 1.1
+------------------------------------------
+
+The top's whole run in the fresh-clone ``make signoff`` of release 1.1
+(``release.rst``) caught 28 of 30 mutants over all modules and 19 of 20 in
+control logic (29 and 18 in the runs of commit e0461b7 above; the draw follows
+the RTL, and the paired engines changed the curve unit). Three survived:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - What sees it
+   * - ``staged_parity1 == out_parity`` inverted in ``kept_pending``
+       (``ras_fd_store.sv`` line 114)
+     - The state store's unit test, which fails with ``FAIL a write-back for
+       the next row is not pending in the output row``. The mutant inverts which
+       of engine 1's staged write-backs count as pending in the output row.
+       No testbench run fails with it; which rows of the runs stage such a
+       write-back was not traced.
+   * - ``since_fire < 4'(ROW_CYCLES)`` with bit 1 of the constant inverted
+       (``ras_raster_sequencer.sv`` line 149)
+     - As above: nothing at a port, and ``make proof`` shows the mutant equal
+       to the design.
+   * - ``rst_n`` stuck at 1 in the enable of entry 10's clock gate
+       (``ras_fd_store.sv`` line 285)
+     - As above: the state store's unit test fails with ``FAIL every entry
+       known after reset, since the entry gates open during reset``.
+
+The first and third were made by hand in scratch copies of
+``ras_fd_store.sv`` outside the repository (the third in entry 10 alone) and
+run through ``tests/unit/store/store_bench.sv`` with the four-state simulator,
+seed 1: the unchanged store passed 25 of 25 and each mutant failed one check
+(24 of 25). The testbench is locked and was not changed, so the sign-off's
+mutant figures stand as above.
