@@ -122,8 +122,9 @@ Top ports
      - out
      - 1
      - south
-     - Registered, no item in the decoder or insertion pipeline, no marked band
-       left to rasterize, and the band buffer and output queue empty
+     - Registered, no item in the input register, the decoder or the insertion
+       pipeline, no marked band left to rasterize, the band buffer and output
+       queue empty, and the bucket words cleared after reset
 
 The sticky bits and the count clear only on reset. Horizontal records are
 neither counted nor flagged. ``stat_dropped`` adds a contract drop and an
@@ -164,10 +165,14 @@ waits:
    * - Ordinary record that is split into two curves (k >= 4)
      - 2
    * - Record halved into n pieces, the last of them after d halvings
-     - 8 n - 5 - 2 d
+     - 8 n - 5 - 2 d, one more when the last piece is split (k >= 4)
 
-A halved record therefore takes at most 8 n - 7 cycles, 9 for a record cut
-into two halves, and the items behind it wait.
+A halved record therefore takes at most 8 n - 6 cycles, 9 for a record cut
+into two halves and 10 when the second half is split, and the items behind it
+wait. The curve unit takes a curve that starts beyond the open band in 3
+cycles, for the read and the write of its bucket word, and longer while the
+raster or an open-band bucket word uses the table. The decoder waits while such
+curves come faster.
 
 .. list-table:: Item types
    :header-rows: 1

@@ -430,11 +430,14 @@ piece in one cycle, from the floored points of both banks, and then moves it in
 two. A piece that goes on leaves in the first of these cycles and waits there
 while stage 7 is full. A record of n pieces whose last piece has depth d keeps
 the halving step busy for 8 n - 6 - 2 d cycles when stage 7 never waits, at
-most 8 n - 8, and so takes 8 n - 5 - 2 d cycles of the decoder's input. Pieces
-leave at least 3 cycles apart, so stage 7 keeps up even when every piece is
-split. The step has 396 registers, 368 of them in the two banks. While the step
-is idle, eight clock gates, one for each point of each bank, stop the banks,
-which would otherwise swap the last piece's axes every cycle. Stage 6 and the
+most 8 n - 8, and so takes 8 n - 5 - 2 d cycles of the decoder's input, one
+more when the last piece is split. Stage 9 sends the two curves of a split
+piece in two cycles. Pieces leave at least 3 cycles apart, which hides that
+cycle behind every piece but the last, and the item behind a split last piece
+waits a cycle at stage 8, as it does behind an ordinary split record. The step
+has 396 registers, 368 of them in the two banks. While the step is idle, eight
+clock gates, one for each point of each bank, stop the banks, which would
+otherwise swap the last piece's axes every cycle. Stage 6 and the
 stages before it wait while the step is busy, and ``ctr_ready`` falls once
 they, the skid register and both entries of the input register are full.
 
@@ -1047,9 +1050,11 @@ steps takes exactly 8 cycles when:
   of the open band, and a read and a write for each insertion beyond the open
   band
 - over the band, the input's items fit in its 256 cycles: one cycle for each
-  record, packet and marker, one more for each record that is split, and 8n - 5
-  - 2d for a record halved into n pieces whose last piece has depth d (section
-  Contour decoder)
+  record, packet and marker, one more for each record that is split, 8 n - 5 -
+  2 d for a record halved into n pieces whose last piece has depth d and one
+  more when that piece is split (section Contour decoder), and at least 3 for
+  each curve that starts beyond the open band (interface specification, section
+  Contour input)
 
 It does not matter how the row's steps fall among new and kept curves, pools,
 engines and visits, nor when its kept curves were written back. An engine is
@@ -1436,8 +1441,8 @@ pools idle and the write queues drain.
 Input contract and errors
 =========================
 
-A sender must meet these conditions. The decoder checks each one on the widened
-points of a record, before halving:
+A sender must meet these conditions. The decoder checks each of the first three
+on the widened points of a record, before halving:
 
 - every point lies in the frame, 0 <= x <= 65536 (256 px) and y >= 0
 - every point's row (y >> 8) lies in the open band or below it, less than 256
@@ -1446,10 +1451,12 @@ points of a record, before halving:
   the four rows lie either all in this frame or all in the next
 - a configuration packet names register 1, and names tile 0 to 7 unless its
   all-tiles bit is set
+- the winding sum over any point stays within 32 in magnitude. The block does
+  not check this, and beyond it the accumulators wrap as in the reference model.
 
-A record or packet that breaks the contract is dropped, counts once in
-``stat_dropped`` and sets ``stat_contract``. A record that starts in a band
-whose marker has already arrived fails the row check. Any uniform cubic
+A record or packet that breaks one of the checked conditions is dropped, counts
+once in ``stat_dropped`` and sets ``stat_contract``. A record that starts in a
+band whose marker has already arrived fails the row check. Any uniform cubic
 B-spline or Bezier record that meets these conditions is drawn, whatever the
 spacing and order of its points. Every piece of a halved record lies within the
 convex hull of the record's points, so each piece is in the frame and the

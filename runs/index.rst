@@ -447,6 +447,16 @@ figures are estimates. The sign-off figures of both levels are also kept in
      - 0
      - 0 beyond stock blocks
      - tile 19,432 cells at synthesis; top 77,253 at synthesis, 109,649 routed
+   * - ``decoder_rates``
+     - top
+     - RTL of release 1.1 in a scratch bench: decoder cycles of halved records,
+       curves beyond the open band, ``stat_idle`` after reset
+     -
+     -
+     -
+     -
+     -
+     -
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are
