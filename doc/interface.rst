@@ -167,12 +167,16 @@ waits:
    * - Record halved into n pieces, the last of them after d halvings
      - 8 n - 5 - 2 d, one more when the last piece is split (k >= 4)
 
-A halved record therefore takes at most 8 n - 6 cycles, 9 for a record cut
-into two halves and 10 when the second half is split, and the items behind it
-wait. The curve unit takes a curve that starts beyond the open band in 3
-cycles, for the read and the write of its bucket word, and longer while the
-raster or an open-band bucket word uses the table. The decoder waits while such
-curves come faster.
+A halved record therefore takes at most 8 n - 6 cycles, 9 for a record cut into
+two halves and 10 when the second half is split, and the items behind it wait.
+A stream takes at most the sum of its items' cycles, and exactly the sum unless
+a dropped item comes right behind a halved record, or a dropped item or halved
+record comes among the three items behind a split curve (of a split record or
+of a halved record's last piece). A dropped item is a horizontal record, or a
+record or packet that breaks the input contract. The curve unit takes a curve
+that starts beyond the open band in 3 cycles, for the read and the write of its
+bucket word, and longer while the raster or an open-band bucket word uses the
+table. The decoder waits while such curves come faster.
 
 .. list-table:: Item types
    :header-rows: 1

@@ -433,13 +433,17 @@ the halving step busy for 8 n - 6 - 2 d cycles when stage 7 never waits, at
 most 8 n - 8, and so takes 8 n - 5 - 2 d cycles of the decoder's input, one
 more when the last piece is split. Stage 9 sends the two curves of a split
 piece in two cycles. Pieces leave at least 3 cycles apart, which hides that
-cycle behind every piece but the last, and the item behind a split last piece
-waits a cycle at stage 8, as it does behind an ordinary split record. The step
-has 396 registers, 368 of them in the two banks. While the step is idle, eight
-clock gates, one for each point of each bank, stop the banks, which would
-otherwise swap the last piece's axes every cycle. Stage 6 and the
-stages before it wait while the step is busy, and ``ctr_ready`` falls once
-they, the skid register and both entries of the input register are full.
+cycle behind every piece but the last. Stage 6 drops an item (a horizontal
+record, or a record or packet that breaks a checked condition) and starts a
+halving without waiting for stage 7. A dropped item right behind a halved
+record, or a dropped item or halved record among the three items behind a split
+curve, therefore uses a cycle in which the items ahead wait, and a stream takes
+fewer cycles than the sum of its items' counts. The step has 396 registers, 368
+of them in the two banks. While the step is idle, eight clock gates, one for
+each point of each bank, stop the banks, which would otherwise swap the last
+piece's axes every cycle. Stage 6 and the stages before it wait while the step
+is busy, and ``ctr_ready`` falls once they, the skid register and both entries
+of the input register are full.
 
 
 Step points

@@ -76,3 +76,79 @@ register and the curve unit's ready, which is low during the clear.
 Not run: the winding limit of the input contract was corrected from the text
 alone. No stream with more than 32 overlapping contours was simulated, and the
 testbench and unit tests were not run for this record, since no RTL changed.
+
+Streams
+-------
+
+The table's counts were read as adding up to a stream's cycles. The same
+scratch bench, built from the unchanged RTL of release 1.1, sent each group
+below five times with ten configuration packets behind it. Every period
+between groups after the first was the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 68 16 16
+
+   * - Group
+     - Sum of the counts
+     - Measured
+   * - Two copies of (1000, 20) (1000, 20) (1200, 30) (1200, 30), halved into
+       two pieces whose second is split
+     - 30
+     - 29
+   * - Split record (3000, 81) (3000, 81) (3005, 131) (3005, 131), horizontal
+       record
+     - 13
+     - 12
+   * - Split record, record with x beyond the frame
+     - 13
+     - 12
+   * - Split record, (1000, 68) (1010, 108) (1020, 108) (1030, 68) in two
+       pieces of one curve
+     - 21
+     - 20
+   * - That two-piece record, record beyond the frame
+     - 20
+     - 19
+   * - That two-piece record, two records beyond the frame
+     - 21
+     - 19
+   * - Split record, two one-curve records, horizontal record
+     - 15
+     - 14
+   * - Split record, three one-curve records, horizontal record
+     - 16
+     - 16
+   * - That two-piece record, one-curve record, record beyond the frame
+     - 21
+     - 21
+
+Stage 6 frees itself when its item is dropped (a horizontal record, or a
+record or packet that breaks a checked condition) or taken by the halving step,
+without waiting for stage 7 (``s6_free`` in ``ras_contour_decoder.sv``). Such
+an item therefore moves on in a cycle in which the items ahead wait, for the
+second cycle of a split curve or for the halving step, and takes no input cycle
+of its own. The interface specification's section Contour input now gives the
+sum as an upper bound and names the cases in which a stream takes fewer
+cycles, and the specification's section Contour decoder gives the reason.
+
+A scratch script then drew random groups of one to seven items from halved
+records (2 to 6 pieces in the open band), split, one-curve, horizontal and
+contract-breaking records, valid packets and packets naming register 2. Each
+group was sent five times with ten packets behind it, and its last period was
+compared with the sum of its counts.
+
+.. code-block:: text
+
+   seed 27, 480 groups   exact 261  fewer 219  other 0
+   seed 28, 1000 groups  exact 541  fewer 459  other 0
+   fewer by 1: 382, 2: 181, 3: 66, 4: 33, 5: 15, 6: 1
+
+Each of the 678 groups that took fewer cycles holds a dropped item right behind
+a halved record, or a dropped item or halved record among the three items
+behind a split curve. Each of the 802 groups without such an item took exactly
+the sum. No group took more.
+
+Not run: halved records of more than 6 pieces and curves beyond the open band
+were not drawn in the random groups. The testbench and unit tests were not run
+for this record, since no RTL changed.

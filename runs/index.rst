@@ -450,7 +450,8 @@ figures are estimates. The sign-off figures of both levels are also kept in
    * - ``decoder_rates``
      - top
      - RTL of release 1.1 in a scratch bench: decoder cycles of halved records,
-       curves beyond the open band, ``stat_idle`` after reset
+       curves beyond the open band, ``stat_idle`` after reset, streams of
+       dropped, split and halved items
      -
      -
      -
