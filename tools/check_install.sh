@@ -2,7 +2,7 @@
 # Installed tools
 
 missing=0
-for command in gatesyn laypnr poppy eqcheck signoff verilator openroad ngspice; do
+for command in gatesyn laypnr poppy eqcheck signoff verilator openroad ngspice klayout; do
   if command -v "$command" >/dev/null; then
     echo "tools: $command at $(command -v "$command")"
   else

@@ -20,7 +20,7 @@ XPROP_CASE ?= tests/cases/random/input.hex
 
 .PHONY: checks check-scan scan-tile scan-top check-xprop xprop-tile xprop-top check-targets
 
-checks: check-scan check-xprop check-targets
+checks: check-scan check-xprop check-targets gaps
 
 # Write delay-free cell models from the kit's Liberty; clock gates get none and are modelled by the test
 $(CELL_MODELS): $(CHECK_LIBERTY)
