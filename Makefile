@@ -11,13 +11,13 @@ include tools/flat.mk
 include tools/route_top.mk
 include tools/handoff.mk
 
-.PHONY: help ci model unit unit-decoder unit-tile unit-reorder unit-curves bench bench-simulator cases \
-	check-floorplan signoff-function signoff-early corner proof image clean
+.PHONY: help ci model unit unit-decoder unit-tile unit-reorder unit-curves unit-gaps bench bench-simulator cases \
+	check-floorplan gaps gaps-tile gaps-top signoff-function signoff-early corner proof image clean
 
 help:
 	@echo "make ci                 the checks that run on every landing"
 	@echo "make model              reference model checks and the curve deviation study"
-	@echo "make unit               unit tests of decoder, tile, reorder, curve unit and state store"
+	@echo "make unit               unit tests of decoder, tile, reorder, curve unit, state store and gap deck"
 	@echo "make bench              every testbench run in Verilator"
 	@echo "make bench-simulator    every testbench run in the team simulator"
 	@echo "make cases              regenerate tests/cases from the model"
@@ -28,6 +28,7 @@ help:
 	@echo "make signoff-function   sign-off lock, design, bench, coverage and mutant checks of both levels"
 	@echo "make signoff-early      sign-off constraint checks of both levels before routing"
 	@echo "make signoff            both levels to GDS, the sign-off command on each, and the project's own checks"
+	@echo "make gaps               metal gaps at short edges on the whole die of both levels"
 	@echo "make handoff            GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 	@echo "make image              picture of the top's hand-off GDS with its tiles and memories"
 
@@ -36,7 +37,7 @@ model:
 	python3 tests/model/test_model.py
 	python3 model/deviation.py
 
-unit: unit-decoder unit-tile unit-reorder unit-curves unit-store
+unit: unit-decoder unit-tile unit-reorder unit-curves unit-store unit-gaps
 
 unit-decoder:
 	python3 tests/unit/decoder/run_decoder.py
@@ -49,6 +50,9 @@ unit-reorder:
 
 unit-curves:
 	python3 tests/unit/curves/run_curves.py
+
+unit-gaps:
+	python3 tests/unit/gaps/run_gaps.py
 
 # Testbench
 cases:
@@ -64,6 +68,19 @@ proof:
 # Floorplan and scan targets on the placed tile and top
 check-floorplan: tile-stages
 	python3 scripts/check_floorplan.py tile $(TILE_PLACED_DEF)
+
+# Metal gaps at short edges on the whole die, which the kit's deck leaves out
+gaps: gaps-tile gaps-top
+
+gaps-tile: gds-tile
+	@mkdir -p build/gaps
+	python3 scripts/drc_gaps.py --gds $(TILE_FINAL).gds --top ras_tile --report build/gaps/tile.lyrdb \
+	  --log build/gaps/tile.log --threads 4
+
+gaps-top: gds-top
+	@mkdir -p build/gaps
+	python3 scripts/drc_gaps.py --gds $(TOP_FINAL).gds --top ras_top --report build/gaps/top.lyrdb \
+	  --log build/gaps/top.log --threads 4
 
 # Sign-off checks that need no layout
 signoff-function:

@@ -99,3 +99,7 @@ load_ff = 5.0
 what = "latch"
 names = ["scan*_lockup"]
 reason = "each scan chain ends in a lockup latch before its east pin, so that the next tile's first scan flop holds its data across the clock skew between tiles"
+
+# The kit's deck leaves out the manual's gaps at short edges on M1 to M3
+[decks]
+own = ["rules/short_edge_gaps.drc"]

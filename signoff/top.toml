@@ -102,3 +102,7 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 what = "latch"
 names = ["g_scan_head*"]
 reason = "chains 0 to 3 enter tile 0 from scan_in through a lockup latch beside each input pin, so that the tile's first scan flop takes its data half a cycle after the top's clock edge, across the skew between the top's tree and the tile's"
+
+# The kit's deck leaves out the manual's gaps at short edges on M1 to M3
+[decks]
+own = ["rules/short_edge_gaps.drc"]
