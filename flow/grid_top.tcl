@@ -3,7 +3,8 @@
 # Halve the tile's M5 strap pitch at the top
 # Rows that end at a memory's halo otherwise draw up to 5 um of M1 and M2 rail from the last strap,
 # and the bucket table, 8.36 um wide, had a single strap of each net across its M4 supply bars.
-set strap_m5_top {width 0.120 spacing 0.072 pitch 2.700 offset 0.300}
+# Keep the tile's strap offset, for the same M3 gaps
+set strap_m5_top {width 0.120 spacing 0.072 pitch 2.700 offset 0.276}
 set strap_m6_top $strap_m6
 
 # Put an M7 pair every 5.4 um, so that one crosses every memory and twice as many land on the tiles

@@ -28,8 +28,34 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Land the M7 straps on the tiles' M6 supply pins
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ras_tile -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+# Stretch each tile's halo across the channel to its neighbour, to keep the core grid out of the
+# channels. pdngen otherwise filled the channel between tiles 5 and 6 with M7 straps 32 nm wide,
+# whose vias to M8 broke the kit's enclosure of V7 by M7 (rule V7.M7.EN.1).
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ras_tile"} {
+    set box [$inst getBBox]
+    lappend tile_boxes [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+}
+set tile_boxes [lsort -integer -index 0 $tile_boxes]
+set last [expr {[llength $tile_boxes] - 1}]
+for {set index 0} {$index <= $last} {incr index} {
+  lassign [lindex $tile_boxes $index] left right name
+  set west $macro_halo
+  set east $macro_halo
+  if {$index > 0} {
+    set west [expr {double($left - [lindex $tile_boxes [expr {$index - 1}] 1]) / $units}]
+  }
+  if {$index < $last} {
+    set east [expr {double([lindex $tile_boxes [expr {$index + 1}] 0] - $right) / $units}]
+  }
+  define_pdn_grid -name tile_$index -voltage_domains CORE -macro -instances "^$name\$" \
+    -halo [list $west $macro_halo $east $macro_halo]
+  add_pdn_connect -grid tile_$index -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+}
 
 # Join the memories' M4 supply bars from the M5 straps above them
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
