@@ -139,9 +139,9 @@ of the contour decompressor, the blanker formatter and the proximity-correction
 block against the ``clk`` pin plus that mean arrival, not against the pin
 alone. The hand-off constraints of each corner name a register at the mean
 arrival as the reference of every port delay (section Hand-off views), so your
-timer reads the figure from them. On the layout of release 1.1 the mean
-arrival is 405.6 ps at SS, 304.5 ps at TT and 251.9 ps at FF (run record
-Releases, section Release 1.1).
+timer reads the figure from them. On the layouts of commit 4489e8d the mean
+arrival is 389.9 ps at SS, 289.3 ps at TT and 236.9 ps at FF (run record
+Releases, section Corrections after release 1.1).
 
 .. list-table:: Clock insertion delay
    :header-rows: 1
@@ -151,21 +151,22 @@ Releases, section Release 1.1).
      - Liberty view, earliest and latest rise at 20 ps slew
      - Run record
    * - SS, 0.63 V, 100 C
-     - 308.9 and 390.2 ps
-     - Hand-off views, section Release 1.1
+     - 295.6 and 364.0 ps
+     - Hand-off views, section Corrections after release 1.1
    * - TT
-     - 242.8 and 308.1 ps
+     - 229.7 and 292.3 ps
      - Same
    * - FF
-     - 205.3 and 267.1 ps
+     - 192.2 and 253.1 ps
      - Same
 
 The Liberty figures carry the 5% OCV derate of the constraints on each side.
 Inside the macro, the clock arrivals at all 39,312 tile flops spread over
-24.7 ps against a limit of 100 ps (``make check-targets`` in the run of run
-record Releases, section Release 1.1). Sign-off of the top, which sees each
-tile as its Liberty view, puts every register on a port path within 22.0 ps of
-the mean arrival at SS, against a limit of 50 ps (same run). You need to
+25.9 ps against a limit of 100 ps (``make check-targets`` in the runs of run
+record Releases, section Corrections after release 1.1). Sign-off of the top,
+which sees each tile as its Liberty view, puts every register on a port path
+within 14.2 ps of the mean arrival at SS, against a limit of 50 ps (same
+runs). You need to
 balance nothing inside the macro.
 
 
@@ -232,8 +233,9 @@ these constraints in both modes.
 
 Note that ``rst_n`` reaches ``ctr_ready`` through one gate, the only path from
 a port to a port. The two budgets leave it 120 ps (specification, section
-Timing budgets), and sign-off timed it with +43.7 ps of setup slack at SS and
-+26.3 ps of hold slack at FF (run record Releases, section Release 1.1).
+Timing budgets), and sign-off timed it with +43.4 ps of setup slack at SS and
++26.4 ps of hold slack at FF (run record Releases, section Corrections after
+release 1.1).
 Sign-off assumes a BUFx4 (``BUFx4_ASAP7_75t_R``) driving each input and a load
 of 5 fF on every port but ``clk``.
 
@@ -244,7 +246,7 @@ Scan
 The macro has eight scan chains, shifted at 100 MHz with ``scan_en`` at 1.
 ``scan_en`` is 0 in functional mode. The chains were traced and shifted through
 the routed netlists by the project's scan shift check (``make scan-top`` in
-the run of run record Releases, section Release 1.1).
+the runs of run record Releases, section Corrections after release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +319,8 @@ Passing bus
 ``cmap_out`` repeats ``cmap_in`` exactly 10 cycles later, with no handshake.
 The testbench measured 10 cycles, at least and at most, in the top's sign-off
 (run record Hand-off views), and the project's target check reads 10 cycles on
-the layouts of release 1.1 (run record Releases, section Release 1.1). The latency is fixed by the ten registers on the way, one at the
+the layouts of commit 4489e8d (run record Releases, section Corrections after
+release 1.1). The latency is fixed by the ten registers on the way, one at the
 entry, one in each tile and one at the exit, and does not depend on reset, on
 ``pix_ready`` or on the contour stream. Your formatter therefore sees each map
 beat 10 cycles after the proximity-correction block sends it. The
@@ -340,9 +343,9 @@ The static IR limit is 2% a rail, and the slow corner's timing assumes that
 whole drop (specification, section Corners). The limit is shared between the
 levels, because their drops add. The tile takes 0.5% and the top 1.5%
 (specification, section Power grid and IR drop), so the budget leaves nothing
-to the chip's grid. The measured drops leave 0.88% of the supply (about 6.2 mV
+to the chip's grid. The measured drops leave 0.84% of the supply (about 5.9 mV
 at the TT supply of 0.70 V) on the worse rail, VSS, for the path from your
-bumps to the M9 straps, and 0.95% on VDD. These figures hold only with the
+bumps to the M9 straps, and 0.93% on VDD. These figures hold only with the
 bumps on the straps as assumed above.
 
 .. list-table:: Power and IR drop
@@ -354,20 +357,20 @@ bumps on the straps as assumed above.
      - Top, with eight tiles
      - Run record
    * - Power on the workload run, TT
-     - 7.36 mW
-     - 125.0 mW, the eight tiles included
-     - Tile sign-off, Releases
+     - 7.69 mW
+     - 128.4 mW, the eight tiles included
+     - Releases
    * - Static IR drop
-     - 0.38% (2.7 mV)
-     - 0.68% on VDD (4.73 mV), 0.74% on VSS (5.20 mV)
-     - Tile sign-off, Releases
+     - 0.39% (2.8 mV)
+     - 0.68% on VDD (4.75 mV), 0.76% on VSS (5.34 mV)
+     - Releases
    * - Share of the 2% limit
      - 0.5%
      - 1.5%
      - Specification
    * - Left to the chip's grid
      -
-     - 0.88% on VSS and 0.95% on VDD, the 2% limit less both drops
+     - 0.84% on VSS and 0.93% on VDD, the 2% limit less both drops
      -
 
 Sign-off takes the activity for power from the testbench's workload run, over
@@ -432,8 +435,8 @@ and netlist instantiate the tile (``ras_tile``).
 Times in the Liberty and SDC files are in ps and capacitances in fF, the units
 of the kit's libraries.
 
-The views of release 1.1 were read back as below (run record Hand-off views,
-section Release 1.1).
+The views of commit 4489e8d were read back as below (run record Hand-off
+views, section Corrections after release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -445,14 +448,14 @@ section Release 1.1).
    * - GDS
      - Every cell is counted with its shapes, and a cell without geometry
        fails the check
-     - Geometry in all 186 cells of the tile and 298 of the top
+     - Geometry in all 187 cells of the tile and 301 of the top
    * - LEF and Liberty
      - At each corner the abstract and the Liberty view are read beside the
        kit's cells, and the block is linked between launch and capture flops.
        The probe fails when the two views differ in their pins, when a pin
        lies away from the edge, or when no path passes a probed pin.
      - 936 pins on the edges and layers of the table in section Pins. Paths
-       through the probed pins have 403.2 ps of setup slack or more at SS
+       through the probed pins have 398.0 ps of setup slack or more at SS
        (``pix_data[0]``).
    * - SDC with netlist and SPEF
      - Each of the 12 files is refused if it sources another file, names a
@@ -465,13 +468,14 @@ section Release 1.1).
 The layout tool's timer reads one path short from the top's functional
 constraints at SS. It counts ``rst_n`` to ``ctr_ready`` from the reference
 register's late arrival for the input and its early arrival for the output, and
-removes no common-path pessimism between them, so it reports -14.3 ps of setup
-slack at SS where sign-off reports +43.7 ps, and -5.1 to -7.3 ps of hold where
-sign-off reports +26.3 ps or more. On an earlier signed-off layout, OpenSTA
+removes no common-path pessimism between them, so it reports -6.9 ps of setup
+slack at SS where sign-off reports +43.4 ps, and -2.3 to -4.1 ps of hold at TT
+and FF where sign-off reports +26.4 ps or more. On an earlier signed-off
+layout, OpenSTA
 took the late arrival on both sides, as sign-off does, and reproduced
 sign-off's figures for this path within 0.2 ps. That OpenSTA read-back was not
-repeated on the layout of release 1.1. The GDS was not run through DRC or LVS at
-hand-off.
+repeated on the layouts of release 1.1 and commit 4489e8d. The GDS was not run
+through DRC or LVS at hand-off.
 
 
 Estimates and open points
@@ -484,9 +488,12 @@ These figures rest on estimates or on checks that did not cover everything:
   through an SRAM, and the Liberty views' arcs that include one, are estimates.
   Their power in the analysis rests on the same typical views.
 - The SRAM cells in the GDS hold their abstracts only, not a layout.
-- DRC ran on sampled windows: 36 of the tile's 70 and 244 of the top's 1,220.
-  The kit has no antenna rules.
+- Sign-off's DRC runs the kit's deck on sampled windows, 36 of the tile's 70
+  and 244 of the top's 1,220, and the project's own deck for the M1 to M3 gaps
+  at short edges on the whole GDS of each level (run record DRC faults outside
+  sign-off's view). The kit has no antenna rules.
 - LVS ran without device extraction, which the kit does not provide.
-- The views and the figures above are those of release 1.1, the layouts of
-  commit ed11f19 (the tile's equals that of release 1.0.1). Both levels are
-  signed off (run record Releases, section Release 1.1).
+- The views and the figures above are those of the layouts of commit 4489e8d,
+  which correct the DRC faults of release 1.1. Both levels are signed off on
+  them, and the tile passes the release bars (run record Releases, section
+  Corrections after release 1.1).

@@ -1857,6 +1857,18 @@ pins, under the feed points of the bumps. Each strap is a VDD and VSS pair:
      - 10.8 um
      - The widest the kit allows, on the pitch of the bumps' feed points
 
+In both levels the first M5 strap (VSS) starts 0.276 um from the core's edge.
+Each M5 strap meets the M2 rails through via stacks with a 90 nm M3 bar, and
+at this offset every end of a bar lies either 9 nm or less from a wire on the
+nearest M3 track, which the router therefore leaves empty, or 27 nm or more
+from it. The kit asks 25 nm
+from such an end to a wire's side (ASAP7 PDK Design Rule Manual, section 3.12,
+rule M1.S.2), and the router keeps only 18 nm. The top's core grid stays out of
+the channels between the tiles, since each tile's halo reaches across the
+channel to its neighbour. A channel is too narrow for M5 and M6 straps, and
+the grid generator otherwise fills it with M7 straps too narrow for their
+vias to M8 (run record DRC faults outside sign-off's view).
+
 The static IR drop of 2% a rail is shared between the levels, because their
 drops add:
 
@@ -2121,8 +2133,9 @@ contour of S3 among them.
 
 All twelve runs pass on the current RTL, with the halving decoder, in the
 Verilator build of the testbench and in the team simulator. Coverage and
-mutants below are those of both levels' whole sign-off runs of release 1.1
-(run record Releases):
+mutants below are those of both levels' whole sign-off runs of release 1.1,
+and the runs on the layouts of commit 4489e8d gave the same figures (run
+record Releases):
 
 .. list-table::
    :header-rows: 1
@@ -2168,17 +2181,23 @@ Sign-off status
 ===============
 
 Both levels are signed off in release 1.1, whose top carries the paired
-engines of section Curve lists and raster. In release 1.1 the whole sign-off of
-the routed tile gives SIGNOFF PASS with +14.3 ps of setup and +7.2 ps of hold
-in the worst mode and corner, DRC and LVS clean beyond the classes that stock
-blocks break, and a static IR drop of 0.38% (the tile of release 1.0.1). The
-whole sign-off of the routed top gives SIGNOFF PASS with 0 ps of setup at the
-head lockup latches, which borrow, +9.7 ps of hold and a static IR drop of
-0.742%. Flat timing of the top with the eight tile netlists meets setup and
-hold between registers in every mode and corner, 70 of 70 (run records
-Releases and Flat timing across the tiles). Both levels also pass the release
-bars. Release 1.0.1, whose RTL has the engines of the former known limits,
-stays buildable from its commit.
-The DRC deck checks 36 of the tile's 70 windows and 244 of the top's 1,220, and
-the kit has neither antenna rules nor device extraction for LVS. The open items
+engines of section Curve lists and raster, and both pass its release bars. Its
+layouts hold DRC faults that its sign-off did not report, a V7 enclosure
+between tiles 5 and 6 and M3 gaps at short edges (run record DRC faults
+outside sign-off's view). Commit 4489e8d corrects them with the same RTL and
+constraints. On its layouts the whole sign-off of the routed tile gives
+SIGNOFF PASS with +1.8 ps of setup and +7.3 ps of hold in the worst mode and
+corner, DRC and LVS clean beyond the classes that stock blocks break, and a
+static IR drop of 0.395%. The whole sign-off of the routed top gives SIGNOFF
+PASS with 0 ps of setup at the head lockup latches, which borrow, +8.4 ps of
+hold and a static IR drop of 0.763%. Flat timing of the top with the eight
+tile netlists meets setup and hold between registers in every mode and
+corner, 70 of 70 (run records Releases and Flat timing across the tiles). The
+tile passes the release bars on its new layout, and the top's run with them
+was not made. Release 1.0.1, whose RTL has the engines of the former known
+limits, stays buildable from its commit.
+The kit's DRC deck checks 36 of the tile's 70 windows and 244 of the top's
+1,220, and the project's own deck checks the M1 to M3 gaps at short edges on
+the whole GDS of each level. The kit has neither antenna rules nor device
+extraction for LVS. The open items
 of the project are listed in ``tb/pending`` and in the run records.

@@ -367,3 +367,53 @@ reference register's late arrival for the input and its early arrival for the
 output; sign-off passes it with +43.7 ps of setup at SS and +26.3 ps of hold
 at FF. The picture made by ``make image`` from this hand-off GDS has the same
 pixels as ``doc/images/top_gds.png`` (its decoded image data compared equal).
+
+Corrections after release 1.1
+-----------------------------
+
+``make handoff image`` ran on the build of commit 4489e8d after both levels'
+whole sign-off (``release.rst``, section Corrections after release 1.1). Every
+view was written and read back (``read-back: every view read back``). The GDS
+check found geometry in every one of 187 cells of the tile (placed 325,906
+times) and 301 of the top (placed 5,028,506 times). The top's abstract keeps
+its 936 pins, 934 of them signal pins, on the same edges and layers. The
+probes give at SS::
+
+    path through u_block/west_cmap_data[0]: setup slack 1006.0 ps at slow     (tile)
+    path through u_block/west_carry[0]: setup slack 588.6 ps at slow          (tile)
+    path through u_block/cmap_in_data[0]: setup slack 1004.3 ps at slow       (top)
+    path through u_block/ctr_data[0]: setup slack 984.2 ps at slow            (top)
+    path through u_block/cmap_out_data[0]: setup slack 483.3 ps at slow       (top)
+    path through u_block/pix_data[0]: setup slack 398.0 ps at slow            (top)
+
+.. list-table:: Insertion delay in the Liberty views of commit 4489e8d, at 20 ps clock slew
+   :header-rows: 1
+
+   * - Corner
+     - Tile
+     - Top
+   * - SS
+     - 145.8 and 171.5 ps
+     - 295.6 and 364.0 ps
+   * - TT
+     - 109.8 and 129.3 ps
+     - 229.7 and 292.3 ps
+   * - FF
+     - 87.5 and 105.3 ps
+     - 192.2 and 253.1 ps
+
+In all 12 constraint sessions the setup check is clean. The tile's worst
+setup slack is +2.5 ps (functional, SS) and its worst hold slack +5.5 ps. The
+top's functional session at SS reads the known port path short::
+
+      read-back: top func constraints at slow
+      worst setup slack -6.9 ps, worst hold slack 2.9 ps, setup tns -6.9 ps
+      rst_n to ctr_ready, setup: slack -6.9 ps
+      rst_n to ctr_ready, hold: slack 2.9 ps
+
+The same path reads +30.4 ps of setup at TT and +49.8 ps at FF, and its hold
+reads -2.3 ps at TT and -4.1 ps at FF, the worst hold figures of the top's
+sessions. The layout tool's timer counts the path as before, and sign-off
+passes it with +43.4 ps of setup at SS and +26.4 ps of hold at FF
+(``release.rst``). The picture made by ``make image`` from this
+hand-off GDS replaces ``doc/images/top_gds.png``, since the routing changed.

@@ -458,6 +458,17 @@ figures are estimates. The sign-off figures of both levels are also kept in
      -
      -
      -
+   * - ``drc_faults``
+     - both
+     - routed, grid changed for V7.M7.EN.1 and the M3 gaps at short edges,
+       SLVT recovery on the routed top; whole sign-off of both levels SIGNOFF
+       PASS, own gap deck on the whole die
+     - tile +1.8 ps, top 0 ps at the lockup latches
+     - 0 ps
+     - tile +7.3 ps, top +8.4 ps
+     - 8 tracks at global route (tile 3), 0 router markers
+     - 0 beyond stock blocks; M3.S.2 gaps 15,341 before, 0 after
+     - top 107,932 routed cells, SLVT 26.5% after the recovery
 
 The WNS and hold of ``flat_timing`` are those of its whole-design class, every
 path from a register or memory that does not end at a port. Its port paths are

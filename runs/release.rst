@@ -1,6 +1,91 @@
 Releases
 ========
 
+Corrections after release 1.1
+-----------------------------
+
+Commit 4489e8d corrects the DRC faults of release 1.1 that sign-off did not
+report (``drc_faults.rst``). Its RTL and constraints are those of release 1.1.
+The grid scripts of both levels and the top's finishing stage changed, so both
+layouts are new. The commits after it change only records, documents, the
+README's picture and ``tb/pending``. Version 1.1 stays the released version.
+
+Runs on one build
+~~~~~~~~~~~~~~~~~
+
+The machine's build cache was empty. ``make gds-top`` built both levels from
+the committed files of commit 4489e8d in the working folder, and each run below
+took that build, with its own output folder and 4 threads. They were not run in
+a fresh clone. The tile's whole run came first, then its run with the release
+bars. A first whole run of the top, on its layout before the SLVT recovery, was
+stopped when the targets script read 31.0% SLVT cells. The top's whole run
+below took the final layout. The testbench, flat timing, scan, four-state and
+gap checks ran beside it, and the targets script after it::
+
+    signoff run signoff/tile.toml --record -j 4 --out build/signoff/tile
+    PASS  drc          4 of 4 items passed, 1236 s
+    PASS  mutants      2 of 2 items passed, 1292 s
+    N/A   record       23 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+    signoff run signoff/tile.toml --release -j 4 --out build/signoff/tile-release
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    signoff run signoff/top.toml --record -j 4 --out build/signoff/top
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 51 s
+    PASS  bench        15 of 15 items passed, 160 s
+    PASS  equiv        6 of 6 items passed, 192 s
+    PASS  lvs          7 of 7 items passed, 850 s
+    PASS  power        3 of 3 items passed, 1879 s
+    PASS  gatesim      24 of 24 items passed, 1921 s
+    PASS  slack        36 of 36 items passed, 2197 s
+    PASS  ir           2 of 2 items passed, 2248 s
+    PASS  clocks       10 of 10 items passed, 4097 s
+    PASS  routing      6 of 6 items passed, 5159 s
+    PASS  mutants      2 of 2 items passed, 5818 s
+    PASS  drc          4 of 4 items passed, 6367 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    12 passed, 0 failed                      (make bench)
+    70 passed, 0 failed                      (make flat-timing)
+    11 passed, 0 failed                      (make scan-tile)
+    19 passed, 0 failed                      (make scan-top)
+    8 passed, 0 failed                       (make xprop-tile)
+    9 passed, 0 failed                       (make xprop-top)
+    11 passed, 0 failed                      (make check-targets)
+    gaps: ras_tile passed, no gap below the kit's rules at short edges
+    gaps: ras_top passed, no gap below the kit's rules at short edges
+
+The DRC of both levels includes the own deck on the whole GDS
+(``own/short_edge_gaps``, 12 rules ran). The DEF files of this build have the
+MD5 digests 4b29cacc6b62 (tile) and 0e3ff9e6df0c (top), first 12 digits.
+
+The figures: tile setup +1.8 ps and hold +7.3 ps, 7.69 mW and 0.395% IR drop
+(VDD; 0.375% VSS); top setup 0 ps at the head lockup latches (which borrow) and
+hold +8.4 ps, 128.4 mW and 0.763% IR drop (VSS; 0.679% VDD), 107,932 routed
+cells, a mean clock arrival at the top's registers of 389.9 ps at SS, 289.3 ps
+at TT and 236.9 ps at FF with every port register within 14.3 ps of it; top
+coverage 100% of 1,500 lines and 98.4% of 678 branches, mutants 28 of 30 and 19
+of 20; tile coverage 100% of lines and branches and mutants 28 of 30 and 19 of
+20; flat timing +24.2 ps of setup and +9.1 ps of hold between registers (the
+port paths, -12.0 ps of setup at SS and -8.0 ps of hold at FF in the flat run,
+are judged by sign-off, which passes them); skew over the 39,312 tile flops
+25.9 ps; hold buffers 1.39% of the tile's cell area; SLVT 15.2% of the tile's
+22,909 cells and 26.5% of the top's 108,011, as the targets script counts them
+in the routed netlists.
+
+The top's power rose from 125.0 mW to 128.4 mW, mostly because each tile now
+counts with 7.69 mW of its own run (7.36 mW before). The recorded
+``runs/signoff.csv`` holds the figures of both levels' whole runs above.
+
+The top's run with the release bars was not made before landing, so version
+1.1 stays the released version and this commit is not cut as a release.
+
 Release 1.1
 -----------
 
