@@ -9,8 +9,8 @@ file mkdir $results/reports
 
 # Take SLVT cells with slack to spare back to their LVT twins
 # Repair reaches for SLVT wherever a path falls short and keeps it once the path has slack again,
-# which left the top over the 28% share of SLVT cells. A twin has the same footprint and pins, so
-# the routing stays as it is. Cells on the clock tree keep their flavor, to keep its balance.
+# and at most 28% of the cells may be SLVT. A twin has the same footprint and pins, so the routing
+# stays as it is. Cells on the clock tree keep their flavor, to keep its balance.
 proc instance_slack {inst} {
   set worst 1e9
   foreach iterm [$inst getITerms] {

@@ -29,8 +29,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # Land the M7 straps on the tiles' M6 supply pins
 # Stretch each tile's halo across the channel to its neighbour, to keep the core grid out of the
-# channels. pdngen otherwise filled the channel between tiles 5 and 6 with M7 straps 32 nm wide,
-# whose vias to M8 broke the kit's enclosure of V7 by M7 (rule V7.M7.EN.1).
+# channels. A channel is too narrow for the M5 and M6 straps, and pdngen fills such a gap with M7
+# straps too narrow for the enclosure of their V7 cuts (rule V7.M7.EN.1).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set tile_boxes {}

@@ -78,10 +78,10 @@ set top_layers {M2 M7}
 # Power grid
 set rail_width 0.018
 # Start the M5 straps (VSS first) 0.276 um from the core edge, so that every end of the 90 nm M3
-# bars in their via stacks to the rails lies 9 nm or less from a track the router must leave empty,
-# or 27 nm or more from a wire. At 0.300 um the VSS bars ended 21 nm from a wire, where the kit asks
-# 25 nm from a short edge to a long one (ASAP7 PDK Design Rule Manual, section 3.12, rule M1.S.2,
-# which holds for M3 too).
+# bars in their via stacks to the rails lies either 9 nm or less from a wire on the nearest M3
+# track, which the router then leaves empty, or 27 nm or more from it. The kit asks 25 nm from a
+# short edge to a long one (ASAP7 PDK Design Rule Manual, section 3.12, rule M1.S.2, which holds
+# for M3 too), and the router keeps only 18 nm from a bar's end.
 set strap_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 0.276}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.256 pitch 10.800 offset 1.000}
