@@ -8,7 +8,9 @@ Commit 4489e8d corrects the DRC faults of release 1.1 that sign-off did not
 report (``drc_faults.rst``). Its RTL and constraints are those of release 1.1.
 The grid scripts of both levels and the top's finishing stage changed, so both
 layouts are new. The commits after it change only records, documents, the
-README's picture and ``tb/pending``. Version 1.1 stays the released version.
+README's picture and comments in three layout scripts. A worktree of commit
+d344b81, the last of those, rebuilt both layouts with the same DEF files.
+Version 1.1 stays the released version.
 
 Runs on one build
 ~~~~~~~~~~~~~~~~~
