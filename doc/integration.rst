@@ -495,5 +495,5 @@ These figures rest on estimates or on checks that did not cover everything:
 - LVS ran without device extraction, which the kit does not provide.
 - The views and the figures above are those of the layouts of commit 4489e8d,
   which correct the DRC faults of release 1.1. Both levels are signed off on
-  them, and the tile passes the release bars (run record Releases, section
-  Corrections after release 1.1).
+  them and pass the release bars (run record Releases, section Corrections
+  after release 1.1).

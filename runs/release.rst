@@ -85,8 +85,20 @@ The top's power rose from 125.0 mW to 128.4 mW, mostly because each tile now
 counts with 7.69 mW of its own run (7.36 mW before). The recorded
 ``runs/signoff.csv`` holds the figures of both levels' whole runs above.
 
-The top's run with the release bars was not made before landing, so version
-1.1 stays the released version and this commit is not cut as a release.
+The top's run with the release bars took the same build and the recorded
+``runs/signoff.csv``, after the top's whole run::
+
+    signoff run signoff/top.toml --release -j 4 --out build/signoff/top-release
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        36 of 36 items passed, 2590 s
+    PASS  routing      6 of 6 items passed, 5405 s
+    PASS  mutants      2 of 2 items passed, 5849 s
+    PASS  drc          4 of 4 items passed, 6210 s
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF PASS top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both levels therefore pass the release bars on these layouts. Version 1.1
+stays the released version, and this commit is not cut as a release.
 
 Release 1.1
 -----------
